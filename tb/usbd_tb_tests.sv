@@ -506,6 +506,21 @@ module usbd_tb_tests
                      usbd_tb.host.in_retries[2], usbd_tb.host.in_retries[3]));
     end
 
+    // A retry while later packets of its endpoint still wait in the block:
+    // the link layer takes few words, so the lane and the queue ahead of it
+    // are full when the ACK arrives. Packets decided before the retry must
+    // not follow the reissue.
+    usbd_tb.link.tx_ready_percent = 10;
+    post_in(2, 8, 64);
+    post_in(3, 8, 64);
+    wait_ns(2000.0);
+    usbd_tb.host.in_corrupt[2].push_back(usbd_tb.host.in_received[2]);
+    usbd_tb.host.in_read(2, 8, 8);
+    usbd_tb.host.in_read(3, 8, 8);
+    usbd_tb.host.wait_in(2, 30000.0, "retry with its packets queued");
+    usbd_tb.host.wait_in(3, 30000.0, "retry with its packets queued");
+    usbd_tb.link.tx_ready_percent = 100;
+
     // payload errors and truncated packets on OUT
     post_out(1, 6, 1024);
     earlier = usbd_tb.host.out_retries[1];
