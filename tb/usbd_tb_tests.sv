@@ -164,6 +164,18 @@ module usbd_tb_tests
     usbd_tb_model::loose[ctx] = 1'b0;
   endtask
 
+  // a TRB read of an OUT context, then after some fabric cycles the
+  // reconfiguration of another context, then the packet that uses the TRB
+  task automatic do_fetch_beside_config(int out_ctx, int in_ctx, int delay);
+    bit [63:0] address = '0;
+    do_give_out(out_ctx, 1024, 1'b1, 16, address);
+    usbd_tb.fw.doorbell(out_ctx);
+    repeat (delay) @(posedge usbd_tb.fabric_clk);
+    do_configure(in_ctx, in_ctx, 1'b1, EP_BULK, 8);
+    do_send_out(out_ctx, 1, 1024);
+    usbd_tb.host.wait_out(out_ctx, 10000.0, "OUT packet after a TRB read beside a reconfiguration");
+  endtask
+
   // slot census: IN packets held unacknowledged on one endpoint, then OUT
   // packets held behind stalled AXI writes on another, counted at the ports
   task automatic do_census(output int held_in, output int held_out);
@@ -1172,6 +1184,22 @@ module usbd_tb_tests
     usbd_tb.host.in_read(6, 2, 4);
     drain(20000.0, "after reconfiguration");
 
+    // A TRB read that completes in the cycle in which the ring of the
+    // neighbouring context is disabled still belongs to its own context. The
+    // reconfiguration of context 5 is moved across the TRB read of context 4
+    // one fabric cycle at a time, and every TRB must still complete.
+    configure(4, 4, 1'b0, EP_BULK, 4);
+    usbd_tb.axi.r_latency_min = 8;
+    usbd_tb.axi.r_latency_max = 8;
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int delay = 8; delay < 32; delay++) begin
+        fetch_beside_config(4, 5, delay);
+      end
+    end
+    usbd_tb.axi.r_latency_min = 6;
+    usbd_tb.axi.r_latency_max = 12;
+    drain(20000.0, "TRB reads beside reconfigurations");
+
     // A failing write completes its OUT TRB with status 2. A failing read
     // halts the IN context with EP_ERROR, and the transfer that firmware
     // posts again after clearing the halt is read from sequence 0.
@@ -1294,6 +1322,7 @@ module usbd_tb_tests
   localparam int DO_TRAFFIC_EVERYWHERE = 20;
   localparam int DO_CONFIGURE_FOUR = 21;
   localparam int DO_CORE_PULSE = 22;
+  localparam int DO_FETCH_BESIDE_CONFIG = 23;
 
   int request_kind = 0;
   int request_value [6] = '{default: 0};
@@ -1347,6 +1376,7 @@ module usbd_tb_tests
         DO_TRAFFIC_EVERYWHERE: do_traffic_everywhere(request_text);
         DO_CONFIGURE_FOUR: do_configure_four();
         DO_CORE_PULSE: do_core_pulse(request_time[0], request_value[0][0], request_value[1][0], held_address);
+        DO_FETCH_BESIDE_CONFIG: do_fetch_beside_config(request_value[0], request_value[1], request_value[2]);
         default: fail($sformatf("bench: no helper %0d", request_kind));
       endcase
       requests_done++;
@@ -1444,6 +1474,9 @@ module usbd_tb_tests
     call(DO_CORE_PULSE, cut_packet, hold_tx, 0, 0, 0, 0, width);
   endtask
 
+  task automatic fetch_beside_config(int out_ctx, int in_ctx, int delay);
+    call(DO_FETCH_BESIDE_CONFIG, out_ctx, in_ctx, delay);
+  endtask
 
   task automatic run_test(string name);
     case (name)
