@@ -47,6 +47,9 @@ module usbd_tb_host
   // packets from the device by direction and endpoint
   packet_t inbox [2][16][$];
 
+  // endpoints of the IN ERDYs in the order the host took them
+  int in_erdy_order[$];
+
   // OUT endpoints
   out_item_t out_queue [16][$];
   bit [4:0] out_base_seq [16] = '{default: 0};
@@ -577,6 +580,7 @@ module usbd_tb_host
       end
       SUB_ERDY: begin
         in_erdys[ep]++;
+        in_erdy_order.push_back(ep);
         in_waiting_erdy[ep] = 0;
       end
       SUB_STALL: begin

@@ -391,6 +391,11 @@ module usbd_tb_tests
     census_check("end of run");
   endtask
 
+  // the context after ctx among 4, 6 and 7, in turn
+  function automatic int next_of_three(int ctx);
+    return ctx == 4 ? 6 : ctx == 6 ? 7 : 4;
+  endfunction
+
   // staged burst for the throughput figure, then traffic on every endpoint
   task automatic test_workload();
     bit [63:0] out_base = '0;
@@ -476,6 +481,52 @@ module usbd_tb_tests
       usbd_tb.host.in_read(8, 4, 1);
       drain(80000.0, "sustained traffic");
     end
+
+    // ERDYs owed by three IN endpoints wait together behind a full queue
+    // toward the link and are then sent one at a time, each to the next
+    // context in turn. The held link collects three NRDYs and the ACKs of
+    // short OUT packets. A prefetch on context 8 then moves the turn past the
+    // three contexts.
+    configure(4, 4, 1'b1, EP_BULK, 1);
+    configure(6, 6, 1'b1, EP_BULK, 1);
+    configure(7, 7, 1'b1, EP_BULK, 1);
+    configure(8, 8, 1'b1, EP_BULK, 1);
+    post_out(1, 12, 1024);
+    post_out(3, 8, 1024);
+    post_out(5, 6, 1024);
+    post_out(9, 12, 1024);
+    send_out(1, 2, 64);
+    send_out(3, 2, 64);
+    send_out(5, 2, 64);
+    send_out(9, 2, 64);
+    drain(10000.0, "OUT packets before the turns");
+    usbd_tb.link.tx_hold = 1'b1;
+    usbd_tb.host.in_read(4, 1, 1);
+    usbd_tb.host.in_read(6, 1, 1);
+    usbd_tb.host.in_read(7, 1, 1);
+    send_out(1, 8, 64);
+    send_out(3, 4, 64);
+    send_out(5, 2, 64);
+    send_out(9, 8, 64);
+    wait_ns(1000.0);
+    post_in(4, 1, 64);
+    post_in(6, 1, 64);
+    post_in(7, 1, 64);
+    wait_ns(500.0);
+    post_in(8, 1, 64);
+    wait_ns(500.0);
+    usbd_tb.host.in_erdy_order.delete();
+    usbd_tb.link.tx_hold = 1'b0;
+    drain(20000.0, "ERDYs in turn");
+    if (usbd_tb.host.in_erdy_order.size() != 3) begin
+      fail($sformatf("%0d ERDYs for the three IN endpoints, expected 3", usbd_tb.host.in_erdy_order.size()));
+    end else if (usbd_tb.host.in_erdy_order[1] != next_of_three(usbd_tb.host.in_erdy_order[0]) ||
+                 usbd_tb.host.in_erdy_order[2] != next_of_three(usbd_tb.host.in_erdy_order[1])) begin
+      fail($sformatf("ERDYs sent to endpoints %0d, %0d and %0d, not in turn", usbd_tb.host.in_erdy_order[0],
+                     usbd_tb.host.in_erdy_order[1], usbd_tb.host.in_erdy_order[2]));
+    end
+    usbd_tb.host.in_read(8, 1, 1);
+    drain(10000.0, "prefetched packet of context 8");
     census_check("end of run");
   endtask
 
