@@ -8,7 +8,7 @@ RTL_FILES ?= rtl/usbd_pkg.sv $(filter-out rtl/usbd_pkg.sv,$(sort $(wildcard rtl/
 SIM_MODELS ?= sim/fakeram_256x64.v sim/fakeram_256x128.v tb/usbd_tb_cells.v
 TB_FILES = tb/usbd_tb_pkg.sv tb/usbd_tb_model.sv tb/usbd_tb_link.sv tb/usbd_tb_host.sv tb/usbd_tb_axi.sv \
   tb/usbd_tb_fw.sv tb/usbd_tb_ports.sv tb/usbd_tb_tests.sv tb/usbd_tb.sv
-TESTS ?= basic workload retries slots reuse gating reset_link reset_fabric reset_core commands protocol
+TESTS ?= basic workload retries slots reuse gating reset_link reset_fabric reset_core commands protocol park
 PERIOD_NS ?= 0.888
 PLUSARGS ?=
 

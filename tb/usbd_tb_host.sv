@@ -50,6 +50,10 @@ module usbd_tb_host
   // endpoints of the IN ERDYs in the order the host took them
   int in_erdy_order[$];
 
+  // data packets of endpoints that a test checks on its own
+  bit in_capture [16] = '{default: 0};
+  packet_t captured[$];
+
   // OUT endpoints
   out_item_t out_queue [16][$];
   bit [4:0] out_base_seq [16] = '{default: 0};
@@ -191,6 +195,8 @@ module usbd_tb_host
         fail($sformatf("device sent %s with %0d payload bytes", describe(p), p.data.size()));
       end else if (p.ptype == TYPE_TP && p.subtype == SUB_STATUS) begin
         fail("device sent a STATUS transaction packet");
+      end else if (p.ptype == TYPE_DP && in_capture[p.ep]) begin
+        captured.push_back(p);
       end else begin
         inbox[p.dir][p.ep].push_back(p);
       end

@@ -1348,6 +1348,98 @@ module usbd_tb_tests
     census_check("end of run");
   endtask
 
+  // A disabled IN endpoint's packets stay in the lane while the link layer
+  // holds link_tx_ready low for 12,000 core cycles, well past any fixed
+  // park time of their slots. Meanwhile prefetches on two unread IN
+  // endpoints and short OUT packets take every free slot in turn. Each word
+  // sent after the stall must still belong to its own packet.
+  task automatic test_park();
+    bit [63:0] address = '0;
+    bit [63:0] filler = '0;
+    realtime start = 0.0;
+    int checked = 0;
+    bring_up();
+    census_baseline();
+    configure(1, 1, 1'b0, EP_BULK, 8);
+    configure(2, 2, 1'b1, EP_BULK, 4);
+    configure(3, 3, 1'b0, EP_BULK, 8);
+    configure(4, 4, 1'b1, EP_BULK, 4);
+    configure(6, 6, 1'b1, EP_BULK, 4);
+    post_out(1, 24, 1024);
+    post_out(3, 24, 1024);
+    send_out(1, 2, 64);
+    send_out(3, 2, 64);
+    drain(10000.0, "OUT endpoints before the stall");
+    for (int k = 0; k < 4; k++) begin
+      give_in(4, 1024, 1'b1, 16, filler);
+      give_in(6, 1024, 1'b1, 16, filler);
+    end
+
+    // four packets of endpoint 2 reach the lane, and the first is on the port
+    give_in(2, 4 * 1024, 1'b1, 16, address);
+    usbd_tb.fw.doorbell(2);
+    wait_ns(1500.0);
+    usbd_tb.host.in_capture[2] = 1'b1;
+    usbd_tb.host.captured.delete();
+    usbd_tb.host.in_read(2, 4, 4);
+    start = $realtime;
+    while (!(usbd_tb.link.collecting_active && usbd_tb.link.collect_words > 4) && $realtime - start < 10000.0) begin
+      @(posedge usbd_tb.link_clk);
+    end
+    if (!usbd_tb.link.collecting_active) begin
+      fail("no IN packet of endpoint 2 on link_tx to hold");
+    end
+    usbd_tb.link.tx_hold = 1'b1;
+    start = $realtime;
+    usbd_tb.link.stall_limit = 20000.0;
+    usbd_tb.host.response_timeout = 20000.0;
+    usbd_tb.host.in_cancel(2);
+    usbd_tb.fw.simple_command(OP_EP_DISABLE, 2);
+
+    // other traffic once a fixed park time would have run out
+    wait_ns(8000.0);
+    usbd_tb.fw.doorbell(4);
+    usbd_tb.fw.doorbell(6);
+    wait_ns(400.0);
+    send_out(1, 8, 256);
+    send_out(3, 8, 256);
+    wait_ns(12000 * usbd_tb.core_period - ($realtime - start));
+    usbd_tb.link.tx_hold = 1'b0;
+    wait_ns(3000.0);
+
+    // the packets of the disabled endpoint, each against its own buffer
+    foreach (usbd_tb.host.captured[i]) begin
+      packet_t p;
+      bytes_t want;
+      p = usbd_tb.host.captured[i];
+      if (p.ep != 2 || p.length > 1024) begin
+        fail($sformatf("captured %s", describe(p)));
+        continue;
+      end
+      want = read_bytes(address + 64'(p.seq) * 1024, p.length);
+      foreach (want[b]) begin
+        if (p.data[b] != want[b]) begin
+          fail($sformatf("%s sent after the stall: byte %0d is %h, expected %h", describe(p), b, p.data[b],
+                         want[b]));
+          break;
+        end
+      end
+      checked++;
+    end
+    note($sformatf("%0d packets of the disabled endpoint checked after the stall", checked));
+    if (checked == 0) begin
+      fail("the packet held on link_tx never ended after the stall");
+    end
+    usbd_tb.host.in_capture[2] = 1'b0;
+    usbd_tb.link.stall_limit = 3000.0;
+    usbd_tb.host.response_timeout = 5000.0;
+    restart_context(2, 2, 1'b1, EP_BULK, 4);
+    usbd_tb.host.in_read(4, 4, 4);
+    usbd_tb.host.in_read(6, 4, 4);
+    drain(30000.0, "after the stall");
+    census_check("end of run");
+  endtask
+
   // Helpers run one at a time in the service loop below, and the tests reach
   // them through small calls. Inlined at every call site, the helpers made the
   // compiled bench too large to build in reasonable time.
@@ -1542,6 +1634,7 @@ module usbd_tb_tests
       "reset_core": test_reset_core();
       "commands": test_commands();
       "protocol": test_protocol();
+      "park": test_park();
       default: fail($sformatf("no test named %s", name));
     endcase
     drain(20000.0, "end of run");
