@@ -1251,6 +1251,47 @@ module usbd_tb_tests
     usbd_tb.axi.r_latency_max = 12;
     drain(20000.0, "TRB reads beside reconfigurations");
 
+    // A failed TRB read stops its ring's reads. The EP_ERROR that reports it
+    // makes firmware ring the doorbell, and only that retries the read. The
+    // error covers the first read alone, so the retry finds the TRB.
+    configure(3, 3, 1'b0, EP_BULK, 4);
+    begin
+      bit [63:0] line = '0;
+      int reads = 0;
+      int recovered = 0;
+      realtime start = 0.0;
+      line = usbd_tb.fw.ring_base(3) + 64'(usbd_tb.fw.ring_enq[3]) * 16;
+      usbd_tb.axi.error_low.push_back(line);
+      usbd_tb.axi.error_high.push_back(line + 16);
+      usbd_tb_model::expect_event(1, 3, event_value(EV_EP_ERROR, 4'd3, ST_DMA_ERROR, 16'(usbd_tb.fw.ring_enq[3]),
+                                                    24'h0, 64'h0), 128'hffff_ffff, "EP_ERROR for a failed TRB read");
+      recovered = usbd_tb.fw.recoveries;
+      post_out(3, 1, 1024);
+      start = $realtime;
+      while (reads < 2 && $realtime - start < 10000.0) begin
+        @(posedge usbd_tb.fabric_clk);
+        if (reads == 1 && usbd_tb.axi.error_low.size() > 0) begin
+          void'(usbd_tb.axi.error_low.pop_back());
+          void'(usbd_tb.axi.error_high.pop_back());
+        end
+        if (usbd_tb.axi_arvalid && usbd_tb.axi_arready && usbd_tb.axi_araddr == line) begin
+          reads++;
+          if (reads == 2 && !usbd_tb.fw.recovering && usbd_tb.fw.recoveries == recovered) begin
+            fail($sformatf("TRB read at %h retried before firmware rang the doorbell", line));
+          end
+        end
+      end
+      if (reads < 2) begin
+        fail($sformatf("%0d reads of the TRB at %h, expected the failed one and one retry", reads, line));
+      end
+      while (usbd_tb.fw.recoveries == recovered && $realtime - start < 10000.0) begin
+        @(posedge usbd_tb.fabric_clk);
+      end
+    end
+    send_out(3, 1, 1024);
+    usbd_tb.host.wait_out(3, 10000.0, "OUT packet after a failed TRB read");
+    drain(20000.0, "after a failed TRB read");
+
     // A failing write completes its OUT TRB with status 2. A failing read
     // halts the IN context with EP_ERROR, and the transfer that firmware
     // posts again after clearing the halt is read from sequence 0.
