@@ -282,6 +282,7 @@ module usbd
   tx_cmd_t tx_cmd;
   logic reissue_hdr_written;
   logic retry_lane_idle;
+  logic [NUM_SLOTS-1:0] tx_held_slots;
 
   usbd_link_tx u_link_tx (
     .link_clk            (link_clk_root),
@@ -310,7 +311,8 @@ module usbd
     .buf_rd_rvalid       (txr_rvalid),
     .buf_rd_rdata        (txr_rdata),
     .reissue_hdr_written (reissue_hdr_written),
-    .retry_lane_idle     (retry_lane_idle)
+    .retry_lane_idle     (retry_lane_idle),
+    .held_slots          (tx_held_slots)
   );
 
   // slot free list
@@ -373,6 +375,7 @@ module usbd
     .tx_cmd_valid     (tx_cmd_valid),
     .tx_cmd_ready     (tx_cmd_ready),
     .tx_cmd           (tx_cmd),
+    .tx_held_slots    (tx_held_slots),
     .alloc_valid      (alloc_valid),
     .alloc_ready      (alloc_ready),
     .alloc_slot       (alloc_slot),

@@ -31,7 +31,8 @@ module usbd_link_tx
   input  logic [63:0]            buf_rd_rdata,
 
   output logic                   reissue_hdr_written,
-  output logic                   retry_lane_idle
+  output logic                   retry_lane_idle,
+  output logic [NUM_SLOTS-1:0]   held_slots
 );
 
   // entry: last, byte count less one, data
@@ -163,6 +164,7 @@ module usbd_link_tx
   logic [LANES-1:0] reads_in_flight;
   logic [LANES-1:0] lane_nonempty;
   logic [LANES-1:0] start_allow;
+  logic [NUM_SLOTS-1:0] lane_held [LANES];
 
   // order of the packets over both lanes: the lane of each header word 0, in
   // the order written, so the link side sends packets in that order. One
@@ -240,7 +242,8 @@ module usbd_link_tx
       .waiting               (lane_waiting[l]),
       .idle                  (lane_idle[l]),
       .busy                  (lane_busy[l]),
-      .reads_in_flight       (reads_in_flight[l])
+      .reads_in_flight       (reads_in_flight[l]),
+      .held_slots            (lane_held[l])
     );
 
     // the halves reset only on their flushes, which the reset controller
@@ -305,6 +308,19 @@ module usbd_link_tx
 
   assign reissue_hdr_written = header_written[RETRY];
   assign retry_lane_idle = lane_idle[RETRY];
+
+  // slots still to be read, for the release of parked slots in u_txn. Taken
+  // from registers only, so the transaction region samples a level that holds
+  // while this region's clock is off.
+  always_comb begin
+    held_slots = lane_held[MAIN] | lane_held[RETRY];
+    if (req_valid) begin
+      held_slots = held_slots | (NUM_SLOTS'(1) << req.slot);
+    end
+    if (next_valid) begin
+      held_slots = held_slots | (NUM_SLOTS'(1) << req_next.slot);
+    end
+  end
 
   // regions needed next cycle
   always_comb begin

@@ -4,37 +4,38 @@ module usbd_link_tx_lane
   parameter int QUEUE_DEPTH = 8,
   parameter int ENTRY_W = 68
 ) (
-  input  logic               clk,
-  input  logic               clear,
+  input  logic                 clk,
+  input  logic                 clear,
 
-  input  logic               push,
-  input  tx_cmd_t            push_cmd,
-  output logic               room,
-  input  logic               cancel,
-  input  logic [3:0]         cancel_ep,
+  input  logic                 push,
+  input  tx_cmd_t              push_cmd,
+  output logic                 room,
+  input  logic                 cancel,
+  input  logic [3:0]           cancel_ep,
 
-  output logic               read_want,
-  output logic [SLOT_W-1:0]  read_slot,
-  output logic [WORD_W-1:0]  read_word,
-  output logic               read_last,
-  output logic [2:0]         read_bytes_less_one,
-  input  logic               read_load,
-  input  logic               request_held,
-  input  logic               read_accept,
-  input  logic               accept_last,
-  input  logic [2:0]         accept_bytes_less_one,
-  input  logic [63:0]        read_data,
+  output logic                 read_want,
+  output logic [SLOT_W-1:0]    read_slot,
+  output logic [WORD_W-1:0]    read_word,
+  output logic                 read_last,
+  output logic [2:0]           read_bytes_less_one,
+  input  logic                 read_load,
+  input  logic                 request_held,
+  input  logic                 read_accept,
+  input  logic                 accept_last,
+  input  logic [2:0]           accept_bytes_less_one,
+  input  logic [63:0]          read_data,
 
-  output logic               fifo_valid,
-  output logic [ENTRY_W-1:0] fifo_data,
-  input  logic [4:0]         popped_gray,
-  input  logic               start_allow,
+  output logic                 fifo_valid,
+  output logic [ENTRY_W-1:0]   fifo_data,
+  input  logic [4:0]           popped_gray,
+  input  logic                 start_allow,
 
-  output logic               header_written,
-  output logic               waiting,
-  output logic               idle,
-  output logic               busy,
-  output logic               reads_in_flight
+  output logic                 header_written,
+  output logic                 waiting,
+  output logic                 idle,
+  output logic                 busy,
+  output logic                 reads_in_flight,
+  output logic [NUM_SLOTS-1:0] held_slots
 );
 
   localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
@@ -273,6 +274,31 @@ module usbd_link_tx_lane
     any_stage = 1'b0;
     for (int st = 0; st < STAGES; st++) begin
       any_stage = any_stage | stage[st].valid;
+    end
+  end
+
+  // slots that the lane may still read: its queued data packets, and the
+  // packet started last while its reads return. Every read in flight belongs
+  // to that packet, because a packet starts only with the pipeline empty.
+  logic [SLOT_W-1:0] reading_slot;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      reading_slot <= '0;
+    end else if (start) begin
+      reading_slot <= head.slot;
+    end
+  end
+
+  always_comb begin
+    held_slots = '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (COUNT_W'(e) < count && entries[e].hdr.ptype == PT_DP) begin
+        held_slots = held_slots | (NUM_SLOTS'(1) << entries[e].slot);
+      end
+    end
+    if (any_stage) begin
+      held_slots = held_slots | (NUM_SLOTS'(1) << reading_slot);
     end
   end
 

@@ -1,8 +1,7 @@
 module usbd_txn
   import usbd_pkg::*;
 #(
-  parameter int NUM_CONTEXTS = NUM_EP,
-  parameter int PARK_CYCLES = 8192
+  parameter int NUM_CONTEXTS = NUM_EP
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -23,6 +22,7 @@ module usbd_txn
   output logic                    tx_cmd_valid,
   input  logic                    tx_cmd_ready,
   output tx_cmd_t                 tx_cmd,
+  input  logic [NUM_SLOTS-1:0]    tx_held_slots,
 
   output logic                    alloc_valid,
   input  logic                    alloc_ready,
@@ -332,6 +332,7 @@ module usbd_txn
   logic alloc_pending;
   logic free_pending;
   logic slots_busy;
+  logic queue_drained;
 
   // decide stage registers
   logic s2_valid;
@@ -1194,9 +1195,7 @@ module usbd_txn
   assign take_now = take & s2_valid;
   assign release_all = release_mask | link_reset_release;
 
-  usbd_txn_slots #(
-    .PARK_CYCLES (PARK_CYCLES)
-  ) u_slots (
+  usbd_txn_slots u_slots (
     .clk           (clk),
     .rst           (rst),
     .link_reset    (link_reset),
@@ -1211,6 +1210,9 @@ module usbd_txn
     .take_class    (take_class),
     .release_mask  (release_all),
     .park_mask     (park_mask),
+    .lane_held     (tx_held_slots),
+    .park_last     (park_last),
+    .queue_drained (queue_drained),
     .stock_valid   (stock_valid),
     .stock_slot    (stock_slot),
     .may_take      (may_take),
@@ -1351,6 +1353,58 @@ module usbd_txn
 
   assign tx_cmd_valid = tx_out_valid;
   assign tx_cmd = tx_out;
+
+  // Commands that were in the transmit queues when slots were last parked, by
+  // lane. One of them may still name a parked slot, so no parked slot returns
+  // until all of them have been passed to u_link_tx or dropped. The count is
+  // taken in the cycle after the park: a command that left the queues in the
+  // park cycle is by then in a lane, where u_link_tx reports its slot. Each
+  // lane's queue is in order (output register, queue, stage register), and an
+  // entry that leaves at position p was counted if p is below the count.
+  logic park_last;
+  logic [2:0] ahead_main;
+  logic [1:0] ahead_retry;
+  logic [2:0] queued_main;
+  logic [1:0] queued_retry;
+  logic [2:0] base_main;
+  logic [1:0] base_retry;
+  logic out_main;
+  logic out_retry;
+  logic left_sent;
+  logic left_skipped;
+  logic left_cancelled;
+  logic left_retry;
+
+  assign out_main = tx_out_valid & ~tx_out.reissue;
+  assign out_retry = tx_out_valid & tx_out.reissue;
+  assign queued_main = 3'(out_main) + 3'(main_count) + 3'(stage_valid);
+  assign queued_retry = 2'(out_retry) + retry_count;
+  assign base_main = park_last ? queued_main : ahead_main;
+  assign base_retry = park_last ? queued_retry : ahead_retry;
+  assign left_sent = tx_done & out_main & (base_main != '0);
+  assign left_skipped = skip_main & (base_main > 3'(out_main));
+  assign left_cancelled = stage_valid & stage_cancel & (base_main == queued_main);
+  assign left_retry = tx_done & out_retry & (base_retry != '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      park_last <= 1'b0;
+    end else begin
+      park_last <= park_mask != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || link_reset) begin
+      ahead_main <= '0;
+      ahead_retry <= '0;
+    end else begin
+      ahead_main <= base_main - 3'(left_sent) - 3'(left_skipped) - 3'(left_cancelled);
+      ahead_retry <= base_retry - 2'(left_retry);
+    end
+  end
+
+  assign queue_drained = (base_main == '0) & (base_retry == '0);
 
   // receive grant
   always_ff @(posedge clk) begin
@@ -1600,6 +1654,9 @@ module usbd_txn
   end
 
   // checks
+  ahead_in_queues: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (link_reset !== 1'b0))
+    (ahead_main <= queued_main) && (ahead_retry <= queued_retry));
+
   done_after_grant: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (link_reset !== 1'b0))
     take_done |-> pend_valid);
 

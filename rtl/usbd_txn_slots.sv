@@ -1,8 +1,6 @@
 module usbd_txn_slots
   import usbd_pkg::*;
-#(
-  parameter int PARK_CYCLES = 8192
-) (
+(
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   link_reset,
@@ -19,6 +17,9 @@ module usbd_txn_slots
   input  logic [2:0]             take_class,
   input  logic [NUM_SLOTS-1:0]   release_mask,
   input  logic [NUM_SLOTS-1:0]   park_mask,
+  input  logic                   park_last,
+  input  logic [NUM_SLOTS-1:0]   lane_held,
+  input  logic                   queue_drained,
 
   output logic                   stock_valid,
   output logic [SLOT_W-1:0]      stock_slot,
@@ -32,7 +33,6 @@ module usbd_txn_slots
   // classes: 0 OUT control, 1 OUT with a TRB, 2 OUT without a TRB,
   // 3 IN control, 4 IN being read, 5 IN ahead of a request
   localparam int NUM_CLASSES = 6;
-  localparam int PARK_W = $clog2(PARK_CYCLES);
 
   // stock of free slots taken ahead from the free list
   logic [SLOT_W-1:0] stock [2];
@@ -64,14 +64,26 @@ module usbd_txn_slots
   // returns: slots to free now, and slots parked until the link is done with them
   logic [NUM_SLOTS-1:0] pending;
   logic [NUM_SLOTS-1:0] parked;
-  logic [PARK_W-1:0] park_timer;
-  logic park_expired;
+  logic [NUM_SLOTS-1:0] held;
+  logic [NUM_SLOTS-1:0] unparked;
   logic free_done;
   logic free_load;
   logic [SLOT_W-1:0] pick;
   logic pick_valid;
 
-  assign park_expired = (parked != '0) & ((park_timer == '0) | link_reset);
+  // A parked slot returns once neither the transmit queues in front of the
+  // lanes nor the lanes hold a packet that reads it. The view is registered
+  // and so one cycle old, which is safe because a parked slot is never named
+  // by a new command. Slots parked in the cycle of the view wait for the next.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held <= '1;
+    end else begin
+      held <= lane_held | {NUM_SLOTS{~queue_drained}};
+    end
+  end
+
+  assign unparked = link_reset ? parked : parked & ~held & {NUM_SLOTS{~park_last}};
   assign free_done = free_valid & free_ready & region_en[REG_TXN] & region_en[REG_BUF];
   assign free_load = (~free_valid | free_done) & pick_valid;
 
@@ -90,23 +102,11 @@ module usbd_txn_slots
     if (rst) begin
       pending <= '0;
       parked <= '0;
-      park_timer <= '0;
       free_valid <= 1'b0;
       free_slot <= '0;
     end else begin
-      pending <= (pending & ~(free_load ? NUM_SLOTS'(1) << pick : '0)) | release_mask
-               | (park_expired ? parked : '0);
-      if (park_mask != '0) begin
-        parked <= (park_expired ? '0 : parked) | park_mask;
-        park_timer <= PARK_W'(PARK_CYCLES - 1);
-      end else begin
-        if (park_expired) begin
-          parked <= '0;
-        end
-        if (park_timer != '0) begin
-          park_timer <= park_timer - 1'b1;
-        end
-      end
+      pending <= (pending & ~(free_load ? NUM_SLOTS'(1) << pick : '0)) | release_mask | unparked;
+      parked <= (parked & ~unparked) | park_mask;
       if (free_load) begin
         free_valid <= 1'b1;
         free_slot <= pick;
@@ -230,6 +230,12 @@ module usbd_txn_slots
   no_double_return: assert property (@(posedge clk)
     disable iff ((rst !== 1'b0) || $isunknown({release_mask, park_mask, pending, parked}))
     ((release_mask | park_mask) & (pending | parked)) == '0);
+
+  // lane_held is sampled one cycle late, which is safe only while a parked
+  // slot never returns to a lane
+  unparked_unread: assert property (@(posedge clk)
+    disable iff ((rst !== 1'b0) || (link_reset !== 1'b0) || $isunknown({parked, lane_held}))
+    (unparked & lane_held) == '0);
 
   return_once: assert property (@(posedge clk)
     disable iff ((rst !== 1'b0) || $isunknown({release_mask, park_mask}))
