@@ -682,17 +682,69 @@ A slot returns to the free list when:
 - the DMA read of its IN packet fails or is cut off, or completes for a
   context that was flushed meanwhile (an orphan slot)
 - its context is flushed (SETUP, EP_CONFIG, EP_DISABLE, EP_HALT, EP_CLEAR_HALT
-  or a failed prefetch), at once or after the parking time below
+  or a failed prefetch), at once or once the transmit path lets it go (below)
 - a link reset ends the work it belongs to
 
 A flush frees at once the slots of ready packets that were never passed to
 the link. It parks the slots of packets that were sent, or passed to the link
-before a retry went back, because a lane may still read them. It marks slots
-whose DMA read is in flight as orphans. Parked slots return to the free list
-8,192 core cycles after the last park, or at a link reset, whichever comes
-first. Whatever traffic, commands and resets came before, all sixteen slots
-are on the free list once no packet is held for any endpoint, no transfer is
-in flight and the parking time has passed.
+before a retry went back, because a command for them may still wait in a
+transmit queue and a lane may still read them. It marks slots whose DMA read
+is in flight as orphans. Whatever traffic, commands and resets came before,
+all sixteen slots are on the free list once no packet is held for any
+endpoint, no transfer is in flight and both lanes are empty.
+
+Parked slots
+------------
+
+A parked slot returns to the free list once no command that names it is left
+in u_txn's transmit queues and no lane of u_link_tx holds its packet. The link
+may hold link_tx_ready low for any length of time, and a lane then keeps its packet and
+the reads still to come, so the release waits as long as the link does.
+
+u_link_tx reports the slots that its lanes hold on held_slots. A slot's bit is
+high while a data packet for it waits in either command queue, including the
+packet in progress, while one of its reads waits in the two request registers,
+and while reads return through the lane that started the packet. Because a
+lane starts a packet only when its read pipeline is empty, the reads in that
+pipeline all belong to the packet started last, whose slot the lane keeps in a
+register. The packet drops out of the queue when its last read is requested,
+and out of held_slots when that read has returned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 10 58
+
+   * - signal
+     - direction
+     - width
+     - meaning
+   * - held_slots
+     - u_link_tx to u_txn
+     - 16
+     - slots that a lane may still read, one bit per slot, from registers of
+       the link region only (tx_held_slots at the top)
+
+Because held_slots is a level, no change is lost while either region's clock
+is off, and u_txn samples it only in cycles in which its own clock runs.
+
+u_txn does not look up which of its queued commands name a parked slot.
+Instead, in the cycle after a park it counts, for each lane, the commands in its transmit
+queues: the tx_cmd output register, the main or retry queue, and for the main
+lane the stage register in front of the queue. Each lane's queue is in order,
+so the counted commands are the oldest, and a count falls by one when a
+counted command is taken by u_link_tx, skipped at the head of the main queue
+after a reissue cancelled it, or dropped from the stage register for the same
+reason. A command taken in the park cycle itself is by then in a lane and in
+held_slots. A later park counts the queues again, which can only delay the
+slots parked before it.
+
+Each cycle u_txn registers held_slots, with every bit forced high while either
+count is above zero. A parked slot returns when its bit in that register is
+low and no park happened in the cycle before. The view is one cycle old, which
+is safe because a flushed context never names its old slots again, so a
+parked slot that has left the transmit path cannot come back to it. A link
+reset returns every parked slot at once, because it clears u_txn's transmit
+queues and both lanes.
 
 Transaction engine
 ==================
@@ -1598,8 +1650,8 @@ noted:
    holding one. The liveness run shows that this cannot loop forever.
 9. SETUP is never refused, because of the context 0 reserve.
 10. A disable frees slots once the lanes hold no packet read from them, and
-    packets already in a lane are sent. The RTL parks such slots for a fixed
-    8,192 core cycles.
+    packets already in a lane are sent. The RTL parks such slots until the
+    transmit path reports them free (section Parked slots).
 11. The write stage feeds the read stage (the event two behind) and the decide
     stage (the event one behind).
 
