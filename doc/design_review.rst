@@ -207,9 +207,9 @@ benches, and ``make model``.
      - serious
      - Disable, halt, reconfiguration, SETUP and link reset flush the affected
        contexts. Slots never passed to the link are freed at once, slots the
-       link may still read are parked for 8,192 core cycles, and slots still
-       being read from memory are freed when the read returns. A link reset
-       frees the receive slot.
+       link may still read are parked until no lane or transmit queue names
+       them, and slots still being read from memory are freed when the read
+       returns. A link reset frees the receive slot.
      - The commands run disables and reconfigures endpoints holding packets
        and halts and clears endpoints, the slots run disables an endpoint
        with prefetched packets, and the reset_link run resets in mid-packet.

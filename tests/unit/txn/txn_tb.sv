@@ -4,7 +4,6 @@ module txn_tb;
   import usbd_pkg::*;
 
   parameter int CONTEXTS = 16;
-  parameter int PARK = 64;
 
   localparam int LINK = REG_LINK;
   localparam int BUF = REG_BUF;
@@ -78,8 +77,7 @@ module txn_tb;
   logic [15:0] drop_count;
 
   usbd_txn #(
-    .NUM_CONTEXTS (CONTEXTS),
-    .PARK_CYCLES  (PARK)
+    .NUM_CONTEXTS (CONTEXTS)
   ) dut (
     .clk            (clk_txn),
     .rst            (rst),
@@ -98,6 +96,7 @@ module txn_tb;
     .tx_cmd_valid   (tx_cmd_valid),
     .tx_cmd_ready   (tx_cmd_ready),
     .tx_cmd         (tx_cmd),
+    .tx_held_slots  ('0),
     .alloc_valid    (alloc_valid),
     .alloc_ready    (alloc_ready),
     .alloc_slot     (alloc_slot),
@@ -575,7 +574,7 @@ module txn_tb;
   task automatic expect_all_free(input string what);
     int waited;
     waited = 0;
-    while (waited < PARK + 200 && (free_list.size() + dut.u_slots.stock_count != NUM_SLOTS)) begin
+    while (waited < 200 && (free_list.size() + dut.u_slots.stock_count != NUM_SLOTS)) begin
       @(posedge clk);
       waited++;
     end
