@@ -107,7 +107,8 @@
       "+test=reset_fabric",
       "+test=reset_core",
       "+test=commands",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=park"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1680,12 +1680,16 @@ Testbench runs
        and counted drops, and a DEVADDR change in traffic
    * - workload
      - the staged burst that prints FIGURE packet_cycles, then sustained
-       traffic on nine endpoints for the power activity
+       traffic on nine endpoints for the power activity, then ERDYs owed by
+       three IN endpoints, held together behind a stalled link, which must go
+       out in round-robin turn
    * - retries
      - a retry ACK with the link idle and during a full-rate IN burst,
        retries alternating between two IN endpoints, OUT packets with
-       link_rx_error and with a truncated payload, and 13 corrupt copies of
-       an OUT packet followed by the good one
+       link_rx_error and with a truncated payload, 13 corrupt copies of
+       an OUT packet followed by the good one, and a retry while later
+       packets of its endpoint still wait in the transaction engine behind a
+       slow link
    * - slots
      - a large IN transfer that the host never reads beside a second unread
        endpoint, an OUT endpoint without a TRB held to six slots, a setup
@@ -1714,11 +1718,18 @@ Testbench runs
    * - commands
      - a full event ring held by firmware, malformed commands, halt and clear
        halt, disable and reconfiguration of endpoints holding packets, memory
-       error responses on OUT and IN, and a doorbell during a retry
+       error responses on OUT and IN, a doorbell during a retry, a failed
+       TRB read whose ring must wait for firmware's doorbell, and a
+       reconfiguration moved one fabric cycle at a time across a neighbour's
+       TRB read
    * - protocol
      - the protocol models' collisions: control, two IN endpoints and one OUT
        endpoint sharing slots, with IN retries, OUT payload errors, a disable
        and a slow fabric
+   * - park
+     - an IN packet held on link_tx for 12,000 core cycles while its endpoint
+       is disabled and other packets take every free slot, after which each
+       of its packets must match its own buffer
 
 Every run takes a slot census after its disturbances, which must hold as many
 IN and OUT packets at once as on the fresh device, so a slot that never came
@@ -1743,7 +1754,7 @@ testbench on the RTL and on the netlists, coverage and mutants, equivalence,
 clock-domain crossings, timing in both modes at the slow and fast corners with
 extracted parasitics and 5% OCV, port budgets, electrical rules, placement,
 routing, antennas, the power grid, static IR drop, DRC and LVS. CI runs
-``signoff run signoff/usbd.toml --only lock,design,bench``, the flow through
+``signoff run signoff/usbd.toml --only lock,design,bench,coverage,mutants``, the flow through
 global placement with an equivalence proof of its netlist, ``signoff run
 --early`` on the placed DEF, and a check of the placed design against the
 floorplan and scan targets. ``make signoff`` rebuilds the design from a clean
