@@ -64,6 +64,46 @@ and is an estimate.
      - 0
      - 13,152
      - 81,394
+   * - F2
+     - 4f100c8, flow 562f3cf
+     - routed
+     - +14.8
+     - 0
+     - +12.4
+     - not kept
+     - not kept
+     - 13,148
+     - 81,748
+   * - F3
+     - 284a12d, flow 562f3cf
+     - placed
+     - +36.8
+     - 0
+     - -3.9
+     - not run
+     - not run
+     - 12,896
+     - 78,973
+   * - F3
+     - 284a12d
+     - clock trees
+     - +31.6
+     - 0
+     - +10.1
+     - not run
+     - not run
+     - 13,105
+     - 81,024
+   * - F3
+     - 284a12d
+     - routed
+     - +21.6
+     - 0
+     - +10.6
+     - 8
+     - 0
+     - 13,249
+     - 82,685
 
 Records
 =======
@@ -72,3 +112,5 @@ Records
   block, and the choice of 12 endpoint contexts.
 - f1_first_signoff.rst: the first routed layout at the frozen flow settings and
   its whole sign-off run.
+- f2_f3_closure.rst: port buffers and slew repair (F2), the exact release of
+  parked slots and the new bench checks (F3), and their whole sign-off runs.
