@@ -83,7 +83,7 @@ define inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts route gds views eco equiv check early image ci signoff FORCE
+.PHONY: all synth floorplan place cts route gds views eco equiv check early image image-routed ci signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -193,6 +193,12 @@ image: $(RESULTS_DIR)/2_place.odb
 	  $(OPENROAD) scripts/layout_image.tcl > $(LOG_DIR)/image.log
 	klayout -zz -rd source=$(RESULTS_DIR)/2_place.png -rd target=doc/$(DESIGN_NAME)_placed.png \
 	  -rd width=600 -r scripts/shrink_image.py
+
+image-routed: $(RESULTS_DIR)/4_route.odb
+	DEF_FILE=$(RESULTS_DIR)/4_route.def IMAGE_FILE=$(RESULTS_DIR)/4_route.png IMAGE_WIDTH=2400 IMAGE_WIRES=1 \
+	  $(OPENROAD) scripts/layout_image.tcl > $(LOG_DIR)/image_routed.log
+	klayout -zz -rd source=$(RESULTS_DIR)/4_route.png -rd target=doc/$(DESIGN_NAME)_routed.png \
+	  -rd width=800 -r scripts/shrink_image.py
 
 # the whole sign-off on the routed layout
 signoff: $(RESULTS_DIR)/4_route.gds
