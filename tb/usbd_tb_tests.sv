@@ -1392,13 +1392,16 @@ module usbd_tb_tests
   // A disabled IN endpoint's packets stay in the lane while the link layer
   // holds link_tx_ready low for 12,000 core cycles, well past any fixed
   // park time of their slots. Meanwhile prefetches on two unread IN
-  // endpoints and short OUT packets take every free slot in turn. Each word
-  // sent after the stall must still belong to its own packet.
+  // endpoints and short OUT packets take every free slot in turn, and
+  // retries of a third endpoint's packet run through the retry lane. Each
+  // word sent after the stall must still belong to its own packet.
   task automatic test_park();
     bit [63:0] address = '0;
     bit [63:0] filler = '0;
     realtime start = 0.0;
     int checked = 0;
+    int received = 0;
+    bit [4:0] retry_seq = '0;
     bring_up();
     census_baseline();
     configure(1, 1, 1'b0, EP_BULK, 8);
@@ -1406,11 +1409,25 @@ module usbd_tb_tests
     configure(3, 3, 1'b0, EP_BULK, 8);
     configure(4, 4, 1'b1, EP_BULK, 4);
     configure(6, 6, 1'b1, EP_BULK, 4);
+    configure(5, 5, 1'b1, EP_BULK, 4);
     post_out(1, 24, 1024);
     post_out(3, 24, 1024);
     send_out(1, 2, 64);
     send_out(3, 2, 64);
+
+    // These five packets turn the free list so that slot 8 is one of the
+    // four slots parked in the stall. Without them the run never parks it.
+    send_out(1, 5, 64);
     drain(10000.0, "OUT endpoints before the stall");
+
+    // a short packet of endpoint 5, left unacknowledged for the retries
+    give_in(5, 16, 1'b1, 16, filler);
+    usbd_tb.fw.doorbell(5);
+    received = usbd_tb.host.in_received[5];
+    usbd_tb.host.in_withhold[5] = 1'b1;
+    usbd_tb.host.in_read(5, 1, 1);
+    wait_for("in_received", 5, received + 1, 5000.0, "packet of endpoint 5 to retry");
+    retry_seq = 5'(usbd_tb.host.in_seq[5] - 1);
     for (int k = 0; k < 4; k++) begin
       give_in(4, 1024, 1'b1, 16, filler);
       give_in(6, 1024, 1'b1, 16, filler);
@@ -1441,6 +1458,19 @@ module usbd_tb_tests
     wait_ns(8000.0);
     usbd_tb.fw.doorbell(4);
     usbd_tb.fw.doorbell(6);
+
+    // Four retries of that packet, each reissued through the empty retry
+    // lane as two reads in consecutive cycles. When the first read waits
+    // behind a prefetch write, the second waits in the second request
+    // register, and the parked slots must stay held meanwhile. The 40 ns
+    // spacing meets the writes at different bank phases. The host drops
+    // the copies.
+    wait_ns(100.0);
+    usbd_tb.host.in_ignore[5] = 1'b1;
+    repeat (4) begin
+      usbd_tb.host.send_tp(5, 1'b1, SUB_ACK, 1'b1, 5'd1, retry_seq);
+      wait_ns(40.0);
+    end
     wait_ns(400.0);
     send_out(1, 8, 256);
     send_out(3, 8, 256);
@@ -1475,6 +1505,7 @@ module usbd_tb_tests
     usbd_tb.link.stall_limit = 3000.0;
     usbd_tb.host.response_timeout = 5000.0;
     restart_context(2, 2, 1'b1, EP_BULK, 4);
+    restart_context(5, 5, 1'b1, EP_BULK, 4);
     usbd_tb.host.in_read(4, 4, 4);
     usbd_tb.host.in_read(6, 4, 4);
     drain(30000.0, "after the stall");
