@@ -1728,8 +1728,10 @@ Testbench runs
        and a slow fabric
    * - park
      - an IN packet held on link_tx for 12,000 core cycles while its endpoint
-       is disabled and other packets take every free slot, after which each
-       of its packets must match its own buffer
+       is disabled and other packets take every free slot, with reissues of a
+       third endpoint's packet read through the retry lane during the stall,
+       after which each packet of the disabled endpoint must match its own
+       buffer
 
 Every run takes a slot census after its disturbances, which must hold as many
 IN and OUT packets at once as on the fresh device, so a slot that never came
