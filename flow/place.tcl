@@ -60,8 +60,12 @@ foreach {region dx dy} {link -1 -1 buf 1 -1 txn -1 1 dma 1 1} {
 }
 
 # repair and legalize
+# test_mode is a constant under both modes' constraints, which hides its
+# slew from repair, so it is repaired with the case analysis lifted.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -skip_pin_swap
 set_placement_padding -global -left 1 -right 1
 detailed_placement

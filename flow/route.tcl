@@ -14,7 +14,9 @@ estimate_parasitics -global_routing
 # repair on routed wire estimates
 # Slews keep a tenth in hand, as extracted wires come out a little slower.
 global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

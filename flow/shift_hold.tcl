@@ -18,7 +18,9 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 1 [get_ports test_mode]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
