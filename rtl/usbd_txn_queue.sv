@@ -76,7 +76,14 @@ module usbd_txn_queue #(
 
   assign valid = count != '0;
   assign head = entries[read_ptr];
-  assign stored = entries;
+  // Copy the places one by one. A whole-array assignment makes the storage
+  // one flat vector in some readers, whose bit order is the reverse of the
+  // place index, so a 1-bit queue's registers no longer match by name.
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      stored[e] = entries[e];
+    end
+  end
   assign head_cancelled = cancelled[read_ptr];
 
   no_overflow: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (clear !== 1'b0))
