@@ -1,6 +1,5 @@
 DESIGN_JSON ?= design.json
 BUILD ?= build/usbd
-BUILD_CACHE ?= /var/cache/usbd-build
 
 export DESIGN_NAME := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -95,11 +94,10 @@ cts: $(RESULTS_DIR)/3_cts.odb
 route: $(RESULTS_DIR)/4_route.odb
 gds: $(RESULTS_DIR)/4_route.gds
 
-$(BUILD_CACHE):
-	mkdir -p $@
-
-build: | $(BUILD_CACHE)
-	ln -sfn $(BUILD_CACHE) build
+# A clean checkout builds in a plain build/, which a working copy may
+# replace with a link to a folder outside it.
+build:
+	mkdir -p build
 
 $(RESULTS_DIR)/synth.inputs: FORCE | build
 	$(call inputs,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk,$(SETTINGS) $(SYNTH_EFFORT))
