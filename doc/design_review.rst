@@ -213,8 +213,10 @@ benches, and ``make model``.
      - The commands run disables and reconfigures endpoints holding packets
        and halts and clears endpoints, the slots run disables an endpoint
        with prefetched packets, and the reset_link run resets in mid-packet.
-       Each is followed by a slot census. ``make model`` fails when a disable
-       frees at once (fault_disable_at_once).
+       Each is followed by a slot census. The park run holds link_tx for
+       12,000 core cycles across a disable and fails when a parked slot is
+       reused before its packet has gone out. ``make model`` fails when a
+       disable frees at once (fault_disable_at_once).
    * - C6
      - The transaction region is gated in the same cycle in which u_link_rx
        offers a transaction packet. u_txn's ready is still high from its last
