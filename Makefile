@@ -50,6 +50,8 @@ export PLACE_SITE = asap7sc7p5t
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export HOLD_BUF_CELL = BUFx2_ASAP7_75t_R
 export CORE_UTILIZATION = 52
+# outline fixed at RTL freeze (commit 7717eb4): a die of 252.72 x 168.48 um
+export DIE_HEIGHT = 168.48
 export PLACE_DENSITY = 0.60
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
@@ -70,7 +72,7 @@ include tools/tools.mk
 
 FLOW_TCL = flow/setup.tcl flow/scan.tcl
 SETTINGS = $(DESIGN_NAME) $(NUM_CORES) $(LIB_FILES) $(FAST_LIB_FILES) $(SC_LEF) $(ADDITIONAL_LEFS) $(PLACE_SITE) \
-  $(DONT_USE_CELLS) $(TAP_CELL_NAME) $(HOLD_BUF_CELL) $(CORE_UTILIZATION) $(PLACE_DENSITY) \
+  $(DONT_USE_CELLS) $(TAP_CELL_NAME) $(HOLD_BUF_CELL) $(CORE_UTILIZATION) $(DIE_HEIGHT) $(PLACE_DENSITY) \
   $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
   $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_DELAY_CELL)
 
@@ -92,7 +94,8 @@ floorplan: $(RESULTS_DIR)/1_floorplan.odb
 place: $(RESULTS_DIR)/2_place.odb
 cts: $(RESULTS_DIR)/3_cts.odb
 route: $(RESULTS_DIR)/4_route.odb
-gds: $(RESULTS_DIR)/4_route.gds
+eco: $(RESULTS_DIR)/5_eco.odb
+gds: $(RESULTS_DIR)/5_eco.gds
 
 # A clean checkout builds in a plain build/, which a working copy may
 # replace with a link to a folder outside it.
@@ -130,29 +133,32 @@ $(RESULTS_DIR)/route.inputs: $(RESULTS_DIR)/3_cts.odb FORCE
 $(RESULTS_DIR)/4_route.odb: $(RESULTS_DIR)/route.inputs
 	$(call run_pnr,flow/route.tcl,route)
 
-$(RESULTS_DIR)/4_route.gds: $(RESULTS_DIR)/4_route.odb scripts/stream_gds.py
-	klayout -zz -rd design=$(RESULTS_DIR)/4_route.def -rd gds=$@ \
+# an ECO round on the routed database, for hold in shift mode
+$(RESULTS_DIR)/eco.inputs: $(RESULTS_DIR)/4_route.odb FORCE
+	$(call inputs,$< $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_TCL) flow/eco.tcl flow/eco_shift_hold.tcl flow/eco_report.tcl flow/report.tcl,$(SETTINGS) $(FILL_CELLS))
+
+$(RESULTS_DIR)/5_eco.odb: $(RESULTS_DIR)/eco.inputs
+	ECO_SCRIPT=flow/eco_shift_hold.tcl ECO_SDC=$(SHIFT_SDC_FILE) $(call run_pnr,flow/eco.tcl,eco)
+	$(call run_pnr,flow/eco_report.tcl,eco_report)
+
+$(RESULTS_DIR)/5_eco.gds: $(RESULTS_DIR)/5_eco.odb scripts/stream_gds.py
+	klayout -zz -rd design=$(RESULTS_DIR)/5_eco.def -rd gds=$@ \
 	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
 	  -rd cells="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -r scripts/stream_gds.py > $(LOG_DIR)/gds.log 2>&1
 
-# an ECO round on the routed database: make eco ECO=path/to/edits.tcl
-eco: $(RESULTS_DIR)/4_route.odb
-	test -f "$(ECO)"
-	ECO_SCRIPT=$(abspath $(ECO)) $(call run_pnr,flow/eco.tcl,eco)
-
 # hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC
 export VIEW_DIR = $(RESULTS_DIR)/views
 export VIEW_SDC = $(VIEW_DIR)/$(DESIGN_NAME)_func.sdc
-views: $(RESULTS_DIR)/4_route.gds
+views: $(RESULTS_DIR)/5_eco.gds
 	mkdir -p $(VIEW_DIR)
 	grep -v set_driving_cell $(SDC_FILE) > $(VIEW_SDC)
 	cp $(SHIFT_SDC_FILE) $(VIEW_DIR)/$(DESIGN_NAME)_shift.sdc
 	VIEW_CORNER=slow $(call run_pnr,flow/views.tcl,views_slow)
 	VIEW_CORNER=fast $(call run_pnr,flow/views.tcl,views_fast)
-	cp $(RESULTS_DIR)/4_route.gds $(VIEW_DIR)/$(DESIGN_NAME).gds
-	cp $(RESULTS_DIR)/4_route.v $(VIEW_DIR)/$(DESIGN_NAME).v
-	cp $(RESULTS_DIR)/4_route.spef $(VIEW_DIR)/$(DESIGN_NAME).spef
+	cp $(RESULTS_DIR)/5_eco.gds $(VIEW_DIR)/$(DESIGN_NAME).gds
+	cp $(RESULTS_DIR)/5_eco.v $(VIEW_DIR)/$(DESIGN_NAME).v
+	cp $(RESULTS_DIR)/5_eco.spef $(VIEW_DIR)/$(DESIGN_NAME).spef
 
 # proof that the placed netlist equals the RTL
 $(RESULTS_DIR)/equiv.inputs: $(RESULTS_DIR)/2_place.odb FORCE
@@ -192,14 +198,14 @@ image: $(RESULTS_DIR)/2_place.odb
 	klayout -zz -rd source=$(RESULTS_DIR)/2_place.png -rd target=doc/$(DESIGN_NAME)_placed.png \
 	  -rd width=600 -r scripts/shrink_image.py
 
-image-routed: $(RESULTS_DIR)/4_route.odb
-	DEF_FILE=$(RESULTS_DIR)/4_route.def IMAGE_FILE=$(RESULTS_DIR)/4_route.png IMAGE_WIDTH=2400 IMAGE_WIRES=1 \
+image-routed: $(RESULTS_DIR)/5_eco.odb
+	DEF_FILE=$(RESULTS_DIR)/5_eco.def IMAGE_FILE=$(RESULTS_DIR)/5_eco.png IMAGE_WIDTH=2400 IMAGE_WIRES=1 \
 	  $(OPENROAD) scripts/layout_image.tcl > $(LOG_DIR)/image_routed.log
-	klayout -zz -rd source=$(RESULTS_DIR)/4_route.png -rd target=doc/$(DESIGN_NAME)_routed.png \
+	klayout -zz -rd source=$(RESULTS_DIR)/5_eco.png -rd target=doc/$(DESIGN_NAME)_routed.png \
 	  -rd width=800 -r scripts/shrink_image.py
 
 # the whole sign-off on the routed layout
-signoff: $(RESULTS_DIR)/4_route.gds
+signoff: $(RESULTS_DIR)/5_eco.gds
 	status=0; \
 	$(SIGNOFF) || status=1; \
 	$(MAKE) -k signoff-checks || status=1; \

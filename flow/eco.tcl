@@ -1,13 +1,16 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# An ECO round on the routed database: the edits in ECO_SCRIPT, then only
-# what they touched is placed and routed again.
+# An ECO round on the routed database: the edits in ECO_SCRIPT, timed
+# against ECO_SDC, then only what they touched is placed and routed again.
 set ::clock_tree_built 1
-read_stage 4_route
+read_db $::env(RESULTS_DIR)/4_route.odb
+read_sdc $::env(ECO_SDC)
 wire_settings
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-read_spef $::env(RESULTS_DIR)/4_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/4_route.spef
+}
 
 # cells as they stand before the edits
 set block [ord::get_db_block]
@@ -65,6 +68,3 @@ check_placement -verbose
 save_stage 5_eco
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/5_eco.spef
-
-source [file join [file dirname [info script]] report.tcl]
-report_stage 5_eco

@@ -9,14 +9,14 @@ set libraries [expr {$::env(VIEW_CORNER) eq "slow" ? $::env(LIB_FILES) : $::env(
 foreach lib $libraries {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/4_route.odb
+read_db $::env(RESULTS_DIR)/5_eco.odb
 
 # The view's constraints lack the outside drivers, which the parent gives
 # its own way.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/4_route.spef
+read_spef $::env(RESULTS_DIR)/5_eco.spef
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW_CORNER) -cell_name $::env(DESIGN_NAME) \
   $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib

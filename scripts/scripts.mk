@@ -8,7 +8,7 @@ LAYOUT_DEF ?= $(shell python3 -c 'import string, tomllib; c = tomllib.load(open(
   print(string.Template(c["files"]["def"]).substitute(c.get("vars", {})))')
 LAYOUT_NETLIST ?= $(basename $(LAYOUT_DEF)).v
 LAYOUT_SPEF ?= $(basename $(LAYOUT_DEF)).spef
-STAGE_DEFS = $(addprefix $(RESULTS_DIR)/,1_floorplan.def 2_place.def 3_cts.def 4_route.def)
+STAGE_DEFS = $(addprefix $(RESULTS_DIR)/,1_floorplan.def 2_place.def 3_cts.def 4_route.def 5_eco.def)
 
 .PHONY: signoff-checks clock-report utilization keepout keepout-spoiled scan-shift scan-shift-broken xcheck xcheck-broken
 

@@ -6,8 +6,8 @@ build = "build/usbd"
 
 [files]
 synth = "$build/synth.v"
-def = "$build/4_route.def"
-gds = "$build/4_route.gds"
+def = "$build/5_eco.def"
+gds = "$build/5_eco.gds"
 
 [[mode]]
 name = "func"
