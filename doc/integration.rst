@@ -16,8 +16,9 @@ and the design is in the usbd specification.
    * - item
      - value
    * - outline
-     - 1.5:1 rectangle, sized in section Floorplan of the usbd specification
-       and fixed at RTL freeze
+     - die 252.72 x 168.48 um (42,578 um2), core 248.40 x 164.16 um with its
+       origin at (2.16, 2.16) um, fixed at RTL freeze from the sizing in
+       section Floorplan of the usbd specification
    * - keep-out
      - south-east corner, one quarter of the width by one third of the
        height, for the SoC PLL and its supply filter

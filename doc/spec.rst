@@ -1333,7 +1333,9 @@ With a die height H and width 1.5 H, the usable area is (1.5 H - 4.32) x
 (H - 4.32) - (0.375 H - 2.16) x (H / 3 - 2.16). The flow sets it equal to
 (cell area + 7,022 + 0.0043 x usable) / 0.52, with the standard-cell area of the
 synthesized netlist and every register counted as its scan flop, and solves
-for H. The outline is fixed at RTL freeze.
+for H. The outline is fixed at RTL freeze, where this gives a die of
+252.72 x 168.48 um (42,578 um2) and a core of 248.40 x 164.16 um
+(40,777 um2), of which 37,482 um2 lie outside the keep-out.
 
 Placement
 ---------

@@ -79,6 +79,13 @@ while {$high - $low > 0.01} {
     set high $height
   }
 }
+
+# Since RTL freeze the height is given, and the sizing above only reports.
+if {[info exists ::env(DIE_HEIGHT)]} {
+  puts [format "outline sized for %.0f%% at a height of %.3f um, given %.3f um" \
+    $::env(CORE_UTILIZATION) [snap $high $row_height] $::env(DIE_HEIGHT)]
+  set high $::env(DIE_HEIGHT)
+}
 set die_height [snap $high $row_height]
 set die_width [snap [expr {$aspect * $die_height}] $site_width]
 set core_left $margin
