@@ -1402,6 +1402,12 @@ module usbd_tb_tests
     int checked = 0;
     int received = 0;
     bit [4:0] retry_seq = '0;
+
+    // A fixed read latency keeps the prefetch writes in the stall at one bank
+    // phase for a given start time, whatever the seed, so the retries below
+    // meet them at the same phases in every run.
+    usbd_tb.axi.r_latency_min = 8;
+    usbd_tb.axi.r_latency_max = 8;
     bring_up();
     census_baseline();
     configure(1, 1, 1'b0, EP_BULK, 8);
@@ -1462,14 +1468,15 @@ module usbd_tb_tests
     // Four retries of that packet, each reissued through the empty retry
     // lane as two reads in consecutive cycles. When the first read waits
     // behind a prefetch write, the second waits in the second request
-    // register, and the parked slots must stay held meanwhile. The 40 ns
-    // spacing meets the writes at different bank phases. The host drops
-    // the copies.
+    // register, and the parked slots must stay held meanwhile. The retries
+    // are 13 link cycles apart (46.85 cycles of the 0.888 ns core clock), so
+    // the four first reads meet the write stream at four consecutive bank
+    // phases, one of which holds them back. The host drops the copies.
     wait_ns(100.0);
     usbd_tb.host.in_ignore[5] = 1'b1;
     repeat (4) begin
       usbd_tb.host.send_tp(5, 1'b1, SUB_ACK, 1'b1, 5'd1, retry_seq);
-      wait_ns(40.0);
+      wait_ns(13 * usbd_tb.link_period);
     end
     wait_ns(400.0);
     send_out(1, 8, 256);
