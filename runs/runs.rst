@@ -4,11 +4,12 @@ Runs
 
 One row per layout run. Timing is the flow's own report at SS with 5% OCV and
 27 ps of setup uncertainty (ideal clocks at placement, propagated from the
-clock tree on), unless the row says sign-off. Hold is at FF with 8 ps. Area is
-standard-cell area without fill and taps. Overflow is the global router's
+clock tree on), unless the row says sign-off. Hold is at FF with 8 ps. Area
+is standard-cell area without fill and taps. Overflow is the global router's
 count of overflowed edges after repair, and DRC the detailed router's count.
 Every timing figure that involves an SRAM macro rests on its typical-only view
-and is an estimate.
+and is an estimate. F5 equals F4 up to routing, since the outline fixed at
+freeze is the one that the sizing gave.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +105,46 @@ and is an estimate.
      - 0
      - 13,249
      - 82,685
+   * - F4
+     - 7717eb4, flow bc1133e
+     - placed
+     - +32.4
+     - 0
+     - -3.8
+     - not run
+     - not run
+     - 12,852
+     - 78,583
+   * - F4
+     - 7717eb4
+     - clock trees
+     - +27.1
+     - 0
+     - +9.4
+     - not run
+     - not run
+     - 13,104
+     - 80,906
+   * - F4
+     - 7717eb4
+     - routed
+     - +25.4
+     - 0
+     - +12.7
+     - 11
+     - 0
+     - 13,220
+     - 82,302
+   * - F5
+     - 7717eb4, flow b5ab72e
+     - ECO
+     - +28.5
+     - 0
+     - +14.1
+     - not kept
+     - 0
+     - 13,327
+     - 83,604
 
 Records
 =======
@@ -114,3 +155,7 @@ Records
   its whole sign-off run.
 - f2_f3_closure.rst: port buffers and slew repair (F2), the exact release of
   parked slots and the new bench checks (F3), and their whole sign-off runs.
+- f4_f5_freeze.rst: the RTL at freeze (F4), the ECO stage for shift-mode hold
+  (F5), and F5's whole sign-off run, which ended with SIGNOFF PASS.
+- signoff.csv: the main figures of F5's sign-off run, written by the sign-off
+  command's --record option; its record check compares later runs with it.
