@@ -64,3 +64,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_packet_cycles"
 max = 128
+
+# outline fixed at RTL freeze: die 252.72 x 168.48 um
+[[goal]]
+figure = "die_area_um2"
+max = 42579

@@ -132,9 +132,3 @@ scheme = "synchroniser"
 from = ["u_link_rx.u_port.ustate_q", "u_link_rx.u_port.nonempty_q", "u_cfg.irq_core"]
 gated_by = ["u_rst.core_srst", "u_rst.gen_partner[*].srst_q", "u_rst.partner_flush[*]", "u_rst.halves_flush[*]", "u_link_rx.clear", "u_link_tx.clear"]
 reason = "link state (quasi-static, taken after two equal samples), the receive FIFO's wake level and the interrupt level, each bit through two stages"
-
-# outline at RTL freeze: 52% utilization over the core less the keep-out
-# gives a die of 252.72 x 168.48 um
-[[goal]]
-figure = "die_area_um2"
-max = 42579
