@@ -6,6 +6,11 @@ PNR_TOOL = laypnr
 SYNTH_EFFORT ?= medium
 export CTS_HOOK = tools/hooks/cts.tcl
 
+# The router's hold repair also pads ends that already meet the margin
+# narrowly, which took 1,302 buffers for 11 ends in one ECO. Only ends
+# under the margin are repaired.
+export HOLD_REPAIR_ARGS = -hold_missed_only
+
 # synthesis
 # The first Liberty file sets the units, so the kit's come first and the
 # macros' last.
