@@ -54,7 +54,12 @@ export CORE_UTILIZATION = 52
 export DIE_HEIGHT = 168.48
 export PLACE_DENSITY = 0.60
 export SETUP_SLACK_MARGIN = 0
+# Repair before routing keeps 10 ps of hold in hand: in run F5, 99.9% of the
+# ends within 40 ps of a miss lost at most 9.1 ps from placement estimates to
+# extracted wires. The ECO on extracted wires keeps 3 ps, ten times the gap
+# between the flow's hold figure and sign-off's there (0.3 ps).
 export HOLD_SLACK_MARGIN = 10
+export ECO_HOLD_MARGIN = 3
 
 # clock trees
 export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_SL
@@ -74,7 +79,7 @@ FLOW_TCL = flow/setup.tcl flow/scan.tcl
 SETTINGS = $(DESIGN_NAME) $(NUM_CORES) $(LIB_FILES) $(FAST_LIB_FILES) $(SC_LEF) $(ADDITIONAL_LEFS) $(PLACE_SITE) \
   $(DONT_USE_CELLS) $(TAP_CELL_NAME) $(HOLD_BUF_CELL) $(CORE_UTILIZATION) $(DIE_HEIGHT) $(PLACE_DENSITY) \
   $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
-  $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_DELAY_CELL)
+  $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ECO_HOLD_MARGIN) $(HOLD_REPAIR_ARGS) $(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_DELAY_CELL)
 
 # A stage runs again only when the content of its inputs changes: each one
 # depends on a list of their checksums that is rewritten only when it differs.
@@ -139,7 +144,8 @@ $(RESULTS_DIR)/eco.inputs: $(RESULTS_DIR)/4_route.odb FORCE
 
 $(RESULTS_DIR)/5_eco.odb: $(RESULTS_DIR)/eco.inputs
 	ECO_SCRIPT=flow/eco_shift_hold.tcl ECO_SDC=$(SHIFT_SDC_FILE) $(call run_pnr,flow/eco.tcl,eco)
-	$(call run_pnr,flow/eco_report.tcl,eco_report)
+	REPORT_MODE=func REPORT_SDC=$(SDC_FILE) $(call run_pnr,flow/eco_report.tcl,eco_report)
+	REPORT_MODE=shift REPORT_SDC=$(SHIFT_SDC_FILE) $(call run_pnr,flow/eco_report.tcl,eco_report_shift)
 
 $(RESULTS_DIR)/5_eco.gds: $(RESULTS_DIR)/5_eco.odb scripts/stream_gds.py
 	klayout -zz -rd design=$(RESULTS_DIR)/5_eco.def -rd gds=$@ \

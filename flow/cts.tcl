@@ -93,7 +93,7 @@ estimate_parasitics -placement
 
 # repair
 repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

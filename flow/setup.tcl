@@ -29,6 +29,20 @@ proc save_stage {name} {
   write_verilog $::env(RESULTS_DIR)/$name.v
 }
 
+# Shift mode as sign-off times it: every scan flop on its scan input. The
+# port stays free, because the timer passes no edge through a clock gate
+# whose test enable is held at 1 and would leave every gated register
+# untimed, and its own paths, constant in this mode, are not timed.
+proc hold_scan_inputs {} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+  set_false_path -from [get_ports scan_en]
+}
+
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin {*}$::env(HOLD_REPAIR_ARGS)
+}
+
 proc wire_settings {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -8,16 +8,13 @@ set ::clock_tree_built 1
 read_db $::env(RESULTS_DIR)/3_cts.odb
 read_sdc $::env(SHIFT_SDC_FILE)
 
-# The timer passes no edge through a clock gate whose test enable is held
-# at 1, which would leave every gated register untimed, so scan_en is left
-# free here.
-unset_case_analysis [get_ports scan_en]
+hold_scan_inputs
 
 wire_settings
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold $::env(HOLD_SLACK_MARGIN)
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 1 [get_ports test_mode]
