@@ -1363,7 +1363,8 @@ Placement
    * - link region
      - west strip, next to the link pins
    * - DMA and AXI bridge
-     - north-west band, under the AXI pins
+     - north-west band, under the AXI pins, with the read channel east of the
+       TRB cache
    * - transaction engine and clock hub
      - centre
    * - configuration decoder
@@ -1383,9 +1384,14 @@ Pins
 ----
 
 Pins are placed by interface on the sides listed in section Pins and sides of
-the usbd integration notes, with the AXI pins west of the TRB cache and the
-command pins east of it. At the 0.048 um pitch of M5, the 458 AXI pins need
-22 um of edge. Signals route on M1 to M7, and M8 and M9 carry the power mesh.
+the usbd integration notes. The AXI write, write response and read address
+channels stand west of the TRB cache. The AXI read channel stands east of it
+with the command pins, because its data flow into the east banks, and from the
+west its 128 data wires would cross the cache, above which M6 is the only
+horizontal layer.
+At two M5 tracks (0.096 um) apart, the 321 pins west of the cache need 31 um
+of edge and the 175 east of it 17 um. Signals route on
+M1 to M7, and M8 and M9 carry the power mesh.
 
 Clock trees
 ===========

@@ -302,14 +302,20 @@ tapcell -distance $tap_distance \
 # Link on the west, the fabric side on the north, split around the trb
 # cache, and clocks, resets and scan of the core beside the keep-out on the
 # south, with core_clk in the clock entry between the banks and the keep-out.
+# The AXI read channel feeds the east banks, so its pins stand east of the
+# cache with the command pins: west of it, packed against the cache, its
+# 128 data wires crossed the cache on M6 alone and overflowed there.
 set link_pins [concat link_clk link_rst_n \
   [lmap bterm [$block getBTerms] {
     expr {[string match {link_[rt]x_*} [$bterm getName]] || [string match {link_ustate*} [$bterm getName]] ? [$bterm getName] : [continue]}
   }]]
-set axi_pins [lmap bterm [$block getBTerms] {
-  expr {[string match axi_* [$bterm getName]] ? [$bterm getName] : [continue]}
+set north_west_pins [lmap bterm [$block getBTerms] {
+  expr {[string match axi_* [$bterm getName]] && ![string match axi_r* [$bterm getName]] ? [$bterm getName] : [continue]}
 }]
-set command_pins [concat fabric_clk fabric_rst_n irq \
+set north_east_pins [concat fabric_clk fabric_rst_n irq \
+  [lmap bterm [$block getBTerms] {
+    expr {[string match axi_r* [$bterm getName]] ? [$bterm getName] : [continue]}
+  }] \
   [lmap bterm [$block getBTerms] {
     expr {[string match cmd_* [$bterm getName]] ? [$bterm getName] : [continue]}
   }]]
@@ -320,8 +326,8 @@ set south_pins [concat core_rst_n scan_clk test_mode scan_en \
 set core_clk_x [expr {$south_banks_right + $clock_entry / 2}]
 set_io_pin_constraint -pin_names core_clk -region bottom:[expr {$core_clk_x - 1}]-[expr {$core_clk_x + 1}]
 set_io_pin_constraint -pin_names $link_pins -region left:[expr {0.1 * $die_height}]-[expr {0.9 * $die_height}]
-set_io_pin_constraint -pin_names $axi_pins -region top:[expr {$core_left}]-[expr {$cache_left}]
-set_io_pin_constraint -pin_names $command_pins -region top:[expr {$cache_right}]-[expr {$core_right}]
+set_io_pin_constraint -pin_names $north_west_pins -region top:[expr {$core_left}]-[expr {$cache_left}]
+set_io_pin_constraint -pin_names $north_east_pins -region top:[expr {$cache_right}]-[expr {$core_right}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$core_clk_x + 1.5}]-[expr {$keepout_left - 0.5}]
 place_pins -hor_layers M4 -ver_layers M5
 
