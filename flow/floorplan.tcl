@@ -123,6 +123,12 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
 }
 
+# Wires that pass the keep-out crowd its north-west corner, where M2 and M4
+# stop, so the placer leaves a band along the two edges that meet there to
+# the repair buffers and the wires.
+create_blockage -region [list [expr {$keepout_left - 4}] [expr {$keepout_top - 12}] $keepout_left [expr {$keepout_top + 6}]] -soft
+create_blockage -region [list $keepout_left $keepout_top [expr {$keepout_left + 24}] [expr {$keepout_top + 6}]] -soft
+
 # macro spacing
 # Rows stop one halo short of every macro. A facing pair of banks keeps a
 # channel for both wrappers' registers and five hold buffers on every macro
