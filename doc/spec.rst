@@ -1380,6 +1380,13 @@ wrapper has 139 registers (74 at the inputs, and 64 read data bits and a read
 flag at the output) and 75 macro inputs. Rows stop 1.08 um short of every
 macro.
 
+Wires that pass the keep-out bend round its north-west corner, where M2 and
+M4 stop. Two soft placement blockages there keep global placement out of a
+band 4 um wide along the keep-out's west edge (from 12 um below its top to
+6 um above it) and a band 6 um high along its top (for 24 um east of the
+corner). Without them the global router left four edges one track over at
+that corner.
+
 Pins
 ----
 
