@@ -133,19 +133,31 @@ $(RESULTS_DIR)/3_cts.odb: $(RESULTS_DIR)/cts.inputs
 	$(call run_pnr,flow/shift_hold.tcl,shift_hold)
 
 $(RESULTS_DIR)/route.inputs: $(RESULTS_DIR)/3_cts.odb FORCE
-	$(call inputs,$< $(SDC_FILE) $(FLOW_TCL) flow/route.tcl flow/report.tcl,$(SETTINGS) $(FILL_CELLS))
+	$(call inputs,$< $(SDC_FILE) $(FLOW_TCL) flow/route.tcl flow/extract.tcl flow/stage_report.tcl flow/report.tcl,$(SETTINGS) $(FILL_CELLS))
 
 $(RESULTS_DIR)/4_route.odb: $(RESULTS_DIR)/route.inputs
 	$(call run_pnr,flow/route.tcl,route)
+	$(call run_extract,4_route)
+	$(call run_report,4_route,func,slow)
+	$(call run_report,4_route,func,fast)
+	$(call run_report,4_route,shift,fast)
 
-# an ECO round on the routed database, for hold in shift mode
+# ECO rounds on the routed database for hold, in func and then in shift
+# mode, each on the wires as extracted after the one before
 $(RESULTS_DIR)/eco.inputs: $(RESULTS_DIR)/4_route.odb FORCE
-	$(call inputs,$< $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_TCL) flow/eco.tcl flow/eco_shift_hold.tcl flow/eco_report.tcl flow/report.tcl,$(SETTINGS) $(FILL_CELLS))
+	$(call inputs,$< $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_TCL) flow/eco.tcl flow/extract.tcl flow/stage_report.tcl flow/report.tcl,$(SETTINGS) $(FILL_CELLS))
 
 $(RESULTS_DIR)/5_eco.odb: $(RESULTS_DIR)/eco.inputs
-	ECO_SCRIPT=flow/eco_shift_hold.tcl ECO_SDC=$(SHIFT_SDC_FILE) $(call run_pnr,flow/eco.tcl,eco)
-	REPORT_MODE=func REPORT_SDC=$(SDC_FILE) $(call run_pnr,flow/eco_report.tcl,eco_report)
-	REPORT_MODE=shift REPORT_SDC=$(SHIFT_SDC_FILE) $(call run_pnr,flow/eco_report.tcl,eco_report_shift)
+	FLOW_CORNER=fast ECO_FROM=4_route ECO_TO=5_1_eco_func ECO_MODE=func ECO_SDC=$(SDC_FILE) \
+	  $(call run_pnr,flow/eco.tcl,eco_func)
+	$(call run_extract,5_1_eco_func)
+	FLOW_CORNER=fast ECO_FROM=5_1_eco_func ECO_TO=5_eco ECO_MODE=shift ECO_SDC=$(SHIFT_SDC_FILE) \
+	  $(call run_pnr,flow/eco.tcl,eco_shift)
+	$(call run_extract,5_eco)
+	REPORT_STRICT=1 $(call run_report,5_eco,func,slow)
+	REPORT_STRICT=1 $(call run_report,5_eco,func,fast)
+	REPORT_STRICT=1 $(call run_report,5_eco,shift,slow)
+	REPORT_STRICT=1 $(call run_report,5_eco,shift,fast)
 
 $(RESULTS_DIR)/5_eco.gds: $(RESULTS_DIR)/5_eco.odb scripts/stream_gds.py
 	klayout -zz -rd design=$(RESULTS_DIR)/5_eco.def -rd gds=$@ \
@@ -165,6 +177,18 @@ views: $(RESULTS_DIR)/5_eco.gds
 	cp $(RESULTS_DIR)/5_eco.gds $(VIEW_DIR)/$(DESIGN_NAME).gds
 	cp $(RESULTS_DIR)/5_eco.v $(VIEW_DIR)/$(DESIGN_NAME).v
 	cp $(RESULTS_DIR)/5_eco.spef $(VIEW_DIR)/$(DESIGN_NAME).spef
+
+# Parasitics of a routed stage come from OpenROAD's extractor on the
+# stage's DEF, with the kit's via resistances, exactly as sign-off extracts
+# them.
+define run_extract
+	EXTRACT_STAGE=$(1) $(OPENROAD) flow/extract.tcl > $(LOG_DIR)/extract_$(1).log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/extract_$(1).log; exit 1; }
+endef
+
+# timing of a routed stage: $(1) stage, $(2) mode, $(3) corner
+run_report = FLOW_CORNER=$(3) REPORT_STAGE=$(1) REPORT_MODE=$(2) REPORT_SDC=$(if $(filter shift,$(2)),$(SHIFT_SDC_FILE),$(SDC_FILE)) \
+  $(call run_pnr,flow/stage_report.tcl,report_$(1)_$(2)_$(3))
 
 # proof that the placed netlist equals the RTL
 $(RESULTS_DIR)/equiv.inputs: $(RESULTS_DIR)/2_place.odb FORCE

@@ -1,15 +1,18 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# An ECO round on the routed database: the edits in ECO_SCRIPT, timed
-# against ECO_SDC, then only what they touched is placed and routed again.
+# An ECO round on a routed database: hold repair in one mode, timed on
+# the extracted wires, then only what it touched is placed and routed again.
 set ::clock_tree_built 1
-read_db $::env(RESULTS_DIR)/4_route.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_FROM).odb
 read_sdc $::env(ECO_SDC)
+if {$::env(ECO_MODE) eq "shift"} {
+  hold_scan_inputs
+}
 wire_settings
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/4_route.spef
+foreach corner $::flow_corners {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_FROM).spef
 }
 
 # cells as they stand before the edits
@@ -21,7 +24,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-source $::env(ECO_SCRIPT)
+repair_hold $::env(ECO_HOLD_MARGIN)
 
 # Cells that the edits left alone are locked while the new and resized ones
 # are legalized, so that nothing else moves.
@@ -60,11 +63,9 @@ foreach net [dict keys $touched] {
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+  -output_drc $::env(REPORTS_DIR)/$::env(ECO_TO)_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-save_stage 5_eco
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/5_eco.spef
+save_stage $::env(ECO_TO)

@@ -32,9 +32,3 @@ check_placement -verbose
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 save_stage 4_route
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/4_route.spef
-
-source [file join [file dirname [info script]] report.tcl]
-report_stage 4_route
-report_clocks 4_route

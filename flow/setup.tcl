@@ -10,12 +10,20 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 
 # slow corner for setup, fast for hold; the macros have a typical view only
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-  read_liberty -corner slow $lib
+# With both corners in one session, the fast corner's clock arrivals came
+# out up to 9 ps early against a session of its own, as sign-off times each
+# corner, so the routed stages load one corner a session (FLOW_CORNER).
+set ::flow_corners [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : {slow fast}}]
+define_corners {*}$::flow_corners
+if {"slow" in $::flow_corners} {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
 }
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
+if {"fast" in $::flow_corners} {
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
 }
 
 proc read_stage {name} {
