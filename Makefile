@@ -234,10 +234,12 @@ image-routed: $(RESULTS_DIR)/5_eco.odb
 	klayout -zz -rd source=$(RESULTS_DIR)/5_eco.png -rd target=doc/$(DESIGN_NAME)_routed.png \
 	  -rd width=800 -r scripts/shrink_image.py
 
-# the whole sign-off on the routed layout
+# the whole sign-off on the routed layout, which records its figures in
+# runs/signoff.csv; SIGNOFF_ARGS=--release applies the release bars
+SIGNOFF_ARGS ?=
 signoff: $(RESULTS_DIR)/5_eco.gds
 	status=0; \
-	$(SIGNOFF) || status=1; \
+	$(SIGNOFF) --record $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k signoff-checks || status=1; \
 	exit $$status
 
