@@ -58,8 +58,22 @@ if {$mode eq "shift"} {
 }
 
 set block [ord::get_db_block]
-set gates {link u_gate_link buffer u_gate_buf transaction u_gate_txn DMA u_gate_dma}
+set gates {link u_gate_link {buffer banks} u_gate_buf {transaction and TRB} u_gate_txn DMA u_gate_dma}
 set roots {core_clk u_core_clk_mux link_clk u_link_clk_mux fabric_clk u_fabric_clk_mux}
+# regions of the registers behind the link_clk and fabric_clk roots, by unit
+set units {u_link_rx link u_link_tx link u_buf {buffer banks} u_txn {transaction and TRB} u_trb {transaction and TRB} u_dma DMA}
+
+# A spoiled run first takes one SRAM clock pin off its net, so that the
+# report is seen to fail.
+if {[info exists ::env(CLOCK_SPOIL)] && $::env(CLOCK_SPOIL)} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      [$inst findITerm clk] disconnect
+      puts "spoiled: [$inst getName]/clk disconnected"
+      break
+    }
+  }
+}
 
 # branch of a clock net: the root mux and the regional gate above it
 proc branch {net} {
@@ -102,11 +116,13 @@ proc branch {net} {
   return $result
 }
 
-proc region_label {root gate} {
+proc region_label {root gate instance} {
+  global units
   if {$root eq "core_clk"} {
-    return [expr {$gate eq "" ? "core ungated" : "core $gate"}]
+    return [expr {$gate eq "" ? "ungated" : $gate}]
   }
-  return "$root tree"
+  set unit [lindex [split $instance .] 0]
+  return [expr {[dict exists $units $unit] ? [dict get $units $unit] : "ungated"}]
 }
 
 # sinks
@@ -134,7 +150,8 @@ foreach pin [all_registers -clock_pins] {
   set clock_name [get_name [lindex $clocks 0]]
   lassign [branch [$iterm getNet]] root gate
   set sram [string match fakeram* $master]
-  foreach key [list [list $clock_name [region_label $root $gate]] [list $clock_name all]] {
+  set region [region_label $root $gate [get_full_name [get_cells -of_objects $pin]]]
+  foreach key [list [list $clock_name $root $region] [list $clock_name all all]] {
     dict lappend rows $key [list $arrival $sram]
   }
   if {$root eq "core_clk" && !$sram} {
@@ -157,17 +174,21 @@ puts $channel "layout $::env(CLOCK_DEF)"
 puts $channel "parasitics $spef ($spef_source), $unannotated drivers unannotated"
 puts $channel "late clock arrivals with the 5% derate, in ps"
 puts $channel ""
-puts $channel [format "%-11s %-17s %6s %6s %9s %8s %7s  %s" clock region flops srams earliest latest skew note]
+puts $channel [format "%-11s %-11s %-20s %6s %6s %7s %9s %8s %7s  %s" clock root region flops srams mean earliest latest skew note]
+set data [open $::env(CLOCK_SECTION).data w]
 foreach key [lsort [dict keys $rows]] {
-  lassign $key clock_name region
+  lassign $key clock_name root region
   set arrivals [lmap sink [dict get $rows $key] { lindex $sink 0 }]
   set srams [llength [lsearch -all -index 1 [dict get $rows $key] 1]]
   set flops [expr {[llength $arrivals] - $srams}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set earliest [tcl::mathfunc::min {*}$arrivals]
   set latest [tcl::mathfunc::max {*}$arrivals]
   set skew [expr {$latest - $earliest}]
   set note [expr {$srams ? "estimate" : ""}]
-  puts $channel [format "%-11s %-17s %6d %6d %9.1f %8.1f %7.1f  %s" $clock_name $region $flops $srams $earliest $latest $skew $note]
+  puts $channel [format "%-11s %-11s %-20s %6d %6d %7.1f %9.1f %8.1f %7.1f  %s" \
+    $clock_name $root $region $flops $srams $mean $earliest $latest $skew $note]
+  puts $data [list clock $mode $corner $clock_name $root $region $flops $srams $mean $earliest $latest $skew $note]
   if {$region eq "all"} {
     set suffix [expr {$srams ? ", estimate" : ""}]
     verdict [expr {$latest <= $insertion_limit}] \
@@ -177,7 +198,7 @@ foreach key [lsort [dict keys $rows]] {
   }
 }
 foreach clock [all_clocks] {
-  if {![dict exists $rows [list [get_name $clock] all]]} {
+  if {![dict exists $rows [list [get_name $clock] all all]]} {
     puts $channel "[get_name $clock] reaches no register in this mode"
   }
 }
@@ -186,7 +207,7 @@ verdict [expr {$registers > 0 && ![llength $unclocked]}] \
 
 # regional gates
 puts $channel ""
-puts $channel [format "%-13s %-16s %10s %10s %10s %8s %7s" gate region "ENA slack" "ENA late" "CLK at gate" flops share]
+puts $channel [format "%-13s %-20s %10s %10s %10s %8s %7s" gate region "ENA slack" "ENA late" "CLK at gate" flops share]
 foreach {region gate} $gates {
   set pin [get_pins -quiet $gate.u_icg/ENA]
   set behind [expr {[info exists flops_behind($region)] ? $flops_behind($region) : 0}]
@@ -197,18 +218,21 @@ foreach {region gate} $gates {
   }
   set ends [find_timing_paths -to $pin -path_delay max]
   if {![llength $ends]} {
-    puts $channel [format "%-13s %-16s %10s" $gate $region unconstrained]
+    puts $channel [format "%-13s %-20s %10s" $gate $region unconstrained]
     verdict 0 "$gate enable has no setup check"
     continue
   }
   set end [lindex $ends 0]
   set slack [sta::time_sta_ui [$end slack]]
-  puts $channel [format "%-13s %-16s %10.1f %10.1f %10.1f %8d %6.1f%%" $gate $region $slack \
+  puts $channel [format "%-13s %-20s %10.1f %10.1f %10.1f %8d %6.1f%%" $gate $region $slack \
     [sta::time_sta_ui [$end data_arrival_time]] [sta::time_sta_ui [$end target_clk_delay]] $behind $share]
+  puts $data [list gate $mode $corner $gate $region $slack [sta::time_sta_ui [$end target_clk_delay]] $behind $share]
   verdict [expr {$slack >= 0}] [format "%s enable slack %.1f ps against its own clock" $gate $slack]
 }
 set share [expr {$core_flops ? 100.0 * $gated_flops / $core_flops : 0.0}]
 puts $channel [format "behind a regional gate: %d of %d core_clk flops, %.1f%%" $gated_flops $core_flops $share]
+puts $data [list share $mode $corner $gated_flops $core_flops $share]
+close $data
 verdict [expr {$share >= $share_limit}] [format "core_clk flops behind a regional gate %.1f%% (%d of %d), at least %.0f%%" \
   $share $gated_flops $core_flops $share_limit]
 

@@ -10,10 +10,10 @@ LAYOUT_NETLIST ?= $(basename $(LAYOUT_DEF)).v
 LAYOUT_SPEF ?= $(basename $(LAYOUT_DEF)).spef
 STAGE_DEFS = $(addprefix $(RESULTS_DIR)/,1_floorplan.def 2_place.def 3_cts.def 4_route.def 5_eco.def)
 
-.PHONY: signoff-checks clock-report utilization keepout keepout-spoiled scan-shift scan-shift-broken xcheck xcheck-broken
+.PHONY: signoff-checks clock-report clock-report-spoiled utilization keepout keepout-spoiled scan-shift scan-shift-broken xcheck xcheck-broken
 
 # With make -k, every check runs, so that one run shows all that fails.
-signoff-checks: clock-report utilization keepout keepout-spoiled scan-shift scan-shift-broken xcheck xcheck-broken
+signoff-checks: clock-report clock-report-spoiled utilization keepout keepout-spoiled scan-shift scan-shift-broken xcheck xcheck-broken
 
 # clock report
 # One timing session a mode and corner, side by side, each on one thread.
@@ -27,7 +27,7 @@ clock-report:
 	for mode in $(CLOCK_MODES); do \
 	  for corner in $(CLOCK_CORNERS); do \
 	    section=$(REPORTS_DIR)/clock/$${mode}_$$corner.rpt; \
-	    rm -f $$section; \
+	    rm -f $$section $$section.data; \
 	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DEF=$(LAYOUT_DEF) CLOCK_SECTION=$$section \
 	      CLOCK_SPEF="$(SIGNOFF_OUT)/parasitics/$$corner.spef $(LAYOUT_SPEF)" CLOCK_WORK=$(CHECKS_DIR) \
 	      $(OPENROAD) scripts/clock_report.tcl > $(LOG_DIR)/clock_$${mode}_$$corner.log 2>&1 & \
@@ -36,6 +36,7 @@ clock-report:
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
 	rm -f $(REPORTS_DIR)/clock_report.rpt $(REPORTS_DIR)/clock_summary.rpt; \
+	{ tclsh scripts/clock_summary.tcl $$(ls $(REPORTS_DIR)/clock/*.data 2>/dev/null) && echo; } > $(REPORTS_DIR)/clock_report.rpt || status=1; \
 	for mode in $(CLOCK_MODES); do \
 	  for corner in $(CLOCK_CORNERS); do \
 	    section=$(REPORTS_DIR)/clock/$${mode}_$$corner.rpt; \
@@ -51,6 +52,18 @@ clock-report:
 	cat $(REPORTS_DIR)/clock_summary.rpt; \
 	if grep -q '^FAIL' $(REPORTS_DIR)/clock_summary.rpt; then status=1; fi; \
 	exit $$status
+
+# The spoiled run takes one SRAM clock pin off its net, which the report
+# must find unclocked.
+clock-report-spoiled:
+	@mkdir -p $(REPORTS_DIR)/clock $(LOG_DIR) $(CHECKS_DIR)
+	@if CLOCK_SPOIL=1 CLOCK_MODE=func CLOCK_CORNER=SS CLOCK_DEF=$(LAYOUT_DEF) CLOCK_SECTION=$(CHECKS_DIR)/clock_spoiled.rpt \
+	  CLOCK_SPEF="$(SIGNOFF_OUT)/parasitics/SS.spef $(LAYOUT_SPEF)" CLOCK_WORK=$(CHECKS_DIR) \
+	  $(OPENROAD) scripts/clock_report.tcl > $(LOG_DIR)/clock_spoiled.log 2>&1 \
+	  && ! grep -q '^FAIL' $(CHECKS_DIR)/clock_spoiled.rpt; then \
+	  echo "clock report passed a detached SRAM clock pin"; exit 1; \
+	fi
+	@grep -E '^FAIL  func SS  [0-9]+ of [0-9]+ register and SRAM clock pins reached by exactly one clock, not ' $(CHECKS_DIR)/clock_spoiled.rpt
 
 # utilization at every stage and the Vt mix, judged at the floorplan and on
 # the final layout
