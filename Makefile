@@ -165,18 +165,32 @@ $(RESULTS_DIR)/5_eco.gds: $(RESULTS_DIR)/5_eco.odb scripts/stream_gds.py
 	  -rd cells="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -r scripts/stream_gds.py > $(LOG_DIR)/gds.log 2>&1
 
-# hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC
+# hand-off views
+# Each Liberty corner is written in a session of its own, as a view written
+# beside another corner takes that corner's clock-to-output times.
 export VIEW_DIR = $(RESULTS_DIR)/views
-export VIEW_SDC = $(VIEW_DIR)/$(DESIGN_NAME)_func.sdc
+export VIEW_WORK = $(RESULTS_DIR)/views_work
+VIEW_CORNERS = SS TT FF
+TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
+export TYPICAL_LIB_FILES = $(TYPICAL_LIBS) $(MACRO_LIBS)
+
 views: $(RESULTS_DIR)/5_eco.gds
-	mkdir -p $(VIEW_DIR)
-	grep -v set_driving_cell $(SDC_FILE) > $(VIEW_SDC)
-	cp $(SHIFT_SDC_FILE) $(VIEW_DIR)/$(DESIGN_NAME)_shift.sdc
-	VIEW_CORNER=slow $(call run_pnr,flow/views.tcl,views_slow)
-	VIEW_CORNER=fast $(call run_pnr,flow/views.tcl,views_fast)
-	cp $(RESULTS_DIR)/5_eco.gds $(VIEW_DIR)/$(DESIGN_NAME).gds
-	cp $(RESULTS_DIR)/5_eco.v $(VIEW_DIR)/$(DESIGN_NAME).v
+	rm -rf $(VIEW_DIR) $(VIEW_WORK)
+	mkdir -p $(VIEW_DIR) $(VIEW_WORK) $(LOG_DIR)
+	grep -v set_driving_cell $(SDC_FILE) > $(VIEW_WORK)/func_model.sdc
+	VIEW_STEP=layout $(call run_pnr,flow/views.tcl,views_layout)
+	VIEW_STEP=constraints VIEW_MODE=func $(call run_pnr,flow/views.tcl,views_func)
+	VIEW_STEP=constraints VIEW_MODE=shift $(call run_pnr,flow/views.tcl,views_shift)
+	VIEW_STEP=timing VIEW_CORNER=SS $(call run_pnr,flow/views.tcl,views_SS)
+	VIEW_STEP=timing VIEW_CORNER=TT $(call run_pnr,flow/views.tcl,views_TT)
+	VIEW_STEP=timing VIEW_CORNER=FF $(call run_pnr,flow/views.tcl,views_FF)
+	klayout -zz -rd source=$(RESULTS_DIR)/5_eco.gds -rd target=$(VIEW_DIR)/$(DESIGN_NAME).gds -rd design=$(DESIGN_NAME) \
+	  -rd tech=$(KIT_LYT) -rd layers=$(KIT_LAYERS) -r scripts/views/write_gds.py > $(LOG_DIR)/views_gds.log 2>&1
 	cp $(RESULTS_DIR)/5_eco.spef $(VIEW_DIR)/$(DESIGN_NAME).spef
+	cp $(RESULTS_DIR)/synth.v $(VIEW_DIR)/$(DESIGN_NAME)_synth.v
+	$(MAKE) --no-print-directory views-check
+	$(MAKE) --no-print-directory clock-report
+	cp $(REPORTS_DIR)/clock_report.rpt $(VIEW_DIR)/$(DESIGN_NAME)_clocks.rpt
 
 # Parasitics of a routed stage come from OpenROAD's extractor on the
 # stage's DEF, with the kit's via resistances, exactly as sign-off extracts

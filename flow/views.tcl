@@ -1,25 +1,186 @@
-# Each corner's timing view is written in a session of its own, as a view
-# written beside another corner takes that corner's clock-to-output times.
 set_thread_count $::env(NUM_CORES)
+set step $::env(VIEW_STEP)
+set design $::env(DESIGN_NAME)
+set view_dir $::env(VIEW_DIR)
+set work $::env(VIEW_WORK)
+
+# kit and macro views at one corner
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
-set libraries [expr {$::env(VIEW_CORNER) eq "slow" ? $::env(LIB_FILES) : $::env(FAST_LIB_FILES)}]
-foreach lib $libraries {
-  read_liberty $lib
+set corner [expr {$step eq "timing" ? $::env(VIEW_CORNER) : "SS"}]
+switch $corner {
+  SS { set libraries $::env(LIB_FILES) }
+  TT { set libraries $::env(TYPICAL_LIB_FILES) }
+  FF { set libraries $::env(FAST_LIB_FILES) }
+  default { error "unknown corner $corner" }
+}
+foreach library $libraries {
+  read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/5_eco.odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 
-# The view's constraints lack the outside drivers, which the parent gives
-# its own way.
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/5_eco.spef
+switch $step {
+  layout {
+    # netlists, with and without supply pins
+    write_verilog $view_dir/$design.v
+    write_verilog -include_pwr_gnd $view_dir/${design}_power.v
 
-write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW_CORNER) -cell_name $::env(DESIGN_NAME) \
-  $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib
-if {$::env(VIEW_CORNER) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+    # keep-out
+    # The floorplan left an obstruction on M1 to M4 in the south-east corner
+    # of the die, and nothing of the block lies there below M5.
+    set die [$block getDieArea]
+    set keepout ""
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq "M1" && [$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
+        set keepout $box
+      }
+    }
+    if {$keepout eq ""} {
+      error "no keep-out obstruction in the south-east corner of the die"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    proc microns {value} {
+      format %.3f [expr {$value / double($::dbu)}]
+    }
+
+    # The die less the keep-out, as rectangles in microns.
+    set open {}
+    lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] dx0 dy0 dx1 dy1
+    lassign [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]] kx0 ky0 kx1 ky1
+    foreach {x0 y0 x1 y1} [list $dx0 $dy0 $kx0 $dy1  $kx1 $dy0 $dx1 $dy1  $kx0 $dy0 $kx1 $ky0  $kx0 $ky1 $kx1 $dy1] {
+      if {$x1 > $x0 && $y1 > $y0} {
+        lappend open [lmap value [list $x0 $y0 $x1 $y1] { microns $value }]
+      }
+    }
+    set whole [list [lmap value [list $dx0 $dy0 $dx1 $dy1] { microns $value }]]
+    puts "keep-out [lmap value [list $kx0 $ky0 $kx1 $ky1] { microns $value }] um"
+
+    # abstract
+    # The whole die is blocked on every layer that the block uses, and the
+    # keep-out is then opened on every layer below M5 so that the PLL can sit
+    # inside the outline. Cut layers are blocked as their metals are.
+    write_abstract_lef -bloat_occupied_layers $work/abstract.lef
+    set channel [open $work/abstract.lef]
+    set text [read $channel]
+    close $channel
+    if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text span]} {
+      error "no obstruction section in the abstract"
+    }
+    set layers [regexp -all -inline {LAYER (\S+) ;} [string range $text {*}$span]]
+    set layers [lmap {match name} $layers { set name }]
+    set top_level 0
+    foreach name $layers {
+      set layer [$tech findLayer $name]
+      if {[$layer getType] eq "ROUTING"} {
+        set top_level [expr {max($top_level, [$layer getRoutingLevel])}]
+      }
+    }
+    foreach layer [$tech getLayers] {
+      if {[$layer getType] eq "CUT" && [$layer getUpperLayer] ne "NULL"
+          && [[$layer getUpperLayer] getRoutingLevel] <= $top_level && [$layer getName] ni $layers} {
+        lappend layers [$layer getName]
+      }
+    }
+    set obstructions "\n  OBS\n"
+    foreach name $layers {
+      set layer [$tech findLayer $name]
+      switch [$layer getType] {
+        ROUTING { set level [$layer getRoutingLevel] }
+        CUT { set level [expr {[[$layer getUpperLayer] getRoutingLevel] - 1}] }
+        default { set level 0 }
+      }
+      append obstructions "    LAYER $name ;\n"
+      foreach rect [expr {$level < 5 ? $open : $whole}] {
+        append obstructions "      RECT  [join $rect] ;\n"
+      }
+    }
+    append obstructions "  END\n"
+    set channel [open $view_dir/$design.lef w]
+    puts -nonewline $channel [string replace $text {*}$span $obstructions]
+    close $channel
+  }
+
+  constraints {
+    # Each mode's constraints as read on the final layout with its
+    # parasitics, where the port budgets name their reference register.
+    set mode $::env(VIEW_MODE)
+    set ::clock_tree_built 1
+    read_sdc constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+    read_spef $::env(RESULTS_DIR)/5_eco.spef
+    write_sdc $view_dir/${design}_$mode.sdc
+  }
+
+  timing {
+    # The views' constraints lack the outside drivers, which would otherwise
+    # count into every arc from a clock pin.
+    set ::clock_tree_built 1
+    read_sdc $work/func_model.sdc
+    set_propagated_clock [all_clocks]
+    read_spef $::env(RESULTS_DIR)/5_eco.spef
+
+    # The model takes no derate, so the block is analysed here without its
+    # derates too. The SoC applies its own to the model's arcs.
+    unset_timing_derate
+    write_timing_model -library_name ${design}_func_$corner -cell_name $design $view_dir/${design}_func_$corner.lib
+
+    # worst setup and hold slack through every port, which the view must
+    # reproduce when it is read back
+    set channel [open $work/ports_func_$corner.txt w]
+    foreach port [lsort -dictionary [lmap object [get_ports *] { get_full_name $object }]] {
+      set object [get_ports $port]
+      set direction [get_property $object direction]
+      if {$direction ni {input output}} {
+        continue
+      }
+      set slacks {}
+      foreach delay {max min} {
+        set ends [expr {$direction eq "input" ? [find_timing_paths -from $object -path_delay $delay]
+                                              : [find_timing_paths -to $object -path_delay $delay]}]
+        lappend slacks [expr {[llength $ends] ? [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]] : "none"}]
+      }
+      puts $channel "$port $direction $slacks"
+    }
+    close $channel
+
+    # port budgets at the block's pins
+    # The model's checks and arcs count from the clock pins, so each budget
+    # that counted from a clock's mean arrival at its registers moves by that
+    # arrival: inputs later and outputs earlier.
+    set arrival {}
+    foreach clock [all_clocks] {
+      dict set arrival [get_name $clock] [mean_clock_arrival [get_name $clock]]
+    }
+    write_sdc $work/func_$corner.sdc
+    set channel [open $work/func_$corner.sdc]
+    set lines [split [read $channel] \n]
+    close $channel
+    set channel [open $view_dir/${design}_func_$corner.sdc w]
+    puts $channel "# port budgets of ${design}_func_$corner.lib, with the mean clock arrivals of corner $corner"
+    dict for {name time} $arrival {
+      puts $channel [format "# mean arrival of %s %.1f ps" $name $time]
+    }
+    foreach line $lines {
+      if {[string match "set_timing_derate *" $line]} {
+        continue
+      }
+      if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] (.*?)-reference_pin \[get_pins \{[^\}]*\}\] (.*)$} \
+            $line -> direction delay clock options ports]} {
+        set shift [dict get $arrival $clock]
+        set delay [expr {$direction eq "input" ? $delay + $shift : $delay - $shift}]
+        set line [format "set_%s_delay %.4f -clock \[get_clocks {%s}\] %s%s" $direction $delay $clock $options $ports]
+      }
+      puts $channel $line
+    }
+    close $channel
+  }
+
+  default {
+    error "unknown step $step"
+  }
 }

@@ -177,3 +177,82 @@ xcheck-broken: $(CELL_MODELS)
 	  echo "four-state check passed an unknown valid"; exit 1; \
 	fi
 	@grep '^unknown cmd_tready ' $(XCHECK_DIR)/xcheck_broken.log
+
+# hand-off views read back
+# Each view is read as an integrator's tools would, the timing views and
+# constraints in sessions that cannot reach the sign-off command's files.
+# Every session's verdicts go into one report, and a session that ends in an
+# error or meets a constraint that matches nothing fails too.
+VIEW_CHECKS = $(VIEW_WORK)/check
+VIEW_REPORT = $(VIEW_DIR)/$(DESIGN_NAME)_readback.rpt
+KIT_LAYERS = $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
+KIT_LYT = $(PLATFORM_DIR)/KLayout/asap7.lyt
+WITHOUT_SIGNOFF = unshare -m sh -c 'if [ -d $(SIGNOFF_DIR) ]; then mount -t tmpfs none $(SIGNOFF_DIR) || exit 1; fi; exec env "$$0" "$$@"'
+VIEW_ENV = CHECK_VIEWS=$(VIEW_DIR) CHECK_WORK=$(VIEW_CHECKS)
+
+READBACK = UNMATCHED='$(UNMATCHED)' scripts/views/readback.sh
+
+.PHONY: views-check views-spoiled clock-report-spoiled
+
+views-check:
+	@mkdir -p $(VIEW_CHECKS) $(LOG_DIR)
+	@rm -f $(VIEW_REPORT)
+	@status=0; \
+	$(READBACK) $(LOG_DIR)/readback_layout.log $(VIEW_REPORT) \
+	  klayout -zz -rd gds=$(VIEW_DIR)/$(DESIGN_NAME).gds -rd lef=$(VIEW_DIR)/$(DESIGN_NAME).lef \
+	  -rd tech=$(KIT_LYT) -rd layers=$(KIT_LAYERS) -rd design=$(DESIGN_NAME) -r scripts/views/check_layout.py || status=1; \
+	for netlist in $(DESIGN_NAME)_synth $(DESIGN_NAME) $(DESIGN_NAME)_power; do \
+	  $(READBACK) $(LOG_DIR)/readback_$$netlist.log $(VIEW_REPORT) env $(VIEW_ENV) CHECK_NETLIST=$(VIEW_DIR)/$$netlist.v \
+	    $(WITHOUT_SIGNOFF) $(OPENROAD) scripts/views/check_netlists.tcl || status=1; \
+	done; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(READBACK) $(LOG_DIR)/readback_liberty_$$corner.log $(VIEW_REPORT) env $(VIEW_ENV) CHECK_CORNER=$$corner \
+	    CHECK_PORTS=$(VIEW_WORK)/ports_func_$$corner.txt $(WITHOUT_SIGNOFF) sta -no_init -no_splash -exit scripts/views/check_liberty.tcl \
+	    || status=1; \
+	done; \
+	jobs=""; \
+	for mode in $(CLOCK_MODES); do \
+	  $(READBACK) $(LOG_DIR)/readback_$$mode.log $(VIEW_CHECKS)/$$mode.rpt env $(VIEW_ENV) CHECK_MODE=$$mode \
+	    $(WITHOUT_SIGNOFF) $(OPENROAD) scripts/views/check_constraints.tcl & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for mode in $(CLOCK_MODES); do cat $(VIEW_CHECKS)/$$mode.rpt >> $(VIEW_REPORT); rm -f $(VIEW_CHECKS)/$$mode.rpt; done; \
+	cat $(VIEW_REPORT); \
+	if grep -q '^FAIL' $(VIEW_REPORT); then status=1; fi; \
+	exit $$status
+
+# Each read-back must reject its spoiled copy: an abstract without its M2
+# obstruction, a netlist with a renamed port, a timing view without the
+# checks at one input, and constraints that name a port the block lacks or
+# still call on the sign-off command's helpers.
+SPOILED = $(VIEW_WORK)/spoiled
+SPOILED_REPORT = $(SPOILED)/readback.rpt
+
+views-spoiled:
+	@mkdir -p $(SPOILED) $(VIEW_CHECKS) $(LOG_DIR)
+	@python3 scripts/views/spoil.py $(VIEW_DIR) $(DESIGN_NAME) $(SPOILED)
+	@rm -f $(SPOILED_REPORT)
+	@status=0; \
+	jobs=""; \
+	for sdc in $(SPOILED)/unknown_port.sdc $(SDC_FILE); do \
+	  $(READBACK) $(LOG_DIR)/spoiled_$$(basename $$sdc .sdc).log $(SPOILED)/$$(basename $$sdc .sdc).rpt env $(VIEW_ENV) \
+	    CHECK_MODE=func CHECK_SDC=$$sdc $(WITHOUT_SIGNOFF) $(OPENROAD) scripts/views/check_constraints.tcl & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	$(READBACK) $(LOG_DIR)/spoiled_layout.log $(SPOILED_REPORT) \
+	  klayout -zz -rd gds=$(VIEW_DIR)/$(DESIGN_NAME).gds -rd lef=$(SPOILED)/open_m2.lef \
+	  -rd tech=$(KIT_LYT) -rd layers=$(KIT_LAYERS) -rd design=$(DESIGN_NAME) -r scripts/views/check_layout.py && status=1; \
+	$(READBACK) $(LOG_DIR)/spoiled_netlist.log $(SPOILED_REPORT) env $(VIEW_ENV) CHECK_NETLIST=$(SPOILED)/renamed_port.v \
+	  $(WITHOUT_SIGNOFF) $(OPENROAD) scripts/views/check_netlists.tcl && status=1; \
+	$(READBACK) $(LOG_DIR)/spoiled_liberty.log $(SPOILED_REPORT) env $(VIEW_ENV) CHECK_CORNER=SS \
+	  CHECK_LIBERTY=$(SPOILED)/no_checks_SS.lib CHECK_PORTS=$(VIEW_WORK)/ports_func_SS.txt \
+	  $(WITHOUT_SIGNOFF) sta -no_init -no_splash -exit scripts/views/check_liberty.tcl && status=1; \
+	for job in $$jobs; do wait $$job && status=1; done; \
+	cat $(SPOILED)/unknown_port.rpt $(SPOILED)/$(basename $(notdir $(SDC_FILE))).rpt >> $(SPOILED_REPORT); \
+	[ $$status -eq 0 ] || { echo "a read-back passed a spoiled view"; exit 1; }; \
+	grep -E "^FAIL  layout  the shapes of .* not: M2 " $(SPOILED_REPORT) && \
+	grep -E "^FAIL  netlist  .* ports agree .*irq" $(SPOILED_REPORT) && \
+	grep -E "^FAIL  func SS liberty  [1-9][0-9]* port checks that the netlist has and the view lacks, such as .*link_rx_valid" $(SPOILED_REPORT) && \
+	grep -E "^FAIL  spoiled_unknown_port.log  .*STA-036" $(SPOILED_REPORT) && \
+	grep -E "^FAIL  func constraints  $(notdir $(SDC_FILE)) is plain SDC" $(SPOILED_REPORT)

@@ -1,0 +1,120 @@
+set corner $::env(CHECK_CORNER)
+set view_dir $::env(CHECK_VIEWS)
+set work $::env(CHECK_WORK)
+set design $::env(DESIGN_NAME)
+set library [expr {[info exists ::env(CHECK_LIBERTY)] ? $::env(CHECK_LIBERTY) : "$view_dir/${design}_func_$corner.lib"}]
+set tolerance 10.0
+
+set failed 0
+proc verdict {ok text} {
+  if {!$ok} {
+    incr ::failed
+  }
+  puts "[expr {$ok ? "PASS" : "FAIL"}]  func $::corner liberty  $text"
+}
+
+# one-instance wrapper
+# Its ports are the block's, as the routed netlist declares them.
+set channel [open $view_dir/$design.v]
+set declarations {}
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\w+);} $line -> direction range name]} {
+    lappend declarations $direction [string trim $range] $name
+  } elseif {[regexp {^\s*wire\M} $line]} {
+    break
+  }
+}
+close $channel
+set names [lmap {direction range name} $declarations { set name }]
+set wrapper [open $work/${design}_wrapper.v w]
+puts $wrapper "module ${design}_wrapper ([join $names {, }]);"
+foreach {direction range name} $declarations {
+  puts $wrapper "  $direction [expr {$range eq "" ? "" : "$range "}]$name;"
+}
+puts $wrapper "  $design u_$design ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
+puts $wrapper "endmodule"
+close $wrapper
+
+read_liberty $library
+read_verilog $work/${design}_wrapper.v
+link_design ${design}_wrapper
+read_sdc $view_dir/${design}_func_$corner.sdc
+verdict 1 "[file tail $library] times a wrapper of [llength $names] ports with [file tail $view_dir/${design}_func_$corner.sdc]"
+
+with_output_to_variable problems {
+  check_setup -verbose -no_clock -loops -generated_clocks
+}
+set problems [string trim $problems]
+verdict [expr {$problems eq ""}] "check_setup clean[expr {$problems eq "" ? "" : ": [join [lrange [split $problems \n] 0 5] {, }]"}]"
+
+# ports
+# Every port that the final netlist times at this corner must be timed
+# through the view, with setup and hold each within a few ps of the
+# netlist's slack, and no other port may be. A bound that ignores clock
+# latency (set_max_delay -ignore_clock_latency from a port) cannot be
+# expressed by the view's checks, which count from the clock pin, so those
+# ports are listed apart.
+set channel [open $view_dir/${design}_func_$corner.sdc]
+set latency_free {}
+foreach line [split [string map [list "\\\n" " "] [read $channel]] \n] {
+  if {[regexp {^set_max_delay -ignore_clock_latency\s+-from (.*?)( -to .*)?$} $line -> from]} {
+    foreach {- port} [regexp -all -inline {get_ports \{([^\}]*)\}} $from] {
+      lappend latency_free $port
+    }
+  }
+}
+close $channel
+set reference {}
+set channel [open $::env(CHECK_PORTS)]
+while {[gets $channel line] >= 0} {
+  lassign $line port direction setup hold
+  dict set reference $port [list $setup $hold]
+}
+close $channel
+set missing {}
+set extra {}
+set worst_difference 0.0
+set worst_port ""
+set timed 0
+set apart {}
+foreach port [lsort -dictionary [lmap object [get_ports *] { get_full_name $object }]] {
+  set object [get_ports $port]
+  set slacks {}
+  foreach delay {max min} {
+    if {[get_property $object direction] eq "input"} {
+      set ends [find_timing_paths -from $object -path_delay $delay]
+    } else {
+      set ends [find_timing_paths -to $object -path_delay $delay]
+    }
+    lappend slacks [expr {[llength $ends] ? [sta::time_sta_ui [[lindex $ends 0] slack]] : "none"}]
+  }
+  if {![dict exists $reference $port]} {
+    lappend extra $port
+    continue
+  }
+  foreach slack $slacks expected [dict get $reference $port] check {setup hold} {
+    if {$expected eq "none" && $slack ne "none"} {
+      lappend extra "$port $check"
+    } elseif {$expected ne "none" && $slack eq "none"} {
+      lappend missing "$port $check"
+    } elseif {$expected ne "none" && $port in $latency_free && $check eq "setup"} {
+      lappend apart [format "%s %+.1f" $port [expr {$slack - $expected}]]
+    } elseif {$expected ne "none"} {
+      incr timed
+      if {abs($slack - $expected) > abs($worst_difference)} {
+        set worst_difference [expr {$slack - $expected}]
+        set worst_port "$port $check, [format %.1f $slack] against [format %.1f $expected]"
+      }
+    }
+  }
+}
+verdict [expr {![llength $missing]}] "[llength $missing] port checks that the netlist has and the view lacks[expr {[llength $missing] ? ", such as [lrange $missing 0 3]" : ""}]"
+verdict [expr {![llength $extra]}] "[llength $extra] port checks in the view that the netlist lacks[expr {[llength $extra] ? ", such as [lrange $extra 0 3]" : ""}]"
+verdict [expr {$timed > 0 && abs($worst_difference) <= $tolerance}] \
+  [format "%d port checks within %.1f ps of the netlist's slack, worst %+.1f ps (%s)" $timed $tolerance $worst_difference $worst_port]
+
+if {[llength $apart]} {
+  puts "note  func $corner liberty  setup under set_max_delay -ignore_clock_latency, view against netlist in ps: $apart"
+}
+report_checks -path_delay min_max -group_path_count 1 -digits 1 -format end
+exit [expr {$failed > 0}]

@@ -1,0 +1,41 @@
+# python3 spoil.py VIEW_DIR DESIGN OUT_DIR
+import re
+import sys
+
+view_dir, design, out = sys.argv[1:4]
+
+
+def copy(name, target, change):
+    with open("%s/%s" % (view_dir, name)) as handle:
+        text = handle.read()
+    spoiled = change(text)
+    if spoiled == text:
+        raise SystemExit("nothing to spoil in " + name)
+    with open("%s/%s" % (out, target), "w") as handle:
+        handle.write(spoiled)
+
+
+# abstract: no obstruction on M2
+def open_m2(text):
+    head, obstructions = text.split("\n  OBS\n", 1)
+    obstructions = re.sub(r"(    LAYER M2 ;\n)(      RECT .*\n)+", r"\1", obstructions)
+    return head + "\n  OBS\n" + obstructions
+
+
+copy(design + ".lef", "open_m2.lef", open_m2)
+
+# routed netlist: irq renamed
+copy(design + ".v", "renamed_port.v", lambda text: re.sub(r"\birq\b", "irq_level", text))
+
+# timing view: no checks at link_rx_valid
+def drop_checks(text):
+    start = text.index('pin("link_rx_valid")')
+    end = text.index("\n    pin(", start)
+    pin = re.sub(r"\n      timing\(\) \{.*?\n      \}", "", text[start:end], flags=re.S)
+    return text[:start] + pin + text[end:]
+
+
+copy(design + "_func_SS.lib", "no_checks_SS.lib", drop_checks)
+
+# constraints: a port that the block does not have
+copy(design + "_func.sdc", "unknown_port.sdc", lambda text: text.replace("{link_rx_valid}", "{link_rx_valid_x}"))
