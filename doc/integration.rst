@@ -6,45 +6,64 @@ usbd is delivered as one hardened block in ASAP7 for the peripheral
 controller SoC, which has one instance of it. Its link ports face the USB 3.2
 Gen 2x2 link layer on the west, its AXI master and command stream face the
 network-on-chip on the north, and the core clock enters from the SoC PLL on
-the south. Ports, formats and behaviour are in the usbd interface,
-and the design is in the usbd specification.
+the south. The SoC PLL and its supply filter sit inside the block's outline,
+in a corner that the block leaves free below M5. Ports, formats and behaviour
+are in the usbd interface, and the design is in the usbd specification.
+
+Figures in these notes come from the views built from run F5, the signed-off
+layout at RTL freeze.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 30 70
 
    * - item
      - value
    * - outline
      - die 252.72 x 168.48 um (42,578 um2), core 248.40 x 164.16 um with its
        origin at (2.16, 2.16) um, fixed at RTL freeze from the sizing in
-       section Floorplan of the usbd specification
+       section Outline of the usbd specification
    * - keep-out
-     - south-east corner, one quarter of the width by one third of the
-       height, for the SoC PLL and its supply filter
+     - x 189.54 to 252.72 um, y 0 to 56.16 um, the south-east quarter of the
+       width and third of the height
    * - contents
-     - NUM_EP = 12 endpoint contexts, 8 fakeram_256x64 and 1 fakeram_256x128
+     - NUM_EP = 12 endpoint contexts, 8 fakeram_256x64 and 1 fakeram_256x128,
+       226,236 instances in the routed netlist including fill and taps
    * - signal routing
      - M1 to M7
    * - supply
      - VDD and VSS on the M8 and M9 mesh, with pins on M9
    * - clocks
-     - core_clk, link_clk, fabric_clk, scan_clk, all asynchronous to each other
+     - core_clk, link_clk, fabric_clk and scan_clk, all asynchronous to each
+       other
 
 Keep-out
 ========
 
-The south-east corner of the outline is reserved for the SoC PLL and its
-supply filter. The block places no cell there and routes nothing below M5 over
-it. The block's abstract leaves that corner open on M1 to M4 so that the SoC
-can place the PLL inside the outline.
+The keep-out is the rectangle from x = 189.54 um to the east edge and from
+the south edge to y = 56.16 um. It touches the south and east edges of the
+outline, so the PLL's own wires reach it across those two edges. The block
+has no row, cell, pin, wire or via on M1 to M4 or on V0 to V4 there. Above
+it, the block's M5 to M7 straps, its M8 and M9 mesh and signal wires on M5 to
+M7 pass over the keep-out, so the PLL must allow for the block's wires and
+supply on M5 and above.
+
+The PLL is placed inside the block's outline in the keep-out and is routed on
+M1 to M4. Its output reaches core_clk at x = 183.18 um on the south edge,
+6.36 um west of the keep-out. The PLL's supply filter sits in the keep-out as well and
+takes its supply from outside the block, because every supply shape of the
+block over the keep-out is on M5 or above.
+
+The abstract LEF opens the keep-out on M1 to M4, on V0 to V4 and on the
+implant layers, and blocks every other place and layer. The views' read-back
+shows that the GDS has no shape on those layers inside the keep-out.
 
 Pins and sides
 ==============
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 50 10 10 16
+   :widths: 10 46 8 8 28
 
    * - edge
      - pins
@@ -57,13 +76,14 @@ Pins and sides
      - M4
      - middle 80% of the edge
    * - north
-     - axi_*
-     - 458
+     - AXI write, write response and read address channels (axi_aw*,
+       axi_w*, axi_b*, axi_ar*)
+     - 321
      - M5
      - west of the TRB cache
    * - north
-     - cmd_*, irq, fabric_clk, fabric_rst_n
-     - 38
+     - AXI read channel (axi_r*), cmd_*, irq, fabric_clk, fabric_rst_n
+     - 175
      - M5
      - east of the TRB cache
    * - south
@@ -71,23 +91,113 @@ Pins and sides
        scan_out[7:0]
      - 21
      - M5
-     - in the clock entry just west of the keep-out
+     - between the clock entry and the keep-out, core_clk first
+   * - east
+     - none
+     - 0
+     -
+     -
 
-core_clk enters in the 10.8 um clock entry between the south banks and the
-keep-out, so the PLL output has the shortest path to the block's root. The
-east edge has no pins.
+Signal pins are 0.024 um wide and 0.084 um deep on the edge. core_clk enters
+in the 10.8 um clock entry between the south banks and the keep-out, so the
+PLL output has the shortest path to the block's root.
+
+The abstract of the views built from run F5 has the west pins from y = 16.91
+to 99.08 um and the south pins from x = 183.18 to 189.04 um. Run F5 was placed
+before the AXI read channel moved east of the TRB cache, so its abstract still
+has all 458 AXI pins west of the cache (x 2.22 to 136.33 um) and the 38
+command and fabric pins east of it (x 153.13 to 174.35 um).
+
+Supply
+======
+
+VDD and VSS each have 12 pins on M9. Each is a stripe 1.6 um wide that runs
+from y = 2.151 um to y = 166.329 um. The stripes repeat every 21.6 um for
+each net, with VDD at x = 8.56 + 21.6 n um and VSS at x = 5.36 + 21.6 n um
+(left edges, n = 0 to 11). The abstract blocks M9 over the whole outline, so
+the SoC runs no M9 wire of its own across the block. The SoC grid lands on
+the stripes from above, through V9 from its Pad-layer straps or bumps.
+
+The block's IR drop limit and its budget are in section Power grid and IR
+drop of the usbd specification, counted from these pins. The drop in the
+SoC's grid up to the pins is outside that budget, and the SoC's own limit
+must allow for both, because the drops add.
 
 Clocks
 ======
 
-The clocks, their periods and the registers they drive are listed in section
-Clocks, modes and regions of the usbd specification. core_clk comes from the
-SoC PLL, link_clk from the link layer, fabric_clk from the network-on-chip and
-scan_clk from the test controller. The block selects scan_clk at each root
-itself while test_mode is high and gates its regions itself, so the SoC
-supplies each clock at its pin and nothing more. No clock is divided or
-forwarded at the boundary, and the insertion delay and skew inside the block
-are bounded as section Clock trees of the usbd specification states.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 12 56
+
+   * - clock
+     - source
+     - period
+     - relation
+   * - core_clk
+     - SoC PLL
+     - 0.888 ns
+     - asynchronous to link_clk and fabric_clk
+   * - link_clk
+     - link layer
+     - 3.2 ns
+     - asynchronous to core_clk and fabric_clk
+   * - fabric_clk
+     - network-on-chip
+     - 1.25 ns
+     - asynchronous to core_clk and link_clk
+   * - scan_clk
+     - test controller
+     - 10 ns
+     - used in shift mode only, where it drives every register
+
+The block selects scan_clk at each root itself while test_mode is high, and
+gates its regions itself, so the SoC supplies each clock at its pin and
+nothing more. No clock is divided or forwarded at the boundary. Signals cross
+between the functional clocks only through the block's own synchronizers and
+asynchronous FIFOs, so the SoC needs no phase relation between them.
+
+The clock trees inside the block, from the clock report of the views (late
+arrivals with the 5% derate, over every register and SRAM clock pin):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 18 14 18 14
+
+   * - clock
+     - mode
+     - insertion SS (ps)
+     - skew SS (ps)
+     - insertion FF (ps)
+     - skew FF (ps)
+   * - core_clk
+     - func
+     - 283.7
+     - 18.5
+     - 185.6
+     - 14.5
+   * - link_clk
+     - func
+     - 190.6
+     - 10.6
+     - 126.1
+     - 10.7
+   * - fabric_clk
+     - func
+     - 193.2
+     - 9.1
+     - 122.7
+     - 7.2
+   * - scan_clk
+     - shift
+     - 312.9
+     - 20.7
+     - 207.4
+     - 21.6
+
+The core_clk and scan_clk figures include the SRAM clock pins and are
+estimates. The report also gives each region, each regional gate's enable
+slack and the share of core_clk registers behind the gates (95.2%).
 
 Port timing
 ===========
@@ -121,24 +231,80 @@ loaded with 10 fF.
      - 4 ns
      - 4 ns
 
-Every port is registered inside the block, and no path runs from an input port
-to an output port. The reset inputs are asynchronous and each is released
-inside the block through a two-stage synchronizer.
+Every port is registered inside the block, and no path runs from an input
+port to an output port. The reset inputs are asynchronous and each is
+released inside the block through a two-stage synchronizer.
+
+At the block's pins each budget moves by the mean clock arrival: an input
+delay grows by it and an output delay shrinks by it. The mean arrivals
+without derates, as the timing views use them, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - corner
+     - core_clk (ps)
+     - link_clk (ps)
+     - fabric_clk (ps)
+   * - SS
+     - 240.3
+     - 156.4
+     - 158.9
+   * - TT
+     - 186.8
+     - 122.4
+     - 122.8
+   * - FF
+     - 158.6
+     - 104.7
+     - 103.5
 
 Resets
 ======
 
-Each of core_rst_n, link_rst_n and fabric_rst_n may be asserted alone at any
-time and needs no sequencing against the others. Section Resets seen at the
-ports of the usbd interface gives the shortest pulse and the state of every
-port in each case. A core reset closes the link and fabric ports at their own
-clock edges before the core logic resets, so link_clk and fabric_clk must run
-during it.
+Each of core_rst_n, link_rst_n and fabric_rst_n is asserted asynchronously,
+may be asserted alone at any time and needs no sequencing against the others.
+A pulse of one cycle of its domain's clock is enough. Each is released inside
+the block through a two-stage synchronizer, and the logic behind it takes a
+synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - sequence
+     - effect
+   * - core_rst_n
+     - The block closes the link and fabric ports at their own clock edges,
+       waits until both are quiet, then resets the core for at least 8 core
+       cycles. The ports open two or three of their own cycles after the core
+       leaves reset.
+     - Every core register is reset and every register of the block's map
+       reads 0, so no state is kept. link_clk and fabric_clk must run during
+       the reset.
+   * - link_rst_n
+     - The link ports close at the first link_clk edge inside the reset. The
+       core flushes the link crossings, and the ports open when the reset
+       ends.
+     - The link's work ends, its slots are freed and every context's sequence
+       numbers return to 0. Registers, bindings, halts, rings and events are
+       kept.
+   * - fabric_rst_n
+     - Every AXI valid and ready falls at the first fabric_clk edge inside the
+       reset, and cmd_tready stays low. The core flushes the fabric crossings
+       and completes every cut-off request with an error.
+     - A command being received is dropped. Registers, contexts and rings are
+       kept.
+
+Section Resets seen at the ports of the usbd interface gives the state of
+every port in each case, and section Resets of the usbd specification the
+sequence in full.
 
 The block has no bus reset input of its own. A USB hot or warm reset must
-reach it as link_rst_n, which ends the link's work, frees its slots and sets
-every context's sequence numbers to 0, after which firmware configures the
-endpoints again. Entering U3 changes no state.
+reach it as link_rst_n, after which firmware configures the endpoints again.
+Entering U3 changes no state.
 
 Firmware
 ========
@@ -166,65 +332,146 @@ have queued in the buffer.
 At the link's full rate the network-on-chip must carry about 2.5 GB/s of
 payload in each direction, plus 16 bytes per TRB read and 16 bytes per event.
 
-SRAM views
-==========
-
-The nine macros come from the kit as abstract views: a LEF with pins and
-obstructions on M1 to M4, and Liberty at a typical corner only. The kit has no
-layout for them, so the block's GDS holds them as named cells without drawn
-content, and the SoC needs real memories of the same outline and pins in their
-place.
-
-Every timing and power figure that rests on these views is an estimate. Paths
-into and out of the macros are timed at SS and FF with the typical tables and
-the added derate of section Memories of the usbd specification, and the IR
-analysis takes the fixed macro powers of its section Power grid and IR drop.
-The block's power figure and the timing arcs of its Liberty views that pass
-through a macro are marked as estimates wherever they are reported.
-
-Supply and IR drop
-==================
-
-VDD and VSS reach the block on the M9 stripes of its mesh. The block's IR
-drop limit and its budget are in section Power grid and IR drop of the usbd
-specification, counted from those pins. The drop in the SoC's grid up to
-the block's pins is outside that budget, and the SoC's own limit must allow for
-both, because the drops add.
-
 Test
 ====
 
-The block has full scan with eight chains: six on core_clk, one on link_clk
-and one on fabric_clk, and no chain crosses a clock domain. Shift runs at
-scan_clk with test_mode and scan_en high, and scan_en also opens every regional
-clock gate. test_mode holds every reset synchronizer released, so the logic
-behind it stays out of reset during scan. One load takes one scan_clk cycle per
-register of the longest chain. The SRAM macros are not in the chains, and the
-block has no memory built-in self-test.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - mode
+     - test_mode
+     - scan_en
+     - behaviour
+   * - func
+     - 0
+     - 0
+     - Each root takes its own clock from its pin. The regional gates follow
+       their enables, and every flop takes its functional input.
+   * - shift
+     - 1
+     - 1
+     - scan_clk drives every register through the three root muxes. Every
+       regional gate is open, every flop takes its scan input, and the reset
+       synchronizers are held released, so the logic behind them stays out of
+       reset.
+
+test_mode is a static input. The block has full scan with eight chains: six
+on core_clk, one on link_clk and one on fabric_clk, and no chain crosses a
+clock domain. The longest chain holds 2,559 registers, so one load takes 2,559 scan_clk cycles.
+The SRAM macros are not in the chains, and the block has no memory built-in
+self-test.
 
 Hand-off views
 ==============
 
-The Makefile builds every hand-off view from a clean checkout.
+``make views`` builds every view from the routed database into
+build/usbd/views/, then reads each one back as an integrator's tools would
+and stops on an error. The views are built, not kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 26 74
+
+   * - file
+     - contents
+   * - usbd.gds
+     - the routed block with the kit's cells merged in, one top cell, the die
+       on the kit's BOUNDARY layer and only the kit's layers. The SRAM macros
+       are named cells without drawn content.
+   * - usbd.lef
+     - outline, pins on their edges and layers, VDD and VSS on M9, and
+       obstructions over the whole outline on every layer that the block
+       uses, except the keep-out below M5
+   * - usbd_func_SS.lib, usbd_func_TT.lib, usbd_func_FF.lib
+     - timing of the func mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+       FF (0.77 V, 0 C), each written in a session of its own with only its
+       corner loaded, from constraints without outside drivers
+   * - usbd_func_SS.sdc, usbd_func_TT.sdc, usbd_func_FF.sdc
+     - the func mode's constraints at the block's pins for the Liberty view
+       of the same corner, with the budgets moved by that corner's mean clock
+       arrival
+   * - usbd_func.sdc, usbd_shift.sdc
+     - each mode's constraints as read on the final layout with its
+       parasitics, every value written out. Each port budget names its
+       reference register.
+   * - usbd_synth.v
+     - the synthesized netlist, with the scan ports but no chains
+   * - usbd.v, usbd_power.v
+     - the final routed netlist with the scan chains stitched, without and
+       with VDD and VSS connections
+   * - usbd.spef
+     - parasitics of the routed block
+   * - usbd_clocks.rpt
+     - the clock report, in both modes at SS and FF
+   * - usbd_readback.rpt
+     - the verdicts of the read-back
+
+The kit has one extraction rule set, which sign-off uses at SS, TT and FF
+alike, so one SPEF serves every corner.
+
+The Liberty views carry no on-chip variation derate, and the SoC's timer
+applies its own to their arcs. They carry no exception with -through or -to,
+and a bound that ignores clock latency (the func mode's bound on scan_in)
+cannot be expressed in them, so the view shows up to 236 ps more slack on
+scan_in than the netlist does at SS. These paths are not used in the func
+mode.
+
+The read-back checks the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
    * - view
-     - contents
-   * - GDS
-     - the routed block, with the macros as named cells
-   * - LEF
-     - outline, pins on their edges and layers, obstructions, and the
+     - check
+   * - GDS and LEF
+     - one top cell named usbd, its boundary equal to the LEF outline, every
+       layer one of the kit's, every drawn shape under an obstruction or pin
+       of its layer, the block's pin shapes equal to the LEF pins, and the
        keep-out open below M5
+   * - netlists
+     - each links against the kit's and the block's LEF, and its ports equal
+       the LEF pins in name and direction
    * - Liberty
-     - the block's timing at SS (0.63 V, 100 C), FF and typical, in the func
-       mode. Arcs through the macros are estimates.
-   * - netlist
-     - the routed Verilog netlist, with scan chains stitched
-   * - SPEF
-     - parasitics extracted from the routed block
-   * - SDC
-     - constraints for the func and shift modes, arranged by clock and
-       interface
+     - a one-instance wrapper is timed with the view and its port constraints
+       at each corner. Every port that the final netlist times has setup and
+       hold checks through the view and no other port has one, and each slack
+       is within 10 ps of the netlist's at the same corner without derates.
+   * - constraints
+     - each mode's file reads on the final netlist with its SPEF in a session
+       without the sign-off command's files, matches every object, calls no
+       helper, and leaves no clock missing and, in the func mode, no endpoint
+       unconstrained
+
+On the views built from run F5 every check passed. The Liberty slacks came
+within 6.7 ps of the netlist's at SS, 4.7 ps at TT and 4.1 ps at FF. The
+constraints read on the final netlist gave a worst setup slack of 28.9 ps and
+a worst hold slack of 34.3 ps at SS in the func mode, with the derates.
+
+In shift mode the open-source timer passes no clock edge through a regional
+gate whose test enable is held high, so the shift constraints' read-back does
+not count unconstrained endpoints. Sign-off times those registers.
+
+Estimates
+=========
+
+The nine macros come from the kit as abstract views: a LEF with pins and
+obstructions on M1 to M4, and Liberty at a typical corner only. The kit has no
+layout for them, so the block's GDS holds them as named cells without drawn
+content, and the SoC needs real memories of the same outline and pins in
+their place.
+
+Every figure that rests on these views is an estimate:
+
+* the timing of paths into and out of the macros, which are timed at SS and
+  FF with the typical tables and the added derate of section Memories of the
+  usbd specification
+* the clock insertion delay and skew of any group that holds an SRAM clock
+  pin (core_clk and scan_clk as a whole, the buffer banks and the transaction
+  and TRB regions)
+* the block's power figure and its IR drop, which take the fixed macro powers
+  of section Power grid and IR drop of the usbd specification
+
+No arc of the Liberty views passes through a macro, because every port is
+registered in standard cells.
