@@ -43,3 +43,10 @@ endef
 SIM_TOOL = poppy
 SIM_THREADS ?= 4
 run_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) $(3) > $(4) 2>&1 || true
+
+# unit benches: $(1) file list, $(2) top, $(3) seed, $(4) more options and
+# plusargs, $(5) log; the exit status is the simulator's own
+run_unit_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) $(4) > $(5) 2>&1
+
+# $(1) a parameter override, NAME=VALUE
+sim_parameter = -G $(1)
