@@ -224,5 +224,5 @@ ci:
 include scripts/scripts.mk
 include models/model.mk
 
-bench sim:
+bench sim unit-txn:
 	$(MAKE) -f tb/tb.mk $@

@@ -15,7 +15,7 @@ PLUSARGS ?=
 # the simulator's own command lives with the other tool commands
 -include tools/tools.mk
 
-.PHONY: bench sim bench-build
+.PHONY: bench sim bench-build unit-txn
 
 bench-build: $(TB_BUILD)/verilator/Vusbd_tb
 
@@ -56,4 +56,32 @@ sim:
 	  printf '%-14s %-5s %s\n' $$test $$state "$$(grep -m1 -E 'BENCH FAIL|ERROR|[Ee]rror:' $(TB_BUILD)/sim/$$test.log)"; \
 	done; \
 	echo "$$(( $(words $(TESTS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# unit runs of the transaction engine and the power controller in the simulator
+UNIT_TXN = $(TB_BUILD)/unit-txn
+TXN_UNIT_FILES = rtl/usbd_pkg.sv rtl/usbd_txn_queue.sv rtl/usbd_txn_slots.sv rtl/usbd_txn_pick.sv rtl/usbd_txn.sv \
+  tests/unit/txn/txn_tb.sv
+PM_UNIT_FILES = rtl/usbd_pkg.sv rtl/usbd_sync_bit.sv rtl/usbd_pm.sv tests/unit/txn/pm_tb.sv
+
+unit-txn:
+	@test -n "$(run_unit_sim)" || { echo "tools/tools.mk defines no run_unit_sim"; exit 1; }
+	@mkdir -p $(UNIT_TXN)
+	@printf '%s\n' $(TXN_UNIT_FILES) > $(UNIT_TXN)/txn.f
+	@printf '%s\n' $(PM_UNIT_FILES) > $(UNIT_TXN)/pm.f
+	@failed=0; \
+	unit_run() { \
+	  name=$$1; list=$$2; top=$$3; seed=$$4; shift 4; \
+	  if $(call run_unit_sim,$(UNIT_TXN)/$$list.f,$$top,$$seed,$$*,$(UNIT_TXN)/$$name.log) \
+	     && grep -q '^1 passed, 0 failed' $(UNIT_TXN)/$$name.log; then \
+	    echo "$$name: pass"; \
+	  else \
+	    echo "$$name: FAIL (see $(UNIT_TXN)/$$name.log)"; failed=$$((failed + 1)); \
+	  fi; \
+	}; \
+	unit_run txn txn txn_tb 1; \
+	for seed in 1 2 3 4; do unit_run txn_gated_$$seed txn txn_tb $$seed +gate +seed=$$seed; done; \
+	unit_run txn_12_contexts txn txn_tb 1 $(call sim_parameter,CONTEXTS=12); \
+	unit_run pm pm pm_tb 1; \
+	echo "$$((7 - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0
