@@ -30,8 +30,9 @@ module usbd_tb_host
   // is taken, and the header enters the retry lane 13 core edges later
   // (17.4 ns in all). The next link edge, two synchronizer stages, the lane
   // output register and the port register put the word on link_tx after the
-  // tenth edge. This assumes nothing waits ahead of the ACK in the receive
-  // FIFO. Edges held by the link layer count in neither bound.
+  // tenth edge. Both bounds hold only when nothing waits ahead of the ACK in
+  // the receive FIFO, so check_reissue treats an ACK taken behind a data
+  // packet apart. Edges held by the link layer count in neither bound.
   int retry_words_ahead = 16 + 130 + 6;
   int retry_words_per_reissue = 130 + 16 + 130;
   int retry_idle_edges = 10;
@@ -118,6 +119,9 @@ module usbd_tb_host
     realtime done;
   } reissue_t;
   reissue_t reissues[$];
+
+  // reissues whose ACK was taken right behind an OUT data packet
+  int retries_behind_packet = 0;
   int eob_checked = 0;
 
   // control endpoint
@@ -467,7 +471,11 @@ module usbd_tb_host
     in_acknowledge(ep, 5'(nump));
   endtask
 
-  function automatic void check_reissue(int ep, packet_t p, realtime acked, tx_count_t mark);
+  function automatic void check_reissue(int ep, packet_t p, int tag);
+    realtime acked = usbd_tb.link.sent_time[tag];
+    tx_count_t mark = usbd_tb.link.sent_mark[tag];
+    bit behind = usbd_tb.link.sent_behind_dp[tag];
+    string ack_place = "";
     int earlier = 0;
     int words = 0;
     int held = 0;
@@ -482,13 +490,24 @@ module usbd_tb_host
     held = p.tx_mark.held - mark.held;
     idle = p.tx_mark.idle - mark.idle;
     words_bound = retry_words_ahead + earlier * retry_words_per_reissue;
-    note($sformatf("retry on IN endpoint %0d reissued %0.1f ns after the ACK: %0d words ahead, %0d edges held, %0d idle, %0d earlier reissues",
-                   ep, p.t_first - acked, words, held, idle, earlier));
-    if (words > words_bound) begin
+    if (behind) begin
+      retries_behind_packet++;
+      ack_place = " taken behind an OUT packet";
+    end
+    note($sformatf("retry on IN endpoint %0d reissued %0.1f ns after the ACK%s: %0d words ahead, %0d edges held, %0d idle, %0d earlier reissues",
+                   ep, p.t_first - acked, ack_place, words, held, idle, earlier));
+
+    // The counts start at the ACK's arrival. Behind a data packet the ACK
+    // also waits in the receive FIFO for that packet's completion, which the
+    // link cannot see, so a count over the bounds is left to retry_window_12,
+    // which times the reissue from the ACK leaving the FIFO.
+    if (behind && (words > words_bound || idle > retry_idle_edges)) begin
+      note($sformatf("retry on IN endpoint %0d: over the link bounds counted from an ACK that waited behind an OUT packet",
+                     ep));
+    end else if (words > words_bound) begin
       fail($sformatf("retry on IN endpoint %0d: %0d words went out ahead of the reissue, bound %0d with %0d earlier reissues",
                      ep, words, words_bound, earlier));
-    end
-    if (idle > retry_idle_edges) begin
+    end else if (idle > retry_idle_edges) begin
       fail($sformatf("retry on IN endpoint %0d: link_tx_valid low on %0d edges between the ACK and the reissue, bound %0d",
                      ep, idle, retry_idle_edges));
     end
@@ -537,7 +556,7 @@ module usbd_tb_host
       end
       if (in_retry_tag[ep] != 0) begin
         if (usbd_tb.link.sent_time.exists(in_retry_tag[ep])) begin
-          check_reissue(ep, p, usbd_tb.link.sent_time[in_retry_tag[ep]], usbd_tb.link.sent_mark[in_retry_tag[ep]]);
+          check_reissue(ep, p, in_retry_tag[ep]);
         end
         in_retry_tag[ep] = 0;
       end

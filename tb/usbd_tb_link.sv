@@ -47,6 +47,12 @@ module usbd_tb_link
   realtime last_tx_word_time = 0.0;
   realtime sent_time [int] = '{default: 0.0};
   tx_count_t sent_mark [int];
+
+  // A packet whose first word is taken on the edge after the last word of a
+  // data packet finds that word still in the receive FIFO ahead of it.
+  realtime packet_end_time = -1000.0;
+  bit packet_end_dp = 0;
+  bit sent_behind_dp [int];
   tx_count_t tx_count = '{default: 0};
 
   // packets from the device
@@ -142,6 +148,9 @@ module usbd_tb_link
         if (word_index == 0) begin
           sending.t_first = $realtime;
           sending.tx_mark = tx_count;
+          if (sending.tag != 0) begin
+            sent_behind_dp[sending.tag] = packet_end_dp && $realtime - packet_end_time < 1.5 * usbd_tb.link_period;
+          end
         end
         word_index++;
         if (word_index == words.size()) begin
@@ -154,6 +163,8 @@ module usbd_tb_link
           end
           sending_active = 1'b0;
           sent_count++;
+          packet_end_time = $realtime;
+          packet_end_dp = words[0][4:0] == TYPE_DP;
           if (sending.tag != 0) begin
             sent_time[sending.tag] = sending.t_first;
             sent_mark[sending.tag] = sending.tx_mark;
