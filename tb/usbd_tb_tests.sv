@@ -1422,6 +1422,10 @@ module usbd_tb_tests
     int checked = 0;
     int received = 0;
     bit [4:0] retry_seq = '0;
+    bit watching = 0;
+    realtime beats[$];
+    int tags[$];
+    int met = 0;
 
     // A fixed read latency keeps the prefetch writes in the stall at one bank
     // phase for a given start time, whatever the seed, so the retries below
@@ -1494,11 +1498,45 @@ module usbd_tb_tests
     // phases, one of which holds them back. The host drops the copies.
     wait_ns(100.0);
     usbd_tb.host.in_ignore[5] = 1'b1;
+    watching = 1'b1;
+    fork
+      while (watching) begin
+        @(posedge usbd_tb.fabric_clk);
+        if (usbd_tb.axi_rvalid && usbd_tb.axi_rready) begin
+          beats.push_back($realtime);
+        end
+      end
+    join_none
     repeat (4) begin
-      usbd_tb.host.send_tp(5, 1'b1, SUB_ACK, 1'b1, 5'd1, retry_seq);
+      tags.push_back(usbd_tb.host.next_tag);
+      usbd_tb.host.send_tp(5, 1'b1, SUB_ACK, 1'b1, 5'd1, retry_seq, usbd_tb.host.next_tag++);
       wait_ns(13 * usbd_tb.link_period);
     end
     wait_ns(400.0);
+    watching = 1'b0;
+
+    // The run exists for a retry whose reads meet the prefetch writes while
+    // the slots are parked. The bank phases are not visible at the ports, so
+    // a retry counts when read data arrived on at least half the fabric edges
+    // of the 20 ns after its ACK, which covers the crossing into the core and
+    // the 12-cycle reissue window.
+    foreach (tags[k]) begin
+      realtime acked;
+      int near = 0;
+      acked = usbd_tb.link.sent_time[tags[k]];
+      foreach (beats[b]) begin
+        if (beats[b] >= acked && beats[b] < acked + 20.0) begin
+          near++;
+        end
+      end
+      if (near >= 8) begin
+        met++;
+      end
+    end
+    note($sformatf("%0d of 4 retries met prefetch read data during the stall", met));
+    if (met == 0) begin
+      fail("no retry met prefetch read data while the slots were parked, so the run no longer reaches its case");
+    end
     send_out(1, 8, 256);
     send_out(3, 8, 256);
     wait_ns(12000 * usbd_tb.core_period - ($realtime - start));
