@@ -103,6 +103,9 @@ module usbd_tb_ports
       if (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_arvalid !== 1'b0) begin
         fail("an AXI valid is high during the fabric reset");
       end
+      if (axi_wlast !== 1'b0) begin
+        fail("axi_wlast high during the fabric reset");
+      end
     end
   end
 
