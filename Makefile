@@ -224,5 +224,6 @@ ci:
 include scripts/scripts.mk
 include models/model.mk
 
+.PHONY: bench sim unit-txn
 bench sim unit-txn:
 	$(MAKE) -f tb/tb.mk $@
