@@ -539,7 +539,6 @@ module usbd_tb_tests
     configure(1, 1, 1'b0, EP_BULK, 4);
     configure(2, 2, 1'b1, EP_BULK, 8);
     configure(3, 3, 1'b1, EP_BULK, 8);
-    configure(4, 4, 1'b1, EP_BULK, 8);
 
     // retry with the link idle
     post_in(2, 1, 200);
@@ -547,25 +546,6 @@ module usbd_tb_tests
     usbd_tb.host.in_corrupt[2].push_back(usbd_tb.host.in_received[2]);
     usbd_tb.host.in_read(2, 1, 1);
     usbd_tb.host.wait_in(2, 10000.0, "retry with the link idle");
-
-    // Retries taken right behind OUT data packets of another endpoint, so
-    // that each ACK has words of that packet ahead of it in the receive FIFO.
-    // The link takes about one word in four meanwhile.
-    post_out(1, 4, 1024);
-    post_in(4, 2, 64);
-    wait_ns(1000.0);
-    usbd_tb.link.tx_ready_percent = 25;
-    send_out(1, 4, 1024);
-    wait_ns(200.0);
-    usbd_tb.host.in_corrupt[4].push_back(usbd_tb.host.in_received[4]);
-    usbd_tb.host.in_corrupt[4].push_back(usbd_tb.host.in_received[4] + 1);
-    usbd_tb.host.in_read(4, 2, 2);
-    usbd_tb.host.wait_in(4, 10000.0, "retries behind OUT packets");
-    usbd_tb.host.wait_out(1, 10000.0, "OUT packets ahead of retries");
-    usbd_tb.link.tx_ready_percent = 100;
-    if (usbd_tb.host.retries_behind_packet == 0) begin
-      fail("no retry ACK was taken right behind an OUT data packet, so none had words ahead of it in the receive FIFO");
-    end
 
     // retry during a full-rate burst
     post_in(2, 8, 1024);
@@ -603,6 +583,26 @@ module usbd_tb_tests
     usbd_tb.host.wait_in(2, 30000.0, "retry with its packets queued");
     usbd_tb.host.wait_in(3, 30000.0, "retry with its packets queued");
     usbd_tb.link.tx_ready_percent = 100;
+
+    // Retries taken right behind OUT data packets of another endpoint, so
+    // that each ACK has words of that packet ahead of it in the receive FIFO.
+    // The link takes about one word in four meanwhile.
+    configure(4, 4, 1'b1, EP_BULK, 8);
+    post_out(1, 4, 1024);
+    post_in(4, 2, 64);
+    wait_ns(1000.0);
+    usbd_tb.link.tx_ready_percent = 25;
+    send_out(1, 4, 1024);
+    wait_ns(200.0);
+    usbd_tb.host.in_corrupt[4].push_back(usbd_tb.host.in_received[4]);
+    usbd_tb.host.in_corrupt[4].push_back(usbd_tb.host.in_received[4] + 1);
+    usbd_tb.host.in_read(4, 2, 2);
+    usbd_tb.host.wait_in(4, 10000.0, "retries behind OUT packets");
+    usbd_tb.host.wait_out(1, 10000.0, "OUT packets ahead of retries");
+    usbd_tb.link.tx_ready_percent = 100;
+    if (usbd_tb.host.retries_behind_packet == 0) begin
+      fail("no retry ACK was taken right behind an OUT data packet, so none had words ahead of it in the receive FIFO");
+    end
 
     // payload errors and truncated packets on OUT
     post_out(1, 6, 1024);
