@@ -8,10 +8,11 @@ rm -rf "$work"
 mkdir -p "$work"
 cd "$work" || exit 1
 
-# the reads of calc_progress that the argument above counts on
+# calc_progress is read only on io_write and by the queues' push_bytes, and
+# a new use must be weighed before the proof counts
 uses=$(grep -c 'calc_progress' "$root/rtl/usbd_trb.sv")
 if [ "$uses" -ne 5 ]; then
-  echo "FAIL: rtl/usbd_trb.sv names calc_progress on $uses lines, not 5; the argument must be checked again"
+  echo "FAIL: rtl/usbd_trb.sv names calc_progress on $uses lines, not 5"
   exit 1
 fi
 
