@@ -270,5 +270,6 @@ ci:
 include scripts/scripts.mk
 include models/model.mk
 
-bench sim:
+.PHONY: bench sim unit-txn
+bench sim unit-txn:
 	$(MAKE) -f tb/tb.mk $@
