@@ -901,8 +901,9 @@ ready is high again is accepted normally.
        port is held until accepted, and every later beat goes out with every
        strobe low. Read data and write responses are taken and dropped.
      - unaffected
-     - every valid and ready low from the first fabric_clk edge inside the
-       reset. Requests in flight complete inside the block with an error.
+     - every valid and ready low, and axi_wlast low, from the first
+       fabric_clk edge inside the reset. Requests in flight complete inside
+       the block with an error.
    * - cmd
      - ready low from the next fabric_clk edge until the core is out of reset
      - unaffected
