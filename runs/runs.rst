@@ -145,6 +145,36 @@ freeze is the one that the sizing gave.
      - 0
      - 13,327
      - 83,604
+   * - T1
+     - 7717eb4, flow bb2d957
+     - ECO
+     - +24.0
+     - 0
+     - +5.2 (both corners in one session)
+     - 4
+     - 0
+     - 13,124
+     - 80,784
+   * - T2
+     - 7717eb4, flow fdd49ba
+     - ECO
+     - +24.9
+     - 0
+     - +5.7 (both corners in one session); sign-off -2.9 (shift, FF)
+     - 0
+     - 0
+     - 13,141
+     - 81,222
+   * - T3
+     - 7717eb4, flow 42d6dd0
+     - ECO
+     - +32.4; sign-off +33.5
+     - 0
+     - +3.3 (shift, FF); sign-off +4.8
+     - 0
+     - 0
+     - 13,144
+     - 81,244
 
 Records
 =======
@@ -157,5 +187,10 @@ Records
   parked slots and the new bench checks (F3), and their whole sign-off runs.
 - f4_f5_freeze.rst: the RTL at freeze (F4), the ECO stage for shift-mode hold
   (F5), and F5's whole sign-off run, which ended with SIGNOFF PASS.
+- t1_t3_hold_overflow.rst: hold repair only where each mode times a path
+  and misses the margin, extraction and timing as sign-off does them, and
+  the global-route overflow at the north pins and the keep-out corner.
+- bench_closure.rst: the bench's answers to the mutant survivors, the park
+  run's count, and retries behind OUT packets.
 - signoff.csv: the main figures of F5's sign-off run, written by the sign-off
   command's --record option; its record check compares later runs with it.
