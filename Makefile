@@ -249,11 +249,12 @@ image-routed: $(RESULTS_DIR)/5_eco.odb
 	  -rd width=800 -r scripts/shrink_image.py
 
 # the whole sign-off on the routed layout, which records its figures in
-# runs/signoff.csv; SIGNOFF_ARGS=--release applies the release bars
-SIGNOFF_ARGS ?=
+# runs/signoff.csv; SIGNOFF_ARGS=--release applies the release bars instead,
+# which compare the figures with that record
+SIGNOFF_ARGS ?= --record
 signoff: $(RESULTS_DIR)/5_eco.gds
 	status=0; \
-	$(SIGNOFF) --record $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k signoff-checks || status=1; \
 	exit $$status
 
