@@ -10,8 +10,8 @@ the south. The SoC PLL and its supply filter sit inside the block's outline,
 in a corner that the block leaves free below M5. Ports, formats and behaviour
 are in the usbd interface, and the design is in the usbd specification.
 
-Figures in these notes come from the views built from run F5, the signed-off
-layout at RTL freeze.
+Figures in these notes come from the views built from run F6, whose layout is
+byte for byte that of release 1.0 (release run F7).
 
 .. list-table::
    :header-rows: 1
@@ -102,11 +102,10 @@ Signal pins are 0.024 um wide and 0.084 um deep on the edge. core_clk enters
 in the 10.8 um clock entry between the south banks and the keep-out, so the
 PLL output has the shortest path to the block's root.
 
-The abstract of the views built from run F5 has the west pins from y = 16.91
-to 99.08 um and the south pins from x = 183.18 to 189.04 um. Run F5 was placed
-before the AXI read channel moved east of the TRB cache, so its abstract still
-has all 458 AXI pins west of the cache (x 2.22 to 136.33 um) and the 38
-command and fabric pins east of it (x 153.13 to 174.35 um).
+The abstract has the west pins from y = 16.91 to 103.98 um and the south pins
+from x = 183.18 to 189.04 um. On the north edge, the 321 pins west of the TRB
+cache run from x = 2.22 to 136.14 um and the 175 east of it from x = 153.13
+to 250.48 um.
 
 Supply
 ======
@@ -172,28 +171,28 @@ arrivals with the 5% derate, over every register and SRAM clock pin):
      - skew FF (ps)
    * - core_clk
      - func
-     - 283.7
-     - 18.5
-     - 185.6
-     - 14.5
+     - 297.3
+     - 15.2
+     - 193.7
+     - 16.8
    * - link_clk
      - func
-     - 190.6
-     - 10.6
-     - 126.1
-     - 10.7
+     - 199.7
+     - 11.4
+     - 134.3
+     - 11.0
    * - fabric_clk
      - func
-     - 193.2
-     - 9.1
-     - 122.7
-     - 7.2
+     - 176.3
+     - 8.1
+     - 109.9
+     - 6.9
    * - scan_clk
      - shift
-     - 312.9
-     - 20.7
-     - 207.4
-     - 21.6
+     - 325.1
+     - 17.3
+     - 220.1
+     - 28.9
 
 The core_clk and scan_clk figures include the SRAM clock pins and are
 estimates. The report also gives each region, each regional gate's enable
@@ -248,17 +247,17 @@ without derates, as the timing views use them, are:
      - link_clk (ps)
      - fabric_clk (ps)
    * - SS
-     - 240.3
-     - 156.4
-     - 158.9
+     - 256.0
+     - 164.7
+     - 144.1
    * - TT
-     - 186.8
-     - 122.4
-     - 122.8
+     - 197.6
+     - 129.9
+     - 109.7
    * - FF
-     - 158.6
-     - 104.7
-     - 103.5
+     - 166.6
+     - 111.6
+     - 91.7
 
 Resets
 ======
@@ -444,10 +443,10 @@ The read-back checks the following:
        helper, and leaves no clock missing and, in the func mode, no endpoint
        unconstrained
 
-On the views built from run F5 every check passed. The Liberty slacks came
-within 6.7 ps of the netlist's at SS, 4.7 ps at TT and 4.1 ps at FF. The
-constraints read on the final netlist gave a worst setup slack of 28.9 ps and
-a worst hold slack of 34.3 ps at SS in the func mode, with the derates.
+On the views built from run F6 every check passed. The Liberty slacks came
+within 5.0 ps of the netlist's at SS, 3.9 ps at TT and 3.6 ps at FF. The
+constraints read on the final netlist gave a worst setup slack of 33.5 ps and
+a worst hold slack of 33.9 ps at SS in the func mode, with the derates.
 
 In shift mode the open-source timer passes no clock edge through a regional
 gate whose test enable is held high, so the shift constraints' read-back does

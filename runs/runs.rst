@@ -175,6 +175,26 @@ freeze is the one that the sizing gave.
      - 0
      - 13,144
      - 81,244
+   * - F6
+     - 7717eb4, flow 7fdcec4, clean clone
+     - ECO
+     - +32.4; sign-off +33.5
+     - 0
+     - +3.3 (shift, FF); sign-off +4.8
+     - 0
+     - 0
+     - 13,144
+     - 81,244
+   * - F7
+     - release 1.0, eefa057, clean clone
+     - ECO
+     - as F6 (same DEF)
+     - 0
+     - as F6
+     - 0
+     - 0
+     - 13,144
+     - 81,244
 
 Records
 =======
@@ -192,5 +212,7 @@ Records
   the global-route overflow at the north pins and the keep-out corner.
 - bench_closure.rst: the bench's answers to the mutant survivors, the park
   run's count, and retries behind OUT packets.
-- signoff.csv: the main figures of F5's sign-off run, written by the sign-off
+- f6_f7_release.rst: the whole recorded sign-off run F6 and release run F7
+  of version 1.0, each from a clean clone.
+- signoff.csv: the main figures of F6's sign-off run, written by the sign-off
   command's --record option; its record check compares later runs with it.
