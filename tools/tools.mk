@@ -55,3 +55,13 @@ run_unit_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_TH
 
 # $(1) a parameter override, NAME=VALUE
 sim_parameter = -G $(1)
+
+# release 1.1: the points that differ between two synthesis netlists, and
+# the proof of a patched layout netlist against a synthesis netlist
+# $(1) old or patched netlist, $(2) new or reference netlist, $(3) points file or work folder, $(4) log;
+# the proof exits 0 when proved and 1 on a difference
+define run_eco_points
+	tools/eco_points.sh $(1) $(2) $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+endef
+
+run_eco_equiv = tools/eco_equiv.sh $(1) $(2) $(3) > $(4) 2>&1
