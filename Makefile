@@ -274,3 +274,6 @@ include models/model.mk
 .PHONY: bench sim unit-txn
 bench sim unit-txn:
 	$(MAKE) -f tb/tb.mk $@
+
+# release 1.1
+include eco/patch.mk
