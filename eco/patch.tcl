@@ -60,6 +60,30 @@ proc net_of {resolved} {
   return $resolved
 }
 
+# Nets whose pins change are noted, so that the router can take their wires
+# off and route them again.
+set touched {}
+
+proc move_pin {iterm net} {
+  global touched
+  if {[set old [$iterm getNet]] ne "NULL"} {
+    dict set touched [$old getName] 1
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set touched [$net getName] 1
+}
+
+proc remove_inst {inst} {
+  global touched
+  foreach iterm [$inst getITerms] {
+    if {[set net [$iterm getNet]] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+
 set nets {}
 foreach ref [concat [lmap edit [concat $eco_connections $eco_reconnections] {lindex $edit 2}] \
                [lmap link $eco_links {lindex $link 1}]] {
@@ -104,7 +128,7 @@ foreach register $eco_registers {
 }
 foreach edit $eco_connections {
   lassign $edit name pin ref
-  [find_pin $name $pin] connect [net_of [dict get $nets $ref]]
+  move_pin [find_pin $name $pin] [net_of [dict get $nets $ref]]
 }
 
 # changed points move to their new cones
@@ -118,9 +142,7 @@ foreach edit $eco_reconnections {
     puts "spoiled: $name/$pin left on its old cone"
     continue
   }
-  set iterm [find_pin $name $pin]
-  $iterm disconnect
-  $iterm connect [net_of [dict get $nets $ref]]
+  move_pin [find_pin $name $pin] [net_of [dict get $nets $ref]]
   incr moved
 }
 puts "eco: $moved pins moved to new cones"
@@ -132,13 +154,13 @@ foreach link $eco_links {
   set net [net_of [dict get $nets $source]]
   lassign $sink kind name pin
   if {$kind eq "pin"} {
-    set iterm [find_pin $name $pin]
-    $iterm disconnect
-    $iterm connect $net
+    move_pin [find_pin $name $pin] $net
   } else {
     set bterm [$block findBTerm $name]
+    dict set touched [[$bterm getNet] getName] 1
     $bterm disconnect
     $bterm connect $net
+    dict set touched [$net getName] 1
   }
 }
 puts "eco: [llength $eco_links] scan chain links changed"
@@ -152,7 +174,7 @@ foreach name $eco_gone {
   set inst [find_inst $name]
   lappend gone_nets [[[$inst findITerm QN] getNet] getName]
   dict set removed $inst [list [$inst getName] [[$inst getMaster] getName]]
-  odb::dbInst_destroy $inst
+  remove_inst $inst
 }
 
 proc has_loads {net} {
@@ -200,7 +222,7 @@ while {[llength $work] > 0} {
       }
     }
     dict set removed $inst [list [$inst getName] [[$inst getMaster] getName]]
-    odb::dbInst_destroy $inst
+    remove_inst $inst
     foreach net [lsort -unique $nets] {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -268,8 +290,19 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
+set routed [open $::env(ECO_PATCH)_nets.txt w]
+set changed_nets 0
+foreach name [lsort [dict keys $touched]] {
+  if {[$block findNet $name] ne "NULL"} {
+    puts $routed $name
+    incr changed_nets
+  }
+}
+close $routed
+
 set report [open $::env(ECO_CELLS_REPORT) w]
 puts $report "cells before [dict size $before], added $added, removed [dict size $removed], after [llength [$block getInsts]]"
+puts $report "nets whose pins changed: $changed_nets"
 puts $report ""
 puts $report "new flops"
 foreach register $eco_registers {
@@ -292,6 +325,7 @@ foreach entry [lsort [dict values $removed]] {
 }
 close $report
 puts "eco: [dict size $before] cells before, $added added, [dict size $removed] removed"
+
 
 write_db $::env(ECO_PATCH).odb
 write_def $::env(ECO_PATCH).def
