@@ -7,6 +7,8 @@ requirements and the plan alone, by working concrete cases through it. The
 first review found R1 to R11 and the second C1 to C6. Every finding held, and
 no requirement was eased. The message model of the protocol later found one
 more fault, M1, in the order of the transmit lanes, which changed the design.
+Finding E1 came after release 1.0 and is mended by the functional ECO of
+release 1.1.
 Each row gives the fix that stands in the RTL now, where a later finding
 changed an earlier fix, and the run that covers it. The runs are the
 testbench runs of section Testbench runs of the usbd specification, the unit
@@ -243,3 +245,21 @@ benches, and ``make model``.
        (fault_retry_lane_first). The link unit bench checks the order. The
        retries and protocol runs check that every IN packet arrives once and
        in order.
+   * - E1
+     - Release 1.0 completes an IN TRB, with its event, as soon as the payload
+       of its last packet is in the packet buffer. A disable, halt or link
+       reset before the host's ACK then drops packets of a TRB that firmware
+       already holds as done, and the data is lost without a trace.
+     - serious
+     - Release 1.1, an ECO on the 1.0 layout: u_txn reports ACKs, dropped
+       packets and flushes to u_trb on in_note, u_trb keeps a record of each
+       IN packet until the host acknowledges it or it is dropped, and the TRB
+       completes on the ACK of its last packet. A flush that drops packets
+       not acknowledged writes one TRB_COMPLETE that names the first TRB not
+       acknowledged in full and the bytes of it that were (section IN
+       acknowledgements of the usbd specification).
+     - The port check that no IN TRB_COMPLETE comes before the ACK of the
+       TRB's last packet, in every testbench run of release 1.1, and the
+       in_ack run: a retry of a TRB's last packet, and a disable, a halt and
+       a link reset with packets sent and not acknowledged and with packets
+       ready and not sent.

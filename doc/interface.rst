@@ -699,9 +699,11 @@ the ring's reads, and writes an EP_ERROR event with status 2 and the failed
 index. The next DOORBELL retries the read at that index.
 
 An IN TRB's packets are read from its buffer address plus 1,024 bytes for each
-packet before. The TRB completes once the data of its last packet has been
-read from memory into the packet buffer. It does not wait for the host's
-acknowledgement, because retries are served from the packet buffer.
+packet before. The TRB completes once the host has acknowledged its last
+packet, and its TRB_COMPLETE event is written after that ACK, never before. A
+retry of any packet of the TRB keeps the TRB open until the packet sent again
+is acknowledged. Release 1.0 completed an IN TRB as soon as the data of its
+last packet was in the packet buffer.
 
 An OUT TRB receives packets at its buffer address plus the bytes already
 written. It completes when a packet fills it, when a short packet (under 1,024
@@ -716,7 +718,7 @@ completes after the write responses of all its packets have returned.
    * - completion
      - status
      - event
-   * - no error, no bytes left
+   * - no error, no bytes left (IN: every packet acknowledged)
      - 0
      - TRB_COMPLETE only with IOC
    * - OUT TRB ended by a short packet with bytes left
@@ -730,13 +732,29 @@ completes after the write responses of all its packets have returned.
      - TRB_COMPLETE, also without IOC
    * - the TRB in progress when its ring was disabled
      - 4
-     - TRB_COMPLETE, after every transfer already issued
+     - TRB_COMPLETE, after every transfer already issued and every ACK
+       already reported
+   * - IN packets not acknowledged, dropped by EP_HALT, EP_CLEAR_HALT,
+       EP_CONFIG, a SETUP on endpoint 0 or a link reset
+     - 5
+     - TRB_COMPLETE, also without IOC
+
+An IN TRB_COMPLETE counts only acknowledged packets in its bytes. When a
+disable, halt, link reset or failed read drops IN packets that the host has
+not acknowledged, whether sent, ready or still being read, one TRB_COMPLETE
+names the first TRB that was not acknowledged in full and the bytes of it that
+were (status 4, 5, or 2 and 3 for a failed read). No other event reports the
+dropped packets. The ring goes on from where its reads stopped, so firmware
+that needs the dropped bytes sent again disables the ring and configures it
+anew from that TRB and byte count. A TRB that lost a packet ends with that
+event: its later packets may still be sent after EP_CLEAR_HALT, but no event
+reports them.
 
 A DMA error or a fabric-reset cut-off on an IN packet's read halts the
 endpoint. The block writes an EP_ERROR event (status 2 for a DMA error, 3 for
 a cut-off) and answers STALL until EP_CLEAR_HALT, after which firmware rings
-the doorbell again. The packet's TRB completes with the same status once its
-last packet has been read.
+the doorbell again. The TRB_COMPLETE with the same status names the first TRB
+not acknowledged in full, as above.
 
 Event ring and events
 =====================
@@ -766,7 +784,8 @@ frees an entry, so no event is lost or overwritten.
      - context
    * - [15:12]
      - status: 0 success, 1 short packet, 2 DMA error, 3 cut off by reset,
-       4 dropped on disable
+       4 dropped on disable, 5 IN packets dropped by a halt, SETUP or link
+       reset
    * - [31:16]
      - TRB index (TRB_COMPLETE, EP_ERROR of a TRB read), tag in [23:16]
        (REG_VALUE), word 0 bits [31:16] (CMD_ERROR)
@@ -920,7 +939,8 @@ ready is high again is accepted normally.
      - registers, contexts, rings
 
 After a link reset every IN packet held is discarded, and every context
-expects and sends sequence number 0. After a fabric reset the block writes
+expects and sends sequence number 0. A context that had IN packets not
+acknowledged gets a TRB_COMPLETE with status 5 for them. After a fabric reset the block writes
 the events of the transfers that it cut off once AXI is usable again. A
 cut-off IN read halts its endpoint, a cut-off OUT write completes its TRB with
 status 3, a cut-off TRB read stops its ring until the next doorbell, and a
@@ -961,12 +981,14 @@ Where requests meet
        packets are discarded and their slots freed. Cached TRBs and TRB reads
        in flight are dropped. Packets not yet handed to the DMA are answered
        with an error and no transfer. Transfers already issued complete on
-       AXI, and the TRB in progress then completes with status 4. Packets for
-       the endpoint are then dropped and counted.
+       AXI, and the TRB in progress then completes with status 4, naming the
+       first IN TRB not acknowledged in full and the bytes of it that were.
+       Packets for the endpoint are then dropped and counted.
    * - EP_HALT on a context with packets held
      - held packets are discarded and their slots freed, OUT packets already
        accepted still go to memory, and every header for the endpoint taken
-       after the command executes is answered with STALL
+       after the command executes is answered with STALL. IN packets not
+       acknowledged give one TRB_COMPLETE with status 5.
    * - a command for a context after its EP_DISABLE
      - DOORBELL, EP_DISABLE, and on contexts 1 and up EP_HALT and
        EP_CLEAR_HALT, are refused with reason 4

@@ -104,8 +104,10 @@ packets into slots within the slot classes, u_trb has u_dma read each payload
 from memory into its slot, and in_pkt reports it ready. When the host asks for
 data, u_txn sends data packets through u_link_tx, which reads the slots on the
 transmit read port. An IN slot is held until the host acknowledges the packet,
-so that a retry can be sent from it. The IN TRB completes, with its event, as
-soon as the payload of its last packet is in the buffer.
+so that a retry can be sent from it. u_txn reports each acknowledgement to
+u_trb, and the IN TRB completes, with its event, once the host has
+acknowledged its last packet. Release 1.0 completed it as soon as the payload
+of its last packet was in the buffer.
 
 Clocks, modes and regions
 =========================
@@ -1128,6 +1130,8 @@ bits of the buffer address are not used. A TRB of length 0 gives one
 zero-length packet with no read. The packet that takes the TRB's last byte
 ends the TRB. in_pkt answers return in pf_cmd order after their reads, with
 error set when the read failed or the context had no TRB (length 0, no read).
+The TRB completes when its packets are acknowledged (section IN
+acknowledgements).
 
 OUT packets
 -----------
@@ -1146,19 +1150,84 @@ Completions and events
 ----------------------
 
 Each direction has a completion queue of four packets that retires in order. An
-IN packet retires when its read has completed, and an OUT packet when its write
-responses have returned. The packet that ends a TRB writes a TRB_COMPLETE event
-when IOC is set, when the TRB ended on a short OUT packet with bytes left
-(status 1), or when any packet of the TRB had a DMA error (status 2, or 3 when
-a fabric reset cut the transfer off). The event carries the context, the TRB
-index and the bytes moved. One context's events are in TRB order.
+IN packet retires, with its in_pkt answer, when its read has completed, and an
+OUT packet when its write responses have returned. The OUT packet that ends a
+TRB writes a TRB_COMPLETE event when IOC is set, when the TRB ended on a short
+packet with bytes left (status 1), or when any packet of the TRB had a DMA
+error (status 2, or 3 when a fabric reset cut the transfer off). The event
+carries the context, the TRB index and the bytes moved. One context's events
+are in TRB order.
+
+IN acknowledgements
+-------------------
+
+An IN TRB completes when the host has acknowledged its last packet. u_trb keeps
+a record of every IN packet that takes bytes of a TRB, in the packet's slot,
+from the cycle its read is issued (for a zero-length packet, the cycle its
+answer is queued) until the packet leaves the acknowledgement lists. A record
+holds the context, the TRB index, the bytes of the TRB before the packet in
+units of 1,024, the length, whether the packet ends its TRB, and IOC. The
+records of one context form a list in prefetch order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - in_note field
+     - meaning
+   * - ack
+     - slots of the packets that an ACK acknowledged, in the cycle after the
+       ACK is decided
+   * - drop
+     - the slot of a packet whose read returned after its context was
+       flushed
+   * - flush, ctx, status
+     - a context flushed, with the status that a dropped packet reports: 4
+       for EP_DISABLE, 2 or 3 for an IN read that failed, and 5 for EP_HALT,
+       EP_CLEAR_HALT, EP_CONFIG, a SETUP on context 0 and the link-reset
+       walk
+
+u_txn registers in_note after the decide stage, one report at most in a cycle,
+and u_trb takes every report in the cycle it arrives. A flush marks every
+record of the context that is not acknowledged as dropped, and a drop marks the
+record of its slot.
+
+A walker takes the head record of one context every two cycles, round robin
+among the contexts whose head record is acknowledged or dropped. An
+acknowledged record that ends its TRB writes TRB_COMPLETE with status 0 when
+IOC is set, carrying the TRB index and the bytes before the packet plus its
+length. A dropped record that follows an acknowledged record, or is the first
+since the ring was configured, writes TRB_COMPLETE with the flush's status,
+the TRB index and the bytes before the packet. These are the bytes of that TRB
+that the host acknowledged, because a context's packets are acknowledged in
+order. The dropped records behind it write nothing. A dropped record that
+leaves its TRB unfinished also ends that TRB: the later packets of the TRB,
+prefetched after the flush, are sent to the host but write no event. The
+walker holds its record until the event is taken, and the record then leaves
+its list.
+
+The records dropped by EP_DISABLE wait in their lists. The disable's status 4
+event waits until the walker has nothing to take for the context, and then
+carries the TRB index and the bytes before the packet of the context's first
+record, or the ring's dequeue index and progress when the list is empty. The
+context's records are removed when that event is granted. A disable on context
+0 carries no flush, so the event names the first packet not acknowledged at
+that moment, and later ACKs of the context write nothing.
+
+A flush leaves the ring's dequeue index and progress where the reads stopped,
+so after EP_CLEAR_HALT and a doorbell the context goes on from there. Firmware
+that needs the dropped bytes sent again disables the ring and configures it
+anew from the TRB and byte count of the event. A pf_cmd whose slot still holds
+a record waits at the port, and the walker keeps the transaction region
+clocked while it has a record to take.
 
 EP_DISABLE of an enabled ring drops its cached TRBs and its TRB reads in
 flight (late data are discarded). A pf_cmd or out_pkt not yet applied and the
 parked OUT packets of the context are answered with an error and no DMA.
 Requests already handed to the DMA complete normally with their answers and
 events. After all of them, one TRB_COMPLETE event with status 4 carries the
-current TRB index and the bytes of that TRB already moved. A disable of a ring
+current TRB index and the bytes of that TRB already moved, which for IN are
+the bytes acknowledged by the host. A disable of a ring
 that is not enabled does nothing. EP_CONFIG on an enabled ring first performs
 a disable, waits until its event has been handed to the event writer, and
 then loads the new ring.
