@@ -31,6 +31,7 @@
     "build/usbd-1.1/src/rtl/usbd_sram_256x64.sv",
     "build/usbd-1.1/src/rtl/usbd_sync_bit.sv",
     "build/usbd-1.1/src/rtl/usbd_trb.sv",
+    "build/usbd-1.1/src/rtl/usbd_trb_ack.sv",
     "build/usbd-1.1/src/rtl/usbd_trb_event.sv",
     "build/usbd-1.1/src/rtl/usbd_trb_load.sv",
     "build/usbd-1.1/src/rtl/usbd_trb_park.sv",

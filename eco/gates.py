@@ -219,3 +219,27 @@ class Netlist:
             else:
                 return None, gate
         return None, gate
+
+
+def placement(path):
+    """Places of the components and pins of a DEF, by unescaped name."""
+    places = {}
+    section = None
+    name = None
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("COMPONENTS", "PINS"):
+                section = words[0]
+            elif words[0] == "END" and words[1:2] == [section]:
+                if section == "PINS":
+                    break
+                section = None
+            elif section and words[0] == "-":
+                name = words[1].replace("\\", "")
+            if section and name and ("PLACED" in words or "FIXED" in words):
+                at = words.index("PLACED" if "PLACED" in words else "FIXED")
+                places[name] = (int(words[at + 2]), int(words[at + 3]))
+    return places

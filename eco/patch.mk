@@ -53,14 +53,14 @@ ECO_PATCH_SCRIPTS = eco/plan.py eco/gates.py eco/pair_registers.py eco/patch.tcl
   scripts/scan_shift/chains.py scripts/scan_shift/netlist.py tools/eco_points.sh tools/eco_equiv.sh tools/tools.mk
 
 $(ECO_RESULTS)/patch.inputs: $(RESULTS_DIR)/5_eco.odb $(ECO_RESULTS)/synth.v FORCE
-	$(call inputs,$(RESULTS_DIR)/5_eco.odb $(RESULTS_DIR)/5_eco.v $(RESULTS_DIR)/synth.v $(ECO_RESULTS)/synth.v \
+	$(call inputs,$(RESULTS_DIR)/5_eco.odb $(RESULTS_DIR)/5_eco.def $(RESULTS_DIR)/5_eco.v $(RESULTS_DIR)/synth.v $(ECO_RESULTS)/synth.v \
 	  $(ECO_PATCH_SCRIPTS),$(SETTINGS))
 
 $(ECO_RESULTS)/6_1_patch.odb: private LOG_DIR = $(ECO_LOG_DIR)
 $(ECO_RESULTS)/6_1_patch.odb: $(ECO_RESULTS)/patch.inputs
 	@mkdir -p $(ECO_REPORTS_DIR) $(ECO_LOG_DIR)
 	$(call run_eco_points,$(RESULTS_DIR)/synth.v,$(ECO_RESULTS)/synth.v,$(ECO_REPORTS_DIR)/eco_points.txt,$(ECO_LOG_DIR)/eco_points.log)
-	python3 eco/plan.py --new $(ECO_RESULTS)/synth.v --layout $(RESULTS_DIR)/5_eco.v \
+	python3 eco/plan.py --new $(ECO_RESULTS)/synth.v --layout $(RESULTS_DIR)/5_eco.v --layout-def $(RESULTS_DIR)/5_eco.def \
 	  --points $(ECO_REPORTS_DIR)/eco_points.txt --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --edits $(ECO_RESULTS)/6_1_patch_edits.tcl --report $(ECO_REPORTS_DIR)/6_1_patch_plan.rpt \
 	  > $(ECO_LOG_DIR)/plan.log 2>&1 || { tail -20 $(ECO_LOG_DIR)/plan.log; exit 1; }

@@ -9,7 +9,7 @@ from collections import Counter
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts", "scan_shift"))
 
 from chains import trace  # noqa: E402
-from gates import BUFFER, CLOCK_GATE, SEQUENTIAL, TIE, Library, Netlist  # noqa: E402
+from gates import BUFFER, CLOCK_GATE, SEQUENTIAL, TIE, Library, Netlist, placement  # noqa: E402
 
 PREFIX = "eco_"
 CLOCK_PINS = {"CLK"}
@@ -195,7 +195,7 @@ def clock_leaves(layout):
 
 
 def neighbours(netlist, name, library):
-    """Registers that feed a register through logic, or that it feeds."""
+    """Registers, macros and ports that a register reads through logic, or that read it."""
     found = set()
     for direction in ("in", "out"):
         cell, pins = netlist.instances[name]
@@ -209,18 +209,57 @@ def neighbours(netlist, name, library):
             seen.add(net)
             if direction == "in":
                 found_driver = netlist.driver(net)
-                steps = [found_driver] if found_driver and found_driver[0] else []
+                steps = [found_driver] if found_driver else []
             else:
-                steps = [load for load in netlist.loads.get(net, []) if load[0]]
-            for other, _ in steps:
+                steps = netlist.loads.get(net, [])
+            for other, pin in steps:
+                if not other:
+                    found.add(pin)
+                    continue
                 other_cell, other_pins = netlist.instances[other]
-                if SEQUENTIAL.match(other_cell):
+                if SEQUENTIAL.match(other_cell) or other_cell in library.blocks:
                     found.add(other)
-                elif other_cell not in library.blocks:
+                else:
                     work += [n for p, n in other_pins.items()
                              if (direction == "out") == library.is_output(other_cell, p)]
     found.discard(name)
     return found
+
+
+def mean(points):
+    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+class Grid:
+    """Nearest of a set of placed names."""
+
+    def __init__(self, places, size=5000):
+        self.size = size
+        self.cells = {}
+        self.places = places
+        for name, (x, y) in places.items():
+            self.cells.setdefault((x // size, y // size), []).append(name)
+
+    def nearest(self, point, allowed):
+        column, row = int(point[0] // self.size), int(point[1] // self.size)
+        best = None
+        for ring in range(1000):
+            for i in range(column - ring, column + ring + 1):
+                for j in range(row - ring, row + ring + 1):
+                    if max(abs(i - column), abs(j - row)) != ring:
+                        continue
+                    for name in self.cells.get((i, j), []):
+                        if name in allowed:
+                            found = distance(point, self.places[name])
+                            if best is None or found < best[0]:
+                                best = (found, name)
+            if best and best[0] < ring * self.size:
+                break
+        return best[1] if best else None
 
 
 def read_points(path):
@@ -239,6 +278,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--new", required=True, help="synthesis netlist of the new RTL")
     parser.add_argument("--layout", required=True, help="netlist written from the routed database")
+    parser.add_argument("--layout-def", required=True, help="DEF written from the routed database")
     parser.add_argument("--points", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--edits", required=True)
@@ -284,27 +324,41 @@ def main():
     for name in added:
         plan.point("data", name, None)
 
-    # clock leaves: a leaf of the same root that clocks the unit's registers,
-    # preferring the one that clocks most of the register's neighbours
+    # A new register's first place is the mean of what it connects to, so
+    # that it takes a clock leaf and a place in a chain near there.
+    places = placement(arguments.layout_def)
+    anchors = {name: neighbours(new, name, library) for name in added}
+    estimate = {}
+    for _ in range(4):
+        for name in added:
+            spots = [places[other] for other in anchors[name] if other in places]
+            spots += [estimate[other] for other in anchors[name] if other in estimate]
+            if spots:
+                estimate[name] = mean(spots)
+    for name in added:
+        if name not in estimate:
+            estimate[name] = mean([place for other, place in places.items() if unit(other) == unit(name)])
+
+    # The clock leaf is the nearest of the register's root that clocks its
+    # unit and has room, up to the most sinks that a leaf of that root has.
     leaves = clock_leaves(layout)
+    room = {}
+    for net, (root, names) in leaves.items():
+        room[root] = max(room.get(root, 0), len(layout.loads[net]))
+    sinks = {net: len(layout.loads[net]) for net in leaves}
+    centres = {net: mean([places[other] for other in names if other in places]) for net, (_, names) in leaves.items()}
     clock_of = {}
     for name in added:
         root = new.clock_root(new.instances[name][1]["CLK"])
-        close = neighbours(new, name, library) & set(layout.instances)
-        best = None
-        for net, (leaf_root, names) in leaves.items():
-            if leaf_root != root:
-                continue
-            same_unit = sum(1 for other in names if unit(other) == unit(name))
-            if not same_unit:
-                continue
-            score = (sum(1 for other in names if other in close), same_unit, net)
-            if best is None or score > best[0]:
-                best = (score, names[0], net)
-        if best is None:
+        candidates = [net for net, (leaf_root, names) in leaves.items()
+                      if leaf_root == root and any(unit(other) == unit(name) for other in names)]
+        if not candidates:
             raise SystemExit(f"no clock leaf of {root} clocks registers of {unit(name)} for {name}")
-        clock_of[name] = best
-        plan.connections.append((name, "CLK", ("pin", best[1], "CLK")))
+        free = [net for net in candidates if sinks[net] < room[root]] or candidates
+        net = min(free, key=lambda net: (distance(estimate[name], centres[net]), net))
+        sinks[net] += 1
+        clock_of[name] = (net, leaves[net][1][0])
+        plan.connections.append((name, "CLK", ("pin", leaves[net][1][0], "CLK")))
 
     # scan chains of the database
     count = layout.ports["scan_in"][1][0] + 1
@@ -326,26 +380,34 @@ def main():
     if not gone_set <= chained:
         raise SystemExit(f"registers gone and in no chain: {sorted(gone_set - chained)[:5]}")
 
-    # New registers join the shortest chain of their domain, ahead of a
-    # register of their unit, and a neighbour where there is one.
-    domain_of = {}
+    # A new register joins the chain of its domain ahead of the nearest
+    # flop, and new registers ahead of one flop go in order of distance from
+    # the flop before.
+    ahead = {}
+    allowed = {}
+    grids = {}
     for name in added:
         domain = new.clock_root(new.instances[name][1]["CLK"])[0]
-        domain_of[name] = domain
-        candidates = [chain for chain in chains if chain["domain"] == domain]
-        if not candidates:
+        if domain not in allowed:
+            allowed[domain] = set()
+            for chain in chains:
+                if chain["domain"] == domain:
+                    flops = chain["flops"]
+                    allowed[domain].update(other for position, other in enumerate(flops)
+                                           if not (position and stage_pair(flops[position - 1], other)))
+            grids[domain] = Grid({other: places[other] for other in allowed[domain]})
+        if not allowed[domain]:
             raise SystemExit(f"no scan chain on {domain} for {name}")
-        chain = min(candidates, key=lambda chain: (len(chain["flops"]), chain["index"]))
-        flops = chain["flops"]
-        close = neighbours(new, name, library)
-        allowed = [position for position, other in enumerate(flops)
-                   if other not in plan.new_registers
-                   and not (position and stage_pair(flops[position - 1], other))]
-        position = next((p for p in allowed if flops[p] in close), None)
-        if position is None:
-            same_unit = [p for p in allowed if unit(flops[p]) == unit(name)]
-            position = same_unit[len(same_unit) // 2] if same_unit else len(flops)
-        flops.insert(position, name)
+        after = grids[domain].nearest(estimate[name], allowed[domain])
+        ahead.setdefault(after, []).append(name)
+    for chain in chains:
+        order = []
+        previous = places.get(f"scan_in[{chain['index']}]", (0, 0))
+        for name in chain["flops"]:
+            order += sorted(ahead.get(name, []), key=lambda other: (distance(previous, estimate[other]), other))
+            order.append(name)
+            previous = places[name]
+        chain["flops"] = order
 
     # The chains of a domain were cut from one order by place, so their
     # boundaries move to keep the lengths within the spread they had.
@@ -466,7 +528,7 @@ def write_report(path, plan, points, read_gone, added, gone, clock_of, chains, l
         chain_of = {name: chain["index"] for chain in chains for name in chain.get("added", [])}
         out.write(f"\nnew registers: {len(added)}\n")
         for name in added:
-            out.write(f"  {name}  chain {chain_of[name]}  clock leaf of {clock_of[name][1]}\n")
+            out.write(f"  {name}  chain {chain_of[name]}  clock {clock_of[name][0]}\n")
         out.write(f"\nregisters renamed, as synthesis infers another kind of flop: {len(plan.renamed)}\n")
         for old, name in plan.renamed:
             out.write(f"  {old}  now {name}\n")
