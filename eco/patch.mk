@@ -69,8 +69,9 @@ $(ECO_RESULTS)/6_1_patch.odb: $(ECO_RESULTS)/patch.inputs
 	$(call run_eco_equiv,$(ECO_RESULTS)/6_1_patch.v,$(ECO_RESULTS)/synth.v,$(ECO_RESULTS)/equiv,$(ECO_LOG_DIR)/patch_equiv.log) \
 	  || { tail -5 $(ECO_LOG_DIR)/patch_equiv.log; exit 1; }
 	$(MAKE) --no-print-directory scan-shift BUILD=$(ECO_BUILD)/patch_checks LAYOUT_NETLIST=$(ECO_RESULTS)/6_1_patch.v
-	cat $(ECO_REPORTS_DIR)/6_1_patch_plan.rpt $(ECO_REPORTS_DIR)/6_1_patch_cells.rpt \
-	  $(ECO_BUILD)/patch_checks/reports/scan_shift.rpt > $(ECO_REPORTS_DIR)/6_1_patch.rpt
+	for part in $(ECO_REPORTS_DIR)/6_1_patch_plan.rpt $(ECO_REPORTS_DIR)/6_1_patch_cells.rpt \
+	  $(ECO_BUILD)/patch_checks/reports/scan_shift.rpt; do cat $$part; echo; done > $(ECO_REPORTS_DIR)/6_1_patch.rpt
+	{ echo "proof against the 1.1 netlist"; tail -1 $(ECO_LOG_DIR)/patch_equiv.log; } >> $(ECO_REPORTS_DIR)/6_1_patch.rpt
 
 # The spoiled patch leaves one changed register on its old logic, which the
 # proof must find.

@@ -304,10 +304,13 @@ set report [open $::env(ECO_CELLS_REPORT) w]
 puts $report "cells before [dict size $before], added $added, removed [dict size $removed], after [llength [$block getInsts]]"
 puts $report "nets whose pins changed: $changed_nets"
 puts $report ""
-puts $report "new flops"
+puts $report "new flops by type"
+set types {}
 foreach register $eco_registers {
-  set inst [find_inst [lindex $register 0]]
-  puts $report "  [$inst getName] [[$inst getMaster] getName]"
+  dict incr types [[[find_inst [lindex $register 0]] getMaster] getName]
+}
+foreach {type number} [lsort -stride 2 -index 1 -integer -decreasing $types] {
+  puts $report [format "  %-28s %d" $type $number]
 }
 puts $report ""
 puts $report "removed cells by type"
