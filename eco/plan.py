@@ -453,18 +453,27 @@ def main():
             if sink[1] in plan.new_registers or old.get(sink) != source:
                 links.append((sink, source, chain))
 
-    # a new flop takes scan_en from the flop after it, or the one before
+    # scan_en comes from the nearest net of its tree with room, up to the
+    # most scan flops that one net has now
+    enables = {}
+    for name, (cell, pins) in layout.instances.items():
+        if cell.startswith("SDF") and "SE" in pins and name in places:
+            enables.setdefault(pins["SE"], []).append(name)
+    enable_room = max(len(names) for names in enables.values())
+    enable_loads = {net: len(names) for net, names in enables.items()}
+    enable_centres = {net: mean([places[other] for other in names]) for net, names in enables.items()}
+    enable_of = {}
+    for name in added:
+        free = [net for net in enables if enable_loads[net] < enable_room] or list(enables)
+        net = min(free, key=lambda net: (distance(estimate[name], enable_centres[net]), net))
+        enable_loads[net] += 1
+        enable_of[name] = net
+        plan.connections.append((name, "SE", ("pin", enables[net][0], "SE")))
     for chain in chains:
-        flops = chain["flops"]
-        for position, name in enumerate(flops):
-            if name in plan.new_registers:
-                others = [other for other in flops[position + 1:] + flops[:position][::-1]
-                          if other not in plan.new_registers]
-                plan.connections.append((name, "SE", ("pin", others[0], "SE")))
-                chain.setdefault("added", []).append(name)
+        chain["added"] = [name for name in chain["flops"] if name in plan.new_registers]
 
     write_edits(arguments.edits, plan, links)
-    write_report(arguments.report, plan, points, read_gone, added, gone, clock_of, chains, links)
+    write_report(arguments.report, plan, points, read_gone, added, gone, clock_of, enable_of, chains, links)
 
 
 def ref_words(ref):
@@ -511,7 +520,7 @@ def write_edits(path, plan, links):
         out.write("}\n")
 
 
-def write_report(path, plan, points, read_gone, added, gone, clock_of, chains, links):
+def write_report(path, plan, points, read_gone, added, gone, clock_of, enable_of, chains, links):
     kinds = Counter((status, kind) for status, kind, _, _ in points)
     with open(path, "w") as out:
         out.write("points\n")
@@ -525,10 +534,10 @@ def write_report(path, plan, points, read_gone, added, gone, clock_of, chains, l
         out.write(f"\npins moved to a new cone: {len(plan.reconnections)}\n")
         for name, pin, ref, point in plan.reconnections:
             out.write(f"  {name}/{pin}\n")
-        chain_of = {name: chain["index"] for chain in chains for name in chain.get("added", [])}
+        chain_of = {name: chain["index"] for chain in chains for name in chain["added"]}
         out.write(f"\nnew registers: {len(added)}\n")
         for name in added:
-            out.write(f"  {name}  chain {chain_of[name]}  clock {clock_of[name][0]}\n")
+            out.write(f"  {name}  chain {chain_of[name]}  clock {clock_of[name][0]}  scan_en {enable_of[name]}\n")
         out.write(f"\nregisters renamed, as synthesis infers another kind of flop: {len(plan.renamed)}\n")
         for old, name in plan.renamed:
             out.write(f"  {old}  now {name}\n")
