@@ -327,6 +327,8 @@ def main():
     # A new register's first place is the mean of what it connects to, so
     # that it takes a clock leaf and a place in a chain near there.
     places = placement(arguments.layout_def)
+    for old, name in renamed:
+        places[name] = places.pop(old)
     anchors = {name: neighbours(new, name, library) for name in added}
     estimate = {}
     for _ in range(4):
