@@ -89,7 +89,7 @@ when this record was written, so the run's verdict line is not shown::
             fail load/func: scan_out[0], scan_out[1], scan_out[2] and 5 more: no [[timing.port]] gives load_ff (the SDC has 10)
     PASS  drc          3 of 3 items passed, 3364 s
     OPEN  mutants      1 of 2 items passed, 3658 s
-            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent); see /var/cache/usbd-build/signoff/usbd/mutants/mutants.csv [open: 24 of 30 m
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent); see .../signoff/usbd/mutants/mutants.csv [open: 24 of 30 m
 
 Causes and fixes
 ================

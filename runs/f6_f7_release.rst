@@ -181,10 +181,10 @@ clone, 2 min 35 s)::
 F7
 ==
 
-Release run F7 built the same layout from a clean clone of commit eefa057 at
-/work/usbd-v1.0, beside the locked limits' folder, so that the lock check
-judged it. The flow took 9 min, and its routed DEF equals F6's. Sign-off
-under the release bars compared every recorded figure with runs/signoff.csv::
+Release run F7 built the same layout from a clean clone of commit eefa057
+beside the locked limits' folder, so that the lock check judged it. The flow
+took 9 min, and its routed DEF equals F6's. Sign-off under the release bars
+compared every recorded figure with runs/signoff.csv::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  size         2 of 2 items passed, 93 s

@@ -320,7 +320,7 @@ module reset_ctrl_tb;
 
   initial begin
     if ($test$plusargs("trace")) begin
-      $dumpfile("/var/cache/usbd-work/link/rc/wave.vcd");
+      $dumpfile("reset_ctrl_tb.vcd");
       $dumpvars(0, reset_ctrl_tb);
     end
     if (!$value$plusargs("seed=%d", seed)) begin
