@@ -124,9 +124,10 @@ switch $step {
     set_propagated_clock [all_clocks]
     read_spef $::env(RESULTS_DIR)/5_eco.spef
 
-    # The model takes no derate, so the block is analysed here without its
-    # derates too. The SoC applies its own to the model's arcs.
-    unset_timing_derate
+    # The block is analysed with the sign-off's derates. The model writer
+    # takes them into the setup and hold checks at the inputs but writes every
+    # delay arc as if there were none, so the SoC must derate the instance's
+    # delay arcs itself.
     write_timing_model -library_name ${design}_func_$corner -cell_name $design $view_dir/${design}_func_$corner.lib
 
     # worst setup and hold slack through every port, which the view must
@@ -150,8 +151,12 @@ switch $step {
 
     # port budgets at the block's pins
     # The model's checks and arcs count from the clock pins, so each budget
-    # that counted from a clock's mean arrival at its registers moves by that
-    # arrival: inputs later and outputs earlier.
+    # that counted from a clock's arrival at a reference register moves by that
+    # arrival: inputs later and outputs earlier. Sign-off takes an input's
+    # reference at its late arrival for setup and its early one for hold, with
+    # no reconvergence credit, so inputs move by those. An output's credit
+    # for the path shared with its launch register about cancels its derate,
+    # so outputs move by the mean arrival.
     set arrival {}
     foreach clock [all_clocks] {
       dict set arrival [get_name $clock] [mean_clock_arrival [get_name $clock]]
@@ -160,24 +165,41 @@ switch $step {
     set channel [open $work/func_$corner.sdc]
     set lines [split [read $channel] \n]
     close $channel
-    set channel [open $view_dir/${design}_func_$corner.sdc w]
-    puts $channel "# port budgets of ${design}_func_$corner.lib, with the mean clock arrivals of corner $corner"
-    dict for {name time} $arrival {
-      puts $channel [format "# mean arrival of %s %.1f ps" $name $time]
-    }
+    set references {}
+    set budgets {}
     foreach line $lines {
       if {[string match "set_timing_derate *" $line]} {
         continue
       }
-      if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] (.*?)-reference_pin \[get_pins \{[^\}]*\}\] (.*)$} \
-            $line -> direction delay clock options ports]} {
-        set shift [dict get $arrival $clock]
-        set delay [expr {$direction eq "input" ? $delay + $shift : $delay - $shift}]
+      if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] (.*?)-reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} \
+            $line -> direction delay clock options reference ports]} {
+        set edge [expr {[string match "*-max *" $options] ? "max" : "min"}]
+        if {$direction eq "input"} {
+          set shift [get_property [get_pins $reference] arrival_${edge}_rise]
+          dict set references "$clock $edge" $shift
+          set delay [expr {$delay + $shift}]
+        } else {
+          set delay [expr {$delay - [dict get $arrival $clock]}]
+        }
         set line [format "set_%s_delay %.4f -clock \[get_clocks {%s}\] %s%s" $direction $delay $clock $options $ports]
       }
-      puts $channel $line
+      lappend budgets $line
     }
+    set channel [open $view_dir/${design}_func_$corner.sdc w]
+    puts $channel "# port budgets of ${design}_func_$corner.lib at corner $corner, with the sign-off's derates"
+    dict for {name time} $arrival {
+      puts $channel [format "# mean arrival of %s %.1f ps" $name $time]
+    }
+    dict for {key time} $references {
+      puts $channel [format "# %s arrival of %s at its input reference register %.1f ps" \
+                       [expr {[lindex $key 1] eq "max" ? "late" : "early"}] [lindex $key 0] $time]
+    }
+    puts $channel [join $budgets \n]
     close $channel
+
+    # the same model without derates, which the read-back compares
+    unset_timing_derate
+    write_timing_model -library_name ${design}_func_${corner}_underated -cell_name $design $work/${design}_func_${corner}_underated.lib
   }
 
   default {

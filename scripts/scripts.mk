@@ -207,8 +207,8 @@ views-check:
 	done; \
 	for corner in $(VIEW_CORNERS); do \
 	  $(READBACK) $(LOG_DIR)/readback_liberty_$$corner.log $(VIEW_REPORT) env $(VIEW_ENV) CHECK_CORNER=$$corner \
-	    CHECK_PORTS=$(VIEW_WORK)/ports_func_$$corner.txt $(WITHOUT_SIGNOFF) sta -no_init -no_splash -exit scripts/views/check_liberty.tcl \
-	    || status=1; \
+	    CHECK_PORTS=$(VIEW_WORK)/ports_func_$$corner.txt CHECK_UNDERATED=$(VIEW_WORK)/$(DESIGN_NAME)_func_$${corner}_underated.lib \
+	    $(WITHOUT_SIGNOFF) sta -no_init -no_splash -exit scripts/views/check_liberty.tcl || status=1; \
 	done; \
 	jobs=""; \
 	for mode in $(CLOCK_MODES); do \
@@ -224,8 +224,9 @@ views-check:
 
 # Each read-back must reject its spoiled copy: an abstract without its M2
 # obstruction, a netlist with a renamed port, a timing view without the
-# checks at one input, and constraints that name a port the block lacks or
-# still call on the sign-off command's helpers.
+# checks at one input, the timing view written without derates, and
+# constraints that name a port the block lacks or still call on the sign-off
+# command's helpers.
 SPOILED = $(VIEW_WORK)/spoiled
 SPOILED_REPORT = $(SPOILED)/readback.rpt
 
@@ -245,14 +246,19 @@ views-spoiled:
 	  -rd tech=$(KIT_LYT) -rd layers=$(KIT_LAYERS) -rd design=$(DESIGN_NAME) -r scripts/views/check_layout.py && status=1; \
 	$(READBACK) $(LOG_DIR)/spoiled_netlist.log $(SPOILED_REPORT) env $(VIEW_ENV) CHECK_NETLIST=$(SPOILED)/renamed_port.v \
 	  $(WITHOUT_SIGNOFF) $(OPENROAD) scripts/views/check_netlists.tcl && status=1; \
-	$(READBACK) $(LOG_DIR)/spoiled_liberty.log $(SPOILED_REPORT) env $(VIEW_ENV) CHECK_CORNER=SS \
-	  CHECK_LIBERTY=$(SPOILED)/no_checks_SS.lib CHECK_PORTS=$(VIEW_WORK)/ports_func_SS.txt \
-	  $(WITHOUT_SIGNOFF) sta -no_init -no_splash -exit scripts/views/check_liberty.tcl && status=1; \
+	for liberty in $(SPOILED)/no_checks_SS.lib $(VIEW_WORK)/$(DESIGN_NAME)_func_SS_underated.lib; do \
+	  $(READBACK) $(LOG_DIR)/spoiled_$$(basename $$liberty .lib).log $(SPOILED_REPORT) env $(VIEW_ENV) CHECK_CORNER=SS \
+	    CHECK_LIBERTY=$$liberty CHECK_UNDERATED=$(VIEW_WORK)/$(DESIGN_NAME)_func_SS_underated.lib \
+	    CHECK_PORTS=$(VIEW_WORK)/ports_func_SS.txt \
+	    $(WITHOUT_SIGNOFF) sta -no_init -no_splash -exit scripts/views/check_liberty.tcl && status=1; \
+	done; \
 	for job in $$jobs; do wait $$job && status=1; done; \
 	cat $(SPOILED)/unknown_port.rpt $(SPOILED)/$(basename $(notdir $(SDC_FILE))).rpt >> $(SPOILED_REPORT); \
 	[ $$status -eq 0 ] || { echo "a read-back passed a spoiled view"; exit 1; }; \
 	grep -E "^FAIL  layout  the shapes of .* not: M2 " $(SPOILED_REPORT) && \
 	grep -E "^FAIL  netlist  .* ports agree .*irq" $(SPOILED_REPORT) && \
 	grep -E "^FAIL  func SS liberty  [1-9][0-9]* port checks that the netlist has and the view lacks, such as .*link_rx_valid" $(SPOILED_REPORT) && \
+	grep -E "^FAIL  func SS liberty  [0-9]+ setup and hold tables lie above those written without derates, not: .* \+0\.00\}" $(SPOILED_REPORT) && \
+	grep -E "^FAIL  func SS liberty  [0-9]+ port checks within [0-9.]+ ps of the netlist's slack" $(SPOILED_REPORT) && \
 	grep -E "^FAIL  spoiled_unknown_port.log  .*STA-036" $(SPOILED_REPORT) && \
 	grep -E "^FAIL  func constraints  $(notdir $(SDC_FILE)) is plain SDC" $(SPOILED_REPORT)

@@ -3,6 +3,7 @@ set view_dir $::env(CHECK_VIEWS)
 set work $::env(CHECK_WORK)
 set design $::env(DESIGN_NAME)
 set library [expr {[info exists ::env(CHECK_LIBERTY)] ? $::env(CHECK_LIBERTY) : "$view_dir/${design}_func_$corner.lib"}]
+set underated $::env(CHECK_UNDERATED)
 set tolerance 10.0
 
 set failed 0
@@ -40,6 +41,24 @@ read_verilog $work/${design}_wrapper.v
 link_design ${design}_wrapper
 read_sdc $view_dir/${design}_func_$corner.sdc
 verdict 1 "[file tail $library] times a wrapper of [llength $names] ports with [file tail $view_dir/${design}_func_$corner.sdc]"
+
+# derate
+# The view's checks carry the sign-off's derates and its delay arcs none, so
+# the cell derates of the sign-off's constraints are set on the instance's
+# delay arcs, as the SoC must set them.
+set channel [open $::env(SDC_FILE)]
+set derates [regexp -all -line -inline {^set_timing_derate -(early|late) ([0-9.]+) -cell_delay$} [read $channel]]
+close $channel
+set derate {}
+foreach {- edge value} $derates {
+  dict set derate $edge $value
+}
+if {[dict size $derate] != 2} {
+  verdict 0 "[file tail $::env(SDC_FILE)] gives the early and late cell derates, not: $derate"
+  exit 1
+}
+set_timing_derate -early [dict get $derate early] -cell_delay [get_cells u_$design]
+set_timing_derate -late [dict get $derate late] -cell_delay [get_cells u_$design]
 
 with_output_to_variable problems {
   check_setup -verbose -no_clock -loops -generated_clocks
@@ -112,6 +131,88 @@ verdict [expr {![llength $missing]}] "[llength $missing] port checks that the ne
 verdict [expr {![llength $extra]}] "[llength $extra] port checks in the view that the netlist lacks[expr {[llength $extra] ? ", such as [lrange $extra 0 3]" : ""}]"
 verdict [expr {$timed > 0 && abs($worst_difference) <= $tolerance}] \
   [format "%d port checks within %.1f ps of the netlist's slack, worst %+.1f ps (%s)" $timed $tolerance $worst_difference $worst_port]
+
+# The same model written without derates in the same session must have
+# every setup and hold check lower and every delay arc equal.
+proc liberty_tables {path} {
+  set channel [open $path]
+  set tables {}
+  set pin ""
+  set group ""
+  set table ""
+  set count 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set count 0
+    } elseif {[regexp {^\s*timing\(\) \{} $line]} {
+      set group [dict create pin $pin index [incr count] related "" type "" early 0]
+    } elseif {$group ne "" && $table eq "" && [regexp {^\s*related_pin : "([^"]+)"} $line -> related]} {
+      dict set group related $related
+    } elseif {$group ne "" && $table eq "" && [regexp {^\s*timing_type : (\w+)} $line -> type]} {
+      dict set group type $type
+    } elseif {$group ne "" && $table eq "" && [regexp {^\s*sdf_cond :} $line]} {
+      dict set group early 1
+    } elseif {$group ne "" && $table eq "" && [regexp {^\s*(\w+)\(\w+\) \{} $line -> table]} {
+      set values {}
+    } elseif {$table ne "" && [regexp {^\s*\}} $line]} {
+      dict set tables [list {*}[dict values $group] $table] $values
+      set table ""
+    } elseif {$table ne ""} {
+      lappend values {*}[regexp -all -inline {[-0-9.e]+} [regsub -all {values|template_\d+} $line ""]]
+    } elseif {$group ne "" && [regexp {^\s*\}} $line]} {
+      set group ""
+    }
+  }
+  close $channel
+  return $tables
+}
+set derated_tables [liberty_tables $library]
+set plain_tables [liberty_tables $underated]
+set check_count 0
+set check_lower {}
+set least_rise ""
+set most_rise ""
+set delay_count 0
+set delay_differ {}
+dict for {key values} $plain_tables {
+  lassign $key port - related type early table
+  set name "$port $type $table[expr {$early ? " early" : ""}]"
+  set check [regexp {^(setup|hold)_} $type]
+  set delay [regexp {^(cell_(rise|fall)|(rise|fall)_transition)$} $table]
+  if {![dict exists $derated_tables $key]} {
+    if {$check} {
+      lappend check_lower "$name missing"
+    } elseif {$delay} {
+      lappend delay_differ "$name missing"
+    }
+    continue
+  }
+  set differences [lmap derated [dict get $derated_tables $key] plain $values { expr {$derated - $plain} }]
+  if {$check} {
+    incr check_count
+    set least [tcl::mathfunc::min {*}$differences]
+    set most [tcl::mathfunc::max {*}$differences]
+    if {$least <= 0} {
+      lappend check_lower "$name [format %+.2f $least]"
+    }
+    set least_rise [expr {$least_rise eq "" ? $least : min($least_rise, $least)}]
+    set most_rise [expr {$most_rise eq "" ? $most : max($most_rise, $most)}]
+  } elseif {$delay} {
+    incr delay_count
+    if {[tcl::mathfunc::max {*}[lmap difference $differences { expr {abs($difference)} }]] > 0} {
+      lappend delay_differ $name
+    }
+  }
+}
+if {[llength $check_lower] || !$check_count} {
+  set detail ", not: [lrange $check_lower 0 3]"
+} else {
+  set detail [format ", by %.2f to %.2f ps" $least_rise $most_rise]
+}
+verdict [expr {$check_count > 0 && ![llength $check_lower]}] \
+  "$check_count setup and hold tables lie above those written without derates$detail"
+verdict [expr {$delay_count > 0 && ![llength $delay_differ]}] \
+  "$delay_count delay and slew tables equal those written without derates, as the derate on the instance assumes[expr {[llength $delay_differ] ? ", not: [lrange $delay_differ 0 3]" : ""}]"
 
 if {[llength $apart]} {
   puts "note  func $corner liberty  setup under set_max_delay -ignore_clock_latency, view against netlist in ps: $apart"
