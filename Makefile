@@ -173,12 +173,17 @@ export VIEW_WORK = $(RESULTS_DIR)/views_work
 VIEW_CORNERS = SS TT FF
 TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 export TYPICAL_LIB_FILES = $(TYPICAL_LIBS) $(MACRO_LIBS)
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_NETLISTS = $(foreach vt,R L SL,$(PDK_ROOT)/asap7/netlist/asap7sc7p5t_28_$(vt).cdl)
 
 views: $(RESULTS_DIR)/5_eco.gds
 	rm -rf $(VIEW_DIR) $(VIEW_WORK)
 	mkdir -p $(VIEW_DIR) $(VIEW_WORK) $(LOG_DIR)
 	grep -v set_driving_cell $(SDC_FILE) > $(VIEW_WORK)/func_model.sdc
 	VIEW_STEP=layout $(call run_pnr,flow/views.tcl,views_layout)
+	klayout -zz -rd gds="$(CELL_GDS)" -rd netlists="$(CELL_NETLISTS)" -rd table=$(VIEW_WORK)/cell_antenna.txt \
+	  -r scripts/views/cell_antenna.py > $(LOG_DIR)/views_cells.log 2>&1 || { cat $(LOG_DIR)/views_cells.log; exit 1; }
+	$(call run_pnr,scripts/views/antenna.tcl,views_antenna)
 	VIEW_STEP=constraints VIEW_MODE=func $(call run_pnr,flow/views.tcl,views_func)
 	VIEW_STEP=constraints VIEW_MODE=shift $(call run_pnr,flow/views.tcl,views_shift)
 	VIEW_STEP=timing VIEW_CORNER=SS $(call run_pnr,flow/views.tcl,views_SS)

@@ -100,7 +100,8 @@ switch $step {
       }
     }
     append obstructions "  END\n"
-    set channel [open $view_dir/$design.lef w]
+    # The pins' antenna areas are added in a step of their own.
+    set channel [open $work/${design}_no_antenna.lef w]
     puts -nonewline $channel [string replace $text {*}$span $obstructions]
     close $channel
   }

@@ -205,6 +205,8 @@ views-check:
 	  $(READBACK) $(LOG_DIR)/readback_$$netlist.log $(VIEW_REPORT) env $(VIEW_ENV) CHECK_NETLIST=$(VIEW_DIR)/$$netlist.v \
 	    $(WITHOUT_SIGNOFF) $(OPENROAD) scripts/views/check_netlists.tcl || status=1; \
 	done; \
+	$(READBACK) $(LOG_DIR)/readback_antenna.log $(VIEW_REPORT) env $(VIEW_ENV) \
+	  $(WITHOUT_SIGNOFF) $(OPENROAD) -python scripts/views/check_antenna.py || status=1; \
 	for corner in $(VIEW_CORNERS); do \
 	  $(READBACK) $(LOG_DIR)/readback_liberty_$$corner.log $(VIEW_REPORT) env $(VIEW_ENV) CHECK_CORNER=$$corner \
 	    CHECK_PORTS=$(VIEW_WORK)/ports_func_$$corner.txt CHECK_UNDERATED=$(VIEW_WORK)/$(DESIGN_NAME)_func_$${corner}_underated.lib \
@@ -223,10 +225,10 @@ views-check:
 	exit $$status
 
 # Each read-back must reject its spoiled copy: an abstract without its M2
-# obstruction, a netlist with a renamed port, a timing view without the
-# checks at one input, the timing view written without derates, and
-# constraints that name a port the block lacks or still call on the sign-off
-# command's helpers.
+# obstruction, an abstract without the gate area of one pin, a netlist with
+# a renamed port, a timing view without the checks at one input, the timing
+# view written without derates, and constraints that name a port the block
+# lacks or still call on the sign-off command's helpers.
 SPOILED = $(VIEW_WORK)/spoiled
 SPOILED_REPORT = $(SPOILED)/readback.rpt
 
@@ -246,6 +248,8 @@ views-spoiled:
 	  -rd tech=$(KIT_LYT) -rd layers=$(KIT_LAYERS) -rd design=$(DESIGN_NAME) -r scripts/views/check_layout.py && status=1; \
 	$(READBACK) $(LOG_DIR)/spoiled_netlist.log $(SPOILED_REPORT) env $(VIEW_ENV) CHECK_NETLIST=$(SPOILED)/renamed_port.v \
 	  $(WITHOUT_SIGNOFF) $(OPENROAD) scripts/views/check_netlists.tcl && status=1; \
+	$(READBACK) $(LOG_DIR)/spoiled_antenna.log $(SPOILED_REPORT) env $(VIEW_ENV) CHECK_LEF=$(SPOILED)/no_gate_area.lef \
+	  $(WITHOUT_SIGNOFF) $(OPENROAD) -python scripts/views/check_antenna.py && status=1; \
 	for liberty in $(SPOILED)/no_checks_SS.lib $(VIEW_WORK)/$(DESIGN_NAME)_func_SS_underated.lib; do \
 	  $(READBACK) $(LOG_DIR)/spoiled_$$(basename $$liberty .lib).log $(SPOILED_REPORT) env $(VIEW_ENV) CHECK_CORNER=SS \
 	    CHECK_LIBERTY=$$liberty CHECK_UNDERATED=$(VIEW_WORK)/$(DESIGN_NAME)_func_SS_underated.lib \
@@ -257,6 +261,7 @@ views-spoiled:
 	[ $$status -eq 0 ] || { echo "a read-back passed a spoiled view"; exit 1; }; \
 	grep -E "^FAIL  layout  the shapes of .* not: M2 " $(SPOILED_REPORT) && \
 	grep -E "^FAIL  netlist  .* ports agree .*irq" $(SPOILED_REPORT) && \
+	grep -E "^FAIL  antenna  [0-9]+ of [0-9]+ signal pins of no_gate_area.lef give ANTENNAGATEAREA and ANTENNADIFFAREA, not: link_rx_valid" $(SPOILED_REPORT) && \
 	grep -E "^FAIL  func SS liberty  [1-9][0-9]* port checks that the netlist has and the view lacks, such as .*link_rx_valid" $(SPOILED_REPORT) && \
 	grep -E "^FAIL  func SS liberty  [0-9]+ setup and hold tables lie above those written without derates, not: .* \+0\.00\}" $(SPOILED_REPORT) && \
 	grep -E "^FAIL  func SS liberty  [0-9]+ port checks within [0-9.]+ ps of the netlist's slack" $(SPOILED_REPORT) && \

@@ -24,6 +24,16 @@ def open_m2(text):
 
 copy(design + ".lef", "open_m2.lef", open_m2)
 
+
+# abstract: no gate area on link_rx_valid
+def drop_gate_area(text):
+    start = text.index("\n  PIN link_rx_valid\n")
+    end = text.index("\n  END link_rx_valid\n", start)
+    return text[:start] + re.sub(r"\n    ANTENNAGATEAREA [^\n]*", "", text[start:end]) + text[end:]
+
+
+copy(design + ".lef", "no_gate_area.lef", drop_gate_area)
+
 # routed netlist: irq renamed
 copy(design + ".v", "renamed_port.v", lambda text: re.sub(r"\birq\b", "irq_level", text))
 
