@@ -10,8 +10,11 @@ the south. The SoC PLL and its supply filter sit inside the block's outline,
 in a corner that the block leaves free below M5. Ports, formats and behaviour
 are in the usbd interface, and the design is in the usbd specification.
 
-Figures in these notes come from the views built from run F6, whose layout is
-byte for byte that of release 1.0 (release run F7).
+Figures in these notes come from the views of the release 1.0 layout. Those
+of the clock trees and the read-back of the GDS, netlists and mode
+constraints come from run F6, whose layout is byte for byte that of release
+1.0 (release run F7). Those of the derates, the port budgets at the block's
+pins and the antenna areas come from run V2, make views on the 1.0 layout.
 
 .. list-table::
    :header-rows: 1
@@ -234,30 +237,56 @@ Every port is registered inside the block, and no path runs from an input
 port to an output port. The reset inputs are asynchronous and each is
 released inside the block through a two-stage synchronizer.
 
-At the block's pins each budget moves by the mean clock arrival: an input
-delay grows by it and an output delay shrinks by it. The mean arrivals
-without derates, as the timing views use them, are:
+At the block's pins each budget moves by the clock's arrival inside the
+block, as sign-off times it with the derates. An input delay grows by the
+late arrival at its reference register for setup and by the early arrival
+for hold. An output delay shrinks by the mean arrival over the clock's
+registers, because the credit for the clock path that an output's register
+shares with the reference register about cancels the derate there. The
+arrivals in run V2 were:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 16 20 22 22 20
 
    * - corner
-     - core_clk (ps)
-     - link_clk (ps)
-     - fabric_clk (ps)
+     - clock
+     - inputs, setup (ps)
+     - inputs, hold (ps)
+     - outputs (ps)
    * - SS
-     - 256.0
-     - 164.7
-     - 144.1
+     - link_clk
+     - 177.0
+     - 152.1
+     - 165.0
+   * - SS
+     - fabric_clk
+     - 156.5
+     - 133.3
+     - 144.4
    * - TT
-     - 197.6
-     - 129.9
-     - 109.7
+     - link_clk
+     - 138.5
+     - 119.8
+     - 130.0
+   * - TT
+     - fabric_clk
+     - 119.3
+     - 101.9
+     - 109.9
    * - FF
-     - 166.6
-     - 111.6
-     - 91.7
+     - link_clk
+     - 118.2
+     - 102.6
+     - 111.7
+   * - FF
+     - fabric_clk
+     - 99.7
+     - 85.6
+     - 91.9
+
+The scan ports' budgets count from scan_clk's pin, which reaches no register
+in the func mode, so they do not move.
 
 Resets
 ======
@@ -379,17 +408,19 @@ and stops on an error. The views are built, not kept in the repository.
        on the kit's BOUNDARY layer and only the kit's layers. The SRAM macros
        are named cells without drawn content.
    * - usbd.lef
-     - outline, pins on their edges and layers, VDD and VSS on M9, and
+     - outline, pins on their edges and layers, VDD and VSS on M9,
        obstructions over the whole outline on every layer that the block
-       uses, except the keep-out below M5
+       uses, except the keep-out below M5, and the antenna gate and
+       diffusion areas of every signal pin
    * - usbd_func_SS.lib, usbd_func_TT.lib, usbd_func_FF.lib
      - timing of the func mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
        FF (0.77 V, 0 C), each written in a session of its own with only its
-       corner loaded, from constraints without outside drivers
+       corner loaded, from constraints without outside drivers, with the
+       sign-off's derates in the setup and hold checks
    * - usbd_func_SS.sdc, usbd_func_TT.sdc, usbd_func_FF.sdc
      - the func mode's constraints at the block's pins for the Liberty view
-       of the same corner, with the budgets moved by that corner's mean clock
-       arrival
+       of the same corner, with the budgets moved by that corner's clock
+       arrivals
    * - usbd_func.sdc, usbd_shift.sdc
      - each mode's constraints as read on the final layout with its
        parasitics, every value written out. Each port budget names its
@@ -409,12 +440,10 @@ and stops on an error. The views are built, not kept in the repository.
 The kit has one extraction rule set, which sign-off uses at SS, TT and FF
 alike, so one SPEF serves every corner.
 
-The Liberty views carry no on-chip variation derate, and the SoC's timer
-applies its own to their arcs. They carry no exception with -through or -to,
-and a bound that ignores clock latency (the func mode's bound on scan_in)
-cannot be expressed in them, so the view shows up to 236 ps more slack on
-scan_in than the netlist does at SS. These paths are not used in the func
-mode.
+The Liberty views carry no exception with -through or -to, and a bound that
+ignores clock latency (the func mode's bound on scan_in) cannot be expressed
+in them, so the view shows up to 240 ps more slack on scan_in than the
+netlist does at SS (run V2). These paths are not used in the func mode.
 
 The read-back checks the following:
 
@@ -432,25 +461,135 @@ The read-back checks the following:
    * - netlists
      - each links against the kit's and the block's LEF, and its ports equal
        the LEF pins in name and direction
+   * - antenna areas
+     - the abstract read with OpenROAD's LEF reader gives ANTENNAGATEAREA and
+       ANTENNADIFFAREA on every signal pin, the gate area is positive on
+       every pin whose net in the final netlist reaches a cell input, and the
+       diffusion area on every pin whose net has a cell output
    * - Liberty
-     - a one-instance wrapper is timed with the view and its port constraints
-       at each corner. Every port that the final netlist times has setup and
-       hold checks through the view and no other port has one, and each slack
-       is within 10 ps of the netlist's at the same corner without derates.
+     - a one-instance wrapper is timed with the view, its port constraints
+       and the sign-off's cell derates on the instance at each corner. Every
+       port that the final netlist times has setup and hold checks through
+       the view and no other port has one, and each slack is within 10 ps of
+       the netlist's at the same corner with the derates. Every setup and
+       hold table of the view lies above that of the view written without
+       derates in the same session, and every delay and slew table equals
+       it.
    * - constraints
      - each mode's file reads on the final netlist with its SPEF in a session
        without the sign-off command's files, matches every object, calls no
        helper, and leaves no clock missing and, in the func mode, no endpoint
        unconstrained
 
-On the views built from run F6 every check passed. The Liberty slacks came
-within 5.0 ps of the netlist's at SS, 3.9 ps at TT and 3.6 ps at FF. The
-constraints read on the final netlist gave a worst setup slack of 33.5 ps and
-a worst hold slack of 33.9 ps at SS in the func mode, with the derates.
+On the views of run V2 every check passed, 48 PASS lines and no FAIL, in
+11 min 7 s on four threads. The Liberty slacks came within 6.7 ps of the
+netlist's at SS, 5.7 ps at TT and 5.5 ps at FF. Each of these is the hold
+slack of a link_tx_data output, where the view gives less slack than the
+netlist. The constraints read on the final netlist gave a worst setup slack
+of 33.5 ps and a worst hold slack of 33.9 ps at SS in the func mode, with
+the derates, as in run F6. make views-spoiled (2 min 30 s) failed each
+read-back on its spoiled copy. Read back in place of the derated view, the
+view written without derates missed the netlist's slack by up to 43.5 ps
+(link_tx_ready setup), and none of its checks lay above those written
+without derates. The abstract without the gate area of link_rx_valid failed
+the antenna read-back.
 
 In shift mode the open-source timer passes no clock edge through a regional
 gate whose test enable is held high, so the shift constraints' read-back does
 not count unconstrained endpoints. Sign-off times those registers.
+
+Derates
+=======
+
+Sign-off times the block with the derates of its func constraints: 0.95
+early and 1.05 late on every cell and net delay, and 0.90 and 1.10 on the
+SRAM macros, which have only a typical view. The timing views are written
+from the block analysed with these derates, but the model writer takes them
+into the views' checks only and writes every delay and slew table as
+without them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - arcs of the view
+     - derate in the view
+     - derate that the SoC adds
+   * - setup and hold checks at the inputs, minimum pulse width and
+       minimum period at the clock pins
+     - the sign-off's
+     - none
+   * - clock pin to output, early and late
+     - none
+     - 0.95 early, 1.05 late
+   * - clock tree arcs of core_clk, link_clk and fabric_clk
+     - none
+     - 0.95 early, 1.05 late
+
+The SoC therefore sets the cell derates on the usbd instance (u_usbd in the
+lines below) and no check derate on it::
+
+    set_timing_derate -early 0.95 -cell_delay [get_cells u_usbd]
+    set_timing_derate -late 1.05 -cell_delay [get_cells u_usbd]
+
+A derate on the instance takes precedence over a global one in OpenSTA, so
+these two lines hold whatever derate the SoC gives its own cells.
+
+Run V2 wrote each corner's view twice in one session, with and without the
+derates. In the derated views the 1,031 setup and hold tables lie above
+those written without derates, by 10.1 to 47.3 ps at SS, 7.5 to 33.4 ps at
+TT and 6.0 to 25.5 ps at FF, and the 2,972 delay and slew tables are equal
+to them at every corner.
+
+Antenna areas
+=============
+
+The kit's cell LEFs give no antenna areas and its technology LEF no antenna
+rules, so the abstract's areas are derived from the kit's cell netlists and
+layouts. Each signal pin of the abstract gives the sum over every cell pin
+on its net inside the block of the following:
+
+* ANTENNAGATEAREA: the gate area of the transistors whose gate the cell pin
+  is, as w x l of the kit's cell netlist. w is the fin count times the
+  27 nm fin pitch, so w x l is the drawn area of the gate over the fins.
+* ANTENNADIFFAREA: the source and drain area that the cell pin reaches in
+  the kit's cell layout, that is the active area between gates joined to
+  the pin through the trench contact (SDT) and the local interconnect
+  (LISD and LIG).
+
+Only the cells' outputs reach diffusion, so ANTENNADIFFAREA is that of the
+net's driver inside the block. The same layout extraction finds exactly the
+netlist's gate area on each of the 2,706 signal pins of the kit's 627 cells
+of the three threshold voltages, and make views stops if it does not.
+Neither area includes the block's own wire from the pin to its cells, and
+the abstract gives no partial metal area, so the SoC's check counts the
+SoC's wires only. The SoC's antenna ratios come from its own rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 22 22
+
+   * - pins (run V2)
+     - count
+     - ANTENNAGATEAREA (um2)
+     - ANTENNADIFFAREA (um2)
+   * - inputs read inside the block
+     - 266
+     - 0.00216 to 0.01728
+     - 0
+   * - outputs
+     - 398
+     - 0
+     - 0.005508 to 0.009558
+   * - inputs read by nothing (axi_bid[3:1], axi_bresp[0], axi_rid[3:1],
+       axi_rresp[0], link_rx_keep[0])
+     - 9
+     - 0
+     - 0
+
+257 of the inputs have 0.00216 um2, the gate of one input buffer, and 396 of
+the outputs have 0.005508 um2, most of them the diffusion of a
+BUFx2_ASAP7_75t_R. scan_en has the largest gate area.
 
 Estimates
 =========
