@@ -743,12 +743,16 @@ An IN TRB_COMPLETE counts only acknowledged packets in its bytes. When a
 disable, halt, link reset or failed read drops IN packets that the host has
 not acknowledged, whether sent, ready or still being read, one TRB_COMPLETE
 names the first TRB that was not acknowledged in full and the bytes of it that
-were (status 4, 5, or 2 and 3 for a failed read). No other event reports the
-dropped packets. The ring goes on from where its reads stopped, so firmware
-that needs the dropped bytes sent again disables the ring and configures it
-anew from that TRB and byte count. A TRB that lost a packet ends with that
-event: its later packets may still be sent after EP_CLEAR_HALT, but no event
-reports them.
+were (status 4, 5, or 2 and 3 for a failed read). After a halt, link reset or
+failed read, each later TRB that had packets dropped gets one such event too,
+with its own acknowledged bytes. A disable writes only its status 4 event. The ring goes on from where its reads
+stopped, so firmware that needs the dropped bytes sent again disables the
+ring and configures it anew from the first TRB and byte count reported. A TRB
+that lost a packet ends with its event: its later packets may still be sent
+after EP_CLEAR_HALT, but no event reports them. EP_DISABLE on endpoint 0 and
+EP_CONFIG on an enabled endpoint report the position at the ring's disable,
+and an ACK after it writes no event: halt the endpoint first where the exact
+count is needed.
 
 A DMA error or a fabric-reset cut-off on an IN packet's read halts the
 endpoint. The block writes an EP_ERROR event (status 2 for a DMA error, 3 for

@@ -1189,30 +1189,37 @@ records of one context form a list in prefetch order.
 
 u_txn registers in_note after the decide stage, one report at most in a cycle,
 and u_trb takes every report in the cycle it arrives. A flush marks every
-record of the context that is not acknowledged as dropped, and a drop marks the
-record of its slot.
+record of the context that is neither acknowledged nor dropped as dropped,
+with the flush's status, and a drop marks the record of its slot with the
+status of the context's latest flush. After EP_DISABLE the context's status
+stays 4, whatever flushes follow, until its ring is configured again.
 
 A walker takes the head record of one context every two cycles, round robin
 among the contexts whose head record is acknowledged or dropped. An
 acknowledged record that ends its TRB writes TRB_COMPLETE with status 0 when
 IOC is set, carrying the TRB index and the bytes before the packet plus its
-length. A dropped record that follows an acknowledged record, or is the first
-since the ring was configured, writes TRB_COMPLETE with the flush's status,
-the TRB index and the bytes before the packet. These are the bytes of that TRB
-that the host acknowledged, because a context's packets are acknowledged in
-order. The dropped records behind it write nothing. A dropped record that
-leaves its TRB unfinished also ends that TRB: the later packets of the TRB,
-prefetched after the flush, are sent to the host but write no event. The
-walker holds its record until the event is taken, and the record then leaves
-its list.
+length. A dropped record writes TRB_COMPLETE with its status, the TRB index
+and the bytes before the packet, which are the bytes of that TRB that the host
+acknowledged, because a context's packets are acknowledged in order. So every
+TRB that a flush leaves unfinished gets one event. A dropped record that
+leaves its TRB unfinished ends that TRB: the TRB's later records, acknowledged
+or not, leave their list without an event, up to the one that ends the TRB.
+The walker holds its record until the event is taken, and the record then
+leaves its list.
 
-The records dropped by EP_DISABLE wait in their lists. The disable's status 4
-event waits until the walker has nothing to take for the context, and then
+The records dropped with status 4 wait in their lists. The disable's status 4
+event waits until the walker has nothing to take for the context. It then
 carries the TRB index and the bytes before the packet of the context's first
-record, or the ring's dequeue index and progress when the list is empty. The
-context's records are removed when that event is granted. A disable on context
-0 carries no flush, so the event names the first packet not acknowledged at
-that moment, and later ACKs of the context write nothing.
+record, or, with the list empty, the ring's dequeue index and progress. When
+the ring's current TRB was ended by a dropped record, the bytes are those
+that its event reported. The context's records are removed when the status 4
+event is granted.
+
+Two cases report the position at the ring's disable, and an ACK that the host
+sends after it writes no event. EP_DISABLE on context 0 disables the ring
+only, and u_txn keeps the context's packets. EP_CONFIG on an enabled context
+disables the ring before u_txn flushes the context. Firmware that needs the
+exact count halts the context first.
 
 A flush leaves the ring's dequeue index and progress where the reads stopped,
 so after EP_CLEAR_HALT and a doorbell the context goes on from there. Firmware

@@ -55,7 +55,7 @@ index dab1759..4c42ed4 100644
      logic [CTX_W-1:0] ctx;
      logic [SLOT_W-1:0] slot;
 diff --git a/rtl/usbd_trb.sv b/rtl/usbd_trb.sv
-index 3b4481f..b0dda2a 100644
+index 3b4481f..61c9b4a 100644
 --- a/rtl/usbd_trb.sv
 +++ b/rtl/usbd_trb.sv
 @@ -12,6 +12,7 @@ module usbd_trb
@@ -113,7 +113,7 @@ index 3b4481f..b0dda2a 100644
      .push_index   (read_deq),
      .push_bytes   (calc_progress),
      .push_room    (in_push_room),
-@@ -754,18 +761,56 @@ module usbd_trb
+@@ -754,18 +761,60 @@ module usbd_trb
      .ans_len      (in_pkt.len),
      .ans_error    (in_ans_error),
      .ans_cut      (in_pkt.cut),
@@ -133,6 +133,8 @@ index 3b4481f..b0dda2a 100644
 +  logic       ack_listed;
 +  logic [11:0] ack_index;
 +  logic [13:0] ack_before;
++  logic       ack_broken;
++  logic [13:0] ack_broken_before;
 +  logic       ack_busy;
 +
 +  usbd_trb_ack u_ack (
@@ -158,6 +160,8 @@ index 3b4481f..b0dda2a 100644
 +    .ctx_listed   (ack_listed),
 +    .ctx_index    (ack_index),
 +    .ctx_before   (ack_before),
++    .ctx_broken   (ack_broken),
++    .ctx_broken_before (ack_broken_before),
      .evt_valid    (in_evt_valid),
      .evt_grant    (in_evt_grant),
      .evt_ctx      (in_evt_ctx),
@@ -174,18 +178,24 @@ index 3b4481f..b0dda2a 100644
    usbd_trb_queue u_out_queue (
      .clk          (clk),
      .rst          (rst),
-@@ -879,8 +924,8 @@ module usbd_trb
+@@ -879,8 +928,14 @@ module usbd_trb
          if (read_disable_pending) begin
            own_type <= EVT_TRB_COMPLETE;
            own_status <= EST_DISABLED;
 -          own_index <= read_deq;
 -          own_bytes <= read_progress;
 +          own_index <= ack_listed ? ack_index : read_deq;
-+          own_bytes <= ack_listed ? {ack_before, 10'd0} : read_progress;
++          if (ack_broken) begin
++            own_bytes <= {ack_broken_before, 10'd0};
++          end else if (ack_listed) begin
++            own_bytes <= {ack_before, 10'd0};
++          end else begin
++            own_bytes <= read_progress;
++          end
          end else begin
            own_type <= EVT_EP_ERROR;
            own_status <= EST_DMA_ERROR;
-@@ -1036,7 +1081,7 @@ module usbd_trb
+@@ -1036,7 +1091,7 @@ module usbd_trb
    assign work = pf_full | park_busy | ring_cfg_valid | (seq_state != SEQ_IDLE)
                | in_busy | out_busy | load_busy | own_valid | evt_busy
                | (fetch_need != '0) | (disable_pending != '0) | (error_pending != '0)
@@ -196,10 +206,10 @@ index 3b4481f..b0dda2a 100644
      wake = '0;
 diff --git a/rtl/usbd_trb_ack.sv b/rtl/usbd_trb_ack.sv
 new file mode 100644
-index 0000000..6eacfb4
+index 0000000..e984e16
 --- /dev/null
 +++ b/rtl/usbd_trb_ack.sv
-@@ -0,0 +1,248 @@
+@@ -0,0 +1,263 @@
 +module usbd_trb_ack
 +  import usbd_pkg::*;
 +(
@@ -230,6 +240,8 @@ index 0000000..6eacfb4
 +  output logic                 ctx_listed,
 +  output logic [11:0]          ctx_index,
 +  output logic [13:0]          ctx_before,
++  output logic                 ctx_broken,
++  output logic [13:0]          ctx_broken_before,
 +
 +  output logic                 evt_valid,
 +  input  logic                 evt_grant,
@@ -247,6 +259,7 @@ index 0000000..6eacfb4
 +  logic [NUM_SLOTS-1:0] dropped;
 +  logic [NUM_SLOTS-1:0] rec_last;
 +  logic [NUM_SLOTS-1:0] rec_ioc;
++  logic [2:0]           rec_status [NUM_SLOTS];
 +  logic [CTX_W-1:0]     rec_ctx    [NUM_SLOTS];
 +  logic [SLOT_W-1:0]    rec_next   [NUM_SLOTS];
 +  logic [LEN_W-1:0]     rec_len    [NUM_SLOTS];
@@ -255,11 +268,12 @@ index 0000000..6eacfb4
 +
 +  // lists, one per context
 +  logic [NUM_EP-1:0]    nonempty;
-+  logic [NUM_EP-1:0]    in_run;
 +  logic [NUM_EP-1:0]    broken;
 +  logic [SLOT_W-1:0]    head       [NUM_EP];
 +  logic [SLOT_W-1:0]    tail       [NUM_EP];
 +  logic [2:0]           flush_code [NUM_EP];
++  logic [13:0]          broken_before [NUM_EP];
++  logic [NUM_EP-1:0]    holding;
 +
 +  // walker
 +  logic                 walk_busy;
@@ -277,9 +291,10 @@ index 0000000..6eacfb4
 +  // event of the dropped packet has already ended that TRB.
 +  always_comb begin
 +    for (int c = 0; c < NUM_EP; c++) begin
++      holding[c] = {1'b0, flush_code[c]} == EST_DISABLED;
 +      ready[c] = nonempty[c]
 +               & (broken[c] | acked[head[c]]
-+                  | (dropped[head[c]] & ({1'b0, flush_code[c]} != EST_DISABLED)));
++                  | (dropped[head[c]] & ({1'b0, rec_status[head[c]]} != EST_DISABLED)));
 +    end
 +  end
 +
@@ -303,14 +318,13 @@ index 0000000..6eacfb4
 +
 +  assign walk_acked = acked[walk_slot] & ~broken[walk_ctx];
 +  assign walk_ends = rec_last[walk_slot];
-+  assign walk_event = walk_acked ? (walk_ends & rec_ioc[walk_slot])
-+                                 : ~in_run[walk_ctx] & ~broken[walk_ctx];
++  assign walk_event = walk_acked ? (walk_ends & rec_ioc[walk_slot]) : ~broken[walk_ctx];
 +  assign walk_pop = walk_busy & (~walk_event | evt_grant);
 +
 +  assign evt_valid = walk_busy & walk_event;
 +  assign evt_ctx = walk_ctx;
 +  assign evt_index = rec_index[walk_slot];
-+  assign evt_status = walk_acked ? EST_SUCCESS : {1'b0, flush_code[walk_ctx]};
++  assign evt_status = walk_acked ? EST_SUCCESS : {1'b0, rec_status[walk_slot]};
 +  assign evt_bytes = {rec_before[walk_slot], 10'd0}
 +                   + (walk_acked ? {13'd0, rec_len[walk_slot]} : 24'd0);
 +
@@ -353,6 +367,9 @@ index 0000000..6eacfb4
 +      listed <= '0;
 +      acked <= '0;
 +      dropped <= '0;
++      for (int s = 0; s < NUM_SLOTS; s++) begin
++        rec_status[s] <= '0;
++      end
 +    end else begin
 +      for (int s = 0; s < NUM_SLOTS; s++) begin
 +        if (push_valid && push_slot == SLOT_W'(s)) begin
@@ -367,9 +384,15 @@ index 0000000..6eacfb4
 +          if (listed[s] && note.ack[s]) begin
 +            acked[s] <= 1'b1;
 +          end
-+          if (listed[s] && !acked[s]
-+              && (note.drop[s] || (note.flush && rec_ctx[s] == note.ctx))) begin
-+            dropped[s] <= 1'b1;
++          // a record keeps the status of the flush that dropped it first
++          if (listed[s] && !acked[s] && !dropped[s]) begin
++            if (note.drop[s]) begin
++              dropped[s] <= 1'b1;
++              rec_status[s] <= flush_code[rec_ctx[s]];
++            end else if (note.flush && rec_ctx[s] == note.ctx) begin
++              dropped[s] <= 1'b1;
++              rec_status[s] <= holding[rec_ctx[s]] ? EST_DISABLED[2:0] : note.status[2:0];
++            end
 +          end
 +        end
 +      end
@@ -380,12 +403,12 @@ index 0000000..6eacfb4
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      nonempty <= '0;
-+      in_run <= '0;
 +      broken <= '0;
 +      for (int c = 0; c < NUM_EP; c++) begin
 +        head[c] <= '0;
 +        tail[c] <= '0;
 +        flush_code[c] <= '0;
++        broken_before[c] <= '0;
 +      end
 +    end else begin
 +      for (int c = 0; c < NUM_EP; c++) begin
@@ -412,20 +435,20 @@ index 0000000..6eacfb4
 +        end
 +
 +        if ((config_valid && config_ctx == CTX_W'(c)) || (remove_valid && remove_ctx == CTX_W'(c))) begin
-+          in_run[c] <= 1'b0;
 +          broken[c] <= 1'b0;
 +        end else if (pop_here) begin
-+          in_run[c] <= ~walk_acked;
 +          if (walk_ends) begin
 +            broken[c] <= 1'b0;
-+          end else if (!walk_acked) begin
++          end else if (!walk_acked && !broken[c]) begin
 +            broken[c] <= 1'b1;
++            broken_before[c] <= rec_before[walk_slot];
 +          end
 +        end
 +
++        // a disable's code stays until the ring is configured again
 +        if (config_valid && config_ctx == CTX_W'(c)) begin
 +          flush_code[c] <= '0;
-+        end else if (note.flush && note.ctx == CTX_W'(c)) begin
++        end else if (note.flush && note.ctx == CTX_W'(c) && !holding[c]) begin
 +          flush_code[c] <= note.status[2:0];
 +        end
 +      end
@@ -438,6 +461,8 @@ index 0000000..6eacfb4
 +  assign ctx_listed = nonempty[ctx_probe];
 +  assign ctx_index = rec_index[head[ctx_probe]];
 +  assign ctx_before = rec_before[head[ctx_probe]];
++  assign ctx_broken = broken[ctx_probe];
++  assign ctx_broken_before = broken_before[ctx_probe];
 +
 +  assign busy = walk_busy | (ready != '0);
 +
@@ -449,7 +474,7 @@ index 0000000..6eacfb4
 +
 +endmodule
 diff --git a/rtl/usbd_txn.sv b/rtl/usbd_txn.sv
-index e0244b9..e4f54d7 100644
+index e0244b9..f285fe2 100644
 --- a/rtl/usbd_txn.sv
 +++ b/rtl/usbd_txn.sv
 @@ -37,6 +37,7 @@ module usbd_txn
@@ -515,7 +540,7 @@ index e0244b9..e4f54d7 100644
            end else if (s2_error) begin
              release_mask = slot_bit(s2_slot) | fresh_mask;
              park_mask = sent_mask | linked_mask;
-@@ -1004,6 +1018,8 @@ module usbd_txn
+@@ -1004,12 +1018,15 @@ module usbd_txn
              evt_new_valid = 1'b1;
              evt_new_type = EVT_EP_ERROR;
              evt_new_status = s2_cut ? EST_CUT_OFF : EST_DMA_ERROR;
@@ -524,7 +549,14 @@ index e0244b9..e4f54d7 100644
            end else if (cur.ready_seq != cur.alloc_seq
                         && cur.ring[cur.ready_seq[2:0]] == s2_slot) begin
              len_write = 1'b1;
-@@ -1068,6 +1084,7 @@ module usbd_txn
+             nxt.ready_seq = cur.ready_seq + 1'b1;
+           end else begin
+             release_mask = slot_bit(s2_slot);
++            note_drop = slot_bit(s2_slot);
+           end
+         end
+ 
+@@ -1068,6 +1085,7 @@ module usbd_txn
            release_mask = sent_mask | unsent_mask;
            orphan_set = dma_mask;
            nxt = cleared(cur, cur.halted);
@@ -532,7 +564,7 @@ index e0244b9..e4f54d7 100644
          end
  
          default: begin
-@@ -1188,6 +1205,19 @@ module usbd_txn
+@@ -1188,6 +1206,19 @@ module usbd_txn
      end
    end
  
