@@ -5,6 +5,7 @@ MODEL_TIMEOUT ?= 300
 # name, model file, sed edits on its constants
 model_link := models/link_protocol.m
 model_pipeline := models/txn_pipeline.m
+model_ack := models/in_ack.m
 
 # The liveness proof does not finish at six slots within the time limit, so it
 # runs at four slots without the endpoint disable.
@@ -34,6 +35,8 @@ model:
 	$(call model_run,link_protocol,$(model_link),,pass)
 	$(call model_run,link_protocol_liveness,$(model_link),$(model_live_edits),pass)
 	$(call model_run,txn_pipeline,$(model_pipeline),,pass)
+	$(call model_run,in_ack,$(model_ack),,pass)
+	$(call model_run,in_ack_liveness,$(model_ack),-e 's/CHECK_LIVENESS: false/CHECK_LIVENESS: true/',pass)
 
 model-faults:
 	$(call model_run,fault_retry_lane_first,$(model_link),-e 's/RETRY_LANE_FIRST: false/RETRY_LANE_FIRST: true/',fail)
@@ -41,3 +44,11 @@ model-faults:
 	$(call model_run,fault_disable_at_once,$(model_link),-e 's/DISABLE_FREES_AT_ONCE: false/DISABLE_FREES_AT_ONCE: true/',fail)
 	$(call model_run,fault_no_bypass_read,$(model_pipeline),-e 's/BYPASS_INTO_READ: true/BYPASS_INTO_READ: false/',fail)
 	$(call model_run,fault_no_bypass_decide,$(model_pipeline),-e 's/BYPASS_INTO_DECIDE: true/BYPASS_INTO_DECIDE: false/',fail)
+	$(call model_run,fault_walk_unacked,$(model_ack),-e 's/WALK_UNACKED: false/WALK_UNACKED: true/',fail)
+
+# Cases of the acknowledgement rules that fail as specified. Each run shows its
+# counterexample and passes once the rules are mended.
+	$(call model_run,ack_resume_after_loss,$(model_ack),-e 's/RESUME_AFTER_LOSS: false/RESUME_AFTER_LOSS: true/',fail)
+	$(call model_run,ack_flush_and_disable,$(model_ack),-e 's/FLUSH_AND_DISABLE: false/FLUSH_AND_DISABLE: true/',fail)
+	$(call model_run,ack_config_over_live,$(model_ack),-e 's/CONFIG_OVER_LIVE: false/CONFIG_OVER_LIVE: true/',fail)
+	$(call model_run,ack_context_zero,$(model_ack),-e 's/CONTEXT_ZERO: false/CONTEXT_ZERO: true/',fail)
