@@ -1633,9 +1633,10 @@ Protocol models
 ---------------
 
 The retry and sequence rules were model-checked in Murphi before the
-transaction engine's RTL was written. ``make model`` runs the two models
-outside CI, in three runs that each finish within five minutes, and ``make
-model-faults`` turns on each fault switch and expects a failure.
+transaction engine's RTL was written, and the rules of section IN
+acknowledgements have a model of their own. ``make model`` runs the three
+models outside CI, in five runs that each finish within five minutes, and
+``make model-faults`` turns on each fault switch and expects a failure.
 
 The message model has four endpoints sharing six slots: context 0 receiving
 SETUP, IN endpoints A and B, and OUT endpoint C. The slot classes are scaled
@@ -1660,8 +1661,45 @@ events are a host ACK (sequence number, NumP, retry), a packet prefetched
 events applied one at a time give the same context, decision, sequence number
 and count of freed slots.
 
-The models leave out sequence number wrap (the pipeline model stops at sequence
-number 2), more than two packets or one error per round, end of burst, STALL
+The acknowledgement model has two IN contexts sharing three slots, each with a
+ring of two TRBs (two packets and a zero-length TRB on one, one packet and two
+packets on the other), every TRB with IOC, and at most two packets held by a
+context. It follows each packet through the prefetch, the pf_cmd in u_txn and
+in u_trb, the read, which may fail once in a round, sending, and ACKs that
+acknowledge one or two packets, with or without retry. On the u_trb side it
+keeps the records, the lists, the walker, the pf_cmd wait on a slot that
+still holds a record, and the disable event. Firmware may send EP_HALT,
+EP_CLEAR_HALT (which also stands for a SETUP) and EP_DISABLE, and the link may
+reset, once each in a round and with the packets in any state. The walker may
+fall behind by any number of steps, which covers a full event ring. The model
+checks that an event counts acknowledged packets only, that TRB_COMPLETE with
+status 0 follows the ACK of the TRB's last packet, that one context's events
+keep TRB order, that the host never acknowledges a packet that an event
+reported as not acknowledged, that no TRB goes on after a lost packet without
+an event naming it, and that a context whose last flush lost packets ends with
+an event naming the first packet not acknowledged. It also checks that every
+record waiting for an ACK lies in a slot that its context holds, or in an
+orphan slot, and stands once on its own list, and that no state is stuck. Its
+liveness run checks that every round can complete, so that every record
+leaves its list and every pf_cmd is taken.
+
+The acknowledgement model leaves out the timing of in_note (each report
+applies at once), credits, NRDY and ERDY, parked slots (a flush frees the
+slots of sent packets at once), TRB reads and the TRB cache, OUT packets,
+rings of more than two TRBs, TRBs of more than two packets or without IOC,
+the cut-off of a fabric reset (status 3 follows the path of status 2), and the
+walker's round-robin order (any context whose head record is ready may go).
+Its passing run also leaves out four cases in which the rules above fail.
+``make model-faults`` runs each of them and shows its counterexample: a context
+that goes on after a flush that lost packets (ack_resume_after_loss), an
+EP_DISABLE on a context that lost packets earlier in the round or a flush
+between an EP_DISABLE and its event (ack_flush_and_disable), EP_CONFIG on an
+enabled context, whose ring is disabled before u_txn flushes it
+(ack_config_over_live), and EP_DISABLE on context 0, which has no flush
+(ack_context_zero).
+
+The message and pipeline models leave out sequence number wrap (the pipeline
+model stops at sequence number 2), more than two packets or one error per round, end of burst, STALL
 and halt, the control data and status stages, resets and U1 and U2, DMA errors,
 zero-length packets, the 12-cycle timing, OUT contexts in the pipeline model,
 runs over seven events, and the slot pool in the pipeline model. The liveness
@@ -1688,6 +1726,14 @@ five minutes, so a livelock that needs a disable is not checked.
      - pass
      - 1,696,178
      - 31
+   * - in_ack (three slots, safety and stuck states)
+     - pass
+     - 1,755,191
+     - 22
+   * - in_ack_liveness
+     - pass
+     - 1,755,191
+     - 73
    * - fault_retry_lane_first
      - fail: host ahead of the device
      - 52,371
@@ -1707,6 +1753,28 @@ five minutes, so a livelock that needs a disable is not checked.
    * - fault_no_bypass_decide
      - fail: context differs from the message model
      - 3,176
+     - 0
+   * - fault_walk_unacked
+     - fail: event reports a packet that the host did not acknowledge
+     - 129
+     - 0
+   * - ack_resume_after_loss
+     - fail: TRB goes on after a lost packet without an event naming it
+     - 101,681
+     - 1
+   * - ack_flush_and_disable
+     - fail: two events for one TRB that disagree
+     - 7,914
+     - 0
+   * - ack_config_over_live
+     - fail: host acknowledged a packet that an event reported as not
+       acknowledged
+     - 4,631
+     - 0
+   * - ack_context_zero
+     - fail: host acknowledged a packet that an event reported as not
+       acknowledged
+     - 10,659
      - 0
 
 The models settle the following rules, and the RTL follows them except where
