@@ -263,3 +263,49 @@ benches, and ``make model``.
        in_ack run: a retry of a TRB's last packet, and a disable, a halt and
        a link reset with packets sent and not acknowledged and with packets
        ready and not sent.
+   * - E2
+     - Under the first 1.1 rules, EP_HALT drops packets 1 and 2 of a 4,096-byte
+       TRB after packet 0 was acknowledged, and its event names 1,024 bytes.
+       A disable then finds the list empty and reports the ring's progress,
+       3,072 bytes, which the host never acknowledged.
+     - serious
+     - The disable's status 4 event takes the bytes that the dropped record's
+       event reported when the ring's current TRB was ended by it.
+     - The acknowledgement model's run in_ack (``make model``), and its fault
+       run with the disable taking the ring's progress.
+   * - E3
+     - Under the first 1.1 rules, a link reset drops the only packet of TRB 0
+       and packet 0 of TRB 1. Only the first dropped record wrote an event, so
+       TRB 1 ended without one, and its later packets completed as if whole.
+     - serious
+     - Every dropped record writes TRB_COMPLETE with the bytes acknowledged
+       of its TRB, unless an earlier record of the same TRB already ended it.
+       The later records of an ended TRB leave without an event.
+     - The acknowledgement model's run in_ack, and its fault run with one
+       event for each flush. The in_ack testbench cases.
+   * - E4
+     - EP_CONFIG on an enabled context disables the ring, with its status 4
+       event, before u_txn flushes the context. An ACK in that window is not
+       reported.
+     - moderate
+     - None. The interface states that EP_CONFIG on an enabled endpoint
+       reports the position at the ring's disable, and that firmware halts
+       the endpoint first where the exact count is needed.
+     - The acknowledgement model's fault run for this case fails, as stated.
+   * - E5
+     - EP_DISABLE on context 0 disables its ring only. u_txn keeps the
+       context's IN packets, and an ACK after the status 4 event is not
+       reported.
+     - moderate
+     - None, as for E4. Firmware halts endpoint 0 before the disable.
+     - The acknowledgement model's fault run for this case fails, as stated.
+   * - E6
+     - One flush status per context: a DMA error with the event ring full,
+       then EP_CLEAR_HALT, reported status 5 in place of 2, and a link reset
+       after EP_DISABLE released the disabled context's records with status
+       5.
+     - low
+     - Each record keeps the status of the flush that dropped it first, and
+       a disable's status stays until the ring is configured again.
+     - The acknowledgement model's run in_ack, and its fault run with one
+       status for each context.
