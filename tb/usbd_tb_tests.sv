@@ -1126,6 +1126,61 @@ module usbd_tb_tests
     usbd_tb.fw.doorbell(2);
     usbd_tb.host.in_read(2, 1, 1);
     core_pulse(31.3, 1'b0, 1'b1, address);
+    disable_beside_prefetch();
+  endtask
+
+  // An EP_DISABLE of endpoint 2 while its ninth prefetch waits behind four
+  // reads held on AXI, which fill the IN completion queue, so that prefetch
+  // finds no TRB. A short OUT packet goes through just before. The case
+  // follows a core reset because it counts the queue's four entries from
+  // there: the prefetch without a TRB takes entry 0, and the second packet
+  // of endpoint 4 after it takes entry 2, which ends a TRB without IOC.
+  task automatic disable_beside_prefetch();
+    bit [63:0] address = '0;
+    bit watching = 0;
+    int reads = 0;
+    int received = 0;
+    int acks = 0;
+
+    // four packets prefetched, then four whose reads are held
+    for (int k = 0; k < 9; k++) begin
+      give_in(2, 64, 1'b0, 16, address);
+    end
+    usbd_tb.fw.doorbell(2);
+    post_out(1, 1, 1024);
+    wait_until_quiet("read_beats", 0, 500.0, 10000.0);
+    usbd_tb.axi.hold_reads = 1'b1;
+    received = usbd_tb.host.in_received[2];
+    usbd_tb.host.in_read(2, 5, 4);
+    wait_for("in_received", 2, received + 4, 5000.0, "prefetched packets before the held reads");
+    wait_ns(300.0);
+    acks = usbd_tb.host.out_acks[1];
+    send_out(1, 1, 100);
+    wait_for("out_acks", 1, acks + 1, 5000.0, "short OUT packet beside the held reads");
+    wait_ns(200.0);
+
+    // the last packet is never handed to the DMA, so it has no read
+    watching = 1'b1;
+    fork
+      while (watching) begin
+        @(posedge usbd_tb.fabric_clk);
+        if (usbd_tb.axi_arvalid && usbd_tb.axi_arready && usbd_tb.axi_arid == ID_PAYLOAD_READ &&
+            usbd_tb.axi_araddr == address) begin
+          reads++;
+        end
+      end
+    join_none
+    usbd_tb.host.in_cancel(2);
+    usbd_tb.fw.simple_command(OP_EP_DISABLE, 2);
+    wait_ns(300.0);
+    usbd_tb.axi.hold_reads = 1'b0;
+    post_in(4, 2, 64, 1'b0);
+    usbd_tb.host.in_read(4, 2, 2);
+    drain(20000.0, "prefetch beside a disable");
+    watching = 1'b0;
+    if (reads != 0) begin
+      fail($sformatf("packet at %h read after the disable, though no DMA had taken it", address));
+    end
   endtask
 
   // endpoint commands, malformed commands and a full event ring
