@@ -2,7 +2,7 @@
 # Build and run the TRB fetcher's unit testbench in Verilator.
 # usage: tests/unit/trb/run.sh [TESTS] [SEEDS]
 # The stress test runs once per seed, the others once.
-tests=${1:-"basic throughput event_full disable errors reconfig stress"}
+tests=${1:-"basic throughput event_full disable errors reconfig fetch_order stress"}
 seeds=${2:-"1 2 3 4"}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=$root/build/unit-trb

@@ -980,6 +980,72 @@ module usbd_trb_tb;
     $display("stress: %0d OUT and %0d IN packets, %0d events", out_sent_count[1], in_issued[2], events.size());
   endtask
 
+  // context of every TRB read, in the order the port took them
+  int trb_read_ctx [$];
+
+  always @(negedge clk) begin
+    if (!rst && dma_req_valid && dma_req_ready && dma_req.op == DMA_TRB_READ) begin
+      trb_read_ctx.push_back(int'(dma_req.ctx));
+    end
+  end
+
+  // Four rings each wait for a second TRB read while the sequencer is held
+  // on a payload read at a stalled port. Once the port frees, the reads go
+  // round robin from the context after the last one read. The stall ends one
+  // cycle later in each pass, so that a pick that moved during the stall
+  // shows in some pass.
+  task automatic test_fetch_order();
+    configure_ring(5, 64'h0005_0000, 6);
+    for (int c = 1; c <= 4; c++) begin
+      configure_ring(c, 64'h0001_0000 * c, 4);
+    end
+    for (int pass = 0; pass < 4; pass++) begin
+      int first;
+      int last;
+      int expected [$];
+      int seen [$];
+
+      // two packets of context 5 to hold the sequencer later
+      fill_buffer(64'h0050_0000 + pass * 256, 128, pass);
+      post_trb(5, 64'h0050_0000 + pass * 256, 64, 0);
+      post_trb(5, 64'h0050_0040 + pass * 256, 64, 0);
+      doorbell(5);
+      wait_idle(4000);
+
+      // one slow TRB read on each ring, and a second TRB posted behind it
+      dma_latency = 300;
+      first = trb_read_ctx.size();
+      for (int c = 1; c <= 4; c++) begin
+        post_trb(c, 64'h0060_0000 + (pass * 8 + c) * 4096, 16, 0);
+        doorbell(c);
+      end
+      wait (trb_read_ctx.size() >= first + 4);
+      last = trb_read_ctx[trb_read_ctx.size() - 1];
+      for (int c = 1; c <= 4; c++) begin
+        post_trb(c, 64'h0070_0000 + (pass * 8 + c) * 4096, 16, 0);
+        doorbell(c);
+      end
+
+      // the first payload read takes the port register, the second waits
+      dma_stall = 1;
+      in_want[5] += 2;
+      wait (trb_jobs.size() == 0 && !trb_active);
+      repeat (20 + pass) @(negedge clk);
+      dma_stall = 0;
+      dma_latency = 12;
+      wait_idle(4000);
+
+      for (int k = 1; k <= 4; k++) begin
+        expected.push_back((last + k - 1) % 4 + 1);
+      end
+      seen = trb_read_ctx[first + 4:$];
+      if (seen != expected) begin
+        fail($sformatf("pass %0d: TRB reads after context %0d went to %p, expected %p", pass, last, seen,
+                       expected));
+      end
+    end
+  endtask
+
   initial begin
     region_en = '1;
     ring_cfg_valid = 1'b0;
@@ -1006,6 +1072,7 @@ module usbd_trb_tb;
       "errors": test_errors();
       "reconfig": test_reconfig();
       "stress": test_stress();
+      "fetch_order": test_fetch_order();
       default: fail({"unknown test ", test_name});
     endcase
     if (errors == 0) $display("BENCH PASS %s (%0d cycles)", test_name, cycle);
