@@ -274,3 +274,13 @@ include models/model.mk
 .PHONY: bench sim unit-txn
 bench sim unit-txn:
 	$(MAKE) -f tb/tb.mk $@
+
+# proofs that mutants of sign-off's draws change no output, each failing on
+# a spoiled copy of the RTL
+PROOFS = $(basename $(notdir $(wildcard tests/proofs/*.sh)))
+
+.PHONY: proofs $(addprefix proof-,$(PROOFS))
+proofs: $(addprefix proof-,$(PROOFS))
+
+$(addprefix proof-,$(PROOFS)): proof-%:
+	tests/proofs/$*.sh
