@@ -1137,8 +1137,7 @@ module usbd_tb_tests
   // of endpoint 4 after it takes entry 2, which ends a TRB without IOC.
   task automatic disable_beside_prefetch();
     bit [63:0] address = '0;
-    bit watching = 0;
-    int reads = 0;
+    int watch = 0;
     int received = 0;
     int acks = 0;
 
@@ -1160,16 +1159,7 @@ module usbd_tb_tests
     wait_ns(200.0);
 
     // the last packet is never handed to the DMA, so it has no read
-    watching = 1'b1;
-    fork
-      while (watching) begin
-        @(posedge usbd_tb.fabric_clk);
-        if (usbd_tb.axi_arvalid && usbd_tb.axi_arready && usbd_tb.axi_arid == ID_PAYLOAD_READ &&
-            usbd_tb.axi_araddr == address) begin
-          reads++;
-        end
-      end
-    join_none
+    watch = usbd_tb_model::add_watch(address);
     usbd_tb.host.in_cancel(2);
     usbd_tb.fw.simple_command(OP_EP_DISABLE, 2);
     wait_ns(300.0);
@@ -1177,8 +1167,7 @@ module usbd_tb_tests
     post_in(4, 2, 64, 1'b0);
     usbd_tb.host.in_read(4, 2, 2);
     drain(20000.0, "prefetch beside a disable");
-    watching = 1'b0;
-    if (reads != 0) begin
+    if (usbd_tb_model::watches[watch].seen) begin
       fail($sformatf("packet at %h read after the disable, though no DMA had taken it", address));
     end
   endtask
