@@ -1,0 +1,196 @@
+=======================================
+Mutant survivors of release 1.0, closed
+=======================================
+
+The RTL is the frozen RTL of release 1.0 and did not change. Six survivors of
+sign-off's draws were taken up: 105, 18, 91, 26, 96 and 99, numbered as in
+mutants/mutants.csv of a run of the function checks (design, bench, coverage
+and mutants) on main at commit da39ddb, which confirmed each number's place
+and change. Two are now caught by a test, three are proved to change no
+output, and one stays open. Run M2 is the function checks on commit 8d34c09,
+which carries every change below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 10 22 38
+
+   * - mutant
+     - change
+     - outcome
+     - test or proof
+     - failing line
+   * - 105
+     - u_trb.u_in_queue reads entry_partial of entry head mod 2 when it
+       decides whether an entry needs an event
+     - caught
+     - reset_core run
+     - ``BENCH FAIL at 69410.900 ns: unexpected event type 1 ctx 4 status 0
+       index 1 count 64 data 0000000000000000 at index 8``
+   * - 99
+     - u_trb.fetch_last loaded outside SEQ_IDLE
+     - caught by a unit run
+     - fetch_order run of the TRB fetcher's unit bench
+     - ``ERROR @556: pass 0: TRB reads after context 4 went to '{'h3, 'h4,
+       'h1, 'h2}, expected '{'h1, 'h2, 'h3, 'h4}``
+   * - 18
+     - u_dma.cancel_q not cleared by core_srst
+     - proved
+     - tests/proofs/dma_cancel.sh
+     - spoiled copy: ``assert (rtl_wake == mutant_wake)`` fails at step 2
+   * - 26
+     - free_ready of the free list not low in reset
+     - proved
+     - tests/proofs/free_ready.sh
+     - spoiled copies: ``assert (rtl_alloc_slot == mutant_alloc_slot)`` fails
+       at step 3, ``assert (rtl_out == mutant_out)`` at step 6
+   * - 91
+     - nxt_drop in usbd_dma_wr never asserted
+     - proved
+     - tests/proofs/write_length.sh
+     - spoiled copies: ``assert (out_pkt.len <= 11'd1024)`` fails at step 5,
+       the payload write length at step 10, ``assert
+       (!u_dut.u_wr.nxt_drop)`` at step 4
+   * - 96
+     - cmd port's fabric_quiet always high
+     - survives
+     - none
+     - none
+
+Tests
+=====
+
+Mutant 105 needs an IN entry whose partial flag is left over from a short OUT
+packet, which only a prefetch without a TRB writes, and an entry two places
+later that ends a TRB without IOC. The reset_core run now ends with that case
+after its last core reset. Endpoint 2 holds four packets, the reads of its
+next four are held on AXI and fill the IN completion queue, so its ninth
+prefetch waits in u_trb. A short OUT packet of endpoint 1 goes through, then
+EP_DISABLE of endpoint 2 is applied ahead of the waiting prefetch, which
+finds no TRB once the reads are released. Two TRBs of endpoint 4 without IOC
+follow. The case counts the queue's four entries from the core reset, so the
+prefetch without a TRB takes entry 0 and the second packet of endpoint 4
+takes entry 2. The run checks the interface's rule that a packet not yet
+handed to the DMA at a disable is never read, through the model's watch on
+the ninth buffer. Without the disable the run fails with ``packet at
+0000000200021f00 read after the disable, though no DMA had taken it``.
+
+Mutant 99 changes the order of TRB reads between contexts, which the top
+bench cannot predict from the ports. The TRB fetcher's unit bench sees the
+dma_req port and the ring commands cycle by cycle, and its new fetch_order run
+holds the sequencer on a payload read at a stalled port while four rings wait
+for their second TRB read. Once the port frees, the reads must go round robin
+from the context after the last one read, as section TRB reads of the
+specification states. The stall ends one cycle later in each of four passes.
+A copy of rtl/usbd_trb.sv that loads fetch_last in every state fails in
+passes 0, 1 and 3. Sign-off still counts 99 as a survivor, because it draws
+its kills from the top bench only.
+
+Proofs
+======
+
+Each proof runs in Yosys with the SMT engine, from a start of zeros as
+sign-off's own proofs do, and each has a spoiled copy of the RTL that must
+fail at an output (checked by a bounded search, so that its failure is a
+trace). A script first checks the wiring that its argument rests on, and
+fails when a line it names has changed. ``make proofs`` runs all four scripts
+in tests/proofs, and ``make proof-NAME`` one of them. In run M2's commit they
+took 3 min 33 s together.
+
+Mutant 26 holds free_ready high through a core reset. The free list and the
+slot accounting of u_txn, joined as in the block with the buffer's gating of
+both takes, keep equal states in both copies by k-induction. The spoiled
+copies let a return act inside the reset, in the free list or in the class
+counts.
+
+Mutant 18 leaves cancel_q set from a core reset for one cycle after it. A
+miter of u_dma with its clock crossing cut off compares every output of both
+copies, with every register equal but three whose difference is bounded:
+cancel_q right after the reset, ready_q two cycles after, and the write
+path's out_dead_q while no buffer read is held. It takes four facts, each
+proved on its own unit: the reset controller raises the fabric flush with
+core_srst and holds reset_busy in the first cycle after it, u_pm then keeps
+every region enabled, u_trb offers no DMA request in the two cycles after a
+reset, and a FIFO holds no word in the cycle after its read side was reset.
+The miter therefore compares dma_req_ready only while a request is offered,
+the FIFO readies only while their FIFO holds a word, and wake not in the
+first cycle after a reset. The spoiled copy never clears cancel_q once idle.
+The miter took 106 s.
+
+Mutant 91 never drops a queued payload write of zero words. Three claims
+prove that none reaches u_dma's write path: u_txn queues no out_pkt above
+1,024 bytes, because it answers a longer data packet with a drop; given that,
+u_trb asks only for payload writes of 1 to 1,024 bytes; and given that,
+nxt_drop never rises, so the copy in which it cannot rise behaves the same.
+The spoiled copies let a longer packet through u_txn, a zero-length OUT
+packet through u_trb, and zero-length writes into u_dma's write path.
+
+Mutant 96
+=========
+
+Mutant 96 reports the command port quiet while its port register may still
+hold a word. The word moves into the skid at the next fabric edge in both
+versions, long before the flush reaches the port, so the commands and words
+seen at the ports are the same. What changes is the core reset's sequence: it
+ends one fabric cycle earlier when the AXI half was already quiet. That is a
+change of the ports' timing, so no proof of equal outputs exists, and the
+interface states no bound on the sequence's length that a test could hold it
+to.
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - main (da39ddb)
+     - M2 (8d34c09)
+   * - bench run time in all (s)
+     - 38.23
+     - 34.70
+   * - reset_core (s)
+     - 4.16, 48 us simulated
+     - 4.14, 50 us simulated
+   * - line coverage (%)
+     - 98.06 (2,824 of 2,880)
+     - 98.06 (2,824 of 2,880)
+   * - branch coverage (%)
+     - 96.24 (1,278 of 1,328)
+     - 96.24 (1,278 of 1,328)
+   * - mutants caught, all modules
+     - 29 of 30, 26 proved equivalent
+     - 28 of 30
+   * - mutants caught, control logic
+     - 15 of 20
+     - 16 of 20
+
+The run times are each run's processor time in the sign-off bench check, and
+they move with the machine's load. Only reset_core's simulated time changed,
+by 2 us of 429 us in all, which at main's rate adds about 0.17 s, while M2's
+total fell by 3.5 s. Run M1, the same checks on commit 15d10c3 at a load
+average near 20, gave 40.74 s, and its eleven unchanged runs took 35.89 s
+against 34.07 s on main. Sign-off's own analysis proved 26 equivalent on main
+and left it undecided in M1 and M2, which is why the draw over all modules
+shows 28 of 30 in M2.
+
+Open
+====
+
+- Mutant 96 survives for the reason above.
+- Sign-off still lists 18, 26, 91 and 99 as survivors, the first three proved
+  by the project's scripts and 99 caught by a unit run only.
+- The case for 105 counts on the IN completion queue's pointer after the core
+  reset. IN traffic added between that reset and the case moves the entry of
+  the prefetch without a TRB, and the case would then pass without catching
+  105. The ports do not show the pointer.
+- The proofs cover the RTL of release 1.0 in rtl/. On a copy patched with
+  eco/rtl.patch, free_ready.sh passes as it is, while dma_cancel.sh and
+  write_length.sh stop with an error at u_trb, which takes a new unit in 1.1
+  that their lists of units do not name.
+- The case for 105 was not run on the RTL of release 1.1: with eco/rtl.patch
+  alone, the reset_core run stops at 9.8 us with ``event written at index 29,
+  expected 0``, long before the case, since the bench changes of 1.1 are not
+  on main yet.
+- The bench's total stays close to its 40 s budget, and a loaded machine can
+  push it over, as in M1, whatever the runs simulate.
