@@ -267,14 +267,6 @@ ci:
 	$(MAKE) -k -j3 --output-sync=target check equiv early || status=1; \
 	exit $$status
 
-# the project's own checks after sign-off, the protocol models and the testbench
-include scripts/scripts.mk
-include models/model.mk
-
-.PHONY: bench sim unit-txn
-bench sim unit-txn:
-	$(MAKE) -f tb/tb.mk $@
-
 # proofs that mutants of sign-off's draws change no output, each failing on
 # a spoiled copy of the RTL
 PROOFS = $(basename $(notdir $(wildcard tests/proofs/*.sh)))
@@ -284,3 +276,11 @@ proofs: $(addprefix proof-,$(PROOFS))
 
 $(addprefix proof-,$(PROOFS)): proof-%:
 	tests/proofs/$*.sh
+
+# the project's own checks after sign-off, the protocol models and the testbench
+include scripts/scripts.mk
+include models/model.mk
+
+.PHONY: bench sim unit-txn
+bench sim unit-txn:
+	$(MAKE) -f tb/tb.mk $@
