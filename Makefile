@@ -272,6 +272,16 @@ ci:
 	$(MAKE) -k -j3 --output-sync=target check equiv early || status=1; \
 	exit $$status
 
+# proofs that mutants of sign-off's draws change no output, each failing on
+# a spoiled copy of the RTL
+PROOFS = $(basename $(notdir $(wildcard tests/proofs/*.sh)))
+
+.PHONY: proofs $(addprefix proof-,$(PROOFS))
+proofs: $(addprefix proof-,$(PROOFS))
+
+$(addprefix proof-,$(PROOFS)): proof-%:
+	tests/proofs/$*.sh
+
 # the project's own checks after sign-off, the protocol models and the testbench
 include scripts/scripts.mk
 include models/model.mk
