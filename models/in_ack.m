@@ -5,6 +5,7 @@ const
   TRBS: 2;
   WINDOW: 2;
   ERRORS: 1;
+  MAX_PACKETS: 2;
 
   -- packets of each TRB, 0 for a zero-length TRB (one packet of 0 bytes)
   LENGTH_0_0: 2;
@@ -12,14 +13,15 @@ const
   LENGTH_1_0: 1;
   LENGTH_1_1: 2;
 
-  -- cases left out of the passing run
-  RESUME_AFTER_LOSS: false;
-  FLUSH_AND_DISABLE: false;
+  -- cases that report the position at the ring's disable
   CONFIG_OVER_LIVE: false;
   CONTEXT_ZERO: false;
 
-  -- fault switch
+  -- fault switches
   WALK_UNACKED: false;
+  ONE_EVENT_PER_FLUSH: false;
+  DISABLE_USES_PROGRESS: false;
+  STATUS_PER_CONTEXT: false;
 
   CHECK_LIVENESS: false;
 
@@ -28,8 +30,8 @@ type
   Slot: scalarset(NUM_SLOTS);
   TrbIndex: 0..TRBS-1;
   Position: 0..TRBS;
-  PacketIndex: 0..1;
-  Packets: 0..2;
+  PacketIndex: 0..MAX_PACKETS-1;
+  Packets: 0..MAX_PACKETS;
 
   Status: enum { COMPLETE, DMA_ERROR, DISABLED, DROPPED };
   Owner: enum { FREE, HELD, ORPHAN };
@@ -46,7 +48,6 @@ type
     count: 0..WINDOW;
     live: boolean;
     halted: boolean;
-    flush_status: Status;
   end;
 
   PacketRecord: record
@@ -65,27 +66,24 @@ type
     deq: Position;
     progress: PacketIndex;
     disable_pending: boolean;
+    holding: boolean;
+    flush_code: Status;
+    latest_code: Status;
   end;
 
   Walk: record
     list: array [0..NUM_SLOTS-1] of Slot;
     length: 0..NUM_SLOTS;
-    after_drop: boolean;
     broken: boolean;
     broken_trb: TrbIndex;
+    broken_before: PacketIndex;
+    after_drop: boolean;
   end;
 
   Answer: record
     ctx: Ctx;
     slot: Slot;
     no_trb: boolean;
-  end;
-
-  Report: record
-    count: 0..TRBS+2;
-    trb: Position;
-    packets: Packets;
-    status: Status;
   end;
 
 var
@@ -110,15 +108,11 @@ var
   -- the host's acknowledgements and the events, for the checks
   acked: array [Ctx] of array [TrbIndex] of array [PacketIndex] of boolean;
   read: array [Ctx] of array [TrbIndex] of array [PacketIndex] of boolean;
-  reported_missing: array [Ctx] of array [TrbIndex] of array [PacketIndex] of boolean;
-  dropped_packet: array [Ctx] of array [TrbIndex] of array [PacketIndex] of boolean;
   ended: array [Ctx] of array [TrbIndex] of boolean;
+  reported: array [Ctx] of array [TrbIndex] of Packets;
   completed: array [Ctx] of array [TrbIndex] of boolean;
-  report: array [Ctx] of Report;
-  lost: array [Ctx] of boolean;
-  lost_in_round: array [Ctx] of boolean;
-  flushed_in_round: array [Ctx] of boolean;
-  disabling: array [Ctx] of boolean;
+  last_trb: array [Ctx] of Position;
+  disable_trb: array [Ctx] of Position;
 
   halt_used: boolean;
   clear_used: boolean;
@@ -148,50 +142,67 @@ begin
   return ring[c].enabled & ring[c].deq < TRBS;
 end;
 
+-- packets of a TRB that the host acknowledged before its first gap
+function acked_prefix(c: Ctx; t: TrbIndex): Packets;
+var n: Packets;
+var gap: boolean;
+begin
+  n := 0;
+  gap := false;
+  for k: PacketIndex do
+    if k < trb_packets(c, t) & !gap then
+      if acked[c][t][k] then n := n + 1; else gap := true; end;
+    end;
+  end;
+  return n;
+end;
+
 -- events
 
 procedure write_event(c: Ctx; status: Status; t: Position; packets: Packets);
 begin
-  alias r: report[c] do
-    if r.count > 0 then
-      if t < r.trb then error "events of one context out of TRB order"; end;
-      if t = r.trb & (packets != r.packets | status = COMPLETE) then
-        error "two events for one TRB that disagree";
-      end;
-    end;
-
-    for u: TrbIndex do
-      if u < t & !completed[c][u] & !ended[c][u]
-         & exists k: PacketIndex do k < trb_packets(c, u) & !acked[c][u][k] end then
-        error "event passes a TRB that lost packets without naming it";
-      end;
-    end;
-
-    if t < TRBS then
-      for k: PacketIndex do
-        if k < packets & !acked[c][t][k] then
-          error "event reports a packet that the host did not acknowledge";
-        end;
-      end;
-      if status = COMPLETE then
-        if packets != trb_packets(c, t) then
-          error "TRB_COMPLETE before the last packet was acknowledged";
-        end;
-        completed[c][t] := true;
-      else
-        if packets >= trb_packets(c, t) then error "flush event names a TRB acknowledged in full"; end;
-        reported_missing[c][t][packets] := true;
-        ended[c][t] := true;
-      end;
-    elsif packets != 0 then
-      error "event names bytes past the end of the ring";
-    end;
-
-    if r.count < TRBS + 2 then r.count := r.count + 1; end;
-    r.trb := t;
-    r.packets := packets;
-    r.status := status;
+  if !isundefined(disable_trb[c]) then error "event after the disable event"; end;
+  if !isundefined(last_trb[c]) then
+    if t < last_trb[c] then error "events of one context out of TRB order"; end;
   end;
+
+  for u: TrbIndex do
+    if u < t & !completed[c][u] & !ended[c][u]
+       & exists k: PacketIndex do k < trb_packets(c, u) & !acked[c][u][k] end then
+      error "event passes a TRB that lost packets without naming it";
+    end;
+  end;
+
+  if t < TRBS then
+    for k: PacketIndex do
+      if k < packets & !acked[c][t][k] then
+        error "event reports a packet that the host did not acknowledge";
+      end;
+    end;
+    if completed[c][t] then error "event after the TRB_COMPLETE of its TRB"; end;
+    if status = COMPLETE then
+      if ended[c][t] then error "TRB_COMPLETE for a TRB that an event already ended"; end;
+      if packets != trb_packets(c, t) then
+        error "TRB_COMPLETE before the last packet was acknowledged";
+      end;
+      completed[c][t] := true;
+    else
+      if packets >= trb_packets(c, t) then error "flush event names a TRB acknowledged in full"; end;
+
+      -- only the disable event may name a TRB again, and with the same bytes
+      if ended[c][t] then
+        if status != DISABLED then error "TRB reported twice"; end;
+        if packets != reported[c][t] then error "two events for one TRB that disagree"; end;
+      end;
+      ended[c][t] := true;
+      reported[c][t] := packets;
+    end;
+  elsif packets != 0 then
+    error "event names bytes past the end of the ring";
+  end;
+
+  last_trb[c] := t;
+  if status = DISABLED then disable_trb[c] := t; end;
 end;
 
 -- acknowledgement records
@@ -215,15 +226,27 @@ end;
 
 procedure drop_record(s: Slot; status: Status);
 begin
-  if records[s].listed & !records[s].acked then
-    if !records[s].dropped then
-      records[s].dropped := true;
-      records[s].status := status;
-      dropped_packet[records[s].ctx][records[s].trb][records[s].before] := true;
-      lost[records[s].ctx] := true;
-      lost_in_round[records[s].ctx] := true;
-    end;
+  if records[s].listed & !records[s].acked & !records[s].dropped then
+    if status = COMPLETE then error "dropped record takes status 0"; end;
+    records[s].dropped := true;
+    records[s].status := status;
   end;
+end;
+
+procedure walk_clear(c: Ctx);
+begin
+  walk[c].broken := false;
+  undefine walk[c].broken_trb;
+  undefine walk[c].broken_before;
+  walk[c].after_drop := false;
+end;
+
+-- The old rule read the status from the context at the walk, so a later flush
+-- overwrote it.
+function walk_status(c: Ctx; s: Slot): Status;
+begin
+  if STATUS_PER_CONTEXT then return ring[c].latest_code; end;
+  return records[s].status;
 end;
 
 function walk_may_take(c: Ctx): boolean;
@@ -231,8 +254,9 @@ var s: Slot;
 begin
   if walk[c].length = 0 then return false; end;
   s := walk[c].list[0];
-  return records[s].acked
-       | records[s].dropped & records[s].status != DISABLED
+  return walk[c].broken
+       | records[s].acked
+       | records[s].dropped & walk_status(c, s) != DISABLED
        | WALK_UNACKED;
 end;
 
@@ -260,7 +284,16 @@ begin
   end;
 end;
 
+function has_orphan(c: Ctx): boolean;
+begin
+  return exists s: Slot do owner[s] = ORPHAN & owner_ctx[s] = c end;
+end;
+
+-- A disable's code holds until the ring is configured again, so the records
+-- that later flushes drop wait for the disable event too. The code is kept
+-- only while an orphan slot may still need it.
 procedure flush(c: Ctx; status: Status);
+var code: Status;
 begin
   alias x: txn[c] do
     for i: 0..WINDOW-1 do
@@ -274,13 +307,23 @@ begin
     end;
     undefine x.window;
     x.count := 0;
-    x.flush_status := status;
   end;
-  lost[c] := false;
-  flushed_in_round[c] := true;
+
+  if ring[c].holding then
+    code := DISABLED;
+  else
+    code := status;
+  end;
+  if status = DISABLED then ring[c].holding := true; end;
+  if has_orphan(c) then
+    ring[c].flush_code := code;
+  else
+    undefine ring[c].flush_code;
+  end;
+  if STATUS_PER_CONTEXT then ring[c].latest_code := status; end;
   for s: Slot do
     if records[s].listed then
-      if records[s].ctx = c then drop_record(s, status); end;
+      if records[s].ctx = c then drop_record(s, code); end;
     end;
   end;
 end;
@@ -298,31 +341,26 @@ begin
     txn[c].count := 0;
     txn[c].live := true;
     txn[c].halted := false;
-    txn[c].flush_status := DROPPED;
     undefine walk[c].list;
     walk[c].length := 0;
-    walk[c].after_drop := false;
-    walk[c].broken := false;
-    undefine walk[c].broken_trb;
+    walk_clear(c);
     ring[c].enabled := true;
     ring[c].deq := 0;
     ring[c].progress := 0;
     ring[c].disable_pending := false;
+    ring[c].holding := false;
+    undefine ring[c].flush_code;
+    ring[c].latest_code := COMPLETE;
     command[c] := NONE;
-    undefine report[c];
-    report[c].count := 0;
-    lost[c] := false;
-    lost_in_round[c] := false;
-    flushed_in_round[c] := false;
-    disabling[c] := false;
+    undefine last_trb[c];
+    undefine disable_trb[c];
     for t: TrbIndex do
       ended[c][t] := false;
+      undefine reported[c][t];
       completed[c][t] := false;
       for k: PacketIndex do
         acked[c][t][k] := false;
         read[c][t][k] := false;
-        reported_missing[c][t][k] := false;
-        dropped_packet[c][t][k] := false;
       end;
     end;
   end;
@@ -343,8 +381,7 @@ function context_idle(c: Ctx): boolean;
 begin
   return txn[c].count = 0 & walk[c].length = 0 & !ring[c].disable_pending
        & command[c] = NONE
-       & (!ring_has_trb(c) | !txn[c].live | txn[c].halted
-          | !RESUME_AFTER_LOSS & lost_in_round[c]);
+       & (!ring_has_trb(c) | !txn[c].live | txn[c].halted);
 end;
 
 function round_complete(): boolean;
@@ -354,44 +391,31 @@ begin
        & (forall c: Ctx do context_idle(c) end);
 end;
 
--- A context whose last flush lost packets ends with an event that names the
--- first packet not acknowledged. Every packet read before that point is
--- acknowledged, except in a TRB that an earlier event ended, and none after
--- it is, except the rest of the TRB that the event ends.
+-- Every TRB that lost a packet has an event with the bytes that the host
+-- acknowledged before its first gap. The TRBs behind a disable event's
+-- position are left to firmware, which configures the ring anew from it.
 procedure check_context(c: Ctx);
-var end_trb: Position;
-var end_packet: Packets;
-var before_end: boolean;
+var lost: boolean;
+var behind_disable: boolean;
 begin
   for t: TrbIndex do
     if !ended[c][t] & !completed[c][t]
        & (forall k: PacketIndex do k >= trb_packets(c, t) | acked[c][t][k] end) then
       error "TRB acknowledged in full without TRB_COMPLETE";
     end;
-  end;
 
-  if !lost[c] | ring_has_trb(c) & txn[c].live & !txn[c].halted then return; end;
-  if report[c].count = 0 then error "packets lost without an event"; end;
-
-  if report[c].status = COMPLETE then
-    end_trb := report[c].trb + 1;
-    end_packet := 0;
-  else
-    end_trb := report[c].trb;
-    end_packet := report[c].packets;
-  end;
-
-  for t: TrbIndex do
-    for k: PacketIndex do
-      if read[c][t][k] then
-        before_end := t < end_trb | t = end_trb & k < end_packet;
-        if before_end & !acked[c][t][k] & !ended[c][t] then
-          error "packet before the ending event not acknowledged";
-        end;
-        if !before_end & acked[c][t][k] & !(t = end_trb & ended[c][t]) then
-          error "packet after the ending event acknowledged";
-        end;
+    lost := exists k: PacketIndex do read[c][t][k] & !acked[c][t][k] end;
+    behind_disable := false;
+    if !isundefined(disable_trb[c]) then behind_disable := t > disable_trb[c]; end;
+    if lost & !behind_disable then
+      if !ended[c][t] then error "TRB lost packets without an event naming it"; end;
+      if reported[c][t] != acked_prefix(c, t) then
+        error "event does not name the bytes that the host acknowledged";
       end;
+    end;
+
+    if behind_disable & exists k: PacketIndex do acked[c][t][k] end then
+      error "packet behind the disable event's position acknowledged";
     end;
   end;
 end;
@@ -406,7 +430,6 @@ ruleset c: Ctx; s: Slot do
   rule "prefetch"
     !pf_valid & txn[c].live & !txn[c].halted & ring_has_trb(c)
     & txn[c].count < WINDOW & owner[s] = FREE
-    & (RESUME_AFTER_LOSS | !lost_in_round[c])
   ==>
     owner[s] := HELD;
     owner_ctx[s] := c;
@@ -460,8 +483,7 @@ end;
 ruleset bad: boolean do
   rule "packet read completes"
     answer_count > 0
-    & (!bad | errors_used < ERRORS & !answers[0].no_trb
-              & (FLUSH_AND_DISABLE | !disabling[answers[0].ctx]))
+    & (!bad | errors_used < ERRORS & !answers[0].no_trb)
   ==>
   var a: Answer;
   begin
@@ -474,8 +496,13 @@ ruleset bad: boolean do
     if bad then errors_used := errors_used + 1; end;
 
     if owner[a.slot] = ORPHAN then
-      drop_record(a.slot, txn[a.ctx].flush_status);
+      if records[a.slot].listed then
+        if !records[a.slot].acked & !records[a.slot].dropped then
+          drop_record(a.slot, ring[a.ctx].flush_code);
+        end;
+      end;
       free_slot(a.slot);
+      if !has_orphan(a.ctx) then undefine ring[a.ctx].flush_code; end;
     elsif bad | a.no_trb then
       -- the failed packet's slot is freed, the others in DMA become orphans
       alias x: txn[a.ctx] do
@@ -552,7 +579,7 @@ ruleset c: Ctx; n: 0..WINDOW; retry: boolean do
           error "ACK frees a slot that its context does not hold";
         end;
         alias t: data_trb[s]; k: data_packet[s] do
-          if reported_missing[c][t][k] then
+          if ended[c][t] & reported[c][t] = k then
             error "host acknowledged a packet that an event reported as not acknowledged";
           end;
           acked[c][t][k] := true;
@@ -582,30 +609,29 @@ ruleset c: Ctx do
     walk_may_take(c)
   ==>
   var s: Slot;
+  var status: Status;
   begin
     s := walk[c].list[0];
     alias n: records[s]; w: walk[c] do
-      if w.broken & w.broken_trb = n.trb then
-        if n.acked & !ended[c][n.trb] then
-          error "TRB goes on after a lost packet without an event naming it";
-        end;
-        if n.last then
-          w.broken := false;
-          undefine w.broken_trb;
-        end;
-        w.after_drop := !n.acked;
+      if w.broken then
+        if n.trb != w.broken_trb then error "walk of an ended TRB reaches another TRB"; end;
+        if n.last then walk_clear(c); end;
       elsif n.acked | WALK_UNACKED & !n.dropped then
-        if exists k: PacketIndex do k < n.before & dropped_packet[c][n.trb][k] end then
-          error "TRB goes on after a lost packet without an event naming it";
-        end;
         if n.last then write_event(c, COMPLETE, n.trb, n.before + 1); end;
         w.after_drop := false;
       else
-        if !w.after_drop then write_event(c, n.status, n.trb, n.before); end;
-        w.after_drop := true;
+        status := walk_status(c, s);
+        if status != n.status then
+          error "event status is not that of the flush that dropped the packet";
+        end;
+        if !(ONE_EVENT_PER_FLUSH & w.after_drop) then
+          write_event(c, status, n.trb, n.before);
+        end;
+        if ONE_EVENT_PER_FLUSH then w.after_drop := true; end;
         if !n.last then
           w.broken := true;
           w.broken_trb := n.trb;
+          w.broken_before := n.before;
         end;
       end;
     end;
@@ -619,23 +645,26 @@ ruleset c: Ctx do
   ==>
     if walk[c].length > 0 then
       write_event(c, DISABLED, records[walk[c].list[0]].trb, records[walk[c].list[0]].before);
+    elsif walk[c].broken & !DISABLE_USES_PROGRESS then
+      if ring[c].deq != walk[c].broken_trb then error "ring left a TRB that a dropped record ended"; end;
+      write_event(c, DISABLED, ring[c].deq, walk[c].broken_before);
     else
       write_event(c, DISABLED, ring[c].deq, ring[c].progress);
     end;
-    lost[c] := true;
     for i: 0..NUM_SLOTS-1 do
       if i < walk[c].length then forget(walk[c].list[i]); end;
     end;
     undefine walk[c].list;
     walk[c].length := 0;
-    walk[c].after_drop := false;
-    walk[c].broken := false;
-    undefine walk[c].broken_trb;
+    walk_clear(c);
     ring[c].disable_pending := false;
     if command[c] = TXN_CONFIG then
       ring[c].enabled := true;
       ring[c].deq := TRBS;
       ring[c].progress := 0;
+      ring[c].holding := false;
+      if has_orphan(c) then ring[c].flush_code := COMPLETE; end;
+      ring[c].latest_code := COMPLETE;
     end;
   end;
 
@@ -660,7 +689,6 @@ end;
 ruleset c: Ctx do
   rule "EP_HALT"
     !halt_used & txn[c].live & !txn[c].halted & command[c] = NONE
-    & (FLUSH_AND_DISABLE | !disabling[c])
   ==>
     halt_used := true;
     flush(c, DROPPED);
@@ -670,7 +698,6 @@ ruleset c: Ctx do
   -- also stands for a SETUP on context 0, which flushes without a halt
   rule "EP_CLEAR_HALT"
     !clear_used & txn[c].live & command[c] = NONE
-    & (FLUSH_AND_DISABLE | !disabling[c])
   ==>
     clear_used := true;
     flush(c, DROPPED);
@@ -679,10 +706,8 @@ ruleset c: Ctx do
 
   rule "EP_DISABLE"
     !disable_used & txn[c].live & ring[c].enabled & command[c] = NONE
-    & (FLUSH_AND_DISABLE | !lost_in_round[c] & !(CONTEXT_ZERO & c = 0 & flushed_in_round[c]))
   ==>
     disable_used := true;
-    disabling[c] := true;
     if CONTEXT_ZERO & c = 0 then
       ring[c].enabled := false;
       ring[c].disable_pending := true;
@@ -695,11 +720,10 @@ ruleset c: Ctx do
 
   rule "EP_CONFIG on a live context"
     CONFIG_OVER_LIVE & !config_used & !disable_used & txn[c].live & ring[c].enabled
-    & command[c] = NONE & (FLUSH_AND_DISABLE | !lost_in_round[c])
+    & command[c] = NONE
   ==>
     config_used := true;
     disable_used := true;
-    disabling[c] := true;
     ring[c].enabled := false;
     ring[c].disable_pending := true;
     command[c] := TXN_CONFIG;
@@ -707,7 +731,7 @@ ruleset c: Ctx do
 end;
 
 rule "link reset"
-  !reset_used & (FLUSH_AND_DISABLE | !disable_used)
+  !reset_used
 ==>
   reset_used := true;
   for c: Ctx do
