@@ -1642,8 +1642,9 @@ Protocol models
 The retry and sequence rules were model-checked in Murphi before the
 transaction engine's RTL was written, and the rules of section IN
 acknowledgements have a model of their own. ``make model`` runs the three
-models outside CI, in five runs that each finish within five minutes, and
-``make model-faults`` turns on each fault switch and expects a failure.
+models outside CI, in five runs that each finish within five minutes.
+``make model-faults`` turns on each fault switch and expects a failure, and
+runs the two limitations of section IN acknowledgements, which must fail too.
 
 The message model has four endpoints sharing six slots: context 0 receiving
 SETUP, IN endpoints A and B, and OUT endpoint C. The slot classes are scaled
@@ -1674,36 +1675,63 @@ packets on the other), every TRB with IOC, and at most two packets held by a
 context. It follows each packet through the prefetch, the pf_cmd in u_txn and
 in u_trb, the read, which may fail once in a round, sending, and ACKs that
 acknowledge one or two packets, with or without retry. On the u_trb side it
-keeps the records, the lists, the walker, the pf_cmd wait on a slot that
-still holds a record, and the disable event. Firmware may send EP_HALT,
+keeps the records with their own status, the lists, the walker and the TRB
+that a dropped record ended, the pf_cmd wait on a slot that still holds a
+record, each context's flush code with the disable's code held, and the
+disable event with its three sources of position. Firmware may send EP_HALT,
 EP_CLEAR_HALT (which also stands for a SETUP) and EP_DISABLE, and the link may
-reset, once each in a round and with the packets in any state. The walker may
-fall behind by any number of steps, which covers a full event ring. The model
-checks that an event counts acknowledged packets only, that TRB_COMPLETE with
-status 0 follows the ACK of the TRB's last packet, that one context's events
-keep TRB order, that the host never acknowledges a packet that an event
-reported as not acknowledged, that no TRB goes on after a lost packet without
-an event naming it, and that a context whose last flush lost packets ends with
-an event naming the first packet not acknowledged. It also checks that every
-record waiting for an ACK lies in a slot that its context holds, or in an
-orphan slot, and stands once on its own list, and that no state is stuck. Its
-liveness run checks that every round can complete, so that every record
-leaves its list and every pf_cmd is taken.
+reset, once each in a round, in any order and with the packets in any state.
+A context goes on after a flush that lost packets, as after EP_CLEAR_HALT or
+a link reset. The walker may fall behind by any number of steps, which covers
+a full event ring.
+
+Each event is checked as it is written. It counts acknowledged packets only,
+TRB_COMPLETE with status 0 follows the ACK of the TRB's last packet, one
+context's events keep TRB order, and no event passes a TRB that lost packets
+without naming it. A dropped record's event carries the status that the
+record took when it was dropped, only the disable event names a TRB a second
+time, and then with the same bytes, and no event follows the disable event.
+The host must never acknowledge a packet that an event reported as not
+acknowledged. When a round ends, every TRB acknowledged in full has its
+TRB_COMPLETE, and every TRB that lost a packet has an event naming the bytes
+that the host acknowledged before its first packet not acknowledged. The TRBs
+behind the disable event's position are excepted, and none of their packets
+may be acknowledged. The model also checks that every record waiting for an
+ACK lies in a slot that its context holds, or in an orphan slot, and stands
+once on its own list, that the walk through an ended TRB stays within it, and
+that no state is stuck. Its liveness run checks that every round can
+complete, so that every record leaves its list and every pf_cmd is taken.
 
 The acknowledgement model leaves out the timing of in_note (each report
 applies at once), credits, NRDY and ERDY, parked slots (a flush frees the
 slots of sent packets at once), TRB reads and the TRB cache, OUT packets,
 rings of more than two TRBs, TRBs of more than two packets or without IOC,
-the cut-off of a fabric reset (status 3 follows the path of status 2), and the
-walker's round-robin order (any context whose head record is ready may go).
-Its passing run also leaves out four cases in which the rules above fail.
-``make model-faults`` runs each of them and shows its counterexample: a context
-that goes on after a flush that lost packets (ack_resume_after_loss), an
-EP_DISABLE on a context that lost packets earlier in the round or a flush
-between an EP_DISABLE and its event (ack_flush_and_disable), EP_CONFIG on an
-enabled context, whose ring is disabled before u_txn flushes it
-(ack_config_over_live), and EP_DISABLE on context 0, which has no flush
-(ack_context_zero).
+the cut-off of a fabric reset (status 3 follows the path of status 2), the
+walker's round-robin order (any context whose head record is ready may go),
+and a new ring after EP_DISABLE. On EP_DISABLE its context 0 flushes as any
+other context does, and the disable of context 0 itself is left to the
+limit_context_zero run. The liveness run leaves out the failed read, because
+with it the run took 241 s, close to the limit. Two larger safety runs, made
+by editing the model's constants, also passed and are left out of ``make
+model`` for their time: three packets in TRB 0 of context 0 and in TRB 1 of
+context 1 (20,642,361 states, 258 s), and four slots with up to three packets
+held by a context (10,561,330 states, 208 s).
+
+``make model-faults`` plants three earlier forms of the rules of section IN
+acknowledgements, and each run must fail. In fault_one_event_per_flush only
+the first of a row of dropped records writes an event, so a later TRB ends
+without one. In fault_disable_uses_progress the
+disable event takes the ring's progress when a dropped record has ended the
+current TRB, and reports packets that the host did not acknowledge. In
+fault_status_per_context the walker reads one status for each context, and a
+later flush changes the status of a record that an earlier one dropped.
+fault_walk_unacked lets the walker take records not yet acknowledged. The two
+cases that report the position at the ring's disable must fail with an ACK
+after the status 4 event: EP_CONFIG on an enabled context, whose ring is
+disabled before u_txn flushes it (limit_config_over_live), and EP_DISABLE on
+context 0, which has no flush (limit_context_zero). In both counterexamples
+the status 4 event names a packet that was sent and is waiting for its ACK,
+and the host then acknowledges it.
 
 The message and pipeline models leave out sequence number wrap (the pipeline
 model stops at sequence number 2), more than two packets or one error per round, end of burst, STALL
@@ -1713,76 +1741,85 @@ runs over seven events, and the slot pool in the pipeline model. The liveness
 run uses four slots without the disable, because six slots do not finish in
 five minutes, so a livelock that needs a disable is not checked.
 
+The figures come from one run of ``make model`` and ``make model-faults``. A
+failing run stops at its first counterexample, so its state count changes
+from run to run with the order of the threads.
+
 .. list-table::
    :header-rows: 1
    :widths: 44 28 16 12
 
-   * - run (make model, 4 threads)
+   * - run (make model and make model-faults, 4 threads)
      - result
      - states
      - time (s)
    * - link_protocol (six slots, safety and stuck states)
      - pass
      - 4,199,757
-     - 241
+     - 234
    * - link_protocol_liveness (four slots, no disable)
      - pass
      - 841,878
-     - 159
+     - 151
    * - txn_pipeline (seven events per run)
      - pass
      - 1,696,178
-     - 31
+     - 34
    * - in_ack (three slots, safety and stuck states)
      - pass
-     - 1,755,191
-     - 22
-   * - in_ack_liveness
+     - 4,661,672
+     - 56
+   * - in_ack_liveness (no failed read)
      - pass
-     - 1,755,191
-     - 73
+     - 1,887,743
+     - 81
    * - fault_retry_lane_first
      - fail: host ahead of the device
-     - 52,371
-     - 3
+     - 58,726
+     - 4
    * - fault_no_reserve
      - fail: SETUP found no slot
-     - 509,551
-     - 28
+     - 569,247
+     - 26
    * - fault_disable_at_once
      - fail: a packet in a lane reads a freed slot
-     - 9,637
+     - 18,808
      - 1
    * - fault_no_bypass_read
      - fail: context differs from the message model
-     - 309,708
-     - 2
+     - 158,110
+     - 1
    * - fault_no_bypass_decide
      - fail: context differs from the message model
-     - 3,176
+     - 3,147
      - 0
    * - fault_walk_unacked
      - fail: event reports a packet that the host did not acknowledge
-     - 129
+     - 97
      - 0
-   * - ack_resume_after_loss
-     - fail: TRB goes on after a lost packet without an event naming it
-     - 101,681
+   * - fault_one_event_per_flush
+     - fail: TRB lost packets without an event naming it
+     - 12,260
+     - 0
+   * - fault_disable_uses_progress
+     - fail: event reports a packet that the host did not acknowledge
+     - 2,699
+     - 0
+   * - fault_status_per_context
+     - fail: event status is not that of the flush that dropped the
+       packet
+     - 555
+     - 0
+   * - limit_config_over_live
+     - fail: host acknowledged a packet that an event reported as not
+       acknowledged
+     - 4,512
+     - 0
+   * - limit_context_zero
+     - fail: host acknowledged a packet that an event reported as not
+       acknowledged
+     - 2,674
      - 1
-   * - ack_flush_and_disable
-     - fail: two events for one TRB that disagree
-     - 7,914
-     - 0
-   * - ack_config_over_live
-     - fail: host acknowledged a packet that an event reported as not
-       acknowledged
-     - 4,631
-     - 0
-   * - ack_context_zero
-     - fail: host acknowledged a packet that an event reported as not
-       acknowledged
-     - 10,659
-     - 0
 
 The models settle the following rules, and the RTL follows them except where
 noted:
