@@ -99,7 +99,6 @@ floorplan: $(RESULTS_DIR)/1_floorplan.odb
 place: $(RESULTS_DIR)/2_place.odb
 cts: $(RESULTS_DIR)/3_cts.odb
 route: $(RESULTS_DIR)/4_route.odb
-eco: $(RESULTS_DIR)/5_eco.odb
 gds: $(RESULTS_DIR)/5_eco.gds
 
 # A clean checkout builds in a plain build/, which a working copy may
@@ -274,3 +273,6 @@ include models/model.mk
 .PHONY: bench sim unit-txn
 bench sim unit-txn:
 	$(MAKE) -f tb/tb.mk $@
+
+# release 1.1, a functional ECO on the layout of release 1.0
+include eco/eco.mk
