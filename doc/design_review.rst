@@ -7,6 +7,8 @@ requirements and the plan alone, by working concrete cases through it. The
 first review found R1 to R11 and the second C1 to C6. Every finding held, and
 no requirement was eased. The message model of the protocol later found one
 more fault, M1, in the order of the transmit lanes, which changed the design.
+Finding E1 came after release 1.0 and is mended by the functional ECO of
+release 1.1.
 Each row gives the fix that stands in the RTL now, where a later finding
 changed an earlier fix, and the run that covers it. The runs are the
 testbench runs of section Testbench runs of the usbd specification, the unit
@@ -243,3 +245,67 @@ benches, and ``make model``.
        (fault_retry_lane_first). The link unit bench checks the order. The
        retries and protocol runs check that every IN packet arrives once and
        in order.
+   * - E1
+     - Release 1.0 completes an IN TRB, with its event, as soon as the payload
+       of its last packet is in the packet buffer. A disable, halt or link
+       reset before the host's ACK then drops packets of a TRB that firmware
+       already holds as done, and the data is lost without a trace.
+     - serious
+     - Release 1.1, an ECO on the 1.0 layout: u_txn reports ACKs, dropped
+       packets and flushes to u_trb on in_note, u_trb keeps a record of each
+       IN packet until the host acknowledges it or it is dropped, and the TRB
+       completes on the ACK of its last packet. A flush that drops packets
+       not acknowledged writes one TRB_COMPLETE that names the first TRB not
+       acknowledged in full and the bytes of it that were (section IN
+       acknowledgements of the usbd specification).
+     - The port check that no IN TRB_COMPLETE comes before the ACK of the
+       TRB's last packet, in every testbench run of release 1.1, and the
+       in_ack run: a retry of a TRB's last packet, and a disable, a halt and
+       a link reset with packets sent and not acknowledged and with packets
+       ready and not sent.
+   * - E2
+     - Under the first 1.1 rules, EP_HALT drops packets 1 and 2 of a 4,096-byte
+       TRB after packet 0 was acknowledged, and its event names 1,024 bytes.
+       A disable then finds the list empty and reports the ring's progress,
+       3,072 bytes, which the host never acknowledged.
+     - serious
+     - The disable's status 4 event takes the bytes that the dropped record's
+       event reported when the ring's current TRB was ended by it.
+     - The acknowledgement model's run in_ack (``make model``), and its fault
+       run with the disable taking the ring's progress.
+   * - E3
+     - Under the first 1.1 rules, a link reset drops the only packet of TRB 0
+       and packet 0 of TRB 1. Only the first dropped record wrote an event, so
+       TRB 1 ended without one, and its later packets completed as if whole.
+     - serious
+     - Every dropped record writes TRB_COMPLETE with the bytes acknowledged
+       of its TRB, unless an earlier record of the same TRB already ended it.
+       The later records of an ended TRB leave without an event.
+     - The acknowledgement model's run in_ack, and its fault run with one
+       event for each flush. The in_ack testbench cases.
+   * - E4
+     - EP_CONFIG on an enabled context disables the ring, with its status 4
+       event, before u_txn flushes the context. An ACK in that window is not
+       reported.
+     - moderate
+     - None. The interface states that EP_CONFIG on an enabled endpoint
+       reports the position at the ring's disable, and that firmware halts
+       the endpoint first where the exact count is needed.
+     - The acknowledgement model's fault run for this case fails, as stated.
+   * - E5
+     - EP_DISABLE on context 0 disables its ring only. u_txn keeps the
+       context's IN packets, and an ACK after the status 4 event is not
+       reported.
+     - moderate
+     - None, as for E4. Firmware halts endpoint 0 before the disable.
+     - The acknowledgement model's fault run for this case fails, as stated.
+   * - E6
+     - One flush status per context: a DMA error with the event ring full,
+       then EP_CLEAR_HALT, reported status 5 in place of 2, and a link reset
+       after EP_DISABLE released the disabled context's records with status
+       5.
+     - low
+     - Each record keeps the status of the flush that dropped it first, and
+       a disable's status stays until the ring is configured again.
+     - The acknowledgement model's run in_ack, and its fault run with one
+       status for each context.

@@ -104,8 +104,10 @@ packets into slots within the slot classes, u_trb has u_dma read each payload
 from memory into its slot, and in_pkt reports it ready. When the host asks for
 data, u_txn sends data packets through u_link_tx, which reads the slots on the
 transmit read port. An IN slot is held until the host acknowledges the packet,
-so that a retry can be sent from it. The IN TRB completes, with its event, as
-soon as the payload of its last packet is in the buffer.
+so that a retry can be sent from it. u_txn reports each acknowledgement to
+u_trb, and the IN TRB completes, with its event, once the host has
+acknowledged its last packet. Release 1.0 completed it as soon as the payload
+of its last packet was in the buffer.
 
 Clocks, modes and regions
 =========================
@@ -1128,6 +1130,8 @@ bits of the buffer address are not used. A TRB of length 0 gives one
 zero-length packet with no read. The packet that takes the TRB's last byte
 ends the TRB. in_pkt answers return in pf_cmd order after their reads, with
 error set when the read failed or the context had no TRB (length 0, no read).
+The TRB completes when its packets are acknowledged (section IN
+acknowledgements).
 
 OUT packets
 -----------
@@ -1146,19 +1150,91 @@ Completions and events
 ----------------------
 
 Each direction has a completion queue of four packets that retires in order. An
-IN packet retires when its read has completed, and an OUT packet when its write
-responses have returned. The packet that ends a TRB writes a TRB_COMPLETE event
-when IOC is set, when the TRB ended on a short OUT packet with bytes left
-(status 1), or when any packet of the TRB had a DMA error (status 2, or 3 when
-a fabric reset cut the transfer off). The event carries the context, the TRB
-index and the bytes moved. One context's events are in TRB order.
+IN packet retires, with its in_pkt answer, when its read has completed, and an
+OUT packet when its write responses have returned. The OUT packet that ends a
+TRB writes a TRB_COMPLETE event when IOC is set, when the TRB ended on a short
+packet with bytes left (status 1), or when any packet of the TRB had a DMA
+error (status 2, or 3 when a fabric reset cut the transfer off). The event
+carries the context, the TRB index and the bytes moved. One context's events
+are in TRB order.
+
+IN acknowledgements
+-------------------
+
+An IN TRB completes when the host has acknowledged its last packet. u_trb keeps
+a record of every IN packet that takes bytes of a TRB, in the packet's slot,
+from the cycle its read is issued (for a zero-length packet, the cycle its
+answer is queued) until the packet leaves the acknowledgement lists. A record
+holds the context, the TRB index, the bytes of the TRB before the packet in
+units of 1,024, the length, whether the packet ends its TRB, and IOC. The
+records of one context form a list in prefetch order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - in_note field
+     - meaning
+   * - ack
+     - slots of the packets that an ACK acknowledged, in the cycle after the
+       ACK is decided
+   * - drop
+     - the slot of a packet whose read returned after its context was
+       flushed
+   * - flush, ctx, status
+     - a context flushed, with the status that a dropped packet reports: 4
+       for EP_DISABLE, 2 or 3 for an IN read that failed, and 5 for EP_HALT,
+       EP_CLEAR_HALT, EP_CONFIG, a SETUP on context 0 and the link-reset
+       walk
+
+u_txn registers in_note after the decide stage, one report at most in a cycle,
+and u_trb takes every report in the cycle it arrives. A flush marks every
+record of the context that is neither acknowledged nor dropped as dropped,
+with the flush's status, and a drop marks the record of its slot with the
+status of the context's latest flush. After EP_DISABLE the context's status
+stays 4, whatever flushes follow, until its ring is configured again.
+
+A walker takes the head record of one context every two cycles, round robin
+among the contexts whose head record is acknowledged or dropped. An
+acknowledged record that ends its TRB writes TRB_COMPLETE with status 0 when
+IOC is set, carrying the TRB index and the bytes before the packet plus its
+length. A dropped record writes TRB_COMPLETE with its status, the TRB index
+and the bytes before the packet, which are the bytes of that TRB that the host
+acknowledged, because a context's packets are acknowledged in order. So every
+TRB that a flush leaves unfinished gets one event. A dropped record that
+leaves its TRB unfinished ends that TRB: the TRB's later records, acknowledged
+or not, leave their list without an event, up to the one that ends the TRB.
+The walker holds its record until the event is taken, and the record then
+leaves its list.
+
+The records dropped with status 4 wait in their lists. The disable's status 4
+event waits until the walker has nothing to take for the context. It then
+carries the TRB index and the bytes before the packet of the context's first
+record, or, with the list empty, the ring's dequeue index and progress. When
+the ring's current TRB was ended by a dropped record, the bytes are those
+that its event reported. The context's records are removed when the status 4
+event is granted.
+
+Two cases report the position at the ring's disable, and an ACK that the host
+sends after it writes no event. EP_DISABLE on context 0 disables the ring
+only, and u_txn keeps the context's packets. EP_CONFIG on an enabled context
+disables the ring before u_txn flushes the context. Firmware that needs the
+exact count halts the context first.
+
+A flush leaves the ring's dequeue index and progress where the reads stopped,
+so after EP_CLEAR_HALT and a doorbell the context goes on from there. Firmware
+that needs the dropped bytes sent again disables the ring and configures it
+anew from the TRB and byte count of the event. A pf_cmd whose slot still holds
+a record waits at the port, and the walker keeps the transaction region
+clocked while it has a record to take.
 
 EP_DISABLE of an enabled ring drops its cached TRBs and its TRB reads in
 flight (late data are discarded). A pf_cmd or out_pkt not yet applied and the
 parked OUT packets of the context are answered with an error and no DMA.
 Requests already handed to the DMA complete normally with their answers and
 events. After all of them, one TRB_COMPLETE event with status 4 carries the
-current TRB index and the bytes of that TRB already moved. A disable of a ring
+current TRB index and the bytes of that TRB already moved, which for IN are
+the bytes acknowledged by the host. A disable of a ring
 that is not enabled does nothing. EP_CONFIG on an enabled ring first performs
 a disable, waits until its event has been handed to the event writer, and
 then loads the new ring.
@@ -1564,9 +1640,10 @@ Protocol models
 ---------------
 
 The retry and sequence rules were model-checked in Murphi before the
-transaction engine's RTL was written. ``make model`` runs the two models
-outside CI, in three runs that each finish within five minutes, and ``make
-model-faults`` turns on each fault switch and expects a failure.
+transaction engine's RTL was written, and the rules of section IN
+acknowledgements have a model of their own. ``make model`` runs the three
+models outside CI, in five runs that each finish within five minutes, and
+``make model-faults`` turns on each fault switch and expects a failure.
 
 The message model has four endpoints sharing six slots: context 0 receiving
 SETUP, IN endpoints A and B, and OUT endpoint C. The slot classes are scaled
@@ -1591,8 +1668,45 @@ events are a host ACK (sequence number, NumP, retry), a packet prefetched
 events applied one at a time give the same context, decision, sequence number
 and count of freed slots.
 
-The models leave out sequence number wrap (the pipeline model stops at sequence
-number 2), more than two packets or one error per round, end of burst, STALL
+The acknowledgement model has two IN contexts sharing three slots, each with a
+ring of two TRBs (two packets and a zero-length TRB on one, one packet and two
+packets on the other), every TRB with IOC, and at most two packets held by a
+context. It follows each packet through the prefetch, the pf_cmd in u_txn and
+in u_trb, the read, which may fail once in a round, sending, and ACKs that
+acknowledge one or two packets, with or without retry. On the u_trb side it
+keeps the records, the lists, the walker, the pf_cmd wait on a slot that
+still holds a record, and the disable event. Firmware may send EP_HALT,
+EP_CLEAR_HALT (which also stands for a SETUP) and EP_DISABLE, and the link may
+reset, once each in a round and with the packets in any state. The walker may
+fall behind by any number of steps, which covers a full event ring. The model
+checks that an event counts acknowledged packets only, that TRB_COMPLETE with
+status 0 follows the ACK of the TRB's last packet, that one context's events
+keep TRB order, that the host never acknowledges a packet that an event
+reported as not acknowledged, that no TRB goes on after a lost packet without
+an event naming it, and that a context whose last flush lost packets ends with
+an event naming the first packet not acknowledged. It also checks that every
+record waiting for an ACK lies in a slot that its context holds, or in an
+orphan slot, and stands once on its own list, and that no state is stuck. Its
+liveness run checks that every round can complete, so that every record
+leaves its list and every pf_cmd is taken.
+
+The acknowledgement model leaves out the timing of in_note (each report
+applies at once), credits, NRDY and ERDY, parked slots (a flush frees the
+slots of sent packets at once), TRB reads and the TRB cache, OUT packets,
+rings of more than two TRBs, TRBs of more than two packets or without IOC,
+the cut-off of a fabric reset (status 3 follows the path of status 2), and the
+walker's round-robin order (any context whose head record is ready may go).
+Its passing run also leaves out four cases in which the rules above fail.
+``make model-faults`` runs each of them and shows its counterexample: a context
+that goes on after a flush that lost packets (ack_resume_after_loss), an
+EP_DISABLE on a context that lost packets earlier in the round or a flush
+between an EP_DISABLE and its event (ack_flush_and_disable), EP_CONFIG on an
+enabled context, whose ring is disabled before u_txn flushes it
+(ack_config_over_live), and EP_DISABLE on context 0, which has no flush
+(ack_context_zero).
+
+The message and pipeline models leave out sequence number wrap (the pipeline
+model stops at sequence number 2), more than two packets or one error per round, end of burst, STALL
 and halt, the control data and status stages, resets and U1 and U2, DMA errors,
 zero-length packets, the 12-cycle timing, OUT contexts in the pipeline model,
 runs over seven events, and the slot pool in the pipeline model. The liveness
@@ -1619,6 +1733,14 @@ five minutes, so a livelock that needs a disable is not checked.
      - pass
      - 1,696,178
      - 31
+   * - in_ack (three slots, safety and stuck states)
+     - pass
+     - 1,755,191
+     - 22
+   * - in_ack_liveness
+     - pass
+     - 1,755,191
+     - 73
    * - fault_retry_lane_first
      - fail: host ahead of the device
      - 52,371
@@ -1638,6 +1760,28 @@ five minutes, so a livelock that needs a disable is not checked.
    * - fault_no_bypass_decide
      - fail: context differs from the message model
      - 3,176
+     - 0
+   * - fault_walk_unacked
+     - fail: event reports a packet that the host did not acknowledge
+     - 129
+     - 0
+   * - ack_resume_after_loss
+     - fail: TRB goes on after a lost packet without an event naming it
+     - 101,681
+     - 1
+   * - ack_flush_and_disable
+     - fail: two events for one TRB that disagree
+     - 7,914
+     - 0
+   * - ack_config_over_live
+     - fail: host acknowledged a packet that an event reported as not
+       acknowledged
+     - 4,631
+     - 0
+   * - ack_context_zero
+     - fail: host acknowledged a packet that an event reported as not
+       acknowledged
+     - 10,659
      - 0
 
 The models settle the following rules, and the RTL follows them except where
