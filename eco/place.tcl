@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 puts "eco place: [llength $placed] cells to place"
 
 # first location
-# A cell goes to the centroid of the pins on its nets that already have a
+# A cell starts at the centroid of the pins on its nets that already have a
 # place, new cells of a cone after their neighbours.
 proc centroid {inst} {
   set x 0
@@ -83,12 +83,19 @@ while {[llength $waiting]} {
   }
   set waiting $later
 }
-
-# legalize
 set first {}
 foreach inst $placed {
   dict set first [$inst getName] [$inst getLocation]
 }
+
+# spread
+# Legalized from their first locations alone, the 8,910 cells of the 1.1
+# patch piled up round their cones and left the global router 16,675 edges
+# over. The placer spreads them first, among the locked cells, to the
+# density of the first placement.
+global_placement -incremental -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# legalize
 # New cells keep a site free on each side, as in the first placement. The
 # padding is taken off again before the check, which 1.0's later cells,
 # legalized without it, would fail.
@@ -106,7 +113,7 @@ dict for {name old} $status {
   $inst setPlacementStatus $old
 }
 if {[llength $moved]} {
-  error "detailed placement moved [llength $moved] locked cells, such as [lindex $moved 0]"
+  error "placement moved [llength $moved] locked cells, such as [lindex $moved 0]"
 }
 
 # displacement from the first location
