@@ -1,7 +1,5 @@
 # release 1.1 from the patched database: placement, routing, timing rounds and sign-off
 
-ECO_BUILD ?= build/usbd-1.1
-ECO_RESULTS ?= $(abspath $(ECO_BUILD))
 START_DIR := $(RESULTS_DIR)
 ECO_SNAPSHOT = $(ECO_RESULTS)/5_eco.snapshot
 
@@ -44,23 +42,26 @@ $(ECO_RESULTS)/6_3_route.odb: $(ECO_RESULTS)/route.inputs
 
 # ECO rounds on the routed database: setup at SS, then hold in func and in
 # shift mode at FF, each on the wires as extracted after the one before
-# The setup round is the hold round of 1.0 with setup repair added to its
-# repair call. Timed at SS alone, it repairs hold only where SS misses it.
-ECO_SETUP_ARGS = $(HOLD_REPAIR_ARGS) -setup -skip_pin_swap -setup_margin $(SETUP_SLACK_MARGIN)
+# The setup round keeps 10 ps in hand. On the 1.1 patch, the routes of its
+# own buffers and the hold rounds took the worst end from +0.1 to -1.9 ps
+# with no margin, and from +10.3 to +6.7 ps with 10 ps.
+export ECO_SETUP_MARGIN = 10
+
+# $(1) start, $(2) result, $(3) repair, $(4) corner, $(5) mode
+define eco_round
+	ECO_REPAIR=$(3) FLOW_CORNER=$(4) ECO_MODE=$(5) ECO_SDC=$(if $(filter shift,$(5)),$(SHIFT_SDC_FILE),$(SDC_FILE)) \
+	  ECO_FROM=$(1) ECO_TO=$(2) ECO_SNAPSHOT=$(ECO_SNAPSHOT) $(call run_pnr,eco/round.tcl,eco_$(3)_$(5))
+	$(call run_extract,$(2))
+endef
 
 $(ECO_RESULTS)/timing.inputs: $(ECO_RESULTS)/6_3_route.odb FORCE
-	$(call inputs,$< $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_TCL) flow/eco.tcl flow/extract.tcl flow/stage_report.tcl flow/report.tcl,$(SETTINGS) $(FILL_CELLS))
+	$(call inputs,$< $(ECO_SNAPSHOT) $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_TCL) eco/round.tcl flow/extract.tcl flow/stage_report.tcl flow/report.tcl,\
+	  $(SETTINGS) $(FILL_CELLS) $(ECO_SETUP_MARGIN))
 
 $(ECO_RESULTS)/6_eco.odb: $(ECO_RESULTS)/timing.inputs
-	FLOW_CORNER=slow ECO_FROM=6_3_route ECO_TO=6_4_eco_setup ECO_MODE=func ECO_SDC=$(SDC_FILE) \
-	  HOLD_REPAIR_ARGS="$(ECO_SETUP_ARGS)" $(call run_pnr,flow/eco.tcl,eco_setup)
-	$(call run_extract,6_4_eco_setup)
-	FLOW_CORNER=fast ECO_FROM=6_4_eco_setup ECO_TO=6_5_eco_func ECO_MODE=func ECO_SDC=$(SDC_FILE) \
-	  $(call run_pnr,flow/eco.tcl,eco_func)
-	$(call run_extract,6_5_eco_func)
-	FLOW_CORNER=fast ECO_FROM=6_5_eco_func ECO_TO=6_eco ECO_MODE=shift ECO_SDC=$(SHIFT_SDC_FILE) \
-	  $(call run_pnr,flow/eco.tcl,eco_shift)
-	$(call run_extract,6_eco)
+	$(call eco_round,6_3_route,6_4_eco_setup,setup,slow,func)
+	$(call eco_round,6_4_eco_setup,6_5_eco_func,hold,fast,func)
+	$(call eco_round,6_5_eco_func,6_eco,hold,fast,shift)
 	REPORT_STRICT=1 $(call run_report,6_eco,func,slow)
 	REPORT_STRICT=1 $(call run_report,6_eco,func,fast)
 	REPORT_STRICT=1 $(call run_report,6_eco,shift,slow)
