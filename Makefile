@@ -89,7 +89,7 @@ define inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts route gds views eco equiv check early image image-routed ci signoff FORCE
+.PHONY: all synth floorplan place cts route gds views eco equiv check early image image-routed ci signoff signoff-1.0 FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -252,21 +252,23 @@ image-routed: $(RESULTS_DIR)/5_eco.odb
 	klayout -zz -rd source=$(RESULTS_DIR)/5_eco.png -rd target=doc/$(DESIGN_NAME)_routed.png \
 	  -rd width=800 -r scripts/shrink_image.py
 
-# the whole sign-off on the routed layout, which records its figures in
-# runs/signoff.csv; SIGNOFF_ARGS=--release applies the release bars instead,
-# which compare the figures with that record
+# the whole sign-off on the routed layout of release 1.0, which records its
+# figures in runs/signoff.csv; SIGNOFF_ARGS=--release applies the release
+# bars instead, which compare the figures with that record
 SIGNOFF_ARGS ?= --record
-signoff: $(RESULTS_DIR)/5_eco.gds
+signoff-1.0: $(RESULTS_DIR)/5_eco.gds
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k signoff-checks || status=1; \
 	exit $$status
 
 # Every step runs, so that one run shows all that fails, and the three
-# checks of the placed design run side by side.
+# checks of the placed design run side by side. The function checks of
+# release 1.1 run on its patched copies of the RTL and the testbench.
 ci:
 	status=0; \
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants || status=1; \
+	{ $(MAKE) eco-src && $(ECO_SIGNOFF) --only design,bench,coverage,mutants; } || status=1; \
 	$(MAKE) place || status=1; \
 	$(MAKE) -k -j3 --output-sync=target check equiv early || status=1; \
 	exit $$status

@@ -72,3 +72,22 @@ $(ECO_RESULTS)/6_eco.gds: $(ECO_RESULTS)/6_eco.odb scripts/stream_gds.py
 	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
 	  -rd cells="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -r scripts/stream_gds.py > $(LOG_DIR)/gds.log 2>&1
+
+# sign-off of release 1.1, then the project's checks on its layout
+# Utilization is told for the stages of 1.0 and judged on the final layout
+# of 1.1. Reports and logs of the checks go to the 1.1 folder.
+ECO_SIGNOFF = signoff run signoff/$(DESIGN_NAME)-1.1.toml
+ECO_CHECKS = DESIGN_JSON=eco/design.json LAYOUT_DEF=$(ECO_RESULTS)/6_eco.def \
+  SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)-1.1 REPORTS_DIR=$(ECO_RESULTS)/reports LOG_DIR=$(ECO_RESULTS)/logs \
+  CHECKS_DIR=$(ECO_RESULTS)/checks STAGE_DEFS="$(addprefix $(START_DIR)/,1_floorplan.def 2_place.def 3_cts.def 4_route.def 5_eco.def)"
+
+.PHONY: eco-checks
+
+signoff: $(ECO_RESULTS)/6_eco.gds
+	status=0; \
+	$(ECO_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+
+eco-checks:
+	$(MAKE) -k signoff-checks $(ECO_CHECKS)
