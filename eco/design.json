@@ -107,7 +107,7 @@
       "+test=reset_link",
       "+test=reset_fabric",
       "+test=reset_core",
-      "+test=commands",
+      "+test=commands,in_ack",
       "+test=protocol",
       "+test=park"
     ]
