@@ -166,17 +166,27 @@ $(RESULTS_DIR)/5_eco.gds: $(RESULTS_DIR)/5_eco.odb scripts/stream_gds.py
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -r scripts/stream_gds.py > $(LOG_DIR)/gds.log 2>&1
 
 # hand-off views
-# Each Liberty corner is written in a session of its own, as a view written
-# beside another corner takes that corner's clock-to-output times.
-export VIEW_DIR = $(RESULTS_DIR)/views
-export VIEW_WORK = $(RESULTS_DIR)/views_work
+# VIEW_RESULTS and VIEW_STAGE name the routed database that the views are
+# written from, release 1.0's by default, and VIEW_CLOCK_ARGS the settings of
+# its clock report. Each Liberty corner is written in a session of its own,
+# as a view written beside another corner takes that corner's clock-to-output
+# times.
+VIEW_RESULTS ?= $(RESULTS_DIR)
+VIEW_STAGE ?= 5_eco
+VIEW_CLOCK_ARGS ?=
+export VIEW_LAYOUT = $(VIEW_RESULTS)/$(VIEW_STAGE)
+export VIEW_DIR = $(VIEW_RESULTS)/views
+export VIEW_WORK = $(VIEW_RESULTS)/views_work
+VIEW_REPORTS = $(VIEW_RESULTS)/reports
 VIEW_CORNERS = SS TT FF
 TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 export TYPICAL_LIB_FILES = $(TYPICAL_LIBS) $(MACRO_LIBS)
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CELL_NETLISTS = $(foreach vt,R L SL,$(PDK_ROOT)/asap7/netlist/asap7sc7p5t_28_$(vt).cdl)
 
-views: $(RESULTS_DIR)/5_eco.gds
+views views-check views-spoiled: private LOG_DIR = $(VIEW_RESULTS)/logs
+
+views: $(VIEW_LAYOUT).gds
 	rm -rf $(VIEW_DIR) $(VIEW_WORK)
 	mkdir -p $(VIEW_DIR) $(VIEW_WORK) $(LOG_DIR)
 	grep -v set_driving_cell $(SDC_FILE) > $(VIEW_WORK)/func_model.sdc
@@ -189,13 +199,23 @@ views: $(RESULTS_DIR)/5_eco.gds
 	VIEW_STEP=timing VIEW_CORNER=SS $(call run_pnr,flow/views.tcl,views_SS)
 	VIEW_STEP=timing VIEW_CORNER=TT $(call run_pnr,flow/views.tcl,views_TT)
 	VIEW_STEP=timing VIEW_CORNER=FF $(call run_pnr,flow/views.tcl,views_FF)
-	klayout -zz -rd source=$(RESULTS_DIR)/5_eco.gds -rd target=$(VIEW_DIR)/$(DESIGN_NAME).gds -rd design=$(DESIGN_NAME) \
+	klayout -zz -rd source=$(VIEW_LAYOUT).gds -rd target=$(VIEW_DIR)/$(DESIGN_NAME).gds -rd design=$(DESIGN_NAME) \
 	  -rd tech=$(KIT_LYT) -rd layers=$(KIT_LAYERS) -r scripts/views/write_gds.py > $(LOG_DIR)/views_gds.log 2>&1
-	cp $(RESULTS_DIR)/5_eco.spef $(VIEW_DIR)/$(DESIGN_NAME).spef
-	cp $(RESULTS_DIR)/synth.v $(VIEW_DIR)/$(DESIGN_NAME)_synth.v
+	cp $(VIEW_LAYOUT).spef $(VIEW_DIR)/$(DESIGN_NAME).spef
+	cp $(VIEW_RESULTS)/synth.v $(VIEW_DIR)/$(DESIGN_NAME)_synth.v
 	$(MAKE) --no-print-directory views-check
-	$(MAKE) --no-print-directory clock-report
-	cp $(REPORTS_DIR)/clock_report.rpt $(VIEW_DIR)/$(DESIGN_NAME)_clocks.rpt
+	$(MAKE) --no-print-directory clock-report $(VIEW_CLOCK_ARGS)
+	cp $(VIEW_REPORTS)/clock_report.rpt $(VIEW_DIR)/$(DESIGN_NAME)_clocks.rpt
+
+# views of release 1.1 from the final database of its ECO, with their
+# read-back and its spoiled copies
+VIEWS_1_1 = VIEW_RESULTS=$(ECO_RESULTS) VIEW_STAGE=6_eco \
+  VIEW_CLOCK_ARGS='LAYOUT_DEF=$(ECO_BUILD)/6_eco.def SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)-1.1 \
+  REPORTS_DIR=$(ECO_REPORTS_DIR) LOG_DIR=$(ECO_LOG_DIR) CHECKS_DIR=$(ECO_RESULTS)/checks'
+
+.PHONY: views-1.1 views-check-1.1 views-spoiled-1.1
+views-1.1 views-check-1.1 views-spoiled-1.1:
+	$(MAKE) --no-print-directory $(@:-1.1=) $(VIEWS_1_1)
 
 # Parasitics of a routed stage come from OpenROAD's extractor on the
 # stage's DEF, with the kit's via resistances, exactly as sign-off extracts

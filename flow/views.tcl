@@ -19,7 +19,7 @@ switch $corner {
 foreach library $libraries {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/5_eco.odb
+read_db $::env(VIEW_LAYOUT).odb
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
@@ -113,7 +113,7 @@ switch $step {
     set ::clock_tree_built 1
     read_sdc constraints/$mode.sdc
     set_propagated_clock [all_clocks]
-    read_spef $::env(RESULTS_DIR)/5_eco.spef
+    read_spef $::env(VIEW_LAYOUT).spef
     write_sdc $view_dir/${design}_$mode.sdc
   }
 
@@ -123,7 +123,7 @@ switch $step {
     set ::clock_tree_built 1
     read_sdc $work/func_model.sdc
     set_propagated_clock [all_clocks]
-    read_spef $::env(RESULTS_DIR)/5_eco.spef
+    read_spef $::env(VIEW_LAYOUT).spef
 
     # The block is analysed with the sign-off's derates. The model writer
     # takes them into the setup and hold checks at the inputs but writes every

@@ -20,7 +20,7 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
-read_db $::env(RESULTS_DIR)/5_eco.odb
+read_db $::env(VIEW_LAYOUT).odb
 set block [ord::get_db_block]
 
 # Each signal pin takes the gate and diffusion area of every cell pin on its
