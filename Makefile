@@ -217,6 +217,13 @@ VIEWS_1_1 = VIEW_RESULTS=$(ECO_RESULTS) VIEW_STAGE=6_eco \
 views-1.1 views-check-1.1 views-spoiled-1.1:
 	$(MAKE) --no-print-directory $(@:-1.1=) $(VIEWS_1_1)
 
+# what the views of release 1.1 change against those of release 1.0
+.PHONY: views-compare
+views-compare:
+	@mkdir -p $(ECO_REPORTS_DIR)
+	@python3 scripts/views/compare.py $(VIEW_RESULTS) $(ECO_RESULTS) $(DESIGN_NAME) > $(ECO_REPORTS_DIR)/views_compare.rpt
+	@cat $(ECO_REPORTS_DIR)/views_compare.rpt
+
 # Parasitics of a routed stage come from OpenROAD's extractor on the
 # stage's DEF, with the kit's via resistances, exactly as sign-off extracts
 # them.
