@@ -73,7 +73,7 @@ def netlist(text):
 def classes(cells):
     counts = {"registers": 0, "clock gates": 0, "fill, decap and taps": 0, "macros": 0, "other cells": 0}
     for master, count in cells.items():
-        if re.match(r"(S?DFF|DHL|DLL)", master):
+        if re.match(r"(DFF|SDF|DHL|DLL)", master):
             counts["registers"] += count
         elif master.startswith("ICG"):
             counts["clock gates"] += count
@@ -240,12 +240,22 @@ for corner in corners:
 
 
 # mode constraints
+# The port budgets name a reference register, which the comparison counts
+# apart from the values.
+reference = re.compile(r" -reference_pin \[get_pins \{([^}]*)\}\]")
 for mode in ("func", "shift"):
     name = "%s_%s.sdc" % (design, mode)
     old_lines = [row for row in read(old_dir, name).splitlines() if not row.startswith("#")]
     new_lines = [row for row in read(new_dir, name).splitlines() if not row.startswith("#")]
-    line("sdc", "%s: %d lines against %d, %d only in the old and %d only in the new" % (
-        name, len(new_lines), len(old_lines), len(set(old_lines) - set(new_lines)), len(set(new_lines) - set(old_lines))))
+    old_plain = set(reference.sub("", row) for row in old_lines)
+    new_plain = set(reference.sub("", row) for row in new_lines)
+    old_references = sorted(set(sum((reference.findall(row) for row in old_lines), [])))
+    new_references = sorted(set(sum((reference.findall(row) for row in new_lines), [])))
+    line("sdc", "%s: %d lines against %d, %d only in the old and %d only in the new, %d and %d without their reference pins" % (
+        name, len(new_lines), len(old_lines), len(set(old_lines) - set(new_lines)), len(set(new_lines) - set(old_lines)),
+        len(old_plain - new_plain), len(new_plain - old_plain)))
+    if old_references != new_references:
+        line("sdc", "%s: reference pins %s against %s" % (name, listed(new_references), listed(old_references)))
 
 
 # clock report
