@@ -73,6 +73,12 @@ proc unlock {locked} {
 }
 switch $::env(ECO_REPAIR) {
   setup {
+    # The patch hangs new flops on scan enable and clock leaf nets that had
+    # room, and the placer spread them, so some of those nets have long
+    # wires. Their slew is repaired before timing.
+    set locked [lock_start]
+    repair_design
+    unlock $locked
     foreach pass {1 2} {
       set locked [lock_start]
       repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN)

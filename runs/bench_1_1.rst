@@ -13,10 +13,13 @@ event, which names the first packet left or the place where the ring's reads
 stopped, with the bytes that the event of an ended TRB gave. The first 1.1
 patch wrote one event per flush.
 
-The runs below used the bench at commit 265e2e6 of branch tb12. The revised
-release 1.1 is the frozen RTL with eco/rtl.patch of main (revision 59fc21a)
-applied to a copy. The first 1.1 patch is eco/rtl.patch of commit f3f5004,
-and release 1.0 is the frozen RTL as it stands.
+The runs below used the bench at commit 7f7ad37 of branch tb12, which holds
+main's reset_core case for mutant 105 of release 1.0. eco/bench.patch of main
+(commit 62f7b0f) applied to main's bench gives the same files byte for byte.
+The revised release 1.1
+is the frozen RTL with eco/rtl.patch of main (revision 59fc21a) applied to a
+copy. The first 1.1 patch is eco/rtl.patch of commit f3f5004, and release 1.0
+is the frozen RTL as it stands.
 
 Check at the ports
 ==================
@@ -89,7 +92,7 @@ line of one case can follow from an earlier one.
        ``IN TRB_COMPLETE type 1 ctx 0 status 0 index 1 count 18 ... issued at
        4625.000 ns, and packet 0 of the TRB is not acknowledged``
      - pass
-     - 12 of 12 pass, 373 IN completions checked
+     - 12 of 12 pass, 374 IN completions checked
    * - retry
      - TRBs of 1,040 and 16 bytes with IOC, the last packet of the first
        retried once. Both events follow the ACK of the packets they report.
@@ -200,7 +203,8 @@ The two cases with a full ring check that a dropped packet keeps the status of
 the first flush. With the ring full, the first event of the flush waits in
 u_trb's event register and the second in the walker. A copy of the revised RTL
 that gives a dropped packet the context's latest status when the walker takes
-it fails exactly these two cases::
+it fails exactly these two cases, in a run of the bench at commit 265e2e6,
+whose in_ack cases are those of 7f7ad37::
 
     BENCH FAIL at 31125.000 ns: event type 1 ctx 5 status 4 index 2 count 0 data 0000000000000000 at index 14, expected TRB 2 of ctx 5 ended by a flush: type 1 ctx 5 status 5 index 2 count 0 data 0000000000000000
     BENCH FAIL at 44100.000 ns: event type 1 ctx 5 status 5 index 2 count 0 data 0000000000000000 at index 12, expected TRB 2 of ctx 5 ended by a flush: type 1 ctx 5 status 2 index 2 count 0 data 0000000000000000
@@ -239,7 +243,8 @@ list, with the other eleven runs as they are. ``+test=in_ack`` alone brings
 the device up with the 16-entry event ring of the commands run and runs the
 cases with a slot census before and after. The times are the processor time
 that Verilator reports at the end of each run, and they vary by some tenths of
-a second with the load of the machine.
+a second with the load of the machine, whose load average was about 20 during
+the second column's run.
 
 .. list-table::
    :header-rows: 1
@@ -250,56 +255,59 @@ a second with the load of the machine.
      - this bench on the revised patch (s)
    * - basic
      - 0.28
-     - 0.51
+     - 0.49
    * - workload
      - 0.73
-     - 0.57
+     - 0.81
    * - retries
      - 0.96
-     - 0.61
+     - 1.06
    * - slots
      - 0.57
-     - 0.44
+     - 0.61
    * - reuse
      - 0.40
-     - 0.31
+     - 0.40
    * - gating
      - 0.39
-     - 0.26
+     - 0.37
    * - reset_link
      - 0.60
-     - 0.35
+     - 0.58
    * - reset_fabric
      - 0.70
-     - 0.45
+     - 0.85
    * - reset_core
      - 0.92
-     - 0.82
+     - 0.86
    * - commands,in_ack
      - 1.53
-     - 1.82
+     - 2.15
    * - protocol
      - 0.41
-     - 0.90
+     - 0.43
    * - park
      - 0.38
-     - 0.71
+     - 0.37
    * - total
      - 7.86
-     - 7.75
+     - 8.97
 
 Sign-off checks
 ===============
 
 The sign-off command's checks design, bench, coverage and mutants ran on a
-scratch copy of commit 265e2e6 with the revised patch applied and a copy of
+scratch copy of commit 7f7ad37 with the revised patch applied and a copy of
 design.json that adds rtl/usbd_trb_ack.sv and the run
 ``+test=commands,in_ack``. All four passed::
 
-    PASS  design       14 of 14 items passed, 13 s
-    PASS  bench        18 of 18 items passed, 159 s
-    PASS  coverage     3 of 3 items passed, 164 s
-    PASS  mutants      2 of 2 items passed, 735 s
+    PASS  design       14 of 14 items passed, 14 s
+    PASS  bench        18 of 18 items passed, 170 s
+    PASS  coverage     3 of 3 items passed, 174 s
+    PASS  mutants      2 of 2 items passed, 766 s
+
+A run of the same checks at commit 265e2e6, before main's reset_core case
+came in, gave the same coverage, the same draw and the same survivors.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +320,7 @@ design.json that adds rtl/usbd_trb_ack.sv and the run
    * - rtl_simulation_s
      - 35.30
      - 9.96
-     - 11.02
+     - 7.82
    * - lines
      - 98.06% (2,824 of 2,880)
      - 98.13% (2,943 of 2,999)
@@ -343,7 +351,13 @@ before the disable's event removes the records. No run lines these up.
 The draw of mutants differs from that of 1.0 because the patch adds and
 changes code. Mutants 27 (the free list's free_ready not low in reset, 26 in
 1.0) and 105 (u_in_queue reading entry_partial of the wrong entry, which the
-patch ties low) are proved equivalent by the command. Five survive.
+patch ties low) are proved equivalent by the command. Five survive. Main's
+proofs of release 1.0's survivors were run on the scratch copy with ``make
+proofs``. As they stand, three of the four scripts cannot read the 1.1 RTL
+(``unknown module 'usbd_trb_ack'``), and free_ready.sh passes. With
+usbd_trb_ack added to the empty modules of calc_progress.sh, dma_cancel.sh and
+write_length.sh, in the scratch copy only, every proof passes and every
+spoiled copy fails as it must, in 3 min 6 s.
 
 .. list-table::
    :header-rows: 1
@@ -351,44 +365,44 @@ patch ties low) are proved equivalent by the command. Five survive.
 
    * - mutant
      - change
-     - reason
+     - outcome on the 1.1 RTL
    * - 19 (all)
      - u_dma.cancel_q not cleared by core_srst (18 in 1.0)
-     - Unchanged by the patch. During a core reset cut_off is high, so the
-       changed register is set instead of cleared and falls in the first
-       cycle after cut_off falls. It moves only dma_req_ready, one cycle late,
-       when u_trb, reset in the same cycle, has no request yet. Judged from
-       the RTL, not proved.
+     - proved by tests/proofs/dma_cancel.sh with usbd_trb_ack as an empty
+       module: the four facts, the miter, and ``spoiled: fails as it must``
    * - 91 (control)
      - nxt_drop in usbd_dma_wr never asserted
-     - Unchanged by the patch. nxt_drop takes a payload write with no words,
-       and u_trb still issues a payload request only when calc_len is not 0.
-       Judged from the RTL, not proved.
+     - proved by tests/proofs/write_length.sh with usbd_trb_ack as an empty
+       module: txn, trb and dma proved, each spoiled copy failing
    * - 96 (control)
      - cmd port's fabric_quiet always high
-     - Unchanged by the patch. Only the length of a short core reset's
-       sequence changes, by about two fabric cycles, and the interface gives
-       no bound for it.
+     - Unchanged by the patch and open, as in 1.0. Only the length of a short
+       core reset's sequence changes, by about two fabric cycles, and the
+       interface gives no bound for it.
    * - 99 (control)
      - u_trb.fetch_last loaded outside SEQ_IDLE
-     - Unchanged by the patch. TRB reads go out in another order between
-       contexts, which the ports do not show.
+     - Caught in 1.0 by the TRB fetcher's fetch_order unit run, whose bench
+       does not build against the 1.1 usbd_trb (no in_note, no usbd_trb_ack).
+       With in_note tied low in a scratch copy it builds, and six of its
+       eleven runs fail, fetch_order among them, because no IN record is ever
+       acknowledged. On 1.1 the mutant has its reason only: TRB reads go out
+       in another order between contexts, which the ports do not show.
    * - 107 (control)
      - u_trb.calc_progress loaded in every cycle
-     - tests/proofs/calc_progress.sh proves it equivalent for the 1.1 RTL
-       once usbd_trb_ack joins its list of empty submodules (``rtl: proved``,
-       ``every_cycle: proved``, ``never_loaded: fails as it must``, 37 s).
-       Without that the script cannot read the 1.1 RTL. In 1.1,
-       calc_progress still reaches only the ring's progress on io_write and
-       the IN queue's push_bytes, whose push_last the patch ties low.
+     - proved by tests/proofs/calc_progress.sh with usbd_trb_ack as an empty
+       module (``rtl: proved``, ``every_cycle: proved``, ``never_loaded:
+       fails as it must``). In 1.1, calc_progress still reaches only the
+       ring's progress on io_write and the IN queue's push_bytes, whose
+       push_last the patch ties low.
 
 Open
 ====
 
-- Mutants 19, 91, 96 and 99 have reasons only, as in 1.0.
-- tests/proofs/calc_progress.sh needs usbd_trb_ack among its empty
-  submodules to run on the 1.1 RTL. The proof above ran on a scratch copy
-  with that change.
+- calc_progress.sh, dma_cancel.sh and write_length.sh need usbd_trb_ack among
+  their empty modules, and the TRB fetcher's unit bench needs the IN
+  acknowledgements, before they hold for release 1.1. The runs above made
+  those changes in a scratch copy only.
+- Mutant 96 has its reason only, as in 1.0, and so has 99 on the 1.1 RTL.
 - No case drops a packet after a disable, so the model's rule that the status
   stays 4 after EP_DISABLE, and its drop of a packet whose read leaves after a
   halt, are not reached. EP_DISABLE on context 0 and EP_CONFIG with packets
