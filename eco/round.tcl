@@ -73,18 +73,20 @@ proc unlock {locked} {
 }
 switch $::env(ECO_REPAIR) {
   setup {
-    # The patch hangs new flops on scan enable and clock leaf nets that had
-    # room, and the placer spread them, so some of those nets have long
-    # wires. Their slew is repaired before timing.
-    set locked [lock_start]
-    repair_design
-    unlock $locked
     foreach pass {1 2} {
       set locked [lock_start]
       repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN)
       unlock $locked
       repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap
     }
+
+    # The patch hangs new flops on scan enable and clock leaf nets that had
+    # room, and the placer spread them, so some of those nets have long
+    # wires. Their slew is repaired after timing, because a setup repair
+    # that followed this one in the same session left a path 120 ps short.
+    set locked [lock_start]
+    repair_design
+    unlock $locked
   }
   hold {
     set locked [lock_start]
