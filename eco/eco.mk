@@ -40,7 +40,7 @@ $(ECO_RESULTS)/6_3_route.odb: $(ECO_RESULTS)/route.inputs
 	ECO_FROM=6_2_place ECO_TO=6_3_route ECO_SNAPSHOT=$(ECO_SNAPSHOT) $(call run_pnr,eco/route.tcl,eco_route)
 	$(call run_extract,6_3_route)
 
-# ECO rounds on the routed database: setup at SS, then hold in func and in
+# ECO rounds on the routed database: setup at SS, slew with scan_en free at SS, then hold in func and in
 # shift mode at FF, each on the wires as extracted after the one before
 # The setup round keeps 10 ps in hand. On the 1.1 patch, the routes of its
 # own buffers and the hold rounds took the worst end from +0.1 to -1.9 ps
@@ -60,8 +60,9 @@ $(ECO_RESULTS)/timing.inputs: $(ECO_RESULTS)/6_3_route.odb FORCE
 
 $(ECO_RESULTS)/6_eco.odb: $(ECO_RESULTS)/timing.inputs
 	$(call eco_round,6_3_route,6_4_eco_setup,setup,slow,func)
-	$(call eco_round,6_4_eco_setup,6_5_eco_func,hold,fast,func)
-	$(call eco_round,6_5_eco_func,6_eco,hold,fast,shift)
+	$(call eco_round,6_4_eco_setup,6_5_eco_design,design,slow,func)
+	$(call eco_round,6_5_eco_design,6_6_eco_func,hold,fast,func)
+	$(call eco_round,6_6_eco_func,6_eco,hold,fast,shift)
 	REPORT_STRICT=1 $(call run_report,6_eco,func,slow)
 	REPORT_STRICT=1 $(call run_report,6_eco,func,fast)
 	REPORT_STRICT=1 $(call run_report,6_eco,shift,slow)

@@ -9,6 +9,13 @@ read_sdc $::env(ECO_SDC)
 if {$::env(ECO_MODE) eq "shift"} {
   hold_scan_inputs
 }
+
+# Sign-off holds every pin to the slew limit, scan enable pins too, which
+# both modes' constraints hold constant. The design round sets scan_en free
+# so that its nets are repaired.
+if {$::env(ECO_REPAIR) eq "design"} {
+  unset_case_analysis [get_ports scan_en]
+}
 wire_settings
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -79,11 +86,10 @@ switch $::env(ECO_REPAIR) {
       unlock $locked
       repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap
     }
-
-    # The patch hangs new flops on scan enable and clock leaf nets that had
-    # room, and the placer spread them, so some of those nets have long
-    # wires. Their slew is repaired after timing, because a setup repair
-    # that followed this one in the same session left a path 120 ps short.
+  }
+  design {
+    # The patch hangs new flops on scan enable nets that had room, and the
+    # placer spread them, so some of those nets have long wires.
     set locked [lock_start]
     repair_design
     unlock $locked
