@@ -132,6 +132,90 @@ if {[llength $placed]} {
     [llength $placed] [expr {$total / [llength $placed]}] $worst]
 }
 
+# clock leaves
+# The patch hung each new flop on a clock leaf of its unit's gate by its
+# first location. Once placed, a new flop takes the nearest leaf of the same
+# gate with room, since sign-off found 219 clock pins over the slew limit on
+# leaves that reached spread flops.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc tree_root {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? [$net getName] : [$driver getName]}]
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return [$driver getName]
+    }
+    set net $input
+  }
+}
+set leaves {}
+set most 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match {*DF*} [[[$iterm getInst] getMaster] getName]]} {
+      incr sinks
+    }
+  }
+  set driver [net_driver $net]
+  if {$sinks == 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  dict set leaves [$net getName] [list [tree_root $net] $x $y $sinks]
+  set most [expr {max($most, $sinks)}]
+}
+set moved_leaves 0
+foreach inst $placed {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set net [$clock getNet]
+  if {$net eq "NULL" || ![dict exists $leaves [$net getName]]} {
+    continue
+  }
+  lassign [dict get $leaves [$net getName]] root
+  lassign [$inst getLocation] fx fy
+  set best [$net getName]
+  lassign [dict get $leaves $best] - bx by
+  set best_distance [expr {abs($bx - $fx) + abs($by - $fy)}]
+  dict for {name leaf} $leaves {
+    lassign $leaf leaf_root x y sinks
+    set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+    if {$leaf_root eq $root && $sinks < $most && $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best ne [$net getName]} {
+    $clock disconnect
+    $clock connect [$block findNet $best]
+    dict set leaves [$net getName] [lreplace [dict get $leaves [$net getName]] 3 3 [expr {[lindex [dict get $leaves [$net getName]] 3] - 1}]]
+    dict set leaves $best [lreplace [dict get $leaves $best] 3 3 [expr {[lindex [dict get $leaves $best] 3] + 1}]]
+    incr moved_leaves
+  }
+}
+puts "eco place: $moved_leaves new flops moved to a nearer clock leaf, at most $most flops a leaf"
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
