@@ -241,7 +241,7 @@ class Grid:
         self.size = size
         self.cells = {}
         self.places = places
-        for name, (x, y) in places.items():
+        for name, (x, y) in sorted(places.items()):
             self.cells.setdefault((x // size, y // size), []).append(name)
 
     def nearest(self, point, allowed):
@@ -254,9 +254,9 @@ class Grid:
                         continue
                     for name in self.cells.get((i, j), []):
                         if name in allowed:
-                            found = distance(point, self.places[name])
-                            if best is None or found < best[0]:
-                                best = (found, name)
+                            found = (distance(point, self.places[name]), name)
+                            if best is None or found < best:
+                                best = found
             if best and best[0] < ring * self.size:
                 break
         return best[1] if best else None
@@ -333,8 +333,8 @@ def main():
     estimate = {}
     for _ in range(4):
         for name in added:
-            spots = [places[other] for other in anchors[name] if other in places]
-            spots += [estimate[other] for other in anchors[name] if other in estimate]
+            spots = [places[other] for other in sorted(anchors[name]) if other in places]
+            spots += [estimate[other] for other in sorted(anchors[name]) if other in estimate]
             if spots:
                 estimate[name] = mean(spots)
     for name in added:
