@@ -92,3 +92,11 @@ signoff: $(ECO_RESULTS)/6_eco.gds
 
 eco-checks:
 	$(MAKE) -k signoff-checks $(ECO_CHECKS)
+
+# the picture of the routed 1.1 layout in doc/
+.PHONY: image-1.1
+image-1.1: $(ECO_RESULTS)/6_eco.odb
+	DEF_FILE=$(ECO_RESULTS)/6_eco.def IMAGE_FILE=$(ECO_RESULTS)/6_eco.png IMAGE_WIDTH=2400 IMAGE_WIRES=1 \
+	  $(OPENROAD) scripts/layout_image.tcl > $(ECO_LOG_DIR)/image_routed.log
+	klayout -zz -rd source=$(ECO_RESULTS)/6_eco.png -rd target=doc/$(DESIGN_NAME)_1_1_routed.png \
+	  -rd width=800 -r scripts/shrink_image.py
