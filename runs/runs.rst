@@ -196,6 +196,37 @@ freeze is the one that the sizing gave.
      - 13,144
      - 81,244
 
+   * - F8
+     - 1.1 ECO, 62f7b0f, clean clone
+     - ECO 1.1
+     - +7.0 (sign-off)
+     - 0
+     - +3.2 (sign-off)
+     - not kept
+     - 0
+     - 14,292
+     - not kept
+   * - F9b
+     - 1.1 ECO, 7db7090, clean clone
+     - ECO 1.1
+     - +11.2 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - 17
+     - 0
+     - 14,292
+     - 89,797
+   * - F10
+     - 1.1 ECO, 474af47
+     - ECO 1.1
+     - +8.4 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - 18
+     - 0
+     - 14,325
+     - 90,126
+
 Records
 =======
 
@@ -216,3 +247,7 @@ Records
   of version 1.0, each from a clean clone.
 - signoff.csv: the main figures of F6's sign-off run, written by the sign-off
   command's --record option; its record check compares later runs with it.
+- e1_eco_1_1.rst: the functional ECO of release 1.1 on the 1.0 database,
+  its figures, and sign-off runs F8, F9b and F10.
+- bench_1_1.rst and bench_closure_1_1.rst: the bench of release 1.1 and the
+  answers to release 1.0's mutant survivors.

@@ -14,16 +14,16 @@ usbd,synth_cells,72153
 usbd,timed_endpoints,79938
 usbd,wire_length_um,606241
 usbd-1.1,bench_packet_cycles,128
-usbd-1.1,cell_area_um2,14291.9
+usbd-1.1,cell_area_um2,14324.9
 usbd-1.1,core_area_um2,40777.3
 usbd-1.1,die_area_um2,42578.3
 usbd-1.1,excepted_endpoints,1534
 usbd-1.1,exceptions,20
-usbd-1.1,hold_slack_ns,0.003154
+usbd-1.1,hold_slack_ns,0.00334
 usbd-1.1,max_delays_ns,15.338
 usbd-1.1,period_ns,0.888
-usbd-1.1,power_mw,66.7865
-usbd-1.1,setup_slack_ns,0.007013
+usbd-1.1,power_mw,66.4803
+usbd-1.1,setup_slack_ns,0.008362
 usbd-1.1,synth_cells,79121
 usbd-1.1,timed_endpoints,84214
-usbd-1.1,wire_length_um,699297
+usbd-1.1,wire_length_um,695119
