@@ -10,11 +10,13 @@ the south. The SoC PLL and its supply filter sit inside the block's outline,
 in a corner that the block leaves free below M5. Ports, formats and behaviour
 are in the usbd interface, and the design is in the usbd specification.
 
-Figures in these notes come from the views of the release 1.0 layout. Those
-of the clock trees and the read-back of the GDS, netlists and mode
-constraints come from run F6, whose layout is byte for byte that of release
-1.0 (release run F7). Those of the derates, the port budgets at the block's
-pins and the antenna areas come from run V2, make views on the 1.0 layout.
+These notes are for release 1.1, the functional ECO of release 1.0 that
+completes an IN TRB on the host's ACK. Its outline, pins, pin order, macros,
+keep-out, supply grid and clock trunks are those of release 1.0, so a SoC
+floorplan made for 1.0 takes 1.1 unchanged; the timing views, netlists,
+SPEF and GDS change. Figures in these notes come from run V3, make views-1.1
+on the 1.1 layout of commit 474af47 (the routed DEF that run F10 signed
+off), unless they name another run. Run V2 was make views on the 1.0 layout.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +33,7 @@ pins and the antenna areas come from run V2, make views on the 1.0 layout.
        width and third of the height
    * - contents
      - NUM_EP = 12 endpoint contexts, 8 fakeram_256x64 and 1 fakeram_256x128,
-       226,236 instances in the routed netlist including fill and taps
+       245,826 instances in the routed netlist including fill and taps
    * - signal routing
      - M1 to M7
    * - supply
@@ -174,32 +176,38 @@ arrivals with the 5% derate, over every register and SRAM clock pin):
      - skew FF (ps)
    * - core_clk
      - func
-     - 297.3
-     - 15.2
-     - 193.7
-     - 16.8
+     - 318.2 (1.0: 297.3)
+     - 35.8 (15.2)
+     - 203.1 (193.7)
+     - 26.1 (16.8)
    * - link_clk
      - func
-     - 199.7
-     - 11.4
-     - 134.3
-     - 11.0
+     - 204.9 (199.7)
+     - 11.5 (11.4)
+     - 138.4 (134.3)
+     - 11.1 (11.0)
    * - fabric_clk
      - func
-     - 176.3
-     - 8.1
-     - 109.9
-     - 6.9
+     - 176.3 (176.3)
+     - 8.1 (8.1)
+     - 109.9 (109.9)
+     - 6.9 (6.9)
    * - scan_clk
      - shift
-     - 325.1
-     - 17.3
-     - 220.1
-     - 28.9
+     - 345.4 (325.1)
+     - 37.1 (17.3)
+     - 225.4 (220.1)
+     - 34.0 (28.9)
 
-The core_clk and scan_clk figures include the SRAM clock pins and are
-estimates. The report also gives each region, each regional gate's enable
-slack and the share of core_clk registers behind the gates (95.2%).
+The figures in brackets are release 1.0's (run F6). The core_clk and
+scan_clk figures include the SRAM clock pins and are estimates. The latest
+core_clk arrival is at a flop that the ECO added to a leaf of the
+transaction and TRB region's gate, and that region's spread (29.3 ps) is
+most of the skew; scan_clk reaches the same flop through its root mux, so
+its insertion delay at SS is 4.6 ps inside the 350 ps limit. The report also
+gives each region, each regional gate's enable slack (worst 393.7 ps, the
+DMA gate at SS) and the share of core_clk registers behind the gates (95.6%,
+15,631 of 16,358).
 
 Port timing
 ===========
@@ -243,7 +251,8 @@ late arrival at its reference register for setup and by the early arrival
 for hold. An output delay shrinks by the mean arrival over the clock's
 registers, because the credit for the clock path that an output's register
 shares with the reference register about cancels the derate there. The
-arrivals in run V2 were:
+arrivals in run V3 were (fabric_clk's equal run V2's on 1.0; link_clk's are
+3.6 to 5.7 ps later than there):
 
 .. list-table::
    :header-rows: 1
@@ -256,9 +265,9 @@ arrivals in run V2 were:
      - outputs (ps)
    * - SS
      - link_clk
-     - 177.0
-     - 152.1
-     - 165.0
+     - 181.8
+     - 156.5
+     - 170.7
    * - SS
      - fabric_clk
      - 156.5
@@ -266,9 +275,9 @@ arrivals in run V2 were:
      - 144.4
    * - TT
      - link_clk
-     - 138.5
-     - 119.8
-     - 130.0
+     - 142.8
+     - 123.6
+     - 135.0
    * - TT
      - fabric_clk
      - 119.3
@@ -276,9 +285,9 @@ arrivals in run V2 were:
      - 109.9
    * - FF
      - link_clk
-     - 118.2
-     - 102.6
-     - 111.7
+     - 122.1
+     - 106.2
+     - 116.2
    * - FF
      - fabric_clk
      - 99.7
@@ -386,16 +395,20 @@ Test
 
 test_mode is a static input. The block has full scan with eight chains: six
 on core_clk, one on link_clk and one on fabric_clk, and no chain crosses a
-clock domain. The longest chain holds 2,559 registers, so one load takes 2,559 scan_clk cycles.
+clock domain. The six core_clk chains hold 2,726 registers each (2,559 at
+most in release 1.0), the link_clk chain 1,591 and the fabric_clk chain
+2,558, so one load takes 2,726 scan_clk cycles.
 The SRAM macros are not in the chains, and the block has no memory built-in
 self-test.
 
 Hand-off views
 ==============
 
-``make views`` builds every view from the routed database into
-build/usbd/views/, then reads each one back as an integrator's tools would
-and stops on an error. The views are built, not kept in the repository.
+``make views-1.1`` builds every view of release 1.1 from its routed
+database into build/usbd-1.1/views/, then reads each one back as an
+integrator's tools would and stops on an error; ``make views`` does the same
+for release 1.0 into build/usbd/views/. The views are built, not kept in the
+repository.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +456,8 @@ alike, so one SPEF serves every corner.
 The Liberty views carry no exception with -through or -to, and a bound that
 ignores clock latency (the func mode's bound on scan_in) cannot be expressed
 in them, so the view shows up to 240 ps more slack on scan_in than the
-netlist does at SS (run V2). These paths are not used in the func mode.
+netlist does at SS (runs V2 and V3). These paths are not used in the func
+mode.
 
 The read-back checks the following:
 
@@ -481,18 +495,23 @@ The read-back checks the following:
        helper, and leaves no clock missing and, in the func mode, no endpoint
        unconstrained
 
-On the views of run V2 every check passed, 48 PASS lines and no FAIL, in
-11 min 7 s on four threads. The Liberty slacks came within 6.7 ps of the
-netlist's at SS, 5.7 ps at TT and 5.5 ps at FF. Each of these is the hold
-slack of a link_tx_data output, where the view gives less slack than the
-netlist. The constraints read on the final netlist gave a worst setup slack
-of 33.5 ps and a worst hold slack of 33.9 ps at SS in the func mode, with
-the derates, as in run F6. make views-spoiled (2 min 30 s) failed each
-read-back on its spoiled copy. Read back in place of the derated view, the
-view written without derates missed the netlist's slack by up to 43.5 ps
-(link_tx_ready setup), and none of its checks lay above those written
-without derates. The abstract without the gate area of link_rx_valid failed
-the antenna read-back.
+On the views of run V3 (release 1.1) every check passed, 48 PASS lines and
+no FAIL. The Liberty slacks came within 8.2 ps of the netlist's at SS,
+6.9 ps at TT and 6.6 ps at FF, each the hold slack of a link_tx_data output,
+where the view gives less slack than the netlist. The constraints read on
+the final netlist gave a worst setup slack of 8.4 ps and a worst hold slack
+of 24.7 ps at SS in the func mode, with the derates. make views-spoiled-1.1
+failed each of its eight read-backs on its spoiled copy: the view written
+without derates, read back in place of the derated one, missed the
+netlist's slack by up to 43.8 ps (link_tx_ready setup) and none of its
+checks lay above those written without derates; the abstract without the
+gate area of link_rx_valid failed the antenna read-back; and the shifted
+GDS shape, the renamed port, the dropped port check, the unknown port and
+the unexpanded helper each failed their own read-back.
+
+On the views of run V2 (release 1.0) every check passed as well, 48 PASS
+lines, in 11 min 7 s on four threads; the Liberty slacks came within 6.7 ps
+of the netlist's at SS, 5.7 ps at TT and 5.5 ps at FF.
 
 In shift mode the open-source timer passes no clock edge through a regional
 gate whose test enable is held high, so the shift constraints' read-back does
@@ -535,11 +554,12 @@ lines below) and no check derate on it::
 A derate on the instance takes precedence over a global one in OpenSTA, so
 these two lines hold whatever derate the SoC gives its own cells.
 
-Run V2 wrote each corner's view twice in one session, with and without the
-derates. In the derated views the 1,031 setup and hold tables lie above
-those written without derates, by 10.1 to 47.3 ps at SS, 7.5 to 33.4 ps at
-TT and 6.0 to 25.5 ps at FF, and the 2,972 delay and slew tables are equal
-to them at every corner.
+Run V3 wrote each corner's view twice in one session, with and without the
+derates, each corner in a session of its own. In the derated views the 1,031
+setup and hold tables lie above those written without derates, by 10.2 to
+47.6 ps at SS, 7.6 to 33.7 ps at TT and 6.2 to 25.8 ps at FF, and the 2,972
+delay and slew tables are equal to them at every corner (run V2 on 1.0:
+10.1 to 47.3, 7.5 to 33.4 and 6.0 to 25.5 ps).
 
 Antenna areas
 =============
@@ -569,7 +589,7 @@ SoC's wires only. The SoC's antenna ratios come from its own rules.
    :header-rows: 1
    :widths: 46 10 22 22
 
-   * - pins (run V2)
+   * - pins (run V3, equal to run V2)
      - count
      - ANTENNAGATEAREA (um2)
      - ANTENNADIFFAREA (um2)
