@@ -310,6 +310,11 @@ proofs: $(addprefix proof-,$(PROOFS))
 $(addprefix proof-,$(PROOFS)): proof-%:
 	tests/proofs/$*.sh
 
+# the same proofs on the patched copy of release 1.1
+.PHONY: proofs-1.1
+proofs-1.1: eco-src
+	PROOF_RTL=$(ECO_RESULTS)/src/rtl PROOF_BUILD=$(ECO_RESULTS)/proofs $(MAKE) --no-print-directory proofs
+
 # the project's own checks after sign-off, the protocol models and the testbench
 include scripts/scripts.mk
 include models/model.mk

@@ -1,34 +1,40 @@
 #!/bin/sh
 # Proof that loading u_trb's calc_progress in every cycle, not only in
 # SEQ_CALC, leaves every value that is read from it unchanged.
-# usage: tests/proofs/calc_progress.sh
+# usage: [PROOF_RTL=folder] [PROOF_BUILD=folder] tests/proofs/calc_progress.sh
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=$root/build/proofs/calc_progress
+rtl=$(cd "${PROOF_RTL:-$root/rtl}" && pwd) || exit 1
+work=${PROOF_BUILD:-$root/build/proofs}/calc_progress
 rm -rf "$work"
 mkdir -p "$work"
 cd "$work" || exit 1
 
 # calc_progress is read only on io_write and by the queues' push_bytes, and
 # a new use must be weighed before the proof counts
-uses=$(grep -c 'calc_progress' "$root/rtl/usbd_trb.sv")
+uses=$(grep -c 'calc_progress' "$rtl/usbd_trb.sv")
 if [ "$uses" -ne 5 ]; then
-  echo "FAIL: rtl/usbd_trb.sv names calc_progress on $uses lines, not 5"
+  echo "FAIL: $rtl/usbd_trb.sv names calc_progress on $uses lines, not 5"
   exit 1
 fi
 
-# the submodules stand as empty modules, so their outputs are free
-for module in usbd_trb_park usbd_sram_256x128 usbd_trb_load usbd_trb_queue usbd_trb_event; do
-  sed -n '1,/^);/p' "$root/rtl/$module.sv"
+# the submodules stand as empty modules, so their outputs are free; release
+# 1.1 adds the acknowledgement list
+modules="usbd_trb_park usbd_sram_256x128 usbd_trb_load usbd_trb_queue usbd_trb_event"
+if [ -f "$rtl/usbd_trb_ack.sv" ]; then
+  modules="$modules usbd_trb_ack"
+fi
+for module in $modules; do
+  sed -n '1,/^);/p' "$rtl/$module.sv"
   printf 'endmodule\n\n'
 done > stubs.sv
 
 # Yosys's SystemVerilog reader takes no concurrent assertions, so the copies
 # leave them out
-python3 - "$root" <<'EOF'
+python3 - "$rtl" <<'EOF'
 import re
 import sys
 
-root = sys.argv[1]
+folder = sys.argv[1]
 load = "      calc_progress <= read_progress + {13'd0, next_len};\n"
 prop = """
   logic started = 1'b0;
@@ -60,9 +66,9 @@ every_cycle = """
 def without_assertions(text):
     return re.sub(r"\n\s*\w+\s*:\s*assert property\s*\(.*?\);", "\n", text, flags=re.S)
 
-pkg = without_assertions(open(root + "/rtl/usbd_pkg.sv").read())
+pkg = without_assertions(open(folder + "/usbd_pkg.sv").read())
 open("usbd_pkg.sv", "w").write(pkg)
-rtl = without_assertions(open(root + "/rtl/usbd_trb.sv").read())
+rtl = without_assertions(open(folder + "/usbd_trb.sv").read())
 if rtl.count(load) != 1:
     sys.exit("FAIL: the load of calc_progress in SEQ_CALC was not found")
 end = rtl.rstrip().rfind("endmodule")

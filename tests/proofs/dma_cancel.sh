@@ -1,22 +1,23 @@
 #!/bin/sh
 # Proof that u_dma's cancel_q, left set by a core reset instead of cleared,
 # changes no output of the block.
-# usage: tests/proofs/dma_cancel.sh
+# usage: [PROOF_RTL=folder] [PROOF_BUILD=folder] tests/proofs/dma_cancel.sh
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=$root/build/proofs/dma_cancel
+rtl=$(cd "${PROOF_RTL:-$root/rtl}" && pwd) || exit 1
+work=${PROOF_BUILD:-$root/build/proofs}/dma_cancel
 rm -rf "$work"
 mkdir -p "$work"
 cd "$work" || exit 1
 
 # The proof takes four facts from the units around u_dma, each proved below,
 # and the wiring that carries them, which a change must not move unseen.
-PYTHONPATH=$root/tests/proofs python3 -B - "$root" <<'EOF' || exit 1
+PYTHONPATH=$root/tests/proofs python3 -B - "$rtl" <<'EOF' || exit 1
 import re
 import sys
 from miter import fail, instance, uses
 
-root = sys.argv[1]
-top = open(root + "/rtl/usbd.sv").read()
+folder = sys.argv[1]
+top = open(folder + "/usbd.sv").read()
 wiring = {
     ("usbd_dma", "u_dma"): [".clk(clk_dma)", ".rst(core_srst)", ".cut_off(core_flush_fabric)", ".wake(wake_dma)",
                             ".dma_req_valid(dma_req_valid)", ".dma_req_ready(dma_req_ready)"],
@@ -38,17 +39,17 @@ if len(uses(top, "wake_dma")) != 3:
     fail("wake_dma reaches more than u_pm")
 
 # u_trb reads dma_req_ready only while its own request is valid
-trb = open(root + "/rtl/usbd_trb.sv").read()
+trb = open(folder + "/usbd_trb.sv").read()
 if uses(trb, "dma_req_ready") != ["input  logic                   dma_req_ready,",
                                   "assign dma_accept = dma_valid_q & dma_req_ready & txn_on & dma_on;"] \
         or "assign dma_req_valid = dma_valid_q;" not in trb:
     fail("u_trb uses dma_req_ready otherwise than the proof covers")
 
 # the read and response FIFOs of the bridge empty with u_dma's reset or cut-off
-dma = open(root + "/rtl/usbd_dma.sv").read()
+dma = open(folder + "/usbd_dma.sv").read()
 if ".rst(rst|cut_off)" not in instance(dma, "usbd_axi_bridge", "u_bridge").group(0).replace(" ", ""):
     fail("the bridge is not reset with rst | cut_off")
-bridge = open(root + "/rtl/usbd_axi_bridge.sv").read()
+bridge = open(folder + "/usbd_axi_bridge.sv").read()
 for name, valid, ready in [("u_r_fifo", "r_valid", "r_ready"), ("u_b_fifo", "b_valid", "b_ready")]:
     block = instance(bridge, "usbd_async_fifo", name).group(0).replace(" ", "")
     for connection in [".rd_clk(clk)", ".rd_rst(rst)", ".rd_valid(%s)" % valid, ".rd_ready(%s)" % ready]:
@@ -58,22 +59,22 @@ for name, valid, ready in [("u_r_fifo", "r_valid", "r_ready"), ("u_b_fifo", "b_v
         fail("the bridge uses %s elsewhere" % ready)
 
 # a ready on the read side of a FIFO acts only while its valid is high
-fifo = open(root + "/rtl/usbd_async_fifo.sv").read()
+fifo = open(folder + "/usbd_async_fifo.sv").read()
 if uses(fifo, "rd_ready") != ["input  logic             rd_ready,",
                               "assign rd_load = (rd_ptr_gray != wr_ptr_gray_sync) & (~rd_valid | rd_ready);",
                               "end else if (rd_ready) begin"]:
     fail("the FIFO reads rd_ready otherwise than the proof covers")
 EOF
 
-PYTHONPATH=$root/tests/proofs python3 -B - "$root" <<'EOF' || exit 1
+PYTHONPATH=$root/tests/proofs python3 -B - "$rtl" <<'EOF' || exit 1
 import re
 import sys
 from miter import fail, instance, ports, registers, renamed, replaced, state_equal, without_checks
 
-root = sys.argv[1]
+folder = sys.argv[1]
 
 def rtl(name):
-    return without_checks(open("%s/rtl/%s.sv" % (root, name)).read())
+    return without_checks(open("%s/%s.sv" % (folder, name)).read())
 
 open("usbd_pkg.sv", "w").write(rtl("usbd_pkg"))
 
@@ -454,20 +455,25 @@ module crossing_fact (
 endmodule
 EOF
 
-# u_trb's other units stand as empty modules, so their outputs are free
-PYTHONPATH=$root/tests/proofs python3 -B - "$root" <<'EOF' || exit 1
+# u_trb's other units stand as empty modules, so their outputs are free;
+# release 1.1 adds the acknowledgement list
+PYTHONPATH=$root/tests/proofs python3 -B - "$rtl" <<'EOF' || exit 1
+import os
 import re
 import sys
 from miter import without_checks
 
-root = sys.argv[1]
+folder = sys.argv[1]
+empty = ["usbd_trb_park", "usbd_sram_256x128", "usbd_trb_load", "usbd_trb_queue"]
+if os.path.exists(folder + "/usbd_trb_ack.sv"):
+    empty.append("usbd_trb_ack")
 with open("trb_units.sv", "w") as out:
-    for module in ["usbd_trb_park", "usbd_sram_256x128", "usbd_trb_load", "usbd_trb_queue"]:
-        text = open("%s/rtl/%s.sv" % (root, module)).read()
+    for module in empty:
+        text = open("%s/%s.sv" % (folder, module)).read()
         out.write(text[:text.index("\n);\n") + 4] + "\nendmodule\n\n")
     for module in ["usbd_trb_event", "usbd_trb", "usbd_reset_ctrl", "usbd_reset_sync", "usbd_sync_bit", "usbd_pm",
                    "usbd_async_fifo"]:
-        out.write(without_checks(open("%s/rtl/%s.sv" % (root, module)).read()))
+        out.write(without_checks(open("%s/%s.sv" % (folder, module)).read()))
 EOF
 test $? -eq 0 || exit 1
 

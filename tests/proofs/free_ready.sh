@@ -1,9 +1,10 @@
 #!/bin/sh
 # Proof that the free list's free_ready, held high through a core reset
 # instead of low, changes no output of the block.
-# usage: tests/proofs/free_ready.sh
+# usage: [PROOF_RTL=folder] [PROOF_BUILD=folder] tests/proofs/free_ready.sh
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=$root/build/proofs/free_ready
+rtl=$(cd "${PROOF_RTL:-$root/rtl}" && pwd) || exit 1
+work=${PROOF_BUILD:-$root/build/proofs}/free_ready
 rm -rf "$work"
 mkdir -p "$work"
 cd "$work" || exit 1
@@ -11,12 +12,12 @@ cd "$work" || exit 1
 # free_ready is read only by the buffer's free_take and by u_txn's slot
 # accounting, and both units take core_srst as their reset, so a new use
 # must be weighed before the proof counts
-PYTHONPATH=$root/tests/proofs python3 -B - "$root" <<'EOF' || exit 1
+PYTHONPATH=$root/tests/proofs python3 -B - "$rtl" <<'EOF' || exit 1
 import sys
 from miter import fail, instance, uses
 
-root = sys.argv[1]
-rtl = {name: open("%s/rtl/%s" % (root, name)).read()
+folder = sys.argv[1]
+rtl = {name: open("%s/%s" % (folder, name)).read()
        for name in ["usbd.sv", "usbd_buf.sv", "usbd_buf_free.sv", "usbd_txn.sv", "usbd_txn_slots.sv"]}
 expected = {
     "usbd.sv": ["logic free_ready;", ".free_ready       (free_ready),", ".free_ready   (free_ready),"],
@@ -45,15 +46,15 @@ EOF
 # The two copies, free list and slot accounting joined as in the block,
 # differ only in free_ready. The spoiled copies let a return act inside the
 # reset, where the RTL's reset branch overrides it, and must fail.
-PYTHONPATH=$root/tests/proofs python3 -B - "$root" <<'EOF' || exit 1
+PYTHONPATH=$root/tests/proofs python3 -B - "$rtl" <<'EOF' || exit 1
 import sys
 from miter import registers, renamed, replaced, state_equal, without_checks
 
-root = sys.argv[1]
-open("usbd_pkg.sv", "w").write(without_checks(open(root + "/rtl/usbd_pkg.sv").read()))
+folder = sys.argv[1]
+open("usbd_pkg.sv", "w").write(without_checks(open(folder + "/usbd_pkg.sv").read()))
 
-free = without_checks(open(root + "/rtl/usbd_buf_free.sv").read())
-slots = without_checks(open(root + "/rtl/usbd_txn_slots.sv").read())
+free = without_checks(open(folder + "/usbd_buf_free.sv").read())
+slots = without_checks(open(folder + "/usbd_txn_slots.sv").read())
 variants = {
     "rtl": (free, slots),
     "spoiled_free": (replaced(free, "    end else begin\n      if (store_push) begin\n",

@@ -2,21 +2,22 @@
 # Proof that no payload write with zero words reaches u_dma's write path, so
 # that its nxt_drop never rises and a copy in which it cannot rise changes
 # no output of the block.
-# usage: tests/proofs/write_length.sh
+# usage: [PROOF_RTL=folder] [PROOF_BUILD=folder] tests/proofs/write_length.sh
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=$root/build/proofs/write_length
+rtl=$(cd "${PROOF_RTL:-$root/rtl}" && pwd) || exit 1
+work=${PROOF_BUILD:-$root/build/proofs}/write_length
 rm -rf "$work"
 mkdir -p "$work"
 cd "$work" || exit 1
 
 # The length passes from u_txn's out_pkt through u_trb's dma_req to u_dma,
 # on wires that a change must not move unseen.
-PYTHONPATH=$root/tests/proofs python3 -B - "$root" <<'EOF' || exit 1
+PYTHONPATH=$root/tests/proofs python3 -B - "$rtl" <<'EOF' || exit 1
 import sys
 from miter import fail, instance
 
-root = sys.argv[1]
-top = open(root + "/rtl/usbd.sv").read()
+folder = sys.argv[1]
+top = open(folder + "/usbd.sv").read()
 wiring = {
     ("usbd_txn", "u_txn"): [".out_pkt_valid(out_pkt_valid)", ".out_pkt(out_pkt)"],
     ("usbd_trb", "u_trb"): [".out_pkt_valid(out_pkt_valid)", ".out_pkt(out_pkt)", ".dma_req_valid(dma_req_valid)",
@@ -29,21 +30,22 @@ for (module, name), connections in wiring.items():
         if connection not in block:
             fail("%s has no %s" % (name, connection))
 if "assign nxt_drop = nxt_valid_q & ~nxt_event_q & (nxt_words_q == 8'd0);" not in \
-        open(root + "/rtl/usbd_dma_wr.sv").read():
+        open(folder + "/usbd_dma_wr.sv").read():
     fail("nxt_drop is no longer what the proof covers")
 EOF
 
-PYTHONPATH=$root/tests/proofs python3 -B - "$root" <<'EOF' || exit 1
+PYTHONPATH=$root/tests/proofs python3 -B - "$rtl" <<'EOF' || exit 1
+import os
 import sys
 from miter import instance, replaced, without_checks, wrapper
 
-root = sys.argv[1]
+folder = sys.argv[1]
 
 def rtl(name):
-    return without_checks(open("%s/rtl/%s.sv" % (root, name)).read())
+    return without_checks(open("%s/%s.sv" % (folder, name)).read())
 
 def empty(name):
-    text = open("%s/rtl/%s.sv" % (root, name)).read()
+    text = open("%s/%s.sv" % (folder, name)).read()
     return text[:text.index("\n);\n") + 4] + "\nendmodule\n\n"
 
 open("usbd_pkg.sv", "w").write(rtl("usbd_pkg"))
@@ -70,10 +72,13 @@ txn_spoiled = replaced(txn, "|| s2_hdr.length > MAX_PACKET\n", "\n")
 
 # u_trb asks for a payload write only with 1 to 1,024 bytes, given such
 # out_pkt lengths; its other units but the parking area stand as empty
-# modules, so their outputs are free
+# modules, so their outputs are free, and so does release 1.1's
+# acknowledgement list
 trb = rtl("usbd_trb")
 trb_units = rtl("usbd_trb_park") + empty("usbd_sram_256x128") + empty("usbd_trb_load") + empty("usbd_trb_queue") \
           + empty("usbd_trb_event")
+if os.path.exists(folder + "/usbd_trb_ack.sv"):
+    trb_units += empty("usbd_trb_ack")
 trb_check = """
   always @* begin
     if (out_pkt_valid) begin
