@@ -124,6 +124,70 @@ nxt_drop never rises, so the copy in which it cannot rise behaves the same.
 The spoiled copies let a longer packet through u_txn, a zero-length OUT
 packet through u_trb, and zero-length writes into u_dma's write path.
 
+Proofs on release 1.1
+=====================
+
+The scripts read the RTL folder named by PROOF_RTL, rtl/ when it is unset,
+and work under PROOF_BUILD, build/proofs by default. ``make proofs-1.1``
+writes the patched copy with ``make eco-src`` and runs all four scripts on
+build/usbd-1.1/src/rtl, with their work under build/usbd-1.1/proofs. The 1.1
+u_trb takes the acknowledgement list usbd_trb_ack as a new unit, so
+calc_progress.sh, dma_cancel.sh and write_length.sh stand it as an empty
+module, beside u_trb's other stubbed units, whenever the folder holds
+usbd_trb_ack.sv. Its outputs are then free, and a proof that passes holds for
+any behaviour of the list. On rtl/ the scripts write the same 41 proof
+inputs as main's scripts at commit 474af47, byte for byte, so the 1.0 proofs
+are unchanged.
+
+Run P1 is ``make proofs`` and ``make proofs-1.1`` on commit ed96e60, side by
+side with main's scripts on rtl/ from a scratch copy. Every proof passed and
+every spoiled copy failed as it must on both releases, with the same lines as
+on 1.0::
+
+    tests/proofs/dma_cancel.sh
+    reset_fact: proved
+    enable_fact: proved
+    request_fact: proved
+    crossing_fact: proved
+    cancel_q left set by the core reset: proved
+    spoiled: fails as it must
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - proof
+     - main's scripts on 1.0
+     - make proofs
+     - make proofs-1.1
+   * - calc_progress.sh
+     - proved, spoiled fails at step 9
+     - proved, spoiled fails at step 9
+     - proved, spoiled fails at step 9
+   * - dma_cancel.sh
+     - proved, spoiled fails at step 2
+     - proved, spoiled fails at step 2
+     - proved, spoiled fails at step 2
+   * - free_ready.sh
+     - proved, spoiled fail at steps 3 and 6
+     - proved, spoiled fail at steps 3 and 6
+     - proved, spoiled fail at steps 3 and 6
+   * - write_length.sh
+     - proved, spoiled fail at steps 5, 10 and 4
+     - proved, spoiled fail at steps 5, 10 and 4
+     - proved, spoiled fail at steps 5, 10 and 4
+   * - dma_cancel.sh miter (s)
+     - 77
+     - 81
+     - 79
+   * - all four (wall time)
+     - 2 min 44 s
+     - 2 min 46 s
+     - 2 min 44 s
+
+The three jobs ran at once beside another long job, which slowed each. The
+same two make targets alone, two jobs at once, took 2 min 10 s each.
+
 Mutant 96
 =========
 
@@ -184,10 +248,9 @@ Open
   reset. IN traffic added between that reset and the case moves the entry of
   the prefetch without a TRB, and the case would then pass without catching
   105. The ports do not show the pointer.
-- The proofs cover the RTL of release 1.0 in rtl/. On a copy patched with
-  eco/rtl.patch, free_ready.sh passes as it is, while dma_cancel.sh and
-  write_length.sh stop with an error at u_trb, which takes a new unit in 1.1
-  that their lists of units do not name.
+- The proofs run on release 1.1 with ``make proofs-1.1`` and passed in run
+  P1. They leave usbd_trb_ack free, so its own function is checked only by
+  the bench.
 - The case for 105 was not run on the RTL of release 1.1: with eco/rtl.patch
   alone, the reset_core run stops at 9.8 us with ``event written at index 29,
   expected 0``, long before the case, since the bench changes of 1.1 are not
