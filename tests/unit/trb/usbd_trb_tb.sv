@@ -44,6 +44,9 @@ module usbd_trb_tb;
   dma_cpl_t dma_cpl;
   logic dma_trb_valid;
   logic [127:0] dma_trb_data;
+`ifdef USBD_1_1
+  in_note_t in_note;
+`endif
 
   usbd_trb dut (.*);
 
@@ -269,6 +272,11 @@ module usbd_trb_tb;
 
   task automatic ring_command(input logic [1:0] op, input int ctx, input longint base,
                               input int size_log2, input int enq);
+`ifdef USBD_1_1
+    // EP_DISABLE flushes the context in the transaction engine ahead of the
+    // ring's disable, and EP_CONFIG after the ring's configuration
+    if (op == RINGOP_DISABLE && ctx != 0) in_flush(ctx, EST_DISABLED);
+`endif
     @(negedge clk);
     ring_cfg_valid = 1'b1;
     ring_cfg.op = op;
@@ -279,6 +287,12 @@ module usbd_trb_tb;
     while (!ring_cfg_ready) @(negedge clk);
     @(negedge clk);
     ring_cfg_valid = 1'b0;
+`ifdef USBD_1_1
+    if (op == RINGOP_CONFIG && ctx != 0) begin
+      in_closed[ctx] = 0;
+      in_flush(ctx, EST_DROPPED);
+    end
+`endif
   endtask
 
   task automatic configure_ring(input int ctx, input longint base, input int size_log2);
@@ -288,6 +302,12 @@ module usbd_trb_tb;
     trb_buffer[ctx].delete();
     trb_length[ctx].delete();
     trb_ioc[ctx].delete();
+`ifdef USBD_1_1
+    in_ring[ctx] = 0;
+    in_next_trb[ctx] = 0;
+    in_acked[ctx] = 0;
+    in_acked_driven[ctx] = 0;
+`endif
     ring_command(RINGOP_CONFIG, ctx, base, size_log2, 0);
   endtask
 
@@ -354,7 +374,11 @@ module usbd_trb_tb;
         int c;
         c = in_pkt.ctx;
         if (slot_owner[in_pkt.slot] != 100 + c) fail($sformatf("in_pkt slot %0d not owned by ctx %0d", in_pkt.slot, c));
+`ifdef USBD_1_1
+        in_answer(in_pkt.slot, c, in_pkt.error, in_pkt.cut);
+`else
         slot_owner[in_pkt.slot] = -1;
+`endif
         in_outstanding[c]--;
         in_got_len[c].push_back(in_pkt.len);
         in_got_error[c].push_back(in_pkt.error);
@@ -372,20 +396,36 @@ module usbd_trb_tb;
       end
 
       // commands are presented only while trb_avail is high in the same cycle
+`ifdef USBD_1_1
+      if (pf_cmd_valid && pf_taken) begin
+        pf_cmd_valid = 1'b0;
+        pf_taken = 0;
+      end
+`else
       if (pf_cmd_valid && pf_cmd_ready) begin
         pf_cmd_valid = 1'b0;
       end
+`endif
       if (!pf_cmd_valid && !txn_hold) begin
         for (int k = 0; k < NUM_EP; k++) begin
           int c;
           int s;
           c = (in_rr + k) % NUM_EP;
           s = free_slot();
-          if (!pf_cmd_valid && s >= 0 && in_issued[c] < in_want[c] && in_outstanding[c] < in_limit && trb_avail[c]) begin
+          if (!pf_cmd_valid && s >= 0 && in_issued[c] < in_want[c] && in_outstanding[c] < in_limit && trb_avail[c]
+`ifdef USBD_1_1
+              && !in_closed[c]
+`endif
+              ) begin
             pf_cmd_valid = 1'b1;
             pf_cmd.ctx = CTX_W'(c);
             pf_cmd.slot = SLOT_W'(s);
             slot_owner[s] = 100 + c;
+`ifdef USBD_1_1
+            in_state[s] = IN_READING;
+            in_orphan[s] = 0;
+            in_ring[c] = 1;
+`endif
             in_issued[c]++;
             in_outstanding[c]++;
             in_rr = c + 1;
@@ -421,6 +461,167 @@ module usbd_trb_tb;
       end
     end
   end
+
+`ifdef USBD_1_1
+  // host acknowledgements and flushes as the transaction engine notes them,
+  // one report a cycle
+  localparam int IN_IDLE = 0;
+  localparam int IN_READING = 1;
+  localparam int IN_SENT = 2;
+  localparam int IN_NOTED = 3;
+
+  typedef struct {
+    in_note_t note;
+    logic [15:0] release_slots;
+  } note_job_t;
+
+  note_job_t note_jobs [$];
+  int in_state [16];
+  bit in_orphan [16];
+  int in_sent_slot [QUEUE_ROWS][$];
+  int in_sent_due [QUEUE_ROWS][$];
+  bit in_closed [NUM_EP];
+  bit in_ring [NUM_EP];
+  int in_next_trb [NUM_EP];
+  int in_acked [NUM_EP];
+  int in_acked_driven [NUM_EP];
+  int ack_delay_max = 40;
+  bit pf_taken = 0;
+  int ack_rr = 0;
+  int in_completions_checked = 0;
+
+  // A read still out when its context is flushed comes back to an orphan
+  // slot, which the engine gives up with a drop report. Packets sent and not
+  // yet acknowledged are given up with the flush itself.
+  function automatic void in_flush(input int ctx, input logic [3:0] status);
+    note_job_t job;
+    job.note = '0;
+    job.note.flush = 1'b1;
+    job.note.ctx = CTX_W'(ctx);
+    job.note.status = status;
+    job.release_slots = '0;
+    for (int s = 0; s < 16; s++) begin
+      if (slot_owner[s] == 100 + ctx && in_state[s] == IN_READING) in_orphan[s] = 1;
+      if (slot_owner[s] == 100 + ctx && in_state[s] == IN_SENT) begin
+        job.release_slots[s] = 1'b1;
+        in_state[s] = IN_NOTED;
+      end
+    end
+    in_sent_slot[ctx].delete();
+    in_sent_due[ctx].delete();
+    if (status == EST_DISABLED) in_closed[ctx] = 1;
+    note_jobs.push_back(job);
+  endfunction
+
+  function automatic void in_answer(input int slot, input int ctx, input bit error, input bit cut);
+    if (in_orphan[slot]) begin
+      note_job_t job;
+      in_orphan[slot] = 0;
+      in_state[slot] = IN_NOTED;
+      job.note = '0;
+      job.note.drop[slot] = 1'b1;
+      job.release_slots = '0;
+      job.release_slots[slot] = 1'b1;
+      note_jobs.push_back(job);
+    end else if (error) begin
+      in_state[slot] = IN_SENT;
+      in_flush(ctx, cut ? EST_CUT_OFF : EST_DMA_ERROR);
+    end else begin
+      in_state[slot] = IN_SENT;
+      in_sent_slot[ctx].push_back(slot);
+      in_sent_due[ctx].push_back(cycle + $urandom_range(ack_delay_max));
+    end
+  endfunction
+
+  // pf_cmd_ready falls while the offered slot still holds a record, so the
+  // command is taken at the edge that sees it high, not at the next negedge
+  always @(posedge clk) begin
+    if (!rst && pf_cmd_valid && pf_cmd_ready) pf_taken = 1;
+  end
+
+  function automatic bit in_settled();
+    if (note_jobs.size() > 0) return 0;
+    for (int c = 0; c < NUM_EP; c++) if (in_sent_slot[c].size() > 0) return 0;
+    return 1;
+  endfunction
+
+  // An ACK takes one to three packets of one context that are due, in order,
+  // and frees their slots.
+  always @(negedge clk) begin
+    if (rst) begin
+      in_note = '0;
+      for (int s = 0; s < 16; s++) in_state[s] = IN_IDLE;
+    end else begin
+      in_note = '0;
+      if (note_jobs.size() > 0) begin
+        note_job_t job;
+        job = note_jobs.pop_front();
+        in_note = job.note;
+        for (int s = 0; s < 16; s++) begin
+          if (job.release_slots[s]) begin
+            slot_owner[s] = -1;
+            in_state[s] = IN_IDLE;
+          end
+        end
+      end else begin
+        for (int k = 0; k < NUM_EP && in_note.ack == '0; k++) begin
+          int c;
+          c = (ack_rr + k) % NUM_EP;
+          if (in_sent_slot[c].size() > 0 && in_sent_due[c][0] <= cycle) begin
+            int take;
+            take = $urandom_range(1, 3);
+            while (take > 0 && in_sent_slot[c].size() > 0 && in_sent_due[c][0] <= cycle) begin
+              int s;
+              s = in_sent_slot[c].pop_front();
+              void'(in_sent_due[c].pop_front());
+              in_note.ack[s] = 1'b1;
+              slot_owner[s] = -1;
+              in_state[s] = IN_IDLE;
+              in_acked_driven[c]++;
+              take--;
+            end
+            ack_rr = c + 1;
+          end
+        end
+      end
+    end
+  end
+
+  // Every TRB_COMPLETE with status 0 of an IN ring must follow the ACK of
+  // the TRB's last packet. Acks count from the edge after the one that took
+  // their report, so an event in that same cycle fails.
+  function automatic int trb_packets(input int length);
+    return (length == 0) ? 1 : (length + 1023) / 1024;
+  endfunction
+
+  function automatic void in_check_completion(input int ctx, input int index);
+    int t;
+    int packets;
+    t = in_next_trb[ctx];
+    while (t < trb_length[ctx].size() && !(trb_ioc[ctx][t] && t % ring_size[ctx] == index)) t++;
+    if (t >= trb_length[ctx].size()) begin
+      fail($sformatf("IN TRB_COMPLETE ctx %0d index %0d matches no posted TRB with IOC", ctx, index));
+      return;
+    end
+    packets = 0;
+    for (int u = 0; u <= t; u++) packets += trb_packets(trb_length[ctx][u]);
+    if (in_acked[ctx] < packets) begin
+      fail($sformatf("IN TRB_COMPLETE ctx %0d index %0d written with %0d packets of the ring acknowledged, and the TRB ends at packet %0d",
+                     ctx, index, in_acked[ctx], packets));
+    end
+    in_next_trb[ctx] = t + 1;
+    in_completions_checked++;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst && dma_req_valid && dma_req_ready && dma_req.op == DMA_EVENT_WRITE
+        && dma_req.data[7:0] == EVT_TRB_COMPLETE && dma_req.data[15:12] == EST_SUCCESS
+        && in_ring[dma_req.data[11:8]]) begin
+      in_check_completion(int'(dma_req.data[11:8]), int'(dma_req.data[31:16]));
+    end
+    in_acked = in_acked_driven;
+  end
+`endif
 
   // event ring consumer
   longint event_base = 64'h0009_0000;
@@ -584,7 +785,11 @@ module usbd_trb_tb;
     quiet = 0;
     for (int i = 0; i < limit && quiet < 50; i++) begin
       @(negedge clk);
-      if (wake == '0 && out_pending == 0 && cpl_fifo.size() == 0 && !pf_cmd_valid && !out_pkt_valid) quiet++;
+      if (wake == '0 && out_pending == 0 && cpl_fifo.size() == 0 && !pf_cmd_valid && !out_pkt_valid
+`ifdef USBD_1_1
+          && in_settled()
+`endif
+          ) quiet++;
       else quiet = 0;
     end
     if (quiet < 50) fail("unit did not go idle");
@@ -1075,6 +1280,9 @@ module usbd_trb_tb;
       "fetch_order": test_fetch_order();
       default: fail({"unknown test ", test_name});
     endcase
+`ifdef USBD_1_1
+    $display("IN completions checked against ACKs: %0d", in_completions_checked);
+`endif
     if (errors == 0) $display("BENCH PASS %s (%0d cycles)", test_name, cycle);
     else $display("BENCH FAIL %s: %0d errors", test_name, errors);
     $finish;
