@@ -319,9 +319,14 @@ proofs-1.1: eco-src
 include scripts/scripts.mk
 include models/model.mk
 
-.PHONY: bench sim unit-txn
-bench sim unit-txn:
+.PHONY: bench sim unit-txn unit-trb
+bench sim unit-txn unit-trb:
 	$(MAKE) -f tb/tb.mk $@
+
+# the TRB fetcher's unit runs on the patched copy of release 1.1
+.PHONY: unit-trb-1.1
+unit-trb-1.1: eco-src
+	TRB_RTL=$(ECO_RESULTS)/src/rtl TRB_BUILD=$(ECO_RESULTS)/unit-trb $(MAKE) --no-print-directory -f tb/tb.mk unit-trb
 
 # release 1.1, a functional ECO on the layout of release 1.0
 include eco/patch.mk

@@ -15,7 +15,7 @@ PLUSARGS ?=
 # the simulator's own command lives with the other tool commands
 -include tools/tools.mk
 
-.PHONY: bench sim bench-build unit-txn
+.PHONY: bench sim bench-build unit-txn unit-trb
 
 bench-build: $(TB_BUILD)/verilator/Vusbd_tb
 
@@ -85,3 +85,7 @@ unit-txn:
 	unit_run pm pm pm_tb 1; \
 	echo "$$((7 - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# unit runs of the TRB fetcher, on rtl/ unless TRB_RTL names another folder
+unit-trb:
+	tests/unit/trb/run.sh
