@@ -188,6 +188,130 @@ on 1.0::
 The three jobs ran at once beside another long job, which slowed each. The
 same two make targets alone, two jobs at once, took 2 min 10 s each.
 
+TRB fetcher's unit bench on release 1.1
+=======================================
+
+The unit bench in tests/unit/trb builds on either release. run.sh reads the
+RTL folder named by TRB_RTL, rtl/ when it is unset, and works in TRB_BUILD. A
+folder that holds usbd_trb_ack.sv is built with USBD_1_1 defined, which adds
+in_note and the model of its reports. ``make unit-trb`` runs the eleven runs
+on rtl/, and ``make unit-trb-1.1`` writes the patched copy with ``make
+eco-src`` and runs the same eleven on build/usbd-1.1/src/rtl, with the work
+under build/usbd-1.1/unit-trb. Without USBD_1_1 the bench preprocesses to the
+text of commit 65e754e but for two line breaks, and the eleven logs of run U1
+on rtl/ equal those of 65e754e line for line, apart from the simulator's
+closing lines.
+
+In 1.1 the bench's transaction engine reports on in_note, one report a cycle.
+An IN packet whose answer has been taken waits 0 to 40 cycles for its ACK, and
+an ACK takes one to three packets of a context that are due, in order, and
+frees their slots. EP_DISABLE is modelled as a flush with status 4 ahead of
+the ring's disable, after which the context gets no prefetch until its ring
+is configured again. EP_CONFIG flushes with status 5 after the ring's
+configuration. A flush frees the slots of the context's packets that were
+sent and not acknowledged, and a read still out at the flush comes back to an
+orphan slot, which the bench gives up with a drop report. An IN read that
+fails flushes its context with status 2, or 3 when it was cut off.
+
+Each TRB_COMPLETE with status 0 of an IN ring is checked as its DMA request
+is taken. It names the next posted TRB with IOC at its index, and the packets
+of the ring acknowledged by then must reach the last packet of that TRB. An
+ACK counts from the clock edge after the one that took its report, so an
+event written in that cycle fails. The checks of data, lengths and event
+contents at the end of each run are those of 1.0.
+
+The 1.0 bench ends a pf_cmd when it sees pf_cmd_ready at the falling edge
+after the unit took the command, which in 1.0 is when pf_full clears. In 1.1
+pf_cmd_ready also stays low while the offered slot holds a record, so the
+bench held each command until its packet had been acknowledged and its
+record had left the list, and the throughput run failed::
+
+    payload interval read 184 write 128 cycles
+    ERROR @1273: payload interval above 128 cycles
+
+In 1.1 the bench takes a command at the rising edge that sees pf_cmd_ready
+high, as the transaction engine does.
+
+Run U1 is ``make unit-trb`` and ``make unit-trb-1.1`` on commit 09c28f8. All
+eleven runs pass on both releases. The builds took 41.6 s and 45.0 s on four
+threads, and the whole targets 44.5 s and 47.4 s. The cycles are those of the
+run, and the times are the processor time that the simulator reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - run
+     - 1.0, cycles and s
+     - 1.1, cycles and s
+     - 1.1, IN completions checked
+   * - basic
+     - 1,495, 0.017
+     - 1,510, 0.014
+     - 18
+   * - throughput
+     - 964, 0.012
+     - 988, 0.010
+     - 1
+   * - event_full
+     - 3,658, 0.018
+     - 3,658, 0.020
+     - 20
+   * - disable
+     - 25,396, 0.135
+     - 25,396, 0.088
+     - 0
+   * - errors
+     - 1,177, 0.007
+     - 1,192, 0.006
+     - 2
+   * - reconfig
+     - 928, 0.008
+     - 985, 0.009
+     - 1
+   * - fetch_order
+     - 2,093, 0.011
+     - 2,200, 0.015
+     - 0
+   * - stress, seeds 1 to 4
+     - 301,074, 1.639
+     - 278,321, 1.066
+     - 135
+
+Both throughput runs measure 128 cycles between payload reads and between
+payload writes. The disable run and fetch_order have no IN TRB with IOC, so
+they check no completion.
+
+Mutant 99 on 1.1
+----------------
+
+A scratch copy of build/usbd-1.1/src/rtl loads fetch_last in every state,
+as sign-off's mutant 99 does at usbd_trb.sv line 351::
+
+    +      if (op_found && op_pick == OP_FETCH) begin
+    +        fetch_last <= fetch_pick;
+    +      end
+           case (seq_state)
+             SEQ_IDLE: begin
+               if (op_found) begin
+
+With ``TRB_RTL`` set to that copy, fetch_order fails in passes 0, 1 and 3,
+with the lines that 1.0 gave, and the ten other runs pass (53 s in all)::
+
+    ERROR @556: pass 0: TRB reads after context 4 went to '{'h3, 'h4, 'h1, 'h2}, expected '{'h1, 'h2, 'h3, 'h4}
+    ERROR @1086: pass 1: TRB reads after context 4 went to '{'h4, 'h1, 'h2, 'h3}, expected '{'h1, 'h2, 'h3, 'h4}
+    ERROR @2181: pass 3: TRB reads after context 4 went to '{'h2, 'h3, 'h4, 'h1}, expected '{'h1, 'h2, 'h3, 'h4}
+    BENCH FAIL fetch_order: 3 errors
+
+The completion check was seen to fail on another scratch copy of the 1.1 RTL,
+whose walker in usbd_trb_ack.sv also takes a head record that is neither
+acknowledged nor dropped and counts it as acknowledged. Nine runs fail, each
+only at the new check, and disable and fetch_order pass. The first lines of
+basic and throughput are::
+
+    ERROR @99: IN TRB_COMPLETE ctx 3 index 0 written with 0 packets of the ring acknowledged, and the TRB ends at packet 1
+    ERROR @405: IN TRB_COMPLETE ctx 2 index 5 written with 1 packets of the ring acknowledged, and the TRB ends at packet 6
+
 Mutant 96
 =========
 
@@ -243,7 +367,13 @@ Open
 
 - Mutant 96 survives for the reason above.
 - Sign-off still lists 18, 26, 91 and 99 as survivors, the first three proved
-  by the project's scripts and 99 caught by a unit run only.
+  by the project's scripts and 99 caught by a unit run only, the fetch_order
+  run of ``make unit-trb`` on 1.0 and of ``make unit-trb-1.1`` on 1.1.
+- The unit bench of release 1.1 checks the status 4 event of an IN ring only
+  in the reconfig run, where every packet is acknowledged first. The stress
+  run disables its IN ring with packets sent and not acknowledged, and its
+  disable events are not checked against the ACKs. No unit run fails an IN
+  payload read, so the bench's flush with status 2 or 3 is not exercised.
 - The case for 105 counts on the IN completion queue's pointer after the core
   reset. IN traffic added between that reset and the case moves the entry of
   the prefetch without a TRB, and the case would then pass without catching
