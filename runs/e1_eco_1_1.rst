@@ -234,5 +234,5 @@ Open
   a stronger driver would need cells to move, which the frozen placement
   does not allow, and was not tried.
 - Two clones of commit 7db7090 built different 1.1 layouts (run F9b), which
-  commit 474af47 mends. That the release run's clean clone builds F10's
-  layout is seen in the release run's record.
+  commit 474af47 mends. The clean clone of release run F11 then built F10's
+  layout byte for byte (runs/f11_release_1_1.rst).

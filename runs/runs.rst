@@ -226,6 +226,16 @@ freeze is the one that the sizing gave.
      - 0
      - 14,325
      - 90,126
+   * - F11
+     - release 1.1, d41b2ac, clean clone
+     - ECO 1.1
+     - as F10 (same DEF)
+     - 0
+     - as F10
+     - 18
+     - 0
+     - 14,325
+     - 90,126
 
 Records
 =======
@@ -249,5 +259,6 @@ Records
   command's --record option; its record check compares later runs with it.
 - e1_eco_1_1.rst: the functional ECO of release 1.1 on the 1.0 database,
   its figures, and sign-off runs F8, F9b and F10.
+- f11_release_1_1.rst: release run F11 of version 1.1 from a clean clone.
 - bench_1_1.rst and bench_closure_1_1.rst: the bench of release 1.1 and the
   answers to release 1.0's mutant survivors.
