@@ -1,5 +1,5 @@
 DESIGN_JSON ?= design.json
-BUILD ?= build/usbd
+BUILD ?= build/usbd-1.2
 
 export DESIGN_NAME := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -11,6 +11,7 @@ export LOG_DIR = $(RESULTS_DIR)/logs
 export SIGNOFF_DIR = /opt/signoff
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 SIGNOFF = signoff run signoff/$(DESIGN_NAME).toml
+SIGNOFF_NAME = $(DESIGN_NAME)-1.2
 
 # kit
 export FLOW_HOME ?= /opt/orfs/flow
@@ -89,7 +90,7 @@ define inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts route gds views eco equiv check early image image-routed ci signoff signoff-1.0 FORCE
+.PHONY: all synth floorplan place cts route gds views eco equiv check early image image-routed ci signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -206,23 +207,6 @@ views: $(VIEW_LAYOUT).gds
 	$(MAKE) --no-print-directory clock-report $(VIEW_CLOCK_ARGS)
 	cp $(VIEW_REPORTS)/clock_report.rpt $(VIEW_DIR)/$(DESIGN_NAME)_clocks.rpt
 
-# views of release 1.1 from the final database of its ECO, with their
-# read-back and its spoiled copies
-VIEWS_1_1 = VIEW_RESULTS=$(ECO_RESULTS) VIEW_STAGE=6_eco \
-  VIEW_CLOCK_ARGS='LAYOUT_DEF=$(ECO_BUILD)/6_eco.def SIGNOFF_OUT=build/signoff/$(DESIGN_NAME)-1.1 \
-  REPORTS_DIR=$(ECO_REPORTS_DIR) LOG_DIR=$(ECO_LOG_DIR) CHECKS_DIR=$(ECO_RESULTS)/checks'
-
-.PHONY: views-1.1 views-check-1.1 views-spoiled-1.1
-views-1.1 views-check-1.1 views-spoiled-1.1:
-	$(MAKE) --no-print-directory $(@:-1.1=) $(VIEWS_1_1)
-
-# what the views of release 1.1 change against those of release 1.0
-.PHONY: views-compare
-views-compare:
-	@mkdir -p $(ECO_REPORTS_DIR)
-	@python3 scripts/views/compare.py $(VIEW_RESULTS) $(ECO_RESULTS) $(DESIGN_NAME) > $(ECO_REPORTS_DIR)/views_compare.rpt
-	@cat $(ECO_REPORTS_DIR)/views_compare.rpt
-
 # Parasitics of a routed stage come from OpenROAD's extractor on the
 # stage's DEF, with the kit's via resistances, exactly as sign-off extracts
 # them.
@@ -279,23 +263,28 @@ image-routed: $(RESULTS_DIR)/5_eco.odb
 	klayout -zz -rd source=$(RESULTS_DIR)/5_eco.png -rd target=doc/$(DESIGN_NAME)_routed.png \
 	  -rd width=800 -r scripts/shrink_image.py
 
-# the whole sign-off on the routed layout of release 1.0, which records its
-# figures in runs/signoff.csv; SIGNOFF_ARGS=--release applies the release
-# bars instead, which compare the figures with that record
+# The whole sign-off of release 1.2, then the project's checks on its
+# layout. Sign-off compares ports, pins and outline with the layout of
+# release 1.1, which is built first in the tree of its own commit.
+# SIGNOFF_ARGS gives --record, which writes the figures to runs/signoff.csv,
+# or --release, which applies the release bars and compares the figures
+# with that record.
 SIGNOFF_ARGS ?= --record
-signoff-1.0: $(RESULTS_DIR)/5_eco.gds
+SIGNOFF_OUT = build/signoff/$(SIGNOFF_NAME)
+
+signoff: $(RESULTS_DIR)/5_eco.gds release-1.1
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k signoff-checks || status=1; \
+	$(MAKE) -k signoff-checks power-share power-share-spoiled || status=1; \
 	exit $$status
 
 # Every step runs, so that one run shows all that fails, and the three
 # checks of the placed design run side by side. The function checks of
-# release 1.1 run on its patched copies of the RTL and the testbench.
+# releases 1.0 and 1.1 run in the tree of the commit that released them.
 ci:
 	status=0; \
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants || status=1; \
-	{ $(MAKE) eco-src && $(ECO_SIGNOFF) --only design,bench,coverage,mutants; } || status=1; \
+	{ $(MAKE) bench-src && $(SIGNOFF) --only lock,design,bench,coverage,mutants; } || status=1; \
+	$(MAKE) release-function || status=1; \
 	$(MAKE) place || status=1; \
 	$(MAKE) -k -j3 --output-sync=target check equiv early || status=1; \
 	exit $$status
@@ -310,11 +299,6 @@ proofs: $(addprefix proof-,$(PROOFS))
 $(addprefix proof-,$(PROOFS)): proof-%:
 	tests/proofs/$*.sh
 
-# the same proofs on the patched copy of release 1.1
-.PHONY: proofs-1.1
-proofs-1.1: eco-src
-	PROOF_RTL=$(ECO_RESULTS)/src/rtl PROOF_BUILD=$(ECO_RESULTS)/proofs $(MAKE) --no-print-directory proofs
-
 # the project's own checks after sign-off, the protocol models and the testbench
 include scripts/scripts.mk
 include models/model.mk
@@ -323,11 +307,36 @@ include models/model.mk
 bench sim unit-txn unit-trb:
 	$(MAKE) -f tb/tb.mk $@
 
-# the TRB fetcher's unit runs on the patched copy of release 1.1
-.PHONY: unit-trb-1.1
-unit-trb-1.1: eco-src
-	TRB_RTL=$(ECO_RESULTS)/src/rtl TRB_BUILD=$(ECO_RESULTS)/unit-trb $(MAKE) --no-print-directory -f tb/tb.mk unit-trb
+# the testbench of release 1.2: tb/ with eco/bench.patch applied, in the
+# build folder, where design.json names its files
+.PHONY: bench-src
+bench-src: $(RESULTS_DIR)/bench.done
 
-# release 1.1, a functional ECO on the layout of release 1.0
-include eco/patch.mk
-include eco/eco.mk
+$(RESULTS_DIR)/bench.inputs: FORCE | build
+	$(call inputs,$(sort $(wildcard tb/*)) eco/bench.patch,)
+
+$(RESULTS_DIR)/bench.done: $(RESULTS_DIR)/bench.inputs
+	rm -rf $(RESULTS_DIR)/bench
+	mkdir -p $(RESULTS_DIR)/bench
+	cp -r tb $(RESULTS_DIR)/bench
+	patch -d $(RESULTS_DIR)/bench -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(abspath eco/bench.patch) \
+	  > $(LOG_DIR)/bench_src.log 2>&1 || { cat $(LOG_DIR)/bench_src.log; exit 1; }
+	touch $@
+
+# releases 1.0 and 1.1
+# Both are built in the tree of commit d41b2ac (tag v1.1), which a fresh
+# checkout may hold without its tag: 1.0 by its flow, 1.1 by the functional
+# ECO on the routed database of 1.0. Each ends on its released routed DEF.
+RELEASE_COMMIT = d41b2ac
+RELEASE_DIR = build/release-$(RELEASE_COMMIT)
+
+.PHONY: release-1.0 release-1.1 release-function
+release-1.0:
+	scripts/release/build.sh $(RELEASE_COMMIT) $(RELEASE_DIR) gds build/usbd/5_eco.def 4f8d5316
+
+release-1.1:
+	scripts/release/build.sh $(RELEASE_COMMIT) $(RELEASE_DIR) eco build/usbd-1.1/6_eco.def 8fc94d9e
+
+# the function checks of both, as the CI of that commit ran them
+release-function:
+	scripts/release/function.sh $(RELEASE_COMMIT) $(RELEASE_DIR)

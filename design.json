@@ -31,6 +31,7 @@
     "rtl/usbd_sram_256x64.sv",
     "rtl/usbd_sync_bit.sv",
     "rtl/usbd_trb.sv",
+    "rtl/usbd_trb_ack.sv",
     "rtl/usbd_trb_event.sv",
     "rtl/usbd_trb_load.sv",
     "rtl/usbd_trb_park.sv",
@@ -83,15 +84,15 @@
   "bench": {
     "top": "usbd_tb",
     "files": [
-      "tb/usbd_tb_pkg.sv",
-      "tb/usbd_tb_link.sv",
-      "tb/usbd_tb_host.sv",
-      "tb/usbd_tb_axi.sv",
-      "tb/usbd_tb_fw.sv",
-      "tb/usbd_tb_model.sv",
-      "tb/usbd_tb_ports.sv",
-      "tb/usbd_tb_tests.sv",
-      "tb/usbd_tb.sv"
+      "build/usbd-1.2/bench/tb/usbd_tb_pkg.sv",
+      "build/usbd-1.2/bench/tb/usbd_tb_link.sv",
+      "build/usbd-1.2/bench/tb/usbd_tb_host.sv",
+      "build/usbd-1.2/bench/tb/usbd_tb_axi.sv",
+      "build/usbd-1.2/bench/tb/usbd_tb_fw.sv",
+      "build/usbd-1.2/bench/tb/usbd_tb_model.sv",
+      "build/usbd-1.2/bench/tb/usbd_tb_ports.sv",
+      "build/usbd-1.2/bench/tb/usbd_tb_tests.sv",
+      "build/usbd-1.2/bench/tb/usbd_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -106,13 +107,13 @@
       "+test=reset_link",
       "+test=reset_fabric",
       "+test=reset_core",
-      "+test=commands",
+      "+test=commands,in_ack",
       "+test=protocol",
       "+test=park"
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "tb/usbd_tb_model.sv",
+  "model": "build/usbd-1.2/bench/tb/usbd_tb_model.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128"

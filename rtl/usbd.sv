@@ -330,6 +330,7 @@ module usbd
   logic in_pkt_valid;
   logic in_pkt_ready;
   in_pkt_t in_pkt;
+  in_note_t in_note;
   logic out_pkt_valid;
   logic out_pkt_ready;
   out_pkt_t out_pkt;
@@ -388,6 +389,7 @@ module usbd
     .in_pkt_valid     (in_pkt_valid),
     .in_pkt_ready     (in_pkt_ready),
     .in_pkt           (in_pkt),
+    .in_note          (in_note),
     .out_pkt_valid    (out_pkt_valid),
     .out_pkt_ready    (out_pkt_ready),
     .out_pkt          (out_pkt),
@@ -419,6 +421,7 @@ module usbd
 
   usbd_trb u_trb (
     .clk             (clk_txn),
+    .test_en         (scan_en),
     .rst             (core_srst),
     .region_en       (region_en),
     .wake            (wake_trb),
@@ -428,6 +431,7 @@ module usbd
     .in_pkt_valid    (in_pkt_valid),
     .in_pkt_ready    (in_pkt_ready),
     .in_pkt          (in_pkt),
+    .in_note         (in_note),
     .out_pkt_valid   (out_pkt_valid),
     .out_pkt_ready   (out_pkt_ready),
     .out_pkt         (out_pkt),
@@ -460,6 +464,7 @@ module usbd
 
   usbd_buf u_buf (
     .clk          (clk_buf),
+    .test_en      (scan_en),
     .rst          (core_srst),
     .region_en    (region_en),
     .wake         (wake_buf),

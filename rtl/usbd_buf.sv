@@ -2,6 +2,7 @@ module usbd_buf
   import usbd_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   test_en,
   input  logic                   rst,
   input  logic [NUM_REGIONS-1:0] region_en,
   output logic [NUM_REGIONS-1:0] wake,
@@ -238,12 +239,13 @@ module usbd_buf
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_bank
     usbd_sram_256x64 u_bank (
-      .clk   (clk),
-      .ce    (bank_ce[b]),
-      .we    (bank_we[b]),
-      .addr  (bank_addr[b]),
-      .wdata (bank_wdata[b]),
-      .rdata (bank_rdata[b])
+      .clk     (clk),
+      .test_en (test_en),
+      .ce      (bank_ce[b]),
+      .we      (bank_we[b]),
+      .addr    (bank_addr[b]),
+      .wdata   (bank_wdata[b]),
+      .rdata   (bank_rdata[b])
     );
   end
 

@@ -47,6 +47,7 @@ package usbd_pkg;
   localparam logic [3:0] EST_DMA_ERROR = 4'd2;
   localparam logic [3:0] EST_CUT_OFF = 4'd3;
   localparam logic [3:0] EST_DISABLED = 4'd4;
+  localparam logic [3:0] EST_DROPPED = 4'd5;
 
   // endpoint configuration operations
   localparam logic [2:0] EPOP_CONFIG = 3'd0;
@@ -109,6 +110,15 @@ package usbd_pkg;
     logic error;
     logic cut;
   } in_pkt_t;
+
+  // IN packets acknowledged by the host or dropped, and flushed contexts
+  typedef struct packed {
+    logic [NUM_SLOTS-1:0] ack;
+    logic [NUM_SLOTS-1:0] drop;
+    logic flush;
+    logic [CTX_W-1:0] ctx;
+    logic [3:0] status;
+  } in_note_t;
 
   typedef struct packed {
     logic [CTX_W-1:0] ctx;

@@ -1,5 +1,6 @@
 module usbd_sram_256x128 (
   input  logic         clk,
+  input  logic         test_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -26,10 +27,23 @@ module usbd_sram_256x128 (
     end
   end
 
+  // macro clock gate
+  // The macro draws its clock energy on every edge, whatever ce_in says, so
+  // its clock runs only in the cycles of an access. The enable is ce_q, a
+  // register beside the gate, so it is settled a whole cycle before the edge.
+  logic ram_clk;
+
+  usbd_clock_gate u_ram_gate (
+    .clk     (clk),
+    .en      (ce_q),
+    .test_en (test_en),
+    .gclk    (ram_clk)
+  );
+
   logic [127:0] ram_rdata;
 
   fakeram_256x128 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce_q),
     .we_in   (we_q),
     .addr_in (addr_q),

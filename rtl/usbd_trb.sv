@@ -2,6 +2,7 @@ module usbd_trb
   import usbd_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   test_en,
   input  logic                   rst,
   input  logic [NUM_REGIONS-1:0] region_en,
   output logic [NUM_REGIONS-1:0] wake,
@@ -12,6 +13,7 @@ module usbd_trb
   output logic                   in_pkt_valid,
   input  logic                   in_pkt_ready,
   output in_pkt_t                in_pkt,
+  input  in_note_t               in_note,
   input  logic                   out_pkt_valid,
   output logic                   out_pkt_ready,
   input  out_pkt_t               out_pkt,
@@ -86,7 +88,9 @@ module usbd_trb
   logic                out_accept;
   logic                ring_accept;
 
-  assign pf_accept = pf_cmd_valid & ~pf_full & txn_on;
+  logic slot_held;
+
+  assign pf_accept = pf_cmd_valid & ~pf_full & ~slot_held & txn_on;
   assign out_accept = out_pkt_valid & out_pkt_ready & txn_on;
   assign ring_accept = ring_cfg_valid & ring_ready_q & txn_on;
 
@@ -115,7 +119,9 @@ module usbd_trb
     end
   end
 
-  assign pf_cmd_ready = ~pf_full;
+  // a slot comes back for a prefetch only once its last packet's record has
+  // left the acknowledgement lists
+  assign pf_cmd_ready = ~pf_full & ~slot_held;
   assign ring_cfg_ready = ring_ready_q;
 
   logic              park_valid;
@@ -310,8 +316,10 @@ module usbd_trb
   assign ring_pop = seq_decide & (seq_op == OP_RING)
                   & ((ring_cfg.op != RINGOP_CONFIG) | ring_config_now);
 
+  logic ack_ctx_busy;
+
   assign seq_event_req = seq_decide & (seq_op == OP_EVENT)
-                       & (read_disable_pending | read_error_pending);
+                       & ((read_disable_pending & ~ack_ctx_busy) | read_error_pending);
   // a packet or TRB read leaves in the cycle that it takes the dma port
   assign io_dma = ~seq_no_trb & (calc_len != '0);
   assign seq_dma_want = ((seq_state == SEQ_WRITE) & io_op & io_dma)
@@ -447,12 +455,13 @@ module usbd_trb
   assign cache_busy = load_write;
 
   usbd_sram_256x128 u_cache (
-    .clk   (clk),
-    .ce    (load_write | cache_read),
-    .we    (load_write),
-    .addr  (load_write ? load_row : {seq_ctx, read_deq[3:0]}),
-    .wdata (dma_trb_data),
-    .rdata (cache_rdata)
+    .clk     (clk),
+    .test_en (test_en),
+    .ce      (load_write | cache_read),
+    .we      (load_write),
+    .addr    (load_write ? load_row : {seq_ctx, read_deq[3:0]}),
+    .wdata   (dma_trb_data),
+    .rdata   (cache_rdata)
   );
 
   // packet arithmetic
@@ -736,9 +745,9 @@ module usbd_trb
     .push_len     (seq_no_trb ? '0 : calc_len),
     .push_dma     (io_dma),
     .push_error   (seq_no_trb),
-    .push_last    (~seq_no_trb & calc_last),
-    .push_ioc     (trb_ioc),
-    .push_partial (calc_partial),
+    .push_last    (1'b0),
+    .push_ioc     (1'b0),
+    .push_partial (1'b0),
     .push_index   (read_deq),
     .push_bytes   (calc_progress),
     .push_room    (in_push_room),
@@ -754,17 +763,59 @@ module usbd_trb
     .ans_len      (in_pkt.len),
     .ans_error    (in_ans_error),
     .ans_cut      (in_pkt.cut),
+    .evt_valid    (),
+    .evt_grant    (1'b0),
+    .evt_ctx      (),
+    .evt_status   (),
+    .evt_index    (),
+    .evt_bytes    (),
+    .inflight     (in_inflight),
+    .busy         (in_busy)
+  );
+
+  assign in_pkt.error = in_ans_error;
+
+  // IN TRB completions follow the host's acknowledgements
+  logic       ack_listed;
+  logic [11:0] ack_index;
+  logic [13:0] ack_before;
+  logic       ack_broken;
+  logic [13:0] ack_broken_before;
+  logic       ack_busy;
+
+  usbd_trb_ack u_ack (
+    .clk          (clk),
+    .rst          (rst),
+    .push_valid   (io_write && seq_op == OP_IN),
+    .push_ctx     (seq_ctx),
+    .push_slot    (seq_slot),
+    .push_len     (calc_len),
+    .push_last    (calc_last),
+    .push_ioc     (trb_ioc),
+    .push_index   (read_deq),
+    .push_before  (read_progress[23:10]),
+    .note         (in_note),
+    .config_valid (ring_config_now),
+    .config_ctx   (seq_ctx),
+    .remove_valid (seq_event_grant && read_disable_pending),
+    .remove_ctx   (seq_ctx),
+    .slot_probe   (pf_cmd.slot),
+    .slot_held    (slot_held),
+    .ctx_probe    (seq_ctx),
+    .ctx_busy     (ack_ctx_busy),
+    .ctx_listed   (ack_listed),
+    .ctx_index    (ack_index),
+    .ctx_before   (ack_before),
+    .ctx_broken   (ack_broken),
+    .ctx_broken_before (ack_broken_before),
     .evt_valid    (in_evt_valid),
     .evt_grant    (in_evt_grant),
     .evt_ctx      (in_evt_ctx),
     .evt_status   (in_evt_status),
     .evt_index    (in_evt_index),
     .evt_bytes    (in_evt_bytes),
-    .inflight     (in_inflight),
-    .busy         (in_busy)
+    .busy         (ack_busy)
   );
-
-  assign in_pkt.error = in_ans_error;
 
   usbd_trb_queue u_out_queue (
     .clk          (clk),
@@ -879,8 +930,14 @@ module usbd_trb
         if (read_disable_pending) begin
           own_type <= EVT_TRB_COMPLETE;
           own_status <= EST_DISABLED;
-          own_index <= read_deq;
-          own_bytes <= read_progress;
+          own_index <= ack_listed ? ack_index : read_deq;
+          if (ack_broken) begin
+            own_bytes <= {ack_broken_before, 10'd0};
+          end else if (ack_listed) begin
+            own_bytes <= {ack_before, 10'd0};
+          end else begin
+            own_bytes <= read_progress;
+          end
         end else begin
           own_type <= EVT_EP_ERROR;
           own_status <= EST_DMA_ERROR;
@@ -1036,7 +1093,7 @@ module usbd_trb
   assign work = pf_full | park_busy | ring_cfg_valid | (seq_state != SEQ_IDLE)
               | in_busy | out_busy | load_busy | own_valid | evt_busy
               | (fetch_need != '0) | (disable_pending != '0) | (error_pending != '0)
-              | cpl_valid_q | dma_valid_q;
+              | cpl_valid_q | dma_valid_q | ack_busy;
 
   always_comb begin
     wake = '0;

@@ -37,6 +37,7 @@ module usbd_txn
   input  logic                    in_pkt_valid,
   output logic                    in_pkt_ready,
   input  in_pkt_t                 in_pkt,
+  output in_note_t                in_note,
   output logic                    out_pkt_valid,
   input  logic                    out_pkt_ready,
   output out_pkt_t                out_pkt,
@@ -725,6 +726,10 @@ module usbd_txn
   logic drop;
   logic retry_new;
   logic order_pop;
+  logic [NUM_SLOTS-1:0] note_ack;
+  logic [NUM_SLOTS-1:0] note_drop;
+  logic note_flush;
+  logic [3:0] note_status;
 
   always_comb begin
     logic [3:0] ep;
@@ -766,6 +771,10 @@ module usbd_txn
     drop = 1'b0;
     retry_new = 1'b0;
     order_pop = 1'b0;
+    note_ack = '0;
+    note_drop = '0;
+    note_flush = 1'b0;
+    note_status = EST_DROPPED;
     flush = 1'b0;
     out_ack = 1'b0;
 
@@ -798,6 +807,7 @@ module usbd_txn
               end else begin
                 // acknowledge, then reissue or send
                 release_mask = acked_mask;
+                note_ack = acked_mask;
                 nxt.ack_seq = s2_hdr.seq;
                 nxt.wanted = s2_hdr.nump != '0;
                 if (all_acked) begin
@@ -942,6 +952,7 @@ module usbd_txn
                   evt_new_valid = 1'b1;
                   evt_new_type = EVT_SETUP;
                   flush = 1'b1;
+                  note_flush = 1'b1;
                   nxt = cleared(cur, 1'b0);
                   nxt.ctrl_in = s2_data0[7] & (s2_data0[63:48] != '0);
                 end
@@ -976,6 +987,8 @@ module usbd_txn
               EPOP_CONFIG, EPOP_DISABLE, EPOP_HALT, EPOP_CLEAR_HALT: begin
                 if (s2_op != EPOP_CONFIG || s2_idx != '0) begin
                   flush = 1'b1;
+                  note_flush = 1'b1;
+                  note_status = (s2_op == EPOP_DISABLE) ? EST_DISABLED : EST_DROPPED;
                   pend_retarget = 1'b1;
                   nxt = cleared(cur, s2_op == EPOP_HALT);
                 end
@@ -996,6 +1009,7 @@ module usbd_txn
           if (!s2_has_ctx || orphan[s2_slot]) begin
             release_mask = slot_bit(s2_slot);
             orphan_clear = slot_bit(s2_slot);
+            note_drop = slot_bit(s2_slot);
           end else if (s2_error) begin
             release_mask = slot_bit(s2_slot) | fresh_mask;
             park_mask = sent_mask | linked_mask;
@@ -1004,12 +1018,15 @@ module usbd_txn
             evt_new_valid = 1'b1;
             evt_new_type = EVT_EP_ERROR;
             evt_new_status = s2_cut ? EST_CUT_OFF : EST_DMA_ERROR;
+            note_flush = 1'b1;
+            note_status = s2_cut ? EST_CUT_OFF : EST_DMA_ERROR;
           end else if (cur.ready_seq != cur.alloc_seq
                        && cur.ring[cur.ready_seq[2:0]] == s2_slot) begin
             len_write = 1'b1;
             nxt.ready_seq = cur.ready_seq + 1'b1;
           end else begin
             release_mask = slot_bit(s2_slot);
+            note_drop = slot_bit(s2_slot);
           end
         end
 
@@ -1068,6 +1085,7 @@ module usbd_txn
           release_mask = sent_mask | unsent_mask;
           orphan_set = dma_mask;
           nxt = cleared(cur, cur.halted);
+          note_flush = 1'b1;
         end
 
         default: begin
@@ -1185,6 +1203,19 @@ module usbd_txn
       if (len_write) begin
         slot_len[s2_slot] <= s2_len;
       end
+    end
+  end
+
+  // acknowledgements and flushes toward the TRB completions
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_note <= '0;
+    end else begin
+      in_note.ack <= note_ack;
+      in_note.drop <= note_drop;
+      in_note.flush <= note_flush;
+      in_note.ctx <= s2_idx;
+      in_note.status <= note_status;
     end
   end
 

@@ -1,13 +1,27 @@
 include = "signoff/usbd.limits.toml"
+name = "usbd-1.2"
 design = "design.json"
 
 [vars]
-build = "build/usbd"
+build = "build/usbd-1.2"
+release = "build/release-d41b2ac/src/build"
 
 [files]
 synth = "$build/synth.v"
 def = "$build/5_eco.def"
 gds = "$build/5_eco.gds"
+
+# The SoC takes release 1.2 in place of 1.1 without a change, so its ports,
+# pins, pin order and outline are those of the 1.1 layout. Inside the
+# outline the layout is new.
+[frozen]
+start = "$release/usbd-1.1/6_eco.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# power on the workload at TT, 20% below release 1.1's 66.5 mW
+[[goal]]
+figure = "power_mw"
+max = 53.2
 
 [[mode]]
 name = "func"
