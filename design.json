@@ -24,6 +24,7 @@
     "rtl/usbd_link_tx.sv",
     "rtl/usbd_link_tx_lane.sv",
     "rtl/usbd_link_tx_port.sv",
+    "rtl/usbd_macro_clock_gate.sv",
     "rtl/usbd_pm.sv",
     "rtl/usbd_reset_ctrl.sv",
     "rtl/usbd_reset_sync.sv",

@@ -33,7 +33,7 @@ module usbd_sram_256x64 (
   // register beside the gate, so it is settled a whole cycle before the edge.
   logic ram_clk;
 
-  usbd_clock_gate u_ram_gate (
+  usbd_macro_clock_gate u_ram_gate (
     .clk     (clk),
     .en      (ce_q),
     .test_en (test_en),

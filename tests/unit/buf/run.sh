@@ -8,7 +8,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=$root/build/unit-buf
 mkdir -p "$work"
 cd "$root"
-rtl="rtl/usbd_pkg.sv rtl/usbd_sram_256x64.sv sim/fakeram_256x64.v rtl/usbd_buf_free.sv rtl/usbd_buf.sv"
+rtl="rtl/usbd_pkg.sv rtl/usbd_sram_256x64.sv rtl/usbd_macro_clock_gate.sv tb/usbd_tb_cells.v sim/fakeram_256x64.v rtl/usbd_buf_free.sv rtl/usbd_buf.sv"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --x-initial unique \
   -Mdir "$work/obj" $rtl tests/unit/buf/usbd_buf_tb.sv --top-module usbd_buf_tb > "$work/build.log" 2>&1 \
   || { tail -20 "$work/build.log"; exit 1; }

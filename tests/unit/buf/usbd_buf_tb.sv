@@ -53,6 +53,7 @@ module usbd_buf_tb;
 
   usbd_buf dut (
     .clk         (clk_buf),
+    .test_en     (1'b0),
     .rst         (rst),
     .region_en   (region_en),
     .wake        (wake),

@@ -11,7 +11,7 @@ work=$root/build/unit-dma
 mkdir -p "$work"
 cd "$root"
 rtl="rtl/usbd_pkg.sv rtl/usbd_sync_bit.sv rtl/usbd_reset_sync.sv rtl/usbd_reset_ctrl.sv rtl/usbd_async_fifo.sv
-  rtl/usbd_sram_256x64.sv sim/fakeram_256x64.v rtl/usbd_buf_free.sv rtl/usbd_buf.sv
+  rtl/usbd_sram_256x64.sv rtl/usbd_macro_clock_gate.sv tb/usbd_tb_cells.v sim/fakeram_256x64.v rtl/usbd_buf_free.sv rtl/usbd_buf.sv
   rtl/usbd_dma_burst.sv rtl/usbd_dma_rd.sv rtl/usbd_dma_wr.sv rtl/usbd_axi_bridge_in.sv rtl/usbd_axi_bridge_out.sv
   rtl/usbd_axi_bridge_fabric.sv rtl/usbd_axi_bridge.sv rtl/usbd_dma.sv"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --x-initial unique \

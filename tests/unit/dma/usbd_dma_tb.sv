@@ -237,6 +237,7 @@ module usbd_dma_tb;
 
   usbd_buf u_buf (
     .clk         (clk_buf),
+    .test_en     (1'b0),
     .rst         (core_srst),
     .region_en   (region_en),
     .wake        (wake_buf),

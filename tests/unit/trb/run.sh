@@ -12,7 +12,7 @@ source=${TRB_RTL:-rtl}
 work=${TRB_BUILD:-$root/build/unit-trb}
 mkdir -p "$work"
 cd "$root"
-rtl="$source/usbd_pkg.sv $source/usbd_sram_256x128.sv sim/fakeram_256x128.v $source/usbd_trb_queue.sv $source/usbd_trb_load.sv $source/usbd_trb_event.sv $source/usbd_trb_park.sv $source/usbd_trb.sv"
+rtl="$source/usbd_pkg.sv $source/usbd_sram_256x128.sv $source/usbd_macro_clock_gate.sv tb/usbd_tb_cells.v sim/fakeram_256x128.v $source/usbd_trb_queue.sv $source/usbd_trb_load.sv $source/usbd_trb_event.sv $source/usbd_trb_park.sv $source/usbd_trb.sv"
 release=
 if [ -f "$source/usbd_trb_ack.sv" ]; then
   rtl="$rtl $source/usbd_trb_ack.sv"

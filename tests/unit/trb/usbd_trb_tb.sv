@@ -4,6 +4,7 @@ module usbd_trb_tb;
   import usbd_pkg::*;
 
   logic clk = 1'b0;
+  logic test_en = 1'b0;
   logic rst = 1'b1;
   always #0.444 clk = ~clk;
 
