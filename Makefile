@@ -301,6 +301,7 @@ $(addprefix proof-,$(PROOFS)): proof-%:
 
 # the project's own checks after sign-off, the protocol models and the testbench
 include scripts/scripts.mk
+include scripts/power.mk
 include models/model.mk
 
 .PHONY: bench sim unit-txn unit-trb
