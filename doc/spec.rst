@@ -189,6 +189,61 @@ enable on scan_en.
 At least 85% of the core_clk registers must sit behind a regional gate. The
 clock report measures the share on the placed design.
 
+Gating below the regions
+------------------------
+
+Under load every regional gate is open, so the regional gates alone leave
+nearly every register and every macro clocked in every cycle. Release 1.2
+adds two levels of clock gates below them. Neither changes what is seen at
+the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 26 30
+
+   * - level
+     - gates
+     - enable
+     - clocks
+   * - macro
+     - ``u_ram_gate`` in each SRAM wrapper, nine in all
+     - the wrapper's registered chip enable ce_q, which is also the macro's
+       ce_in
+     - the macro's clk pin, only in the cycle of an access
+   * - register bank
+     - inferred by synthesis on registers written under an enable
+     - the register's own load enable
+     - the registers that share that enable
+
+The macro views charge their clock energy on every edge, whatever ce_in says.
+A macro gate opens for the edge at which ce_in is high, so the macro sees
+exactly the edges at which it acts. Its enable comes from a register in the
+same wrapper and is settled a whole cycle before the edge, whereas the
+regional enables launch late from the transaction engine.
+
+A register-bank gate takes the place of the hold multiplexer of a register
+group whose load enable is narrow in time and wide in bits: the endpoint
+contexts, TRB ring state and queue entries, the FIFO storage, the DMA staging
+registers and the SRAM wrappers' address and write data registers. Synthesis
+keeps the multiplexer for an enable that is late against the clock at the
+gate, and for groups below its minimum width, where the gate and its deeper
+tree would cost more than they save.
+
+Every gate below a regional gate obeys the rules of the regional gates:
+
+- its test enable is on scan_en, so that shift clocks every register and
+  every macro;
+- its enable meets setup against the gate's own clock arrival, which is
+  earlier than that of the registers behind it;
+- the clock trees are built through it, and its registers and SRAM clock pins
+  count in the insertion delay and skew of their region;
+- a register behind it counts as behind the regional gate above it, and the
+  clock report lists the gates of each level with the registers behind them
+  and the worst enable slack.
+
+The power expected of each level on the workload, from release 1.1's power
+report, is given in section Power below.
+
 Power controller
 ================
 
@@ -1536,6 +1591,90 @@ link_clk and fabric_clk have small trees near their pins, each well under the
 core_clk figure. In shift mode scan_clk reaches every register through the
 three root muxes, so its branches to the link and fabric muxes carry delay
 that matches the longer core_clk path and keeps its skew within 80 ps.
+
+Power
+=====
+
+Power is judged on the workload run of the testbench at TT, with the activity
+of the final netlist and extracted wires. The figures below come from
+release 1.1's sign-off run F10, broken down by ``make power-report`` (run
+PW1). Every figure that involves the macros rests on their abstract views and
+is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15
+
+   * - kind
+     - mW
+     - share
+   * - macro clock pins
+     - 22.34
+     - 33.6%
+   * - macros, the rest
+     - 12.80
+     - 19.3%
+   * - sequential
+     - 20.25
+     - 30.5%
+   * - clock tree
+     - 9.67
+     - 14.6%
+   * - combinational
+     - 1.31
+     - 2.0%
+   * - leakage
+     - 0.10
+     - 0.2%
+   * - total
+     - 66.48
+     -
+
+The macro views charge 1.345 pJ on each clock edge, rise and fall alike,
+whatever ce_in says, and only 0.013 pJ for a toggle of another pin. The rest
+of the macro figure is the fixed power that sign-off adds for each macro
+(1.2 mW a bank, 2.0 mW for the TRB cache) and their leakage, which no design
+change moves. On the workload the banks are accessed in 7.2% to 7.5% of the
+core_clk cycles and the TRB cache in 0.9%. The regional gates are open in
+81.7% (buffer), 83.8% (transaction), 43.3% (DMA) and 100% (link) of the
+cycles. Of the 20.25 mW of sequential power, 19.85 mW is drawn at the flops'
+clock pins, and most register groups change in well under 1% of their cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - change
+     - expected saving, mW
+     - total, mW
+     - standard cells, mW
+   * - none (release 1.1)
+     -
+     - 66.48
+     - 31.34
+   * - macro gates
+     - 20.5
+     - 46.0
+     - 31.4
+   * - register-bank gates on the 40 largest groups
+     - up to 13.0
+     -
+     -
+   * - both, on every register written under an enable
+     - up to 38.8
+     - 27.7
+     - 13.1
+
+The macro saving is an upper bound. A compiled SRAM may already gate its own
+clock on its chip enable, in which case that share of the saving would not
+appear on silicon. The standard cells' saving is therefore held to a target of
+its own, at most 26.7 mW, 15% below release 1.1. The register-bank figure is
+an upper bound too, since it counts a gate as open only in the cycles where a
+bit changes, and leaves out the gates' own power and the deeper trees. The
+groups that lead it are the write side of the transmit lane FIFOs (2.85 mW),
+the endpoint contexts (1.01 mW), the TRB ring bases (0.82 mW), the transmit
+lane entries (0.66 mW), and the bank wrappers' write data and read data
+registers (0.51 mW each).
 
 Power grid and IR drop
 ======================
