@@ -8,7 +8,8 @@ first review found R1 to R11 and the second C1 to C6. Every finding held, and
 no requirement was eased. The message model of the protocol later found one
 more fault, M1, in the order of the transmit lanes, which changed the design.
 Finding E1 came after release 1.0 and is mended by the functional ECO of
-release 1.1.
+release 1.1. The clock gating of release 1.2 was reviewed in the same way,
+from the requirements and the change alone, and gave G1 to G7.
 Each row gives the fix that stands in the RTL now, where a later finding
 changed an earlier fix, and the run that covers it. The runs are the
 testbench runs of section Testbench runs of the usbd specification, the unit
@@ -309,3 +310,71 @@ benches, and ``make model``.
        a disable's status stays until the ring is configured again.
      - The acknowledgement model's run in_ack, and its fault run with one
        status for each context.
+   * - G1
+     - Each macro gate's output net has one sink, so the tree builder adds no
+       buffer, and an ICGx2 driving the 25 fF SRAM clock pin gives a rise
+       slew of 92 ps at TT and 138 ps at SS, against the 60 ps limit.
+     - high
+     - The macro gate has a wrapper of its own with an ICGx5 cell (41 ps at
+       TT), placed beside its macro.
+     - Sign-off's clock slew check on the 1.2 layout.
+   * - G2
+     - The gate level adds 30 to 75 ps to the paths of the gated leaves at SS.
+       Balanced against the free leaves it raises insertion delay and moves
+       the regional gates' clock earlier against their late enables;
+       unbalanced it goes into skew.
+     - moderate
+     - The trees are built through the gates and balanced across them, with
+       insertion and skew judged per region, SRAM clock pins included.
+     - The clock report and sign-off's clock check on the 1.2 layout, both
+       modes, SS and FF.
+   * - G3
+     - Synthesis judges an enable late with ideal clocks, while the gate's
+       clock comes 30 to 80 ps ahead of its registers' clocks. An enable
+       with less margin passes synthesis and misses setup after the trees
+       are built, and no later step turns a gate back into a multiplexer.
+     - moderate
+     - The flow repairs and reports every gate enable against the gate's
+       own clock arrival, and the clock report fails any gate enable that
+       misses setup.
+     - The clock report's gate levels, and sign-off's timing, on the 1.2
+       layout.
+   * - G4
+     - The macro saving exists in the abstract views, which charge clock
+       energy on every edge. A compiled SRAM may gate its own clock on its
+       chip enable, and the customer's IR figures for the macros are lower
+       than the views' clock energy alone.
+     - moderate
+     - The macro saving is stated as an estimate and an upper bound, and the
+       standard cells are held to a target of their own (26.7 mW).
+     - Run PW1, and ``make power-share`` after sign-off.
+   * - G5
+     - No check fails if a gate stops gating: equivalence proves gates as
+       enables, and a mutant on a power-saving enable is set aside.
+     - moderate
+     - The power goal of 53.2 mW in the sign-off configuration, and the
+       standard cells' check. By run PW1, a layout without macro gates draws
+       66.5 mW, and one without register gates 31.3 mW in its standard
+       cells, so each would fail. No planted-fault run was made.
+     - Sign-off's goals and ``make power-share`` on the 1.2 layout.
+   * - G6
+     - The rules named only gates below a regional gate, while synthesis
+       also gates registers on link_clk, fabric_clk and the ungated
+       core_clk branch. A gate there with its test enable low stops its
+       registers in shift, and a share count that stops at the first gate
+       would count ungated registers as gated.
+     - moderate
+     - Every clock gate in every clock takes its test enable from scan_en
+       and is judged for enable setup. The regional share follows each
+       register up to a regional gate by name.
+     - Scan shift through every chain, and the clock report on the 1.2
+       layout.
+   * - G7
+     - ce_q and read_q in the SRAM wrappers have no reset, and ce_q now
+       drives a clock gate's enable. With the buffer region gated in reset,
+       the gate's enable would stay unknown.
+     - low
+     - None in the RTL. Every region is clocked during the power-up reset
+       (region_en resets to 1), so ce_q loads the wrapper's chip enable in
+       the first reset cycle.
+     - The four-state check after reset on the 1.2 layout netlist.
