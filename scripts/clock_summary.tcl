@@ -2,6 +2,7 @@
 # One table of every mode and corner from the clock report's sections.
 set clocks {}
 set gates {}
+set levels {}
 set shares {}
 foreach file $argv {
   set channel [open $file]
@@ -14,6 +15,10 @@ foreach file $argv {
       gate {
         lassign $line - mode corner gate region slack arrival flops share
         dict set gates [list $mode $gate $region] $corner [list $slack $arrival $flops $share]
+      }
+      level {
+        lassign $line - mode corner kind root region count flops srams slack arrival worst
+        dict set levels [list $mode $kind $root $region] $corner [list $count $flops $srams $slack $worst]
       }
       share {
         lassign $line - mode corner gated all share
@@ -63,7 +68,39 @@ foreach key [lsort [dict keys $gates]] {
   }
   puts [format "%-6s %-13s %-20s %8d %7.1f%%  %9s %9s  %9s %9s" $mode $gate $region $flops $share {*}$cells]
 }
+
 dict for {mode by_corner} $shares {
   lassign [dict get $by_corner [lindex [dict keys $by_corner] 0]] gated all share
   puts [format "%s: %d of %d core_clk flops behind a regional gate, %.1f%%" $mode $gated $all $share]
+}
+
+puts ""
+if {![dict size $levels]} {
+  puts "no clock gates below the regional gates"
+} else {
+  puts "gates below the regional gates: worst enable slack against the gate's own clock arrival, in ps"
+  puts [format "%-6s %-9s %-11s %-20s %6s %6s %6s  %9s %9s  %s" mode level root region gates flops srams "SS slack" "FF slack" "worst gate"]
+}
+foreach key [lsort [dict keys $levels]] {
+  lassign $key mode kind root region
+  set cells {}
+  set worst_slack ""
+  set worst_gate ""
+  foreach corner $corners {
+    if {![dict exists $levels $key $corner]} {
+      lappend cells -
+      continue
+    }
+    lassign [dict get $levels $key $corner] count flops srams slack gate
+    if {$slack eq ""} {
+      lappend cells unconstrained
+      continue
+    }
+    lappend cells [format %.1f $slack]
+    if {$worst_slack eq "" || $slack < $worst_slack} {
+      set worst_slack $slack
+      set worst_gate $gate
+    }
+  }
+  puts [format "%-6s %-9s %-11s %-20s %6d %6d %6d  %9s %9s  %s" $mode $kind $root $region $count $flops $srams {*}$cells $worst_gate]
 }

@@ -10,10 +10,10 @@ LAYOUT_NETLIST ?= $(basename $(LAYOUT_DEF)).v
 LAYOUT_SPEF ?= $(basename $(LAYOUT_DEF)).spef
 STAGE_DEFS = $(addprefix $(RESULTS_DIR)/,1_floorplan.def 2_place.def 3_cts.def 4_route.def 5_eco.def)
 
-.PHONY: signoff-checks clock-report clock-report-spoiled utilization keepout keepout-spoiled scan-shift scan-shift-broken xcheck xcheck-broken
+.PHONY: signoff-checks clock-report clock-report-spoiled clock-report-spoiled-gate utilization keepout keepout-spoiled scan-shift scan-shift-broken xcheck xcheck-broken
 
 # With make -k, every check runs, so that one run shows all that fails.
-signoff-checks: clock-report clock-report-spoiled utilization keepout keepout-spoiled scan-shift scan-shift-broken xcheck xcheck-broken
+signoff-checks: clock-report clock-report-spoiled clock-report-spoiled-gate utilization keepout keepout-spoiled scan-shift scan-shift-broken xcheck xcheck-broken
 
 # clock report
 # One timing session a mode and corner, side by side, each on one thread.
@@ -57,13 +57,31 @@ clock-report:
 # must find unclocked.
 clock-report-spoiled:
 	@mkdir -p $(REPORTS_DIR)/clock $(LOG_DIR) $(CHECKS_DIR)
-	@if CLOCK_SPOIL=1 CLOCK_MODE=func CLOCK_CORNER=SS CLOCK_DEF=$(LAYOUT_DEF) CLOCK_SECTION=$(CHECKS_DIR)/clock_spoiled.rpt \
+	@rm -f $(CHECKS_DIR)/clock_spoiled.rpt $(CHECKS_DIR)/clock_spoiled.rpt.data
+	@if CLOCK_SPOIL=sram CLOCK_MODE=func CLOCK_CORNER=SS CLOCK_DEF=$(LAYOUT_DEF) CLOCK_SECTION=$(CHECKS_DIR)/clock_spoiled.rpt \
 	  CLOCK_SPEF="$(SIGNOFF_OUT)/parasitics/SS.spef $(LAYOUT_SPEF)" CLOCK_WORK=$(CHECKS_DIR) \
 	  $(OPENROAD) scripts/clock_report.tcl > $(LOG_DIR)/clock_spoiled.log 2>&1 \
 	  && ! grep -q '^FAIL' $(CHECKS_DIR)/clock_spoiled.rpt; then \
 	  echo "clock report passed a detached SRAM clock pin"; exit 1; \
 	fi
 	@grep -E '^FAIL  func SS  [0-9]+ of [0-9]+ register and SRAM clock pins reached by exactly one clock, not ' $(CHECKS_DIR)/clock_spoiled.rpt
+
+# The second spoiled run moves the clock pin of one gate below the regional
+# gates onto the core_clk root, and the report must name that gate as
+# outside every regional gate.
+clock-report-spoiled-gate:
+	@mkdir -p $(LOG_DIR) $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/clock_spoiled_gate.rpt $(CHECKS_DIR)/clock_spoiled_gate.rpt.data
+	@if CLOCK_SPOIL=gate CLOCK_MODE=func CLOCK_CORNER=SS CLOCK_DEF=$(LAYOUT_DEF) CLOCK_SECTION=$(CHECKS_DIR)/clock_spoiled_gate.rpt \
+	  CLOCK_SPEF="$(SIGNOFF_OUT)/parasitics/SS.spef $(LAYOUT_SPEF)" CLOCK_WORK=$(CHECKS_DIR) \
+	  $(OPENROAD) scripts/clock_report.tcl > $(LOG_DIR)/clock_spoiled_gate.log 2>&1 \
+	  && ! grep -q '^FAIL' $(CHECKS_DIR)/clock_spoiled_gate.rpt; then \
+	  echo "clock report passed a gate on the core_clk root"; exit 1; \
+	fi
+	@gate=$$(sed -n 's|^spoiled: \(.*\)/CLK moved from .*|\1|p' $(CHECKS_DIR)/clock_spoiled_gate.rpt 2>/dev/null); \
+	test -n "$$gate" || { echo "no gate was moved, see $(LOG_DIR)/clock_spoiled_gate.log"; exit 1; }; \
+	grep -E '^FAIL  func SS  [0-9]+ of [0-9]+ lower clock gates sit under a regional gate, not ' $(CHECKS_DIR)/clock_spoiled_gate.rpt \
+	  | grep -F "$$gate"
 
 # utilization at every stage and the Vt mix, judged at the floorplan and on
 # the final layout
