@@ -278,16 +278,21 @@ signoff: $(RESULTS_DIR)/5_eco.gds release-1.1
 	$(MAKE) -k signoff-checks power-share power-share-spoiled || status=1; \
 	exit $$status
 
-# Every step runs, so that one run shows all that fails, and the three
-# checks of the placed design run side by side. The function checks of
-# releases 1.0 and 1.1 run in the tree of the commit that released them.
+# Every step runs, so that one run shows all that fails. The function
+# checks of release 1.2, those of releases 1.0 and 1.1 in the tree of the
+# commit that released them, and the flow through placement with the three
+# checks of the placed design run side by side.
+.PHONY: ci-function ci-release ci-flow
 ci:
-	status=0; \
-	{ $(MAKE) bench-src && $(SIGNOFF) --only lock,design,bench,coverage,mutants; } || status=1; \
-	$(MAKE) release-function || status=1; \
-	$(MAKE) place || status=1; \
-	$(MAKE) -k -j3 --output-sync=target check equiv early || status=1; \
-	exit $$status
+	$(MAKE) -k -j3 --output-sync=target ci-function ci-release ci-flow
+
+ci-function: bench-src
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
+
+ci-release: release-function
+
+ci-flow: place
+	$(MAKE) -k -j3 --output-sync=target check equiv early
 
 # proofs that mutants of sign-off's draws change no output, each failing on
 # a spoiled copy of the RTL
