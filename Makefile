@@ -249,14 +249,14 @@ check: $(RESULTS_DIR)/2_place.odb
 early: $(RESULTS_DIR)/2_place.odb
 	$(SIGNOFF) --early $(RESULTS_DIR)/2_place.def
 
+# placement picture with cells coloured by clock region
+image: $(RESULTS_DIR)/2_place.odb scripts/region_image.py
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd layout=$(RESULTS_DIR)/2_place.def \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd image=doc/$(DESIGN_NAME)_placed.png \
+	  -r scripts/region_image.py > $(LOG_DIR)/image.log
+
 # Cells are drawn only where they span a pixel, so the picture is drawn
 # large and scaled down.
-image: $(RESULTS_DIR)/2_place.odb
-	DEF_FILE=$(RESULTS_DIR)/2_place.def IMAGE_FILE=$(RESULTS_DIR)/2_place.png IMAGE_WIDTH=2400 \
-	  $(OPENROAD) scripts/layout_image.tcl > $(LOG_DIR)/image.log
-	klayout -zz -rd source=$(RESULTS_DIR)/2_place.png -rd target=doc/$(DESIGN_NAME)_placed.png \
-	  -rd width=600 -r scripts/shrink_image.py
-
 image-routed: $(RESULTS_DIR)/5_eco.odb
 	DEF_FILE=$(RESULTS_DIR)/5_eco.def IMAGE_FILE=$(RESULTS_DIR)/5_eco.png IMAGE_WIDTH=2400 IMAGE_WIRES=1 \
 	  $(OPENROAD) scripts/layout_image.tcl > $(LOG_DIR)/image_routed.log
