@@ -252,6 +252,7 @@ set gated_flops 0
 array set flops_behind {}
 array set lower_flops {}
 array set lower_srams {}
+set lower_units {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell is_clock_gate]} {
@@ -277,6 +278,9 @@ foreach pin [all_registers -clock_pins] {
     incr lower_srams($lower)
   } elseif {$lower ne ""} {
     incr lower_flops($lower)
+  }
+  if {$lower ne ""} {
+    dict set lower_units $lower [lindex [split [get_full_name $cell] .] 0] 1
   }
   if {$root eq "core_clk" && !$sram} {
     incr core_flops
@@ -366,9 +370,13 @@ verdict [expr {$share >= $share_limit}] [format "core_clk flops behind a regiona
 # Each lower gate is judged as the regional gates are, by the setup check at
 # its ENA pin against its own clock arrival, and is grouped by kind and by
 # the regional gate above it.
+# link_clk and fabric_clk have no regional gates, and the core_clk branch
+# without one feeds only the units below, so gates there stand alone.
+set ungated_units {u_cfg u_rst u_pm}
 set levels {}
 set outside_by_kind {}
 set outside_roots {}
+set alone 0
 foreach {name kind} $lower_gates {
   set inst [$block findInst $name]
   set clock_net [[$inst findITerm CLK] getNet]
@@ -378,8 +386,14 @@ foreach {name kind} $lower_gates {
     lassign [branch $clock_net] root region
   }
   if {$root ne "core_clk" || $region eq ""} {
-    dict lappend outside_by_kind $kind "[shown $name] on $root"
-    dict incr outside_roots $root
+    set own_units [expr {[dict exists $lower_units $name] ? [dict keys [dict get $lower_units $name]] : {}}]
+    set stray [lmap unit $own_units { expr {$unit in $ungated_units ? [continue] : $unit} }]
+    if {$kind eq "register" && ($root in {link_clk fabric_clk} || ($root eq "core_clk" && [llength $own_units] && ![llength $stray]))} {
+      incr alone
+    } else {
+      dict lappend outside_by_kind $kind "[shown $name] on $root"
+      dict incr outside_roots $root
+    }
     set region ungated
   }
   set key [list $kind $root $region]
@@ -459,18 +473,19 @@ foreach kind {macro register} {
   }
 }
 if {[llength $outside]} {
-  puts $channel "\noutside every regional gate:"
+  puts $channel "\noutside the regional gate of their registers:"
   foreach gate $outside {
     puts $channel "  $gate"
   }
 }
 if {[dict size $lower_gates]} {
-  set text "[expr {[dict size $lower_gates] - [llength $outside]}] of [dict size $lower_gates] lower clock gates sit under a regional gate"
+  set text "[expr {[dict size $lower_gates] - $alone - [llength $outside]}] of [expr {[dict size $lower_gates] - $alone}] lower clock gates of gated regions sit under their regional gate"
   if {[llength $outside]} {
     set names [lmap gate [lrange $outside 0 2] { lindex [split $gate] 0 }]
     append text ", not [join $names {, }] ("
     append text [join [lmap {root count} $outside_roots { format "%d on %s" $count $root }] {, }] ")"
   }
+  append text "; $alone on link_clk, fabric_clk and the ungated branch stand alone"
   verdict [expr {![llength $outside]}] $text
 }
 

@@ -3,7 +3,7 @@
 include tools/sim_checks.mk
 
 CHECKS_DIR = $(RESULTS_DIR)/checks
-SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
+SIGNOFF_OUT = build/signoff/$(SIGNOFF_NAME)
 LAYOUT_DEF ?= $(shell python3 -c 'import string, tomllib; c = tomllib.load(open("signoff/$(DESIGN_NAME).toml", "rb")); \
   print(string.Template(c["files"]["def"]).substitute(c.get("vars", {})))')
 LAYOUT_NETLIST ?= $(basename $(LAYOUT_DEF)).v
@@ -80,7 +80,7 @@ clock-report-spoiled-gate:
 	fi
 	@gate=$$(sed -n 's|^spoiled: \(.*\)/CLK moved from .*|\1|p' $(CHECKS_DIR)/clock_spoiled_gate.rpt 2>/dev/null); \
 	test -n "$$gate" || { echo "no gate was moved, see $(LOG_DIR)/clock_spoiled_gate.log"; exit 1; }; \
-	grep -E '^FAIL  func SS  [0-9]+ of [0-9]+ lower clock gates sit under a regional gate, not ' $(CHECKS_DIR)/clock_spoiled_gate.rpt \
+	grep -E '^FAIL  func SS  [0-9]+ of [0-9]+ lower clock gates of gated regions sit under their regional gate, not ' $(CHECKS_DIR)/clock_spoiled_gate.rpt \
 	  | grep -F "$$gate"
 
 # utilization at every stage and the Vt mix, judged at the floorplan and on
