@@ -229,7 +229,9 @@ keeps the multiplexer for an enable that is late against the clock at the
 gate, and for groups below its minimum width, where the gate and its deeper
 tree would cost more than they save.
 
-Every gate below a regional gate obeys the rules of the regional gates:
+Synthesis also gates registers of link_clk, fabric_clk and the ungated
+core_clk branch, which have no regional gate above them. Every gate, in
+every clock, obeys the rules of the regional gates:
 
 - its test enable is on scan_en, so that shift clocks every register and
   every macro;
@@ -239,7 +241,8 @@ Every gate below a regional gate obeys the rules of the regional gates:
   count in the insertion delay and skew of their region;
 - a register behind it counts as behind the regional gate above it, and the
   clock report lists the gates of each level with the registers behind them
-  and the worst enable slack.
+  and the worst enable slack;
+- a gate in a unit of a gated region sits under that region's gate.
 
 The power expected of each level on the workload, from release 1.1's power
 report, is given in section Power below.
