@@ -4,7 +4,7 @@
 set -euo pipefail
 
 netlist=$(realpath "$1")
-stages=$(realpath "$RESULTS_DIR/synth_stages")
+hints=$(realpath "$RESULTS_DIR/synth_hints")
 rtl=$(for file in $RTL_FILES; do realpath "$file"; done)
 
 # The checker refuses links in its paths and inputs in its own folder, so it
@@ -42,7 +42,7 @@ text = text[:open_at + 1] + ",\n    ".join(ports) + text[close_at:]
 text = text.replace("output [7:0] scan_out;", "wire [7:0] scan_out;", 1)
 open(sys.argv[2], "w").write(text)
 PYTHON
-cp -r "$stages" in/stages
+cp -r "$hints" in/hints
 
 # scan_en low holds every scan flop on its functional input
 {
@@ -59,7 +59,9 @@ cp -r "$stages" in/stages
   echo "constants: {scan_en: 0}"
   echo "control_rule: off"
   echo "ignored_cells: [$TAP_CELL_NAME]"
-  echo "hints: ['in/stages']"
+  echo "hints: ['in/hints']"
+  # keys that the hints ask for, such as clock_gates: as_enables for the gates that synthesis added
+  sed -n 's/^# the job needs //p' in/hints/hints.lec
   echo "threads: $NUM_CORES"
   echo "budget_wall_s: ${EQUIV_BUDGET_S:-1200}"
   echo "report_json: report.json"

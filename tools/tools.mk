@@ -18,8 +18,9 @@ export HOLD_REPAIR_ARGS = -hold_missed_only
 define run_synth
 	env THREADS=$(NUM_CORES) TOP=$(DESIGN_NAME) RTL_FILES="$(RTL_FILES)" \
 	  SYNTH_LIBS="$(LIB_FILES)" DONT_USE="$(DONT_USE_CELLS)" \
+	  CLOCK_GATE=$(CLOCK_GATE_CELL) CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) \
 	  SDC=$(SDC_FILE) SDC_DIR=$(SIGNOFF_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	  SYNTH_STAGES=$(RESULTS_DIR)/synth_stages NETLIST=$(RESULTS_DIR)/synth.v \
+	  SYNTH_STAGES=$(RESULTS_DIR)/synth_stages SYNTH_HINTS=$(RESULTS_DIR)/synth_hints NETLIST=$(RESULTS_DIR)/synth.v \
 	  REPORTS=$(REPORTS_DIR) \
 	  $(SYNTH_TOOL) tools/synth.tcl > $(LOG_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
@@ -55,13 +56,3 @@ run_unit_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_TH
 
 # $(1) a parameter override, NAME=VALUE
 sim_parameter = -G $(1)
-
-# release 1.1: the points that differ between two synthesis netlists, and
-# the proof of a patched layout netlist against a synthesis netlist
-# $(1) old or patched netlist, $(2) new or reference netlist, $(3) points file or work folder, $(4) log;
-# the proof exits 0 when proved and 1 on a difference
-define run_eco_points
-	tools/eco_points.sh $(1) $(2) $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
-endef
-
-run_eco_equiv = tools/eco_equiv.sh $(1) $(2) $(3) > $(4) 2>&1
