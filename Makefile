@@ -46,6 +46,12 @@ export SHIFT_SDC_FILE = constraints/shift.sdc
 # flops, clock gates and latches come only from the scan step and the RTL.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
+# synthesis
+# Register banks written under one enable of 8 bits or more get a clock gate,
+# the SLVT ICG of the RTL's own gates, which synthesis alone may place.
+CLOCK_GATE_CELL = ICGx2_ASAP7_75t_SL
+CLOCK_GATE_MIN_BITS = 8
+
 # floorplan and placement
 export PLACE_SITE = asap7sc7p5t
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
@@ -78,7 +84,7 @@ include tools/tools.mk
 
 FLOW_TCL = flow/setup.tcl flow/scan.tcl
 SETTINGS = $(DESIGN_NAME) $(NUM_CORES) $(LIB_FILES) $(FAST_LIB_FILES) $(SC_LEF) $(ADDITIONAL_LEFS) $(PLACE_SITE) \
-  $(DONT_USE_CELLS) $(TAP_CELL_NAME) $(HOLD_BUF_CELL) $(CORE_UTILIZATION) $(DIE_HEIGHT) $(PLACE_DENSITY) \
+  $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(TAP_CELL_NAME) $(HOLD_BUF_CELL) $(CORE_UTILIZATION) $(DIE_HEIGHT) $(PLACE_DENSITY) \
   $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
   $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ECO_HOLD_MARGIN) $(HOLD_REPAIR_ARGS) $(CTS_ROOT_BUF) $(CTS_BUF_LIST) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_DELAY_CELL)
 

@@ -52,6 +52,21 @@ foreach net $trunk_nets {
 }
 puts "clock trunk: [llength $trunk_nets] nets"
 
+# Every core_clk register lies behind the trunk, but the tree builder sizes
+# its buffers by their load alone (a BUFx8 on the run to the hub, 58 ps), so
+# they take the root buffer's cell, which is 14 ps faster there.
+foreach net $trunk_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]
+        && [[$inst getMaster] getName] ne $::env(CTS_ROOT_BUF)} {
+      puts "clock trunk: [$inst getName] from [[$inst getMaster] getName] to $::env(CTS_ROOT_BUF)"
+      replace_cell $inst $::env(CTS_ROOT_BUF)
+    }
+  }
+}
+estimate_parasitics -placement
+
 # scan_clk branches
 # In shift mode scan_clk reaches every register through the three root
 # muxes. The link and fabric trees are shallower than core_clk's, so their
@@ -67,6 +82,32 @@ proc shift_arrival {root clock} {
   set scan [get_pins $root.u_mux/B1]
   expr {[get_property $scan arrival_max_rise] + [mean_arrival $clock] - [get_property $mux arrival_max_rise]}
 }
+
+# The core_clk tree is the deepest, so scan_clk reaches its root mux from the
+# root buffer of the scan_clk tree, past the cluster buffers that the tree
+# builder put in front of it; each one adds to scan_clk's insertion delay.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set scan_input [[$block findInst u_core_clk_mux.u_mux] findITerm B1]
+while {[set buffer [driver_of [set net [$scan_input getNet]]]] ne ""
+       && [string match BUF* [[$buffer getMaster] getName]]
+       && [llength [$net getITerms]] == 2
+       && [driver_of [[$buffer findITerm A] getNet]] ne ""} {
+  set upstream [[$buffer findITerm A] getNet]
+  puts "scan_clk into u_core_clk_mux: [$buffer getName] bypassed"
+  $scan_input disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $scan_input connect $upstream
+}
+estimate_parasitics -placement
+
 set target [shift_arrival u_core_clk_mux core_clk]
 set delay_cell $::env(CTS_DELAY_CELL)
 foreach {root clock} {u_link_clk_mux link_clk u_fabric_clk_mux fabric_clk} {

@@ -59,6 +59,31 @@ foreach {region dx dy} {link -1 -1 buf 1 -1 txn -1 1 dma 1 1} {
   move_to [enable_register [$gate findITerm ENA]] [expr {$x + $dx * 3 * $dbu}] $y
 }
 
+# Each SRAM's clock gate stands beside the macro's clock pin, on the side
+# that faces the pins, with the register of its enable next to it.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_net [[$inst findITerm clk] getNet]
+  set gate ""
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq ""} {
+    error "no clock gate drives [$inst getName]/clk"
+  }
+  set pin [[$inst findITerm clk] getBBox]
+  set box [$inst getBBox]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set dx [expr {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax] ? -1 : 1}]
+  set x [expr {$dx < 0 ? [$box xMin] - 2 * $dbu : [$box xMax] + 2 * $dbu}]
+  move_to $gate $x $y
+  move_to [enable_register [$gate findITerm ENA]] [expr {$x + $dx * 3 * $dbu}] $y
+}
+
 # repair and legalize
 # test_mode is a constant under both modes' constraints, which hides its
 # slew from repair, so it is repaired with the case analysis lifted.
