@@ -120,7 +120,7 @@ $(RESULTS_DIR)/synth.v: $(RESULTS_DIR)/synth.inputs
 	$(run_synth)
 
 $(RESULTS_DIR)/floorplan.inputs: $(RESULTS_DIR)/synth.v FORCE
-	$(call inputs,$< $(SDC_FILE) $(FLOW_TCL) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl,$(SETTINGS))
+	$(call inputs,$< $(SDC_FILE) $(FLOW_TCL) flow/floorplan.tcl flow/frozen_pins.tcl flow/pdn.tcl flow/scan_swap.tcl,$(SETTINGS))
 
 $(RESULTS_DIR)/1_floorplan.odb: $(RESULTS_DIR)/floorplan.inputs
 	$(call run_pnr,flow/floorplan.tcl,floorplan)

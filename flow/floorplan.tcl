@@ -246,7 +246,6 @@ foreach {west east} [lrange $banks 0 3] {
   place_at $east [expr {$x + $bank_sites + $south_channel}] $core_bottom R0
   set x [expr {$x + $pair_width + $pair_gap}]
 }
-set south_banks_right [expr {$x - $pair_gap}]
 
 # banks 4 to 7 up the east edge
 # Two more facing pairs stand one above the other against the east edge and
@@ -271,7 +270,6 @@ set cache_width [expr {[$cache_master getWidth] / double($dbu)}]
 set cache_height [expr {[$cache_master getHeight] / double($dbu)}]
 set cache_left [expr {$die_width / 2 + 10}]
 place_at $cache $cache_left [expr {$core_top - $cache_height}] R0
-set cache_right [expr {$cache_left + $cache_width}]
 
 # Each macro must lie inside the core on the manufacturing grid, clear of
 # the keep-out and of the others.
@@ -304,38 +302,26 @@ tapcell -distance $tap_distance \
   -halo_width_x $row_halo \
   -halo_width_y $row_halo
 
-# pins by interface
-# Link on the west, the fabric side on the north, split around the trb
-# cache, and clocks, resets and scan of the core beside the keep-out on the
-# south, with core_clk in the clock entry between the banks and the keep-out.
-# The AXI read channel feeds the east banks, so its pins stand east of the
-# cache with the command pins: west of it, packed against the cache, its
-# 128 data wires crossed the cache on M6 alone and overflowed there.
-set link_pins [concat link_clk link_rst_n \
-  [lmap bterm [$block getBTerms] {
-    expr {[string match {link_[rt]x_*} [$bterm getName]] || [string match {link_ustate*} [$bterm getName]] ? [$bterm getName] : [continue]}
-  }]]
-set north_west_pins [lmap bterm [$block getBTerms] {
-  expr {[string match axi_* [$bterm getName]] && ![string match axi_r* [$bterm getName]] ? [$bterm getName] : [continue]}
-}]
-set north_east_pins [concat fabric_clk fabric_rst_n irq \
-  [lmap bterm [$block getBTerms] {
-    expr {[string match axi_r* [$bterm getName]] ? [$bterm getName] : [continue]}
-  }] \
-  [lmap bterm [$block getBTerms] {
-    expr {[string match cmd_* [$bterm getName]] ? [$bterm getName] : [continue]}
-  }]]
-set south_pins [concat core_rst_n scan_clk test_mode scan_en \
-  [lmap bterm [$block getBTerms] {
-    expr {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]] ? [$bterm getName] : [continue]}
-  }]]
-set core_clk_x [expr {$south_banks_right + $clock_entry / 2}]
-set_io_pin_constraint -pin_names core_clk -region bottom:[expr {$core_clk_x - 1}]-[expr {$core_clk_x + 1}]
-set_io_pin_constraint -pin_names $link_pins -region left:[expr {0.1 * $die_height}]-[expr {0.9 * $die_height}]
-set_io_pin_constraint -pin_names $north_west_pins -region top:[expr {$core_left}]-[expr {$cache_left}]
-set_io_pin_constraint -pin_names $north_east_pins -region top:[expr {$cache_right}]-[expr {$core_right}]
-set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$core_clk_x + 1.5}]-[expr {$keepout_left - 0.5}]
-place_pins -hor_layers M4 -ver_layers M5
+# pins
+# Release 1.2 takes the place of 1.1 in the SoC, so every signal pin keeps
+# the shape that the 1.1 layout gave it: link on the west, the fabric side on
+# the north around the trb cache, and clocks, resets and scan of the core on
+# the south beside the keep-out, with core_clk in the clock entry.
+source [file join [file dirname [info script]] frozen_pins.tcl]
+foreach pin $frozen_pins {
+  lassign $pin name layer x0 y0 x1 y1
+  if {[set bterm [$block findBTerm $name]] eq "NULL"} {
+    error "no port $name for the pin of release 1.1"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+  $bpin setPlacementStatus PLACED
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+    error "port [$bterm getName] has no pin of release 1.1"
+  }
+}
 
 # power grid, then the scan flops, which need its supply pins connected
 source [file join [file dirname [info script]] pdn.tcl]
