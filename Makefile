@@ -250,6 +250,7 @@ check: $(RESULTS_DIR)/2_place.odb
 	grep "FAIL  keep-out cells" $(REPORTS_DIR)/check_spoiled.rpt
 	grep "FAIL  south bank pairs" $(REPORTS_DIR)/check_spoiled.rpt
 	grep "FAIL  scan chain 3" $(REPORTS_DIR)/check_spoiled.rpt
+	grep "FAIL  scan enable tree" $(REPORTS_DIR)/check_spoiled.rpt
 
 # constraints and taps of the placed design
 early: $(RESULTS_DIR)/2_place.odb

@@ -38,7 +38,10 @@ lassign [outline] die core keepout
 lassign $keepout kx0 ky0 kx1 ky1
 
 # outline and utilization
-# Utilization is held at the floorplan, before placement adds buffers.
+# Utilization is held at the floorplan, before placement adds buffers. The
+# outline is given, so a netlist smaller than the one that sized it (register
+# banks behind clock gates lose their enable multiplexers) fills less of it;
+# only a fill above the target fails.
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set cut_x [expr {max(0, min($kx1, [$core xMax]) - max($kx0, [$core xMin]))}]
 set cut_y [expr {max(0, min($ky1, [$core yMax]) - max($ky0, [$core yMin]))}]
@@ -52,7 +55,7 @@ set utilization [expr {100 * $used / $usable}]
 set detail [format "%.2f%% of the core less the keep-out at the %s, target %s%%" \
   $utilization $::env(CHECK_STAGE) $::env(CORE_UTILIZATION)]
 if {$::env(CHECK_STAGE) eq "floorplan"} {
-  verdict [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= 0.5}] utilization $detail
+  verdict [expr {$utilization <= $::env(CORE_UTILIZATION) + 0.5}] utilization $detail
 } else {
   puts "note  utilization: $detail"
 }
@@ -334,14 +337,19 @@ foreach inst [$block getInsts] {
 verdict [expr {![llength $unchained] && ![llength $plain]}] "scan coverage" \
   "[dict size $chained] flops in chains, [llength $unchained] scan flops outside them, [llength $plain] registers without scan"
 set unreached 0
+set gates 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [clock_port [$inst findITerm SE]] ne "scan_en"} {
+  set cell [[$inst getMaster] getName]
+  if {[string match ICG* $cell]} {
+    incr gates
+  }
+  if {[regexp {^(SDFH|ICG)} $cell] && [clock_port [$inst findITerm SE]] ne "scan_en"} {
     incr unreached
   }
 }
 set fanout [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 verdict [expr {$unreached == 0 && $fanout <= 64}] "scan enable tree" \
-  "scan_en drives $fanout pins, $unreached scan enables not reached through buffers"
+  "scan_en drives $fanout pins, and $unreached test enables of scan flops and of the $gates clock gates lie off its buffer tree"
 
 # routing layers
 verdict [expr {$::env(MIN_ROUTING_LAYER) eq "M2" && $::env(MAX_ROUTING_LAYER) eq "M7"}] "signal layers" \

@@ -1,5 +1,6 @@
-# copy of a placed design with three faults: a cell in the keep-out, a south
-# bank turned away from its channel, and a broken scan chain
+# copy of a placed design with four faults: a cell in the keep-out, a south
+# bank turned away from its channel, a broken scan chain and a clock gate
+# whose test enable is off scan_en
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
@@ -28,6 +29,13 @@ foreach inst [$block getInsts] {
 set net [[$block findBTerm "scan_in\[3\]"] getNet]
 foreach iterm [$net getITerms] {
   $iterm disconnect
+}
+
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_gate_* [$inst getName]]} {
+    [$inst findITerm SE] disconnect
+    break
+  }
 }
 
 write_def $::env(SPOILED_DEF)
