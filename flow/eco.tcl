@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] setup.tcl]
 # the extracted wires, then only what it touched is placed and routed again.
 set ::clock_tree_built 1
 read_db $::env(RESULTS_DIR)/$::env(ECO_FROM).odb
+# wires ahead of the constraints, as in the stage report
+foreach corner $::flow_corners {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_FROM).spef
+}
 read_sdc $::env(ECO_SDC)
 if {$::env(ECO_MODE) eq "shift"} {
   hold_scan_inputs
@@ -11,9 +15,6 @@ if {$::env(ECO_MODE) eq "shift"} {
 wire_settings
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-foreach corner $::flow_corners {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_FROM).spef
-}
 
 # cells as they stand before the edits
 set block [ord::get_db_block]

@@ -6,13 +6,15 @@ set ::clock_tree_built 1
 set stage $::env(REPORT_STAGE)
 set mode $::env(REPORT_MODE)
 read_db $::env(RESULTS_DIR)/$stage.odb
+# The wires are read ahead of the constraints, whose port delays count from
+# the registers' mean clock arrival as extracted, as sign-off reads them.
+read_spef -corner $::flow_corners $::env(RESULTS_DIR)/$stage.spef
 read_sdc $::env(REPORT_SDC)
 if {$mode eq "shift"} {
   hold_scan_inputs
 }
 wire_settings
 set_propagated_clock [all_clocks]
-read_spef -corner $::flow_corners $::env(RESULTS_DIR)/$stage.spef
 
 if {$mode eq "func" && $::flow_corners eq "slow"} {
   source [file join [file dirname [info script]] report.tcl]
