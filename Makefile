@@ -350,6 +350,11 @@ release-1.0:
 release-1.1:
 	scripts/release/build.sh $(RELEASE_COMMIT) $(RELEASE_DIR) eco build/usbd-1.1/6_eco.def 8fc94d9e
 
+# the table of release 1.1's pin shapes, which the floorplan of 1.2 keeps
+.PHONY: pin-table
+pin-table: release-1.1
+	python3 scripts/release/pin_table.py $(RELEASE_DIR)/src/build/usbd-1.1/6_eco.def flow/frozen_pins.tcl
+
 # the function checks of both, as the CI of that commit ran them
 release-function:
 	scripts/release/function.sh $(RELEASE_COMMIT) $(RELEASE_DIR)
