@@ -84,9 +84,12 @@ if {"utilization" in $checks} {
   }
   set utilization [expr {100 * $used / $usable}]
   set text [format "utilization %.2f%% of %.1f um2 (the core less the keep-out)" $utilization [expr {$usable / $dbu / $dbu}]]
+  # The outline was sized at RTL freeze and is given since, so a netlist
+  # smaller than the one that sized it fills less of it: only a fill above
+  # the target fails.
   if {$stage eq "floorplan"} {
-    verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-      "$text, target $utilization_target% at the floorplan"
+    verdict [expr {$utilization <= $utilization_target + $utilization_tolerance}] \
+      "$text, at most $utilization_target% at the floorplan"
   } else {
     note $text
   }
