@@ -27,3 +27,17 @@ usbd-1.1,setup_slack_ns,0.008362
 usbd-1.1,synth_cells,79121
 usbd-1.1,timed_endpoints,84214
 usbd-1.1,wire_length_um,695119
+usbd-1.2,bench_packet_cycles,128
+usbd-1.2,cell_area_um2,12221.3
+usbd-1.2,core_area_um2,40777.3
+usbd-1.2,die_area_um2,42578.3
+usbd-1.2,excepted_endpoints,1534
+usbd-1.2,exceptions,20
+usbd-1.2,hold_slack_ns,0.003975
+usbd-1.2,max_delays_ns,15.338
+usbd-1.2,period_ns,0.888
+usbd-1.2,power_mw,26.1028
+usbd-1.2,setup_slack_ns,0.028678
+usbd-1.2,synth_cells,55019
+usbd-1.2,timed_endpoints,86568
+usbd-1.2,wire_length_um,557323

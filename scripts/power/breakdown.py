@@ -722,8 +722,10 @@ def analyse(arguments):
                     if pin not in cell.clock_pins:
                         clock_odd.append((net, f"{name} pin {pin}"))
                         continue
-                    unit = unit_of(name)
-                    region = GATE_REGIONS.get(unit, net_region[net])
+                    region = GATE_REGIONS.get(unit_of(name), net_region[net])
+                    # gates that synthesis adds have no unit in their name,
+                    # so they go with the tree that feeds them
+                    unit = unit_of(name) or net_owner[net]
                     gates[name] = (region, net)
                     clock_cells[name] = "clock gate"
                 else:
