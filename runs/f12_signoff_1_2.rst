@@ -170,8 +170,9 @@ Cost
      - 4 regional
      - 4 regional, 9 macro, 1,221 register
 
-Clock figures of 1.2 are from the flow helper run's clock report on R4's
-layout (the same DEF), and F12's clock report agreed. The gates cost no area:
+Clock figures of 1.2 are from F12's clock report, with sign-off's
+parasitics and the 5% derate, and are estimates where SRAM clock pins set
+them. The gates cost no area:
 a gate takes the place of a multiplexer in front of each of its 8 or more
 register bits, so the block is 25,000 cells smaller.
 
