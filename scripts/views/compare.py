@@ -64,7 +64,7 @@ def netlist(text):
     header = re.split(r"^\s*wire\b", text, maxsplit=1, flags=re.M)[0]
     ports = re.findall(r"^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+);", header, re.M)
     cells = {}
-    for master in re.findall(r"^\s*([A-Za-z]\w*)\s+(?:\\\S+|\w+)\s*\(", text, re.M):
+    for master in re.findall(r"^\s*([A-Za-z]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M):
         if master not in ("module", "input", "output", "inout", "wire", "assign"):
             cells[master] = cells.get(master, 0) + 1
     return [(direction, width.strip(), name) for direction, width, name in ports], cells
@@ -103,6 +103,7 @@ def liberty(text):
     templates = dict(re.findall(r"lu_table_template\((\w+)\) \{(.*?)\}", text, re.S))
     tables = {}
     capacitance = {}
+    directions = {}
     pin = None
     group = None
     table = None
@@ -118,6 +119,11 @@ def liberty(text):
             match = re.match(r"\s*capacitance : (\S+);", row)
             if match:
                 capacitance[pin] = float(match.group(1))
+            match = re.match(r"\s*direction : (\w+);", row)
+            if match:
+                directions[pin] = match.group(1)
+            if re.match(r"\s*clock : true;", row):
+                directions[pin] = "clock"
         if re.match(r"\s*timing\(\) \{", row):
             count += 1
             group = {"index": count, "related": "", "type": "", "early": False}
@@ -131,50 +137,130 @@ def liberty(text):
             table, template = re.match(r"\s*(\w+)\((\w+)\) \{", row).groups()
             values = []
         elif table is not None and re.match(r"\s*\}", row):
-            indices = re.findall(r"index_\d\(\"([^\"]*)\"\)", templates.get(template, ""))
-            tables[(pin, group["related"], group["type"], group["early"], group["index"], table)] = (indices, values)
+            body = templates.get(template, "")
+            indices = [[float(value) for value in index.split(",")] for index in re.findall(r"index_\d\(\"([^\"]*)\"\)", body)]
+            variables = re.findall(r"variable_\d : (\w+);", body)
+            tables[(pin, group["related"], group["type"], group["early"], group["index"], table)] = (indices, values, variables)
             table = None
         elif table is not None:
             values += [float(value) for value in re.findall(r"-?[0-9.]+(?:e-?\d+)?", re.sub(r"values|template_\d+", "", row))]
         elif group is not None and re.match(r"\s*\}", row):
             group = None
-    return tables, capacitance
+    return tables, capacitance, directions
 
 
+# A table is read between its breakpoints and linearly beyond them, as a
+# timer reads it. Two layouts' views have other breakpoints, so each new
+# table is read at the old table's points before the values are compared.
+def segment(axis, value):
+    if len(axis) < 2:
+        return 0, 0.0
+    low = max(0, min(len(axis) - 2, sum(1 for point in axis if point <= value) - 1))
+    return low, (value - axis[low]) / (axis[low + 1] - axis[low])
+
+
+def look_up(indices, values, point):
+    if not indices:
+        return values[0]
+    if len(indices) == 1:
+        low, fraction = segment(indices[0], point[0])
+        if len(values) == 1:
+            return values[0]
+        return values[low] + fraction * (values[low + 1] - values[low])
+    columns = len(indices[1])
+    row, row_fraction = segment(indices[0], point[0])
+    column, column_fraction = segment(indices[1], point[1])
+    def at(i, j):
+        return values[i * columns + j]
+    near = at(row, column) + column_fraction * (at(row, column + 1) - at(row, column))
+    far = at(row + 1, column) + column_fraction * (at(row + 1, column + 1) - at(row + 1, column))
+    return near + row_fraction * (far - near)
+
+
+def points(indices):
+    if not indices:
+        return [()]
+    if len(indices) == 1:
+        return [(value,) for value in indices[0]]
+    return [(first, second) for first in indices[0] for second in indices[1]]
+
+
+def table_change(old, new):
+    old_indices, old_values = old[:2]
+    new_indices, new_values = new[:2]
+    if len(old_indices) != len(new_indices):
+        return float("nan")
+    differences = [look_up(new_indices, new_values, point) - look_up(old_indices, old_values, point)
+                   for point in points(old_indices)]
+    return max(differences, key=abs) if differences else 0.0
+
+
+def port_group(port):
+    group = re.sub(r"\[\d+\]$", "", port)
+    if group.endswith("_rst_n"):
+        return group
+    return "link" if group.startswith("link_") else "scan" if group.startswith("scan_") else \
+        "axi and cmd" if re.match(r"(axi_|cmd_|irq)", group) else group
+
+
+# Port arcs are also read at one point: 20 ps at the clock and data pins,
+# near what the ports' driving buffer gives, and the 10 fF load of an output.
+operating_point = {"related_pin_transition": 20.0, "constrained_pin_transition": 20.0,
+                   "input_net_transition": 20.0, "total_output_net_capacitance": 10.0}
+
+
+def port_arcs(tables):
+    arcs = {}
+    for (pin, related, kind, early, index, table), (indices, values, variables) in tables.items():
+        if re.match(r"^(rising|falling)_edge$", kind) and table.startswith("cell_"):
+            label = "clock to output, %s" % ("early" if early else "late")
+        elif re.match(r"^(setup|hold)_", kind):
+            label = kind.split("_")[0]
+        elif re.match(r"^(min|max)_clock_tree_path$", kind):
+            label = "clock tree, %s" % ("early" if kind.startswith("min") else "late")
+        else:
+            continue
+        value = look_up(indices, values, [operating_point[variable] for variable in variables])
+        arcs.setdefault((pin if label.startswith("clock tree") else port_group(pin), label), []).append(value)
+    return arcs
+
+
+arc_kinds = (("setup and hold", r"^(setup|hold)_"), ("clock to output", r"^(rising|falling)_edge$"),
+             ("clock tree", r"^(min|max)_clock_tree_path$"), ("clock pin", r"^(min_pulse_width|minimum_period)$"))
 for corner in corners:
     name = "%s_func_%s.lib" % (design, corner)
-    old_tables, old_capacitance = liberty(read(old_dir, name))
-    new_tables, new_capacitance = liberty(read(new_dir, name))
+    old_tables, old_capacitance, old_directions = liberty(read(old_dir, name))
+    new_tables, new_capacitance, new_directions = liberty(read(new_dir, name))
     only = len(set(old_tables) ^ set(new_tables))
     line("liberty", "%s: %d tables against %d, %d in one only" % (name, len(new_tables), len(old_tables), only))
-    for kind, pattern in (("setup and hold", r"^(setup|hold)_"), ("clock to output", r"^(rising|falling)_edge$")):
-        changes = []
-        reindexed = 0
-        for key in set(old_tables) & set(new_tables):
-            if not re.match(pattern, key[2]):
-                continue
-            old_indices, old_values = old_tables[key]
-            new_indices, new_values = new_tables[key]
-            other = old_indices != new_indices
-            reindexed += other
-            if len(old_values) != len(new_values):
-                changes.append((float("nan"), key, other))
-                continue
-            difference = [new - old for new, old in zip(new_values, old_values)]
-            largest = max(difference, key=abs) if difference else 0.0
-            if largest:
-                changes.append((largest, key, other))
-        changes.sort(key=lambda item: -abs(item[0]) if item[0] == item[0] else -float("inf"))
-        text = "%s: %d %s tables differ, %d of them on other indices" % (name, len(changes), kind, reindexed)
-        if changes:
-            text += ", most %s" % listed(["%s %s %s %s" % (key[0], key[2], key[5], "%+.2f ps" % change if change == change else "other size")
-                                          + (" (other indices)" if other else "") for change, key, other in changes], 3)
+    for kind, pattern in arc_kinds:
+        keys = [key for key in set(old_tables) & set(new_tables) if re.match(pattern, key[2])]
+        changes = sorted(((table_change(old_tables[key], new_tables[key]), key) for key in keys),
+                         key=lambda item: item[0] if item[0] == item[0] else float("inf"))
+        moved = [item for item in changes if not abs(item[0]) <= 0.05]
+        text = "%s: %d of %d %s tables differ by more than 0.05 ps at the old points" % (name, len(moved), len(keys), kind)
+        if moved:
+            text += ", from %+.2f ps (%s %s %s) to %+.2f ps (%s %s %s)" % (
+                changes[0][0], changes[0][1][0], changes[0][1][2], changes[0][1][5],
+                changes[-1][0], changes[-1][1][0], changes[-1][1][2], changes[-1][1][5])
         line("liberty", text)
     capacitance = sorted(((new_capacitance[pin] - old_capacitance[pin], pin)
                           for pin in set(old_capacitance) & set(new_capacitance)
                           if abs(new_capacitance[pin] - old_capacitance[pin]) > 1e-6), key=lambda item: -abs(item[0]))
     line("liberty", "%s: pin capacitance differs on %d pins%s" % (
         name, len(capacitance), "" if not capacitance else ", most " + listed(["%s %+.4f fF" % (pin, change) for change, pin in capacitance], 3)))
+    old_arcs = port_arcs(old_tables)
+    new_arcs = port_arcs(new_tables)
+    for key in sorted(set(old_arcs) & set(new_arcs)):
+        line("liberty", "%s: %s %s at the operating point, %.1f to %.1f ps against %.1f to %.1f ps" % (
+            name, key[0], key[1], min(new_arcs[key]), max(new_arcs[key]), min(old_arcs[key]), max(old_arcs[key])))
+    for pin in sorted(pin for pin, direction in new_directions.items() if direction == "clock" and pin in old_capacitance):
+        line("liberty", "%s: %s pin capacitance %.2f fF against %.2f fF" % (name, pin, new_capacitance[pin], old_capacitance[pin]))
+    for direction in ("input", "output"):
+        old_pins = [value for pin, value in old_capacitance.items() if old_directions.get(pin) == direction]
+        new_pins = [value for pin, value in new_capacitance.items() if new_directions.get(pin) == direction]
+        line("liberty", "%s: %s pin capacitance %.2f to %.2f fF against %.2f to %.2f fF" % (
+            name, direction, min(new_pins), max(new_pins), min(old_pins), max(old_pins)))
 
 
 # Port slacks of the final netlist, which the read-back holds each view to.
@@ -183,9 +269,7 @@ def port_slacks(folder, corner):
     with open("%s/views_work/ports_func_%s.txt" % (folder, corner)) as handle:
         for row in handle:
             port, direction, setup, hold = row.split()
-            group = re.sub(r"\[\d+\]$", "", port)
-            group = "link" if group.startswith("link_") else "scan" if group.startswith("scan_") else \
-                "axi and cmd" if re.match(r"(axi_|cmd_|irq)", group) else group
+            group = port_group(port)
             for check, value in (("setup", setup), ("hold", hold)):
                 if value != "none":
                     slacks[(port, direction, group, check)] = float(value)
@@ -262,21 +346,28 @@ for mode in ("func", "shift"):
 def clocks(text):
     trees = {}
     gates = {}
-    for row in text.split("\n\n", 2)[0].splitlines()[2:]:
+    lower = {}
+    blocks = text.split("\n\n", 3)
+    for row in blocks[0].splitlines()[2:]:
         fields = re.split(r"\s{2,}", row.strip())
         if len(fields) >= 8:
             trees[tuple(fields[:4])] = fields[4:9]
-    for row in text.split("\n\n", 2)[1].splitlines()[2:]:
+    for row in blocks[1].splitlines()[2:]:
         fields = re.split(r"\s{2,}", row.strip())
         if len(fields) >= 9:
             gates[tuple(fields[:3])] = fields[3:9]
         elif row.strip():
             gates[row.split(":")[0]] = [row.split(":", 1)[1].strip()]
-    return trees, gates
+    if len(blocks) > 2 and blocks[2].startswith("gates below"):
+        for row in blocks[2].splitlines()[2:]:
+            fields = re.split(r"\s{2,}", row.strip())
+            if len(fields) >= 10:
+                lower[tuple(fields[:4])] = fields[4:10]
+    return trees, gates, lower
 
 
-old_trees, old_gates = clocks(read(old_dir, design + "_clocks.rpt"))
-new_trees, new_gates = clocks(read(new_dir, design + "_clocks.rpt"))
+old_trees, old_gates, old_lower = clocks(read(old_dir, design + "_clocks.rpt"))
+new_trees, new_gates, new_lower = clocks(read(new_dir, design + "_clocks.rpt"))
 def pair(new, old):
     return "%s, as before" % new if new == old else "%s against %s" % (new, old)
 
@@ -288,6 +379,9 @@ line("gates", "mode, gate, region: flops, share, SS slack, SS clock, FF slack, F
 for key in sorted(set(old_gates) | set(new_gates), key=str):
     label = " ".join(key) if isinstance(key, tuple) else key
     line("gates", "%s: %s" % (label, pair(" ".join(new_gates.get(key, ["none"])), " ".join(old_gates.get(key, ["none"])))))
+line("gates", "mode, level, root, region: gates, flops, SRAMs, SS slack, FF slack, worst gate, new against old")
+for key in sorted(set(old_lower) | set(new_lower)):
+    line("gates", "%s: %s" % (" ".join(key), pair(" ".join(new_lower.get(key, ["none"])), " ".join(old_lower.get(key, ["none"])))))
 
 
 # read-back figures
