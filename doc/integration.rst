@@ -10,13 +10,18 @@ the south. The SoC PLL and its supply filter sit inside the block's outline,
 in a corner that the block leaves free below M5. Ports, formats and behaviour
 are in the usbd interface, and the design is in the usbd specification.
 
-These notes are for release 1.1, the functional ECO of release 1.0 that
-completes an IN TRB on the host's ACK. Its outline, pins, pin order, macros,
-keep-out, supply grid and clock trunks are those of release 1.0, so a SoC
-floorplan made for 1.0 takes 1.1 unchanged; the timing views, netlists,
-SPEF and GDS change. Figures in these notes come from run V3, make views-1.1
-on the 1.1 layout of commit 474af47 (the routed DEF that run F10 signed
-off), unless they name another run. Run V2 was make views on the 1.0 layout.
+These notes are for release 1.2, a new layout of release 1.1's function with
+clock gates for power: a gate in each SRAM wrapper, open only in a cycle of
+an access, and 1,221 gates that synthesis puts in front of register banks.
+It takes the place of 1.1 with the same outline, pins, pin order, keep-out,
+supply pins and mesh and the same nine macros, so a SoC floorplan made for
+1.1 takes 1.2 unchanged. Inside the block five of the macros stand up to
+3.7 um further west (section Estimates). The timing views, netlists, SPEF
+and GDS change.
+Figures in these notes come from run V4, make views on the 1.2 layout that
+run F12 signed off (commit f0d8009, routed DEF md5 739f516d), unless they
+name another run. The figures of release 1.1 come from run V3, make
+views-1.1 on the 1.1 layout (routed DEF md5 8fc94d9e).
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +38,8 @@ off), unless they name another run. Run V2 was make views on the 1.0 layout.
        width and third of the height
    * - contents
      - NUM_EP = 12 endpoint contexts, 8 fakeram_256x64 and 1 fakeram_256x128,
-       245,826 instances in the routed netlist including fill and taps
+       1,234 clock gates, 200,117 instances in the routed netlist including
+       fill and taps
    * - signal routing
      - M1 to M7
    * - supply
@@ -125,7 +131,60 @@ the stripes from above, through V9 from its Pad-layer straps or bumps.
 The block's IR drop limit and its budget are in section Power grid and IR
 drop of the usbd specification, counted from these pins. The drop in the
 SoC's grid up to the pins is outside that budget, and the SoC's own limit
-must allow for both, because the drops add.
+must allow for both, because the drops add. In sign-off run F12 the block's
+static drop was 0.61% on either rail (4.3 mV at worst), against 1.32% on
+VDD in release 1.1.
+
+Power
+=====
+
+On the workload run of the testbench at TT, release 1.2 draws 26.10 mW in
+run F12, against 66.48 mW for release 1.1. Each SRAM clock now runs only in
+the cycles of an access, 0.9% (TRB cache) to 7.5% (banks) of them, and the
+register-bank gates are open in 3.3% of the cycles on average. The split
+comes from ``make power-report`` on F12, and on run F10 for release 1.1
+(run PW1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - kind
+     - 1.2 (mW)
+     - 1.1 (mW)
+   * - macro clock pins (estimate)
+     - 1.79
+     - 22.34
+   * - macros, the rest: fixed power, leakage and other pins (estimate)
+     - 12.79
+     - 12.80
+   * - sequential
+     - 4.67
+     - 20.25
+   * - clock tree, with the clock gates
+     - 5.74
+     - 9.67
+   * - combinational
+     - 0.93
+     - 1.31
+   * - standard-cell leakage
+     - 0.18
+     - 0.10
+   * - total (estimate)
+     - 26.10
+     - 66.48
+   * - standard cells, all but the macros
+     - 11.53
+     - 31.34
+
+The macro figures rest on the kit's abstract views of the macros and are
+estimates. The views charge the same energy on every clock edge whatever
+the chip enable says, and the fixed macro powers come from section Power
+grid and IR drop of the usbd specification. The saving at the macro clock
+pins (20.55 mW) is an upper bound, because a compiled SRAM may already gate
+its own clock on its chip enable, and then that part of the saving would
+not appear on silicon. The standard cells' figure does not rest on the macro
+views.
 
 Clocks
 ======
@@ -156,8 +215,8 @@ Clocks
      - used in shift mode only, where it drives every register
 
 The block selects scan_clk at each root itself while test_mode is high, and
-gates its regions itself, so the SoC supplies each clock at its pin and
-nothing more. No clock is divided or forwarded at the boundary. Signals cross
+gates its regions, its SRAM clocks and its register banks itself, so the SoC
+supplies each clock at its pin and nothing more. No clock is divided or forwarded at the boundary. Signals cross
 between the functional clocks only through the block's own synchronizers and
 asynchronous FIFOs, so the SoC needs no phase relation between them.
 
@@ -176,38 +235,199 @@ arrivals with the 5% derate, over every register and SRAM clock pin):
      - skew FF (ps)
    * - core_clk
      - func
-     - 318.2 (1.0: 297.3)
-     - 35.8 (15.2)
-     - 203.1 (193.7)
-     - 26.1 (16.8)
+     - 327.2 (1.1: 318.2)
+     - 32.4 (35.8)
+     - 209.6 (203.1)
+     - 25.8 (26.1)
    * - link_clk
      - func
-     - 204.9 (199.7)
-     - 11.5 (11.4)
-     - 138.4 (134.3)
-     - 11.1 (11.0)
+     - 193.7 (204.9)
+     - 12.5 (11.5)
+     - 124.4 (138.4)
+     - 9.5 (11.1)
    * - fabric_clk
      - func
-     - 176.3 (176.3)
-     - 8.1 (8.1)
-     - 109.9 (109.9)
-     - 6.9 (6.9)
+     - 198.5 (176.3)
+     - 17.8 (8.1)
+     - 126.5 (109.9)
+     - 16.1 (6.9)
    * - scan_clk
      - shift
-     - 345.4 (325.1)
-     - 37.1 (17.3)
-     - 225.4 (220.1)
-     - 34.0 (28.9)
+     - 327.4 (345.4)
+     - 38.6 (37.1)
+     - 212.9 (225.4)
+     - 29.7 (34.0)
 
-The figures in brackets are release 1.0's (run F6). The core_clk and
-scan_clk figures include the SRAM clock pins and are estimates. The latest
-core_clk arrival is at a flop that the ECO added to a leaf of the
-transaction and TRB region's gate, and that region's spread (29.3 ps) is
-most of the skew; scan_clk reaches the same flop through its root mux, so
-its insertion delay at SS is 4.6 ps inside the 350 ps limit. The report also
-gives each region, each regional gate's enable slack (worst 393.7 ps, the
-DMA gate at SS) and the share of core_clk registers behind the gates (95.6%,
-15,631 of 16,358).
+The figures in brackets are release 1.1's (run V3). The report of V4 reads
+the parasitics that sign-off extracted in run F12, so its figures are F12's.
+The core_clk and scan_clk figures include the SRAM clock pins and are
+estimates. The latest core_clk arrival is in the buffer banks region.
+scan_clk reaches the core_clk root mux straight from its root buffer, so its
+insertion delay at SS is 0.2 ps above core_clk's and 22.6 ps inside the
+350 ps limit. By region, in the func mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 10 15 12 15 12
+
+   * - clock
+     - region
+     - sinks
+     - insertion SS (ps)
+     - skew SS (ps)
+     - insertion FF (ps)
+     - skew FF (ps)
+   * - core_clk
+     - link
+     - 3,276
+     - 321.6 (296.7)
+     - 19.3 (8.8)
+     - 206.2 (190.8)
+     - 17.3 (7.1)
+   * - core_clk
+     - buffer banks (estimate)
+     - 1,550
+     - 327.2 (297.7)
+     - 27.6 (8.5)
+     - 209.6 (194.1)
+     - 21.5 (10.4)
+   * - core_clk
+     - transaction and TRB (estimate)
+     - 7,196
+     - 325.9 (318.2)
+     - 24.1 (29.3)
+     - 208.8 (203.1)
+     - 22.9 (19.6)
+   * - core_clk
+     - DMA
+     - 3,618
+     - 323.7 (293.8)
+     - 20.8 (11.3)
+     - 207.3 (188.5)
+     - 17.1 (11.5)
+   * - core_clk
+     - ungated
+     - 727
+     - 319.0 (304.4)
+     - 24.2 (11.9)
+     - 199.5 (192.2)
+     - 15.8 (8.6)
+   * - link_clk
+     - link
+     - 1,577
+     - 193.7 (204.9)
+     - 12.5 (11.5)
+     - 124.4 (138.4)
+     - 9.5 (11.1)
+   * - link_clk
+     - ungated
+     - 16
+     - 189.3 (198.7)
+     - 1.1 (1.1)
+     - 122.0 (130.8)
+     - 1.1 (1.1)
+   * - fabric_clk
+     - DMA
+     - 1,887
+     - 196.8 (176.2)
+     - 12.6 (7.7)
+     - 125.7 (109.9)
+     - 12.4 (6.1)
+   * - fabric_clk
+     - ungated
+     - 673
+     - 198.5 (176.3)
+     - 17.8 (8.1)
+     - 126.5 (108.8)
+     - 16.1 (5.8)
+
+The regional gates' enables meet setup at their own gates by 381.8 ps at
+worst (u_gate_link at SS, 1.1: 393.7 ps at the DMA gate), and 95.6% of the
+core_clk registers sit behind a regional gate (15,631 of 16,358), as in 1.1.
+Below the regional gates the report lists the new gates by level, clock and
+region, with what each group clocks and its worst enable slack against the
+gate's own clock arrival:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 10 18 10 10
+
+   * - level
+     - clock
+     - region
+     - gates
+     - behind them
+     - worst slack SS (ps)
+     - worst slack FF (ps)
+   * - macro
+     - core_clk
+     - buffer banks
+     - 8
+     - 8 SRAM clock pins
+     - 502.1
+     - 678.8
+   * - macro
+     - core_clk
+     - transaction and TRB
+     - 1
+     - 1 SRAM clock pin
+     - 584.5
+     - 716.9
+   * - register bank
+     - core_clk
+     - link
+     - 231
+     - 3,093 flops
+     - 88.4
+     - 437.7
+   * - register bank
+     - core_clk
+     - buffer banks
+     - 90
+     - 1,368 flops
+     - 101.8
+     - 437.0
+   * - register bank
+     - core_clk
+     - transaction and TRB
+     - 420
+     - 5,643 flops
+     - 88.9
+     - 423.7
+   * - register bank
+     - core_clk
+     - DMA
+     - 230
+     - 3,404 flops
+     - 142.7
+     - 455.0
+   * - register bank
+     - core_clk
+     - ungated
+     - 41
+     - 556 flops
+     - 297.8
+     - 570.2
+   * - register bank
+     - link_clk
+     - ungated
+     - 81
+     - 1,114 flops
+     - 2,458.3
+     - 2,836.2
+   * - register bank
+     - fabric_clk
+     - ungated
+     - 128
+     - 1,662 flops
+     - 568.1
+     - 896.3
+
+The macro gates are ICGx5 cells and the register-bank gates ICGx2, both
+SLVT. 16,840 flops sit behind a register-bank gate. The 980 gates in gated
+regions each sit under their region's gate, the 250 on link_clk, fabric_clk
+and the ungated branch stand alone, and every one of the 1,234 gates,
+regional gates included, takes its test enable from scan_en.
 
 Port timing
 ===========
@@ -251,8 +471,8 @@ late arrival at its reference register for setup and by the early arrival
 for hold. An output delay shrinks by the mean arrival over the clock's
 registers, because the credit for the clock path that an output's register
 shares with the reference register about cancels the derate there. The
-arrivals in run V3 were (fabric_clk's equal run V2's on 1.0; link_clk's are
-3.6 to 5.7 ps later than there):
+arrivals in run V4 were (link_clk's are 7.4 to 11.7 ps earlier than in
+release 1.1, fabric_clk's 7.9 to 20.1 ps later):
 
 .. list-table::
    :header-rows: 1
@@ -265,37 +485,86 @@ arrivals in run V3 were (fabric_clk's equal run V2's on 1.0; link_clk's are
      - outputs (ps)
    * - SS
      - link_clk
-     - 181.8
-     - 156.5
-     - 170.7
+     - 174.4
+     - 144.8
+     - 159.3
    * - SS
      - fabric_clk
-     - 156.5
-     - 133.3
-     - 144.4
+     - 176.6
+     - 145.3
+     - 160.9
    * - TT
      - link_clk
-     - 142.8
-     - 123.6
+     - 134.9
+     - 113.1
+     - 123.7
+   * - TT
+     - fabric_clk
      - 135.0
-   * - TT
-     - fabric_clk
-     - 119.3
-     - 101.9
-     - 109.9
+     - 112.0
+     - 123.3
    * - FF
      - link_clk
-     - 122.1
-     - 106.2
-     - 116.2
+     - 114.0
+     - 96.1
+     - 105.1
    * - FF
      - fabric_clk
-     - 99.7
-     - 85.6
-     - 91.9
+     - 112.0
+     - 93.5
+     - 103.9
 
 The scan ports' budgets count from scan_clk's pin, which reaches no register
 in the func mode, so they do not move.
+
+The timing views of 1.2 have the arcs and checks of 1.1, port for port, but
+their values move with the new layout (``python3 scripts/views/compare.py``
+on the results folders of both releases). Read at 20 ps of transition on
+the clock and data pins and 10 fF on the outputs, the port arcs of V4 span
+the following (1.1's in brackets):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 28 28
+
+   * - ports
+     - arc
+     - SS (ps)
+     - FF (ps)
+   * - link inputs
+     - setup
+     - 14.8 to 532.0 (30.2 to 606.5)
+     - -17.6 to 241.3 (-15.6 to 278.8)
+   * - link inputs
+     - hold
+     - 29.7 to 78.7 (16.9 to 54.7)
+     - 43.2 to 67.4 (45.6 to 65.7)
+   * - link outputs
+     - clock to output
+     - 311.9 to 545.7 (325.4 to 693.8)
+     - 179.9 to 285.5 (192.1 to 359.8)
+   * - AXI and command inputs
+     - setup
+     - -25.4 to 221.1 (-31.2 to 289.7)
+     - -35.6 to 101.7 (-32.5 to 125.6)
+   * - AXI and command inputs
+     - hold
+     - 46.2 to 108.4 (-0.1 to 89.4)
+     - 40.5 to 82.1 (23.0 to 66.8)
+   * - AXI, command and irq outputs
+     - clock to output
+     - 307.5 to 421.3 (297.1 to 418.4)
+     - 175.2 to 224.8 (165.4 to 213.2)
+
+The earliest link output thus comes 13.5 ps sooner at SS and 12.2 ps sooner
+at FF than in 1.1, and the earliest AXI output about 10 ps later. The clock
+tree arcs put link_clk 10 to 19 ps earlier, fabric_clk 5 to 22 ps later and
+core_clk 9 to 13 ps later than in 1.1 at SS. The minimum period at SS is
+859.8 ps for core_clk (1.1: 880.3), 963.8 ps for link_clk (1,009.2) and
+847.8 ps for fabric_clk (884.1). Input pins present at most 5.02 fF at SS
+(1.1: 7.80), apart from scan_en with 8.50 fF (4.12), and output pins at most
+7.07 fF (9.24). The clock pins present 2.50 to 2.60 fF, and scan_clk
+2.90 fF (4.98).
 
 Resets
 ======
@@ -383,32 +652,37 @@ Test
    * - func
      - 0
      - 0
-     - Each root takes its own clock from its pin. The regional gates follow
-       their enables, and every flop takes its functional input.
+     - Each root takes its own clock from its pin. The regional, macro and
+       register-bank gates follow their enables, and every flop takes its
+       functional input.
    * - shift
      - 1
      - 1
-     - scan_clk drives every register through the three root muxes. Every
-       regional gate is open, every flop takes its scan input, and the reset
+     - scan_clk drives every register and SRAM clock pin through the three
+       root muxes. Every clock gate is open, as each takes its test enable
+       from scan_en, every flop takes its scan input, and the reset
        synchronizers are held released, so the logic behind them stays out of
        reset.
 
 test_mode is a static input. The block has full scan with eight chains: six
 on core_clk, one on link_clk and one on fabric_clk, and no chain crosses a
-clock domain. The six core_clk chains hold 2,726 registers each (2,559 at
-most in release 1.0), the link_clk chain 1,591 and the fabric_clk chain
-2,558, so one load takes 2,726 scan_clk cycles.
+clock domain. In the final netlist of 1.2 the six core_clk chains (0 to 5)
+hold 2,747, 2,719, 2,721, 2,717, 2,720 and 2,732 registers (2,726 each in
+release 1.1), the link_clk chain 1,591 and the fabric_clk chain 2,558,
+20,505 in all, so one load takes 2,747 scan_clk cycles. ``make scan-shift``
+shifted through all eight in run F12.
 The SRAM macros are not in the chains, and the block has no memory built-in
 self-test.
 
 Hand-off views
 ==============
 
-``make views-1.1`` builds every view of release 1.1 from its routed
-database into build/usbd-1.1/views/, then reads each one back as an
-integrator's tools would and stops on an error; ``make views`` does the same
-for release 1.0 into build/usbd/views/. The views are built, not kept in the
-repository.
+``make views`` builds every view of release 1.2 from its routed database
+into build/usbd-1.2/views/, then reads each one back as an integrator's
+tools would and stops on an error. The views are built, not kept in the
+repository. Those of release 1.1 come from ``make views-1.1`` in the tree of
+commit d41b2ac, and scripts/views/compare.py lists what differs between the
+views of two releases.
 
 .. list-table::
    :header-rows: 1
@@ -439,14 +713,16 @@ repository.
        parasitics, every value written out. Each port budget names its
        reference register.
    * - usbd_synth.v
-     - the synthesized netlist, with the scan ports but no chains
+     - the synthesized netlist, with the scan ports and the register-bank
+       clock gates but no chains
    * - usbd.v, usbd_power.v
      - the final routed netlist with the scan chains stitched, without and
        with VDD and VSS connections
    * - usbd.spef
      - parasitics of the routed block
    * - usbd_clocks.rpt
-     - the clock report, in both modes at SS and FF
+     - the clock report, in both modes at SS and FF, with the regional gates
+       and the gates below them
    * - usbd_readback.rpt
      - the verdicts of the read-back
 
@@ -455,9 +731,9 @@ alike, so one SPEF serves every corner.
 
 The Liberty views carry no exception with -through or -to, and a bound that
 ignores clock latency (the func mode's bound on scan_in) cannot be expressed
-in them, so the view shows up to 240 ps more slack on scan_in than the
-netlist does at SS (runs V2 and V3). These paths are not used in the func
-mode.
+in them, so the view shows up to 265 ps more slack on scan_in than the
+netlist does at SS (run V4, 242 ps in V3). These paths are not used in the
+func mode.
 
 The read-back checks the following:
 
@@ -495,25 +771,29 @@ The read-back checks the following:
        helper, and leaves no clock missing and, in the func mode, no endpoint
        unconstrained
 
-On the views of run V3 (release 1.1) every check passed, 48 PASS lines and
-no FAIL. The Liberty slacks came within 8.2 ps of the netlist's at SS,
-6.9 ps at TT and 6.6 ps at FF, each the hold slack of a link_tx_data output,
-where the view gives less slack than the netlist. The constraints read on
-the final netlist gave a worst setup slack of 8.4 ps and a worst hold slack
-of 24.7 ps at SS in the func mode, with the derates. make views-spoiled-1.1
-failed each of its eight read-backs on its spoiled copy: the view written
-without derates, read back in place of the derated one, missed the
-netlist's slack by up to 43.8 ps (link_tx_ready setup) and none of its
-checks lay above those written without derates; the abstract without the
-gate area of link_rx_valid failed the antenna read-back; and the shifted
-GDS shape, the renamed port, the dropped port check, the unknown port and
-the unexpanded helper each failed their own read-back.
+On the views of run V4 (release 1.2) every check passed, 48 PASS lines and
+no FAIL, and the clock report that make views writes after them added 84
+PASS lines and no FAIL. The Liberty slacks came within 5.6 ps of the
+netlist's at SS, 4.5 ps at TT and 4.5 ps at FF, where the view gives more
+slack than the netlist (the hold slack of axi_awaddr[40] at SS and of
+axi_wvalid at TT, the setup slack of axi_awaddr[27] at FF). The constraints
+read on the final netlist gave a worst setup slack of 28.7 ps and a worst
+hold slack of 29.7 ps at SS in the func mode, with the derates. make
+views-spoiled failed each of its seven read-backs on its spoiled copy: the
+view written without derates, read back in place of the derated one, missed
+the netlist's slack by up to 39.7 ps (scan_in[4] hold) and none of its
+checks lay above those written without derates; the view without the checks
+at link_rx_valid lacked both of them; the abstract without the gate area of
+link_rx_valid failed the antenna read-back; and the abstract without its M2
+obstruction, the renamed port, the unknown port and the unexpanded helper
+each failed their own read-back.
 
-On the views of run V2 (release 1.0) every check passed as well, 48 PASS
-lines, in 11 min 7 s on four threads; the Liberty slacks came within 6.7 ps
-of the netlist's at SS, 5.7 ps at TT and 5.5 ps at FF.
+On the views of run V3 (release 1.1) every check passed as well, 48 PASS
+lines. The Liberty slacks came within 8.2 ps of the netlist's at SS, 6.9 ps
+at TT and 6.6 ps at FF, each the hold slack of a link_tx_data output, where
+the view gave less slack than the netlist.
 
-In shift mode the open-source timer passes no clock edge through a regional
+In shift mode the open-source timer passes no clock edge through a clock
 gate whose test enable is held high, so the shift constraints' read-back does
 not count unconstrained endpoints. Sign-off times those registers.
 
@@ -554,12 +834,12 @@ lines below) and no check derate on it::
 A derate on the instance takes precedence over a global one in OpenSTA, so
 these two lines hold whatever derate the SoC gives its own cells.
 
-Run V3 wrote each corner's view twice in one session, with and without the
+Run V4 wrote each corner's view twice in one session, with and without the
 derates, each corner in a session of its own. In the derated views the 1,031
-setup and hold tables lie above those written without derates, by 10.2 to
-47.6 ps at SS, 7.6 to 33.7 ps at TT and 6.2 to 25.8 ps at FF, and the 2,972
-delay and slew tables are equal to them at every corner (run V2 on 1.0:
-10.1 to 47.3, 7.5 to 33.4 and 6.0 to 25.5 ps).
+setup and hold tables lie above those written without derates, by 11.5 to
+48.1 ps at SS, 8.5 to 34.0 ps at TT and 6.8 to 25.8 ps at FF, and the 2,972
+delay and slew tables are equal to them at every corner (run V3 on 1.1:
+10.2 to 47.6, 7.6 to 33.7 and 6.2 to 25.8 ps).
 
 Antenna areas
 =============
@@ -589,7 +869,7 @@ SoC's wires only. The SoC's antenna ratios come from its own rules.
    :header-rows: 1
    :widths: 46 10 22 22
 
-   * - pins (run V3, equal to run V2)
+   * - pins (run V4)
      - count
      - ANTENNAGATEAREA (um2)
      - ANTENNADIFFAREA (um2)
@@ -600,16 +880,17 @@ SoC's wires only. The SoC's antenna ratios come from its own rules.
    * - outputs
      - 398
      - 0
-     - 0.005508 to 0.009558
+     - 0.005508
    * - inputs read by nothing (axi_bid[3:1], axi_bresp[0], axi_rid[3:1],
        axi_rresp[0], link_rx_keep[0])
      - 9
      - 0
      - 0
 
-257 of the inputs have 0.00216 um2, the gate of one input buffer, and 396 of
-the outputs have 0.005508 um2, most of them the diffusion of a
-BUFx2_ASAP7_75t_R. scan_en has the largest gate area.
+255 of the inputs have 0.00216 um2, the gate of one input buffer (257 in
+release 1.1). Every output has 0.005508 um2, the diffusion of the BUFx2 that
+drives it, where two outputs of 1.1 had 0.009558 um2. scan_en has the
+largest gate area. The pins with neither area are those of 1.1.
 
 Estimates
 =========
@@ -618,7 +899,11 @@ The nine macros come from the kit as abstract views: a LEF with pins and
 obstructions on M1 to M4, and Liberty at a typical corner only. The kit has no
 layout for them, so the block's GDS holds them as named cells without drawn
 content, and the SoC needs real memories of the same outline and pins in
-their place.
+their place. Five of them stand further west than in release 1.1, because
+the floorplan widens the channel between the two banks of each facing pair
+for the registers that the gated wrappers put on the macro pins:
+u_buf.gen_bank[0].u_bank.u_ram by 3.696 um and the banks 1, 2, 4 and 6 by
+1.824 um. Banks 3, 5 and 7 and the TRB cache keep their places.
 
 Every figure that rests on these views is an estimate:
 
@@ -628,8 +913,10 @@ Every figure that rests on these views is an estimate:
 * the clock insertion delay and skew of any group that holds an SRAM clock
   pin (core_clk and scan_clk as a whole, the buffer banks and the transaction
   and TRB regions)
-* the block's power figure and its IR drop, which take the fixed macro powers
-  of section Power grid and IR drop of the usbd specification
+* the block's power figure, the macros' share of it and the saving of the
+  macro gates, and the IR drop, which take the macro views' clock energy and
+  the fixed macro powers of section Power grid and IR drop of the usbd
+  specification
 
 No arc of the Liberty views passes through a macro, because every port is
 registered in standard cells.
