@@ -236,6 +236,56 @@ freeze is the one that the sizing gave.
      - 0
      - 14,325
      - 90,126
+   * - R1
+     - 1.2, acac0b3
+     - routed (5_eco)
+     - +30.9
+     - 0
+     - +3.1
+     - not reported
+     - 0
+     - not kept
+     - not kept
+   * - R2
+     - 1.2, 0635b1a
+     - routed (5_eco)
+     - +36.3
+     - 0
+     - +4.4
+     - not reported
+     - 0
+     - 12,269
+     - 64,778
+   * - R3
+     - 1.2, f5fa78c
+     - routed (5_eco)
+     - +28.2
+     - 0
+     - -3.5 (sign-off)
+     - not reported
+     - 0
+     - 12,221
+     - 64,827
+   * - R4
+     - 1.2, ab206a2
+     - routed (5_eco)
+     - +28.7 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - not reported
+     - 0
+     - 12,221
+     - 64,835
+   * - F12
+     - 1.2, f0d8009
+     - sign-off
+     - as R4 (same DEF)
+     - 0
+     - as R4
+     - not reported
+     - 0
+     - 12,221
+     - 64,835
 
 Records
 =======
@@ -262,3 +312,13 @@ Records
 - f11_release_1_1.rst: release run F11 of version 1.1 from a clean clone.
 - bench_1_1.rst and bench_closure_1_1.rst: the bench of release 1.1 and the
   answers to release 1.0's mutant survivors.
+- pw1_power_1_1.rst: release 1.1's power by kind, region and unit, the
+  workload's macro access rates and gate open shares, and the savings that
+  the 1.2 plan expected.
+- r1_r4_gating_1_2.rst: the layout of release 1.2 with its clock gates, 1.1's
+  pins, and the port paths timed as sign-off does (runs R1 to R4). Run B1,
+  make release-1.1 in a fresh build folder, built both earlier releases to
+  their released DEFs (4f8d5316 and 8fc94d9e) in 13 minutes.
+- f12_signoff_1_2.rst: the whole sign-off run F12 of release 1.2, with power
+  before and after by kind and region, and the cost in cells and area.
+- v4_views_1_2.rst: the hand-off views of 1.2 and their read-back (run V4).
