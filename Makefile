@@ -279,7 +279,7 @@ image-routed: $(RESULTS_DIR)/5_eco.odb
 SIGNOFF_ARGS ?= --record
 SIGNOFF_OUT = build/signoff/$(SIGNOFF_NAME)
 
-signoff: $(RESULTS_DIR)/5_eco.gds release-1.1
+signoff: $(RESULTS_DIR)/5_eco.gds release-1.1 bench-src
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k signoff-checks power-share power-share-spoiled || status=1; \
