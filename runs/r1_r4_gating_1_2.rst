@@ -131,8 +131,8 @@ sequential, 5.88 in the clock tree and 0.96 combinational, so the standard
 cells draw 11.53 mW against 31.4 in 1.1.
 
 Left open by these runs: the flow's equivalence proof of the placed
-netlist against the RTL ended with no answer (below), and the global router
-writes no overflow count.
+netlist against the RTL ended with no answer until commit 49a4e01 (below),
+and the global router writes no overflow count.
 
 Equivalence
 ===========
@@ -143,3 +143,24 @@ with only u_cfg gated (gates under no regional gate) in 20 s. With gates
 under a regional gate neither u_buf, u_dma nor u_link_rx alone proved in
 240 s. The placed netlist proves equal to the synthesis netlist, registers
 paired, in 3.7 s.
+
+The checker follows a clock only through buffers, inverters and clock gates,
+not through the and-or scan clock muxes at the clock roots, even with
+test_mode held low. Behind the muxes 256 inferred gates of the link FIFOs
+found no partner, and 92 points in u_trb stayed different. Naming the muxes'
+outputs as clocks was refused, since a clock must be a top input. Commit
+49a4e01 puts a buffer from the functional clock in place of each of the
+three muxes, in the reference and in the netlist, and proves the change in
+two more jobs with test_mode low: the RTL's mux module against the buffer,
+and the netlist against its copy with buffers, register by register. A
+script check also holds each mux of the reference to the RTL's wiring
+(functional clock, scan clock, test_mode). With that, the placed netlist of
+R4 proves equal to the RTL in 37 s on 4 threads, and all three jobs exit 0.
+
+Each spoiled copy failed to prove: one link FIFO gate's enable tied to 1
+(exit 2 after the whole budget of 1,200 s), one register of u_trb.seq_slot
+with its data tied to 0 (exit 2 after the budget), and the link_clk mux with
+its two clock inputs swapped (exit 1, not equivalent, in 466 s). The first
+two ran on the script before its last edits, which changed only comments,
+how it finds the mux's source and the form of its Python. A real fault can
+thus take the whole budget to fail.
