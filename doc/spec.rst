@@ -2144,4 +2144,4 @@ checkout to GDS and runs the command and the project's own checks.
 The clock report gives insertion delay and skew per region, and each regional
 gate's enable slack and gated-flop share. The project's own scripts cover the
 targets that the command does not measure. Until sign-off passes, each miss
-stands in ``signoff/pending`` with its figure.
+stands in ``tb/pending`` with its figure.
