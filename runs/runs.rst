@@ -286,6 +286,16 @@ freeze is the one that the sizing gave.
      - 0
      - 12,221
      - 64,835
+   * - F13
+     - release 1.2, ab43ba6, clean clone
+     - sign-off
+     - as F12 (same DEF)
+     - 0
+     - as F12
+     - not reported
+     - 0
+     - 12,221
+     - 64,835
 
 Records
 =======
@@ -322,3 +332,4 @@ Records
 - f12_signoff_1_2.rst: the whole sign-off run F12 of release 1.2, with power
   before and after by kind and region, and the cost in cells and area.
 - v4_views_1_2.rst: the hand-off views of 1.2 and their read-back (run V4).
+- f13_release_1_2.rst: release run F13 of version 1.2 from a clean clone.
