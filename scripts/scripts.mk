@@ -285,3 +285,31 @@ views-spoiled:
 	grep -E "^FAIL  func SS liberty  [0-9]+ port checks within [0-9.]+ ps of the netlist's slack" $(SPOILED_REPORT) && \
 	grep -E "^FAIL  spoiled_unknown_port.log  .*STA-036" $(SPOILED_REPORT) && \
 	grep -E "^FAIL  func constraints  $(notdir $(SDC_FILE)) is plain SDC" $(SPOILED_REPORT)
+
+# setup paths by class and by start and end unit, at the slow corner in both
+# modes, on a routed stage's extracted wires or on the placed stage's
+# estimates; every endpoint within PATHS_SLACK_MAX ps is listed
+PATHS_RESULTS ?= $(RESULTS_DIR)
+PATHS_STAGE ?= 5_eco
+PATHS_SLACK_MAX ?= 50
+PATHS_OUT ?= $(PATHS_RESULTS)/reports/paths
+
+.PHONY: timing-paths
+timing-paths:
+	@mkdir -p $(PATHS_OUT) $(LOG_DIR)
+	@status=0; jobs=""; \
+	spef=$(PATHS_RESULTS)/$(PATHS_STAGE).spef; test -f $$spef || spef=""; \
+	for mode in func shift; do \
+	  FLOW_CORNER=slow PATHS_MODE=$$mode PATHS_DEF=$(PATHS_RESULTS)/$(PATHS_STAGE).def PATHS_SPEF="$$spef" \
+	    PATHS_SDC=$$(test $$mode = func && echo $(SDC_FILE) || echo $(SHIFT_SDC_FILE)) \
+	    PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) PATHS_JSON=$(PATHS_OUT)/$(PATHS_STAGE)_$$mode.json \
+	    $(OPENROAD) scripts/timing_paths.tcl > $(LOG_DIR)/paths_$(PATHS_STAGE)_$$mode.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	test $$status = 0 || { tail -n 5 $(LOG_DIR)/paths_$(PATHS_STAGE)_*.log; exit 1; }
+	@for mode in func shift; do \
+	  python3 scripts/timing_paths.py $(PATHS_OUT)/$(PATHS_STAGE)_$$mode.json \
+	    $(PATHS_OUT)/$(PATHS_STAGE)_$$mode.rpt $(PATHS_OUT)/$(PATHS_STAGE)_$$mode.csv || exit 1; \
+	  cat $(PATHS_OUT)/$(PATHS_STAGE)_$$mode.rpt; \
+	done
