@@ -1,5 +1,5 @@
 DESIGN_JSON ?= design.json
-BUILD ?= build/usbd-1.2
+BUILD ?= build/usbd-1.3
 
 export DESIGN_NAME := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -11,7 +11,7 @@ export LOG_DIR = $(RESULTS_DIR)/logs
 export SIGNOFF_DIR = /opt/signoff
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 SIGNOFF = signoff run signoff/$(DESIGN_NAME).toml
-SIGNOFF_NAME = $(DESIGN_NAME)-1.2
+SIGNOFF_NAME = $(DESIGN_NAME)-1.3
 
 # kit
 export FLOW_HOME ?= /opt/orfs/flow
@@ -270,24 +270,24 @@ image-routed: $(RESULTS_DIR)/5_eco.odb
 	klayout -zz -rd source=$(RESULTS_DIR)/5_eco.png -rd target=doc/$(DESIGN_NAME)_routed.png \
 	  -rd width=800 -r scripts/shrink_image.py
 
-# The whole sign-off of release 1.2, then the project's checks on its
+# The whole sign-off of release 1.3, then the project's checks on its
 # layout. Sign-off compares ports, pins and outline with the layout of
-# release 1.1, which is built first in the tree of its own commit.
+# release 1.2, which is built first in the tree of its own commit.
 # SIGNOFF_ARGS gives --record, which writes the figures to runs/signoff.csv,
 # or --release, which applies the release bars and compares the figures
 # with that record.
 SIGNOFF_ARGS ?= --record
 SIGNOFF_OUT = build/signoff/$(SIGNOFF_NAME)
 
-signoff: $(RESULTS_DIR)/5_eco.gds release-1.1 bench-src
+signoff: $(RESULTS_DIR)/5_eco.gds release-1.2 bench-src
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k signoff-checks power-share power-share-spoiled || status=1; \
 	exit $$status
 
 # Every step runs, so that one run shows all that fails. The function
-# checks of release 1.2, those of releases 1.0 and 1.1 in the tree of the
-# commit that released them, and the flow through placement with the three
+# checks of release 1.3, those of releases 1.0, 1.1 and 1.2 in the trees of
+# the commits that released them, and the flow through placement with the three
 # checks of the placed design run side by side.
 .PHONY: ci-function ci-release ci-flow
 ci:
@@ -296,7 +296,7 @@ ci:
 ci-function: bench-src
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
-ci-release: release-function
+ci-release: release-function release-function-1.2
 
 ci-flow: place
 	$(MAKE) -k -j3 --output-sync=target check equiv early
@@ -316,11 +316,15 @@ include scripts/scripts.mk
 include scripts/power.mk
 include models/model.mk
 
+# The bench's own make file still names 1.2's period, and the locked
+# eco/bench.patch holds that line, so the period of 1.3 is given here.
+BENCH_PERIOD_NS = 0.800
+
 .PHONY: bench sim unit-txn unit-trb
 bench sim unit-txn unit-trb:
-	$(MAKE) -f tb/tb.mk $@
+	$(MAKE) -f tb/tb.mk $@ PERIOD_NS=$(BENCH_PERIOD_NS)
 
-# the testbench of release 1.2: tb/ with eco/bench.patch applied, in the
+# the testbench of release 1.3: tb/ with eco/bench.patch applied, in the
 # build folder, where design.json names its files
 .PHONY: bench-src
 bench-src: $(RESULTS_DIR)/bench.done
@@ -343,18 +347,35 @@ $(RESULTS_DIR)/bench.done: $(RESULTS_DIR)/bench.inputs
 RELEASE_COMMIT = d41b2ac
 RELEASE_DIR = build/release-$(RELEASE_COMMIT)
 
-.PHONY: release-1.0 release-1.1 release-function
+.PHONY: releases release-1.0 release-1.1 release-1.2 release-function release-function-1.2
 release-1.0:
 	scripts/release/build.sh $(RELEASE_COMMIT) $(RELEASE_DIR) gds build/usbd/5_eco.def 4f8d5316
 
 release-1.1:
 	scripts/release/build.sh $(RELEASE_COMMIT) $(RELEASE_DIR) eco build/usbd-1.1/6_eco.def 8fc94d9e
 
-# the table of release 1.1's pin shapes, which the floorplan of 1.2 keeps
-.PHONY: pin-table
-pin-table: release-1.1
-	python3 scripts/release/pin_table.py $(RELEASE_DIR)/src/build/usbd-1.1/6_eco.def flow/frozen_pins.tcl
+# release 1.2, by its flow in the tree of commit ab43ba6 (tag v1.2)
+RELEASE_1_2_COMMIT = ab43ba6
+RELEASE_1_2_DIR = build/release-$(RELEASE_1_2_COMMIT)
+RELEASE_1_2_DEF = $(RELEASE_1_2_DIR)/src/build/usbd-1.2/5_eco.def
 
-# the function checks of both, as the CI of that commit ran them
+release-1.2:
+	scripts/release/build.sh $(RELEASE_1_2_COMMIT) $(RELEASE_1_2_DIR) gds build/usbd-1.2/5_eco.def 739f516d
+
+# one after the other, as 1.0 and 1.1 share a tree
+releases:
+	$(MAKE) --no-print-directory release-1.0
+	$(MAKE) --no-print-directory release-1.1
+	$(MAKE) --no-print-directory release-1.2
+
+# the table of signal pin shapes, which 1.2 took from 1.1 and 1.3 keeps
+.PHONY: pin-table
+pin-table: release-1.2
+	python3 scripts/release/pin_table.py $(RELEASE_1_2_DEF) flow/frozen_pins.tcl
+
+# the function checks of each, as the CI of its commit ran them
 release-function:
 	scripts/release/function.sh $(RELEASE_COMMIT) $(RELEASE_DIR)
+
+release-function-1.2:
+	scripts/release/function_1_2.sh $(RELEASE_1_2_COMMIT) $(RELEASE_1_2_DIR)

@@ -1,7 +1,7 @@
 # times in ps, capacitance in fF
 
 # core_clk
-create_clock -name core_clk -period 888 [get_ports core_clk]
+create_clock -name core_clk -period 800 [get_ports core_clk]
 
 # link_clk
 create_clock -name link_clk -period 3200 [get_ports link_clk]
@@ -75,7 +75,7 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 # Each reset is asserted asynchronously and released through its two-stage
 # synchronizer, so only the wire to the synchronizer is bounded, at one period
 # of its own clock, and hold does not apply.
-set_max_delay 888 -from [get_ports core_rst_n]
+set_max_delay 800 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 # As for core_rst_n.
 set_max_delay 3200 -from [get_ports link_rst_n]
@@ -88,16 +88,16 @@ set_false_path -hold -from [get_ports fabric_rst_n]
 # synchronizers and asynchronous FIFOs. Gray pointers, flags and FIFO words are
 # bounded to one core_clk period so that a pointer is never seen before its
 # word has settled, and hold between the clocks has no meaning.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
 # As above, from core_clk to link_clk.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
 
 # core_clk and fabric_clk are asynchronous too, with the same crossings and
 # the same bound.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # As above, from core_clk to fabric_clk.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

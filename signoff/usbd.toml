@@ -1,27 +1,33 @@
 include = "signoff/usbd.limits.toml"
-name = "usbd-1.2"
+name = "usbd-1.3"
 design = "design.json"
 
 [vars]
-build = "build/usbd-1.2"
-release = "build/release-d41b2ac/src/build"
+build = "build/usbd-1.3"
+release = "build/release-ab43ba6/src/build"
 
 [files]
 synth = "$build/synth.v"
 def = "$build/5_eco.def"
 gds = "$build/5_eco.gds"
 
-# The SoC takes release 1.2 in place of 1.1 without a change, so its ports,
-# pins, pin order and outline are those of the 1.1 layout. Inside the
+# The SoC takes release 1.3 in place of 1.2 without a change, so its ports,
+# pins, pin order and outline are those of the 1.2 layout. Inside the
 # outline the layout is new.
 [frozen]
-start = "$release/usbd-1.1/6_eco.def"
+start = "$release/usbd-1.2/5_eco.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# power on the workload at TT, 20% below release 1.1's 66.5 mW
+# the faster speed grade: core_clk at 1.25 GHz
+[[goal]]
+figure = "period_core_clk_ns"
+max = 0.800
+
+# power on the workload at TT at 1.25 GHz, the clocked share of 1.2 scaled
+# to the new period with 2.3 mW for sizing and low threshold voltage
 [[goal]]
 figure = "power_mw"
-max = 53.2
+max = 30.0
 
 [[mode]]
 name = "func"
