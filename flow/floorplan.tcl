@@ -303,15 +303,16 @@ tapcell -distance $tap_distance \
   -halo_width_y $row_halo
 
 # pins
-# Release 1.2 takes the place of 1.1 in the SoC, so every signal pin keeps
-# the shape that the 1.1 layout gave it: link on the west, the fabric side on
-# the north around the trb cache, and clocks, resets and scan of the core on
-# the south beside the keep-out, with core_clk in the clock entry.
+# Each release takes the place of the one before in the SoC, so every signal
+# pin keeps the shape that the layout before gave it, as 1.1 placed them:
+# link on the west, the fabric side on the north around the trb cache, and
+# clocks, resets and scan of the core on the south beside the keep-out, with
+# core_clk in the clock entry.
 source [file join [file dirname [info script]] frozen_pins.tcl]
 foreach pin $frozen_pins {
   lassign $pin name layer x0 y0 x1 y1
   if {[set bterm [$block findBTerm $name]] eq "NULL"} {
-    error "no port $name for the pin of release 1.1"
+    error "no port $name for the pin of the release before"
   }
   set bpin [odb::dbBPin_create $bterm]
   odb::dbBox_create $bpin [$tech findLayer $layer] [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
@@ -319,7 +320,7 @@ foreach pin $frozen_pins {
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
-    error "port [$bterm getName] has no pin of release 1.1"
+    error "port [$bterm getName] has no pin of the release before"
   }
 }
 
