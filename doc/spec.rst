@@ -16,7 +16,8 @@ section 3.3.3.
 
 The block is implemented flat in ASAP7 as one hardened level, ``usbd``, with
 NUM_EP = 12 endpoint contexts and nine SRAM macros. The core clock runs at
-1.125 GHz. Ports, registers, formats and the answers seen at the ports are
+1.25 GHz in release 1.3, the faster speed grade, and at 1.125 GHz in the
+releases before it. Ports, registers, formats and the answers seen at the ports are
 defined in the usbd interface, and the chip-level view is in the usbd
 integration notes.
 
@@ -122,7 +123,7 @@ Clocks, modes and regions
      - registers
    * - core_clk
      - SoC PLL
-     - 0.888 ns
+     - 0.800 ns (0.888 ns up to release 1.2)
      - everything but the halves below
    * - link_clk
      - link layer
@@ -343,7 +344,7 @@ balanced with all other sinks at about 305 ps, while the gate's own clock pin
 sees the edge at about 80 ps, right after the trunk. The enable must still meet
 the gate's setup against that early arrival::
 
-    888 + 80 - 25 (gate setup) - 27 (uncertainty) - 305 - 45 (clock to output) - 10 (wire) = 556 ps
+    800 + 80 - 25 (gate setup) - 27 (uncertainty) - 305 - 45 (clock to output) - 10 (wire) = 468 ps
 
 The enable flops sit at the hub so that the wire from each flop to its gate
 stays short. The path from the units' wake outputs to the enable flops is an
@@ -1388,48 +1389,67 @@ Timing budget
 
 Setup closes at SS (0.63 V, 100 C) with 5% OCV and 27 ps of uncertainty, and
 hold at FF with 8 ps. The budget of one core_clk stage is derived below from the
-kit's SS tables. Clock-to-output and setup are those of the RVT scan flop
+kit's SS tables, at the 800 ps period of release 1.3 and at the 888 ps of the
+releases before it. Clock-to-output and setup are those of the RVT scan flop
 (SDFHx1). Clock OCV is 10% of the part of the tree below the common point, that
 is, 5% late on the launch and 5% early on the capture.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 15 15 15 15
 
    * - item (ps)
-     - between regions
-     - within one region
+     - between regions, 800
+     - within one region, 800
+     - between regions, 888
+     - within one region, 888
    * - period
+     - 800
+     - 800
      - 888
      - 888
    * - setup uncertainty
      - 27
      - 27
+     - 27
+     - 27
    * - skew (tree limit, and local skew under one gate)
+     - 80
+     - 20
      - 80
      - 20
    * - clock OCV (225 ps and 110 ps of unshared tree)
      - 23
      - 11
+     - 23
+     - 11
    * - clock to output (71, derated)
+     - 75
+     - 75
      - 75
      - 75
    * - setup of the capturing flop
      - 55
      - 55
+     - 55
+     - 55
    * - left for logic and wire
+     - 540
+     - 612
      - 628
      - 700
    * - after the 5% data derate
+     - 514
+     - 583
      - 598
      - 667
 
-About 600 ps of logic and wire are available on a path between regions and
-about 665 ps within one region. A kit NAND2 at SS driving a fanout of three
-takes 55 ps in RVT, 42 ps in LVT and 35 ps in SLVT. Counting 40 ps per gate
-level, which paths near the limit reach with LVT cells, a stage holds about 15
-levels between regions and 17 within one. SLVT is kept to at most 32% of cells.
-The RTL follows these rules:
+At 800 ps about 515 ps of logic and wire are available on a path between
+regions and about 580 ps within one region. A kit NAND2 at SS driving a fanout
+of three takes 55 ps in RVT, 42 ps in LVT and 35 ps in SLVT. Counting 40 ps per
+gate level, which paths near the limit reach with LVT cells, a stage holds
+about 13 levels between regions and 14 within one. SLVT is kept to at most 32%
+of cells. The RTL follows these rules:
 
 - a 16-way context read is one stage, and a match, compare or update never
   shares a stage with a macro access
@@ -1443,12 +1463,102 @@ The RTL follows these rules:
 
 A macro read uses 218 ps plus the 10% derate, 240 ps, of its stage, and the
 register at the bank is within about 20 um of the macro pins, so that stage
-has more than 400 ps to spare.
+has more than 300 ps to spare at 800 ps.
 
 Hold at the macro inputs sets the spacing of the macros. At FF the scan flop's
 clock-to-output is 30 ps and a BUFx2 adds about 12 ps. Against the 55 ps
 derated hold, 8 ps of uncertainty and up to 20 ps of clock skew toward the
 macro, an input needs about 54 ps of extra delay, which is five hold buffers.
+
+Speed grade of release 1.3
+--------------------------
+
+Release 1.3 runs core_clk at 1.25 GHz with the function, ports, pins and
+outline of release 1.2. Timed at 800 ps on its extracted wires at SS, the 1.2
+layout misses setup by 59.3 ps at 571 endpoints (TNS -8.58 ns) in functional
+mode and meets it in shift mode (run S1). Every failing path starts and ends
+in one unit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 12 28
+
+   * - class (1.2 layout at 800 ps)
+     - failing
+     - WNS (ps)
+     - TNS (ns)
+     - cell / wire / skew of the paths (ps)
+   * - DMA (address split in u_dma.u_rd)
+     - 26
+     - -59.3
+     - -0.62
+     - 742 / 8 / 14
+   * - TRB fetcher (acknowledgement walk in u_trb.u_ack)
+     - 137
+     - -55.1
+     - -2.48
+     - 728 / 11 / 24
+   * - transaction engine (slot counts and context write)
+     - 212
+     - -54.6
+     - -3.54
+     - 723 / 19 / 18
+   * - link transmit lanes
+     - 196
+     - -38.5
+     - -1.94
+     - 721 / 11 / 19
+   * - register-bank gate enables
+     - 0
+     - +0.4
+     - 0
+     - 667 / 10 / 51 (worst path)
+   * - crossbar, configuration, reset and power controller
+     - 0
+     - +22.5
+     - 0
+     - 683 / 5 / 32 (worst path)
+   * - port paths
+     - 0
+     - +200.1
+     - 0
+     - 312 / 17 / -157 (worst path)
+   * - regional gate enables
+     - 0
+     - +293.8
+     - 0
+     - 274 / 17 / 143 (worst path)
+   * - bank read return, TRB cache, macro inputs, macro gate enables
+     - 0
+     - above +300
+     - 0
+     - not listed
+
+The failing paths are cell delay: wire is 1 to 3% of each and the skew that
+they lose is about 20 ps, within the 20 ps that the budget allows under one
+gate. They are the deepest logic cones of the units, built at 888 ps mostly in
+RVT (7.8% SLVT). Their cure is synthesis and repair at 800 ps, with faster
+cells on these cones, and not a pipeline stage, a moved register or a new
+floorplan. The flow of release 1.2, run unchanged at 800 ps from synthesis,
+closed setup in both modes at every stage (run S1):
+
+- no RTL change: no failing path crosses a unit boundary, a macro or a port,
+  and no added cycle is needed, so the 128-cycle packet and the 12-cycle retry
+  window stay as they are
+- no floorplan change: the paths that cross the floorplan (bank read return,
+  crossbar, port paths, macro inputs) keep more than 20 ps at 800 ps on the
+  1.2 layout, and wire is at most a few percent of every failing path
+- the TRB cache stays where it is: no path into or out of it is within
+  300 ps of failing on the 1.2 layout, the failing TRB fetcher paths lie
+  inside u_trb.u_ack, and the transaction and TRB region's regional gate
+  enable keeps more than 290 ps
+- sizing and threshold voltage: repair at 800 ps sizes the failing cones up
+  and moves part of them to LVT and SLVT, inside the 32% SLVT limit
+
+The register-bank gate enables come closest to the period among the paths
+that cross a gate: 0.4 ps on the 1.2 layout. Their enables are flops and the
+gates sit beside their registers, and repair times each enable at its own
+gate's clock arrival, so they take the same cure as the failing cones.
 
 Floorplan
 =========
