@@ -296,6 +296,36 @@ freeze is the one that the sizing gave.
      - 0
      - 12,221
      - 64,835
+   * - S1a
+     - 1.2 layout, ab43ba6, timed at 800 ps
+     - routed (1.2)
+     - -59.3 (make timing-paths)
+     - -8,579
+     - not timed
+     - not reported
+     - 0
+     - 12,221
+     - 64,835
+   * - S1b
+     - 1.3, 1e21fc1
+     - routed (5_eco)
+     - +36.5
+     - 0
+     - +4.3
+     - not reported
+     - 0
+     - 12,284
+     - 65,490
+   * - F14
+     - 1.3, 1e21fc1
+     - sign-off
+     - +41.0 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - not reported
+     - 0
+     - 12,284
+     - 65,490
 
 Records
 =======
@@ -333,3 +363,8 @@ Records
   before and after by kind and region, and the cost in cells and area.
 - v4_views_1_2.rst: the hand-off views of 1.2 and their read-back (run V4).
 - f13_release_1_2.rst: release run F13 of version 1.2 from a clean clone.
+- s1_speed_grade_timing.rst: the 1.2 layout timed at 800 ps, its failing
+  paths by class with their cell, wire and skew shares, and the flow of 1.2
+  run unchanged at 800 ps (runs S1a and S1b).
+- f14_signoff_1_3.rst: the whole sign-off run F14 of release 1.3, with
+  timing, clocks, gate enables and power beside 1.2's.

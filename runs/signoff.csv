@@ -41,3 +41,17 @@ usbd-1.2,setup_slack_ns,0.028678
 usbd-1.2,synth_cells,55019
 usbd-1.2,timed_endpoints,86568
 usbd-1.2,wire_length_um,557323
+usbd-1.3,bench_packet_cycles,128
+usbd-1.3,cell_area_um2,12284
+usbd-1.3,core_area_um2,40777.3
+usbd-1.3,die_area_um2,42578.3
+usbd-1.3,excepted_endpoints,1534
+usbd-1.3,exceptions,20
+usbd-1.3,hold_slack_ns,0.004652
+usbd-1.3,max_delays_ns,15.25
+usbd-1.3,period_ns,0.8
+usbd-1.3,power_mw,27.0034
+usbd-1.3,setup_slack_ns,0.040961
+usbd-1.3,synth_cells,55733
+usbd-1.3,timed_endpoints,86568
+usbd-1.3,wire_length_um,558801
