@@ -155,9 +155,12 @@ switch $step {
     # that counted from a clock's arrival at a reference register moves by that
     # arrival: inputs later and outputs earlier. Sign-off takes an input's
     # reference at its late arrival for setup and its early one for hold, with
-    # no reconvergence credit, so inputs move by those. An output's credit
-    # for the path shared with its launch register about cancels its derate,
-    # so outputs move by the mean arrival.
+    # no reconvergence credit, so inputs move by those. An output's check
+    # also takes the credit for the clock path that its launch register
+    # shares with the reference, which the model cannot see, so each output
+    # moves by the reference's arrival with its own worst path's credit. In
+    # the 1.3 layout the mean arrival alone left the FF view 12.7 ps off.
+    # An output that no path reaches moves by the mean arrival.
     set arrival {}
     foreach clock [all_clocks] {
       dict set arrival [get_name $clock] [mean_clock_arrival [get_name $clock]]
@@ -166,6 +169,28 @@ switch $step {
     set channel [open $work/func_$corner.sdc]
     set lines [split [read $channel] \n]
     close $channel
+    set uncertainty {}
+    foreach line $lines {
+      if {[regexp {^set_clock_uncertainty -(setup|hold) (\S+) (\S+)$} $line -> check value clock]} {
+        dict set uncertainty "$clock $check" $value
+      }
+    }
+    # the capture edge is the next one for setup and the same one for hold
+    proc output_shift {port edge delay uncertainty} {
+      set ends [find_timing_paths -to [get_ports $port] -path_delay $edge]
+      if {![llength $ends]} {
+        return ""
+      }
+      set end [lindex $ends 0]
+      set clock [[$end target_clk_edge] clock]
+      set edge_time [sta::time_sta_ui [[$end target_clk_edge] time]]
+      set required [sta::time_sta_ui [$end data_required_time]]
+      if {$edge eq "max"} {
+        set edge_time [expr {$edge_time + [get_property $clock period]}]
+        return [expr {$required - $edge_time + $uncertainty + $delay}]
+      }
+      return [expr {$required - $edge_time - $uncertainty + $delay}]
+    }
     set references {}
     set budgets {}
     foreach line $lines {
@@ -180,7 +205,13 @@ switch $step {
           dict set references "$clock $edge" $shift
           set delay [expr {$delay + $shift}]
         } else {
-          set delay [expr {$delay - [dict get $arrival $clock]}]
+          set port [lindex [regexp -inline {get_ports \{([^\}]*)\}} $ports] 1]
+          set check [expr {$edge eq "max" ? "setup" : "hold"}]
+          set shift [output_shift $port $edge $delay [dict get $uncertainty "$clock $check"]]
+          if {$shift eq ""} {
+            set shift [dict get $arrival $clock]
+          }
+          set delay [expr {$delay - $shift}]
         }
         set line [format "set_%s_delay %.4f -clock \[get_clocks {%s}\] %s%s" $direction $delay $clock $options $ports]
       }
