@@ -1,0 +1,134 @@
+===================
+usbd release notes
+===================
+
+Each release of usbd takes the place of the one before it in the SoC with the
+same ports, pins, pin order, outline, keep-out and supply. The releases and
+the commits that build them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 20 52
+
+   * - release
+     - tag
+     - core_clk
+     - layout
+   * - 1.3
+     - v1.3
+     - 1.25 GHz
+     - the flow from rtl/ on the main line, a new layout of 1.2 at 800 ps
+   * - 1.2
+     - v1.2 (ab43ba6)
+     - 1.125 GHz
+     - the flow of commit ab43ba6, a new layout of 1.1 with clock gates
+       (routed DEF md5 739f516d)
+   * - 1.1
+     - v1.1 (d41b2ac)
+     - 1.125 GHz
+     - the functional ECO on the routed database of 1.0, in the tree of
+       commit d41b2ac (routed DEF md5 8fc94d9e)
+   * - 1.0
+     - v1.0 (eefa057)
+     - 1.125 GHz
+     - the flow of its time, run in the tree of commit d41b2ac (routed DEF
+       md5 4f8d5316)
+
+An earlier release is built by scripts/release/build.sh, which writes the
+files of its commit into build/release-COMMIT/src, runs that tree's own make
+with a clean environment, and holds the routed DEF to the released checksum.
+Commits are named by hash, since a fresh checkout may lack the tags.
+
+Release 1.3
+===========
+
+- Speed grade: core_clk runs at 800 ps (1.25 GHz) in functional mode, with
+  every other clock, port budget and target of 1.2. The SDC's period and a
+  sign-off goal on the core_clk period hold it, and a second goal holds the
+  power on the workload at 1.25 GHz to 30.0 mW.
+- Timing: the 1.2 layout, timed at 800 ps, missed setup by 59.3 ps at 571
+  endpoints, all inside the DMA, the TRB fetcher, the transaction engine and
+  the link transmit lanes, and almost all of it cell delay (run S1). The
+  plan in section Speed grade of release 1.3 of the usbd specification keeps
+  the RTL and the floorplan and closes the period by synthesis and repair at
+  800 ps.
+- Layout: the flow builds a new layout inside 1.2's outline, with every
+  signal pin on its 1.2 shape, and builds the clock trees anew. Sign-off's
+  frozen check holds ports, pins, pin order and outline to the 1.2 layout.
+- Function and testbench are those of 1.2. The bench runs at the 800 ps
+  period that design.json gives.
+- Release 1.2 is built from its own commit (``make release-1.2``), and CI
+  runs its function checks there beside those of 1.0 and 1.1.
+
+Release 1.2
+===========
+
+- Power: a clock gate on each SRAM macro's clock inside its wrapper, open
+  only in the cycle of an access, and 1,221 clock gates that synthesis puts
+  in front of register banks of 8 bits or more that load under one enable.
+  Every gate takes its test enable from scan_en. The plan, with its power
+  figures and rules, is in sections Gating below the regions and Power of the
+  usbd specification. Rows G1 to G7 of the review table give the review of
+  the change. On the workload the block draws 26.1 mW against 66.5 mW in 1.1
+  (runs PW1 and F12).
+- Layout: the flow from rtl/ builds a new layout inside 1.1's outline, with
+  every signal pin on its 1.1 shape, read from a table that
+  scripts/release/pin_table.py writes from an earlier layout. Sign-off's
+  frozen check holds ports, pins, pin order and outline to the 1.1 layout.
+- Function, ports and timing budgets are those of 1.1. The RTL of 1.1
+  (eco/rtl.patch on 1.0) became rtl/, and the testbench is tb/ with
+  eco/bench.patch applied (``make bench-src``), exactly 1.1's, both locked.
+- The clock trees are built anew, and every clock's insertion and skew was
+  given beside 1.1's. The missing clock-tree step of the 1.1 ECO scripts
+  stays a weakness of those scripts, which live in the tree of d41b2ac.
+
+Release 1.1
+===========
+
+- Function (finding E1 of the review table): an IN TRB completes when the
+  host has acknowledged its last packet. Its TRB_COMPLETE event is written
+  after that ACK, bytes moved count acknowledged packets only, a retry keeps
+  the TRB open, and after EP_DISABLE, EP_HALT or a link reset the event that
+  ends the context's work names the first TRB not acknowledged in full and
+  the bytes of it that were. OUT, the 12-cycle retry window and the
+  128-cycle packet figure are unchanged. The usbd specification and the usbd
+  interface give the rules; rows E1 to E6 of the review table give the
+  review; models/in_ack.m checks the completion rule (``make model``).
+- Bench: eco/bench.patch adds twelve cases, each failing on the 1.0 RTL and
+  passing on 1.1, with a port check in every run that no IN TRB_COMPLETE
+  comes before the ACK of the TRB's last packet (runs/bench_1_1.rst). The
+  1.0 survivors 18, 26, 91, 96, 99 and 105 each got a killing test or a
+  proof that fails on a spoiled copy, except 96 (runs/bench_closure_1_1.rst).
+- ECO (runs/e1_eco_1_1.rst): 1,225 new scan flops and 7,685 copied cells in
+  the 1.0 database, 1,480 cells removed, 10,802 nets routed again, then
+  setup, slew and hold rounds on the routed database. Ports, pins, pin order,
+  outline and the placement of every cell that the patch leaves alone are
+  those of 1.0, as sign-off's frozen check judged in runs F10 and F11.
+- Hand-off: the run records give paths relative to the repository only; the
+  Liberty views carry the sign-off's derates in their checks, and the
+  integration notes state the cell derates that the SoC adds on the instance
+  (runs V2 and V3); the abstract LEF gives every signal pin its gate and
+  diffusion areas, read back by make views.
+
+Release 1.0 and the RTL freeze
+==============================
+
+Release 1.0 is the first layout of the block, signed off in run F7. Its RTL
+was frozen at commit 7717eb4. The outline that 52% utilization over the core
+less the keep-out gave at that commit is fixed from then on, and the flow
+takes it as given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 252.72 x 168.48 um (42,578 um2)
+   * - core
+     - 248.40 x 164.16 um (40,777 um2), inset 2.16 um on every side
+   * - core less the keep-out
+     - 37,482 um2
+
+Since the freeze, a change to rtl/ needs a reason from a report, a review or
+a failing test, named in its commit message.
