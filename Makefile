@@ -289,9 +289,9 @@ signoff: $(RESULTS_DIR)/5_eco.gds release-1.2 bench-src
 # checks of release 1.3, those of releases 1.0, 1.1 and 1.2 in the trees of
 # the commits that released them, and the flow through placement with the three
 # checks of the placed design run side by side.
-.PHONY: ci-function ci-release ci-flow
+.PHONY: ci-function ci-release ci-flow ci-units
 ci:
-	$(MAKE) -k -j3 --output-sync=target ci-function ci-release ci-flow
+	$(MAKE) -k -j3 --output-sync=target ci-function ci-release ci-flow ci-units
 
 ci-function: bench-src
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
@@ -300,6 +300,11 @@ ci-release: release-function release-function-1.2
 
 ci-flow: place
 	$(MAKE) -k -j3 --output-sync=target check equiv early
+
+# the link units' benches, and the mutant that the locked bench no longer
+# catches at 800 ps
+ci-units:
+	$(MAKE) -k unit-link mutant-held-slots
 
 # proofs that mutants of sign-off's draws change no output, each failing on
 # a spoiled copy of the RTL
@@ -323,6 +328,19 @@ BENCH_PERIOD_NS = 0.800
 .PHONY: bench sim unit-txn unit-trb
 bench sim unit-txn unit-trb:
 	$(MAKE) -f tb/tb.mk $@ PERIOD_NS=$(BENCH_PERIOD_NS)
+
+# unit benches of the link units, and the held_slots mutant of sign-off's
+# draw, which the transmit bench must kill
+.PHONY: unit-link mutant-held-slots
+unit-link:
+	status=0; \
+	for bench in reset_ctrl link_rx link_tx; do \
+	  tests/unit/link/run.sh $$bench || status=1; \
+	done; \
+	exit $$status
+
+mutant-held-slots:
+	tests/unit/link/mutant_held_slots.sh
 
 # the testbench of release 1.3: tb/ with eco/bench.patch applied, in the
 # build folder, where design.json names its files

@@ -9,7 +9,7 @@ module link_tx_tb;
   logic link_rst_n = 1'b0;
   logic fabric_rst_n = 1'b0;
 
-  always #444 core_clk = ~core_clk;
+  always #400 core_clk = ~core_clk;
   always #1600 link_clk = ~link_clk;
   always #625 fabric_clk = ~fabric_clk;
 
@@ -86,6 +86,7 @@ module link_tx_tb;
   logic [63:0] buf_rd_rdata;
   logic reissue_hdr_written;
   logic retry_lane_idle;
+  logic [NUM_SLOTS-1:0] held_slots;
 
   usbd_link_tx dut (
     .link_clk (link_clk), .link_srst (link_srst), .link_close (link_close), .link_flush (link_flush),
@@ -96,7 +97,7 @@ module link_tx_tb;
     .tx_cmd_valid (tx_cmd_valid), .tx_cmd_ready (tx_cmd_ready), .tx_cmd (tx_cmd),
     .buf_rd_valid (buf_rd_valid), .buf_rd_ready (buf_rd_ready), .buf_rd_slot (buf_rd_slot),
     .buf_rd_word (buf_rd_word), .buf_rd_rvalid (buf_rd_rvalid), .buf_rd_rdata (buf_rd_rdata),
-    .reissue_hdr_written (reissue_hdr_written), .retry_lane_idle (retry_lane_idle));
+    .reissue_hdr_written (reissue_hdr_written), .retry_lane_idle (retry_lane_idle), .held_slots (held_slots));
 
   // buffer contents: a pattern of slot and word
   function automatic logic [63:0] pattern(logic [3:0] slot, logic [6:0] w);
@@ -105,12 +106,13 @@ module link_tx_tb;
 
   // buffer read port: data exactly four cycles after acceptance. ready is a
   // register: high after an acceptance, so a stream keeps its phase, and a
-  // new request waits a random zero to three cycles.
+  // new request waits a random zero to read_wait_most cycles.
   logic [3:0] ret_valid = '0;
   logic [63:0] ret_data [4];
   logic read_accepted;
   int waited = 0;
   int wait_draw = 0;
+  int read_wait_most = 3;
 
   assign read_accepted = buf_rd_valid & buf_rd_ready & en_link & en_buf;
 
@@ -122,7 +124,7 @@ module link_tx_tb;
     buf_rd_rdata <= ret_data[2];
     if (read_accepted) begin
       waited <= 0;
-      wait_draw <= $urandom_range(3, 0);
+      wait_draw <= $urandom_range(read_wait_most, 0);
       buf_rd_ready <= 1'b1;
     end else if (buf_rd_valid) begin
       waited <= waited + 1;
@@ -130,6 +132,107 @@ module link_tx_tb;
     end else begin
       waited <= 0;
       buf_rd_ready <= wait_draw == 0;
+    end
+  end
+
+  // Slots still to be read. A taken data packet with payload is counted by
+  // its slot and last word until a read of that slot and word is accepted,
+  // and the read until its data returns. A read ends at most one count, so
+  // no count outlives every packet that it can stand for. Packets that a
+  // reissue may cancel give up their count at once, and a reset or flush
+  // clears every count.
+  int unread [NUM_SLOTS][1 << WORD_W];
+  int unread_slot [NUM_SLOTS];
+  logic [3:0] flight_valid = '0;
+  logic [SLOT_W-1:0] flight_slot [4];
+  bit held_checking = 0;
+  int held_misses = 0;
+
+  function automatic int last_word(tx_cmd_t c);
+    return (int'(c.hdr.length) + 7) / 8 - 1;
+  endfunction
+
+  function automatic void unread_add(tx_cmd_t c);
+    if (c.hdr.ptype == PT_DP && c.hdr.length != 0) begin
+      unread[c.slot][last_word(c)]++;
+      unread_slot[c.slot]++;
+    end
+  endfunction
+
+  function automatic void unread_remove(logic [SLOT_W-1:0] slot, int word);
+    if (word >= 0 && unread[slot][word] > 0) begin
+      unread[slot][word]--;
+      unread_slot[slot]--;
+    end
+  endfunction
+
+  // a slot with nothing left to read, so that its read in the second
+  // request register is its only hold; slot 8 half the time
+  function automatic int unread_free_slot(int avoid);
+    int choice;
+    if (avoid != 8 && unread_slot[8] == 0 && $urandom_range(1, 0) != 0) return 8;
+    repeat (NUM_SLOTS) begin
+      choice = $urandom_range(NUM_SLOTS - 1, 0);
+      if (choice != avoid && unread_slot[choice] == 0) return choice;
+    end
+    return (avoid + 1) % NUM_SLOTS;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_srst || core_flush_link) begin
+      foreach (unread[s, w]) unread[s][w] = 0;
+      foreach (unread_slot[s]) unread_slot[s] = 0;
+      flight_valid <= '0;
+    end else begin
+      flight_valid <= {flight_valid[2:0], read_accepted};
+      flight_slot[0] <= buf_rd_slot;
+      for (int k = 1; k < 4; k++) flight_slot[k] <= flight_slot[k - 1];
+      if (read_accepted) unread_remove(buf_rd_slot, int'(buf_rd_word));
+    end
+  end
+
+  // every slot still to be read, and the slot of the read offered, must be
+  // in held_slots
+  always @(negedge core_clk) begin
+    logic [NUM_SLOTS-1:0] due;
+    if (held_checking) begin
+      due = '0;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (unread_slot[s] > 0) due[s] = 1'b1;
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (flight_valid[k]) due[flight_slot[k]] = 1'b1;
+      end
+      if (buf_rd_valid) due[buf_rd_slot] = 1'b1;
+      if ((due & ~held_slots) != '0) begin
+        held_misses++;
+        errors++;
+        if (held_misses <= 5) begin
+          $display("ERROR at %0t: slots %h still to be read are missing from held_slots %h", $time, due & ~held_slots,
+                   held_slots);
+        end
+      end
+    end
+  end
+
+  // coverage: reads loaded into the second request register, and cycles in
+  // which nothing else holds their slot
+  int second_loads [NUM_SLOTS];
+  int second_alone [NUM_SLOTS];
+  bit alone_before = 0;
+  int alone_times = 0;
+
+  always @(posedge core_clk) begin
+    if (held_checking && en_link && !dut.clear) begin
+      if (dut.load && dut.req_valid && !dut.req_accept) second_loads[dut.req_new.slot]++;
+      if (dut.next_valid && !dut.lane_held[0][dut.req_next.slot] && !dut.lane_held[1][dut.req_next.slot]
+          && !(dut.req_valid && dut.req.slot == dut.req_next.slot)) begin
+        second_alone[dut.req_next.slot]++;
+        if (dut.req_next.slot == 8 && !alone_before) alone_times++;
+        alone_before = dut.req_next.slot == 8;
+      end else begin
+        alone_before = 0;
+      end
     end
   end
 
@@ -206,8 +309,9 @@ module link_tx_tb;
   int worst_retry = 0;
   bit measure_window = 0;
 
-  // ep at 0 or above gives a full-size data packet of that endpoint
-  task automatic issue(bit reissue, int ep = -1);
+  // ep at 0 or above gives a full-size data packet of that endpoint; slot
+  // and length at 0 or above are kept, the length making a data packet
+  task automatic issue(bit reissue, int ep = -1, int slot = -1, int length = -1);
     sent_t s;
     s.id = next_id;
     next_id = next_id + 1;
@@ -216,6 +320,11 @@ module link_tx_tb;
       s.cmd.hdr.ep_num = 4'(ep);
       s.cmd.hdr.ptype = PT_DP;
       s.cmd.hdr.length = 1024;
+    end
+    if (slot >= 0) s.cmd.slot = 4'(slot);
+    if (length >= 0) begin
+      s.cmd.hdr.ptype = PT_DP;
+      s.cmd.hdr.length = LEN_W'(length);
     end
     s.cancellable = 1'b0;
     @(negedge core_clk);
@@ -227,11 +336,13 @@ module link_tx_tb;
       if (tx_cmd_valid && tx_cmd_ready && en_txn && en_link && !core_srst && !core_flush_link) break;
       @(negedge core_clk);
     end
+    unread_add(s.cmd);
     if (reissue) begin
       // the main-lane data packets of its endpoint that have not started
       // may be dropped
       foreach (main_q[k]) begin
         if (main_q[k].cmd.hdr.ptype == PT_DP && main_q[k].cmd.hdr.ep_num == s.cmd.hdr.ep_num) begin
+          if (!main_q[k].cancellable) unread_remove(main_q[k].cmd.slot, last_word(main_q[k].cmd));
           main_q[k].cancellable = 1'b1;
         end
       end
@@ -440,11 +551,12 @@ module link_tx_tb;
     fabric_rst_n = 1'b1;
     wait (!core_srst && !link_close && !reset_busy);
     if ($isunknown({link_tx_valid, link_tx_last, link_tx_keep, link_tx_abort, tx_cmd_ready, buf_rd_valid, wake,
-                    reissue_hdr_written, retry_lane_idle,
+                    reissue_hdr_written, retry_lane_idle, held_slots,
                     link_quiet})) begin
       $error("unknown control output after reset");
       errors++;
     end
+    held_checking = 1;
 
     // the retry window with every region clocked
     measure_window = 1;
@@ -505,6 +617,49 @@ module link_tx_tb;
     $display("packets %0d, reissues %0d, worst reissue header %0d and first payload word %0d cycles after its command",
              packets_seen, retries_seen, worst_retry, worst_payload);
 
+    // One-word packets on one lane while the other lane streams, so that
+    // their reads wait in the second request register behind the other
+    // lane's. Slot 8 about half the time, and endpoints apart, so no reissue
+    // cancels a packet. Buffer waits of up to six cycles, longer than the
+    // buffer is seen to hold a start, keep those reads there long enough.
+    gate_chance = 20;
+    link_stall = 40;
+    read_wait_most = 6;
+    for (int n = 0; n < 200; n++) begin
+      int long_slot;
+      bit short_retry;
+      long_slot = (8 + $urandom_range(15, 1)) % NUM_SLOTS;
+      short_retry = 1'($urandom);
+      issue(!short_retry, short_retry ? $urandom_range(7, 0) : $urandom_range(15, 8), long_slot,
+            $urandom_range(1024, 128));
+      for (int k = 0; k < 4; k++) begin
+        int short_slot;
+        repeat ($urandom_range(14, 4)) @(posedge core_clk);
+
+        // while the buffer holds back a read
+        for (int w = 0; w < 40 && !(buf_rd_valid && !buf_rd_ready); w++) @(negedge core_clk);
+        short_slot = unread_free_slot(long_slot);
+        issue(short_retry, short_retry ? $urandom_range(15, 8) : $urandom_range(7, 0), short_slot,
+              $urandom_range(8, 1));
+      end
+    end
+    gate_chance = 0;
+    link_stall = 20;
+    read_wait_most = 3;
+    drain();
+    $display("slot 8 loaded into the second request register %0d times, held by it alone %0d times (%0d cycles)",
+             second_loads[8], alone_times, second_alone[8]);
+    begin
+      string counts;
+      counts = "";
+      foreach (second_alone[s]) counts = {counts, $sformatf(" %0d", second_alone[s])};
+      $display("cycles held by the second request register alone, slots 0 to 15:%s", counts);
+    end
+    if (second_alone[8] == 0) begin
+      $error("slot 8 never held by the second request register alone");
+      errors++;
+    end
+
     // resets in mid-traffic
     resets_on = 1;
     link_stall = 20;
@@ -535,7 +690,8 @@ module link_tx_tb;
     reissue_headers = reissues_taken;
     traffic(20, 25);
     drain();
-    $display("packets %0d, reissues %0d, aborts %0d", packets_seen, retries_seen, aborts_seen);
+    $display("packets %0d, reissues %0d, aborts %0d, cycles with held_slots short %0d", packets_seen, retries_seen,
+             aborts_seen, held_misses);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
