@@ -287,8 +287,8 @@ signoff: $(RESULTS_DIR)/5_eco.gds release-1.2 bench-src
 
 # Every step runs, so that one run shows all that fails. The function
 # checks of release 1.3, those of releases 1.0, 1.1 and 1.2 in the trees of
-# the commits that released them, and the flow through placement with the three
-# checks of the placed design run side by side.
+# the commits that released them, the flow through placement with the three
+# checks of the placed design, and the link units' benches run side by side.
 .PHONY: ci-function ci-release ci-flow ci-units
 ci:
 	$(MAKE) -k -j3 --output-sync=target ci-function ci-release ci-flow ci-units
