@@ -649,9 +649,10 @@ Throughput
 ----------
 
 The receive and transmit ports are paced by the link, at one 1,024-byte packet
-per 461 core cycles (section Link-paced rate of the usbd integration notes), or
-about one word per 3.6 core cycles. AXI moves 16 bytes per fabric_clk cycle, so
-1,024 bytes take 64 beats or 80 ns (90 core cycles). The buffer port of the
+per 512 core cycles at 0.800 ns (461 at 0.888 ns; section Link-paced rate of the
+usbd integration notes), or one word per 4 core cycles. AXI moves 16 bytes per
+fabric_clk cycle, so 1,024 bytes take 64 beats or 80 ns (100 core cycles at
+0.800 ns, 90 at 0.888 ns). The buffer port of the
 DMA, at 128 cycles per packet, is the slower of the two, so only the DMA ports
 show the buffer's rate at the block's ports.
 
