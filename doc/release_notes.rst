@@ -59,6 +59,16 @@ Release 1.3
   period that design.json gives.
 - Release 1.2 is built from its own commit (``make release-1.2``), and CI
   runs its function checks there beside those of 1.0 and 1.1.
+- At 800 ps the locked bench no longer catches sign-off's mutant 26 (bit 8
+  of the transmit side's held slots from its second request register), and
+  its line coverage falls from 98.11% to 98.04%. The transmit unit bench now
+  checks held_slots and catches the mutant (``make mutant-held-slots``).
+- Timing views: each output's budget at the pins moves by its own worst
+  path's clock arrival and common-path credit, and the reference registers
+  are picked on the extracted clock arrivals, as sign-off picks them (run
+  V5).
+- The RTL and the architecture did not change, so the review table has no
+  new rows.
 
 Release 1.2
 ===========

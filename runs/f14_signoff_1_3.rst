@@ -186,8 +186,9 @@ views and are estimates.
      - 11.53
      - 12.42
 
-The workload is the same bench run, 38.6 us long at 800 ps, so its cycles
-and macro accesses are those of 1.2 and the macro figures do not change.
+The workload is the same bench run and lasts about 38.6 us at either
+period: at 800 ps it spans 48,226 core cycles against 43,624, and the macros
+see the same accesses per microsecond, so their figures do not change.
 The standard cells draw 0.89 mW more, 8%, about the frequency ratio (11%)
 less the leakage and the activity that follows the slower clocks.
 
@@ -232,7 +233,10 @@ latency and retry spacing were set at 888 ps so that a parked slot sits in
 that register when the release is judged (commit c066790, in
 the record of run F5); the AXI side runs on fabric_clk, so at 800 ps the core
 cycles between the two change. The bench is locked, so the sign-off figure
-stays below 1.2's and is listed as open.
+stays below 1.2's and is listed as open. After F14 the transmit unit bench
+got a check that every slot still to be read is in held_slots, and ``make
+mutant-held-slots`` sees it fail on a copy of u_link_tx with mutant 26 on
+all eight seeds at 800 ps (commit dc8f1e1).
 
 Not run in F14: a planted fault that turns a gate off; the hand-off views
 (run V5).
