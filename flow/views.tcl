@@ -109,11 +109,13 @@ switch $step {
   constraints {
     # Each mode's constraints as read on the final layout with its
     # parasitics, where the port budgets name their reference register.
+    # The wires come first, as sign-off reads them, so that each reference
+    # register is picked on the extracted clock arrivals.
     set mode $::env(VIEW_MODE)
     set ::clock_tree_built 1
+    read_spef $::env(VIEW_LAYOUT).spef
     read_sdc constraints/$mode.sdc
     set_propagated_clock [all_clocks]
-    read_spef $::env(VIEW_LAYOUT).spef
     write_sdc $view_dir/${design}_$mode.sdc
   }
 
@@ -121,9 +123,9 @@ switch $step {
     # The views' constraints lack the outside drivers, which would otherwise
     # count into every arc from a clock pin.
     set ::clock_tree_built 1
+    read_spef $::env(VIEW_LAYOUT).spef
     read_sdc $work/func_model.sdc
     set_propagated_clock [all_clocks]
-    read_spef $::env(VIEW_LAYOUT).spef
 
     # The block is analysed with the sign-off's derates. The model writer
     # takes them into the setup and hold checks at the inputs but writes every
