@@ -10,18 +10,20 @@ the south. The SoC PLL and its supply filter sit inside the block's outline,
 in a corner that the block leaves free below M5. Ports, formats and behaviour
 are in the usbd interface, and the design is in the usbd specification.
 
-These notes are for release 1.2, a new layout of release 1.1's function with
-clock gates for power: a gate in each SRAM wrapper, open only in a cycle of
-an access, and 1,221 gates that synthesis puts in front of register banks.
-It takes the place of 1.1 with the same outline, pins, pin order, keep-out,
-supply pins and mesh and the same nine macros, so a SoC floorplan made for
-1.1 takes 1.2 unchanged. Inside the block five of the macros stand up to
-3.7 um further west (section Estimates). The timing views, netlists, SPEF
-and GDS change.
-Figures in these notes come from run V4, make views on the 1.2 layout that
-run F12 signed off (commit f0d8009, routed DEF md5 739f516d), unless they
-name another run. The figures of release 1.1 come from run V3, make
-views-1.1 on the 1.1 layout (routed DEF md5 8fc94d9e).
+These notes are for release 1.3, the 1.25 GHz speed grade of release 1.2.
+It has the function of 1.2 with core_clk at 0.800 ns (1.2: 0.888 ns), and
+it takes the place of 1.2 unchanged at the SoC floorplan, with the same
+outline, pins, pin order, keep-out, supply pins and mesh and the same nine
+macros. The layout inside is new, synthesized and repaired at 800 ps with
+its clock trees built anew, so the timing views, netlists, SPEF and GDS
+change. Release 1.2 must not be run at 1.25 GHz, because its layout misses
+setup there (run S1).
+Figures in these notes come from run V5, make views on the 1.3 layout that
+run F14 signed off (commit 1e21fc1, routed DEF md5 e1b0e828), unless they
+name another run. The figures of release 1.2, in brackets, come from run V4
+on the 1.2 layout that run F12 signed off (routed DEF md5 739f516d). For the
+comparison in run V5 the views of 1.2 were built again in the tree of commit
+ab43ba6, and they equal V4's apart from dates.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +40,8 @@ views-1.1 on the 1.1 layout (routed DEF md5 8fc94d9e).
        width and third of the height
    * - contents
      - NUM_EP = 12 endpoint contexts, 8 fakeram_256x64 and 1 fakeram_256x128,
-       1,234 clock gates, 200,117 instances in the routed netlist including
-       fill and taps
+       1,234 clock gates, 193,744 instances in the routed netlist including
+       fill and taps (1.2: 200,117)
    * - signal routing
      - M1 to M7
    * - supply
@@ -131,67 +133,71 @@ the stripes from above, through V9 from its Pad-layer straps or bumps.
 The block's IR drop limit and its budget are in section Power grid and IR
 drop of the usbd specification, counted from these pins. The drop in the
 SoC's grid up to the pins is outside that budget, and the SoC's own limit
-must allow for both, because the drops add. In sign-off run F12 the block's
-static drop was 0.61% on either rail (4.3 mV at worst), against 1.32% on
-VDD in release 1.1.
+must allow for both, because the drops add. In sign-off run F14 the block's
+static drop was 0.70% on VDD (4.9 mV at worst) and 0.63% on VSS (4.4 mV),
+against 0.61% on either rail (4.3 mV) in release 1.2 (run F12).
 
 Power
 =====
 
-On the workload run of the testbench at TT, release 1.2 draws 26.10 mW in
-run F12, against 66.48 mW for release 1.1. Each SRAM clock now runs only in
-the cycles of an access, 0.9% (TRB cache) to 7.5% (banks) of them, and the
-register-bank gates are open in 3.3% of the cycles on average. The split
-comes from ``make power-report`` on F12, and on run F10 for release 1.1
-(run PW1):
+On the workload run of the testbench at TT, with core_clk at 1.25 GHz,
+release 1.3 draws 27.00 mW in run F14, against 26.10 mW for release 1.2 at
+1.125 GHz (run F12). Sign-off holds release 1.3 to at most 30.0 mW. The
+workload lasts 38.6 us in F14 and 38.7 us in F12, and the macros take about
+as many clock edges per microsecond in both, so the macro figures do not
+change. Each SRAM clock runs only in the cycles of an access, 0.8% (TRB
+cache) to 6.8% (banks) of them (1.2: 0.9% to 7.5%), and the register-bank
+gates are open in 3.1% of the cycles on average (3.3%). The split comes from
+``make power-report`` on F14 and on F12:
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16
 
    * - kind
+     - 1.3 (mW)
      - 1.2 (mW)
-     - 1.1 (mW)
    * - macro clock pins (estimate)
      - 1.79
-     - 22.34
+     - 1.79
    * - macros, the rest: fixed power, leakage and other pins (estimate)
      - 12.79
-     - 12.80
+     - 12.79
    * - sequential
+     - 4.96
      - 4.67
-     - 20.25
    * - clock tree, with the clock gates
+     - 6.32
      - 5.74
-     - 9.67
    * - combinational
+     - 0.94
      - 0.93
-     - 1.31
    * - standard-cell leakage
+     - 0.19
      - 0.18
-     - 0.10
    * - total (estimate)
+     - 27.00
      - 26.10
-     - 66.48
    * - standard cells, all but the macros
+     - 12.42
      - 11.53
-     - 31.34
 
-The macro figures rest on the kit's abstract views of the macros and are
+The standard cells draw 0.89 mW (8%) more than in 1.2, 0.58 mW of it in the
+clock tree and 0.29 mW in the registers, with core_clk 11% faster. The
+macro figures rest on the kit's abstract views of the macros and are
 estimates. The views charge the same energy on every clock edge whatever
 the chip enable says, and the fixed macro powers come from section Power
-grid and IR drop of the usbd specification. The saving at the macro clock
-pins (20.55 mW) is an upper bound, because a compiled SRAM may already gate
-its own clock on its chip enable, and then that part of the saving would
-not appear on silicon. The standard cells' figure does not rest on the macro
-views.
+grid and IR drop of the usbd specification. A compiled SRAM may already gate
+its own clock on its chip enable, and then the macro gates save less on
+silicon than these views show. The standard cells' figure does not rest on
+the macro views.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 12 56
+   :widths: 14 18 24 44
 
    * - clock
      - source
@@ -199,7 +205,7 @@ Clocks
      - relation
    * - core_clk
      - SoC PLL
-     - 0.888 ns
+     - 0.800 ns, 1.25 GHz (1.2: 0.888 ns, 1.125 GHz)
      - asynchronous to link_clk and fabric_clk
    * - link_clk
      - link layer
@@ -235,36 +241,37 @@ arrivals with the 5% derate, over every register and SRAM clock pin):
      - skew FF (ps)
    * - core_clk
      - func
-     - 327.2 (1.1: 318.2)
-     - 32.4 (35.8)
-     - 209.6 (203.1)
-     - 25.8 (26.1)
+     - 329.2 (1.2: 327.2)
+     - 30.8 (32.4)
+     - 216.9 (209.6)
+     - 23.3 (25.8)
    * - link_clk
      - func
-     - 193.7 (204.9)
-     - 12.5 (11.5)
-     - 124.4 (138.4)
-     - 9.5 (11.1)
+     - 171.0 (193.7)
+     - 11.8 (12.5)
+     - 106.4 (124.4)
+     - 9.6 (9.5)
    * - fabric_clk
      - func
-     - 198.5 (176.3)
-     - 17.8 (8.1)
-     - 126.5 (109.9)
-     - 16.1 (6.9)
+     - 189.9 (198.5)
+     - 9.5 (17.8)
+     - 121.2 (126.5)
+     - 9.1 (16.1)
    * - scan_clk
      - shift
-     - 327.4 (345.4)
-     - 38.6 (37.1)
-     - 212.9 (225.4)
-     - 29.7 (34.0)
+     - 330.0 (327.4)
+     - 30.8 (38.6)
+     - 216.7 (212.9)
+     - 23.3 (29.7)
 
-The figures in brackets are release 1.1's (run V3). The report of V4 reads
-the parasitics that sign-off extracted in run F12, so its figures are F12's.
-The core_clk and scan_clk figures include the SRAM clock pins and are
-estimates. The latest core_clk arrival is in the buffer banks region.
-scan_clk reaches the core_clk root mux straight from its root buffer, so its
-insertion delay at SS is 0.2 ps above core_clk's and 22.6 ps inside the
-350 ps limit. By region, in the func mode:
+The figures in brackets are release 1.2's (run V4, which are F12's). The
+report of V5 reads the parasitics that sign-off extracted in run F14 and is
+the same file as F14's clock report, so its figures are F14's. The core_clk
+and scan_clk figures include the SRAM clock pins and are estimates. The
+latest core_clk arrival is in the transaction and TRB region at SS and in
+the buffer banks region at FF. scan_clk reaches the core_clk root mux
+straight from its root buffer, so its insertion delay at SS is 0.8 ps above
+core_clk's and 20.0 ps inside the 350 ps limit. By region, in the func mode:
 
 .. list-table::
    :header-rows: 1
@@ -280,73 +287,73 @@ insertion delay at SS is 0.2 ps above core_clk's and 22.6 ps inside the
    * - core_clk
      - link
      - 3,276
-     - 321.6 (296.7)
-     - 19.3 (8.8)
-     - 206.2 (190.8)
-     - 17.3 (7.1)
+     - 326.8 (321.6)
+     - 28.4 (19.3)
+     - 216.3 (206.2)
+     - 22.7 (17.3)
    * - core_clk
      - buffer banks (estimate)
      - 1,550
-     - 327.2 (297.7)
-     - 27.6 (8.5)
-     - 209.6 (194.1)
-     - 21.5 (10.4)
+     - 328.1 (327.2)
+     - 26.0 (27.6)
+     - 216.9 (209.6)
+     - 19.6 (21.5)
    * - core_clk
      - transaction and TRB (estimate)
      - 7,196
-     - 325.9 (318.2)
-     - 24.1 (29.3)
-     - 208.8 (203.1)
-     - 22.9 (19.6)
+     - 329.2 (325.9)
+     - 26.1 (24.1)
+     - 215.7 (208.8)
+     - 21.8 (22.9)
    * - core_clk
      - DMA
      - 3,618
-     - 323.7 (293.8)
-     - 20.8 (11.3)
-     - 207.3 (188.5)
-     - 17.1 (11.5)
+     - 325.7 (323.7)
+     - 24.4 (20.8)
+     - 210.8 (207.3)
+     - 15.5 (17.1)
    * - core_clk
      - ungated
      - 727
-     - 319.0 (304.4)
-     - 24.2 (11.9)
-     - 199.5 (192.2)
-     - 15.8 (8.6)
+     - 320.0 (319.0)
+     - 13.9 (24.2)
+     - 204.9 (199.5)
+     - 9.5 (15.8)
    * - link_clk
      - link
      - 1,577
-     - 193.7 (204.9)
-     - 12.5 (11.5)
-     - 124.4 (138.4)
-     - 9.5 (11.1)
+     - 171.0 (193.7)
+     - 11.8 (12.5)
+     - 106.4 (124.4)
+     - 9.6 (9.5)
    * - link_clk
      - ungated
      - 16
-     - 189.3 (198.7)
-     - 1.1 (1.1)
-     - 122.0 (130.8)
-     - 1.1 (1.1)
+     - 164.1 (189.3)
+     - 1.9 (1.1)
+     - 101.7 (122.0)
+     - 2.1 (1.1)
    * - fabric_clk
      - DMA
      - 1,887
-     - 196.8 (176.2)
-     - 12.6 (7.7)
-     - 125.7 (109.9)
-     - 12.4 (6.1)
+     - 189.9 (196.8)
+     - 9.0 (12.6)
+     - 121.2 (125.7)
+     - 9.1 (12.4)
    * - fabric_clk
      - ungated
      - 673
-     - 198.5 (176.3)
-     - 17.8 (8.1)
-     - 126.5 (108.8)
-     - 16.1 (5.8)
+     - 189.2 (198.5)
+     - 8.9 (17.8)
+     - 119.0 (126.5)
+     - 6.4 (16.1)
 
-The regional gates' enables meet setup at their own gates by 381.8 ps at
-worst (u_gate_link at SS, 1.1: 393.7 ps at the DMA gate), and 95.6% of the
-core_clk registers sit behind a regional gate (15,631 of 16,358), as in 1.1.
-Below the regional gates the report lists the new gates by level, clock and
-region, with what each group clocks and its worst enable slack against the
-gate's own clock arrival:
+The regional gates' enables meet setup at their own gates by 210.0 ps at
+worst (u_gate_link at SS, 1.2: 381.8 ps at the same gate at 888 ps), and
+95.6% of the core_clk registers sit behind a regional gate (15,631 of
+16,358), as in 1.2. Below the regional gates the report lists the other
+gates by level, clock and region, with what each group clocks and its worst
+enable slack against the gate's own clock arrival:
 
 .. list-table::
    :header-rows: 1
@@ -364,64 +371,68 @@ gate's own clock arrival:
      - buffer banks
      - 8
      - 8 SRAM clock pins
-     - 502.1
-     - 678.8
+     - 429.3 (502.1)
+     - 597.1 (678.8)
    * - macro
      - core_clk
      - transaction and TRB
      - 1
      - 1 SRAM clock pin
-     - 584.5
-     - 716.9
+     - 457.2 (584.5)
+     - 610.7 (716.9)
    * - register bank
      - core_clk
      - link
      - 231
      - 3,093 flops
-     - 88.4
-     - 437.7
+     - 106.2 (88.4)
+     - 393.2 (437.7)
    * - register bank
      - core_clk
      - buffer banks
      - 90
      - 1,368 flops
-     - 101.8
-     - 437.0
+     - 106.8 (101.8)
+     - 401.7 (437.0)
    * - register bank
      - core_clk
      - transaction and TRB
      - 420
      - 5,643 flops
-     - 88.9
-     - 423.7
+     - 87.9 (88.9)
+     - 392.1 (423.7)
    * - register bank
      - core_clk
      - DMA
      - 230
      - 3,404 flops
-     - 142.7
-     - 455.0
+     - 105.5 (142.7)
+     - 411.7 (455.0)
    * - register bank
      - core_clk
      - ungated
      - 41
      - 556 flops
-     - 297.8
-     - 570.2
+     - 238.8 (297.8)
+     - 497.4 (570.2)
    * - register bank
      - link_clk
      - ungated
      - 81
      - 1,114 flops
-     - 2,458.3
-     - 2,836.2
+     - 2,527.5 (2,458.3)
+     - 2,849.5 (2,836.2)
    * - register bank
      - fabric_clk
      - ungated
      - 128
      - 1,662 flops
-     - 568.1
-     - 896.3
+     - 605.9 (568.1)
+     - 920.8 (896.3)
+
+The core_clk slacks of 1.2 are at its own period of 888 ps. Timed at 800 ps,
+the 1.2 layout keeps 293.8 ps at u_gate_link and 0.4 ps at its worst
+register-bank gate (clock report on the 1.2 layout, run F14).
 
 The macro gates are ICGx5 cells and the register-bank gates ICGx2, both
 SLVT. 16,840 flops sit behind a register-bank gate. The 980 gates in gated
@@ -466,62 +477,95 @@ port to an output port. The reset inputs are asynchronous and each is
 released inside the block through a two-stage synchronizer.
 
 At the block's pins each budget moves by the clock's arrival inside the
-block, as sign-off times it with the derates. An input delay grows by the
-late arrival at its reference register for setup and by the early arrival
-for hold. An output delay shrinks by the mean arrival over the clock's
-registers, because the credit for the clock path that an output's register
-shares with the reference register about cancels the derate there. The
-arrivals in run V4 were (link_clk's are 7.4 to 11.7 ps earlier than in
-release 1.1, fabric_clk's 7.9 to 20.1 ps later):
+block, as sign-off times it with the derates, and usbd_func_SS.sdc,
+usbd_func_TT.sdc and usbd_func_FF.sdc give the moved budget of every port.
+At each corner the budgets of a clock count from one reference register, the
+register nearest the mean arrival, picked on that corner's extracted clock
+arrivals as sign-off picks it. The register can therefore differ between
+corners, and it lies within 0.1 ps of the mean at each. An input delay grows
+by the late arrival at its reference register for setup and by the early
+arrival for hold. An output's check in sign-off also takes the credit for
+the clock path that the output's launch register shares with the reference
+register, which a Liberty view cannot see. An output delay therefore
+shrinks, for setup, by the reference register's early arrival plus the
+credit of the port's own worst path, and for hold by the late arrival less
+that credit. The 28 AXI outputs that hold constants (axi_awaddr[3:0],
+axi_awid[3:1], axi_awlen[7:6], axi_awsize, axi_awburst and the same bits of
+the read address channel) have no path and shrink by the mean arrival over
+fabric_clk's registers, 156.3 ps at SS, 119.8 ps at TT and 100.1 ps at FF.
+The arrivals and shifts in run V5 were as follows. In release 1.2 every
+output shrank by the mean arrival, given in brackets in both output columns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 22 22 20
+   :widths: 10 14 16 16 22 22
 
    * - corner
      - clock
      - inputs, setup (ps)
      - inputs, hold (ps)
-     - outputs (ps)
+     - outputs, setup (ps)
+     - outputs, hold (ps)
    * - SS
      - link_clk
-     - 174.4
-     - 144.8
-     - 159.3
+     - 150.0 (174.4)
+     - 128.1 (144.8)
+     - 138.2 to 144.0 (159.3)
+     - 134.1 to 140.0 (159.3)
    * - SS
      - fabric_clk
-     - 176.6
-     - 145.3
-     - 160.9
+     - 169.4 (176.6)
+     - 143.3 (145.3)
+     - 152.1 to 155.6 (160.9)
+     - 157.1 to 160.6 (160.9)
    * - TT
      - link_clk
-     - 134.9
-     - 113.1
-     - 123.7
+     - 115.4 (134.9)
+     - 96.7 (113.1)
+     - 103.9 to 108.4 (123.7)
+     - 103.7 to 108.2 (123.7)
    * - TT
      - fabric_clk
-     - 135.0
-     - 112.0
-     - 123.3
+     - 129.2 (135.0)
+     - 110.3 (112.0)
+     - 116.7 to 129.1 (123.3)
+     - 110.5 to 122.8 (123.3)
    * - FF
      - link_clk
-     - 114.0
-     - 96.1
-     - 105.1
+     - 96.6 (114.0)
+     - 80.6 (96.1)
+     - 86.4 to 96.5 (105.1)
+     - 80.7 to 90.8 (105.1)
    * - FF
      - fabric_clk
-     - 112.0
-     - 93.5
-     - 103.9
+     - 107.7 (112.0)
+     - 92.5 (93.5)
+     - 97.8 to 107.7 (103.9)
+     - 92.5 to 102.4 (103.9)
 
-The scan ports' budgets count from scan_clk's pin, which reaches no register
-in the func mode, so they do not move.
+At their reference registers link_clk arrives 15.6 to 24.4 ps earlier than
+in 1.2 and fabric_clk 1.0 to 7.2 ps earlier. The scan ports' budgets count
+from scan_clk's pin, which reaches no register in the func mode, so they do
+not move.
 
-The timing views of 1.2 have the arcs and checks of 1.1, port for port, but
+The per-port output budgets are new in release 1.3 and matter to the SoC.
+The views of 1.2 moved every output by one figure per clock, the mean
+arrival. On the 1.3 layout that left the FF view 12.7 ps short of the
+netlist's setup slack at axi_araddr[42], whose launch register was then the
+FF reference register, so the views writer was changed (run V5). Each
+output's budget at the pin now has its own value. Over the outputs of one
+clock at one corner the budgets span up to 12.3 ps (the AXI outputs at TT),
+and they differ by up to 9.3 ps from a shift by the mean arrival. A SoC flow
+that budgets the block's outputs must read each port's value from the file
+of its corner and must not move the budgets of the table above by one
+arrival per clock. The Liberty views are written before the budgets are
+moved, so their arcs do not depend on the change.
+
+The timing views of 1.3 have the arcs and checks of 1.2, port for port, but
 their values move with the new layout (``python3 scripts/views/compare.py``
 on the results folders of both releases). Read at 20 ps of transition on
-the clock and data pins and 10 fF on the outputs, the port arcs of V4 span
-the following (1.1's in brackets):
+the clock and data pins and 10 fF on the outputs, the port arcs of V5 span
+the following (1.2's in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -533,38 +577,39 @@ the following (1.1's in brackets):
      - FF (ps)
    * - link inputs
      - setup
-     - 14.8 to 532.0 (30.2 to 606.5)
-     - -17.6 to 241.3 (-15.6 to 278.8)
+     - 26.5 to 588.9 (14.8 to 532.0)
+     - -6.5 to 265.5 (-17.6 to 241.3)
    * - link inputs
      - hold
-     - 29.7 to 78.7 (16.9 to 54.7)
-     - 43.2 to 67.4 (45.6 to 65.7)
+     - 29.2 to 66.0 (29.7 to 78.7)
+     - 32.5 to 54.2 (43.2 to 67.4)
    * - link outputs
      - clock to output
-     - 311.9 to 545.7 (325.4 to 693.8)
-     - 179.9 to 285.5 (192.1 to 359.8)
+     - 292.4 to 486.9 (311.9 to 545.7)
+     - 163.1 to 249.8 (179.9 to 285.5)
    * - AXI and command inputs
      - setup
-     - -25.4 to 221.1 (-31.2 to 289.7)
-     - -35.6 to 101.7 (-32.5 to 125.6)
+     - -46.8 to 221.3 (-25.4 to 221.1)
+     - -44.3 to 92.2 (-35.6 to 101.7)
    * - AXI and command inputs
      - hold
-     - 46.2 to 108.4 (-0.1 to 89.4)
-     - 40.5 to 82.1 (23.0 to 66.8)
+     - 42.5 to 110.1 (46.2 to 108.4)
+     - 43.5 to 78.5 (40.5 to 82.1)
    * - AXI, command and irq outputs
      - clock to output
-     - 307.5 to 421.3 (297.1 to 418.4)
-     - 175.2 to 224.8 (165.4 to 213.2)
+     - 306.3 to 412.2 (307.5 to 421.3)
+     - 173.5 to 218.8 (175.2 to 224.8)
 
-The earliest link output thus comes 13.5 ps sooner at SS and 12.2 ps sooner
-at FF than in 1.1, and the earliest AXI output about 10 ps later. The clock
-tree arcs put link_clk 10 to 19 ps earlier, fabric_clk 5 to 22 ps later and
-core_clk 9 to 13 ps later than in 1.1 at SS. The minimum period at SS is
-859.8 ps for core_clk (1.1: 880.3), 963.8 ps for link_clk (1,009.2) and
-847.8 ps for fabric_clk (884.1). Input pins present at most 5.02 fF at SS
-(1.1: 7.80), apart from scan_en with 8.50 fF (4.12), and output pins at most
-7.07 fF (9.24). The clock pins present 2.50 to 2.60 fF, and scan_clk
-2.90 fF (4.98).
+The earliest link output thus comes 19.5 ps sooner at SS and 16.8 ps sooner
+at FF than in 1.2, and the earliest AXI output 1.2 ps and 1.7 ps sooner. The
+clock tree arcs put link_clk 19.8 to 23.8 ps earlier than in 1.2 at SS,
+fabric_clk 7.3 to 8.8 ps earlier on its late arcs and 4.5 to 6.8 ps later on
+its early arcs, and core_clk 1.0 to 5.4 ps later. The minimum period at SS
+is 763.5 ps for core_clk (1.2: 859.8), 952.7 ps for link_clk (963.8) and
+816.2 ps for fabric_clk (847.8). Input pins present at most 7.05 fF at SS
+(axi_rdata[79]; 1.2: 8.50 fF on scan_en and 5.02 fF on the others), scan_en
+2.44 fF, and output pins at most 6.75 fF (7.07). The clock pins present
+2.51 to 2.60 fF (2.50 to 2.60), and scan_clk 2.87 fF (2.90).
 
 Resets
 ======
@@ -628,11 +673,11 @@ Link-paced rate
 ===============
 
 The link ports move one 64-bit word per link_clk cycle, 2.5 GB/s in each
-direction. A 1,024-byte payload takes 409.6 ns on the link, which is 461
-core_clk cycles, and its two header words add 6.4 ns. The buffer and AXI are
-faster (section Throughput of the usbd specification), so the link ports set
-the block's sustained rate, one 1,024-byte packet per 409.6 ns in each
-direction. The DMA side shows the buffer's rate only in bursts, when packets
+direction. A 1,024-byte payload takes 409.6 ns on the link, which is 512
+core_clk cycles at 0.800 ns (461 at 0.888 ns in 1.2), and its two header
+words add 6.4 ns. The buffer and AXI are faster (section Throughput of the
+usbd specification), so the link ports set the block's sustained rate, one
+1,024-byte packet per 409.6 ns in each direction. The DMA side shows the buffer's rate only in bursts, when packets
 have queued in the buffer.
 
 At the link's full rate the network-on-chip must carry about 2.5 GB/s of
@@ -666,23 +711,23 @@ Test
 
 test_mode is a static input. The block has full scan with eight chains: six
 on core_clk, one on link_clk and one on fabric_clk, and no chain crosses a
-clock domain. In the final netlist of 1.2 the six core_clk chains (0 to 5)
-hold 2,747, 2,719, 2,721, 2,717, 2,720 and 2,732 registers (2,726 each in
-release 1.1), the link_clk chain 1,591 and the fabric_clk chain 2,558,
-20,505 in all, so one load takes 2,747 scan_clk cycles. ``make scan-shift``
-shifted through all eight in run F12.
+clock domain. In the final netlist of 1.3 the six core_clk chains (0 to 5)
+hold 2,737, 2,722, 2,725, 2,720, 2,725 and 2,727 registers (1.2: 2,747,
+2,719, 2,721, 2,717, 2,720 and 2,732), the link_clk chain 1,591 and the
+fabric_clk chain 2,558, 20,505 in all, so one load takes 2,737 scan_clk
+cycles (2,747). ``make scan-shift`` shifted through all eight in run F14.
 The SRAM macros are not in the chains, and the block has no memory built-in
 self-test.
 
 Hand-off views
 ==============
 
-``make views`` builds every view of release 1.2 from its routed database
-into build/usbd-1.2/views/, then reads each one back as an integrator's
+``make views`` builds every view of release 1.3 from its routed database
+into build/usbd-1.3/views/, then reads each one back as an integrator's
 tools would and stops on an error. The views are built, not kept in the
-repository. Those of release 1.1 come from ``make views-1.1`` in the tree of
-commit d41b2ac, and scripts/views/compare.py lists what differs between the
-views of two releases.
+repository. Those of release 1.2 come from ``make views`` in the tree of
+commit ab43ba6 that ``make release-1.2`` writes, and scripts/views/compare.py
+lists what differs between the views of two releases.
 
 .. list-table::
    :header-rows: 1
@@ -707,7 +752,7 @@ views of two releases.
    * - usbd_func_SS.sdc, usbd_func_TT.sdc, usbd_func_FF.sdc
      - the func mode's constraints at the block's pins for the Liberty view
        of the same corner, with the budgets moved by that corner's clock
-       arrivals
+       arrivals, each output's by its own amount (section Port timing)
    * - usbd_func.sdc, usbd_shift.sdc
      - each mode's constraints as read on the final layout with its
        parasitics, every value written out. Each port budget names its
@@ -731,8 +776,8 @@ alike, so one SPEF serves every corner.
 
 The Liberty views carry no exception with -through or -to, and a bound that
 ignores clock latency (the func mode's bound on scan_in) cannot be expressed
-in them, so the view shows up to 265 ps more slack on scan_in than the
-netlist does at SS (run V4, 242 ps in V3). These paths are not used in the
+in them, so the view shows up to 262 ps more slack on scan_in than the
+netlist does at SS (run V5, 265 ps in V4). These paths are not used in the
 func mode.
 
 The read-back checks the following:
@@ -771,27 +816,27 @@ The read-back checks the following:
        helper, and leaves no clock missing and, in the func mode, no endpoint
        unconstrained
 
-On the views of run V4 (release 1.2) every check passed, 48 PASS lines and
+On the views of run V5 (release 1.3) every check passed, 48 PASS lines and
 no FAIL, and the clock report that make views writes after them added 84
-PASS lines and no FAIL. The Liberty slacks came within 5.6 ps of the
-netlist's at SS, 4.5 ps at TT and 4.5 ps at FF, where the view gives more
-slack than the netlist (the hold slack of axi_awaddr[40] at SS and of
-axi_wvalid at TT, the setup slack of axi_awaddr[27] at FF). The constraints
-read on the final netlist gave a worst setup slack of 28.7 ps and a worst
-hold slack of 29.7 ps at SS in the func mode, with the derates. make
+PASS lines and no FAIL. The Liberty slacks came within 2.1 ps of the
+netlist's at SS, 1.2 ps at TT and 0.2 ps at FF: the setup slack of
+axi_awready at SS and TT, where the view gives more slack than the netlist,
+and that of link_tx_data[50] at FF, where it gives less. The constraints
+read on the final netlist gave a worst setup slack of 41.0 ps and a worst
+hold slack of 30.8 ps at SS in the func mode, with the derates. make
 views-spoiled failed each of its seven read-backs on its spoiled copy: the
 view written without derates, read back in place of the derated one, missed
-the netlist's slack by up to 39.7 ps (scan_in[4] hold) and none of its
-checks lay above those written without derates; the view without the checks
+the netlist's slack by up to 40.9 ps (scan_in[1] hold) and its checks did
+not lie above those written without derates; the view without the checks
 at link_rx_valid lacked both of them; the abstract without the gate area of
 link_rx_valid failed the antenna read-back; and the abstract without its M2
 obstruction, the renamed port, the unknown port and the unexpanded helper
 each failed their own read-back.
 
-On the views of run V3 (release 1.1) every check passed as well, 48 PASS
-lines. The Liberty slacks came within 8.2 ps of the netlist's at SS, 6.9 ps
-at TT and 6.6 ps at FF, each the hold slack of a link_tx_data output, where
-the view gave less slack than the netlist.
+On the views of run V4 (release 1.2) every check passed as well, 48 PASS
+lines. The Liberty slacks came within 5.6 ps of the netlist's at SS, 4.5 ps
+at TT and 4.5 ps at FF, where the view gave more slack than the netlist,
+each time at an AXI output whose budget had moved by the mean arrival.
 
 In shift mode the open-source timer passes no clock edge through a clock
 gate whose test enable is held high, so the shift constraints' read-back does
@@ -834,12 +879,12 @@ lines below) and no check derate on it::
 A derate on the instance takes precedence over a global one in OpenSTA, so
 these two lines hold whatever derate the SoC gives its own cells.
 
-Run V4 wrote each corner's view twice in one session, with and without the
+Run V5 wrote each corner's view twice in one session, with and without the
 derates, each corner in a session of its own. In the derated views the 1,031
-setup and hold tables lie above those written without derates, by 11.5 to
-48.1 ps at SS, 8.5 to 34.0 ps at TT and 6.8 to 25.8 ps at FF, and the 2,972
-delay and slew tables are equal to them at every corner (run V3 on 1.1:
-10.2 to 47.6, 7.6 to 33.7 and 6.2 to 25.8 ps).
+setup and hold tables lie above those written without derates, by 10.7 to
+50.2 ps at SS, 8.0 to 35.4 ps at TT and 6.4 to 27.1 ps at FF, and the 2,972
+delay and slew tables are equal to them at every corner (run V4 on 1.2:
+11.5 to 48.1, 8.5 to 34.0 and 6.8 to 25.8 ps).
 
 Antenna areas
 =============
@@ -869,13 +914,13 @@ SoC's wires only. The SoC's antenna ratios come from its own rules.
    :header-rows: 1
    :widths: 46 10 22 22
 
-   * - pins (run V4)
+   * - pins (run V5)
      - count
      - ANTENNAGATEAREA (um2)
      - ANTENNADIFFAREA (um2)
    * - inputs read inside the block
      - 266
-     - 0.00216 to 0.01728
+     - 0.00216 to 0.02268
      - 0
    * - outputs
      - 398
@@ -887,10 +932,11 @@ SoC's wires only. The SoC's antenna ratios come from its own rules.
      - 0
      - 0
 
-255 of the inputs have 0.00216 um2, the gate of one input buffer (257 in
-release 1.1). Every output has 0.005508 um2, the diffusion of the BUFx2 that
-drives it, where two outputs of 1.1 had 0.009558 um2. scan_en has the
-largest gate area. The pins with neither area are those of 1.1.
+256 of the inputs have 0.00216 um2, the gate of one input buffer (255 in
+release 1.2). Every output has 0.005508 um2, the diffusion of the BUFx2 that
+drives it, as in 1.2. test_mode now has the largest gate area, 0.02268 um2
+(1.2: 0.01296), and scan_en has 0.01296 um2 (0.01728). The pins with
+neither area are those of 1.2.
 
 Estimates
 =========
@@ -899,11 +945,8 @@ The nine macros come from the kit as abstract views: a LEF with pins and
 obstructions on M1 to M4, and Liberty at a typical corner only. The kit has no
 layout for them, so the block's GDS holds them as named cells without drawn
 content, and the SoC needs real memories of the same outline and pins in
-their place. Five of them stand further west than in release 1.1, because
-the floorplan widens the channel between the two banks of each facing pair
-for the registers that the gated wrappers put on the macro pins:
-u_buf.gen_bank[0].u_bank.u_ram by 3.696 um and the banks 1, 2, 4 and 6 by
-1.824 um. Banks 3, 5 and 7 and the TRB cache keep their places.
+their place. Every macro stands where it stood in release 1.2, as the routed
+DEFs of both layouts show.
 
 Every figure that rests on these views is an estimate:
 

@@ -368,3 +368,6 @@ Records
   run unchanged at 800 ps (runs S1a and S1b).
 - f14_signoff_1_3.rst: the whole sign-off run F14 of release 1.3, with
   timing, clocks, gate enables and power beside 1.2's.
+- v5_views_1_3.rst: the hand-off views of 1.3, their read-back, the views
+  writer's per-port output budgets and reference registers picked on the
+  extracted wires, and the comparison with 1.2's views (run V5).
