@@ -15,9 +15,10 @@ the commits that build them:
      - core_clk
      - layout
    * - 1.3
-     - v1.3
+     - v1.3 (b0053b3)
      - 1.25 GHz
      - the flow from rtl/ on the main line, a new layout of 1.2 at 800 ps
+       (routed DEF md5 e1b0e828)
    * - 1.2
      - v1.2 (ab43ba6)
      - 1.125 GHz

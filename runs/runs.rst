@@ -326,6 +326,16 @@ freeze is the one that the sizing gave.
      - 0
      - 12,284
      - 65,490
+   * - F15
+     - release 1.3, b0053b3, clean clone
+     - sign-off
+     - as F14 (same DEF)
+     - 0
+     - as F14
+     - not reported
+     - 0
+     - 12,284
+     - 65,490
 
 Records
 =======
@@ -371,3 +381,5 @@ Records
 - v5_views_1_3.rst: the hand-off views of 1.3, their read-back, the views
   writer's per-port output budgets and reference registers picked on the
   extracted wires, and the comparison with 1.2's views (run V5).
+- f15_release_1_3.rst: release run F15 of version 1.3 from a clean clone,
+  which built 1.0, 1.1 and 1.2 to their released DEFs first.
