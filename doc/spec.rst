@@ -1645,6 +1645,203 @@ At two M5 tracks (0.096 um) apart, the 321 pins west of the cache need 31 um
 of edge and the 175 east of it 17 um. Signals route on
 M1 to M7, and M8 and M9 carry the power mesh.
 
+Spare cells
+-----------
+
+From release 1.4 the layout carries spare cells, so that a small fix found
+after tape-out changes only metal and vias on the same base layers. The
+spares are placed by the flow after the floorplan and before placement, as
+fixed cells under the name prefix ``spare_``. They are not in the RTL, and
+they take no part in the function until a fix connects them.
+
+A group holds the cells that one fix of a few tens of gates and one or two
+flops most often needs. The fixes worked through are the two limitations of
+section IN acknowledgements, a changed condition in a state machine and a
+changed gate enable:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - fix
+     - gates
+     - flops
+   * - EP_CONFIG over an enabled context: u_trb holds the ring's disable
+       until u_txn has flushed the context
+     - 4 to 6 (NAND2, NOR2, INV, an AO22 for the flag's next state)
+     - 1 scan flop
+   * - EP_DISABLE on context 0: the flush request takes context 0 as well
+     - 2 to 4 (INV, NAND2, OAI21)
+     - none
+   * - a state machine's next-state condition
+     - 3 to 6 (AOI21 or OAI21, AOI22 or OAI22, INV, XOR or XNOR for an
+       equality bit)
+     - none
+   * - a regional or register-bank gate enable, one more term
+     - 1 to 3 (NOR2 or OAI21, INV)
+     - none
+   * - a counter or compare off by one
+     - 3 to 5 (XOR, XNOR, NAND2, NOR2)
+     - 1 scan flop
+
+The largest of these takes about ten gates and a flop, so one group serves
+it, and a fix of a few tens of gates draws on the two or three groups around
+it. The kit has no MUX2 cell, so an AO22 with an inverter on the select
+stands in for one. The flops are of the two kinds that the design uses: the
+scan flop SDFHx1 and the flop with asynchronous set and reset DFFASRHQNx1 of
+the reset synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - use
+   * - INVx2
+     - 3
+     - inversion, the select of an AO22 mux
+   * - BUFx2, BUFx4
+     - 1 each
+     - a new wire longer than the group's reach
+   * - NAND2x1, NOR2x1
+     - 3 each
+     - terms of a condition
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - two-level conditions
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - equality and parity bits
+   * - AO22x1
+     - 2
+     - a 2-to-1 mux with an INVx2
+   * - SDFHx1 (RVT)
+     - 2
+     - a register of the core
+   * - DFFASRHQNx1 (RVT)
+     - 1
+     - a register with an asynchronous reset
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - the group's ties
+
+A group is 24 cells with 11.88 um of row, 3.21 um2, laid out on four rows
+about 3.3 um wide. The gates are LVT, so that a fix on one of the paths of
+section Speed grade of release 1.3 is no slower than the cells round it, and
+the flops are RVT like the design's. A spare's Vt cannot change later,
+because the implants are base layers.
+
+Spread
+~~~~~~
+
+Every standard cell must have a complete group within 25 um, measured from
+the cell's centre to the centre of the group in Manhattan distance. A group
+counts as complete when it holds all 24 cells. The groups stand on a
+staggered grid: rows of groups 20 um apart, groups 40 um apart along a row,
+and each row shifted by 20 um against the one below. Every point of the core
+then lies within 20 um of a grid point, and a group may stand up to 5 um from
+its grid point where taps, macros or blockages take the exact place. After
+the grid is filled, the core's rows are sampled every 2 um, and a group is
+added nearest to any sample that is still farther than 25 um from one.
+
+Groups stay out of the keep-out, the soft blockages at its north-west corner
+and the row halos, and out of the channels that the macros' pins need: the
+channel of each facing pair of banks and a band of 4.2 um (half a bank
+channel) in front of the TRB cache's pins. The east channels open at both
+ends, and the groups in the gaps above and below a pair reach their middle.
+The south channels are closed by the core's edge, and their closed end lies
+25.05 um or more from any place outside them (a bank of 16.72 um, two halos
+and the 6.17 um of rows between). Each south channel therefore holds one
+group at its closed end, and the bank channels are widened by one group's
+area at the placement density, so that the wrappers and the hold buffers keep
+the room that they need.
+
+On a core of 248.40 x 164.16 um the grid gives about 50 points, of which the
+keep-out and the macros take about eight, and the added groups bring the
+total to about 45, or some 1,080 cells. That is 1.6% of the 65,490 cells of
+release 1.3 and about 145 um2, which adds 0.4 points to the utilization. The
+figures of the layout are given by the spare report, ``make spare-check``.
+
+Clock, scan and reset of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop's clock pin is tied low, and a fix brings it the clock by metal.
+Every input of a spare flop, SE and SI included, is tied, and the flops stand
+on no scan chain. The alternative, spare flops as sinks of their region's
+gated tree, was weighed as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - cost
+     - on the regional tree
+     - clock tied, by metal at fix time
+   * - clock power
+     - about 0.25 mW: 135 flops at 1.08 uW each on the workload (19.85 mW
+       over 20,400 flops in run PW1, scaled to 800 ps), and their tree
+     - none until used
+   * - insertion delay and skew
+     - 135 more sinks, spread to the core's corners, with core_clk at
+       329.2 ps of 350 in release 1.3
+     - unchanged. At fix time one pin and up to 25 um of wire (about 5 fF)
+       join a leaf net of about 24 flops, which slows that leaf by 2 to 3 ps.
+   * - scan chains and shift hold
+     - 17 more flops on each chain, with new SI paths, with shift hold at
+       +4.7 ps in release 1.3
+     - unchanged. A flop used by a fix stands on no chain unless the fix
+       also cuts it into one by metal.
+   * - regions
+     - a group counts only for the cells of its own region, so every region
+       needs its own grid of groups
+     - any group counts for any cell
+   * - a later fix's timing
+     - clock arrival already balanced
+     - the flop takes the arrival of the leaf that it joins, as the flops
+       round it do
+
+The tied clock costs nothing until a fix, keeps the thin margins of release
+1.3 where they are, and lets one grid serve every region, so it is chosen.
+The fix joins the spare flop to the leaf net of the gate that clocks the
+logic it serves, so that the flop is gated as that logic is. A flop that must
+run while its region is gated is joined to a leaf of the ungated branch
+core_clk_root instead.
+
+Ties
+~~~~
+
+Every spare input is held by the group's own tie cells, and no input floats.
+TIELOx1 holds all inputs low, the flops' D, SI, SE and clock included, and
+TIEHIx1 holds the set and reset of the DFFASRHQNx1 high. The TIELOx1 drives 53
+pins within the group, about 30 fF, and the kit gives the tie cells no
+capacitance limit. The net is short and its gate area large, so its antenna
+ratio is low. Spare outputs are left open. The spare cells and their tie
+nets are marked dont_touch, so that repair leaves them alone.
+
+Metal-only fix
+~~~~~~~~~~~~~~
+
+A fix on the routed database of the release follows these steps.
+
+1. Spares are found by query. A script lists the unused spares of each kind
+   (inputs still on their group's tie nets) in order of Manhattan distance
+   from the centre of the cells that the fix joins, and takes the nearest.
+2. Each used spare's inputs leave the tie nets and join the fix's nets, and
+   its output drives the fix's loads. A used flop's clock joins the leaf net
+   chosen as above. Nothing else is added, removed, moved or resized, and
+   fill stays as it is.
+3. The touched nets lose their wires and are routed again incrementally, on
+   M1 to M7 and the vias between them.
+4. The fix's sign-off configuration holds a [frozen] table against the
+   release's routed DEF with keep = ports, pins, pin_order, outline and
+   base_layers, the changed layers listed under layers, and the spares used
+   listed under except, with the reason that a metal-only fix brings them
+   into the function. Equivalence and the RTL check judge the layout against
+   the fix's RTL.
+
+The script for these steps comes with the first fix.
+
 Clock trees
 ===========
 
