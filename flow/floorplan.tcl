@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 read_verilog $::env(RESULTS_DIR)/synth.v
 link_design $::env(DESIGN_NAME)
@@ -131,8 +132,8 @@ create_blockage -region [list $keepout_left $keepout_top [expr {$keepout_left + 
 
 # macro spacing
 # Rows stop one halo short of every macro. A facing pair of banks keeps a
-# channel for both wrappers' registers and five hold buffers on every macro
-# input, filled to the placement density.
+# channel for both wrappers' registers, five hold buffers on every macro
+# input and one spare group, filled to the placement density.
 set row_halo [snap 1.08 $site_width]
 set hold_buffer [$db findMaster $::env(HOLD_BUF_CELL)]
 set density $::env(PLACE_DENSITY)
@@ -182,7 +183,7 @@ proc channel_width {inst edge} {
   global hold_buffer density row_halo site_width
   lassign [macro_registers $inst] inputs register_area
   puts [format "%s: %d inputs, %.1f um2 of registers" [$inst getName] $inputs $register_area]
-  set fill [expr {5 * $inputs * [area_um2 $hold_buffer] + $register_area}]
+  set fill [expr {5 * $inputs * [area_um2 $hold_buffer] + $register_area + [spare_group_area $::db]}]
   snap [expr {2 * ($fill / ($edge * $density) + $row_halo)}] $site_width
 }
 
@@ -324,8 +325,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# power grid, then the scan flops, which need its supply pins connected
+# power grid, then the scan flops, which need its supply pins connected, and
+# the spare groups
 source [file join [file dirname [info script]] pdn.tcl]
 source [file join [file dirname [info script]] scan_swap.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 save_stage 1_floorplan

@@ -101,8 +101,34 @@ estimate_parasitics -placement
 with_output_to_variable unconstrained {
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }
-if {[string trim $unconstrained] ne ""} {
-  puts $unconstrained
+# Spare flops have the clock tied low until a fix, so their clock pins are
+# taken out of the list of unclocked registers, and only theirs.
+set kept {}
+set spare_clocks 0
+foreach line [split $unconstrained "\n"] {
+  if {[regexp {^\s+(spare_\S+)/CLK$} $line -> name]} {
+    set net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+    set tied 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      incr spare_clocks
+      continue
+    }
+  }
+  if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+    continue
+  }
+  if {[string trim $line] ne ""} {
+    lappend kept $line
+  }
+}
+puts "spare flops with the clock tied low: $spare_clocks"
+if {[llength $kept]} {
+  puts [join $kept "\n"]
   error "timing setup is incomplete"
 }
 set unpowered {}

@@ -5,7 +5,7 @@ set chains {core_clk {0 1 2 3 4 5} link_clk {6} fabric_clk {7}}
 # scan flops by the clock port that reaches them
 set domains [dict map {clock ports} $chains { list }]
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict lappend domains [clock_source [$inst findITerm CLK]] $inst
   }
 }

@@ -43,7 +43,13 @@ proc save_stage {name} {
 # untimed, and its own paths, constant in this mode, are not timed.
 proc hold_scan_inputs {} {
   unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+  set flops {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+    if {![string match spare_* [get_full_name $cell]]} {
+      lappend flops $cell
+    }
+  }
+  set_case_analysis 1 [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
   set_false_path -from [get_ports scan_en]
 }
 

@@ -325,8 +325,13 @@ dict for {index domain} $domains {
 }
 set unchained {}
 set plain {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops [string match SDFH* $cell]
+    continue
+  }
   if {[string match SDFH* $cell] && ![dict exists $chained $inst]} {
     lappend unchained [$inst getName]
   }
@@ -335,7 +340,7 @@ foreach inst [$block getInsts] {
   }
 }
 verdict [expr {![llength $unchained] && ![llength $plain]}] "scan coverage" \
-  "[dict size $chained] flops in chains, [llength $unchained] scan flops outside them, [llength $plain] registers without scan"
+  "[dict size $chained] flops in chains, [llength $unchained] scan flops outside them, [llength $plain] registers without scan, and $spare_flops spare scan flops on no chain"
 set unreached 0
 set gates 0
 foreach inst [$block getInsts] {
@@ -343,7 +348,7 @@ foreach inst [$block getInsts] {
   if {[string match ICG* $cell]} {
     incr gates
   }
-  if {[regexp {^(SDFH|ICG)} $cell] && [clock_port [$inst findITerm SE]] ne "scan_en"} {
+  if {[regexp {^(SDFH|ICG)} $cell] && ![string match spare_* [$inst getName]] && [clock_port [$inst findITerm SE]] ne "scan_en"} {
     incr unreached
   }
 }

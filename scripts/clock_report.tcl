@@ -247,6 +247,19 @@ proc region_label {root gate instance} {
 set rows {}
 set unclocked {}
 set registers 0
+set spare_flops 0
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set core_flops 0
 set gated_flops 0
 array set flops_behind {}
@@ -259,6 +272,11 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   set master [get_property $cell ref_name]
+  # spare flops wait with the clock tied low until a fix joins them to a tree
+  if {[string match spare_* [get_full_name $cell]] && [tied_low [sta::sta_to_db_pin $pin]]} {
+    incr spare_flops
+    continue
+  }
   incr registers
   set clocks [get_property $pin clocks]
   set arrival [get_property $pin arrival_max_rise]
@@ -334,7 +352,7 @@ foreach clock [all_clocks] {
   }
 }
 verdict [expr {$registers > 0 && ![llength $unclocked]}] \
-  "[expr {$registers - [llength $unclocked]}] of $registers register and SRAM clock pins reached by exactly one clock[expr {[llength $unclocked] ? ", not [join [lrange $unclocked 0 2] {, }]" : ""}]"
+  "[expr {$registers - [llength $unclocked]}] of $registers register and SRAM clock pins reached by exactly one clock[expr {[llength $unclocked] ? ", not [join [lrange $unclocked 0 2] {, }]" : ""}], and $spare_flops spare flops with the clock tied low"
 
 # regional gates
 puts $channel ""

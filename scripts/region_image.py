@@ -291,6 +291,14 @@ for name in list(REGIONAL_GATES) + list(ROOT_MUXES):
 gate_region = {names[name]: region for name, region in REGIONAL_GATES.items()}
 root_region = {names[name]: region for name, region in ROOT_MUXES.items()}
 
+# Spare cells serve no region until a fix joins them, so they are drawn as
+# groups of their own.
+spare_groups = {}
+for name in components:
+    if plain(name).startswith("spare_g"):
+        spare_groups.setdefault(plain(name).split("_")[1], []).append(name)
+        inst_nets.pop(name, None)
+
 # clock regions
 # A lower gate or a tree cell takes the region of the net at its clock
 # input, so every walk ends at a regional gate or a root mux.
@@ -535,6 +543,17 @@ for instance in macros:
     else:
         painter.drawText(area, centre, label)
 
+# spare groups
+for members in spare_groups.values():
+    boxes = [rectangle(instance) for instance in members]
+    x0, y0 = min(box[0] for box in boxes), min(box[1] for box in boxes)
+    x1, y1 = max(box[2] for box in boxes), max(box[3] for box in boxes)
+    middle = point((x0 + x1) / 2, (y0 + y1) / 2)
+    painter.setPen(pen(pya.QColor(0, 0, 0), 1.0))
+    painter.setBrush(pya.QBrush(pya.QColor(0, 0, 0)))
+    painter.drawRect(pya.QRectF(middle.x - 2.5, middle.y - 2.5, 5, 5))
+painter.setBrush(pya.QBrush())
+
 # regional gates and root muxes
 for instance in list(gate_region) + list(root_region):
     x0, y0, x1, y1 = rectangle(instance)
@@ -587,8 +606,9 @@ for index, (key, label, rgb) in enumerate(REGIONS):
 painter.setPen(pya.QColor(90, 90, 90))
 painter.setFont(font(10))
 painter.drawText(pya.QRectF(8, legend_top + 42, width - 16, 16), beside,
-                 "Logic takes the colour of the registers it feeds, and macros are tinted by their clock. "
-                 "Squares mark the regional gates and root muxes.")
+                 "Logic takes the colour of the registers it feeds. Squares mark the regional gates and root muxes%s." %
+                 (", black ones the %d spare groups" % len(spare_groups) if spare_groups else
+                  ", and macros are tinted by their clock"))
 painter.end()
 
 if not picture.save(image, "PNG", 0):

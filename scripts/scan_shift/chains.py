@@ -94,7 +94,10 @@ def main():
         chains.append({"index": index, "length": len(flops), "invert": int(invert), "flops": flops})
         print(f"chain {index}: {len(flops)} flops, {'inverting' if invert else 'not inverting'}")
 
-    scan_flops = sum(1 for cell, _ in netlist.instances.values() if SCAN_FLOP.match(cell))
+    # spare flops stand on no chain until a fix joins them
+    spares = sum(1 for name, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell) and name.startswith("spare_"))
+    scan_flops = sum(1 for name, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell) and not name.startswith("spare_"))
+    print(f"{spares} spare scan flops on no chain")
     chained = sum(chain["length"] for chain in chains)
     print(f"{chained} of {scan_flops} scan flops in {count} chains")
     if chained != scan_flops:
