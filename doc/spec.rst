@@ -679,7 +679,8 @@ buffer port.
    * - AXI read latency over which the rate holds
      - 4 to 200 fabric cycles
    * - slowest fabric clock at which the rate holds
-     - 571 MHz
+     - 635 MHz, the unit bench's second run. A 128-bit beat every two core
+       cycles (625 MHz at 800 ps) is the bound of any design.
 
 Slot rules
 ==========
@@ -1339,7 +1340,7 @@ presented is held until accepted.
 The AXI crossings are asynchronous FIFOs of four entries for each channel. The
 write side adds a four-beat landing queue before its FIFO and two beats at the
 port, and the read side three beats at the port and two before the buffer
-port. These carry the buffer port's rate down to a fabric clock of 571 MHz.
+port. These carry the buffer port's rate down to a fabric clock of 635 MHz.
 
 Configuration decoder
 =====================

@@ -24,7 +24,7 @@ module usbd_buf_tb;
   logic clk_buf;
 
   initial clk = 1'b0;
-  always #0.444 clk = ~clk;
+  always #0.4 clk = ~clk;
 
   always_latch begin
     if (!clk) begin

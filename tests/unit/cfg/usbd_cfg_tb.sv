@@ -5,7 +5,7 @@ module usbd_cfg_tb;
 
   logic clk = 1'b0;
   logic fabric_clk = 1'b0;
-  always #0.444 clk = ~clk;
+  always #0.4 clk = ~clk;
   always #0.625 fabric_clk = ~fabric_clk;
 
   logic rst = 1'b1;

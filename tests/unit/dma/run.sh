@@ -2,7 +2,9 @@
 # Build and run the DMA engine's unit testbench in Verilator, with the real
 # buffer and reset controller around it.
 # usage: tests/unit/dma/run.sh [TESTS] [SEEDS]
-# The throughput test runs once, and once more with the fabric clock at 571 MHz.
+# The throughput test runs once, and once more with the fabric clock at 635 MHz.
+# Its period is 1.5% short of two core periods, the longest at which the 128-bit
+# port can move a 1,024-byte packet in 128 core cycles.
 set -e
 tests=${1:-"basic stress throughput resets"}
 seeds=${2:-"1 2 3 4"}
@@ -33,7 +35,7 @@ run() {
 for test in $tests; do
   if [ "$test" = throughput ]; then
     run throughput +test=throughput
-    run throughput-571mhz +test=throughput +fabric_ps=1750
+    run throughput-635mhz +test=throughput +fabric_ps=1575
   else
     for seed in $seeds; do
       run "$test-$seed" +test=$test +seed=$seed +verilator+seed+$seed

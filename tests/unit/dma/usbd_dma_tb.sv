@@ -3,7 +3,7 @@
 module usbd_dma_tb;
   import usbd_pkg::*;
 
-  localparam real CORE_PERIOD = 0.888;
+  localparam real CORE_PERIOD = 0.800;
   localparam int WORDS = 128;
 
   string test_name;
@@ -33,7 +33,7 @@ module usbd_dma_tb;
   initial core_clk = 1'b0;
   initial link_clk = 1'b0;
   initial fabric_clk = 1'b0;
-  always #0.444 core_clk = ~core_clk;
+  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
   always #1.6 link_clk = ~link_clk;
   always #(fabric_half) fabric_clk = ~fabric_clk;
 

@@ -2,6 +2,8 @@
 module link_rx_tb;
   import usbd_pkg::*;
 
+  localparam int CORE_PERIOD = 800;
+
   logic core_clk = 1'b0;
   logic link_clk = 1'b0;
   logic fabric_clk = 1'b0;
@@ -9,7 +11,7 @@ module link_rx_tb;
   logic link_rst_n = 1'b0;
   logic fabric_rst_n = 1'b0;
 
-  always #444 core_clk = ~core_clk;
+  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
   always #1600 link_clk = ~link_clk;
   always #625 fabric_clk = ~fabric_clk;
 
@@ -441,7 +443,7 @@ module link_rx_tb;
           #($urandom_range(300000, 20000));
           if ($urandom_range(1, 0) != 0) begin
             core_rst_n = 1'b0;
-            #($urandom_range(20000, 2664));
+            #($urandom_range(20000, 3 * CORE_PERIOD));
             core_rst_n = 1'b1;
           end else begin
             link_rst_n = 1'b0;

@@ -1,6 +1,8 @@
 `timescale 1ps/1ps
 module reset_ctrl_tb;
 
+  localparam int CORE_PERIOD = 800;
+
   logic core_clk = 1'b0;
   logic link_clk = 1'b0;
   logic fabric_clk = 1'b0;
@@ -20,7 +22,7 @@ module reset_ctrl_tb;
   logic fabric_close;
   logic fabric_flush;
 
-  always #444 core_clk = ~core_clk;
+  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
   always #1600 link_clk = ~link_clk;
   always #625 fabric_clk = ~fabric_clk;
 
@@ -349,7 +351,7 @@ module reset_ctrl_tb;
 
     // short core pulse of three cycles
     #50000;
-    pulse(core_rst_n, 3 * 888);
+    pulse(core_rst_n, 3 * CORE_PERIOD);
     #200000;
 
     // each alone, then random overlaps

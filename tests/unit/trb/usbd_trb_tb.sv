@@ -6,7 +6,7 @@ module usbd_trb_tb;
   logic clk = 1'b0;
   logic test_en = 1'b0;
   logic rst = 1'b1;
-  always #0.444 clk = ~clk;
+  always #0.4 clk = ~clk;
 
   // dut ports
   logic [NUM_REGIONS-1:0] region_en;

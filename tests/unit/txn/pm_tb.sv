@@ -14,7 +14,7 @@ module pm_tb;
   logic [NUM_REGIONS-1:0] region_en;
   int errors = 0;
 
-  always #0.444 clk = ~clk;
+  always #0.4 clk = ~clk;
   always #1.6 link_clk = ~link_clk;
 
   usbd_pm dut (

@@ -20,7 +20,7 @@ module txn_tb;
   bit random_ready = 0;
   int errors = 0;
 
-  always #0.444 clk = ~clk;
+  always #0.4 clk = ~clk;
 
   always @(negedge clk) begin
     en_latch <= region_en;
