@@ -9,7 +9,7 @@ set reach [expr {25 * $dbu}]
 set grid_rows [expr {22 * $dbu}]
 set grid_step [expr {44 * $dbu}]
 set shift_limit [expr {3 * $dbu}]
-set sample_step [expr {2 * $dbu}]
+set sample_step [expr {1 * $dbu}]
 set pin_band [expr {round(4.2 * $dbu)}]
 
 # group width: the longest of its four rows
@@ -298,12 +298,18 @@ proc nearest_group {x y} {
   }
   return $best
 }
+# Samples stand a step apart from the first site's centre to the last one's,
+# so a cell's centre lies within half a step of one, and that half step is
+# kept in hand.
 set unreached {}
+set reach [expr {$reach - $sample_step / 2}]
 foreach y $row_ys {
   foreach row [dict get $rows $y] {
-    lassign $row x0 x1
-    for {set x [expr {$x0 + $sample_step / 2}]} {$x < $x1} {incr x $sample_step} {
-      set sample_y [expr {$y + $row_height / 2}]
+    lassign $row x0 x1 orient site
+    set last [expr {$x1 - $site / 2}]
+    set sample_y [expr {$y + $row_height / 2}]
+    for {set x [expr {$x0 + $site / 2}]} {$x < $last + $sample_step} {incr x $sample_step} {
+      set x [expr {min($x, $last)}]
       if {[nearest_group $x $sample_y] > $reach} {
         lappend unreached [list $x $sample_y]
       }
@@ -317,7 +323,7 @@ while {[llength $unreached]} {
   set best_count 0
   for {set dx -$reach} {$dx <= $reach} {incr dx $probe_step} {
     for {set dy [expr {abs($dx) - $reach}]} {$dy <= $reach - abs($dx)} {incr dy $probe_step} {
-      set place [nearest_place [expr {$x + $dx}] [expr {$y + $dy}] $sample_step]
+      set place [nearest_place [expr {$x + $dx}] [expr {$y + $dy}] [expr {$probe_step / 2}]]
       if {$place eq "" || [distance_to $place $x $y] > $reach} {
         continue
       }
