@@ -15,6 +15,25 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIS
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -apply_ndr root_only
+
+# The trunk's first buffer stands in the clock entry, 12 um north of the
+# root mux. Left to the tree builder it was placed up to 29 um west, in the
+# channel of the east bank pair, which put 16 ps on every core_clk sink.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set mux [$block findInst u_core_clk_mux.u_mux]
+set first ""
+foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set first [$iterm getInst]
+  }
+}
+if {$first eq "" || ![string match BUF* [[$first getMaster] getName]]} {
+  error "no buffer after the core_clk root mux"
+}
+lassign [$mux getLocation] mux_x mux_y
+$first setLocation $mux_x [expr {$mux_y + 12 * $dbu}]
+puts "clock trunk: [$first getName] moved to the clock entry"
 estimate_parasitics -placement
 
 # trunk
