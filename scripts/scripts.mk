@@ -10,10 +10,10 @@ LAYOUT_NETLIST ?= $(basename $(LAYOUT_DEF)).v
 LAYOUT_SPEF ?= $(basename $(LAYOUT_DEF)).spef
 STAGE_DEFS = $(addprefix $(RESULTS_DIR)/,1_floorplan.def 2_place.def 3_cts.def 4_route.def 5_eco.def)
 
-.PHONY: signoff-checks clock-report clock-report-spoiled clock-report-spoiled-gate utilization keepout keepout-spoiled scan-shift scan-shift-broken xcheck xcheck-broken
+.PHONY: signoff-checks clock-report clock-report-spoiled clock-report-spoiled-gate utilization keepout keepout-spoiled scan-shift scan-shift-broken xcheck xcheck-broken spare-check spare-check-spoiled spare-check-final
 
 # With make -k, every check runs, so that one run shows all that fails.
-signoff-checks: clock-report clock-report-spoiled clock-report-spoiled-gate utilization keepout keepout-spoiled scan-shift scan-shift-broken xcheck xcheck-broken
+signoff-checks: clock-report clock-report-spoiled clock-report-spoiled-gate utilization keepout keepout-spoiled scan-shift scan-shift-broken xcheck xcheck-broken spare-check spare-check-spoiled spare-check-final
 
 # clock report
 # One timing session a mode and corner, side by side, each on one thread.
@@ -125,6 +125,35 @@ keepout-spoiled:
 	fi
 	@grep -E '^FAIL  spoiled +1 cells in the keep-out' $(LOG_DIR)/keepout_spoiled.log
 	@grep -E '^FAIL  spoiled +1 nets or pins below M5' $(LOG_DIR)/keepout_spoiled.log
+
+# spare cell groups of the placed layout
+# The spoiled copy loses the groups of the link region, so the link cells
+# must lie out of reach. A layout may already fail the spread at a few
+# cells, so a FAIL line alone would prove nothing.
+SPARE_DEF ?= $(RESULTS_DIR)/2_place.def
+SPARE_REPORT ?= $(REPORTS_DIR)/spare_check.rpt
+SPARE_ARGS = --lefs $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --cells flow/spare_cells.tcl
+
+spare-check:
+	@mkdir -p $(dir $(SPARE_REPORT))
+	@python3 scripts/spare_check.py $(SPARE_DEF) $(SPARE_ARGS) --report $(SPARE_REPORT) > /dev/null; \
+	status=$$?; \
+	grep -E '^(pass|FAIL)  |^spare_check: ' $(SPARE_REPORT); \
+	exit $$status
+
+spare-check-spoiled:
+	@mkdir -p $(REPORTS_DIR)
+	@python3 scripts/spare_spoil.py $(SPARE_DEF) $(RESULTS_DIR)/spare_spoiled.def --region link $(SPARE_ARGS)
+	@if python3 scripts/spare_check.py $(RESULTS_DIR)/spare_spoiled.def $(SPARE_ARGS) \
+	  --report $(REPORTS_DIR)/spare_check_spoiled.rpt > /dev/null; then \
+	  echo "spare check passed a layout without the link region's groups"; exit 1; \
+	fi
+	@grep -E '^FAIL  spread: ' $(REPORTS_DIR)/spare_check_spoiled.rpt
+	@sed -n '/^worst distance/,/^$$/p' $(REPORTS_DIR)/spare_check_spoiled.rpt | grep -E '^link +[0-9]+ +[1-9][0-9]* '
+
+# the same on the final layout
+spare-check-final:
+	@$(MAKE) --no-print-directory spare-check SPARE_DEF=$(LAYOUT_DEF) SPARE_REPORT=$(REPORTS_DIR)/spare_check_final.rpt
 
 # cell models
 # The kit's models are RVT alone, so run-time copies serve the other two
