@@ -1,5 +1,5 @@
 DESIGN_JSON ?= design.json
-BUILD ?= build/usbd-1.3
+BUILD ?= build/usbd-1.4
 
 export DESIGN_NAME := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -11,7 +11,7 @@ export LOG_DIR = $(RESULTS_DIR)/logs
 export SIGNOFF_DIR = /opt/signoff
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 SIGNOFF = signoff run signoff/$(DESIGN_NAME).toml
-SIGNOFF_NAME = $(DESIGN_NAME)-1.3
+SIGNOFF_NAME = $(DESIGN_NAME)-1.4
 
 # kit
 export FLOW_HOME ?= /opt/orfs/flow
@@ -120,7 +120,7 @@ $(RESULTS_DIR)/synth.v: $(RESULTS_DIR)/synth.inputs
 	$(run_synth)
 
 $(RESULTS_DIR)/floorplan.inputs: $(RESULTS_DIR)/synth.v FORCE
-	$(call inputs,$< $(SDC_FILE) $(FLOW_TCL) flow/floorplan.tcl flow/frozen_pins.tcl flow/pdn.tcl flow/scan_swap.tcl,$(SETTINGS))
+	$(call inputs,$< $(SDC_FILE) $(FLOW_TCL) flow/floorplan.tcl flow/frozen_pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/spare_cells.tcl flow/spares.tcl,$(SETTINGS))
 
 $(RESULTS_DIR)/1_floorplan.odb: $(RESULTS_DIR)/floorplan.inputs
 	$(call run_pnr,flow/floorplan.tcl,floorplan)
@@ -270,25 +270,25 @@ image-routed: $(RESULTS_DIR)/5_eco.odb
 	klayout -zz -rd source=$(RESULTS_DIR)/5_eco.png -rd target=doc/$(DESIGN_NAME)_routed.png \
 	  -rd width=800 -r scripts/shrink_image.py
 
-# The whole sign-off of release 1.3, then the project's checks on its
+# The whole sign-off of release 1.4, then the project's checks on its
 # layout. Sign-off compares ports, pins and outline with the layout of
-# release 1.2, which is built first in the tree of its own commit.
+# release 1.3, which is built first in the tree of its own commit.
 # SIGNOFF_ARGS gives --record, which writes the figures to runs/signoff.csv,
 # or --release, which applies the release bars and compares the figures
 # with that record.
 SIGNOFF_ARGS ?= --record
 SIGNOFF_OUT = build/signoff/$(SIGNOFF_NAME)
 
-signoff: $(RESULTS_DIR)/5_eco.gds release-1.2 bench-src
+signoff: $(RESULTS_DIR)/5_eco.gds release-1.3 bench-src
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k signoff-checks power-share power-share-spoiled || status=1; \
 	exit $$status
 
 # Every step runs, so that one run shows all that fails. The function
-# checks of release 1.3, those of releases 1.0, 1.1 and 1.2 in the trees of
-# the commits that released them, the flow through placement with the three
-# checks of the placed design, and the link units' benches run side by side.
+# checks of release 1.4, those of releases 1.0 to 1.3 in the trees of the
+# commits that released them, the flow through placement with the four
+# checks of the placed design, and the unit benches run side by side.
 .PHONY: ci-function ci-release ci-flow ci-units
 ci:
 	$(MAKE) -k -j3 --output-sync=target ci-function ci-release ci-flow ci-units
@@ -296,15 +296,15 @@ ci:
 ci-function: bench-src
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
-ci-release: release-function release-function-1.2
+ci-release: release-function release-function-1.2 release-function-1.3
 
 ci-flow: place
-	$(MAKE) -k -j3 --output-sync=target check equiv early
+	$(MAKE) -k -j3 --output-sync=target check equiv early spare-check spare-check-spoiled
 
-# the link units' benches, and the mutant that the locked bench no longer
-# catches at 800 ps
+# the unit benches, and the mutant that the locked bench no longer catches
+# at 800 ps
 ci-units:
-	$(MAKE) -k unit-link mutant-held-slots
+	$(MAKE) -k unit-link mutant-held-slots unit-others
 
 # proofs that mutants of sign-off's draws change no output, each failing on
 # a spoiled copy of the RTL
@@ -322,7 +322,8 @@ include scripts/power.mk
 include models/model.mk
 
 # The bench's own make file still names 1.2's period, and the locked
-# eco/bench.patch holds that line, so the period of 1.3 is given here.
+# eco/bench.patch holds that line, so the period of 1.3 and 1.4 is given
+# here.
 BENCH_PERIOD_NS = 0.800
 
 .PHONY: bench sim unit-txn unit-trb
@@ -342,7 +343,16 @@ unit-link:
 mutant-held-slots:
 	tests/unit/link/mutant_held_slots.sh
 
-# the testbench of release 1.3: tb/ with eco/bench.patch applied, in the
+# the other units' benches, each by its own script
+.PHONY: unit-others
+unit-others:
+	status=0; \
+	for unit in buf cfg dma trb txn; do \
+	  tests/unit/$$unit/run.sh || status=1; \
+	done; \
+	exit $$status
+
+# the testbench of release 1.4: tb/ with eco/bench.patch applied, in the
 # build folder, where design.json names its files
 .PHONY: bench-src
 bench-src: $(RESULTS_DIR)/bench.done
@@ -365,7 +375,7 @@ $(RESULTS_DIR)/bench.done: $(RESULTS_DIR)/bench.inputs
 RELEASE_COMMIT = d41b2ac
 RELEASE_DIR = build/release-$(RELEASE_COMMIT)
 
-.PHONY: releases release-1.0 release-1.1 release-1.2 release-function release-function-1.2
+.PHONY: releases release-1.0 release-1.1 release-1.2 release-1.3 release-function release-function-1.2 release-function-1.3
 release-1.0:
 	scripts/release/build.sh $(RELEASE_COMMIT) $(RELEASE_DIR) gds build/usbd/5_eco.def 4f8d5316
 
@@ -380,13 +390,21 @@ RELEASE_1_2_DEF = $(RELEASE_1_2_DIR)/src/build/usbd-1.2/5_eco.def
 release-1.2:
 	scripts/release/build.sh $(RELEASE_1_2_COMMIT) $(RELEASE_1_2_DIR) gds build/usbd-1.2/5_eco.def 739f516d
 
+# release 1.3, by its flow in the tree of commit b0053b3 (tag v1.3)
+RELEASE_1_3_COMMIT = b0053b3
+RELEASE_1_3_DIR = build/release-$(RELEASE_1_3_COMMIT)
+
+release-1.3:
+	scripts/release/build.sh $(RELEASE_1_3_COMMIT) $(RELEASE_1_3_DIR) gds build/usbd-1.3/5_eco.def e1b0e828
+
 # one after the other, as 1.0 and 1.1 share a tree
 releases:
 	$(MAKE) --no-print-directory release-1.0
 	$(MAKE) --no-print-directory release-1.1
 	$(MAKE) --no-print-directory release-1.2
+	$(MAKE) --no-print-directory release-1.3
 
-# the table of signal pin shapes, which 1.2 took from 1.1 and 1.3 keeps
+# the table of signal pin shapes, which 1.2 took from 1.1 and 1.3 and 1.4 keep
 .PHONY: pin-table
 pin-table: release-1.2
 	python3 scripts/release/pin_table.py $(RELEASE_1_2_DEF) flow/frozen_pins.tcl
@@ -396,4 +414,7 @@ release-function:
 	scripts/release/function.sh $(RELEASE_COMMIT) $(RELEASE_DIR)
 
 release-function-1.2:
-	scripts/release/function_1_2.sh $(RELEASE_1_2_COMMIT) $(RELEASE_1_2_DIR)
+	scripts/release/function_checks.sh $(RELEASE_1_2_COMMIT) $(RELEASE_1_2_DIR)
+
+release-function-1.3:
+	scripts/release/function_checks.sh $(RELEASE_1_3_COMMIT) $(RELEASE_1_3_DIR)

@@ -1,21 +1,21 @@
 include = "signoff/usbd.limits.toml"
-name = "usbd-1.3"
+name = "usbd-1.4"
 design = "design.json"
 
 [vars]
-build = "build/usbd-1.3"
-release = "build/release-ab43ba6/src/build"
+build = "build/usbd-1.4"
+release = "build/release-b0053b3/src/build"
 
 [files]
 synth = "$build/synth.v"
 def = "$build/5_eco.def"
 gds = "$build/5_eco.gds"
 
-# The SoC takes release 1.3 in place of 1.2 without a change, so its ports,
-# pins, pin order and outline are those of the 1.2 layout. Inside the
-# outline the layout is new.
+# The SoC takes release 1.4 in place of 1.3 without a change, so its ports,
+# pins, pin order and outline are those of the 1.3 layout. Inside the
+# outline the layout is new, with the spare cells.
 [frozen]
-start = "$release/usbd-1.2/5_eco.def"
+start = "$release/usbd-1.3/5_eco.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # the faster speed grade: core_clk at 1.25 GHz

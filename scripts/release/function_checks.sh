@@ -1,7 +1,7 @@
 #!/bin/sh
-# The function checks of release 1.2 (design, bench, coverage and mutants),
+# The function checks of release 1.2 or later (design, bench, coverage and mutants),
 # in the tree of the commit that released it, as its CI ran them.
-# usage: scripts/release/function_1_2.sh COMMIT FOLDER
+# usage: scripts/release/function_checks.sh COMMIT FOLDER
 set -eu
 commit=$1
 folder=$2
