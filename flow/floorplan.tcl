@@ -132,8 +132,8 @@ create_blockage -region [list $keepout_left $keepout_top [expr {$keepout_left + 
 
 # macro spacing
 # Rows stop one halo short of every macro. A facing pair of banks keeps a
-# channel for both wrappers' registers, five hold buffers on every macro
-# input and one spare group, filled to the placement density.
+# channel for both wrappers' registers and five hold buffers on every macro
+# input, filled to the placement density.
 set row_halo [snap 1.08 $site_width]
 set hold_buffer [$db findMaster $::env(HOLD_BUF_CELL)]
 set density $::env(PLACE_DENSITY)
@@ -183,7 +183,7 @@ proc channel_width {inst edge} {
   global hold_buffer density row_halo site_width
   lassign [macro_registers $inst] inputs register_area
   puts [format "%s: %d inputs, %.1f um2 of registers" [$inst getName] $inputs $register_area]
-  set fill [expr {5 * $inputs * [area_um2 $hold_buffer] + $register_area + [spare_group_area $::db]}]
+  set fill [expr {5 * $inputs * [area_um2 $hold_buffer] + $register_area}]
   snap [expr {2 * ($fill / ($edge * $density) + $row_halo)}] $site_width
 }
 
@@ -236,15 +236,18 @@ set bank_sites [expr {ceil($bank_width / $site_width) * $site_width}]
 # Two facing pairs end one clock entry short of the keep-out. In each pair
 # the west bank is mirrored so that both face the channel between them, and
 # the pairs stand two halos apart, as the banks' supply pins on M4 run to
-# within 48 nm of their edges.
+# within 48 nm of their edges. The row stands one halo and one spare group
+# above the core's edge, so that the channels open at both ends and the
+# spare groups below them reach in.
 set south_channel [channel_width [lindex $banks 0] $bank_height]
+set south_row [expr {$core_bottom + $row_halo + $spare_rows * $row_height}]
 set clock_entry [snap 10.8 $site_width]
 set pair_width [expr {2 * $bank_sites + $south_channel}]
 set pair_gap [expr {2 * $row_halo}]
 set x [expr {$keepout_left - $clock_entry - 2 * $pair_width - $pair_gap}]
 foreach {west east} [lrange $banks 0 3] {
-  place_at $west $x $core_bottom MY
-  place_at $east [expr {$x + $bank_sites + $south_channel}] $core_bottom R0
+  place_at $west $x $south_row MY
+  place_at $east [expr {$x + $bank_sites + $south_channel}] $south_row R0
   set x [expr {$x + $pair_width + $pair_gap}]
 }
 

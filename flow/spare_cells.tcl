@@ -9,29 +9,15 @@ set spare_cells {
   aoi22    AOI22x1_ASAP7_75t_L     1 1
   oai22    OAI22x1_ASAP7_75t_L     1 1
   ao22     AO22x1_ASAP7_75t_L      1 1
-  tie_hi   TIEHIx1_ASAP7_75t_L     1 1
   dff      SDFHx1_ASAP7_75t_R      1 2
   nand2    NAND2x1_ASAP7_75t_L     2 2
-  inv      INVx2_ASAP7_75t_L       3 2
+  inv      INVx2_ASAP7_75t_L       2 2
+  tie_hi   TIEHIx1_ASAP7_75t_L     1 2
   ao22     AO22x1_ASAP7_75t_L      1 3
   nor2     NOR2x1_ASAP7_75t_L      2 3
   aoi21    AOI21x1_ASAP7_75t_L     1 3
   oai21    OAI21x1_ASAP7_75t_L     1 3
-  buf      BUFx2_ASAP7_75t_L       1 3
   buf4     BUFx4_ASAP7_75t_L       1 3
 }
 set spare_rows 4
 
-# area of one group in um2, from the masters' sizes
-proc spare_group_area {db} {
-  set area 0.0
-  set dbu [[$db getTech] getDbUnitsPerMicron]
-  foreach {kind name count row} $::spare_cells {
-    set master [$db findMaster $name]
-    if {$master eq "NULL"} {
-      error "no master $name for the spare cells"
-    }
-    set area [expr {$area + $count * [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  }
-  return $area
-}

@@ -41,7 +41,7 @@ foreach blockage [$block getBlockages] {
 }
 
 # the channel of each facing pair of macros and the band in front of a
-# lone macro's pins; a channel closed by the core's edge keeps its end open
+# lone macro's pins
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -65,7 +65,6 @@ proc pin_side {inst} {
   }
   expr {$left > $right ? "west" : "east"}
 }
-set channel_ends {}
 foreach inst $macros {
   set box [$inst getBBox]
   set side [pin_side $inst]
@@ -95,18 +94,8 @@ foreach inst $macros {
   set x1 [expr {max([$box xMin], [$other_box xMin])}]
   set y0 [expr {max([$box yMin], [$other_box yMin])}]
   set y1 [expr {min([$box yMax], [$other_box yMax])}]
-  set end_height [expr {$spare_rows * $row_height}]
-  if {$y0 - $row_height <= [$core yMin]} {
-    lappend closed [list $x0 [expr {[$core yMin] + $end_height}] $x1 $y1]
-    dict set channel_ends [list [expr {($x0 + $x1) / 2}] [$core yMin]] 1
-  } elseif {$y1 + $row_height >= [$core yMax]} {
-    lappend closed [list $x0 $y0 $x1 [expr {[$core yMax] - $end_height}]]
-    dict set channel_ends [list [expr {($x0 + $x1) / 2}] [$core yMax]] 1
-  } else {
-    lappend closed [list $x0 $y0 $x1 $y1]
-  }
+  lappend closed [list $x0 $y0 $x1 $y1]
 }
-set channel_ends [dict keys $channel_ends]
 
 # free spans of every row, less the cells placed so far and the closed places
 proc overlaps {a0 a1 b0 b1} {
@@ -255,15 +244,7 @@ proc add_group {index left} {
   lappend groups [list $group $x $y]
 }
 
-# the staggered grid, with a group at each closed channel end
-foreach end $channel_ends {
-  lassign $end x y
-  set place [nearest_place $x $y [expr {2 * $spare_rows * $row_height}]]
-  if {$place eq ""} {
-    error "no room for a spare group at the channel end near [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
-  }
-  add_group {*}$place
-}
+# the staggered grid
 set skipped 0
 set line 0
 for {set y [expr {[$core yMin] + $grid_rows / 2}]} {$y < [$core yMax] + $grid_rows / 2} {incr y $grid_rows} {
@@ -365,6 +346,5 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
-puts [format "spare groups: %d (%d on the grid, %d at channel ends, %d added for reach; %d grid points without room), %d cells, %.1f um2" \
-  [llength $groups] [expr {$grid_groups - [llength $channel_ends]}] [llength $channel_ends] \
-  [expr {[llength $groups] - $grid_groups}] $skipped $count $area]
+puts [format "spare groups: %d (%d on the grid, %d added for reach; %d grid points without room), %d cells, %.1f um2" \
+  [llength $groups] $grid_groups [expr {[llength $groups] - $grid_groups}] $skipped $count $area]
