@@ -14,14 +14,21 @@ CHANNEL_UM = 16.8
 PIN_BAND_UM = 4.2
 SHARE_LIMITS = (1.0, 2.5)
 
-REGIONS = [
-    ("link", ("u_link_rx", "u_link_tx")),
-    ("buffer", ("u_buf",)),
-    ("transaction", ("u_txn", "u_trb")),
-    ("DMA", ("u_dma",)),
-    ("ungated", ("u_pm", "u_cfg", "u_rst")),
-]
-REGION_NAMES = [name for name, _ in REGIONS] + ["other"]
+REGION_NAMES = ["link", "buffer banks", "transaction and TRB", "DMA", "core_clk ungated", "link_clk", "fabric_clk",
+                "feeds no register"]
+NO_REGISTER = REGION_NAMES[-1]
+REGIONAL_GATES = {
+    "u_gate_link.u_icg": "link",
+    "u_gate_buf.u_icg": "buffer banks",
+    "u_gate_txn.u_icg": "transaction and TRB",
+    "u_gate_dma.u_icg": "DMA",
+}
+ROOT_MUXES = {
+    "u_core_clk_mux.u_mux": "core_clk ungated",
+    "u_link_clk_mux.u_mux": "link_clk",
+    "u_fabric_clk_mux.u_mux": "fabric_clk",
+}
+CLOCK_WALK_LIMIT = 100
 HIGH_PINS = ("SETN", "RESETN")
 PHYSICAL_SUBCLASSES = {"WELLTAP", "SPACER", "ANTENNACELL", "FEEDTHRU", "BUMPCELL"}
 SWAPPED = {"E", "W", "FE", "FW"}
@@ -278,13 +285,15 @@ class Layout:
         self.index = {}
         self.blockages = []
         self.net_names = set()
+        self.nets = []
+        self.ports = {}
         self.spare_pins = {}
         self.spare_nets = {}
         self.component_count = None
         self.net_count = None
 
 
-DEF_SECTIONS = {"VIAS", "PROPERTYDEFINITIONS", "NONDEFAULTRULES", "REGIONS", "PINS", "PINPROPERTIES",
+DEF_SECTIONS = {"VIAS", "PROPERTYDEFINITIONS", "NONDEFAULTRULES", "REGIONS", "PINPROPERTIES",
                 "SPECIALNETS", "SCANCHAINS", "GROUPS", "FILLS", "SLOTS", "STYLES", "BEGINEXT"}
 DEF_SIMPLE = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "DIEAREA", "TRACKS", "GCELLGRID",
               "TECHNOLOGY", "HISTORY", "COMPONENTMASKSHIFT", "NAMESCASESENSITIVE"}
@@ -338,15 +347,15 @@ def read_def(path, masters):
                 seen.add("END DESIGN")
                 break
             raise CheckError(f"{path}:{number + 1}: unexpected {stripped}")
-        if keyword in ("COMPONENTS", "NETS", "BLOCKAGES"):
+        if keyword in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES"):
             words = stripped.split()
             if len(words) != 3 or not words[1].isdigit() or words[2] != ";":
                 raise CheckError(f"{path}:{number + 1}: malformed section head: {stripped}")
             statements, number = def_statements(lines, number + 1, "END " + keyword, path)
             if len(statements) != int(words[1]):
                 raise CheckError(f"{path}: {keyword} says {words[1]} and holds {len(statements)}")
-            {"COMPONENTS": read_components, "NETS": read_nets, "BLOCKAGES": read_blockages}[keyword](
-                layout, statements, masters, path)
+            {"COMPONENTS": read_components, "PINS": read_pins, "NETS": read_nets,
+             "BLOCKAGES": read_blockages}[keyword](layout, statements, masters, path)
             seen.add(keyword)
             number += 1
             continue
@@ -445,6 +454,23 @@ def read_components(layout, statements, masters, path):
     layout.component_count = len(statements)
 
 
+def read_pins(layout, statements, masters, path):
+    for number, text in statements:
+        words = tokens_of(text)
+        if len(words) < 3 or words[-1] != ";":
+            raise CheckError(f"{path}:{number + 1}: malformed pin: {text[:80]}")
+        name = words[1]
+        if name in layout.ports:
+            raise CheckError(f"{path}:{number + 1}: pin {name} defined twice")
+        direction = None
+        for position, word in enumerate(words[2:-1], 2):
+            if word == "DIRECTION" and words[position - 1] == "+":
+                if words[position + 1] not in ("INPUT", "OUTPUT", "INOUT", "FEEDTHRU"):
+                    raise CheckError(f"{path}:{number + 1}: pin {name} has direction {words[position + 1]}")
+                direction = words[position + 1]
+        layout.ports[name] = direction
+
+
 def read_nets(layout, statements, masters, path):
     index = layout.index
     for number, text in statements:
@@ -457,6 +483,7 @@ def read_nets(layout, statements, masters, path):
         layout.net_names.add(name)
         spare_net = name.startswith("spare_")
         connections = []
+        pins = []
         position = 2
         end = len(words) - 1
         while position < end:
@@ -470,6 +497,7 @@ def read_nets(layout, statements, masters, path):
             position = close + 1
             if instance == "PIN":
                 connections.append((None, pin))
+                pins.append((None, pin))
                 continue
             component = index.get(instance)
             if component is None:
@@ -478,10 +506,12 @@ def read_nets(layout, statements, masters, path):
                 raise CheckError(f"{path}:{number + 1}: net {name} names pin {pin}, which "
                                  f"{layout.masters[component]} lacks")
             connections.append((instance, pin))
+            pins.append((component, pin))
             if instance.startswith("spare_"):
                 layout.spare_pins.setdefault((instance, pin), []).append(name)
         if spare_net:
             layout.spare_nets[name] = connections
+        layout.nets.append((name, pins))
     layout.net_count = len(statements)
 
 
@@ -641,13 +671,6 @@ def pin_bands(layout, masters, placed, found):
     return bands
 
 
-def region_of(name):
-    for region, prefixes in REGIONS:
-        if name.startswith(prefixes):
-            return region
-    return "other"
-
-
 # groups
 
 def spare_groups(layout, kinds):
@@ -715,25 +738,133 @@ def standard_cells(layout, masters):
     return logic, spares
 
 
-def group_regions(group_centres, logic, layout, middle):
-    """Region of each group: the most common named region round its centre."""
+# clock regions
+
+def clock_regions(layout, masters):
+    """Clock region of every register, clock cell and logic cell that feeds a register, spares left out."""
+    spare = [name.startswith("spare_") for name in layout.names]
+    pins_of = collections.defaultdict(dict)
+    driver = []
+    for name, connections in layout.nets:
+        drivers = []
+        for component, pin in connections:
+            if component is None:
+                if pin not in layout.ports:
+                    raise CheckError(f"net {name} names pin {pin}, which PINS lacks")
+                if layout.ports[pin] == "INPUT":
+                    drivers.append(None)
+                continue
+            pins_of[component][pin] = len(driver)
+            if masters[layout.masters[component]].pins[pin][0] == "OUTPUT":
+                drivers.append(component)
+        if len(drivers) > 1:
+            raise CheckError(f"net {name} has {len(drivers)} drivers")
+        driver.append(drivers[0] if drivers else None)
+    pins_of = dict(pins_of)
+    net_names = [name for name, _ in layout.nets]
+
+    plain = {name.replace("\\", ""): index for index, name in enumerate(layout.names)}
+    roots = {}
+    for name, region in list(REGIONAL_GATES.items()) + list(ROOT_MUXES.items()):
+        if name not in plain:
+            raise CheckError(f"no {name}, so the clock regions are unknown")
+        roots[plain[name]] = region
+
+    # registers, by their clock back to a regional gate or root mux
+    # A lower gate or a tree cell takes the region of the net at its clock
+    # input, so every walk ends at a regional gate or a root mux.
+    net_region = {}
+
+    def clock_input(component):
+        master = masters[layout.masters[component]]
+        if "GCLK" in master.pins:
+            return "CLK"
+        if master.name.startswith(("BUF", "INV", "HB")):
+            return "A"
+        return None
+
+    def region_of_net(net):
+        path = []
+        while net not in net_region:
+            path.append(net)
+            if len(path) > CLOCK_WALK_LIMIT:
+                raise CheckError(f"clock net {net_names[path[0]]} runs in a loop")
+            source = driver[net]
+            if source is None:
+                raise CheckError(f"clock net {net_names[net]} is driven by a port or by nothing, not through a root mux")
+            if source in roots:
+                net_region[net] = roots[source]
+                break
+            pin = clock_input(source)
+            if pin is None:
+                raise CheckError(f"clock net {net_names[net]} is driven by {layout.names[source]} "
+                                 f"({layout.masters[source]}), which is no gate, tree cell or root mux")
+            if pin not in pins_of[source]:
+                raise CheckError(f"clock cell {layout.names[source]} has no net on {pin}")
+            net = pins_of[source][pin]
+        for lower in path:
+            net_region[lower] = net_region[net]
+        return net_region[net]
+
+    region = {}
+    for component, pins in pins_of.items():
+        if spare[component]:
+            continue
+        master = masters[layout.masters[component]]
+        if master.kind == "BLOCK":
+            clock_pin = "clk"
+        elif "CLK" in master.pins and "GCLK" not in master.pins:
+            clock_pin = "CLK"
+        else:
+            continue
+        if clock_pin not in pins:
+            raise CheckError(f"{layout.names[component]} has no net on its clock pin {clock_pin}")
+        region[component] = region_of_net(pins[clock_pin])
+    for net, name in list(net_region.items()):
+        if not spare[driver[net]]:
+            region[driver[net]] = name
+    for component in roots:
+        for net in pins_of.get(component, {}).values():
+            if driver[net] == component:
+                region[component] = region_of_net(net)
+
+    # logic, by the registers it feeds
+    # Votes spread back one level of logic at a time, and a cell takes the
+    # region that most of the pins it drives vote for.
+    frontier = list(region)
+    while frontier:
+        votes = {}
+        for component in frontier:
+            for pin, net in pins_of[component].items():
+                source = driver[net]
+                if source is None or source in region or spare[source] or pin in ("CLK", "clk"):
+                    continue
+                votes.setdefault(source, collections.Counter())[region[component]] += 1
+        frontier = []
+        for source, tally in votes.items():
+            region[source] = max(REGION_NAMES[:-1], key=lambda name: (tally[name], -REGION_NAMES.index(name)))
+            frontier.append(source)
+    return region
+
+
+def group_regions(group_centres, logic, layout, middle, cell_regions):
+    """Region of each group: the most common region of the cells round its centre."""
     radius = REGION_RADIUS_UM * layout.units
     tallies = {group: collections.Counter() for group in group_centres}
     placed_groups = [(group, centre) for group, centre in group_centres.items() if centre is not None]
     for index in logic:
-        region = region_of(layout.names[index])
-        if region == "other":
-            continue
+        region = cell_regions.get(index, NO_REGISTER)
         x, y = middle[index]
         for group, (gx, gy) in placed_groups:
             if abs(gx - x) + abs(gy - y) <= radius:
                 tallies[group][region] += 1
     regions = {}
     for group, tally in tallies.items():
-        if not tally:
-            regions[group] = "other"
+        named = [region for region in REGION_NAMES[:-1] if tally[region]]
+        if named:
+            regions[group] = max(named, key=lambda region: (tally[region], -REGION_NAMES.index(region)))
         else:
-            regions[group] = max(REGION_NAMES[:-1], key=lambda region: (tally[region], -REGION_NAMES.index(region)))
+            regions[group] = NO_REGISTER
     return regions
 
 
@@ -898,6 +1029,7 @@ def check(arguments):
 
     # spread
     logic, spares = standard_cells(layout, masters)
+    cell_regions = clock_regions(layout, masters)
     group_centres = {group: group_centre(members, placed) for group, members in groups.items()}
     reach = REACH_UM * units
     full = [group_centres[group] for group in complete]
@@ -908,7 +1040,7 @@ def check(arguments):
     for index in logic:
         x, y = middle[index]
         distance = min((abs(gx - x) + abs(gy - y) for gx, gy in full), default=float("inf"))
-        region = region_of(layout.names[index])
+        region = cell_regions.get(index, NO_REGISTER)
         cells_by_region[region] += 1
         if distance > worst[region][0]:
             worst[region] = (distance, index)
@@ -919,7 +1051,7 @@ def check(arguments):
     if overall[1] is None:
         raise CheckError("no standard cells")
     far = sum(beyond.values())
-    where = f"{layout.names[overall[1]]} ({region_of(layout.names[overall[1]])}) at " \
+    where = f"{layout.names[overall[1]]} ({cell_regions.get(overall[1], NO_REGISTER)}) at " \
         f"{um(middle[overall[1]][0], units):.2f} {um(middle[overall[1]][1], units):.2f}"
     verdict(far == 0, "spread",
             f"{len(logic) - far} of {len(logic)} standard cells within {REACH_UM:g} um of one of "
@@ -944,13 +1076,13 @@ def check(arguments):
     lines.append(f"spare_check: {len(lines) - failed} passed, {failed} failed")
 
     # tables
-    regions = group_regions(group_centres, logic, layout, middle)
-    lines += ["", "groups and spare cells by region", f"{'region':<12} {'groups':>7} {'complete':>9} {'cells':>7}"]
+    regions = group_regions(group_centres, logic, layout, middle, cell_regions)
+    lines += ["", "groups and spare cells by region", f"{'region':<20} {'groups':>7} {'complete':>9} {'cells':>7}"]
     for region in REGION_NAMES:
         members = [group for group in groups if regions[group] == region]
-        lines.append(f"{region:<12} {len(members):>7} {sum(1 for group in members if group in complete):>9} "
+        lines.append(f"{region:<20} {len(members):>7} {sum(1 for group in members if group in complete):>9} "
                      f"{sum(len(groups[group]) for group in members):>7}")
-    lines.append(f"{'total':<12} {len(groups):>7} {len(complete):>9} {sum(len(m) for m in groups.values()):>7}")
+    lines.append(f"{'total':<20} {len(groups):>7} {len(complete):>9} {sum(len(m) for m in groups.values()):>7}")
 
     lines += ["", "spare cells by kind", f"{'kind':<8} {'master':<26} {'a group':>8} {'cells':>7} {'expected':>9}"]
     found_kinds = collections.Counter(kind for members in groups.values() for _, kind, _ in members)
@@ -958,32 +1090,32 @@ def check(arguments):
         lines.append(f"{kind:<8} {master:<26} {counts[kind]:>8} {found_kinds[kind]:>7} {counts[kind] * len(groups):>9}")
 
     lines += ["", f"worst distance to a complete group by region (um, limit {REACH_UM:g})",
-              f"{'region':<12} {'cells':>7} {'beyond':>7} {'worst':>7}  cell"]
+              f"{'region':<20} {'cells':>7} {'beyond':>7} {'worst':>7}  cell"]
     for region in REGION_NAMES:
         distance, index = worst[region]
         if index is None:
-            lines.append(f"{region:<12} {0:>7} {0:>7} {'':>7}  none")
+            lines.append(f"{region:<20} {0:>7} {0:>7} {'':>7}  none")
             continue
-        lines.append(f"{region:<12} {cells_by_region[region]:>7} {beyond[region]:>7} "
+        lines.append(f"{region:<20} {cells_by_region[region]:>7} {beyond[region]:>7} "
                      f"{um(distance, units):>7.2f}  {layout.names[index]}")
 
     if far_cells:
         lines += ["", f"cells beyond {REACH_UM:g} um of every complete group, worst first (um)",
-                  f"{'distance':>8} {'x':>8} {'y':>8}  {'region':<12} {'nearest':<10}  cell"]
+                  f"{'distance':>8} {'x':>8} {'y':>8}  {'region':<20} {'nearest':<10}  cell"]
         for distance, index in sorted(far_cells, reverse=True)[:20]:
             x, y = middle[index]
             nearest = min(complete, default="none",
                           key=lambda group: abs(group_centres[group][0] - x) + abs(group_centres[group][1] - y))
             lines.append(f"{um(distance, units):>8.2f} {um(x, units):>8.2f} {um(y, units):>8.2f}  "
-                         f"{region_of(layout.names[index]):<12} {nearest:<10}  {layout.names[index]}")
+                         f"{cell_regions.get(index, NO_REGISTER):<20} {nearest:<10}  {layout.names[index]}")
         if len(far_cells) > 20:
             lines.append(f"and {len(far_cells) - 20} more")
 
-    lines += ["", "groups (centre in um)", f"{'group':<10} {'x':>8} {'y':>8} {'cells':>6}  {'region':<12} state"]
+    lines += ["", "groups (centre in um)", f"{'group':<10} {'x':>8} {'y':>8} {'cells':>6}  {'region':<20} state"]
     for group, members in groups.items():
         centre = group_centres[group]
         lines.append(f"{group:<10} {um(centre[0], units):>8.2f} {um(centre[1], units):>8.2f} {len(members):>6}  "
-                     f"{regions[group]:<12} {'complete' if group in complete else 'incomplete'}")
+                     f"{regions[group]:<20} {'complete' if group in complete else 'incomplete'}")
     return lines, failed
 
 

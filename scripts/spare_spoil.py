@@ -20,6 +20,7 @@ def main():
 
     try:
         masters, sites, kinds, counts, group_rows, layout = spare_check.load(arguments)
+        cell_regions = spare_check.clock_regions(layout, masters)
     except spare_check.CheckError as error:
         raise SystemExit(str(error))
     placed = spare_check.boxes(layout, masters)
@@ -27,7 +28,7 @@ def main():
     groups, strays = spare_check.spare_groups(layout, kinds)
     logic, _ = spare_check.standard_cells(layout, masters)
     group_centres = {group: spare_check.group_centre(members, placed) for group, members in groups.items()}
-    regions = spare_check.group_regions(group_centres, logic, layout, middle)
+    regions = spare_check.group_regions(group_centres, logic, layout, middle, cell_regions)
     removed_groups = [group for group in groups if regions[group] == region]
     if not removed_groups:
         raise SystemExit(f"no spare group in region {region}")
