@@ -9,7 +9,8 @@ no requirement was eased. The message model of the protocol later found one
 more fault, M1, in the order of the transmit lanes, which changed the design.
 Finding E1 came after release 1.0 and is mended by the functional ECO of
 release 1.1. The clock gating of release 1.2 was reviewed in the same way,
-from the requirements and the change alone, and gave G1 to G7.
+from the requirements and the change alone, and gave G1 to G7, and the spare
+cells of release 1.4 gave S1 to S12.
 Each row gives the fix that stands in the RTL now, where a later finding
 changed an earlier fix, and the run that covers it. The runs are the
 testbench runs of section Testbench runs of the usbd specification, the unit
@@ -378,3 +379,110 @@ benches, and ``make model``.
        (region_en resets to 1), so ce_q loads the wrapper's chip enable in
        the first reset cycle.
      - The four-state check after reset on the 1.2 layout netlist.
+   * - S1
+     - A spare flop's clock is tied low, so timing lists its clock pin as an
+       unclocked register, and the flow's check of the placed design fails
+       on it. Spare registers absent from the RTL could also stop the
+       equivalence proof and the chain count.
+     - serious
+     - The flow's timing setup check takes out the tied clock pins of
+       spare flops, and only those. The spare inputs are constants, so they
+       are no unconstrained endpoints. The chain checks count spare flops
+       apart.
+     - The flow through placement in CI (check, equivalence, early run),
+       and sign-off's equiv, rtl, structure, clocks and slack on the 1.4
+       layout.
+   * - S2
+     - With the east pairs stacked two halos apart, each east channel would
+       be closed at the pairs' junction, and cells 20 um from it lie 26.5 um
+       from any allowed group.
+     - moderate
+     - None needed in the layout: the east pairs stand 8.64 um apart with
+       rows between them, so the east channels are open at both ends.
+     - The spare check's worst distance on the placed and the final layout.
+   * - S3
+     - The groups at the south channels' closed ends sat in pin area (the
+       bank pins run from 0.05 to 41.7 um), against the rule that no group
+       stands in a channel that the pins need.
+     - moderate
+     - The south row of banks stands 2.16 um above the core's edge, so that
+       every channel is open at both ends, and no group stands in a channel.
+     - The spare check's channel and spread items on the placed and the
+       final layout.
+   * - S4
+     - The plan's count of about 45 groups and 1.6% left out the grid
+       points lost to the macros and the keep-out. A refill by nearest place
+       gives 58 to 69 groups, 2.05% to 2.53% of the cells.
+     - moderate
+     - The count is taken from the floorplan. Groups added for reach go to
+       the place that reaches the most samples left, and the group is 20
+       cells: 60 groups, 1,200 cells, 1.9%.
+     - The spare check's share item, which fails outside 1% to 2.5%.
+   * - S5
+     - A spare flop on a register-bank gate's leaf gets no edge in the
+       cycles where that gate's enable is low, so a flag it holds never
+       clears. A leaf of the ungated branch lies up to 80 um away and puts
+       the flop 30 to 46 ps late, and an ungated flop in a gated region
+       samples held signals.
+     - moderate
+     - A fix joins a leaf of its regional gate behind no lower gate, with a
+       hold mux of its own, and the ungated branch only within 25 um;
+       otherwise it adds a term to the region's wake condition.
+     - The fix's own sign-off: insertion and skew, and the gating run of the
+       testbench.
+   * - S6
+     - A spare gate 25 um away adds about 80 ps to a path, so a fix on the
+       paths of the 1.25 GHz speed grade, or one more term in a gate enable
+       fed late, misses setup.
+     - moderate
+     - The plan states the 80 ps. A fix there takes a level out, a regional
+       enable's term goes ahead of its register in u_pm, and register-bank
+       enables are not changed by a fix.
+     - The fix's own sign-off at SS.
+   * - S7
+     - A used SDFHx1 with SE tied low is neither controlled nor observed in
+       shift, which breaks full scan, and without a reset it is unknown
+       after reset.
+     - moderate
+     - A used flop is cut into the nearest chain by metal, with SE on
+       scan_en, and takes the core reset through a spare gate where it
+       needs one.
+     - The fix's scan shift simulation through every chain, its four-state
+       check and shift hold at FF.
+   * - S8
+     - The TIELOx1 load was given as about 30 fF; the pin capacitances add
+       up to 49 fF for the 24-cell group. The plan also claimed a low
+       antenna ratio that nothing checks.
+     - low
+     - The 20-cell group's TIELOx1 drives 47 pins, about 44 fF. The tie
+       cells have no capacitance limit or arc, the constraints set no
+       fanout limit, and the kit has no antenna rules; the plan says so.
+     - Sign-off's electrical check on the 1.4 layout.
+   * - S9
+     - Joining a flop to a BUFx4 leaf costs 5.4 ps at SS with the stub, not
+       2 to 3 ps, and rerouting the whole leaf moves every sink on it.
+     - low
+     - The plan gives 3 to 8 ps, and a fix routes only the new branch.
+     - The fix's own sign-off, shift hold at FF.
+   * - S10
+     - Samples every 2 um judged against 25 um can pass a cell 25.9 um from
+       both neighbouring groups.
+     - low
+     - Samples every 1 um from each row's first site to its last, judged
+       against 24.5 um.
+     - The spare check, which measures every cell of the layout.
+   * - S11
+     - The rejected option's chain figure counted the DFFASRHQNx1, which
+       have no scan input.
+     - low
+     - Corrected: only the 120 SDFHx1 would join chains, 20 on each of the
+       six core_clk chains.
+     - None needed.
+   * - S12
+     - The fix procedure left open a gate input that a fix disconnects, a
+       fix spread over several groups, and the spare check after a fix.
+     - low
+     - A freed input is tied to the nearest TIELOx1, a fix takes its spares
+       from the nearest group that holds them all, and the fix's spare
+       check names the groups it used.
+     - The first fix's sign-off.

@@ -1595,9 +1595,10 @@ Placement
    * - keep-out for the PLL
      - south-east corner. No rows or cells, and no routing below M5.
    * - bank L, south
-     - banks 0 to 3 along the south edge in two facing pairs, ending one
-       10.8 um clock entry short of the keep-out. In each pair the west bank
-       is mirrored (MY) and the east bank upright (R0).
+     - banks 0 to 3 along the south edge, 2.16 um above the core's edge, in
+       two facing pairs ending one 10.8 um clock entry short of the
+       keep-out. In each pair the west bank is mirrored (MY) and the east
+       bank upright (R0).
    * - bank L, east
      - banks 4 to 7 against the east edge above the keep-out, in two facing
        pairs one above the other, mirrored and upright as in the south
@@ -1658,7 +1659,7 @@ they take no part in the function until a fix connects them.
 A group holds the cells that one fix of a few tens of gates and one or two
 flops most often needs. The fixes worked through are the two limitations of
 section IN acknowledgements, a changed condition in a state machine and a
-changed gate enable:
+changed regional enable:
 
 .. list-table::
    :header-rows: 1
@@ -1678,7 +1679,7 @@ changed gate enable:
      - 3 to 6 (AOI21 or OAI21, AOI22 or OAI22, INV, XOR or XNOR for an
        equality bit)
      - none
-   * - a regional or register-bank gate enable, one more term
+   * - a regional enable, one more term ahead of its register in u_pm
      - 1 to 3 (NOR2 or OAI21, INV)
      - none
    * - a counter or compare off by one
@@ -1700,13 +1701,13 @@ the reset synchronizers.
      - count
      - use
    * - INVx2
-     - 3
+     - 2
      - inversion, the select of an AO22 mux
-   * - BUFx2, BUFx4
-     - 1 each
+   * - BUFx4
+     - 1
      - a new wire longer than the group's reach
    * - NAND2x1, NOR2x1
-     - 3 each
+     - 2 each
      - terms of a condition
    * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
      - 1 each
@@ -1727,42 +1728,55 @@ the reset synchronizers.
      - 1 each
      - the group's ties
 
-A group is 24 cells with 11.88 um of row, 3.21 um2, laid out on four rows
-about 3.3 um wide. The gates are LVT, so that a fix on one of the paths of
-section Speed grade of release 1.3 is no slower than the cells round it, and
-the flops are RVT like the design's. A spare's Vt cannot change later,
-because the implants are base layers.
+A group is 20 cells with 10.75 um of row, 2.90 um2. It is laid out on four
+rows with two free sites between cells, because placement pads every cell by
+a site on either side, and is 3.46 um wide. The gates are LVT and the flops
+RVT like the design's. A spare's Vt cannot change later, because the
+implants are base layers.
+
+A spare gate 25 um from the logic it joins adds about 80 ps at SS to a path:
+its own delay into the longer wire, the extra load on the gate before it,
+and the slower edge into the gate after it. A fix that puts a spare level
+on a path therefore needs that slack or must take a level out. The paths of
+section Speed grade of release 1.3 have much less, so a fix there is
+restructured. A term of a regional enable goes ahead of the enable's
+register in u_pm, where the enable logic has about 290 ps to spare, and a
+register-bank gate's enable is not changed by a fix.
 
 Spread
 ~~~~~~
 
 Every standard cell must have a complete group within 25 um, measured from
 the cell's centre to the centre of the group in Manhattan distance. A group
-counts as complete when it holds all 24 cells. The groups stand on a
-staggered grid: rows of groups 20 um apart, groups 40 um apart along a row,
-and each row shifted by 20 um against the one below. Every point of the core
-then lies within 20 um of a grid point, and a group may stand up to 5 um from
-its grid point where taps, macros or blockages take the exact place. After
-the grid is filled, the core's rows are sampled every 2 um, and a group is
-added nearest to any sample that is still farther than 25 um from one.
+counts as complete when it holds all 20 cells. The groups stand on a
+staggered grid: rows of groups 22 um apart, groups 44 um apart along a row,
+and each row shifted by 22 um against the one below. Every point of the core
+then lies within 22 um of a grid point, and a group may stand up to 3 um from
+its grid point where taps or blockages take the exact place. A grid point
+with no room within 3 um gets no group. After the grid is filled, every row
+is sampled every 1 um from its first site to its last, so that a cell's
+centre lies within 0.5 um of a sample. While a sample lies farther than
+24.5 um from every group, one more group is placed at the free place within
+reach of it that reaches the most of the samples left.
 
 Groups stay out of the keep-out, the soft blockages at its north-west corner
 and the row halos, and out of the channels that the macros' pins need: the
 channel of each facing pair of banks and a band of 4.2 um (half a bank
-channel) in front of the TRB cache's pins. The east channels open at both
-ends, and the groups in the gaps above and below a pair reach their middle.
-The south channels are closed by the core's edge, and their closed end lies
-25.05 um or more from any place outside them (a bank of 16.72 um, two halos
-and the 6.17 um of rows between). Each south channel therefore holds one
-group at its closed end, and the bank channels are widened by one group's
-area at the placement density, so that the wrappers and the hold buffers keep
-the room that they need.
+channel) in front of the TRB cache's pins. The bank pins run the whole
+height of the channel, so no part of a channel is free. The south row of
+banks stands one halo and one group's height (2.16 um) above the core's
+edge, so that every channel is open at both ends, and groups below the south
+row and in the gaps above, between and below the east pairs reach into the
+channels. The middle of a channel lies 22.6 um from a group at either end (21
+um, a halo and half a group), which leaves 2.4 um across, so the groups at a
+channel's end stand one over each side.
 
-On a core of 248.40 x 164.16 um the grid gives about 50 points, of which the
-keep-out and the macros take about eight, and the added groups bring the
-total to about 45, or some 1,080 cells. That is 1.6% of the 65,490 cells of
-release 1.3 and about 145 um2, which adds 0.4 points to the utilization. The
-figures of the layout are given by the spare report, ``make spare-check``.
+On the core of 248.40 x 164.16 um the grid has 48 points, of which 16 find no
+room within 3 um, on the macros, the keep-out and the channels. The pass for
+reach adds 28 groups, most of them at the ends of the bank channels. The
+layout holds 60 groups, 1,200 cells and 174.1 um2, 1.9% of the standard
+cells and 1.5% of their area. The spare report of the layout gives these
+figures with the groups and cells by clock region (``make spare-check``).
 
 Clock, scan and reset of the spare flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1780,19 +1794,19 @@ gated tree, was weighed as follows:
      - on the regional tree
      - clock tied, by metal at fix time
    * - clock power
-     - about 0.25 mW: 135 flops at 1.08 uW each on the workload (19.85 mW
+     - about 0.3 mW: 180 flops at 1.08 uW each on the workload (19.85 mW
        over 20,400 flops in run PW1, scaled to 800 ps), and their tree
      - none until used
    * - insertion delay and skew
-     - 135 more sinks, spread to the core's corners, with core_clk at
+     - 180 more sinks, spread to the core's corners, with core_clk at
        329.2 ps of 350 in release 1.3
      - unchanged. At fix time one pin and up to 25 um of wire (about 5 fF)
-       join a leaf net of about 24 flops, which slows that leaf by 2 to 3 ps.
+       join a leaf net of about 24 flops, which slows that leaf by 3 to 8 ps
+       at SS.
    * - scan chains and shift hold
-     - 17 more flops on each chain, with new SI paths, with shift hold at
-       +4.7 ps in release 1.3
-     - unchanged. A flop used by a fix stands on no chain unless the fix
-       also cuts it into one by metal.
+     - the 120 spare SDFHx1 on the six core_clk chains, 20 more flops on
+       each, with new SI paths, with shift hold at +4.7 ps in release 1.3
+     - unchanged. A flop used by a fix is cut into a chain by metal.
    * - regions
      - a group counts only for the cells of its own region, so every region
        needs its own grid of groups
@@ -1804,21 +1818,40 @@ gated tree, was weighed as follows:
 
 The tied clock costs nothing until a fix, keeps the thin margins of release
 1.3 where they are, and lets one grid serve every region, so it is chosen.
-The fix joins the spare flop to the leaf net of the gate that clocks the
-logic it serves, so that the flop is gated as that logic is. A flop that must
-run while its region is gated is joined to a leaf of the ungated branch
-core_clk_root instead.
+
+A fix joins a spare flop to a leaf under the regional gate of the logic it
+serves that lies behind no register-bank or macro gate, and where the flop
+loads only in some cycles, it builds its own hold mux from an AO22 and an
+INVx2. A register-bank gate's leaf would leave the flop without edges in the
+cycles where its own enable differs. The ungated branch core_clk_root has
+leaves only near the clock hub, in u_cfg and in u_rst, and one 80 um away
+would put the flop 30 to 46 ps late, so a flop joins it only where such a
+leaf lies within 25 um. Elsewhere, logic that must see a change while its
+region is gated adds a term to the region's wake condition in u_pm. Only the
+new branch of the leaf net is routed, and its other wires stay.
+
+A used SDFHx1 is cut into the nearest chain by metal: SI from the QN of the
+flop before it, its QN to the SI of the flop after it, and SE on scan_en.
+SDFHx1 has no reset, so a used flop that needs one takes the core reset
+through one of the group's gates. The fix's scan shift simulation through
+every chain, its four-state reset check and shift-mode hold at FF are run on
+the fixed layout.
 
 Ties
 ~~~~
 
 Every spare input is held by the group's own tie cells, and no input floats.
-TIELOx1 holds all inputs low, the flops' D, SI, SE and clock included, and
-TIEHIx1 holds the set and reset of the DFFASRHQNx1 high. The TIELOx1 drives 53
-pins within the group, about 30 fF, and the kit gives the tie cells no
-capacitance limit. The net is short and its gate area large, so its antenna
-ratio is low. Spare outputs are left open. The spare cells and their tie
-nets are marked dont_touch, so that repair leaves them alone.
+TIELOx1 holds 47 inputs low, the flops' D, SI, SE and clock included, about
+44 fF of pin load within the group. TIEHIx1 holds the set and reset of the
+DFFASRHQNx1 high. The kit gives the tie cells no capacitance limit and no
+timing arc, the constraints set no fanout limit, and the kit has no antenna
+rules. Spare outputs are left open. The spare cells and their tie nets are
+marked dont_touch, so that repair leaves them alone.
+
+Timing sees the spares' inputs as constants. The flow's check of the timing
+setup takes the tied clock pins of the spare flops out of its list of
+unclocked registers, and only those, and the floorplan and scan check counts
+the spare flops apart from the chains.
 
 Metal-only fix
 ~~~~~~~~~~~~~~
@@ -1826,12 +1859,14 @@ Metal-only fix
 A fix on the routed database of the release follows these steps.
 
 1. Spares are found by query. A script lists the unused spares of each kind
-   (inputs still on their group's tie nets) in order of Manhattan distance
-   from the centre of the cells that the fix joins, and takes the nearest.
+   (inputs still on their group's tie nets) and takes them from the group
+   nearest the centre of the cells that the fix joins that holds all the
+   kinds the fix needs, and only then from the groups round it.
 2. Each used spare's inputs leave the tie nets and join the fix's nets, and
-   its output drives the fix's loads. A used flop's clock joins the leaf net
-   chosen as above. Nothing else is added, removed, moved or resized, and
-   fill stays as it is.
+   its output drives the fix's loads. A gate input that the fix leaves open
+   is tied to the nearest group's TIELOx1. A used flop's clock and chain are
+   joined as above. Nothing else is added, removed, moved or resized. The
+   layout has no metal fill, and the filler cells stay.
 3. The touched nets lose their wires and are routed again incrementally, on
    M1 to M7 and the vias between them.
 4. The fix's sign-off configuration holds a [frozen] table against the
@@ -1839,7 +1874,8 @@ A fix on the routed database of the release follows these steps.
    base_layers, the changed layers listed under layers, and the spares used
    listed under except, with the reason that a metal-only fix brings them
    into the function. Equivalence and the RTL check judge the layout against
-   the fix's RTL.
+   the fix's RTL. The fix's spare check names the groups that it used as no
+   longer complete and judges the others.
 
 The script for these steps comes with the first fix.
 
@@ -1897,7 +1933,10 @@ Only SLVT cells meet 350 ps, with 30 ps to spare, so the clock buffers, gates
 and muxes of core_clk and scan_clk are SLVT, a few hundred cells within the 32%
 share. Wires longer than about 30 um route on M6 and M7 at double width and
 spacing, because the resistance of the lower layers would add about 100 ps over
-this distance.
+this distance. The trunk's first buffer after the root mux stands in the clock
+entry, 12 um north of the mux. The tree builder otherwise puts it where its
+clustering falls, which in release 1.4's first layout was 29 um west in the
+channel of the south row's east pair, and every core_clk sink was 16 ps later.
 
 link_clk and fabric_clk have small trees near their pins, each well under the
 core_clk figure. In shift mode scan_clk reaches every register through the
