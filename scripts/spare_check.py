@@ -606,15 +606,14 @@ def core_of(layout, sites):
     return (x0, y0, x1, y1), heights.pop()
 
 
-def channels(layout, masters, placed, core, row_height, group_rows):
-    """Gaps between facing macros, less the ends that the core's edge closes."""
+def channels(layout, masters, placed):
+    """Gaps between facing macros, over the height that both span."""
     limit = CHANNEL_UM * layout.units
     macros = [(layout.names[i], placed[i]) for i, master in enumerate(layout.masters)
               if masters[master].kind == "BLOCK"]
     for name, box in macros:
         if box is None:
             raise CheckError(f"macro {name} is not placed")
-    end_band = group_rows * row_height
     found = []
     for west_name, west in macros:
         for east_name, east in macros:
@@ -622,14 +621,7 @@ def channels(layout, masters, placed, core, row_height, group_rows):
             if not 0 < gap < limit or west[1] >= east[3] or east[1] >= west[3]:
                 continue
             y0, y1 = max(west[1], east[1]), min(west[3], east[3])
-            closed = []
-            if y0 - core[1] <= row_height:
-                y0 = max(y0, core[1] + end_band)
-                closed.append("south")
-            if core[3] - y1 <= row_height:
-                y1 = min(y1, core[3] - end_band)
-                closed.append("north")
-            found.append({"between": (west_name, east_name), "box": (west[2], y0, east[0], y1), "closed": closed})
+            found.append({"between": (west_name, east_name), "box": (west[2], y0, east[0], y1)})
     return found
 
 
@@ -1008,15 +1000,12 @@ def check(arguments):
     verdict(not in_soft, "placement soft blockages",
             f"{len(in_soft)} spare cells in the {len(soft)} soft placement blockages"
             + (f": {short(in_soft)}" if in_soft else ""))
-    found = channels(layout, masters, placed, core, row_height, group_rows)
+    found = channels(layout, masters, placed)
     in_channel = [layout.names[index] for index in spare_indices
                   if any(overlaps(placed[index], channel["box"]) for channel in found)]
-    closed = sum(1 for channel in found if channel["closed"])
     verdict(not in_channel, "placement channels",
             f"{len(in_channel)} spare cells in the {len(found)} channels narrower than {CHANNEL_UM:g} um between "
-            f"macros, of which {closed} are closed by the core's edge, where their last "
-            f"{um(group_rows * row_height, units):.2f} um may hold spares"
-            + (f": {short(in_channel)}" if in_channel else ""))
+            f"macros" + (f": {short(in_channel)}" if in_channel else ""))
 
     bands = pin_bands(layout, masters, placed, found)
     in_band = [layout.names[index] for index in spare_indices
