@@ -336,6 +336,36 @@ freeze is the one that the sizing gave.
      - 0
      - 12,284
      - 65,490
+   * - T4a
+     - 1.3's RTL, 55 spare groups of 24
+     - sign-off
+     - +29.0
+     - 0
+     - +2.7
+     - not reported
+     - 0
+     - 12,566
+     - 67,660
+   * - T4b
+     - 58 spare groups of 22
+     - routed (flow)
+     - +32.2
+     - 0
+     - +6.0
+     - not reported
+     - 0
+     - not kept
+     - not kept
+   * - F16
+     - release 1.4, 60 spare groups of 20, 661d7e9
+     - sign-off
+     - +30.7
+     - 0
+     - +3.1
+     - not reported
+     - 0
+     - 12,541
+     - 66,945
 
 Records
 =======
@@ -383,3 +413,6 @@ Records
   extracted wires, and the comparison with 1.2's views (run V5).
 - f15_release_1_3.rst: release run F15 of version 1.3 from a clean clone,
   which built 1.0, 1.1 and 1.2 to their released DEFs first.
+- f16_signoff_1_4.rst: the spare cells of release 1.4, the layouts T4a and
+  T4b on the way, and the whole sign-off run F16, with spares, timing,
+  clocks, chains, cells and power beside 1.3's.

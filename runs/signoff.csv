@@ -55,3 +55,17 @@ usbd-1.3,setup_slack_ns,0.040961
 usbd-1.3,synth_cells,55733
 usbd-1.3,timed_endpoints,86568
 usbd-1.3,wire_length_um,558801
+usbd-1.4,bench_packet_cycles,128
+usbd-1.4,cell_area_um2,12540.8
+usbd-1.4,core_area_um2,40777.3
+usbd-1.4,die_area_um2,42578.3
+usbd-1.4,excepted_endpoints,1534
+usbd-1.4,exceptions,20
+usbd-1.4,hold_slack_ns,0.003085
+usbd-1.4,max_delays_ns,15.25
+usbd-1.4,period_ns,0.8
+usbd-1.4,power_mw,27.3187
+usbd-1.4,setup_slack_ns,0.030653
+usbd-1.4,synth_cells,55733
+usbd-1.4,timed_endpoints,86568
+usbd-1.4,wire_length_um,564047
