@@ -14,11 +14,16 @@ the commits that build them:
      - tag
      - core_clk
      - layout
+   * - 1.4
+     - not yet tagged
+     - 1.25 GHz
+     - the flow from rtl/ on the main line, a new layout of 1.3 with spare
+       cells (routed DEF md5 41c93bf6)
    * - 1.3
      - v1.3 (b0053b3)
      - 1.25 GHz
-     - the flow from rtl/ on the main line, a new layout of 1.2 at 800 ps
-       (routed DEF md5 e1b0e828)
+     - the flow of commit b0053b3, a new layout of 1.2 at 800 ps (routed DEF
+       md5 e1b0e828)
    * - 1.2
      - v1.2 (ab43ba6)
      - 1.125 GHz
@@ -39,6 +44,66 @@ An earlier release is built by scripts/release/build.sh, which writes the
 files of its commit into build/release-COMMIT/src, runs that tree's own make
 with a clean environment, and holds the routed DEF to the released checksum.
 Commits are named by hash, since a fresh checkout may lack the tags.
+
+Release 1.4
+===========
+
+- Spare cells: 60 groups of 20 cells (inverters, a buffer, NAND2, NOR2, AOI,
+  OAI, XOR, XNOR, AO22 as a mux, two scan flops and a flop with asynchronous
+  set and reset), 1,200 cells and 1.8% of the standard cells, placed as fixed
+  cells after the floorplan by flow/spares.tcl. Every standard cell has a
+  complete group within 25 um, no group stands in the keep-out or a bank
+  channel, every spare input is tied, and the spare flops have the clock tied
+  low until a fix joins them to a leaf and a chain. The plan, with the fix
+  procedure, is section Spare cells of the usbd specification, and rows S1 to
+  S12 of the review table give its review. ``make spare-check`` measures the
+  spread on the placed and the final layout (run F16).
+- Floorplan: the south bank row stands 2.16 um above the core's edge, so
+  that the bank channels open at both ends (review finding S3). The core_clk
+  trunk's first buffer stands in the clock entry, which took 16 ps off every
+  core_clk sink against the first 1.4 layout.
+- Function, ports, pins, pin order, outline, period and the testbench are
+  those of 1.3. Sign-off's frozen check holds ports, pins, pin order and
+  outline to the 1.3 layout, which ``make release-1.3`` builds in the tree
+  of b0053b3.
+- Every unit bench runs at the 800 ps core period. The DMA bench's run with
+  a slow fabric clock moved from 571 MHz to 635 MHz, since at 800 ps a
+  128-bit beat every two core cycles (625 MHz) bounds any design.
+
+Open items of 1.4:
+
+- Coverage and mutants stay below 1.2's. Lines are 98.04% against 98.11%:
+  at 800 ps the bench no longer pushes and pops one context's TRB record
+  list in one cycle with the head short of the tail (rtl/usbd_trb_ack.sv
+  line 214), and now reaches the transaction engine's send below the peak
+  sequence (rtl/usbd_txn.sv line 838). Sign-off's draw catches 28 of 30
+  mutants against 29. Mutant 26 (bit 8 of u_link_tx.held_slots from the
+  second request register, stuck at 0) was caught by the park run at 888 ps
+  and is not at 800 ps, because the run lines a parked slot up with that
+  register by AXI latencies set at 888 ps. The bench is locked, so the
+  transmit unit bench checks held_slots and kills mutant 26 on a spoiled
+  copy of the RTL (``make mutant-held-slots``, in CI).
+- Mutant 96 keeps a reason only: it shortens the core reset sequence by one
+  fabric cycle, and the interface gives no bound that a test could hold it
+  to. 19, 91 and 107 are proved by ``make proofs``, and 99 is caught by
+  ``make unit-trb``.
+- Hold is +3.1 ps at FF in shift mode (1.3: +4.7) and +5.5 ps in functional
+  mode (1.3: +6.0). The ECO rounds repair to 3 ps on the flow's figure.
+- The flow's equivalence proof holds each scan clock mux to a buffer, proved
+  in a job of its own with test_mode low, so test mode is not in that proof;
+  sign-off's equiv and rtl checks passed. A fault in the gated logic can take
+  the whole 1,200 s budget to fail.
+- No planted fault turns a clock gate off to see the power goal fail.
+- The macro power rests on the abstract macro views and is an estimate.
+- EP_CONFIG over a context that is still enabled, and EP_DISABLE on context
+  0, are limitations stated in the specification. The spare groups are sized
+  for their fixes.
+- The global router writes no overflow count, so the run records give none.
+- The script of the metal-only fix procedure comes with the first fix; until
+  then the procedure is written, not run.
+- The link transmit unit bench still draws its shortest core reset pulse as
+  three 888 ps periods, 3.33 cycles at 800 ps. Changing it would move the
+  random draws behind the recorded mutant 26 kills.
 
 Release 1.3
 ===========
