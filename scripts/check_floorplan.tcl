@@ -189,19 +189,22 @@ foreach inst [$block getInsts] {
 }
 
 # A macro against an edge of the core stands at most half a micron from it.
+# The south row stands one halo and one spare group, 2.16 um, above the
+# core's edge, so that its channels open at both ends.
 set near [expr {[$block getDbUnitsPerMicron] / 2}]
+set south_row [expr {[$core yMin] + round(2.16 * [$block getDbUnitsPerMicron])}]
 set south {}
 set east {}
 foreach bank $banks {
   set box [$bank getBBox]
-  if {abs([$box yMin] - [$core yMin]) <= $near && [$box xMax] <= $kx0} {
+  if {abs([$box yMin] - $south_row) <= $near && [$box xMax] <= $kx0} {
     lappend south [list [$box xMin] $bank]
   } elseif {[$box xMin] >= $kx0 && [$box yMin] >= $ky1} {
     lappend east [list [$box yMin] [$box xMin] $bank]
   }
 }
 verdict [expr {[llength $south] == 4 && [llength $east] == 4}] "bank places" \
-  "[llength $south] banks on the south edge west of the keep-out, [llength $east] up the east edge above it"
+  "[llength $south] banks 2.16 um above the south edge west of the keep-out, [llength $east] up the east edge above it"
 set faces {}
 foreach {first second} [lsort -integer -index 0 $south] {
   lappend faces [pin_side [lindex $first 1]] [pin_side [lindex $second 1]]
