@@ -1768,8 +1768,8 @@ banks stands one halo and one group's height (2.16 um) above the core's
 edge, so that every channel is open at both ends, and groups below the south
 row and in the gaps above, between and below the east pairs reach into the
 channels. The middle of a channel lies 22.6 um from a group at either end (21
-um, a halo and half a group), which leaves 2.4 um across, so the groups at a
-channel's end stand one over each side.
+um, a halo and half a group), which leaves 2.4 um across, so at one end of
+each channel the pass for reach places two groups, one over each side.
 
 On the core of 248.40 x 164.16 um the grid has 48 points, of which 16 find no
 room within 3 um, on the macros, the keep-out and the channels. The pass for
