@@ -10,20 +10,24 @@ the south. The SoC PLL and its supply filter sit inside the block's outline,
 in a corner that the block leaves free below M5. Ports, formats and behaviour
 are in the usbd interface, and the design is in the usbd specification.
 
-These notes are for release 1.3, the 1.25 GHz speed grade of release 1.2.
-It has the function of 1.2 with core_clk at 0.800 ns (1.2: 0.888 ns), and
-it takes the place of 1.2 unchanged at the SoC floorplan, with the same
-outline, pins, pin order, keep-out, supply pins and mesh and the same nine
-macros. The layout inside is new, synthesized and repaired at 800 ps with
-its clock trees built anew, so the timing views, netlists, SPEF and GDS
-change. Release 1.2 must not be run at 1.25 GHz, because its layout misses
-setup there (run S1).
-Figures in these notes come from run V5, make views on the 1.3 layout that
-run F14 signed off (commit 1e21fc1, routed DEF md5 e1b0e828), unless they
-name another run. The figures of release 1.2, in brackets, come from run V4
-on the 1.2 layout that run F12 signed off (routed DEF md5 739f516d). For the
-comparison in run V5 the views of 1.2 were built again in the tree of commit
-ab43ba6, and they equal V4's apart from dates.
+These notes are for release 1.4, which is release 1.3 with spare cells for
+later metal-only fixes. It has the function, ports, pins, pin order,
+outline, keep-out, supply pins and M8 and M9 mesh of 1.3 and the same
+core_clk period of 0.800 ns (1.25 GHz), so it takes the place of 1.3
+unchanged at the SoC floorplan. Inside, 1,200 spare cells stand in the core,
+the four banks of the south row stand 2.16 um higher, and the cells were
+placed and routed again round them with their clock trees built anew, so
+the timing views, routed netlists, SPEF and GDS change. The synthesized
+netlist is the same file as in 1.3. Release 1.2 must not be run at
+1.25 GHz, because its layout misses setup there (run S1).
+
+Figures in these notes come from run V6, make views on the 1.4 layout that
+run F16 signed off (routed DEF md5 41c93bf6), unless they name another run.
+The figures of release 1.3, in brackets, come from run V5 on the 1.3 layout
+that run F14 signed off (commit 1e21fc1, routed DEF md5 e1b0e828). For the
+comparison in run V6 the views of 1.3 were built again in the tree of
+commit b0053b3, and they equal V5's apart from dates and the parasitics
+file that the clock report names.
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +44,8 @@ ab43ba6, and they equal V4's apart from dates.
        width and third of the height
    * - contents
      - NUM_EP = 12 endpoint contexts, 8 fakeram_256x64 and 1 fakeram_256x128,
-       1,234 clock gates, 193,744 instances in the routed netlist including
-       fill and taps (1.2: 200,117)
+       1,234 clock gates, 1,200 spare cells, 205,091 instances in the routed
+       netlist including spares, fill and taps (1.3: 193,744)
    * - signal routing
      - M1 to M7
    * - supply
@@ -133,58 +137,56 @@ the stripes from above, through V9 from its Pad-layer straps or bumps.
 The block's IR drop limit and its budget are in section Power grid and IR
 drop of the usbd specification, counted from these pins. The drop in the
 SoC's grid up to the pins is outside that budget, and the SoC's own limit
-must allow for both, because the drops add. In sign-off run F14 the block's
-static drop was 0.70% on VDD (4.9 mV at worst) and 0.63% on VSS (4.4 mV),
-against 0.61% on either rail (4.3 mV) in release 1.2 (run F12).
+must allow for both, because the drops add. In sign-off run F16 the block's
+static drop was 0.67% on VDD (4.7 mV at worst) and 0.63% on VSS (4.4 mV),
+against 0.70% (4.9 mV) and 0.63% (4.4 mV) in release 1.3 (run F14).
 
 Power
 =====
 
 On the workload run of the testbench at TT, with core_clk at 1.25 GHz,
-release 1.3 draws 27.00 mW in run F14, against 26.10 mW for release 1.2 at
-1.125 GHz (run F12). Sign-off holds release 1.3 to at most 30.0 mW. The
-workload lasts 38.6 us in F14 and 38.7 us in F12, and the macros take about
-as many clock edges per microsecond in both, so the macro figures do not
-change. Each SRAM clock runs only in the cycles of an access, 0.8% (TRB
-cache) to 6.8% (banks) of them (1.2: 0.9% to 7.5%), and the register-bank
-gates are open in 3.1% of the cycles on average (3.3%). The split comes from
-``make power-report`` on F14 and on F12:
+release 1.4 draws 27.32 mW in run F16, against 27.00 mW for release 1.3 (run
+F14). Sign-off holds release 1.4 to at most 30.0 mW. The workload lasts
+38.6 us in both runs. The groups below are those of sign-off's power check,
+each with its leakage:
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16
 
-   * - kind
+   * - group
+     - 1.4 (mW)
      - 1.3 (mW)
-     - 1.2 (mW)
-   * - macro clock pins (estimate)
-     - 1.79
-     - 1.79
-   * - macros, the rest: fixed power, leakage and other pins (estimate)
-     - 12.79
-     - 12.79
+   * - macros (estimate)
+     - 14.58
+     - 14.58
+   * - clock network
+     - 6.76
+     - 6.46
    * - sequential
-     - 4.96
-     - 4.67
-   * - clock tree, with the clock gates
-     - 6.32
-     - 5.74
+     - 4.98
+     - 4.97
    * - combinational
-     - 0.94
-     - 0.93
-   * - standard-cell leakage
-     - 0.19
-     - 0.18
+     - 0.99
+     - 0.99
    * - total (estimate)
+     - 27.32
      - 27.00
-     - 26.10
    * - standard cells, all but the macros
+     - 12.74
      - 12.42
-     - 11.53
 
-The standard cells draw 0.89 mW (8%) more than in 1.2, 0.58 mW of it in the
-clock tree and 0.29 mW in the registers, with core_clk 11% faster. The
-macro figures rest on the kit's abstract views of the macros and are
+The standard cells draw 0.32 mW (2.6%) more than in 1.3, 0.30 mW of it in
+the clock network of the layout rebuilt round the spares. The spare cells
+draw only their leakage, because their inputs are tied.
+
+The finer split of ``make power-report`` was not made for 1.4, as its
+breakdown stops at the 180 spare flops, whose clock pins no clock reaches
+(run V6). On 1.3 it put 1.79 mW on the macro clock pins, and each SRAM clock
+ran only in the cycles of an access, 0.8% (TRB cache) to 6.8% (banks) of
+them (run F14).
+
+The macro figures rest on the kit's abstract views of the macros and are
 estimates. The views charge the same energy on every clock edge whatever
 the chip enable says, and the fixed macro powers come from section Power
 grid and IR drop of the usbd specification. A compiled SRAM may already gate
@@ -205,7 +207,7 @@ Clocks
      - relation
    * - core_clk
      - SoC PLL
-     - 0.800 ns, 1.25 GHz (1.2: 0.888 ns, 1.125 GHz)
+     - 0.800 ns, 1.25 GHz, as in 1.3
      - asynchronous to link_clk and fabric_clk
    * - link_clk
      - link layer
@@ -218,7 +220,8 @@ Clocks
    * - scan_clk
      - test controller
      - 10 ns
-     - used in shift mode only, where it drives every register
+     - used in shift mode only, where it drives every register but the
+       spare flops
 
 The block selects scan_clk at each root itself while test_mode is high, and
 gates its regions, its SRAM clocks and its register banks itself, so the SoC
@@ -227,7 +230,8 @@ between the functional clocks only through the block's own synchronizers and
 asynchronous FIFOs, so the SoC needs no phase relation between them.
 
 The clock trees inside the block, from the clock report of the views (late
-arrivals with the 5% derate, over every register and SRAM clock pin):
+arrivals with the 5% derate, over every register and SRAM clock pin but the
+spare flops):
 
 .. list-table::
    :header-rows: 1
@@ -241,37 +245,40 @@ arrivals with the 5% derate, over every register and SRAM clock pin):
      - skew FF (ps)
    * - core_clk
      - func
-     - 329.2 (1.2: 327.2)
-     - 30.8 (32.4)
-     - 216.9 (209.6)
-     - 23.3 (25.8)
+     - 327.2 (1.3: 329.2)
+     - 28.4 (30.8)
+     - 212.5 (216.9)
+     - 19.3 (23.3)
    * - link_clk
      - func
-     - 171.0 (193.7)
-     - 11.8 (12.5)
-     - 106.4 (124.4)
-     - 9.6 (9.5)
+     - 173.9 (171.0)
+     - 13.1 (11.8)
+     - 109.1 (106.4)
+     - 10.1 (9.6)
    * - fabric_clk
      - func
-     - 189.9 (198.5)
-     - 9.5 (17.8)
-     - 121.2 (126.5)
-     - 9.1 (16.1)
+     - 203.8 (189.9)
+     - 14.6 (9.5)
+     - 128.0 (121.2)
+     - 11.4 (9.1)
    * - scan_clk
      - shift
-     - 330.0 (327.4)
-     - 30.8 (38.6)
-     - 216.7 (212.9)
-     - 23.3 (29.7)
+     - 327.5 (330.0)
+     - 28.4 (30.8)
+     - 212.0 (216.7)
+     - 19.3 (23.3)
 
-The figures in brackets are release 1.2's (run V4, which are F12's). The
-report of V5 reads the parasitics that sign-off extracted in run F14 and is
-the same file as F14's clock report, so its figures are F14's. The core_clk
-and scan_clk figures include the SRAM clock pins and are estimates. The
-latest core_clk arrival is in the transaction and TRB region at SS and in
-the buffer banks region at FF. scan_clk reaches the core_clk root mux
-straight from its root buffer, so its insertion delay at SS is 0.8 ps above
-core_clk's and 20.0 ps inside the 350 ps limit. By region, in the func mode:
+The figures in brackets are release 1.3's (run V5, which are F14's). The
+report of V6 reads the parasitics that sign-off extracted in run F16, and
+its figures are those that F16 records. The core_clk and scan_clk figures
+include the SRAM clock pins and are estimates. The latest core_clk arrival
+is in the transaction and TRB region at SS, and at FF the buffer banks and
+the transaction and TRB region both reach 212.5 ps. scan_clk reaches the
+core_clk root mux straight from its root buffer, so its insertion delay at
+SS is 0.3 ps above core_clk's and 22.5 ps inside the 350 ps limit. The 180
+spare flops have their clock pins tied low, and the report counts them
+apart from the 20,520 clock pins that exactly one clock reaches. By region,
+in the func mode:
 
 .. list-table::
    :header-rows: 1
@@ -287,73 +294,73 @@ core_clk's and 20.0 ps inside the 350 ps limit. By region, in the func mode:
    * - core_clk
      - link
      - 3,276
-     - 326.8 (321.6)
-     - 28.4 (19.3)
-     - 216.3 (206.2)
-     - 22.7 (17.3)
+     - 323.0 (326.8)
+     - 23.1 (28.4)
+     - 209.6 (216.3)
+     - 15.5 (22.7)
    * - core_clk
      - buffer banks (estimate)
      - 1,550
-     - 328.1 (327.2)
-     - 26.0 (27.6)
-     - 216.9 (209.6)
-     - 19.6 (21.5)
+     - 323.2 (328.1)
+     - 24.4 (26.0)
+     - 212.5 (216.9)
+     - 18.1 (19.6)
    * - core_clk
      - transaction and TRB (estimate)
      - 7,196
-     - 329.2 (325.9)
-     - 26.1 (24.1)
-     - 215.7 (208.8)
-     - 21.8 (22.9)
+     - 327.2 (329.2)
+     - 21.3 (26.1)
+     - 212.5 (215.7)
+     - 16.0 (21.8)
    * - core_clk
      - DMA
      - 3,618
-     - 325.7 (323.7)
-     - 24.4 (20.8)
-     - 210.8 (207.3)
-     - 15.5 (17.1)
+     - 320.3 (325.7)
+     - 14.5 (24.4)
+     - 206.1 (210.8)
+     - 10.2 (15.5)
    * - core_clk
      - ungated
      - 727
-     - 320.0 (319.0)
-     - 13.9 (24.2)
-     - 204.9 (199.5)
-     - 9.5 (15.8)
+     - 319.0 (320.0)
+     - 16.1 (13.9)
+     - 203.9 (204.9)
+     - 10.7 (9.5)
    * - link_clk
      - link
      - 1,577
-     - 171.0 (193.7)
-     - 11.8 (12.5)
-     - 106.4 (124.4)
-     - 9.6 (9.5)
+     - 173.9 (171.0)
+     - 13.1 (11.8)
+     - 109.1 (106.4)
+     - 10.1 (9.6)
    * - link_clk
      - ungated
      - 16
-     - 164.1 (189.3)
-     - 1.9 (1.1)
-     - 101.7 (122.0)
-     - 2.1 (1.1)
+     - 167.4 (164.1)
+     - 4.3 (1.9)
+     - 106.8 (101.7)
+     - 4.5 (2.1)
    * - fabric_clk
      - DMA
      - 1,887
-     - 189.9 (196.8)
-     - 9.0 (12.6)
-     - 121.2 (125.7)
-     - 9.1 (12.4)
+     - 203.8 (189.9)
+     - 12.0 (9.0)
+     - 127.7 (121.2)
+     - 10.0 (9.1)
    * - fabric_clk
      - ungated
      - 673
-     - 189.2 (198.5)
-     - 8.9 (17.8)
-     - 119.0 (126.5)
-     - 6.4 (16.1)
+     - 203.5 (189.2)
+     - 14.3 (8.9)
+     - 128.0 (119.0)
+     - 11.4 (6.4)
 
-The regional gates' enables meet setup at their own gates by 210.0 ps at
-worst (u_gate_link at SS, 1.2: 381.8 ps at the same gate at 888 ps), and
-95.6% of the core_clk registers sit behind a regional gate (15,631 of
-16,358), as in 1.2. Below the regional gates the report lists the other
-gates by level, clock and region, with what each group clocks and its worst
-enable slack against the gate's own clock arrival:
+The regional gates' enables meet setup at their own gates by 277.9 ps at
+worst (u_gate_link at SS, 1.3: 210.0 ps at the same gate), and 95.6% of the
+core_clk registers sit behind a regional gate (15,631 of 16,358), as in 1.3.
+Below the regional gates the report lists the other gates by level, clock
+and region, with what each group clocks and its worst enable slack against
+the gate's own clock arrival:
 
 .. list-table::
    :header-rows: 1
@@ -371,68 +378,64 @@ enable slack against the gate's own clock arrival:
      - buffer banks
      - 8
      - 8 SRAM clock pins
-     - 429.3 (502.1)
-     - 597.1 (678.8)
+     - 461.3 (429.3)
+     - 614.5 (597.1)
    * - macro
      - core_clk
      - transaction and TRB
      - 1
      - 1 SRAM clock pin
-     - 457.2 (584.5)
-     - 610.7 (716.9)
+     - 418.1 (457.2)
+     - 592.3 (610.7)
    * - register bank
      - core_clk
      - link
      - 231
      - 3,093 flops
-     - 106.2 (88.4)
-     - 393.2 (437.7)
+     - 78.5 (106.2)
+     - 395.2 (393.2)
    * - register bank
      - core_clk
      - buffer banks
      - 90
      - 1,368 flops
-     - 106.8 (101.8)
-     - 401.7 (437.0)
+     - 83.0 (106.8)
+     - 397.1 (401.7)
    * - register bank
      - core_clk
      - transaction and TRB
      - 420
      - 5,643 flops
-     - 87.9 (88.9)
-     - 392.1 (423.7)
+     - 71.5 (87.9)
+     - 379.7 (392.1)
    * - register bank
      - core_clk
      - DMA
      - 230
      - 3,404 flops
-     - 105.5 (142.7)
-     - 411.7 (455.0)
+     - 115.3 (105.5)
+     - 406.7 (411.7)
    * - register bank
      - core_clk
      - ungated
      - 41
      - 556 flops
-     - 238.8 (297.8)
-     - 497.4 (570.2)
+     - 165.2 (238.8)
+     - 470.2 (497.4)
    * - register bank
      - link_clk
      - ungated
      - 81
      - 1,114 flops
-     - 2,527.5 (2,458.3)
-     - 2,849.5 (2,836.2)
+     - 2,636.3 (2,527.5)
+     - 2,906.4 (2,849.5)
    * - register bank
      - fabric_clk
      - ungated
      - 128
      - 1,662 flops
-     - 605.9 (568.1)
-     - 920.8 (896.3)
-
-The core_clk slacks of 1.2 are at its own period of 888 ps. Timed at 800 ps,
-the 1.2 layout keeps 293.8 ps at u_gate_link and 0.4 ps at its worst
-register-bank gate (clock report on the 1.2 layout, run F14).
+     - 595.8 (605.9)
+     - 916.2 (920.8)
 
 The macro gates are ICGx5 cells and the register-bank gates ICGx2, both
 SLVT. 16,840 flops sit behind a register-bank gate. The 980 gates in gated
@@ -492,9 +495,10 @@ credit of the port's own worst path, and for hold by the late arrival less
 that credit. The 28 AXI outputs that hold constants (axi_awaddr[3:0],
 axi_awid[3:1], axi_awlen[7:6], axi_awsize, axi_awburst and the same bits of
 the read address channel) have no path and shrink by the mean arrival over
-fabric_clk's registers, 156.3 ps at SS, 119.8 ps at TT and 100.1 ps at FF.
-The arrivals and shifts in run V5 were as follows. In release 1.2 every
-output shrank by the mean arrival, given in brackets in both output columns.
+fabric_clk's registers, 168.0 ps at SS, 128.1 ps at TT and 106.8 ps at FF
+(1.3: 156.3, 119.8 and 100.1 ps). The arrivals and shifts in run V6 were as
+follows, with those of run V5 in brackets. The output columns leave out the
+28 constant outputs.
 
 .. list-table::
    :header-rows: 1
@@ -508,64 +512,62 @@ output shrank by the mean arrival, given in brackets in both output columns.
      - outputs, hold (ps)
    * - SS
      - link_clk
-     - 150.0 (174.4)
-     - 128.1 (144.8)
-     - 138.2 to 144.0 (159.3)
-     - 134.1 to 140.0 (159.3)
+     - 153.2 (150.0)
+     - 127.6 (128.1)
+     - 137.5 to 145.3 (138.2 to 144.0)
+     - 135.5 to 143.4 (134.1 to 140.0)
    * - SS
      - fabric_clk
-     - 169.4 (176.6)
-     - 143.3 (145.3)
-     - 152.1 to 155.6 (160.9)
-     - 157.1 to 160.6 (160.9)
+     - 182.1 (169.4)
+     - 153.9 (143.3)
+     - 163.5 to 173.4 (152.1 to 155.6)
+     - 162.6 to 172.5 (157.1 to 160.6)
    * - TT
      - link_clk
-     - 115.4 (134.9)
-     - 96.7 (113.1)
-     - 103.9 to 108.4 (123.7)
-     - 103.7 to 108.2 (123.7)
+     - 116.9 (115.4)
+     - 97.6 (96.7)
+     - 104.6 to 110.3 (103.9 to 108.4)
+     - 104.2 to 109.9 (103.7 to 108.2)
    * - TT
      - fabric_clk
-     - 129.2 (135.0)
-     - 110.3 (112.0)
-     - 116.7 to 129.1 (123.3)
-     - 110.5 to 122.8 (123.3)
+     - 138.9 (129.2)
+     - 117.3 (110.3)
+     - 124.4 to 127.2 (116.7 to 129.1)
+     - 129.0 to 131.7 (110.5 to 122.8)
    * - FF
      - link_clk
-     - 96.6 (114.0)
-     - 80.6 (96.1)
-     - 86.4 to 96.5 (105.1)
-     - 80.7 to 90.8 (105.1)
+     - 97.9 (96.6)
+     - 82.0 (80.6)
+     - 87.7 to 92.3 (86.4 to 96.5)
+     - 87.6 to 92.3 (80.7 to 90.8)
    * - FF
      - fabric_clk
-     - 107.7 (112.0)
-     - 92.5 (93.5)
-     - 97.8 to 107.7 (103.9)
-     - 92.5 to 102.4 (103.9)
+     - 115.5 (107.7)
+     - 98.1 (92.5)
+     - 103.8 to 109.2 (97.8 to 107.7)
+     - 104.3 to 109.7 (92.5 to 102.4)
 
-At their reference registers link_clk arrives 15.6 to 24.4 ps earlier than
-in 1.2 and fabric_clk 1.0 to 7.2 ps earlier. The scan ports' budgets count
-from scan_clk's pin, which reaches no register in the func mode, so they do
-not move.
+At their reference registers link_clk arrives from 0.5 ps earlier to 3.2 ps
+later than in 1.3, and fabric_clk 5.6 to 12.7 ps later, as its tree is
+longer (section Clocks). The scan ports' budgets count from scan_clk's pin,
+which reaches no register in the func mode, so they do not move.
 
-The per-port output budgets are new in release 1.3 and matter to the SoC.
-The views of 1.2 moved every output by one figure per clock, the mean
-arrival. On the 1.3 layout that left the FF view 12.7 ps short of the
-netlist's setup slack at axi_araddr[42], whose launch register was then the
-FF reference register, so the views writer was changed (run V5). Each
-output's budget at the pin now has its own value. Over the outputs of one
-clock at one corner the budgets span up to 12.3 ps (the AXI outputs at TT),
-and they differ by up to 9.3 ps from a shift by the mean arrival. A SoC flow
-that budgets the block's outputs must read each port's value from the file
-of its corner and must not move the budgets of the table above by one
-arrival per clock. The Liberty views are written before the budgets are
-moved, so their arcs do not depend on the change.
+The per-port output budgets came with release 1.3 (run V5) and matter to
+the SoC. Each output's budget at the pin has its own value. Over the
+outputs of one clock at one corner the budgets span up to 9.9 ps (the AXI
+outputs at SS, 1.3: 12.3 ps at TT), and they differ by up to 5.4 ps from a
+shift by the mean arrival (1.3: 9.3 ps). A SoC flow that budgets the
+block's outputs must read each port's value from the file of its corner and
+must not move the budgets of the table above by one arrival per clock. The
+Liberty views are written before the budgets are moved, so their arcs do
+not depend on the shift.
 
-The timing views of 1.3 have the arcs and checks of 1.2, port for port, but
-their values move with the new layout (``python3 scripts/views/compare.py``
-on the results folders of both releases). Read at 20 ps of transition on
-the clock and data pins and 10 fF on the outputs, the port arcs of V5 span
-the following (1.2's in brackets):
+The timing views of 1.4 have the arcs and checks of 1.3, port for port (the
+same 4,015 tables at each corner), and the spare cells add none, but the
+values move with the new layout (``python3 scripts/views/compare.py`` on
+the results folders of both releases). Read at 20 ps of transition on the
+clock and data pins and 10 fF on the outputs, the port arcs of V6 span the
+following (1.3's in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -577,39 +579,43 @@ the following (1.2's in brackets):
      - FF (ps)
    * - link inputs
      - setup
-     - 26.5 to 588.9 (14.8 to 532.0)
-     - -6.5 to 265.5 (-17.6 to 241.3)
+     - 27.9 to 526.9 (26.5 to 588.9)
+     - -3.3 to 245.8 (-6.5 to 265.5)
    * - link inputs
      - hold
-     - 29.2 to 66.0 (29.7 to 78.7)
-     - 32.5 to 54.2 (43.2 to 67.4)
+     - 20.0 to 67.3 (29.2 to 66.0)
+     - 31.0 to 56.4 (32.5 to 54.2)
    * - link outputs
      - clock to output
-     - 292.4 to 486.9 (311.9 to 545.7)
-     - 163.1 to 249.8 (179.9 to 285.5)
+     - 289.4 to 437.2 (292.4 to 486.9)
+     - 161.2 to 229.8 (163.1 to 249.8)
    * - AXI and command inputs
      - setup
-     - -46.8 to 221.3 (-25.4 to 221.1)
-     - -44.3 to 92.2 (-35.6 to 101.7)
+     - -45.7 to 256.5 (-46.8 to 221.3)
+     - -44.7 to 115.4 (-44.3 to 92.2)
    * - AXI and command inputs
      - hold
-     - 42.5 to 110.1 (46.2 to 108.4)
-     - 43.5 to 78.5 (40.5 to 82.1)
+     - 58.2 to 121.1 (42.5 to 110.1)
+     - 52.0 to 84.3 (43.5 to 78.5)
    * - AXI, command and irq outputs
      - clock to output
-     - 306.3 to 412.2 (307.5 to 421.3)
-     - 173.5 to 218.8 (175.2 to 224.8)
+     - 316.5 to 426.5 (306.3 to 412.2)
+     - 177.1 to 225.7 (173.5 to 218.8)
 
-The earliest link output thus comes 19.5 ps sooner at SS and 16.8 ps sooner
-at FF than in 1.2, and the earliest AXI output 1.2 ps and 1.7 ps sooner. The
-clock tree arcs put link_clk 19.8 to 23.8 ps earlier than in 1.2 at SS,
-fabric_clk 7.3 to 8.8 ps earlier on its late arcs and 4.5 to 6.8 ps later on
-its early arcs, and core_clk 1.0 to 5.4 ps later. The minimum period at SS
-is 763.5 ps for core_clk (1.2: 859.8), 952.7 ps for link_clk (963.8) and
-816.2 ps for fabric_clk (847.8). Input pins present at most 7.05 fF at SS
-(axi_rdata[79]; 1.2: 8.50 fF on scan_en and 5.02 fF on the others), scan_en
-2.44 fF, and output pins at most 6.75 fF (7.07). The clock pins present
-2.51 to 2.60 fF (2.50 to 2.60), and scan_clk 2.87 fF (2.90).
+The earliest link output thus comes 3.0 ps sooner at SS and 1.9 ps sooner at
+FF than in 1.3, and the earliest AXI output 10.2 ps and 3.6 ps later. At SS
+the clock tree arcs put fabric_clk 11.9 to 13.6 ps later than in 1.3 on its
+late arcs and 2.2 to 4.2 ps later on its early arcs, link_clk 1.2 to 3.4 ps
+later, and core_clk 1.8 to 2.3 ps earlier on its late arcs and 0.3 to
+1.2 ps later on its early arcs. The minimum period at SS is 775.1 ps for
+core_clk (1.3: 763.5), 980.2 ps for link_clk (952.7) and 826.3 ps for
+fabric_clk (816.2). Input pins present at most 6.02 fF at SS (cmd_tdata[1];
+1.3: 7.05 fF on axi_rdata[79]), scan_en 4.87 fF (2.44), and output pins at
+most 9.53 fF (cmd_tready; 1.3: 6.75 fF on axi_wdata[119]). An output pin's
+capacitance is the wire of its net inside the block, and the net of
+cmd_tready carries 9.53 fF in the SPEF of 1.4 against 0.32 fF in 1.3. The
+clock pins present 2.51 to 2.61 fF (2.51 to 2.60), and scan_clk 2.86 fF
+(2.87).
 
 Resets
 ======
@@ -674,11 +680,11 @@ Link-paced rate
 
 The link ports move one 64-bit word per link_clk cycle, 2.5 GB/s in each
 direction. A 1,024-byte payload takes 409.6 ns on the link, which is 512
-core_clk cycles at 0.800 ns (461 at 0.888 ns in 1.2), and its two header
-words add 6.4 ns. The buffer and AXI are faster (section Throughput of the
-usbd specification), so the link ports set the block's sustained rate, one
-1,024-byte packet per 409.6 ns in each direction. The DMA side shows the buffer's rate only in bursts, when packets
-have queued in the buffer.
+core_clk cycles at 0.800 ns, and its two header words add 6.4 ns. The buffer
+and AXI are faster (section Throughput of the usbd specification), so the link
+ports set the block's sustained rate, one 1,024-byte packet per 409.6 ns in
+each direction. The DMA side shows the buffer's rate only in bursts, when
+packets have queued in the buffer.
 
 At the link's full rate the network-on-chip must carry about 2.5 GB/s of
 payload in each direction, plus 16 bytes per TRB read and 16 bytes per event.
@@ -703,30 +709,107 @@ Test
    * - shift
      - 1
      - 1
-     - scan_clk drives every register and SRAM clock pin through the three
-       root muxes. Every clock gate is open, as each takes its test enable
-       from scan_en, every flop takes its scan input, and the reset
-       synchronizers are held released, so the logic behind them stays out of
-       reset.
+     - scan_clk drives every register and SRAM clock pin but the spare flops
+       through the three root muxes. Every clock gate is open, as each takes
+       its test enable from scan_en, every flop takes its scan input, and the
+       reset synchronizers are held released, so the logic behind them stays
+       out of reset.
 
 test_mode is a static input. The block has full scan with eight chains: six
 on core_clk, one on link_clk and one on fabric_clk, and no chain crosses a
-clock domain. In the final netlist of 1.3 the six core_clk chains (0 to 5)
-hold 2,737, 2,722, 2,725, 2,720, 2,725 and 2,727 registers (1.2: 2,747,
-2,719, 2,721, 2,717, 2,720 and 2,732), the link_clk chain 1,591 and the
-fabric_clk chain 2,558, 20,505 in all, so one load takes 2,737 scan_clk
-cycles (2,747). ``make scan-shift`` shifted through all eight in run F14.
-The SRAM macros are not in the chains, and the block has no memory built-in
-self-test.
+clock domain. In the final netlist of 1.4 the six core_clk chains (0 to 5)
+hold 2,742, 2,717, 2,725, 2,720, 2,725 and 2,727 registers (1.3: 2,737,
+2,722, 2,725, 2,720, 2,725 and 2,727), the link_clk chain 1,591 and the
+fabric_clk chain 2,558 as in 1.3, 20,505 in all, so one load takes 2,742
+scan_clk cycles (2,737). The chains were stitched again by location in the
+new layout, so chain 0 holds 5 registers more and chain 1 5 fewer.
+``make scan-shift`` shifted through all eight in run F16. The SRAM macros
+and the 180 spare flops are not in the chains, and the block has no memory
+built-in self-test.
+
+Spare cells
+===========
+
+Release 1.4 holds 1,200 spare cells, so that a small fix found after tape-out
+changes only metal and vias. They stand in 60 groups of 20 cells, placed as
+fixed cells across the core outside the keep-out and the macros' pin channels,
+and every standard cell has a complete group within 25 um (24.46 um at worst,
+run F16). They make up 1.79% of the 66,945 standard cells and 174.1 um2, 1.39%
+of the standard-cell area (run F16). To leave room for groups below them, the
+four banks of the south row stand 2.16 um higher than in 1.3 (section
+Estimates). The plan, the sizing of the groups and the metal-only fix
+procedure are in section Spare cells of the usbd specification.
+
+The spares are not in the RTL or in usbd_synth.v. In usbd.v, usbd_power.v,
+the SPEF and the GDS they are top-level instances named with the prefix
+``spare_``, then g and the group number (00 to 59), the kind and an index, for
+example spare_g00_inv_0 and spare_g59_dff_r_0. Registers of the function whose
+names contain spare, such as u_dma.u_bridge.u_fabric.w_spare_q, are not
+spare cells. Each group holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14
+
+   * - cell
+     - per group
+     - in all
+   * - INVx2, LVT
+     - 2
+     - 120
+   * - BUFx4, LVT
+     - 1
+     - 60
+   * - NAND2x1 and NOR2x1, LVT
+     - 2 each
+     - 120 each
+   * - AOI21x1, OAI21x1, AOI22x1 and OAI22x1, LVT
+     - 1 each
+     - 60 each
+   * - XOR2x1 and XNOR2x1, LVT
+     - 1 each
+     - 60 each
+   * - AO22x1, LVT
+     - 2
+     - 120
+   * - SDFHx1, RVT
+     - 2
+     - 120
+   * - DFFASRHQNx1, RVT
+     - 1
+     - 60
+   * - TIELOx1 and TIEHIx1, LVT
+     - 1 each
+     - 60 each
+
+Every spare input is held by its own group's tie nets. The net of the TIELOx1
+(spare_g00_lo in group 00) holds every input low, the flops' clock, D, SI and
+SE included, and the net of the TIEHIx1 (spare_g00_hi) holds the set and reset
+of the DFFASRHQNx1 high. Spare outputs are left open. No spare cell stands on
+the net of a pin, so the spares change nothing at the ports. The abstract, the
+port lists of the netlists and the arcs and checks of the timing views are
+those of 1.3 (run V6). The spares' inputs never switch, so they draw only
+their leakage. The 180 spare flops stand on no scan chain, and the clock
+report counts them apart from the clocked registers. The 1,080 open outputs
+have no wire, so an annotation check of the SPEF finds 1,185 drivers without
+parasitics (1.3: 105). A flow that reads usbd.v must keep the spares and their
+tie nets, unloaded as they are, so that the netlist still matches the GDS.
+
+A fix by the procedure of the specification rewires spares by metal and
+vias on M1 to M7 and moves, adds or removes no cell. Its sign-off holds the
+ports, pins, pin order, outline and base layers to this release's layout,
+so a fixed block keeps the abstract's outline and pins and comes with new
+timing views, netlists, SPEF and GDS. The procedure has not been run yet,
+and its script comes with the first fix.
 
 Hand-off views
 ==============
 
-``make views`` builds every view of release 1.3 from its routed database
-into build/usbd-1.3/views/, then reads each one back as an integrator's
+``make views`` builds every view of release 1.4 from its routed database
+into build/usbd-1.4/views/, then reads each one back as an integrator's
 tools would and stops on an error. The views are built, not kept in the
-repository. Those of release 1.2 come from ``make views`` in the tree of
-commit ab43ba6 that ``make release-1.2`` writes, and scripts/views/compare.py
+repository. Those of release 1.3 come from ``make views`` in the tree of
+commit b0053b3 that ``make release-1.3`` writes, and scripts/views/compare.py
 lists what differs between the views of two releases.
 
 .. list-table::
@@ -759,10 +842,10 @@ lists what differs between the views of two releases.
        reference register.
    * - usbd_synth.v
      - the synthesized netlist, with the scan ports and the register-bank
-       clock gates but no chains
+       clock gates but no chains and no spare cells, the same file as in 1.3
    * - usbd.v, usbd_power.v
-     - the final routed netlist with the scan chains stitched, without and
-       with VDD and VSS connections
+     - the final routed netlist with the scan chains stitched and the spare
+       cells, without and with VDD and VSS connections
    * - usbd.spef
      - parasitics of the routed block
    * - usbd_clocks.rpt
@@ -776,8 +859,8 @@ alike, so one SPEF serves every corner.
 
 The Liberty views carry no exception with -through or -to, and a bound that
 ignores clock latency (the func mode's bound on scan_in) cannot be expressed
-in them, so the view shows up to 262 ps more slack on scan_in than the
-netlist does at SS (run V5, 265 ps in V4). These paths are not used in the
+in them, so the view shows up to 258 ps more slack on scan_in than the
+netlist does at SS (run V6, 262 ps in V5). These paths are not used in the
 func mode.
 
 The read-back checks the following:
@@ -813,30 +896,31 @@ The read-back checks the following:
    * - constraints
      - each mode's file reads on the final netlist with its SPEF in a session
        without the sign-off command's files, matches every object, calls no
-       helper, and leaves no clock missing and, in the func mode, no endpoint
+       sign-off procedure, and leaves no clock missing and, in the func mode, no endpoint
        unconstrained
 
-On the views of run V5 (release 1.3) every check passed, 48 PASS lines and
-no FAIL, and the clock report that make views writes after them added 84
-PASS lines and no FAIL. The Liberty slacks came within 2.1 ps of the
-netlist's at SS, 1.2 ps at TT and 0.2 ps at FF: the setup slack of
-axi_awready at SS and TT, where the view gives more slack than the netlist,
-and that of link_tx_data[50] at FF, where it gives less. The constraints
-read on the final netlist gave a worst setup slack of 41.0 ps and a worst
-hold slack of 30.8 ps at SS in the func mode, with the derates. make
+On the views of run V6 (release 1.4) every check passed, 48 PASS lines and no
+FAIL, and the clock report that make views writes after them added 84 PASS
+lines and no FAIL. The Liberty slacks came within 0.6 ps of the netlist's at
+SS, 0.3 ps at TT and 0.3 ps at FF, each time where the view gives less slack
+than the netlist: the setup slack of link_tx_data[56] at SS and TT and the
+hold slack of scan_out[2] at FF. The constraints read on the final netlist
+gave a worst setup slack of 30.7 ps and a worst hold slack of 34.6 ps at SS in
+the func mode, with the derates, which are sign-off's figures of run F16. make
 views-spoiled failed each of its seven read-backs on its spoiled copy: the
 view written without derates, read back in place of the derated one, missed
-the netlist's slack by up to 40.9 ps (scan_in[1] hold) and its checks did
-not lie above those written without derates; the view without the checks
-at link_rx_valid lacked both of them; the abstract without the gate area of
+the netlist's slack by up to 39.3 ps (scan_in[1] hold) and its checks did not
+lie above those written without derates; the view without the checks at
+link_rx_valid lacked both of them; the abstract without the gate area of
 link_rx_valid failed the antenna read-back; and the abstract without its M2
-obstruction, the renamed port, the unknown port and the unexpanded helper
-each failed their own read-back.
+obstruction, the renamed port, the unknown port and the unexpanded sign-off procedure each
+failed their own read-back.
 
-On the views of run V4 (release 1.2) every check passed as well, 48 PASS
-lines. The Liberty slacks came within 5.6 ps of the netlist's at SS, 4.5 ps
-at TT and 4.5 ps at FF, where the view gave more slack than the netlist,
-each time at an AXI output whose budget had moved by the mean arrival.
+On the views of run V5 (release 1.3) every check passed as well, 48 PASS
+lines. The Liberty slacks came within 2.1 ps of the netlist's at SS, 1.2 ps
+at TT and 0.2 ps at FF: the setup slack of axi_awready at SS and TT, where
+the view gave more slack than the netlist, and that of link_tx_data[50] at
+FF, where it gave less.
 
 In shift mode the open-source timer passes no clock edge through a clock
 gate whose test enable is held high, so the shift constraints' read-back does
@@ -879,12 +963,12 @@ lines below) and no check derate on it::
 A derate on the instance takes precedence over a global one in OpenSTA, so
 these two lines hold whatever derate the SoC gives its own cells.
 
-Run V5 wrote each corner's view twice in one session, with and without the
+Run V6 wrote each corner's view twice in one session, with and without the
 derates, each corner in a session of its own. In the derated views the 1,031
-setup and hold tables lie above those written without derates, by 10.7 to
-50.2 ps at SS, 8.0 to 35.4 ps at TT and 6.4 to 27.1 ps at FF, and the 2,972
-delay and slew tables are equal to them at every corner (run V4 on 1.2:
-11.5 to 48.1, 8.5 to 34.0 and 6.8 to 25.8 ps).
+setup and hold tables lie above those written without derates, by 11.31 to
+48.25 ps at SS, 8.46 to 34.25 ps at TT and 6.72 to 26.29 ps at FF, and the
+2,972 delay and slew tables are equal to them at every corner (run V5 on
+1.3: 10.72 to 50.20, 7.96 to 35.43 and 6.44 to 27.08 ps).
 
 Antenna areas
 =============
@@ -914,13 +998,13 @@ SoC's wires only. The SoC's antenna ratios come from its own rules.
    :header-rows: 1
    :widths: 46 10 22 22
 
-   * - pins (run V5)
+   * - pins (run V6)
      - count
      - ANTENNAGATEAREA (um2)
      - ANTENNADIFFAREA (um2)
    * - inputs read inside the block
      - 266
-     - 0.00216 to 0.02268
+     - 0.00216 to 0.01728
      - 0
    * - outputs
      - 398
@@ -932,11 +1016,13 @@ SoC's wires only. The SoC's antenna ratios come from its own rules.
      - 0
      - 0
 
-256 of the inputs have 0.00216 um2, the gate of one input buffer (255 in
-release 1.2). Every output has 0.005508 um2, the diffusion of the BUFx2 that
-drives it, as in 1.2. test_mode now has the largest gate area, 0.02268 um2
-(1.2: 0.01296), and scan_en has 0.01296 um2 (0.01728). The pins with
-neither area are those of 1.2.
+256 of the inputs have 0.00216 um2, the gate of one input buffer, as in
+release 1.3. Every output has 0.005508 um2, the diffusion of the BUFx2 that
+drives it, as in 1.3. scan_en now has the largest gate area, 0.01728 um2
+(1.3: 0.01296), and test_mode has 0.01296 um2 (0.02268). axi_wready has
+0.00216 um2 (0.00324) and scan_in[5] 0.00324 um2 (0.00216), and the other
+pins keep their areas. The pins with neither area are those of 1.3. The
+spare cells stand on no net of a pin, so they add nothing to either area.
 
 Estimates
 =========
@@ -945,8 +1031,56 @@ The nine macros come from the kit as abstract views: a LEF with pins and
 obstructions on M1 to M4, and Liberty at a typical corner only. The kit has no
 layout for them, so the block's GDS holds them as named cells without drawn
 content, and the SoC needs real memories of the same outline and pins in
-their place. Every macro stands where it stood in release 1.2, as the routed
-DEFs of both layouts show.
+their place. The four banks of the south row (u_buf.gen_bank[0] to [3])
+stand 2.16 um higher than in 1.3, with their lower edge at y = 4.32 um
+(1.3: 2.16 um), and keep their x places and orientations. The four east
+banks and the TRB cache stand where they stood in 1.3. The places below are
+the lower-left corners of the routed DEF (run F16):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 24 14
+
+   * - instance
+     - cell
+     - lower left (um)
+     - orientation
+   * - u_buf.gen_bank[0].u_bank.u_ram
+     - fakeram_256x64
+     - 92.984, 4.320 (1.3: 92.984, 2.160)
+     - FN
+   * - u_buf.gen_bank[1].u_bank.u_ram
+     - fakeram_256x64
+     - 118.032, 4.320 (1.3: 118.032, 2.160)
+     - N
+   * - u_buf.gen_bank[2].u_bank.u_ram
+     - fakeram_256x64
+     - 136.952, 4.320 (1.3: 136.952, 2.160)
+     - FN
+   * - u_buf.gen_bank[3].u_bank.u_ram
+     - fakeram_256x64
+     - 162.000, 4.320 (1.3: 162.000, 2.160)
+     - N
+   * - u_buf.gen_bank[4].u_bank.u_ram
+     - fakeram_256x64
+     - 208.760, 64.800, as in 1.3
+     - FN
+   * - u_buf.gen_bank[5].u_bank.u_ram
+     - fakeram_256x64
+     - 233.808, 64.800, as in 1.3
+     - N
+   * - u_buf.gen_bank[6].u_bank.u_ram
+     - fakeram_256x64
+     - 208.760, 115.440, as in 1.3
+     - FN
+   * - u_buf.gen_bank[7].u_bank.u_ram
+     - fakeram_256x64
+     - 233.808, 115.440, as in 1.3
+     - N
+   * - u_trb.u_cache.u_ram
+     - fakeram_256x128
+     - 136.368, 82.320, as in 1.3
+     - N
 
 Every figure that rests on these views is an estimate:
 

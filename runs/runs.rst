@@ -416,3 +416,6 @@ Records
 - f16_signoff_1_4.rst: the spare cells of release 1.4, the layouts T4a and
   T4b on the way, and the whole sign-off run F16, with spares, timing,
   clocks, chains, cells and power beside 1.3's.
+- v6_views_1_4.rst: the hand-off views of 1.4, their read-back and spoiled
+  copies, the spare cells as the views show them, and the comparison with
+  1.3's views built again in the tree of b0053b3 (run V6).

@@ -71,7 +71,7 @@ address-channel outputs, which no path reaches, keep the mean arrival.
 Inputs are moved as before. Every port check came within 2.1 ps at SS,
 1.1 ps at TT and 0.2 ps at FF, and all 48 read-backs passed. Its constraints
 and timing steps still read the SDC before the SPEF, as 1.2's writer did,
-so sign-off's helper picked each reference register on clock arrivals
+so sign-off's procedure picked each reference register on clock arrivals
 without the wires. On the extracted arrivals those registers sat 0.9 to
 4.7 ps from the mean, midway between early and late (104.8 against 100.1 ps
 for fabric_clk at FF), and the FF session picked data_q[44] above for
@@ -87,7 +87,7 @@ reference pins of each corner's constraints (usbd_func_SS.sdc,
 usbd_func_TT.sdc and usbd_func_FF.sdc in views/, func_SS.sdc, func_TT.sdc
 and func_FF.sdc in views_work/). The SS registers are also those that
 usbd_func.sdc names. The midway point is that of the early and late
-arrival, which the helper compares with the mean. The last column gives the
+arrival, which that procedure compares with the mean. The last column gives the
 same distance for the register of the second attempt.
 
 .. list-table::
