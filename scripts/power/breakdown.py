@@ -756,6 +756,12 @@ def analyse(arguments):
             pins = netlist.instances[name][1]
             clock_nets = [pins.get(pin) for pin in cell.clock_pins if pins.get(pin)]
             regions = {net_region.get(net) for net in clock_nets}
+            # spare flops wait with the clock tied low until a fix joins them to a tree
+            tied = [drivers.get(net) for net in clock_nets]
+            if name.startswith("spare_") and tied and all(
+                    driver and driver[0] and netlist.instances[driver[0]][0].startswith("TIELO") for driver in tied):
+                region_of[name] = "spare cells"
+                continue
             if len(regions) != 1 or None in regions:
                 problems.append((name, sum(rows.get(name, (0, 0, 0, 0))[1:]), "clock pin reached by no clock port"))
                 kinds[name] = "unclassified"
@@ -836,7 +842,9 @@ def analyse(arguments):
     for name, (_, pins) in netlist.instances.items():
         for pin in pins:
             known_pins.add(f"{name}.{pin}")
-    stray = [key for key in activity if key not in known_pins]
+    # the open outputs of spare cells are on no net of the netlist
+    stray = [key for key in activity if key not in known_pins
+             and not (key.startswith("spare_") and key.rsplit(".", 1)[0] in netlist.instances)]
 
     def toggles(name, pin):
         return activity.get(f"{name}.{pin}")
@@ -928,6 +936,8 @@ def analyse(arguments):
                 table[key]["flops"] += 1
             if kind == "macro":
                 table[key]["macros"] += 1
+        if kind == "sequential" and region == "spare cells":
+            continue
         if kind == "sequential":
             cell_name, pins = netlist.instances[name]
             cell = cells[cell_name]
