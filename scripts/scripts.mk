@@ -275,7 +275,7 @@ views-check:
 # obstruction, an abstract without the gate area of one pin, a netlist with
 # a renamed port, a timing view without the checks at one input, the timing
 # view written without derates, and constraints that name a port the block
-# lacks or still call on the sign-off command's helpers.
+# lacks or still call on the sign-off command's procedures.
 SPOILED = $(VIEW_WORK)/spoiled
 SPOILED_REPORT = $(SPOILED)/readback.rpt
 

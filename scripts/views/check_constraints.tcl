@@ -24,7 +24,7 @@ link_design $design
 read_spef $view_dir/$design.spef
 
 # The hand-off copy must stand alone, so a file that still calls on the
-# sign-off helpers fails here even where the helpers could be found.
+# sign-off procedures fails here even where they could be found.
 set channel [open $sdc]
 set text [read $channel]
 close $channel

@@ -442,7 +442,7 @@ module txn_tb;
     end
   end
 
-  // test helpers
+  // test tasks
   function automatic link_hdr_t tp(input logic [3:0] subtype, input logic [3:0] ep,
                                    input logic dir, input logic rty, input int seq,
                                    input int nump);
