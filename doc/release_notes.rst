@@ -15,7 +15,7 @@ the commits that build them:
      - core_clk
      - layout
    * - 1.4
-     - not yet tagged
+     - v1.4 (1485676)
      - 1.25 GHz
      - the flow from rtl/ on the main line, a new layout of 1.3 with spare
        cells (routed DEF md5 41c93bf6)
@@ -69,6 +69,11 @@ Release 1.4
 - Every unit bench runs at the 800 ps core period. The DMA bench's run with
   a slow fabric clock moved from 571 MHz to 635 MHz, since at 800 ps a
   128-bit beat every two core cycles (625 MHz) bounds any design.
+
+- Release: run F16 signed off the layout with the spares in (SIGNOFF PASS,
+  frozen and both goals judged), and the release run F17 in a clean clone of
+  commit 1485676 built 1.0 to 1.3 to their released DEFs and 1.4 to the same
+  layout, and ended with SIGNOFF PASS under the release bars.
 
 Open items of 1.4:
 

@@ -366,6 +366,16 @@ freeze is the one that the sizing gave.
      - 0
      - 12,541
      - 66,945
+   * - F17
+     - release 1.4, 1485676, clean clone
+     - sign-off
+     - as F16 (same DEF)
+     - 0
+     - as F16
+     - not reported
+     - 0
+     - 12,541
+     - 66,945
 
 Records
 =======
@@ -419,3 +429,5 @@ Records
 - v6_views_1_4.rst: the hand-off views of 1.4, their read-back and spoiled
   copies, the spare cells as the views show them, and the comparison with
   1.3's views built again in the tree of b0053b3 (run V6).
+- f17_release_1_4.rst: release run F17 of version 1.4 from a clean clone,
+  which built 1.0, 1.1, 1.2 and 1.3 to their released DEFs first.
