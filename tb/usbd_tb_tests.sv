@@ -15,6 +15,7 @@ module usbd_tb_tests
   bit census_ready = 0;
   int census_round = 0;
   int stream_id = 100;
+  bit brought_up = 0;
 
   // bring-up and helpers
   task automatic bring_up(bit [6:0] address = 7'd5, int event_log2 = 12);
@@ -25,13 +26,14 @@ module usbd_tb_tests
     usbd_tb.fw.interrupts_on = 1'b1;
     usbd_tb.fw.irq_check_on = 1'b1;
     usbd_tb.fw.ep_config(0, 0, 1'b0, EP_CONTROL, 1, 6);
+    brought_up = 1'b1;
   endtask
 
   task automatic do_configure(int ctx, int ep, bit dir, bit [1:0] kind, int burst, int ring_log2 = 8);
     if (ctx != 0 && usbd_tb_model::contexts[ctx].configured) begin
       bit was_loose = 0;
       was_loose = usbd_tb_model::loose[ctx];
-      usbd_tb_model::drop_context(ctx);
+      usbd_tb_model::ring_disable(ctx);
       usbd_tb_model::loose[ctx] = was_loose;
     end
     usbd_tb.fw.ep_config(ctx, ep, dir, kind, burst, ring_log2);
@@ -88,18 +90,18 @@ module usbd_tb_tests
     #(amount);
   endtask
 
-  task automatic do_wait_events(realtime limit);
+  task automatic do_wait_events(realtime limit, int held = -1);
     realtime start = 0.0;
     start = $realtime;
-    while (usbd_tb_model::expected_outstanding() > 0 && $realtime - start < limit && !stop_requested) begin
+    while (usbd_tb_model::expected_outstanding(held) > 0 && $realtime - start < limit && !stop_requested) begin
       #20;
     end
   endtask
 
-  task automatic do_drain(realtime limit, string what);
+  task automatic do_drain(realtime limit, string what, int held = -1);
     usbd_tb.host.wait_idle(limit, what);
-    do_wait_events(limit);
-    if (usbd_tb_model::expected_outstanding() > 0 && !stop_requested) begin
+    do_wait_events(limit, held);
+    if (usbd_tb_model::expected_outstanding(held) > 0 && !stop_requested) begin
       fail($sformatf("%s: %0d events expected and %0d waiting to be matched", what,
                      usbd_tb_model::expected.size(), usbd_tb_model::landed.size()));
       usbd_tb_model::final_check();
@@ -150,6 +152,7 @@ module usbd_tb_tests
   task automatic do_restart_context(int ctx, int ep, bit dir, bit [1:0] kind, int burst);
     realtime start = 0.0;
     start = $realtime;
+    usbd_tb_model::exact_flush[ctx] = 1'b0;
     while (!usbd_tb.fw.recovery_idle() && $realtime - start < 10000.0) begin
       #10;
     end
@@ -486,7 +489,8 @@ module usbd_tb_tests
     // toward the link and are then sent one at a time, each to the next
     // context in turn. The held link collects three NRDYs and the ACKs of
     // short OUT packets. A prefetch on context 8 then moves the turn past the
-    // three contexts.
+    // three contexts. Its TRB completes only once the host has read it, after
+    // the turns.
     configure(4, 4, 1'b1, EP_BULK, 1);
     configure(6, 6, 1'b1, EP_BULK, 1);
     configure(7, 7, 1'b1, EP_BULK, 1);
@@ -517,7 +521,7 @@ module usbd_tb_tests
     wait_ns(500.0);
     usbd_tb.host.in_erdy_order.delete();
     usbd_tb.link.tx_hold = 1'b0;
-    drain(20000.0, "ERDYs in turn");
+    drain(20000.0, "ERDYs in turn", 8);
     if (usbd_tb.host.in_erdy_order.size() != 3) begin
       fail($sformatf("%0d ERDYs for the three IN endpoints, expected 3", usbd_tb.host.in_erdy_order.size()));
     end else if (usbd_tb.host.in_erdy_order[1] != next_of_three(usbd_tb.host.in_erdy_order[0]) ||
@@ -1086,9 +1090,12 @@ module usbd_tb_tests
     census_baseline();
     configure_four();
 
-    // mid-traffic with AXI addresses pending and a packet cut off
+    // Mid-traffic with AXI addresses pending and a packet cut off. The IN
+    // TRBs have no IOC, so that no completion acknowledged meanwhile puts an
+    // event write ahead of the payload writes, and the burst held at the
+    // reset still has beats to send with every strobe low.
     post_out(1, 8, 1024);
-    post_in(2, 8, 1024);
+    post_in(2, 8, 1024, 1'b0);
     send_out(1, 6, 1024);
     usbd_tb.host.in_read(2, 8, 4);
     wait_for("out_acks", 1, 2, 20000.0, "OUT traffic before the core reset");
@@ -1621,6 +1628,312 @@ module usbd_tb_tests
     census_check("end of run");
   endtask
 
+  // IN acknowledgements. Each flush case leaves IN packets sent or ready
+  // without their ACK and has them dropped. The model predicts the flush
+  // events from the reads and ACKs that it saw, and the case states them as
+  // status/index/bytes, so that a fault of the model shows as well. TRBs of
+  // the flush cases have no IOC unless the case says so.
+  localparam int ACK_CTX = 5;
+  localparam int ACK_OTHER = 6;
+
+  task automatic in_ack_configure(int ctx);
+    configure(ctx, ctx, 1'b1, EP_BULK, 4);
+    usbd_tb_model::exact_flush[ctx] = 1'b1;
+    void'(usbd_tb_model::take_flush_events(ctx));
+  endtask
+
+  // the host takes count packets, acknowledged or not, and its ACKs have
+  // reached the device
+  task automatic in_ack_read(int ep, int count, bit withhold);
+    int received = 0;
+    received = usbd_tb.host.in_received[ep];
+    usbd_tb.host.in_withhold[ep] = withhold;
+    usbd_tb.host.in_read(ep, count, 4);
+    wait_for("in_received", ep, received + count, 10000.0, "IN packets ahead of a flush");
+    while (usbd_tb.link.pending() > 0) begin
+      @(posedge usbd_tb.link_clk);
+    end
+    wait_ns(200.0);
+  endtask
+
+  task automatic in_ack_events(int ctx, string stated, string what);
+    string predicted;
+    predicted = usbd_tb_model::take_flush_events(ctx);
+    if (predicted != stated) begin
+      fail($sformatf("bench: %s: the model predicts %s, the case states %s", what, predicted, stated));
+    end
+    wait_events(5000.0);
+    usbd_tb_model::check_delivered(ctx, what);
+  endtask
+
+  // Firmware hands back every event and then keeps EVT_DEQ while answers
+  // fill the ring, with one more answer held in the event writer, so that
+  // the events of a flush wait in the block.
+  task automatic in_ack_fill_ring();
+    int size = 0;
+    int room = 0;
+    int seen = 0;
+    realtime start = 0.0;
+    wait_events(5000.0);
+    wait_ns(300.0);
+    usbd_tb.fw.hold_deq = 1'b1;
+    size = 1 << usbd_tb.fw.event_size_log2;
+    room = size - 1 - (usbd_tb.fw.event_next - usbd_tb.fw.event_deq + size) % size;
+    seen = usbd_tb.fw.events_seen;
+    for (int i = 0; i <= room; i++) begin
+      usbd_tb.fw.reg_read(REG_DEVADDR, 8'(80 + i), 32'(usbd_tb_model::devaddr_register));
+    end
+    start = $realtime;
+    while (usbd_tb.fw.events_seen < seen + room && $realtime - start < 5000.0) begin
+      #20;
+    end
+    wait_ns(300.0);
+    if (usbd_tb.fw.events_seen != seen + room) begin
+      fail($sformatf("%0d answers written into a ring with room for %0d", usbd_tb.fw.events_seen - seen, room));
+    end
+  endtask
+
+  task automatic in_ack_retry();
+    bit [63:0] address = '0;
+    int earlier = 0;
+    configure(ACK_CTX, ACK_CTX, 1'b1, EP_BULK, 4);
+    give_in(ACK_CTX, 1040, 1'b1, 16, address);
+    give_in(ACK_CTX, 16, 1'b1, 16, address);
+    usbd_tb.fw.doorbell(ACK_CTX);
+    earlier = usbd_tb.host.in_retries[ACK_CTX];
+    usbd_tb.host.in_corrupt[ACK_CTX].push_back(usbd_tb.host.in_received[ACK_CTX] + 1);
+    usbd_tb.host.in_read(ACK_CTX, 3, 4);
+    usbd_tb.host.wait_in(ACK_CTX, 10000.0, "retry of the last packet of a TRB");
+    wait_events(5000.0);
+    usbd_tb_model::check_delivered(ACK_CTX, "retry of the last packet of a TRB");
+    if (usbd_tb.host.in_retries[ACK_CTX] != earlier + 1) begin
+      fail($sformatf("%0d retries of the last packet of a TRB, expected 1", usbd_tb.host.in_retries[ACK_CTX] - earlier));
+    end
+  endtask
+
+  // TRBs of 16, 1,040 and 16 bytes. The host acknowledges TRB 0, or TRB 0
+  // and the first packet of TRB 1, and with sent takes the next packet
+  // without acknowledging it. The packets behind wait in their slots.
+  task automatic in_ack_command(bit [3:0] opcode, int acked, bit sent, string stated);
+    bit [63:0] address = '0;
+    string command = "EP_HALT";
+    string state = "ready and not sent";
+    string what;
+    if (opcode == OP_EP_DISABLE) begin
+      command = "EP_DISABLE";
+    end
+    if (sent) begin
+      state = "sent and not acknowledged";
+    end
+    what = $sformatf("%s after %0d IN packets acknowledged, the next one %s", command, acked, state);
+    in_ack_configure(ACK_CTX);
+    give_in(ACK_CTX, 16, 1'b0, 16, address);
+    give_in(ACK_CTX, 1040, 1'b0, 16, address);
+    give_in(ACK_CTX, 16, 1'b0, 16, address);
+    usbd_tb.fw.doorbell(ACK_CTX);
+    in_ack_read(ACK_CTX, acked, 1'b0);
+    if (sent) begin
+      in_ack_read(ACK_CTX, 1, 1'b1);
+    end
+    if (opcode == OP_EP_HALT) begin
+      usbd_tb.host.in_expect_stall[ACK_CTX] = 1'b1;
+    end
+    usbd_tb.fw.simple_command(opcode, ACK_CTX);
+    in_ack_events(ACK_CTX, stated, what);
+    usbd_tb.host.in_expect_stall[ACK_CTX] = 1'b0;
+    restart_context(ACK_CTX, ACK_CTX, 1'b1, EP_BULK, 4);
+  endtask
+
+  // One TRB of 12,288 bytes with IOC. The host acknowledges its first
+  // packet, and EP_HALT drops the packets read behind it, which ends the
+  // TRB. A disable then names that TRB with the bytes that its event gave.
+  // After EP_CLEAR_HALT and a doorbell the rest of the TRB is sent and
+  // acknowledged without an event, and the next TRB completes.
+  task automatic in_ack_ended(bit [3:0] opcode);
+    bit [63:0] address = '0;
+    string what = "TRB ended by EP_HALT, then EP_CLEAR_HALT";
+    if (opcode == OP_EP_CONFIG) begin
+      what = "TRB ended by EP_HALT, then EP_CONFIG";
+    end else if (opcode == OP_EP_DISABLE) begin
+      what = "TRB ended by EP_HALT, then EP_DISABLE";
+    end
+    in_ack_configure(ACK_CTX);
+    give_in(ACK_CTX, 12288, 1'b1, 16, address);
+    usbd_tb.fw.doorbell(ACK_CTX);
+    in_ack_read(ACK_CTX, 1, 1'b0);
+    usbd_tb.host.in_expect_stall[ACK_CTX] = 1'b1;
+    usbd_tb.fw.simple_command(OP_EP_HALT, ACK_CTX);
+    in_ack_events(ACK_CTX, "5/0/1024", what);
+    usbd_tb.host.in_expect_stall[ACK_CTX] = 1'b0;
+    case (opcode)
+      OP_EP_CONFIG: begin
+        configure(ACK_CTX, ACK_CTX, 1'b1, EP_BULK, 4);
+        in_ack_events(ACK_CTX, "4/0/1024", what);
+      end
+      OP_EP_DISABLE: begin
+        usbd_tb.fw.simple_command(OP_EP_DISABLE, ACK_CTX);
+        in_ack_events(ACK_CTX, "4/0/1024", what);
+      end
+      default: begin
+        give_in(ACK_CTX, 16, 1'b1, 16, address);
+        usbd_tb.fw.simple_command(OP_EP_CLEAR_HALT, ACK_CTX);
+        usbd_tb.host.clear_halt(ACK_CTX, 1'b1, 1'b0);
+        usbd_tb.fw.doorbell(ACK_CTX);
+        usbd_tb.host.in_read(ACK_CTX, usbd_tb_model::in_expected_count(ACK_CTX), 4);
+        usbd_tb.host.wait_in(ACK_CTX, 20000.0, what);
+        in_ack_events(ACK_CTX, "", what);
+      end
+    endcase
+    restart_context(ACK_CTX, ACK_CTX, 1'b1, EP_BULK, 4);
+  endtask
+
+  // EP_HALT while the event ring is full drops packets of TRBs 1 and 2,
+  // and EP_DISABLE follows before their events are written. Those events
+  // keep status 5, and the disable's event comes after them.
+  task automatic in_ack_halt_then_disable();
+    bit [63:0] address = '0;
+    string what = "EP_HALT while the event ring is full, then EP_DISABLE";
+    in_ack_configure(ACK_CTX);
+    give_in(ACK_CTX, 16, 1'b0, 16, address);
+    give_in(ACK_CTX, 1040, 1'b0, 16, address);
+    give_in(ACK_CTX, 16, 1'b0, 16, address);
+    usbd_tb.fw.doorbell(ACK_CTX);
+    in_ack_read(ACK_CTX, 2, 1'b0);
+    in_ack_fill_ring();
+    usbd_tb.host.in_expect_stall[ACK_CTX] = 1'b1;
+    usbd_tb.fw.simple_command(OP_EP_HALT, ACK_CTX);
+    wait_ns(500.0);
+    usbd_tb.fw.simple_command(OP_EP_DISABLE, ACK_CTX);
+    wait_ns(500.0);
+    usbd_tb.fw.hold_deq = 1'b0;
+    in_ack_events(ACK_CTX, "5/1/1024 5/2/0 4/3/0", what);
+    usbd_tb.host.in_expect_stall[ACK_CTX] = 1'b0;
+    restart_context(ACK_CTX, ACK_CTX, 1'b1, EP_BULK, 4);
+  endtask
+
+  // The read of the last packet of TRB 1 fails once the host has
+  // acknowledged TRB 0 and the first packet of TRB 1. Its address is held on
+  // AXI until then. With full, TRB 2 of 16 bytes is read behind it, the
+  // event ring is full when the read fails, and EP_CLEAR_HALT follows
+  // before the events are written. The first event waits in the event
+  // writer and the second in the walker, and both keep status 2.
+  task automatic in_ack_read_error(bit full);
+    bit [63:0] address = '0;
+    bit [63:0] failing = '0;
+    bit read_ends = 0;
+    string what = "failed read of an IN packet after the host acknowledged the one before";
+    if (full) begin
+      what = {what, ", the event ring full, then EP_CLEAR_HALT"};
+    end
+    in_ack_configure(ACK_CTX);
+    give_in(ACK_CTX, 16, 1'b0, 16, address);
+    give_in(ACK_CTX, 1040, 1'b0, 16, address);
+    failing = address + 1024;
+    if (full) begin
+      give_in(ACK_CTX, 16, 1'b0, 16, address);
+    end
+    usbd_tb.axi.error_low.push_back(failing);
+    usbd_tb.axi.error_high.push_back(failing + 16);
+    usbd_tb_model::expect_event(1, ACK_CTX, event_value(EV_EP_ERROR, 4'(ACK_CTX), ST_DMA_ERROR, 16'h0, 24'h0, 64'h0),
+                                128'hffff, "EP_ERROR for the failed read of an IN packet");
+    usbd_tb_model::error_halt[ACK_CTX] = 1'b1;
+    usbd_tb.fw.doorbell(ACK_CTX, 1'b0);
+
+    // reads up to the end of the first packet of TRB 1, which a 4 KB
+    // boundary may split
+    while (!read_ends && !stop_requested) begin
+      @(posedge usbd_tb.fabric_clk);
+      read_ends = usbd_tb.axi_arvalid && usbd_tb.axi_arready && usbd_tb.axi_arid == ID_PAYLOAD_READ &&
+                  usbd_tb.axi_araddr + 16 * (64'(usbd_tb.axi_arlen) + 1) == failing;
+    end
+    usbd_tb.axi.hold_reads = 1'b1;
+    in_ack_read(ACK_CTX, 2, 1'b0);
+    if (full) begin
+      in_ack_fill_ring();
+    end
+    usbd_tb.axi.hold_reads = 1'b0;
+
+    // the error covers this read only, so that a read after the halt finds
+    // data. The memory decides at the address edge, one edge before.
+    read_ends = 1'b0;
+    while (!read_ends && !stop_requested) begin
+      @(posedge usbd_tb.fabric_clk);
+      read_ends = usbd_tb.axi_arvalid && usbd_tb.axi_arready && usbd_tb.axi_arid == ID_PAYLOAD_READ &&
+                  usbd_tb.axi_araddr == failing;
+    end
+    @(posedge usbd_tb.fabric_clk);
+    void'(usbd_tb.axi.error_low.pop_back());
+    void'(usbd_tb.axi.error_high.pop_back());
+    wait_ns(500.0);
+    if (full) begin
+      usbd_tb.fw.simple_command(OP_EP_CLEAR_HALT, ACK_CTX);
+      wait_ns(500.0);
+      usbd_tb.fw.hold_deq = 1'b0;
+    end
+    in_ack_events(ACK_CTX, full ? "2/1/1024 2/2/0" : "2/1/1024", what);
+    restart_context(ACK_CTX, ACK_CTX, 1'b1, EP_BULK, 4);
+  endtask
+
+  // A link reset while the second of two unacknowledged packets of one
+  // context is on link_tx, and while another context has packets of two
+  // TRBs ready.
+  task automatic in_ack_link_reset();
+    bit [63:0] address = '0;
+    realtime start = 0.0;
+    in_ack_configure(ACK_CTX);
+    in_ack_configure(ACK_OTHER);
+    give_in(ACK_CTX, 16, 1'b0, 16, address);
+    give_in(ACK_CTX, 3072, 1'b0, 16, address);
+    give_in(ACK_OTHER, 16, 1'b0, 16, address);
+    give_in(ACK_OTHER, 1040, 1'b0, 16, address);
+    give_in(ACK_OTHER, 16, 1'b0, 16, address);
+    usbd_tb.fw.doorbell(ACK_CTX);
+    usbd_tb.fw.doorbell(ACK_OTHER);
+    in_ack_read(ACK_OTHER, 1, 1'b0);
+    in_ack_read(ACK_CTX, 2, 1'b0);
+    usbd_tb.host.in_withhold[ACK_CTX] = 1'b1;
+    usbd_tb.host.in_read(ACK_CTX, 2, 4);
+    start = $realtime;
+    while (!(usbd_tb.link.collecting_active && usbd_tb.link.collect_words > 40 && usbd_tb.host.in_unacked[ACK_CTX] == 1) &&
+           $realtime - start < 10000.0) begin
+      @(posedge usbd_tb.link_clk);
+    end
+    if (usbd_tb.host.in_unacked[ACK_CTX] != 1 || !usbd_tb.link.collecting_active) begin
+      fail("no second unacknowledged IN packet on link_tx for the link reset");
+    end
+    usbd_tb.host.aborts_allowed = 1'b1;
+    usbd_tb.host.in_cancel(ACK_CTX);
+    usbd_tb.host.in_cancel(ACK_OTHER);
+    pulse_reset(1, 12.7);
+    in_ack_events(ACK_CTX, "5/1/1024", "link reset with IN packets sent and not acknowledged");
+    in_ack_events(ACK_OTHER, "5/1/0 5/2/0", "link reset with IN packets of two TRBs ready and not sent");
+    usbd_tb.host.aborts_allowed = 1'b0;
+    restart_context(ACK_CTX, ACK_CTX, 1'b1, EP_BULK, 4);
+    restart_context(ACK_OTHER, ACK_OTHER, 1'b1, EP_BULK, 4);
+    census_ready = 1'b0;
+  endtask
+
+  task automatic test_in_ack();
+    if (!brought_up) begin
+      bring_up(7'd5, 4);
+      census_baseline();
+    end
+    in_ack_retry();
+    in_ack_command(OP_EP_DISABLE, 2, 1'b1, "4/1/1024");
+    in_ack_command(OP_EP_DISABLE, 1, 1'b0, "4/1/0");
+    in_ack_command(OP_EP_HALT, 1, 1'b1, "5/1/0 5/2/0");
+    in_ack_command(OP_EP_HALT, 2, 1'b0, "5/1/1024 5/2/0");
+    in_ack_ended(OP_EP_CONFIG);
+    in_ack_ended(OP_EP_DISABLE);
+    in_ack_ended(OP_EP_CLEAR_HALT);
+    in_ack_halt_then_disable();
+    in_ack_read_error(1'b0);
+    in_ack_read_error(1'b1);
+    in_ack_link_reset();
+    drain(20000.0, "IN acknowledgements");
+    census_check("after the IN flushes");
+  endtask
+
   // Helpers run one at a time in the service loop below, and the tests reach
   // them through small calls. Inlined at every call site, the helpers made the
   // compiled bench too large to build in reasonable time.
@@ -1666,7 +1979,12 @@ module usbd_tb_tests
     request_text = text;
     requests_made++;
     ticket = requests_made;
-    wait (requests_done >= ticket);
+    // A wait on an expression becomes a trigger of its own at each of the
+    // 300 inlined calls, and Verilator evaluates them all at every time step.
+    // Waiting for the count to change keeps one trigger for all of them.
+    while (requests_done < ticket) begin
+      @(requests_done);
+    end
   endtask
 
   initial begin
@@ -1683,7 +2001,7 @@ module usbd_tb_tests
         DO_POST_OUT: do_post_out(request_value[0], request_value[1], request_value[2], request_value[3][0]);
         DO_SEND_OUT: do_send_out(request_value[0], request_value[1], request_value[2]);
         DO_WAIT_EVENTS: do_wait_events(request_time[0]);
-        DO_DRAIN: do_drain(request_time[0], request_text);
+        DO_DRAIN: do_drain(request_time[0], request_text, request_value[0]);
         DO_WAIT_UNTIL_QUIET: do_wait_until_quiet(request_text, request_value[0], request_time[0], request_time[1]);
         DO_WAIT_FOR: do_wait_for(request_text, request_value[0], request_value[1], request_time[0],
                                  $sformatf("%s", request_text));
@@ -1737,8 +2055,8 @@ module usbd_tb_tests
     call(DO_WAIT_EVENTS, 0, 0, 0, 0, 0, 0, limit);
   endtask
 
-  task automatic drain(realtime limit, string what);
-    call(DO_DRAIN, 0, 0, 0, 0, 0, 0, limit, 0.0, what);
+  task automatic drain(realtime limit, string what, int held = -1);
+    call(DO_DRAIN, held, 0, 0, 0, 0, 0, limit, 0.0, what);
   endtask
 
   task automatic wait_until_quiet(string name, int index, realtime quiet, realtime limit);
@@ -1802,7 +2120,21 @@ module usbd_tb_tests
     call(DO_FETCH_BESIDE_CONFIG, out_ctx, in_ctx, delay);
   endtask
 
+  // +test=a,b runs test b on the device that test a left
   task automatic run_test(string name);
+    string part = "";
+    for (int i = 0; i <= name.len(); i++) begin
+      if (i == name.len() || name[i] == ",") begin
+        run_part(part);
+        part = "";
+      end else begin
+        part = {part, name.substr(i, i)};
+      end
+    end
+    drain(20000.0, "end of run");
+  endtask
+
+  task automatic run_part(string name);
     case (name)
       "basic": test_basic();
       "workload": test_workload();
@@ -1816,9 +2148,9 @@ module usbd_tb_tests
       "commands": test_commands();
       "protocol": test_protocol();
       "park": test_park();
+      "in_ack": test_in_ack();
       default: fail($sformatf("no test named %s", name));
     endcase
-    drain(20000.0, "end of run");
   endtask
 
 endmodule
