@@ -1,5 +1,5 @@
 DESIGN_JSON ?= design.json
-BUILD ?= build/usbd-1.4
+BUILD ?= build/usbd-1.5
 
 export DESIGN_NAME := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -11,7 +11,7 @@ export LOG_DIR = $(RESULTS_DIR)/logs
 export SIGNOFF_DIR = /opt/signoff
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 SIGNOFF = signoff run signoff/$(DESIGN_NAME).toml
-SIGNOFF_NAME = $(DESIGN_NAME)-1.4
+SIGNOFF_NAME = $(DESIGN_NAME)-1.5
 
 # kit
 export FLOW_HOME ?= /opt/orfs/flow
@@ -270,23 +270,23 @@ image-routed: $(RESULTS_DIR)/5_eco.odb
 	klayout -zz -rd source=$(RESULTS_DIR)/5_eco.png -rd target=doc/$(DESIGN_NAME)_routed.png \
 	  -rd width=800 -r scripts/shrink_image.py
 
-# The whole sign-off of release 1.4, then the project's checks on its
+# The whole sign-off of release 1.5, then the project's checks on its
 # layout. Sign-off compares ports, pins and outline with the layout of
-# release 1.3, which is built first in the tree of its own commit.
+# release 1.4, which is built first in the tree of its own commit.
 # SIGNOFF_ARGS gives --record, which writes the figures to runs/signoff.csv,
 # or --release, which applies the release bars and compares the figures
 # with that record.
 SIGNOFF_ARGS ?= --record
 SIGNOFF_OUT = build/signoff/$(SIGNOFF_NAME)
 
-signoff: $(RESULTS_DIR)/5_eco.gds release-1.3 bench-src
+signoff: $(RESULTS_DIR)/5_eco.gds release-1.4 bench-src
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k signoff-checks power-share power-share-spoiled || status=1; \
 	exit $$status
 
 # Every step runs, so that one run shows all that fails. The function
-# checks of release 1.4, those of releases 1.0 to 1.3 in the trees of the
+# checks of release 1.5, those of releases 1.0 to 1.4 in the trees of the
 # commits that released them, the flow through placement with the four
 # checks of the placed design, and the unit benches run side by side.
 .PHONY: ci-function ci-release ci-flow ci-units
@@ -296,7 +296,7 @@ ci:
 ci-function: bench-src
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
-ci-release: release-function release-function-1.2 release-function-1.3
+ci-release: release-function release-function-1.2 release-function-1.3 release-function-1.4
 
 ci-flow: place
 	$(MAKE) -k -j3 --output-sync=target check equiv early spare-check spare-check-spoiled
@@ -322,7 +322,7 @@ include scripts/power.mk
 include models/model.mk
 
 # The bench's own make file still names 1.2's period, and the locked
-# eco/bench.patch holds that line, so the period of 1.3 and 1.4 is given
+# eco/bench.patch holds that line, so the period of 1.3 and later is given
 # here.
 BENCH_PERIOD_NS = 0.800
 
@@ -352,7 +352,7 @@ unit-others:
 	done; \
 	exit $$status
 
-# the testbench of release 1.4: tb/ with eco/bench.patch applied, in the
+# the testbench of release 1.5: tb/ with eco/bench.patch applied, in the
 # build folder, where design.json names its files
 .PHONY: bench-src
 bench-src: $(RESULTS_DIR)/bench.done
@@ -375,7 +375,7 @@ $(RESULTS_DIR)/bench.done: $(RESULTS_DIR)/bench.inputs
 RELEASE_COMMIT = d41b2ac
 RELEASE_DIR = build/release-$(RELEASE_COMMIT)
 
-.PHONY: releases release-1.0 release-1.1 release-1.2 release-1.3 release-function release-function-1.2 release-function-1.3
+.PHONY: releases release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-function release-function-1.2 release-function-1.3 release-function-1.4
 release-1.0:
 	scripts/release/build.sh $(RELEASE_COMMIT) $(RELEASE_DIR) gds build/usbd/5_eco.def 4f8d5316
 
@@ -397,14 +397,22 @@ RELEASE_1_3_DIR = build/release-$(RELEASE_1_3_COMMIT)
 release-1.3:
 	scripts/release/build.sh $(RELEASE_1_3_COMMIT) $(RELEASE_1_3_DIR) gds build/usbd-1.3/5_eco.def e1b0e828
 
+# release 1.4, by its flow in the tree of commit 1485676 (tag v1.4)
+RELEASE_1_4_COMMIT = 1485676
+RELEASE_1_4_DIR = build/release-$(RELEASE_1_4_COMMIT)
+
+release-1.4:
+	scripts/release/build.sh $(RELEASE_1_4_COMMIT) $(RELEASE_1_4_DIR) gds build/usbd-1.4/5_eco.def 41c93bf6
+
 # one after the other, as 1.0 and 1.1 share a tree
 releases:
 	$(MAKE) --no-print-directory release-1.0
 	$(MAKE) --no-print-directory release-1.1
 	$(MAKE) --no-print-directory release-1.2
 	$(MAKE) --no-print-directory release-1.3
+	$(MAKE) --no-print-directory release-1.4
 
-# the table of signal pin shapes, which 1.2 took from 1.1 and 1.3 and 1.4 keep
+# the table of signal pin shapes, which 1.2 took from 1.1 and later releases keep
 .PHONY: pin-table
 pin-table: release-1.2
 	python3 scripts/release/pin_table.py $(RELEASE_1_2_DEF) flow/frozen_pins.tcl
@@ -418,3 +426,6 @@ release-function-1.2:
 
 release-function-1.3:
 	scripts/release/function_checks.sh $(RELEASE_1_3_COMMIT) $(RELEASE_1_3_DIR)
+
+release-function-1.4:
+	scripts/release/function_checks.sh $(RELEASE_1_4_COMMIT) $(RELEASE_1_4_DIR)

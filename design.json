@@ -85,15 +85,15 @@
   "bench": {
     "top": "usbd_tb",
     "files": [
-      "build/usbd-1.4/bench/tb/usbd_tb_pkg.sv",
-      "build/usbd-1.4/bench/tb/usbd_tb_link.sv",
-      "build/usbd-1.4/bench/tb/usbd_tb_host.sv",
-      "build/usbd-1.4/bench/tb/usbd_tb_axi.sv",
-      "build/usbd-1.4/bench/tb/usbd_tb_fw.sv",
-      "build/usbd-1.4/bench/tb/usbd_tb_model.sv",
-      "build/usbd-1.4/bench/tb/usbd_tb_ports.sv",
-      "build/usbd-1.4/bench/tb/usbd_tb_tests.sv",
-      "build/usbd-1.4/bench/tb/usbd_tb.sv"
+      "build/usbd-1.5/bench/tb/usbd_tb_pkg.sv",
+      "build/usbd-1.5/bench/tb/usbd_tb_link.sv",
+      "build/usbd-1.5/bench/tb/usbd_tb_host.sv",
+      "build/usbd-1.5/bench/tb/usbd_tb_axi.sv",
+      "build/usbd-1.5/bench/tb/usbd_tb_fw.sv",
+      "build/usbd-1.5/bench/tb/usbd_tb_model.sv",
+      "build/usbd-1.5/bench/tb/usbd_tb_ports.sv",
+      "build/usbd-1.5/bench/tb/usbd_tb_tests.sv",
+      "build/usbd-1.5/bench/tb/usbd_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -114,7 +114,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/usbd-1.4/bench/tb/usbd_tb_model.sv",
+  "model": "build/usbd-1.5/bench/tb/usbd_tb_model.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128"

@@ -1,21 +1,20 @@
 include = "signoff/usbd.limits.toml"
-name = "usbd-1.4"
+name = "usbd-1.5"
 design = "design.json"
 
 [vars]
-build = "build/usbd-1.4"
-release = "build/release-b0053b3/src/build"
+build = "build/usbd-1.5"
+release = "build/release-1485676/src/build"
 
 [files]
 synth = "$build/synth.v"
 def = "$build/5_eco.def"
 gds = "$build/5_eco.gds"
 
-# The SoC takes release 1.4 in place of 1.3 without a change, so its ports,
-# pins, pin order and outline are those of the 1.3 layout. Inside the
-# outline the layout is new, with the spare cells.
+# The SoC takes release 1.5 in place of 1.4 without a change, so its ports,
+# pins, pin order and outline are those of the 1.4 layout.
 [frozen]
-start = "$release/usbd-1.3/5_eco.def"
+start = "$release/usbd-1.4/5_eco.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # the faster speed grade: core_clk at 1.25 GHz
