@@ -863,10 +863,13 @@ the IDs apart. Responses of one ID must return in order, and read data of IDs
      - 4
    * - TRB reads held
      - 2
-   * - write requests held, payload and event together
-     - 4
+   * - write requests waiting for their responses
+     - 4 payload and 2 event writes
    * - write bursts with their address presented and data not all sent
-     - 4
+     - 5, a payload split at 4 KB counting as two. A write address is
+       presented only while fewer than four bursts have their last beat still
+       to be presented on W, and one more may have its last beat there,
+       waiting for axi_wready.
 
 Read addresses are issued one request at a time as soon as the request is
 taken, with payload and TRB reads in turn. Write addresses go out ahead of their

@@ -1315,10 +1315,11 @@ event.
 DMA engine
 ==========
 
-u_dma holds up to four payload reads and two TRB reads, and up to four write
-requests of both kinds (payload and event) with the data of one event. It
-takes a request only while both groups have room and no cut-off is in
-progress.
+u_dma holds up to four payload reads and two TRB reads. Write requests of both
+kinds (payload and event) queue four deep with the data of one event, and up to
+four payload writes and two event writes wait for their write responses
+together. It takes a request only while both groups have room and no cut-off
+is in progress.
 
 The read engine issues one request's addresses at a time, taking payload and
 TRB reads in turn, and splits each request into bursts of at most 64 beats that
