@@ -646,8 +646,9 @@ synchronous reset.
        core flushes the link crossings, and the ports open when the reset
        ends.
      - The link's work ends, its slots are freed and every context's sequence
-       numbers return to 0. Registers, bindings, halts, rings and events are
-       kept.
+       numbers return to 0, but OUT packets already acknowledged keep their
+       slots and go to memory once a TRB is posted. Registers, bindings,
+       halts, rings and events are kept.
    * - fabric_rst_n
      - Every AXI valid and ready falls at the first fabric_clk edge inside the
        reset, and cmd_tready stays low. The core flushes the fabric crossings

@@ -344,8 +344,9 @@ Transactions
 
 The block acts as a SuperSpeed device for control, bulk and interrupt
 endpoints. Retries and sequence errors never write an event and never raise
-irq. The block answers in every link state, but holds every ERDY while
-link_ustate is U3.
+irq. The block answers in every link state, but decides no ERDY while
+link_ustate is U3. An ERDY already queued for the link stays offered and
+leaves when the link takes it.
 
 OUT and SETUP
 -------------
@@ -382,7 +383,9 @@ the smaller of the max burst and the room left in the packet's slot class
      - a slot within the slot rules
      - Payload stored. When good, ACK with seq out_seq + 1 and NumP, and the
        packet goes to memory. With link_rx_error or a payload that disagrees
-       with its length, ACK with rty set, seq out_seq and NumP.
+       with its length, ACK with rty set, seq out_seq and NumP. That NumP
+       counts the bad packet's slot as still taken, and when it is 0 the
+       ERDY follows once the slot is freed.
    * - DP with seq out_seq and length 0
      - not halted
      - ACK with seq out_seq + 1 and NumP, and the packet ends its TRB as a
@@ -459,8 +462,13 @@ STATUS
      - halted
      - STALL
    * - STATUS TP on endpoint 0
-     - CTRL_STATUS executed since the last SETUP
+     - CTRL_STATUS executed since the last SETUP and since the last ACK for
+       STATUS
      - ACK with seq 0 and NumP 0, ending the control transfer
+   * - STATUS TP on endpoint 0
+     - after the ACK that ended the control transfer, with no SETUP or
+       CTRL_STATUS since
+     - NRDY, and ERDY with NumP 0 when the next CTRL_STATUS executes
    * - STATUS TP on endpoint 0
      - otherwise
      - NRDY, and ERDY with NumP 0 when CTRL_STATUS executes
@@ -519,7 +527,8 @@ Command stream
 
 A command is a sequence of 32-bit words ended by the word with cmd_tlast high.
 Word 0 holds the opcode in bits [31:28], the context in bits [27:24] and the
-arguments in bits [23:0]. Commands are executed one at a time in stream order,
+arguments in bits [23:0]. Bits of word 0 that the table below does not name
+are ignored. Commands are executed one at a time in stream order,
 each once its last word has arrived.
 
 .. list-table::
@@ -570,7 +579,8 @@ Context 0 is bound to endpoint 0 in both directions from reset, with a max
 burst of 1. EP_CONFIG on context 0 sets only its ring, and EP_DISABLE on
 context 0 disables only its ring. EP_CONFIG on any other context binds it to
 one endpoint number and direction, sets its max burst and ring and enables it,
-with sequence numbers at 0 and an empty ring. The type is checked but not
+with sequence numbers at 0, its halt cleared and an empty ring. The type is
+checked but not
 kept, because bulk and interrupt endpoints are handled alike. EP_CONFIG on an
 enabled context disables it first. EP_CONFIG and EP_DISABLE on contexts 1
 and up, and EP_HALT and EP_CLEAR_HALT on any context, end the context's
@@ -613,7 +623,8 @@ Registers
 
 Registers are 32 bits at byte offsets, written by REG_WRITE and read by
 REG_READ. A core reset sets every register to 0. Bits that the table does not
-name read as 0.
+name read as 0. A REG_WRITE keeps and checks only the bits that the table
+names (EVT_SIZE written as 0x14 is taken as 4).
 
 .. list-table::
    :header-rows: 1
@@ -643,7 +654,10 @@ name read as 0.
      - EVT_SIZE
      - rw
      - [3:0] event ring size log2, 4 to 12. No event is written while it is
-       outside that range, as after reset.
+       outside that range, as after reset. When it is made smaller than
+       EVT_ENQ with no event write in flight, the next event goes to EVT_ENQ
+       modulo the new size, and EVT_ENQ keeps its old value until that
+       event's write response.
    * - 0x014
      - EVT_DEQ
      - rw
@@ -694,9 +708,10 @@ to whichever direction takes it.
 
 TRBs are 16 bytes in memory, little endian. The block reads posted TRBs in
 ring order, at most 16 per read, never across the end of the ring or a 256-byte
-boundary, and keeps up to 16 of them per context. A TRB read that fails stops
-the ring's reads, and writes an EP_ERROR event with status 2 and the failed
-index. The next DOORBELL retries the read at that index.
+boundary, and keeps up to 16 of them per context. A TRB read that fails, or
+is cut off by a fabric reset, stops the ring's reads, and writes an EP_ERROR
+event with status 2 and the failed index. The next DOORBELL retries the
+read at that index.
 
 An IN TRB's packets are read from its buffer address plus 1,024 bytes for each
 packet before. The TRB completes once the host has acknowledged its last
@@ -739,7 +754,9 @@ completes after the write responses of all its packets have returned.
      - 5
      - TRB_COMPLETE, also without IOC
 
-An IN TRB_COMPLETE counts only acknowledged packets in its bytes. When a
+An IN TRB_COMPLETE counts only acknowledged packets in its bytes. An OUT
+TRB_COMPLETE with status 2 or 3 counts every byte handed to the DMA, whether
+or not its write succeeded. When a
 disable, halt, link reset or failed read drops IN packets that the host has
 not acknowledged, whether sent, ready or still being read, one TRB_COMPLETE
 names the first TRB that was not acknowledged in full and the bytes of it that
@@ -810,10 +827,11 @@ core, and follows a change of either register within six fabric_clk cycles.
 Full event ring
 ---------------
 
-Up to four REG_VALUE or CMD_ERROR answers wait in the block while the commands
-behind them go on executing, so an EVT_DEQ write still reaches the block while
-the ring is full. A fifth such answer holds the command stream until one
-leaves. An EP_CONFIG that follows an EP_DISABLE of the same context, or that
+Up to four REG_VALUE or CMD_ERROR answers wait in the configuration decoder
+while the commands behind them go on executing, and the event writer may hold
+one more, so an EVT_DEQ write still reaches the block while the ring is full.
+The answer after those holds the command stream until one leaves.
+An EP_CONFIG that follows an EP_DISABLE of the same context, or that
 configures an enabled context, waits until the disable's status 4 event is on
 its way to the event ring, and that can wait for a full ring. Firmware that
 lets the ring fill must therefore send its EVT_DEQ write before a fifth
@@ -909,8 +927,8 @@ ready is high again is accepted normally.
      - fabric_rst_n alone
    * - link_rx
      - ready low from the link_clk edge at which the close arrives until the
-       core is out of reset. A packet cut off is dropped up to its last word
-       after the port opens again.
+       core is out of reset. A packet cut off is dropped silently up to its
+       last word after the port opens again, and is not counted in ERRCOUNT.
      - ready low from the first link_clk edge inside the reset until it ends.
        A packet in progress in the block is dropped and its slot freed.
      - unaffected
@@ -946,7 +964,9 @@ ready is high again is accepted normally.
      - registers, contexts, rings
 
 After a link reset every IN packet held is discarded, and every context
-expects and sends sequence number 0. A context that had IN packets not
+expects and sends sequence number 0. OUT packets acknowledged before the reset
+are kept, with their slots, and go to memory once a TRB is posted.
+A context that had IN packets not
 acknowledged gets a TRB_COMPLETE with status 5 for them. After a fabric reset the block writes
 the events of the transfers that it cut off once AXI is usable again. A
 cut-off IN read halts its endpoint, a cut-off OUT write completes its TRB with
@@ -996,6 +1016,11 @@ Where requests meet
        accepted still go to memory, and every header for the endpoint taken
        after the command executes is answered with STALL. IN packets not
        acknowledged give one TRB_COMPLETE with status 5.
+   * - an ACK taken at the link port while an EP_HALT of its context
+       executes, or just before a link reset
+     - The order inside the block is free. The ACK is counted, or answered
+       STALL after the halt, or dropped by the reset, and the TRB_COMPLETE
+       with status 5 names the bytes that counted.
    * - a command for a context after its EP_DISABLE
      - DOORBELL, EP_DISABLE, and on contexts 1 and up EP_HALT and
        EP_CLEAR_HALT, are refused with reason 4
