@@ -126,10 +126,12 @@ package usbd_pkg;
     logic [LEN_W-1:0] len;
   } out_pkt_t;
 
+  // empty answers a zero-length packet, which holds no slot
   typedef struct packed {
     logic [CTX_W-1:0] ctx;
     logic [SLOT_W-1:0] slot;
     logic error;
+    logic empty;
   } out_done_t;
 
   typedef logic [127:0] evt_t;

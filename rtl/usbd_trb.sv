@@ -817,13 +817,15 @@ module usbd_trb
     .busy         (ack_busy)
   );
 
+  // the answer carries the packet's length as received, which tells u_txn
+  // whether the packet holds a slot
   usbd_trb_queue u_out_queue (
     .clk          (clk),
     .rst          (rst),
     .push_valid   (io_push && seq_op == OP_OUT),
     .push_ctx     (seq_ctx),
     .push_slot    (seq_slot),
-    .push_len     (seq_no_trb ? '0 : calc_len),
+    .push_len     (seq_len),
     .push_dma     (io_dma),
     .push_error   (seq_no_trb),
     .push_last    (~seq_no_trb & calc_last),
@@ -855,6 +857,7 @@ module usbd_trb
   );
 
   assign out_done.error = out_ans_error;
+  assign out_done.empty = out_ans_len == '0;
 
   // own events: TRB completions, disable and TRB read failures
 

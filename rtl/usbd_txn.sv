@@ -65,7 +65,6 @@ module usbd_txn
   localparam int MAIN_DEPTH = 4;
   localparam int RETRY_DEPTH = 2;
   localparam int OUT_DEPTH = 2;
-  localparam int ORDER_DEPTH = 16;
   localparam logic [LEN_W-1:0] MAX_PACKET = LEN_W'(1024);
 
   // event kinds
@@ -310,9 +309,6 @@ module usbd_txn
   logic opq_valid;
   out_pkt_t opq_head;
   logic [1:0] opq_count;
-  logic order_valid;
-  logic order_zero;
-  logic [4:0] order_count;
   logic evt_full;
   logic [7:0] evt_type;
   logic [CTX_W-1:0] evt_ctx;
@@ -348,6 +344,7 @@ module usbd_txn
   logic s2_addr_ok;
   logic s2_hit_one;
   logic s2_error;
+  logic s2_empty;
   logic s2_cut;
   logic [63:0] s2_data0;
   logic [SLOT_W-1:0] s2_slot;
@@ -384,8 +381,7 @@ module usbd_txn
   assign tx_room = 3'(main_count) + 3'(stage_valid) + 3'(s2_uses_tx) < 3'(MAIN_DEPTH);
   assign retry_room = 2'(retry_count) + 2'(s2_uses_retry) < 2'(RETRY_DEPTH);
   assign grant_room = ~grant_valid & ~s2_uses_grant;
-  assign outpkt_room = (2'(opq_count) + 2'(s2_uses_outpkt) < 2'(OUT_DEPTH))
-                     & (5'(order_count) + 5'(s2_uses_outpkt) < 5'(ORDER_DEPTH));
+  assign outpkt_room = 2'(opq_count) + 2'(s2_uses_outpkt) < 2'(OUT_DEPTH);
   assign evt_room = ~evt_full & ~s2_uses_evt;
 
   assign hdr_is_tp = hdr_head.ptype == PT_TP;
@@ -529,6 +525,7 @@ module usbd_txn
       s2_addr_ok <= 1'b0;
       s2_hit_one <= 1'b0;
       s2_error <= 1'b0;
+      s2_empty <= 1'b0;
       s2_cut <= 1'b0;
       s2_data0 <= '0;
       s2_slot <= '0;
@@ -554,6 +551,7 @@ module usbd_txn
       s2_addr_ok <= hdr_head.dev_addr == dev_addr;
       s2_hit_one <= ~hit_none & ~hit_several;
       s2_error <= take_done ? done_q.error : take_outdone ? outdone_q.error : inpkt_q.error;
+      s2_empty <= outdone_q.empty;
       s2_cut <= inpkt_q.cut;
       s2_data0 <= done_q.data0;
       s2_slot <= take_done ? done_q.slot : take_outdone ? outdone_q.slot : inpkt_q.slot;
@@ -725,7 +723,6 @@ module usbd_txn
   logic pend_retarget;
   logic drop;
   logic retry_new;
-  logic order_pop;
   logic [NUM_SLOTS-1:0] note_ack;
   logic [NUM_SLOTS-1:0] note_drop;
   logic note_flush;
@@ -770,7 +767,6 @@ module usbd_txn
     pend_retarget = 1'b0;
     drop = 1'b0;
     retry_new = 1'b0;
-    order_pop = 1'b0;
     note_ack = '0;
     note_drop = '0;
     note_flush = 1'b0;
@@ -1032,8 +1028,7 @@ module usbd_txn
 
         // DMA write of an OUT packet done
         s2_kind[EV_OUTDONE]: begin
-          order_pop = 1'b1;
-          if (!order_zero) begin
+          if (!s2_empty) begin
             release_mask = slot_bit(s2_slot);
           end
         end
@@ -1455,8 +1450,7 @@ module usbd_txn
   assign rx_grant_valid = grant_valid;
   assign rx_grant = grant_q;
 
-  // OUT packets toward u_trb, and the order of their answers: a zero-length
-  // packet holds no slot, so its out_done must not free one
+  // OUT packets toward u_trb
   logic opq_done;
   logic outpkt_push;
 
@@ -1486,27 +1480,6 @@ module usbd_txn
 
   assign out_pkt_valid = opq_valid;
   assign out_pkt = opq_head;
-
-  logic order_stored [ORDER_DEPTH];
-  logic order_cancelled;
-
-  usbd_txn_queue #(
-    .WIDTH (1),
-    .DEPTH (ORDER_DEPTH)
-  ) u_order_queue (
-    .clk       (clk),
-    .rst       (rst),
-    .clear     (1'b0),
-    .push      (outpkt_push),
-    .push_data (outpkt_new_zero),
-    .pop       (order_pop & s2_valid & order_valid),
-    .valid     (order_valid),
-    .head      (order_zero),
-    .count     (order_count),
-    .stored    (order_stored),
-    .cancel    ('0),
-    .head_cancelled (order_cancelled)
-  );
 
   // events toward u_trb
   always_ff @(posedge clk) begin
@@ -1694,9 +1667,6 @@ module usbd_txn
   in_packet_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (s2_valid && s2_kind[EV_INPKT] && s2_has_ctx && !orphan[s2_slot] && !s2_error)
       |-> (cur.ready_seq != cur.alloc_seq) && (cur.ring[cur.ready_seq[2:0]] == s2_slot));
-
-  out_done_answers_packet: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    (s2_valid && s2_kind[EV_OUTDONE]) |-> order_valid);
 
   ring_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     s2_valid |-> (cur.alloc_seq - cur.ack_seq) <= SEQ_W'(RING));

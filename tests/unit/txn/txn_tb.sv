@@ -363,6 +363,7 @@ module txn_tb;
         out_done.ctx <= o.pkt.ctx;
         out_done.slot <= o.pkt.slot;
         out_done.error <= 1'b0;
+        out_done.empty <= o.pkt.len == '0;
         out_done_valid <= 1'b1;
       end
       for (int c = 0; c < CONTEXTS; c++) begin
