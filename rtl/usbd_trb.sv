@@ -124,16 +124,25 @@ module usbd_trb
   assign pf_cmd_ready = ~pf_full & ~slot_held;
   assign ring_cfg_ready = ring_ready_q;
 
-  logic              park_valid;
-  logic [2:0]        park_index;
-  logic [CTX_W-1:0]  park_ctx;
-  logic [SLOT_W-1:0] park_slot;
-  logic [LEN_W-1:0]  park_len;
-  logic              park_busy;
-  logic [2:0]        seq_park_index;
-  logic [NUM_EP-1:0] trb_wait;
+  // The area holds every OUT packet that has a slot and is not yet bound to
+  // a TRB (at most 13, the most that one direction's classes can hold) and
+  // every zero-length one, of which u_txn admits at most 3, so it is never
+  // full when a packet comes.
+  localparam int PARK_DEPTH = 16;
+  localparam int PARK_INDEX_W = $clog2(PARK_DEPTH);
 
-  usbd_trb_park u_park (
+  logic                    park_valid;
+  logic [PARK_INDEX_W-1:0] park_index;
+  logic [CTX_W-1:0]        park_ctx;
+  logic [SLOT_W-1:0]       park_slot;
+  logic [LEN_W-1:0]        park_len;
+  logic                    park_busy;
+  logic [PARK_INDEX_W-1:0] seq_park_index;
+  logic [NUM_EP-1:0]       trb_wait;
+
+  usbd_trb_park #(
+    .DEPTH (PARK_DEPTH)
+  ) u_park (
     .clk        (clk),
     .rst        (rst),
     .push_valid (out_accept),
@@ -1109,5 +1118,8 @@ module usbd_trb
 
   trb_read_in_line: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     fetch_write |-> (fetch_count != '0) && (fetch_count <= 5'd16));
+
+  park_never_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    out_pkt_valid |-> out_pkt_ready);
 
 endmodule

@@ -1,44 +1,47 @@
 module usbd_trb_park
   import usbd_pkg::*;
 #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 16
 ) (
-  input  logic                clk,
-  input  logic                rst,
+  input  logic                     clk,
+  input  logic                     rst,
 
-  input  logic                push_valid,
-  input  logic [CTX_W-1:0]    push_ctx,
-  input  logic [SLOT_W-1:0]   push_slot,
-  input  logic [LEN_W-1:0]    push_len,
-  output logic                push_ready,
+  input  logic                     push_valid,
+  input  logic [CTX_W-1:0]         push_ctx,
+  input  logic [SLOT_W-1:0]        push_slot,
+  input  logic [LEN_W-1:0]         push_len,
+  output logic                     push_ready,
 
   // contexts whose packets must wait for a TRB
-  input  logic [NUM_EP-1:0]   hold,
+  input  logic [NUM_EP-1:0]        hold,
 
-  output logic                pick_valid,
-  output logic [2:0]          pick_index,
-  output logic [CTX_W-1:0]    pick_ctx,
-  output logic [SLOT_W-1:0]   pick_slot,
-  output logic [LEN_W-1:0]    pick_len,
-  input  logic                take_valid,
-  input  logic [2:0]          take_index,
+  output logic                     pick_valid,
+  output logic [$clog2(DEPTH)-1:0] pick_index,
+  output logic [CTX_W-1:0]         pick_ctx,
+  output logic [SLOT_W-1:0]        pick_slot,
+  output logic [LEN_W-1:0]         pick_len,
+  input  logic                     take_valid,
+  input  logic [$clog2(DEPTH)-1:0] take_index,
 
-  output logic                busy
+  output logic                     busy
 );
 
+  localparam int INDEX_W = $clog2(DEPTH);
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+
   // entries in arrival order from index 0, closing up on a removal
-  logic [CTX_W-1:0]  entry_ctx  [DEPTH];
-  logic [SLOT_W-1:0] entry_slot [DEPTH];
-  logic [LEN_W-1:0]  entry_len  [DEPTH];
-  logic [3:0]        count;
-  logic [3:0]        count_next;
-  logic [2:0]        push_index;
-  logic [DEPTH-1:0]  free_to_go;
-  logic              ready_q;
+  logic [CTX_W-1:0]   entry_ctx  [DEPTH];
+  logic [SLOT_W-1:0]  entry_slot [DEPTH];
+  logic [LEN_W-1:0]   entry_len  [DEPTH];
+  logic [COUNT_W-1:0] count;
+  logic [COUNT_W-1:0] count_next;
+  logic [INDEX_W-1:0] push_index;
+  logic [DEPTH-1:0]   free_to_go;
+  logic               ready_q;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      free_to_go[i] = (4'(i) < count) & ~hold[entry_ctx[i]];
+      free_to_go[i] = (COUNT_W'(i) < count) & ~hold[entry_ctx[i]];
     end
   end
 
@@ -47,7 +50,7 @@ module usbd_trb_park
     pick_index = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
       if (free_to_go[i]) begin
-        pick_index = 3'(i);
+        pick_index = INDEX_W'(i);
       end
     end
   end
@@ -57,12 +60,12 @@ module usbd_trb_park
   assign pick_slot = entry_slot[pick_index];
   assign pick_len = entry_len[pick_index];
 
-  assign count_next = count + 4'(push_valid) - 4'(take_valid);
-  assign push_index = 3'(count - 4'(take_valid));
+  assign count_next = count + COUNT_W'(push_valid) - COUNT_W'(take_valid);
+  assign push_index = INDEX_W'(count - COUNT_W'(take_valid));
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH - 1; i++) begin
-      if (take_valid && 3'(i) >= take_index) begin
+      if (take_valid && INDEX_W'(i) >= take_index) begin
         entry_ctx[i] <= entry_ctx[i + 1];
         entry_slot[i] <= entry_slot[i + 1];
         entry_len[i] <= entry_len[i + 1];
@@ -81,7 +84,7 @@ module usbd_trb_park
       ready_q <= 1'b0;
     end else begin
       count <= count_next;
-      ready_q <= count_next < 4'(DEPTH);
+      ready_q <= count_next < COUNT_W'(DEPTH);
     end
   end
 
@@ -89,6 +92,6 @@ module usbd_trb_park
   assign busy = pick_valid;
 
   no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    push_valid |-> (count < 4'(DEPTH) || take_valid));
+    push_valid |-> (count < COUNT_W'(DEPTH) || take_valid));
 
 endmodule

@@ -65,6 +65,7 @@ module usbd_txn
   localparam int MAIN_DEPTH = 4;
   localparam int RETRY_DEPTH = 2;
   localparam int OUT_DEPTH = 2;
+  localparam int EMPTY_LIMIT = 3;
   localparam logic [LEN_W-1:0] MAX_PACKET = LEN_W'(1024);
 
   // event kinds
@@ -98,6 +99,7 @@ module usbd_txn
   localparam logic [1:0] WAIT_OUT = 2'd0;
   localparam logic [1:0] WAIT_IN = 2'd1;
   localparam logic [1:0] WAIT_STATUS = 2'd2;
+  localparam logic [1:0] WAIT_EMPTY = 2'd3;
 
   localparam logic [1:0] U3 = 2'd3;
 
@@ -309,6 +311,8 @@ module usbd_txn
   logic opq_valid;
   out_pkt_t opq_head;
   logic [1:0] opq_count;
+  logic [1:0] empty_count;
+  logic empty_room;
   logic evt_full;
   logic [7:0] evt_type;
   logic [CTX_W-1:0] evt_ctx;
@@ -876,7 +880,7 @@ module usbd_txn
               verdict = V_STALL;
             end else if (s2_hdr.seq != cur.out_seq) begin
               verdict = V_SEQUENCE;
-            end else if (!payload || (may_take[out_class] && stock_valid)) begin
+            end else if (payload ? (may_take[out_class] && stock_valid) : empty_room) begin
               verdict = V_ACCEPT;
             end else begin
               verdict = V_NRDY;
@@ -908,6 +912,12 @@ module usbd_txn
                   tx_new = make_tp(TP_ACK, ep, 1'b0, 1'b0, cur.out_seq + 1'b1, out_nump);
                   out_ack = 1'b1;
                   nxt.out_seq = cur.out_seq + 1'b1;
+                end
+                V_NRDY: begin
+                  tx_new_valid = 1'b1;
+                  tx_new = make_tp(TP_NRDY, ep, 1'b0, 1'b0, '0, '0);
+                  nxt.nrdy = 1'b1;
+                  nxt.nrdy_kind = WAIT_EMPTY;
                 end
                 default: begin
                 end
@@ -1043,6 +1053,10 @@ module usbd_txn
               end
               WAIT_STATUS: begin
                 erdy_cond = cur.status_ok;
+              end
+              WAIT_EMPTY: begin
+                erdy_cond = empty_room & may_take[out_class];
+                erdy_nump = out_nump;
               end
               default: begin
                 erdy_cond = may_take[out_class];
@@ -1481,6 +1495,23 @@ module usbd_txn
   assign out_pkt_valid = opq_valid;
   assign out_pkt = opq_head;
 
+  // Zero-length OUT packets from their ACK to their out_done. They hold no
+  // slot, so this count alone bounds them in u_trb's parking area.
+  logic empty_admitted;
+  logic empty_answered;
+
+  assign empty_admitted = outpkt_push & outpkt_new_zero;
+  assign empty_answered = s2_valid & s2_kind[EV_OUTDONE] & s2_empty;
+  assign empty_room = empty_count != 2'(EMPTY_LIMIT);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      empty_count <= '0;
+    end else begin
+      empty_count <= empty_count + 2'(empty_admitted) - 2'(empty_answered);
+    end
+  end
+
   // events toward u_trb
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1566,7 +1597,9 @@ module usbd_txn
                       & (((ctx_q[c].nrdy_kind == WAIT_IN)
                           & (ctx_q[c].send_seq != ctx_q[c].ready_seq))
                          | ((ctx_q[c].nrdy_kind == WAIT_STATUS) & ctx_q[c].status_ok));
-        erdy_out_wait[c] <= active & ctx_q[c].nrdy & (ctx_q[c].nrdy_kind == WAIT_OUT);
+        erdy_out_wait[c] <= active & ctx_q[c].nrdy
+                          & ((ctx_q[c].nrdy_kind == WAIT_OUT)
+                             | ((ctx_q[c].nrdy_kind == WAIT_EMPTY) & empty_room));
         fetch_wait[c] <= active & in_dir & (held < (held_reading ? 4'(RING) : 4'd4))
                        & may_take[class_in];
         ack_wait[c] <= ctx_q[c].send_seq != ctx_q[c].ack_seq;
@@ -1667,6 +1700,12 @@ module usbd_txn
   in_packet_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (s2_valid && s2_kind[EV_INPKT] && s2_has_ctx && !orphan[s2_slot] && !s2_error)
       |-> (cur.ready_seq != cur.alloc_seq) && (cur.ring[cur.ready_seq[2:0]] == s2_slot));
+
+  empty_answer_counted: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    empty_answered |-> (empty_count != '0));
+
+  empty_within_limit: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    empty_admitted |-> empty_room);
 
   ring_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     s2_valid |-> (cur.alloc_seq - cur.ack_seq) <= SEQ_W'(RING));

@@ -89,16 +89,16 @@ trb_check = """
     end
 %s  end
 """
-trb_helpers = """    for (int i = 0; i < 8; i++) begin
-      if (4'(i) < u_dut.u_park.count) begin
+trb_helpers = """    for (int i = 0; i < 16; i++) begin
+      if (5'(i) < u_dut.u_park.count) begin
         assert (u_dut.u_park.entry_len[i] <= 11'd1024);
       end
     end
     assert (u_dut.seq_len <= 11'd1024);
     assert (u_dut.calc_len <= 11'd1024);
-    assert (u_dut.u_park.count <= 4'd8);
+    assert (u_dut.u_park.count <= 5'd16);
     if (u_dut.seq_state != u_dut.SEQ_IDLE && u_dut.seq_op == u_dut.OP_OUT) begin
-      assert (4'(u_dut.seq_park_index) < u_dut.u_park.count);
+      assert (5'(u_dut.seq_park_index) < u_dut.u_park.count);
     end
 """
 trb_spoiled = replaced(trb, "assign io_dma = ~seq_no_trb & (calc_len != '0);", "assign io_dma = ~seq_no_trb;")
