@@ -120,10 +120,12 @@ package usbd_pkg;
     logic [3:0] status;
   } in_note_t;
 
+  // a flush carries no packet: it ends the context's packets ahead of it
   typedef struct packed {
     logic [CTX_W-1:0] ctx;
     logic [SLOT_W-1:0] slot;
     logic [LEN_W-1:0] len;
+    logic flush;
   } out_pkt_t;
 
   // empty answers a zero-length packet, which holds no slot

@@ -75,7 +75,8 @@ module usbd_trb
   // input registers
   // A ring command is read at the port and answered with a one-cycle ready
   // once the sequencer has applied it. OUT packets wait in a parking area
-  // for their contexts' TRBs.
+  // for their contexts' TRBs. A flush on the OUT packet port takes no place
+  // there, so it is taken even when the area is full.
 
   logic                pf_full;
   logic [CTX_W-1:0]    pf_ctx;
@@ -87,11 +88,13 @@ module usbd_trb
   logic                pf_accept;
   logic                out_accept;
   logic                ring_accept;
+  logic                park_ready;
 
   logic slot_held;
 
   assign pf_accept = pf_cmd_valid & ~pf_full & ~slot_held & txn_on;
   assign out_accept = out_pkt_valid & out_pkt_ready & txn_on;
+  assign out_pkt_ready = park_ready | out_pkt.flush;
   assign ring_accept = ring_cfg_valid & ring_ready_q & txn_on;
 
   always_ff @(posedge clk) begin
@@ -124,43 +127,6 @@ module usbd_trb
   assign pf_cmd_ready = ~pf_full & ~slot_held;
   assign ring_cfg_ready = ring_ready_q;
 
-  // The area holds every OUT packet that has a slot and is not yet bound to
-  // a TRB (at most 13, the most that one direction's classes can hold) and
-  // every zero-length one, of which u_txn admits at most 3, so it is never
-  // full when a packet comes.
-  localparam int PARK_DEPTH = 16;
-  localparam int PARK_INDEX_W = $clog2(PARK_DEPTH);
-
-  logic                    park_valid;
-  logic [PARK_INDEX_W-1:0] park_index;
-  logic [CTX_W-1:0]        park_ctx;
-  logic [SLOT_W-1:0]       park_slot;
-  logic [LEN_W-1:0]        park_len;
-  logic                    park_busy;
-  logic [PARK_INDEX_W-1:0] seq_park_index;
-  logic [NUM_EP-1:0]       trb_wait;
-
-  usbd_trb_park #(
-    .DEPTH (PARK_DEPTH)
-  ) u_park (
-    .clk        (clk),
-    .rst        (rst),
-    .push_valid (out_accept),
-    .push_ctx   (out_pkt.ctx),
-    .push_slot  (out_pkt.slot),
-    .push_len   (out_pkt.len),
-    .push_ready (out_pkt_ready),
-    .hold       (trb_wait),
-    .pick_valid (park_valid),
-    .pick_index (park_index),
-    .pick_ctx   (park_ctx),
-    .pick_slot  (park_slot),
-    .pick_len   (park_len),
-    .take_valid (out_take),
-    .take_index (seq_park_index),
-    .busy       (park_busy)
-  );
-
   // context state
 
   logic [NUM_EP-1:0] ring_en;
@@ -184,6 +150,7 @@ module usbd_trb
   logic [CTX_W-1:0]  seq_ctx;
   logic [SLOT_W-1:0] seq_slot;
   logic [LEN_W-1:0]  seq_len;
+  logic              seq_stale;
   logic              seq_no_trb;
 
   logic              read_en;
@@ -216,6 +183,61 @@ module usbd_trb
   logic [4:0]        fetch_to_end;
   logic [4:0]        fetch_to_line;
   logic [4:0]        fetch_count;
+
+  // parking area for OUT packets
+  // The area holds every OUT packet that has a slot and is not yet bound to
+  // a TRB (at most 13, the most that one direction's classes can hold) and
+  // every zero-length one, of which u_txn admits at most 3, so it is never
+  // full when a packet comes.
+  localparam int PARK_DEPTH = 16;
+  localparam int PARK_INDEX_W = $clog2(PARK_DEPTH);
+
+  logic                    park_valid;
+  logic [PARK_INDEX_W-1:0] park_index;
+  logic [CTX_W-1:0]        park_ctx;
+  logic [SLOT_W-1:0]       park_slot;
+  logic [LEN_W-1:0]        park_len;
+  logic                    park_stale;
+  logic                    park_busy;
+  logic [PARK_INDEX_W-1:0] seq_park_index;
+  logic [NUM_EP-1:0]       trb_wait;
+  logic                    out_flush;
+  logic                    push_stale;
+  logic                    ring_disable_now;
+
+  // A packet that reaches a disabled ring is stale, and so is every packet
+  // of a context that its ring's disable or a flush finds parked. A stale
+  // packet is answered with an error and no DMA, even once a new ring has
+  // TRBs.
+  assign out_flush = out_accept & out_pkt.flush;
+  assign push_stale = ~ring_en[out_pkt.ctx] | (ring_disable_now & (seq_ctx == out_pkt.ctx));
+
+  usbd_trb_park #(
+    .DEPTH (PARK_DEPTH)
+  ) u_park (
+    .clk         (clk),
+    .rst         (rst),
+    .push_valid  (out_accept & ~out_pkt.flush),
+    .push_ctx    (out_pkt.ctx),
+    .push_slot   (out_pkt.slot),
+    .push_len    (out_pkt.len),
+    .push_stale  (push_stale),
+    .push_ready  (park_ready),
+    .drop_valid  (ring_disable_now),
+    .drop_ctx    (seq_ctx),
+    .flush_valid (out_flush),
+    .flush_ctx   (out_pkt.ctx),
+    .hold        (trb_wait),
+    .pick_valid  (park_valid),
+    .pick_index  (park_index),
+    .pick_ctx    (park_ctx),
+    .pick_slot   (park_slot),
+    .pick_len    (park_len),
+    .pick_stale  (park_stale),
+    .take_valid  (out_take),
+    .take_index  (seq_park_index),
+    .busy        (park_busy)
+  );
 
   // candidates for the next operation
 
@@ -294,9 +316,9 @@ module usbd_trb
   logic seq_decide;
   logic io_op;
   logic have_trb;
+  logic use_trb;
   logic cache_busy;
   logic cache_read;
-  logic ring_disable_now;
   logic ring_config_now;
   logic ring_doorbell_now;
   logic seq_dma_want;
@@ -312,7 +334,8 @@ module usbd_trb
   assign seq_decide = seq_state == SEQ_DECIDE;
   assign io_op = (seq_op == OP_IN) | (seq_op == OP_OUT);
   assign have_trb = read_en & (read_cached != '0);
-  assign cache_read = seq_decide & io_op & have_trb & ~cache_busy;
+  assign use_trb = have_trb & ~((seq_op == OP_OUT) & seq_stale);
+  assign cache_read = seq_decide & io_op & use_trb & ~cache_busy;
 
   // a configuration over a live ring first disables it, and a
   // configuration waits until the context's disable event is written
@@ -339,8 +362,9 @@ module usbd_trb
   assign out_take = io_push & (seq_op == OP_OUT);
 
   // an OUT packet goes back to waiting when its live ring has no TRB, and
-  // an IN prefetch without a TRB is answered at once with an error
-  assign out_parked = seq_decide & (seq_op == OP_OUT) & read_en & ~have_trb;
+  // an IN prefetch without a TRB or a stale OUT packet is answered at once
+  // with an error
+  assign out_parked = seq_decide & (seq_op == OP_OUT) & read_en & ~have_trb & ~seq_stale;
   assign fetch_write = (seq_state == SEQ_FETCH) & fetch_ok & seq_dma_grant;
 
   // sequencer
@@ -352,6 +376,7 @@ module usbd_trb
       seq_ctx <= '0;
       seq_slot <= '0;
       seq_len <= '0;
+      seq_stale <= 1'b0;
       seq_no_trb <= 1'b0;
       seq_park_index <= '0;
       fetch_last <= '0;
@@ -372,6 +397,7 @@ module usbd_trb
                 seq_ctx <= park_ctx;
                 seq_slot <= park_slot;
                 seq_len <= park_len;
+                seq_stale <= park_stale | (out_flush & (out_pkt.ctx == park_ctx));
                 seq_park_index <= park_index;
               end
               OP_RING: begin
@@ -387,15 +413,19 @@ module usbd_trb
             endcase
           end
         end
+        // a flush up to the decision still reaches the packet in hand
         SEQ_READ: begin
           seq_state <= SEQ_DECIDE;
+          if (out_flush && out_pkt.ctx == seq_ctx) begin
+            seq_stale <= 1'b1;
+          end
         end
         SEQ_DECIDE: begin
           if (io_op) begin
-            seq_no_trb <= ~have_trb;
+            seq_no_trb <= ~use_trb;
             if (out_parked) begin
               seq_state <= SEQ_IDLE;
-            end else if (!have_trb) begin
+            end else if (!use_trb) begin
               seq_state <= SEQ_WRITE;
             end else if (cache_read) begin
               seq_state <= SEQ_WAIT1;
@@ -1120,6 +1150,9 @@ module usbd_trb
     fetch_write |-> (fetch_count != '0) && (fetch_count <= 5'd16));
 
   park_never_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    out_pkt_valid |-> out_pkt_ready);
+    (out_pkt_valid && !out_pkt.flush) |-> park_ready);
+
+  stale_without_dma: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (seq_dma_grant && seq_state == SEQ_WRITE && seq_op == OP_OUT) |-> !seq_stale);
 
 endmodule

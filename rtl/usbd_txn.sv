@@ -957,6 +957,8 @@ module usbd_txn
                   tx_new = make_tp(TP_ACK, 4'd0, 1'b0, 1'b0, 5'd1, 5'd1);
                   evt_new_valid = 1'b1;
                   evt_new_type = EVT_SETUP;
+                  outpkt_new_valid = 1'b1;
+                  outpkt_new.flush = 1'b1;
                   flush = 1'b1;
                   note_flush = 1'b1;
                   nxt = cleared(cur, 1'b0);
@@ -1464,7 +1466,8 @@ module usbd_txn
   assign rx_grant_valid = grant_valid;
   assign rx_grant = grant_q;
 
-  // OUT packets toward u_trb
+  // OUT packets toward u_trb, with a SETUP's flush of context 0 in their
+  // order, so that the flush reaches every packet decided before it
   logic opq_done;
   logic outpkt_push;
 

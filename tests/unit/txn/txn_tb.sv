@@ -347,7 +347,8 @@ module txn_tb;
         in_pkt <= p.pkt;
         in_pkt_valid <= 1'b1;
       end
-      if (out_pkt_valid && out_pkt_ready && region_en[TXN]) begin
+      // a flush marker is no packet and gets no answer
+      if (out_pkt_valid && out_pkt_ready && region_en[TXN] && !out_pkt.flush) begin
         out_item_t o;
         o.pkt = out_pkt;
         o.ready_at = cycle + $urandom_range(4, 30);
