@@ -5,7 +5,7 @@
 # TRB_RTL names the RTL folder (rtl by default) and TRB_BUILD the work folder.
 # A folder that holds usbd_trb_ack.sv is release 1.1, whose bench acknowledges
 # the IN packets on in_note.
-tests=${1:-"basic throughput event_full disable errors reconfig fetch_order stress"}
+tests=${1:-"basic throughput event_full disable errors reconfig fetch_order park_room stale stress"}
 seeds=${2:-"1 2 3 4"}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 source=${TRB_RTL:-rtl}

@@ -332,9 +332,13 @@ module usbd_trb_tb;
   endtask
 
   // transaction engine model
+  // An OUT length of -1 stands for a flush of the context, which goes down
+  // the packet port in order with the packets. A zero-length packet takes no
+  // slot.
   int slot_owner [16];
   int out_todo_len [QUEUE_ROWS][$];
   int out_sent_len [QUEUE_ROWS][$];
+  bit out_sent_empty [QUEUE_ROWS][$];
   int out_sent_count [NUM_EP];
   int out_pending = 0;
   int in_want [NUM_EP];
@@ -355,6 +359,14 @@ module usbd_trb_tb;
     for (int s = 0; s < 16; s++) if (slot_owner[s] < 0) return s;
     return -1;
   endfunction
+
+  // out_pkt_ready falls when a packet fills the parking area, so a packet is
+  // taken at the edge that sees it high, not at the next negedge
+  bit out_taken = 0;
+
+  always @(posedge clk) begin
+    if (!rst && out_pkt_valid && out_pkt_ready) out_taken = 1;
+  end
 
   function automatic logic [7:0] out_pattern(input int ctx, input int packet, input int index);
     return 8'(ctx * 37 + packet * 11 + index * 3 + (index >> 8));
@@ -388,9 +400,17 @@ module usbd_trb_tb;
       end
       if (out_done_valid && out_done_ready) begin
         int c;
+        bit empty;
         c = out_done.ctx;
-        if (slot_owner[out_done.slot] != c) fail($sformatf("out_done slot %0d not owned by ctx %0d", out_done.slot, c));
-        slot_owner[out_done.slot] = -1;
+        empty = 0;
+        if (out_sent_empty[c].size() == 0) fail($sformatf("out_done for ctx %0d with no packet out", c));
+        else empty = out_sent_empty[c].pop_front();
+        if (out_done.empty != empty) fail($sformatf("out_done of ctx %0d has empty %0b for a packet of length%s 0",
+                                                    c, out_done.empty, empty ? "" : " above"));
+        if (!empty) begin
+          if (slot_owner[out_done.slot] != c) fail($sformatf("out_done slot %0d not owned by ctx %0d", out_done.slot, c));
+          slot_owner[out_done.slot] = -1;
+        end
         out_done_count[c]++;
         out_pending--;
         if (out_done.error) out_done_errors[c]++;
@@ -434,8 +454,9 @@ module usbd_trb_tb;
         end
       end
 
-      if (out_pkt_valid && out_pkt_ready) begin
+      if (out_pkt_valid && out_taken) begin
         out_pkt_valid = 1'b0;
+        out_taken = 0;
       end
       if (!out_pkt_valid && !txn_hold) begin
         for (int k = 0; k < NUM_EP; k++) begin
@@ -444,18 +465,26 @@ module usbd_trb_tb;
           c = (out_rr + k) % NUM_EP;
           s = free_slot();
           // like the transaction engine, OUT packets do not wait for trb_avail
-          if (!out_pkt_valid && s >= 0 && out_todo_len[c].size() > 0) begin
+          if (!out_pkt_valid && out_todo_len[c].size() > 0 && (out_todo_len[c][0] <= 0 || s >= 0)) begin
             int n;
             n = out_todo_len[c].pop_front();
-            for (int i = 0; i < 1024; i++) slot_mem[s][i] = out_pattern(c, out_sent_count[c], i);
             out_pkt_valid = 1'b1;
             out_pkt.ctx = CTX_W'(c);
-            out_pkt.slot = SLOT_W'(s);
-            out_pkt.len = LEN_W'(n);
-            slot_owner[s] = c;
-            out_sent_len[c].push_back(n);
-            out_sent_count[c]++;
-            out_pending++;
+            out_pkt.slot = '0;
+            out_pkt.len = '0;
+            out_pkt.flush = n < 0;
+            if (n > 0) begin
+              for (int i = 0; i < 1024; i++) slot_mem[s][i] = out_pattern(c, out_sent_count[c], i);
+              out_pkt.slot = SLOT_W'(s);
+              slot_owner[s] = c;
+            end
+            if (n >= 0) begin
+              out_pkt.len = LEN_W'(n);
+              out_sent_len[c].push_back(n);
+              out_sent_empty[c].push_back(n == 0);
+              out_sent_count[c]++;
+              out_pending++;
+            end
             out_rr = c + 1;
           end
         end
@@ -1186,6 +1215,148 @@ module usbd_trb_tb;
     $display("stress: %0d OUT and %0d IN packets, %0d events", out_sent_count[1], in_issued[2], events.size());
   endtask
 
+  // Ten packets with slots and three of length 0 wait for TRBs of one
+  // context, and three packets of another context with TRBs pass them. That
+  // is the most that the transaction engine hands over: 13 packets with
+  // slots and 3 of length 0.
+  task automatic test_park_room();
+    int mark;
+    configure_ring(1, 64'h0001_0000, 5);
+    configure_ring(2, 64'h0002_0000, 4);
+    for (int i = 0; i < 3; i++) post_trb(2, 64'h0020_0000 + i * 4096, 1024, 1);
+    doorbell(2);
+    out_todo_len[1] = '{1024, 1024, 1024, 0, 1024, 1024, 1024, 0, 1024, 1024, 1024, 1024, 0};
+    for (int i = 0; i < 200 && out_sent_count[1] < 13; i++) @(negedge clk);
+    repeat (50) @(negedge clk);
+    if (out_sent_count[1] != 13 || out_pkt_valid) fail($sformatf("%0d packets taken for a ring without TRBs, expected 13",
+                                                                  out_sent_count[1] - out_pkt_valid));
+    if (write_accepted != 0 || out_done_count[1] != 0) fail("packet without a TRB answered");
+    mark = cycle;
+    out_todo_len[2] = '{1024, 1024, 1024};
+    for (int i = 0; i < 3000 && out_done_count[2] < 3; i++) @(negedge clk);
+    if (out_done_count[2] != 3) fail($sformatf("%0d of 3 packets with TRBs answered behind 13 parked ones",
+                                               out_done_count[2]));
+    else $display("packets with TRBs answered in %0d cycles", cycle - mark);
+    for (int i = 0; i < 13; i++) post_trb(1, 64'h0010_0000 + i * 4096, 2048, 1);
+    doorbell(1);
+    wait_idle(40000);
+    check_out(1);
+    check_out(2);
+    if (out_done_errors[1] != 0 || out_done_errors[2] != 0) fail("unexpected error answers");
+  endtask
+
+  // bytes of one OUT packet at an address, by the packet's number
+  function automatic void check_written(input int ctx, input int packet, input longint addr, input int length);
+    int wrong;
+    wrong = 0;
+    for (int i = 0; i < length; i++) if (host_byte(addr + i) != out_pattern(ctx, packet, i)) wrong++;
+    if (wrong != 0) fail($sformatf("ctx %0d packet %0d: %0d of %0d bytes wrong at %h", ctx, packet, wrong, length, addr));
+  endfunction
+
+  function automatic void check_untouched(input longint addr, input int length);
+    for (int i = 0; i < length; i++) begin
+      if (host.exists(addr + i)) begin
+        fail($sformatf("stale packet written at %h", addr + i));
+        return;
+      end
+    end
+  endfunction
+
+  // Packets that their ring's disable finds parked, that reach a disabled
+  // ring, or that a flush of the context finds waiting, are answered with an
+  // error and never written, even once the context has TRBs again.
+  task automatic test_stale();
+    int errors_mark;
+    int writes_mark;
+    int event_mark;
+
+    // a new ring over two parked packets
+    configure_ring(1, 64'h0001_0000, 4);
+    out_todo_len[1] = '{1024, 1024};
+    repeat (200) @(negedge clk);
+    if (out_done_count[1] != 0) fail("parked packets answered before the new ring");
+    event_mark = events.size();
+    configure_ring(1, 64'h0001_8000, 4);
+    post_trb(1, 64'h0018_0000, 4096, 1);
+    doorbell(1);
+    wait_idle(4000);
+    if (out_done_errors[1] != 2) fail($sformatf("%0d of 2 parked packets answered with an error", out_done_errors[1]));
+    if (write_accepted != 0) fail("parked packet written after its ring was configured again");
+    check_untouched(64'h0018_0000, 2048);
+    if (count_events(1, EVT_TRB_COMPLETE, EST_DISABLED) != 1) fail("no disable event");
+    foreach (events[i]) begin
+      if (i >= event_mark && events[i][15:12] == EST_DISABLED && events[i][55:32] != 24'd0)
+        fail($sformatf("disable event bytes %0d", events[i][55:32]));
+    end
+
+    // A packet reaches ring 1 while it is disabled and waits behind a
+    // packet of ring 2 held at the dma port. The new ring is loaded before
+    // the sequencer comes to the packet.
+    ring_command(RINGOP_DISABLE, 1, 0, 0, 0);
+    wait_idle(4000);
+    configure_ring(2, 64'h0002_0000, 4);
+    post_trb(2, 64'h0020_0000, 4096, 1);
+    doorbell(2);
+    wait (trb_avail[2]);
+    errors_mark = out_done_errors[1];
+    dma_stall = 1;
+    out_todo_len[2] = '{1024, 1024};
+    repeat (60) @(negedge clk);
+    out_todo_len[1] = '{1024};
+    repeat (20) @(negedge clk);
+    fork
+      configure_ring(1, 64'h0001_c000, 4);
+      begin
+        repeat (20) @(negedge clk);
+        dma_stall = 0;
+      end
+    join
+    post_trb(1, 64'h001c_0000, 1024, 1);
+    doorbell(1);
+    out_todo_len[2] = '{1024, 1024};
+    wait_idle(4000);
+    if (out_done_errors[1] != errors_mark + 1) fail("packet for a disabled ring not answered with an error");
+    check_untouched(64'h001c_0000, 1024);
+    check_out(2);
+
+    // context 0: two packets wait for a TRB, then a flush and a packet of
+    // the next transfer
+    configure_ring(0, 64'h0000_8000, 4);
+    errors_mark = out_done_errors[0];
+    writes_mark = write_accepted;
+    out_todo_len[0] = '{1024, 1024, -1, 100};
+    repeat (200) @(negedge clk);
+    if (out_done_errors[0] != errors_mark + 2) fail("packets before the flush not answered with an error");
+    if (out_done_count[0] != 2) fail("packet after the flush answered without a TRB");
+    post_trb(0, 64'h0008_0000, 100, 1);
+    doorbell(0);
+    wait_idle(4000);
+    if (write_accepted != writes_mark + 1) fail("packets before the flush written");
+    check_written(0, 2, 64'h0008_0000, 100);
+
+    // context 0 with a TRB cached: the packet decided before the flush is
+    // written, the one still parked is not, and the next transfer goes on
+    // in the same TRB
+    post_trb(0, 64'h000a_0000, 4096, 1);
+    doorbell(0);
+    wait (trb_avail[0]);
+    errors_mark = out_done_errors[0];
+    writes_mark = write_accepted;
+    dma_stall = 1;
+    out_todo_len[0] = '{1024, 1024};
+    repeat (60) @(negedge clk);
+    out_todo_len[0] = '{1024, -1, 200};
+    repeat (20) @(negedge clk);
+    dma_stall = 0;
+    wait_idle(4000);
+    if (out_done_errors[0] != errors_mark + 1) fail("parked packet not answered with an error after the flush");
+    if (write_accepted != writes_mark + 3) fail($sformatf("%0d packets written, expected 3", write_accepted - writes_mark));
+    check_written(0, 3, 64'h000a_0000, 1024);
+    check_written(0, 4, 64'h000a_0400, 1024);
+    check_written(0, 6, 64'h000a_0800, 200);
+    if (count_events(0, EVT_TRB_COMPLETE, EST_SHORT) != 1) fail("short packet after the flush did not end the TRB");
+  endtask
+
   // context of every TRB read, in the order the port took them
   int trb_read_ctx [$];
 
@@ -1279,6 +1450,8 @@ module usbd_trb_tb;
       "reconfig": test_reconfig();
       "stress": test_stress();
       "fetch_order": test_fetch_order();
+      "park_room": test_park_room();
+      "stale": test_stale();
       default: fail({"unknown test ", test_name});
     endcase
 `ifdef USBD_1_1
