@@ -368,7 +368,9 @@ the smaller of the max burst and the room left in the packet's slot class
      - ACK with seq 1 and NumP 1, and a SETUP event with the eight bytes.
        Context 0 is cleared (halt, sequence numbers, flow control, held
        packets), and its data stage is IN when setup byte 0 bit 7 is set and
-       wLength is above 0.
+       wLength is above 0. OUT packets of endpoint 0 acknowledged before the
+       setup packet and not yet bound to a TRB are discarded and never
+       written.
    * - setup DP with link_rx_error or a payload that disagrees with its length
      - any
      - ACK with rty set, seq 0 and NumP 1
@@ -384,15 +386,21 @@ the smaller of the max burst and the room left in the packet's slot class
        packet goes to memory. With link_rx_error or a payload that disagrees
        with its length, ACK with rty set, seq out_seq and NumP.
    * - DP with seq out_seq and length 0
-     - not halted
+     - not halted, fewer than three zero-length DPs waiting
      - ACK with seq out_seq + 1 and NumP, and the packet ends its TRB as a
        short packet
+   * - DP with seq out_seq and length 0
+     - not halted, three zero-length DPs waiting
+     - NRDY, and ERDY with NumP once fewer than three wait and the class has
+       room
    * - DP with seq out_seq and length above 0
      - no slot within the slot rules
      - payload discarded, NRDY, and ERDY with NumP once the class has room
 
 After an ACK with NumP 0 the device sends ERDY once the class has room, as
-after an NRDY.
+after an NRDY. A zero-length DP waits, in the table above, from its ACK until
+it has ended its TRB or been discarded, and the three may belong to any
+endpoints.
 
 IN
 --
@@ -978,8 +986,19 @@ Where requests meet
    * - EP_CONFIG on an enabled context
      - The ring is disabled (its status 4 event follows the work already
        issued), the new ring is loaded, then the context is flushed and bound
-       anew. A packet that arrives before the new binding meets an empty ring
-       (OUT packets wait for a TRB, IN finds none).
+       anew. OUT packets that wait for a TRB at the disable, or that arrive
+       between the disable and the load, are discarded and never written. A
+       packet that arrives after the load and before the new binding meets
+       an empty ring (OUT packets wait for a TRB, IN finds none). The load is
+       not seen at the ports, so an OUT packet acknowledged while the command
+       executes may take either outcome.
+   * - EP_CONFIG or EP_DISABLE on context 0 with OUT packets waiting for a
+       TRB
+     - The packets are discarded and never written, also when a new ring of
+       context 0 has TRBs.
+   * - a setup packet while OUT packets of endpoint 0 wait for a TRB
+     - The packets are discarded and never written. The TRBs posted for the
+       new control transfer take only its own packets.
    * - EP_DISABLE on a context with packets held or in flight
      - A packet being received gets no answer and its slot is freed. Held
        packets are discarded and their slots freed. Cached TRBs and TRB reads

@@ -864,7 +864,8 @@ matches two contexts is dropped and counted.
    * - nrdy_kind
      - 2
      - what the ERDY waits for: 0 room in the OUT class, 1 a ready IN packet,
-       2 CTRL_STATUS
+       2 CTRL_STATUS, 3 room among the zero-length OUT packets and in the OUT
+       class
    * - eob_sent
      - 1
      - the burst ended with an eob packet
@@ -903,8 +904,8 @@ alloc_seq are being read from memory. Of the packets in their slots, those
 below peak_seq were passed to the link before a retry went back, and the
 rest never were. The decide stage alone keeps the record of the one granted
 data packet not yet completed, the length of the IN packet in each slot, an
-orphan bit per slot, the slot accounting, and one bit per OUT packet handed to
-u_trb that says whether it had length 0. None of this needs a bypass.
+orphan bit per slot, the slot accounting, and the count of zero-length OUT
+packets between their ACK and their out_done. None of this needs a bypass.
 
 Pipeline
 --------
@@ -975,9 +976,9 @@ An event waits in its input register while any of these holds:
 5. an output it may use has no room once the decide stage's own possible
    output is counted: the main queue and stage register (4 in all) for
    headers, completions and service events, the retry queue (2) for an ACK
-   with rty set, the OUT packet queue (2) and its 16-entry order record for
-   data-packet headers and completions, and the event register for a setup
-   completion or a failed in_pkt
+   with rty set, the OUT packet queue (2) for data-packet headers and
+   completions, and the event register for a setup completion or a failed
+   in_pkt
 
 Service events come from per-context candidates, computed from the context
 tables and registered: a DP to send (credit and a ready packet), an ERDY owed
@@ -1012,6 +1013,10 @@ of the usbd interface. The engine also follows these rules:
 - A payload-bearing OUT packet is answered when its rx_done is decided. A
   zero-length OUT packet takes no slot and is answered at once, and its out_pkt
   carries length 0.
+- At most three zero-length OUT packets, of any contexts, are between their
+  ACK and their out_done. A fourth is answered NRDY, and its ERDY waits until
+  fewer than three are left and the packet's class has room. The limit keeps
+  u_trb's parking area from filling (section OUT packets).
 - NumP in an OUT ACK or ERDY is the smaller of the max burst and the room of
   the packet's class. The class is OUT control for context 0, OUT drain while a
   TRB is cached (trb_avail), and OUT no-TRB otherwise.
@@ -1026,7 +1031,12 @@ of the usbd interface. The engine also follows these rules:
 - in_pkt frees an orphan slot. With an error it frees the slot, halts and
   flushes the context and writes an EP_ERROR event. Otherwise the packet's
   length is kept and ready_seq advances.
-- out_done frees its slot unless it answers a zero-length packet.
+- out_done frees its slot unless its empty flag is set, which u_trb sets for
+  a zero-length packet. Answers of different contexts come back in any order,
+  so the flag travels with each answer.
+- A good setup packet sends a flush of context 0 on out_pkt, behind the OUT
+  packets decided before it, so that u_trb discards those of them that no TRB
+  has taken yet.
 - EP_CONFIG (contexts 1 and up), EP_DISABLE, EP_HALT and EP_CLEAR_HALT flush
   the context, and EP_HALT then sets halted. CTRL_STATUS sets status_ok.
 - A flush parks the slots of sent packets and of packets passed to the link
@@ -1197,15 +1207,27 @@ acknowledgements).
 OUT packets
 -----------
 
-out_pkt may be presented at any time. A packet for an enabled ring with no
-cached TRB waits in an 8-packet parking area. Waiting packets of one context
-keep their order, and other contexts' packets pass them. A packet for a
-context without an enabled ring is answered at once with an error. The payload
-is written at the TRB's buffer address plus the bytes already written. The TRB
-ends with this packet if the packet is short (under 1,024 bytes), fills the
-TRB, or is longer than the room left. In the last case only the room left is
-written and the rest is discarded. A zero-length packet needs no write.
-out_done returns after the write responses, with error set on a DMA error.
+out_pkt may be presented at any time. Every packet enters a parking area of
+16 places, where a packet for an enabled ring with no cached TRB waits.
+Waiting packets of one context keep their order, and other contexts' packets
+pass them. The area has a place for every OUT packet that can hold a slot
+(at most 13, section Slot rules) and for the three zero-length packets that
+u_txn admits at most, so out_pkt_ready is never low when a packet is
+offered.
+
+A packet that arrives while its context's ring is not enabled is stale, and so
+is every packet of a context that waits in the area when its ring is disabled
+or when a flush of the context arrives. A flush comes on out_pkt in order with
+the packets, takes no place and gets no answer. A stale packet is answered
+with an error and no DMA, even after a new ring of the context has TRBs. A
+packet that the sequencer bound to a TRB before it went stale is written.
+
+The payload is written at the TRB's buffer address plus the bytes already
+written. The TRB ends with this packet if the packet is short (under 1,024
+bytes), fills the TRB, or is longer than the room left. In the last case only
+the room left is written and the rest is discarded. A zero-length packet needs
+no write. out_done returns after the write responses, with error set on a DMA
+error or for a stale packet, and empty set for a zero-length packet.
 
 Completions and events
 ----------------------
@@ -1290,15 +1312,17 @@ a record waits at the port, and the walker keeps the transaction region
 clocked while it has a record to take.
 
 EP_DISABLE of an enabled ring drops its cached TRBs and its TRB reads in
-flight (late data are discarded). A pf_cmd or out_pkt not yet applied and the
-parked OUT packets of the context are answered with an error and no DMA.
-Requests already handed to the DMA complete normally with their answers and
-events. After all of them, one TRB_COMPLETE event with status 4 carries the
-current TRB index and the bytes of that TRB already moved, which for IN are
-the bytes acknowledged by the host. A disable of a ring
-that is not enabled does nothing. EP_CONFIG on an enabled ring first performs
-a disable, waits until its event has been handed to the event writer, and
-then loads the new ring.
+flight (late data are discarded). A pf_cmd not yet applied is answered with
+an error and no DMA, and so are the context's OUT packets in the parking area
+and those that arrive before the ring is configured again, which are stale
+(section OUT packets). Requests already handed to the DMA complete normally
+with their answers and events. After all of them, one TRB_COMPLETE event with
+status 4 carries the current TRB index and the bytes of that TRB already
+moved, which for IN are the bytes acknowledged by the host. A disable of a
+ring that is not enabled does nothing. EP_CONFIG on an enabled ring first
+performs a disable, waits until its event has been handed to the event
+writer, and then loads the new ring. A stale packet may still wait then, and
+it never reaches the new ring.
 
 Event writer
 ------------
