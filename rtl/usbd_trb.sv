@@ -75,8 +75,9 @@ module usbd_trb
   // input registers
   // A ring command is read at the port and answered with a one-cycle ready
   // once the sequencer has applied it. OUT packets wait in a parking area
-  // for their contexts' TRBs. A flush on the OUT packet port takes no place
-  // there, so it is taken even when the area is full.
+  // for their contexts' TRBs, behind a register of their own. A flush on the
+  // OUT packet port takes no place there, so it leaves the register even
+  // when the area is full.
 
   logic                pf_full;
   logic [CTX_W-1:0]    pf_ctx;
@@ -87,6 +88,10 @@ module usbd_trb
   logic                ring_pop;
   logic                pf_accept;
   logic                out_accept;
+  logic                opk_valid;
+  out_pkt_t            opk_q;
+  logic                opk_done;
+  logic                opk_stale;
   logic                ring_accept;
   logic                park_ready;
 
@@ -94,14 +99,21 @@ module usbd_trb
 
   assign pf_accept = pf_cmd_valid & ~pf_full & ~slot_held & txn_on;
   assign out_accept = out_pkt_valid & out_pkt_ready & txn_on;
-  assign out_pkt_ready = park_ready | out_pkt.flush;
+  assign opk_done = opk_valid & (park_ready | opk_q.flush);
+  assign out_pkt_ready = ~opk_valid | opk_done;
   assign ring_accept = ring_cfg_valid & ring_ready_q & txn_on;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pf_full <= 1'b0;
       ring_ready_q <= 1'b0;
+      opk_valid <= 1'b0;
     end else begin
+      if (out_accept) begin
+        opk_valid <= 1'b1;
+      end else if (opk_done) begin
+        opk_valid <= 1'b0;
+      end
       if (pf_accept) begin
         pf_full <= 1'b1;
       end else if (pf_take) begin
@@ -197,7 +209,7 @@ module usbd_trb
   logic [CTX_W-1:0]        park_ctx;
   logic [SLOT_W-1:0]       park_slot;
   logic [LEN_W-1:0]        park_len;
-  logic                    park_stale;
+  logic [PARK_DEPTH-1:0]   park_stale_bits;
   logic                    park_busy;
   logic [PARK_INDEX_W-1:0] seq_park_index;
   logic [NUM_EP-1:0]       trb_wait;
@@ -209,31 +221,40 @@ module usbd_trb
   // of a context that its ring's disable or a flush finds parked. A stale
   // packet is answered with an error and no DMA, even once a new ring has
   // TRBs.
-  assign out_flush = out_accept & out_pkt.flush;
-  assign push_stale = ~ring_en[out_pkt.ctx] | (ring_disable_now & (seq_ctx == out_pkt.ctx));
+  always_ff @(posedge clk) begin
+    if (out_accept) begin
+      opk_q <= out_pkt;
+      opk_stale <= ~ring_en[out_pkt.ctx] | (ring_disable_now & (seq_ctx == out_pkt.ctx));
+    end else if (push_stale) begin
+      opk_stale <= 1'b1;
+    end
+  end
+
+  assign out_flush = opk_done & opk_q.flush;
+  assign push_stale = opk_stale | (ring_disable_now & (seq_ctx == opk_q.ctx));
 
   usbd_trb_park #(
     .DEPTH (PARK_DEPTH)
   ) u_park (
     .clk         (clk),
     .rst         (rst),
-    .push_valid  (out_accept & ~out_pkt.flush),
-    .push_ctx    (out_pkt.ctx),
-    .push_slot   (out_pkt.slot),
-    .push_len    (out_pkt.len),
+    .push_valid  (opk_done & ~opk_q.flush),
+    .push_ctx    (opk_q.ctx),
+    .push_slot   (opk_q.slot),
+    .push_len    (opk_q.len),
     .push_stale  (push_stale),
     .push_ready  (park_ready),
     .drop_valid  (ring_disable_now),
     .drop_ctx    (seq_ctx),
     .flush_valid (out_flush),
-    .flush_ctx   (out_pkt.ctx),
+    .flush_ctx   (opk_q.ctx),
     .hold        (trb_wait),
     .pick_valid  (park_valid),
     .pick_index  (park_index),
     .pick_ctx    (park_ctx),
     .pick_slot   (park_slot),
     .pick_len    (park_len),
-    .pick_stale  (park_stale),
+    .stale       (park_stale_bits),
     .take_valid  (out_take),
     .take_index  (seq_park_index),
     .busy        (park_busy)
@@ -397,7 +418,6 @@ module usbd_trb
                 seq_ctx <= park_ctx;
                 seq_slot <= park_slot;
                 seq_len <= park_len;
-                seq_stale <= park_stale | (out_flush & (out_pkt.ctx == park_ctx));
                 seq_park_index <= park_index;
               end
               OP_RING: begin
@@ -413,12 +433,11 @@ module usbd_trb
             endcase
           end
         end
-        // a flush up to the decision still reaches the packet in hand
+        // the packet in hand is read as stale one cycle after its pick, so
+        // that a flush up to the decision still reaches it
         SEQ_READ: begin
           seq_state <= SEQ_DECIDE;
-          if (out_flush && out_pkt.ctx == seq_ctx) begin
-            seq_stale <= 1'b1;
-          end
+          seq_stale <= park_stale_bits[seq_park_index] | (out_flush & (opk_q.ctx == seq_ctx));
         end
         SEQ_DECIDE: begin
           if (io_op) begin
@@ -1132,7 +1151,7 @@ module usbd_trb
 
   // an OUT packet parked for a TRB needs no clock, because the doorbell
   // that ends the wait wakes the region
-  assign work = pf_full | park_busy | ring_cfg_valid | (seq_state != SEQ_IDLE)
+  assign work = pf_full | opk_valid | park_busy | ring_cfg_valid | (seq_state != SEQ_IDLE)
               | in_busy | out_busy | load_busy | own_valid | evt_busy
               | (fetch_need != '0) | (disable_pending != '0) | (error_pending != '0)
               | cpl_valid_q | dma_valid_q | ack_busy;
@@ -1150,7 +1169,7 @@ module usbd_trb
     fetch_write |-> (fetch_count != '0) && (fetch_count <= 5'd16));
 
   park_never_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    (out_pkt_valid && !out_pkt.flush) |-> park_ready);
+    (opk_valid && !opk_q.flush) |-> park_ready);
 
   stale_without_dma: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (seq_dma_grant && seq_state == SEQ_WRITE && seq_op == OP_OUT) |-> !seq_stale);

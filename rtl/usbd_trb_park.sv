@@ -27,7 +27,7 @@ module usbd_trb_park
   output logic [CTX_W-1:0]         pick_ctx,
   output logic [SLOT_W-1:0]        pick_slot,
   output logic [LEN_W-1:0]         pick_len,
-  output logic                     pick_stale,
+  output logic [DEPTH-1:0]         stale,
   input  logic                     take_valid,
   input  logic [$clog2(DEPTH)-1:0] take_index,
 
@@ -76,7 +76,7 @@ module usbd_trb_park
   assign pick_ctx = entry_ctx[pick_index];
   assign pick_slot = entry_slot[pick_index];
   assign pick_len = entry_len[pick_index];
-  assign pick_stale = entry_stale[pick_index];
+  assign stale = entry_stale;
 
   assign count_next = count + COUNT_W'(push_valid) - COUNT_W'(take_valid);
   assign push_index = INDEX_W'(count - COUNT_W'(take_valid));

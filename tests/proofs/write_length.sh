@@ -89,7 +89,10 @@ trb_check = """
     end
 %s  end
 """
-trb_helpers = """    for (int i = 0; i < 16; i++) begin
+trb_helpers = """    if (u_dut.opk_valid) begin
+      assert (u_dut.opk_q.len <= 11'd1024);
+    end
+    for (int i = 0; i < 16; i++) begin
       if (5'(i) < u_dut.u_park.count) begin
         assert (u_dut.u_park.entry_len[i] <= 11'd1024);
       end
