@@ -1207,8 +1207,9 @@ acknowledgements).
 OUT packets
 -----------
 
-out_pkt may be presented at any time. Every packet enters a parking area of
-16 places, where a packet for an enabled ring with no cached TRB waits.
+out_pkt may be presented at any time. It is taken into a register, from
+which every packet enters, in the next cycle, a parking area of 16 places,
+where a packet for an enabled ring with no cached TRB waits.
 Waiting packets of one context keep their order, and other contexts' packets
 pass them. The area has a place for every OUT packet that can hold a slot
 (at most 13, section Slot rules) and for the three zero-length packets that
