@@ -75,7 +75,9 @@ module usbd_trb
   // input registers
   // A ring command is read at the port and answered with a one-cycle ready
   // once the sequencer has applied it. OUT packets wait in a parking area
-  // for their contexts' TRBs.
+  // for their contexts' TRBs, behind a register of their own. A flush on the
+  // OUT packet port takes no place there, so it leaves the register even
+  // when the area is full.
 
   logic                pf_full;
   logic [CTX_W-1:0]    pf_ctx;
@@ -86,19 +88,32 @@ module usbd_trb
   logic                ring_pop;
   logic                pf_accept;
   logic                out_accept;
+  logic                opk_valid;
+  out_pkt_t            opk_q;
+  logic                opk_done;
+  logic                opk_stale;
   logic                ring_accept;
+  logic                park_ready;
 
   logic slot_held;
 
   assign pf_accept = pf_cmd_valid & ~pf_full & ~slot_held & txn_on;
   assign out_accept = out_pkt_valid & out_pkt_ready & txn_on;
+  assign opk_done = opk_valid & (park_ready | opk_q.flush);
+  assign out_pkt_ready = ~opk_valid | opk_done;
   assign ring_accept = ring_cfg_valid & ring_ready_q & txn_on;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pf_full <= 1'b0;
       ring_ready_q <= 1'b0;
+      opk_valid <= 1'b0;
     end else begin
+      if (out_accept) begin
+        opk_valid <= 1'b1;
+      end else if (opk_done) begin
+        opk_valid <= 1'b0;
+      end
       if (pf_accept) begin
         pf_full <= 1'b1;
       end else if (pf_take) begin
@@ -124,34 +139,6 @@ module usbd_trb
   assign pf_cmd_ready = ~pf_full & ~slot_held;
   assign ring_cfg_ready = ring_ready_q;
 
-  logic              park_valid;
-  logic [2:0]        park_index;
-  logic [CTX_W-1:0]  park_ctx;
-  logic [SLOT_W-1:0] park_slot;
-  logic [LEN_W-1:0]  park_len;
-  logic              park_busy;
-  logic [2:0]        seq_park_index;
-  logic [NUM_EP-1:0] trb_wait;
-
-  usbd_trb_park u_park (
-    .clk        (clk),
-    .rst        (rst),
-    .push_valid (out_accept),
-    .push_ctx   (out_pkt.ctx),
-    .push_slot  (out_pkt.slot),
-    .push_len   (out_pkt.len),
-    .push_ready (out_pkt_ready),
-    .hold       (trb_wait),
-    .pick_valid (park_valid),
-    .pick_index (park_index),
-    .pick_ctx   (park_ctx),
-    .pick_slot  (park_slot),
-    .pick_len   (park_len),
-    .take_valid (out_take),
-    .take_index (seq_park_index),
-    .busy       (park_busy)
-  );
-
   // context state
 
   logic [NUM_EP-1:0] ring_en;
@@ -175,6 +162,7 @@ module usbd_trb
   logic [CTX_W-1:0]  seq_ctx;
   logic [SLOT_W-1:0] seq_slot;
   logic [LEN_W-1:0]  seq_len;
+  logic              seq_stale;
   logic              seq_no_trb;
 
   logic              read_en;
@@ -207,6 +195,70 @@ module usbd_trb
   logic [4:0]        fetch_to_end;
   logic [4:0]        fetch_to_line;
   logic [4:0]        fetch_count;
+
+  // parking area for OUT packets
+  // The area holds every OUT packet that has a slot and is not yet bound to
+  // a TRB (at most 13, the most that one direction's classes can hold) and
+  // every zero-length one, of which u_txn admits at most 3, so it is never
+  // full when a packet comes.
+  localparam int PARK_DEPTH = 16;
+  localparam int PARK_INDEX_W = $clog2(PARK_DEPTH);
+
+  logic                    park_valid;
+  logic [PARK_INDEX_W-1:0] park_index;
+  logic [CTX_W-1:0]        park_ctx;
+  logic [SLOT_W-1:0]       park_slot;
+  logic [LEN_W-1:0]        park_len;
+  logic [PARK_DEPTH-1:0]   park_stale_bits;
+  logic                    park_busy;
+  logic [PARK_INDEX_W-1:0] seq_park_index;
+  logic [NUM_EP-1:0]       trb_wait;
+  logic                    out_flush;
+  logic                    push_stale;
+  logic                    ring_disable_now;
+
+  // A packet that reaches a disabled ring is stale, and so is every packet
+  // of a context that its ring's disable or a flush finds parked. A stale
+  // packet is answered with an error and no DMA, even once a new ring has
+  // TRBs.
+  always_ff @(posedge clk) begin
+    if (out_accept) begin
+      opk_q <= out_pkt;
+      opk_stale <= ~ring_en[out_pkt.ctx] | (ring_disable_now & (seq_ctx == out_pkt.ctx));
+    end else if (push_stale) begin
+      opk_stale <= 1'b1;
+    end
+  end
+
+  assign out_flush = opk_done & opk_q.flush;
+  assign push_stale = opk_stale | (ring_disable_now & (seq_ctx == opk_q.ctx));
+
+  usbd_trb_park #(
+    .DEPTH (PARK_DEPTH)
+  ) u_park (
+    .clk         (clk),
+    .rst         (rst),
+    .push_valid  (opk_done & ~opk_q.flush),
+    .push_ctx    (opk_q.ctx),
+    .push_slot   (opk_q.slot),
+    .push_len    (opk_q.len),
+    .push_stale  (push_stale),
+    .push_ready  (park_ready),
+    .drop_valid  (ring_disable_now),
+    .drop_ctx    (seq_ctx),
+    .flush_valid (out_flush),
+    .flush_ctx   (opk_q.ctx),
+    .hold        (trb_wait),
+    .pick_valid  (park_valid),
+    .pick_index  (park_index),
+    .pick_ctx    (park_ctx),
+    .pick_slot   (park_slot),
+    .pick_len    (park_len),
+    .stale       (park_stale_bits),
+    .take_valid  (out_take),
+    .take_index  (seq_park_index),
+    .busy        (park_busy)
+  );
 
   // candidates for the next operation
 
@@ -285,9 +337,9 @@ module usbd_trb
   logic seq_decide;
   logic io_op;
   logic have_trb;
+  logic use_trb;
   logic cache_busy;
   logic cache_read;
-  logic ring_disable_now;
   logic ring_config_now;
   logic ring_doorbell_now;
   logic seq_dma_want;
@@ -303,7 +355,8 @@ module usbd_trb
   assign seq_decide = seq_state == SEQ_DECIDE;
   assign io_op = (seq_op == OP_IN) | (seq_op == OP_OUT);
   assign have_trb = read_en & (read_cached != '0);
-  assign cache_read = seq_decide & io_op & have_trb & ~cache_busy;
+  assign use_trb = have_trb & ~((seq_op == OP_OUT) & seq_stale);
+  assign cache_read = seq_decide & io_op & use_trb & ~cache_busy;
 
   // a configuration over a live ring first disables it, and a
   // configuration waits until the context's disable event is written
@@ -330,8 +383,9 @@ module usbd_trb
   assign out_take = io_push & (seq_op == OP_OUT);
 
   // an OUT packet goes back to waiting when its live ring has no TRB, and
-  // an IN prefetch without a TRB is answered at once with an error
-  assign out_parked = seq_decide & (seq_op == OP_OUT) & read_en & ~have_trb;
+  // an IN prefetch without a TRB or a stale OUT packet is answered at once
+  // with an error
+  assign out_parked = seq_decide & (seq_op == OP_OUT) & read_en & ~have_trb & ~seq_stale;
   assign fetch_write = (seq_state == SEQ_FETCH) & fetch_ok & seq_dma_grant;
 
   // sequencer
@@ -343,6 +397,7 @@ module usbd_trb
       seq_ctx <= '0;
       seq_slot <= '0;
       seq_len <= '0;
+      seq_stale <= 1'b0;
       seq_no_trb <= 1'b0;
       seq_park_index <= '0;
       fetch_last <= '0;
@@ -378,15 +433,18 @@ module usbd_trb
             endcase
           end
         end
+        // the packet in hand is read as stale one cycle after its pick, so
+        // that a flush up to the decision still reaches it
         SEQ_READ: begin
           seq_state <= SEQ_DECIDE;
+          seq_stale <= park_stale_bits[seq_park_index] | (out_flush & (opk_q.ctx == seq_ctx));
         end
         SEQ_DECIDE: begin
           if (io_op) begin
-            seq_no_trb <= ~have_trb;
+            seq_no_trb <= ~use_trb;
             if (out_parked) begin
               seq_state <= SEQ_IDLE;
-            end else if (!have_trb) begin
+            end else if (!use_trb) begin
               seq_state <= SEQ_WRITE;
             end else if (cache_read) begin
               seq_state <= SEQ_WAIT1;
@@ -817,13 +875,15 @@ module usbd_trb
     .busy         (ack_busy)
   );
 
+  // the answer carries the packet's length as received, which tells u_txn
+  // whether the packet holds a slot
   usbd_trb_queue u_out_queue (
     .clk          (clk),
     .rst          (rst),
     .push_valid   (io_push && seq_op == OP_OUT),
     .push_ctx     (seq_ctx),
     .push_slot    (seq_slot),
-    .push_len     (seq_no_trb ? '0 : calc_len),
+    .push_len     (seq_len),
     .push_dma     (io_dma),
     .push_error   (seq_no_trb),
     .push_last    (~seq_no_trb & calc_last),
@@ -855,6 +915,7 @@ module usbd_trb
   );
 
   assign out_done.error = out_ans_error;
+  assign out_done.empty = out_ans_len == '0;
 
   // own events: TRB completions, disable and TRB read failures
 
@@ -1090,7 +1151,7 @@ module usbd_trb
 
   // an OUT packet parked for a TRB needs no clock, because the doorbell
   // that ends the wait wakes the region
-  assign work = pf_full | park_busy | ring_cfg_valid | (seq_state != SEQ_IDLE)
+  assign work = pf_full | opk_valid | park_busy | ring_cfg_valid | (seq_state != SEQ_IDLE)
               | in_busy | out_busy | load_busy | own_valid | evt_busy
               | (fetch_need != '0) | (disable_pending != '0) | (error_pending != '0)
               | cpl_valid_q | dma_valid_q | ack_busy;
@@ -1106,5 +1167,11 @@ module usbd_trb
 
   trb_read_in_line: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     fetch_write |-> (fetch_count != '0) && (fetch_count <= 5'd16));
+
+  park_never_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (opk_valid && !opk_q.flush) |-> park_ready);
+
+  stale_without_dma: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (seq_dma_grant && seq_state == SEQ_WRITE && seq_op == OP_OUT) |-> !seq_stale);
 
 endmodule

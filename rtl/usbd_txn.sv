@@ -65,7 +65,7 @@ module usbd_txn
   localparam int MAIN_DEPTH = 4;
   localparam int RETRY_DEPTH = 2;
   localparam int OUT_DEPTH = 2;
-  localparam int ORDER_DEPTH = 16;
+  localparam int EMPTY_LIMIT = 3;
   localparam logic [LEN_W-1:0] MAX_PACKET = LEN_W'(1024);
 
   // event kinds
@@ -99,6 +99,7 @@ module usbd_txn
   localparam logic [1:0] WAIT_OUT = 2'd0;
   localparam logic [1:0] WAIT_IN = 2'd1;
   localparam logic [1:0] WAIT_STATUS = 2'd2;
+  localparam logic [1:0] WAIT_EMPTY = 2'd3;
 
   localparam logic [1:0] U3 = 2'd3;
 
@@ -310,9 +311,8 @@ module usbd_txn
   logic opq_valid;
   out_pkt_t opq_head;
   logic [1:0] opq_count;
-  logic order_valid;
-  logic order_zero;
-  logic [4:0] order_count;
+  logic [1:0] empty_count;
+  logic empty_room;
   logic evt_full;
   logic [7:0] evt_type;
   logic [CTX_W-1:0] evt_ctx;
@@ -348,6 +348,7 @@ module usbd_txn
   logic s2_addr_ok;
   logic s2_hit_one;
   logic s2_error;
+  logic s2_empty;
   logic s2_cut;
   logic [63:0] s2_data0;
   logic [SLOT_W-1:0] s2_slot;
@@ -384,8 +385,7 @@ module usbd_txn
   assign tx_room = 3'(main_count) + 3'(stage_valid) + 3'(s2_uses_tx) < 3'(MAIN_DEPTH);
   assign retry_room = 2'(retry_count) + 2'(s2_uses_retry) < 2'(RETRY_DEPTH);
   assign grant_room = ~grant_valid & ~s2_uses_grant;
-  assign outpkt_room = (2'(opq_count) + 2'(s2_uses_outpkt) < 2'(OUT_DEPTH))
-                     & (5'(order_count) + 5'(s2_uses_outpkt) < 5'(ORDER_DEPTH));
+  assign outpkt_room = 2'(opq_count) + 2'(s2_uses_outpkt) < 2'(OUT_DEPTH);
   assign evt_room = ~evt_full & ~s2_uses_evt;
 
   assign hdr_is_tp = hdr_head.ptype == PT_TP;
@@ -529,6 +529,7 @@ module usbd_txn
       s2_addr_ok <= 1'b0;
       s2_hit_one <= 1'b0;
       s2_error <= 1'b0;
+      s2_empty <= 1'b0;
       s2_cut <= 1'b0;
       s2_data0 <= '0;
       s2_slot <= '0;
@@ -554,6 +555,7 @@ module usbd_txn
       s2_addr_ok <= hdr_head.dev_addr == dev_addr;
       s2_hit_one <= ~hit_none & ~hit_several;
       s2_error <= take_done ? done_q.error : take_outdone ? outdone_q.error : inpkt_q.error;
+      s2_empty <= outdone_q.empty;
       s2_cut <= inpkt_q.cut;
       s2_data0 <= done_q.data0;
       s2_slot <= take_done ? done_q.slot : take_outdone ? outdone_q.slot : inpkt_q.slot;
@@ -725,7 +727,6 @@ module usbd_txn
   logic pend_retarget;
   logic drop;
   logic retry_new;
-  logic order_pop;
   logic [NUM_SLOTS-1:0] note_ack;
   logic [NUM_SLOTS-1:0] note_drop;
   logic note_flush;
@@ -770,7 +771,6 @@ module usbd_txn
     pend_retarget = 1'b0;
     drop = 1'b0;
     retry_new = 1'b0;
-    order_pop = 1'b0;
     note_ack = '0;
     note_drop = '0;
     note_flush = 1'b0;
@@ -880,7 +880,7 @@ module usbd_txn
               verdict = V_STALL;
             end else if (s2_hdr.seq != cur.out_seq) begin
               verdict = V_SEQUENCE;
-            end else if (!payload || (may_take[out_class] && stock_valid)) begin
+            end else if (payload ? (may_take[out_class] && stock_valid) : empty_room) begin
               verdict = V_ACCEPT;
             end else begin
               verdict = V_NRDY;
@@ -912,6 +912,12 @@ module usbd_txn
                   tx_new = make_tp(TP_ACK, ep, 1'b0, 1'b0, cur.out_seq + 1'b1, out_nump);
                   out_ack = 1'b1;
                   nxt.out_seq = cur.out_seq + 1'b1;
+                end
+                V_NRDY: begin
+                  tx_new_valid = 1'b1;
+                  tx_new = make_tp(TP_NRDY, ep, 1'b0, 1'b0, '0, '0);
+                  nxt.nrdy = 1'b1;
+                  nxt.nrdy_kind = WAIT_EMPTY;
                 end
                 default: begin
                 end
@@ -951,6 +957,8 @@ module usbd_txn
                   tx_new = make_tp(TP_ACK, 4'd0, 1'b0, 1'b0, 5'd1, 5'd1);
                   evt_new_valid = 1'b1;
                   evt_new_type = EVT_SETUP;
+                  outpkt_new_valid = 1'b1;
+                  outpkt_new.flush = 1'b1;
                   flush = 1'b1;
                   note_flush = 1'b1;
                   nxt = cleared(cur, 1'b0);
@@ -1032,8 +1040,7 @@ module usbd_txn
 
         // DMA write of an OUT packet done
         s2_kind[EV_OUTDONE]: begin
-          order_pop = 1'b1;
-          if (!order_zero) begin
+          if (!s2_empty) begin
             release_mask = slot_bit(s2_slot);
           end
         end
@@ -1048,6 +1055,10 @@ module usbd_txn
               end
               WAIT_STATUS: begin
                 erdy_cond = cur.status_ok;
+              end
+              WAIT_EMPTY: begin
+                erdy_cond = empty_room & may_take[out_class];
+                erdy_nump = out_nump;
               end
               default: begin
                 erdy_cond = may_take[out_class];
@@ -1455,8 +1466,8 @@ module usbd_txn
   assign rx_grant_valid = grant_valid;
   assign rx_grant = grant_q;
 
-  // OUT packets toward u_trb, and the order of their answers: a zero-length
-  // packet holds no slot, so its out_done must not free one
+  // OUT packets toward u_trb, with a SETUP's flush of context 0 in their
+  // order, so that the flush reaches every packet decided before it
   logic opq_done;
   logic outpkt_push;
 
@@ -1487,26 +1498,22 @@ module usbd_txn
   assign out_pkt_valid = opq_valid;
   assign out_pkt = opq_head;
 
-  logic order_stored [ORDER_DEPTH];
-  logic order_cancelled;
+  // Zero-length OUT packets from their ACK to their out_done. They hold no
+  // slot, so this count alone bounds them in u_trb's parking area.
+  logic empty_admitted;
+  logic empty_answered;
 
-  usbd_txn_queue #(
-    .WIDTH (1),
-    .DEPTH (ORDER_DEPTH)
-  ) u_order_queue (
-    .clk       (clk),
-    .rst       (rst),
-    .clear     (1'b0),
-    .push      (outpkt_push),
-    .push_data (outpkt_new_zero),
-    .pop       (order_pop & s2_valid & order_valid),
-    .valid     (order_valid),
-    .head      (order_zero),
-    .count     (order_count),
-    .stored    (order_stored),
-    .cancel    ('0),
-    .head_cancelled (order_cancelled)
-  );
+  assign empty_admitted = outpkt_push & outpkt_new_zero;
+  assign empty_answered = s2_valid & s2_kind[EV_OUTDONE] & s2_empty;
+  assign empty_room = empty_count != 2'(EMPTY_LIMIT);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      empty_count <= '0;
+    end else begin
+      empty_count <= empty_count + 2'(empty_admitted) - 2'(empty_answered);
+    end
+  end
 
   // events toward u_trb
   always_ff @(posedge clk) begin
@@ -1593,7 +1600,9 @@ module usbd_txn
                       & (((ctx_q[c].nrdy_kind == WAIT_IN)
                           & (ctx_q[c].send_seq != ctx_q[c].ready_seq))
                          | ((ctx_q[c].nrdy_kind == WAIT_STATUS) & ctx_q[c].status_ok));
-        erdy_out_wait[c] <= active & ctx_q[c].nrdy & (ctx_q[c].nrdy_kind == WAIT_OUT);
+        erdy_out_wait[c] <= active & ctx_q[c].nrdy
+                          & ((ctx_q[c].nrdy_kind == WAIT_OUT)
+                             | ((ctx_q[c].nrdy_kind == WAIT_EMPTY) & empty_room));
         fetch_wait[c] <= active & in_dir & (held < (held_reading ? 4'(RING) : 4'd4))
                        & may_take[class_in];
         ack_wait[c] <= ctx_q[c].send_seq != ctx_q[c].ack_seq;
@@ -1695,8 +1704,11 @@ module usbd_txn
     (s2_valid && s2_kind[EV_INPKT] && s2_has_ctx && !orphan[s2_slot] && !s2_error)
       |-> (cur.ready_seq != cur.alloc_seq) && (cur.ring[cur.ready_seq[2:0]] == s2_slot));
 
-  out_done_answers_packet: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    (s2_valid && s2_kind[EV_OUTDONE]) |-> order_valid);
+  empty_answer_counted: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    empty_answered |-> (empty_count != '0));
+
+  empty_within_limit: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    empty_admitted |-> empty_room);
 
   ring_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     s2_valid |-> (cur.alloc_seq - cur.ack_seq) <= SEQ_W'(RING));
