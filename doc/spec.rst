@@ -726,15 +726,28 @@ or while it has packets sent and not acknowledged. A take of class k is
 allowed only when all of these hold:
 
 - the class is below its cap
-- its direction holds fewer than 12 slots
+- its direction holds fewer than 12 slots, or k is a reserved class that
+  holds none
 - after the take, the free slots cover one slot for each reserved class other
   than k that holds none
 - a slot is in the stock
 
 The two capped classes together hold at most 12 slots, and the four reserved
 slots keep the control endpoint and every endpoint that can drain moving,
-however long the others wait. The counts are registered, and two takes are
-never one cycle apart, so a take always sees the counts of the one before.
+however long the others wait. The direction limit must not shut out a
+reserved class, because the other reserved class and the capped class of its
+direction can hold 12 slots between them. Each direction has one capped class
+of 6, so a direction that holds 12 slots has at most one reserved class
+without a slot. That class may take one more, after which every reserved
+class of the direction holds a slot, so a direction holds at most 13 slots
+(an assertion checks it). The reservation rule still leaves the other
+direction one slot for each of its empty reserved classes.
+
+The room of a class is the number of takes these rules allow in a row, and
+it is 1 for a reserved class that holds none while its direction holds 12 or
+more. NumP for OUT is taken from it (section Protocol). The counts are
+registered, and two takes are never one cycle apart, so a take always sees
+the counts of the one before.
 
 A slot returns to the free list when:
 

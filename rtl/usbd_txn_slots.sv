@@ -143,10 +143,11 @@ module usbd_txn_slots
   end
 
   // room left under each limit, kept as counts so that the room of a class
-  // is a subtraction and two minimums
+  // is a subtraction and two minimums. A direction can hold 13 slots, so its
+  // count goes down to -1 and carries a sign bit.
   logic [4:0] total_left;
-  logic [3:0] out_left;
-  logic [3:0] in_left;
+  logic [4:0] out_left;
+  logic [4:0] in_left;
   logic [2:0] notrb_left;
   logic [2:0] ahead_left;
   logic take_out;
@@ -162,14 +163,14 @@ module usbd_txn_slots
   always_ff @(posedge clk) begin
     if (rst) begin
       total_left <= 5'(NUM_SLOTS);
-      out_left <= 4'd12;
-      in_left <= 4'd12;
+      out_left <= 5'd12;
+      in_left <= 5'd12;
       notrb_left <= 3'd6;
       ahead_left <= 3'd6;
     end else begin
       total_left <= total_left - 5'(take) + 5'(free_done);
-      out_left <= out_left - 4'(take_out) + 4'(free_out);
-      in_left <= in_left - 4'(take_in) + 4'(free_in);
+      out_left <= out_left - 5'(take_out) + 5'(free_out);
+      in_left <= in_left - 5'(take_in) + 5'(free_in);
       notrb_left <= notrb_left - 3'(take && take_class == 3'd2) + 3'(free_done && free_class == 3'd2);
       ahead_left <= ahead_left - 3'(take && take_class == 3'd5) + 3'(free_done && free_class == 3'd5);
     end
@@ -187,14 +188,27 @@ module usbd_txn_slots
     return (a < b) ? a : b;
   endfunction
 
+  // A reserved class that holds no slot gets one past the direction limit,
+  // or the other reserved class and the capped class of its direction
+  // could keep it out for good.
   always_comb begin
     for (int k = 0; k < NUM_CLASSES; k++) begin
       logic [2:0] others;
       logic [4:0] total_room;
+      logic [4:0] direction_left;
+      logic [4:0] direction_room;
+      logic first_slot;
       others = 3'(reserved_empty[0] && k != 0) + 3'(reserved_empty[1] && k != 1)
              + 3'(reserved_empty[2] && k != 3) + 3'(reserved_empty[3] && k != 4);
       total_room = (total_left > 5'(others)) ? total_left - 5'(others) : '0;
-      room[k] = least(total_room, 5'((k < 3) ? out_left : in_left));
+      direction_left = (k < 3) ? out_left : in_left;
+      direction_room = direction_left[4] ? '0 : direction_left;
+      first_slot = (k == 0 && reserved_empty[0]) || (k == 1 && reserved_empty[1])
+                 || (k == 3 && reserved_empty[2]) || (k == 4 && reserved_empty[3]);
+      if (first_slot && direction_room == '0) begin
+        direction_room = 5'd1;
+      end
+      room[k] = least(total_room, direction_room);
       if (k == 2) begin
         room[k] = least(room[k], 5'(notrb_left));
       end
@@ -236,6 +250,11 @@ module usbd_txn_slots
   unparked_unread: assert property (@(posedge clk)
     disable iff ((rst !== 1'b0) || (link_reset !== 1'b0) || $isunknown({parked, lane_held}))
     (unparked & lane_held) == '0);
+
+  // one capped class of 6 a direction leaves at most one reserved class
+  // empty at 12, so a direction never holds more than 13
+  direction_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (!out_left[4] || out_left == 5'h1f) && (!in_left[4] || in_left == 5'h1f));
 
   return_once: assert property (@(posedge clk)
     disable iff ((rst !== 1'b0) || $isunknown({release_mask, park_mask}))

@@ -958,6 +958,69 @@ module txn_tb;
     expect_all_free("reconfigure end");
   endtask
 
+  // commands sent within a number of cycles, in order
+  task automatic collect(input int cycles, output tx_cmd_t got[$]);
+    got.delete();
+    repeat (cycles) begin
+      @(posedge clk);
+      while (tx_log.size() != 0) begin
+        got.push_back(tx_log.pop_front().cmd);
+      end
+    end
+  endtask
+
+  // contexts that a test binds anew, with no TRB left from an earlier test
+  task automatic fresh(input int ctx);
+    out_trb[ctx] = 1'b0;
+    avail[ctx] = 0;
+    pf_number[ctx] = 0;
+    pkt_len[ctx] = 1024;
+  endtask
+
+  task automatic test_control_slot();
+    // IN ahead full on two endpoints that nobody reads, and IN drain full on
+    // an endpoint whose reader went away: the control read still gets a slot
+    tx_cmd_t got[$];
+    fresh(0);
+    fresh(9);
+    fresh(10);
+    fresh(11);
+    configure(EPOP_CONFIG, 9, 4, 1, 4);
+    configure(EPOP_CONFIG, 10, 5, 1, 4);
+    configure(EPOP_CONFIG, 11, 6, 1, 8);
+    avail[9] = 4;
+    avail[10] = 2;
+    idle(100);
+    host(tp(TP_ACK, 6, 1, 0, 0, 8));
+    expect_tp("drain nrdy", TP_NRDY, 6);
+    avail[11] = 8;
+    expect_tp("drain erdy", TP_ERDY, 6);
+    idle(100);
+    if (free_list.size() + dut.u_slots.stock_count != 4) begin
+      fail($sformatf("control slot: %0d slots free, 4 expected", free_list.size() + dut.u_slots.stock_count));
+    end
+    pkt_len[0] = 2;
+    avail[0] = 1;
+    host(dp(0, 0, 8, 1), 0, 64'h0002_0000_0000_0680);
+    expect_ack("control slot setup", 0, 0, 1, 1);
+    wait (evt_log.size() != 0);
+    evt_log.delete();
+    idle(80);
+    host(tp(TP_ACK, 0, 1, 0, 0, 1));
+    expect_dp("control slot data", 0, 0, 0, 1);
+    host(tp(TP_ACK, 0, 1, 0, 1, 0));
+    avail[9] = 0;
+    avail[10] = 0;
+    avail[11] = 0;
+    idle(40);
+    configure(EPOP_DISABLE, 9);
+    configure(EPOP_DISABLE, 10);
+    configure(EPOP_DISABLE, 11);
+    settle();
+    collect(10, got);
+    expect_all_free("control slot");
+  endtask
+
   string test_name;
   int seed;
 
@@ -988,6 +1051,7 @@ module txn_tb;
     if (test_name == "all" || test_name == "filter") test_filter();
     if (test_name == "all" || test_name == "b2b") test_back_to_back();
     if (test_name == "all" || test_name == "reconfig") test_reconfigure();
+    if (test_name == "all" || test_name == "control_slot") test_control_slot();
     idle(10);
     if (errors == 0) begin
       $display("txn unit: %s passed at cycle %0d, %0d packets to memory, %0d events", test_name, cycle, out_log.size(), in_count);
