@@ -391,8 +391,10 @@ the smaller of the max burst and the room left in the packet's slot class
      - no slot within the slot rules
      - payload discarded, NRDY, and ERDY with NumP once the class has room
 
-After an ACK with NumP 0 the device sends ERDY once the class has room, as
-after an NRDY.
+After every ACK with NumP 0, with rty set or not, the device sends ERDY once
+the class has room, as after an NRDY. This includes the answers to a packet
+with the wrong sequence number and to the packets of a burst that follow a
+packet with an error.
 
 IN
 --

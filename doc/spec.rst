@@ -1028,8 +1028,9 @@ of the usbd interface. The engine also follows these rules:
 - NumP in an OUT ACK or ERDY is the smaller of the max burst and the room of
   the packet's class. The class is OUT control for context 0, OUT drain while a
   TRB is cached (trb_avail), and OUT no-TRB otherwise.
-- An ERDY for OUT is sent as soon as the class has room, without holding a
-  slot. An ERDY for IN carries NumP = the smaller of the ready packets and the
+- An ERDY for OUT is owed after an NRDY and after every ACK for OUT with
+  NumP 0, whether that ACK accepts a packet or asks for a retry. It is sent
+  as soon as the class has room, without holding a slot. An ERDY for IN carries NumP = the smaller of the ready packets and the
   max burst. Every ERDY is held while the link is in U3.
 - A prefetch is a service event. It needs the context enabled, not halted and
   IN (context 0 only while ctrl_in is set), trb_avail high, a slot in the

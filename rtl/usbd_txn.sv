@@ -903,6 +903,7 @@ module usbd_txn
                 V_SEQUENCE: begin
                   tx_new_valid = 1'b1;
                   tx_new = make_tp(TP_ACK, ep, 1'b0, 1'b1, cur.out_seq, out_nump);
+                  out_ack = 1'b1;
                 end
                 V_ACCEPT: begin
                   outpkt_new_valid = 1'b1;
@@ -966,6 +967,7 @@ module usbd_txn
               V_SEQUENCE: begin
                 tx_new_valid = 1'b1;
                 tx_new = make_tp(TP_ACK, ep, 1'b0, 1'b1, cur.out_seq, out_nump);
+                out_ack = 1'b1;
               end
               V_STALL: begin
                 tx_new_valid = 1'b1;
@@ -1092,9 +1094,8 @@ module usbd_txn
         end
       endcase
 
-      // an OUT ACK with nump 0 holds the host until an ERDY, as an NRDY does.
-      // Answers to packets sent behind a refused or retried one are left out,
-      // because the host discards them.
+      // every ACK to an OUT packet with nump 0 holds the host until an ERDY,
+      // as an NRDY does, retry answers included
       if (out_ack && out_nump == '0) begin
         nxt.nrdy = 1'b1;
         nxt.nrdy_kind = WAIT_OUT;

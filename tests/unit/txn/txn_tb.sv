@@ -286,6 +286,7 @@ module txn_tb;
   // posted, and a tag in each slot to check what is sent from it
   int avail[CONTEXTS];
   bit out_trb[CONTEXTS];
+  int out_trbs[CONTEXTS];
   bit fail_next[CONTEXTS];
   int pf_number[CONTEXTS];
   int pkt_len[CONTEXTS];
@@ -311,6 +312,7 @@ module txn_tb;
       for (int c = 0; c < CONTEXTS; c++) begin
         avail[c] = 0;
         out_trb[c] = 1'b0;
+        out_trbs[c] = 0;
         fail_next[c] = 1'b0;
         pf_number[c] = 0;
         pkt_len[c] = 1024;
@@ -357,16 +359,19 @@ module txn_tb;
       if (out_done_valid && out_done_ready && region_en[TXN]) begin
         out_done_valid <= 1'b0;
       end else if (!out_done_valid && opk_q.size() != 0 && opk_q[0].ready_at <= cycle
-                   && out_trb[opk_q[0].pkt.ctx]) begin
+                   && (out_trb[opk_q[0].pkt.ctx] || out_trbs[opk_q[0].pkt.ctx] > 0)) begin
         out_item_t o;
         o = opk_q.pop_front();
+        if (!out_trb[o.pkt.ctx]) begin
+          out_trbs[o.pkt.ctx] = out_trbs[o.pkt.ctx] - 1;
+        end
         out_done.ctx <= o.pkt.ctx;
         out_done.slot <= o.pkt.slot;
         out_done.error <= 1'b0;
         out_done_valid <= 1'b1;
       end
       for (int c = 0; c < CONTEXTS; c++) begin
-        trb_avail[c] <= (avail[c] > 0 || out_trb[c])
+        trb_avail[c] <= (avail[c] > 0 || out_trb[c] || out_trbs[c] > 0)
                       && !(pf_cmd_valid && pf_cmd_ready && region_en[TXN] && pf_cmd.ctx == CTX_W'(c));
       end
       pf_cmd_ready <= random_ready ? ($urandom_range(0, 3) != 0) : 1'b1;
@@ -969,9 +974,21 @@ module txn_tb;
     end
   endtask
 
+  function automatic int count_tp(input tx_cmd_t got[$], input logic [3:0] subtype, input int ep);
+    int n;
+    n = 0;
+    foreach (got[i]) begin
+      if (got[i].hdr.ptype == PT_TP && got[i].hdr.subtype == subtype && got[i].hdr.ep_num == 4'(ep)) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
   // contexts that a test binds anew, with no TRB left from an earlier test
   task automatic fresh(input int ctx);
     out_trb[ctx] = 1'b0;
+    out_trbs[ctx] = 0;
     avail[ctx] = 0;
     pf_number[ctx] = 0;
     pkt_len[ctx] = 1024;
@@ -1021,6 +1038,56 @@ module txn_tb;
     expect_all_free("control slot");
   endtask
 
+  task automatic test_sequence_erdy();
+    // sequence errors answered with nump 0 owe an ERDY like any ACK with
+    // nump 0: one on a payload packet and one on a zero-length packet
+    tx_cmd_t got[$];
+    fresh(9);
+    fresh(10);
+    fresh(11);
+    fresh(5);
+    configure(EPOP_CONFIG, 9, 11, 0, 8);
+    configure(EPOP_CONFIG, 10, 12, 0, 2);
+    configure(EPOP_CONFIG, 11, 13, 0, 1);
+    configure(EPOP_CONFIG, 5, 14, 0, 1);
+    idle(10);
+    for (int s = 0; s < 5; s++) begin
+      host(dp(11, s, 1024, 0));
+      expect_ack("no-trb fill", 11, 0, s + 1);
+    end
+    host(dp(12, 0, 1024, 0));
+    expect_ack("class full", 12, 0, 1, 0);
+    out_trbs[9] = 1;
+    expect_tx("erdy for one slot", PT_TP, TP_ERDY, 12, 0, 0, 1, 0, 0);
+    host(dp(13, 0, 1024, 0));
+    expect_ack("slot taken", 13, 0, 1, 0);
+    host(dp(12, 0, 1024, 0));
+    expect_ack("copy of an acknowledged packet", 12, 1, 1, 0);
+    host(dp(14, 1, 0, 0));
+    expect_ack("zero-length sequence error", 14, 1, 0, 0);
+    out_trbs[9] = 1;
+    collect(200, got);
+    if (count_tp(got, TP_ERDY, 12) != 1 || count_tp(got, TP_ERDY, 13) != 1
+        || count_tp(got, TP_ERDY, 14) != 1 || got.size() != 3) begin
+      fail($sformatf("sequence erdy: %0d commands, ERDY on 12 %0d, 13 %0d, 14 %0d", got.size(),
+                     count_tp(got, TP_ERDY, 12), count_tp(got, TP_ERDY, 13), count_tp(got, TP_ERDY, 14)));
+    end
+    out_trb[9] = 1'b1;
+    out_trb[10] = 1'b1;
+    out_trb[11] = 1'b1;
+    settle();
+    configure(EPOP_DISABLE, 9);
+    configure(EPOP_DISABLE, 10);
+    configure(EPOP_DISABLE, 11);
+    configure(EPOP_DISABLE, 5);
+    settle();
+    out_trb[9] = 1'b0;
+    out_trb[10] = 1'b0;
+    out_trb[11] = 1'b0;
+    collect(10, got);
+    expect_all_free("sequence erdy");
+  endtask
+
   string test_name;
   int seed;
 
@@ -1052,6 +1119,7 @@ module txn_tb;
     if (test_name == "all" || test_name == "b2b") test_back_to_back();
     if (test_name == "all" || test_name == "reconfig") test_reconfigure();
     if (test_name == "all" || test_name == "control_slot") test_control_slot();
+    if (test_name == "all" || test_name == "sequence_erdy") test_sequence_erdy();
     idle(10);
     if (errors == 0) begin
       $display("txn unit: %s passed at cycle %0d, %0d packets to memory, %0d events", test_name, cycle, out_log.size(), in_count);
