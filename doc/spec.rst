@@ -905,7 +905,8 @@ matches two contexts is dropped and counted.
      - IN: next packet to prefetch
    * - credit
      - 5
-     - IN: packets the host will still take in this burst
+     - IN: packets the host will still take in this burst, and an answer
+       still owed to an ACK (section Protocol)
    * - ring
      - 8 x 4
      - IN: slot of each held packet, by sequence number mod 8
@@ -935,9 +936,10 @@ be issued, and every issued event completes in order.
      - work
    * - t - 1
      - input
-     - The event waits in its input register (a header queue of two, and
-       one register each for rx_done, ep_cfg, in_pkt and out_done), or in the
-       service register filled by the scheduler.
+     - The event waits in its input register (two header queues of two, one
+       for ACKs and one for the other headers, and one register each for
+       rx_done, ep_cfg, in_pkt and out_done), or in the service register
+       filled by the scheduler.
    * - t
      - select and read
      - One event is issued by priority. A header is matched against every
@@ -973,9 +975,10 @@ next header's match sees the change.
      - the event issued in t - 1 had the same context (flag registered in the
        read stage)
 
-The events, in order of priority, are: the link-reset walk, a received header,
-a payload completion (rx_done), ep_cfg, in_pkt, out_done, and a service event.
-An event waits in its input register while any of these holds:
+The events, in order of priority, are: the link-reset walk, a received header
+(an ACK first), a payload completion (rx_done), ep_cfg, in_pkt, out_done, and
+a service event. An event waits in its input register while any of these
+holds:
 
 1. the link-reset walk is running
 2. core_flush_link is high (for the walk, headers, payload completions and
@@ -987,14 +990,27 @@ An event waits in its input register while any of these holds:
    in the decide stage may take one
 5. an output it may use has no room once the decide stage's own possible
    output is counted: the main queue and stage register (4 in all) for
-   headers, completions and service events, the retry queue (2) for an ACK
-   with rty set, the OUT packet queue (2) and its 16-entry order record for
-   data-packet headers and completions, and the event register for a setup
-   completion or a failed in_pkt
+   headers other than ACKs, completions and service events, the retry queue
+   (2) for an ACK with rty set, the OUT packet queue (2) and its 16-entry
+   order record for data-packet headers and completions, and the event
+   register for a setup completion or a failed in_pkt
+6. it is a header for endpoint 0 in the queue of other headers, and the ACK
+   queue holds an ACK for endpoint 0
+
+ACKs have a queue of their own because an ACK never waits for the main
+queue, and a retry must reach the retry lane within its window (section Retry
+window) even while other headers wait for the main queue. Headers of
+different contexts may therefore be issued out of their order of arrival.
+Each queue keeps its own order, and every context other than 0 answers either
+ACKs only (IN) or other headers only (OUT), so the headers of one context are
+issued in order. Context 0 takes both: an ACK for endpoint 0 joins the queue
+of other headers while that queue holds a header for endpoint 0, and rule 6
+holds such a header behind the older ACKs for endpoint 0.
 
 Service events come from per-context candidates, computed from the context
-tables and registered: a DP to send (credit and a ready packet), an ERDY owed
-whose condition holds (never in U3), and a prefetch. A round-robin pick over
+tables and registered: a DP to send (credit and a ready packet), an answer
+owed to an ACK (credit with nothing sent or ready), an ERDY owed whose
+condition holds (never in U3), and a prefetch. A round-robin pick over
 the candidates of the cycle before loads the service register while it is
 empty.
 A context with a service event in the decide or write stage, or in the service
@@ -1028,6 +1044,12 @@ of the usbd interface. The engine also follows these rules:
 - NumP in an OUT ACK or ERDY is the smaller of the max burst and the room of
   the packet's class. The class is OUT control for context 0, OUT drain while a
   TRB is cached (trb_avail), and OUT no-TRB otherwise.
+- An ACK that was issued without room in the main queue and its stage
+  register places nothing there, and the answer is left to a service event.
+  The ACK keeps its credit, and the service event sends the DP once a packet
+  is ready, or the NRDY while nothing is sent or ready. On a halted context
+  the ACK sets the credit to 1, and the service event sends the STALL and
+  clears it. A reissue never needs room in the main queue.
 - An ERDY for OUT is owed after an NRDY and after every ACK for OUT with
   NumP 0, whether that ACK accepts a packet or asks for a retry. It is sent
   as soon as the class has room, without holding a slot. An ERDY for IN carries NumP = the smaller of the ready packets and the
@@ -1057,7 +1079,7 @@ of the usbd interface. The engine also follows these rules:
 Link reset walk
 ---------------
 
-While core_flush_link is high, the header queue, the completion register, the
+While core_flush_link is high, the header queues, the completion register, the
 grant and all transmit queues are cleared. The packet being received is
 dropped and its slot freed, and parked slots are freed. After the flush the
 walk issues one flush event per context, in context order. Each frees the
@@ -1115,7 +1137,10 @@ reissued header entering the retry lane, at most 12 core cycles may pass. The
 bound applies when the retry lane is idle at cycle 0, that is, when it holds
 no command, no read in flight and no word that the link side has not taken. A
 reissue that finds the lane busy is written after the earlier one, in the
-order of arrival.
+order of arrival. The bound holds whatever the main lane and the main queue
+hold, because an ACK waits neither for room in the main queue nor behind a
+header that does (section Pipeline). Each ACK ahead of it in the ACK queue
+delays the reissue by one cycle, and at most two can be ahead.
 
 .. list-table::
    :header-rows: 1
@@ -1130,8 +1155,8 @@ order of arrival.
        (ack_retry_seen)
    * - 1
      - u_link_rx
-     - header registered and offered on rx_hdr, taken into u_txn's header
-       queue at the end of the cycle
+     - header registered and offered on rx_hdr, taken into u_txn's ACK queue
+       at the end of the cycle
    * - 2
      - u_txn
      - select and read: endpoint match, context read

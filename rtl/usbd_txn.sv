@@ -186,16 +186,68 @@ module usbd_txn
   logic take_outdone;
   logic take_svc;
 
-  logic hdr_push;
-  logic hdr_valid;
-  link_hdr_t hdr_head;
-  logic [1:0] hdr_count;
+  // ACKs wait in a header queue of their own, so that a retry never waits
+  // behind a header that waits for room in the main transmit queue. An ACK
+  // for endpoint 0 joins the other queue while that holds a header for
+  // endpoint 0, which keeps context 0's headers in order.
+  logic take_ack;
+  logic take_other;
+  logic rx_to_ack;
+  logic hdr_fire;
+  logic ack_push;
+  logic ack_valid;
+  link_hdr_t ack_head;
+  logic [1:0] ack_count;
+  logic [1:0] ack_zero;
+  logic other_push;
+  logic other_valid;
+  link_hdr_t other_head;
+  logic [1:0] other_count;
+  logic [1:0] other_zero;
 
-  assign rx_hdr_ready = (hdr_count != 2'd2) & ~link_reset;
-  assign hdr_push = rx_hdr_valid & rx_hdr_ready & region_en[REG_LINK] & region_en[REG_TXN];
+  assign rx_to_ack = (rx_hdr.ptype == PT_TP) & (rx_hdr.subtype == TP_ACK)
+                   & ((rx_hdr.ep_num != 4'd0) | (other_zero == '0));
+  assign rx_hdr_ready = (rx_to_ack ? (ack_count != 2'd2) : (other_count != 2'd2)) & ~link_reset;
+  assign hdr_fire = rx_hdr_valid & rx_hdr_ready & region_en[REG_LINK] & region_en[REG_TXN];
+  assign ack_push = hdr_fire & rx_to_ack;
+  assign other_push = hdr_fire & ~rx_to_ack;
 
-  link_hdr_t hdr_stored [2];
-  logic hdr_cancelled;
+  // headers for endpoint 0 in each queue
+  always_ff @(posedge clk) begin
+    if (rst || link_reset) begin
+      ack_zero <= '0;
+      other_zero <= '0;
+    end else begin
+      ack_zero <= ack_zero + 2'(ack_push && rx_hdr.ep_num == 4'd0)
+                - 2'(take_ack && ack_head.ep_num == 4'd0);
+      other_zero <= other_zero + 2'(other_push && rx_hdr.ep_num == 4'd0)
+                  - 2'(take_other && other_head.ep_num == 4'd0);
+    end
+  end
+
+  link_hdr_t ack_stored [2];
+  logic ack_cancelled;
+
+  usbd_txn_queue #(
+    .WIDTH ($bits(link_hdr_t)),
+    .DEPTH (2)
+  ) u_ack_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .clear     (link_reset),
+    .push      (ack_push),
+    .push_data (rx_hdr),
+    .pop       (take_ack),
+    .valid     (ack_valid),
+    .head      (ack_head),
+    .count     (ack_count),
+    .stored    (ack_stored),
+    .cancel    ('0),
+    .head_cancelled (ack_cancelled)
+  );
+
+  link_hdr_t other_stored [2];
+  logic other_cancelled;
 
   usbd_txn_queue #(
     .WIDTH ($bits(link_hdr_t)),
@@ -204,15 +256,15 @@ module usbd_txn
     .clk       (clk),
     .rst       (rst),
     .clear     (link_reset),
-    .push      (hdr_push),
+    .push      (other_push),
     .push_data (rx_hdr),
-    .pop       (take_hdr),
-    .valid     (hdr_valid),
-    .head      (hdr_head),
-    .count     (hdr_count),
-    .stored    (hdr_stored),
+    .pop       (take_other),
+    .valid     (other_valid),
+    .head      (other_head),
+    .count     (other_count),
+    .stored    (other_stored),
     .cancel    ('0),
-    .head_cancelled (hdr_cancelled)
+    .head_cancelled (other_cancelled)
   );
 
   logic done_full;
@@ -371,7 +423,13 @@ module usbd_txn
   logic hdr_is_tp;
   logic hdr_is_dp;
   logic hdr_is_retry;
+  logic other_is_ack;
+  logic other_is_dp;
+  logic other_is_retry;
+  link_hdr_t hdr_head;
   logic ready_flush;
+  logic ready_ack;
+  logic ready_other;
   logic ready_hdr;
   logic ready_done;
   logic ready_cfg;
@@ -388,14 +446,25 @@ module usbd_txn
                      & (5'(order_count) + 5'(s2_uses_outpkt) < 5'(ORDER_DEPTH));
   assign evt_room = ~evt_full & ~s2_uses_evt;
 
+  assign other_is_ack = (other_head.ptype == PT_TP) & (other_head.subtype == TP_ACK);
+  assign other_is_dp = other_head.ptype == PT_DP;
+  assign other_is_retry = (other_head.ptype == PT_TP) & other_head.rty;
+
+  // An ACK does not wait for room in the main queue: the answers that it
+  // cannot place there are left to a service event (decide stage). ACKs go
+  // first, and a header for endpoint 0 waits for the older ACKs of endpoint 0.
+  assign ready_flush = walk_busy & ~link_reset;
+  assign ready_ack = ack_valid & ~link_reset & ~walk_busy & (~ack_head.rty | retry_room);
+  assign ready_other = other_valid & ~link_reset & ~walk_busy & (other_is_ack | tx_room)
+                     & (~other_is_retry | retry_room)
+                     & (~other_is_dp | (grant_room & outpkt_room & ~pend_valid & ~s2_dp & ~s2_takes))
+                     & ((other_head.ep_num != 4'd0) | (ack_zero == '0));
+  assign ready_hdr = ready_ack | ready_other;
+
+  assign hdr_head = ready_ack ? ack_head : other_head;
   assign hdr_is_tp = hdr_head.ptype == PT_TP;
   assign hdr_is_dp = hdr_head.ptype == PT_DP;
   assign hdr_is_retry = hdr_is_tp & hdr_head.rty;
-
-  assign ready_flush = walk_busy & ~link_reset;
-  assign ready_hdr = hdr_valid & ~link_reset & ~walk_busy & tx_room
-                   & (~hdr_is_retry | retry_room)
-                   & (~hdr_is_dp | (grant_room & outpkt_room & ~pend_valid & ~s2_dp & ~s2_takes));
   assign ready_done = done_full & ~link_reset & tx_room & outpkt_room
                     & ((pend_verdict != V_SETUP) | evt_room);
   assign ready_cfg = cfg_full;
@@ -405,6 +474,8 @@ module usbd_txn
 
   assign take_flush = ready_flush;
   assign take_hdr = ready_hdr & ~take_flush;
+  assign take_ack = ready_ack & ~take_flush;
+  assign take_other = ready_other & ~ready_ack & ~take_flush;
   assign take_done = ready_done & ~take_flush & ~ready_hdr;
   assign take_cfg = ready_cfg & ~take_flush & ~ready_hdr & ~ready_done;
   assign take_inpkt = ready_inpkt & ~take_flush & ~ready_hdr & ~ready_done & ~ready_cfg;
@@ -415,28 +486,35 @@ module usbd_txn
 
   // select and read stage: endpoint match and context read
 
-  logic [N-1:0] hit;
-  logic [15:0] hit_wide;
-  logic hit_none;
-  logic hit_several;
-  logic [CTX_W-1:0] hit_idx;
+  // both queue heads are matched, so the choice between them comes after
+  // the match
+  logic [N-1:0] ack_hit;
+  logic [N-1:0] other_hit;
+  logic [CTX_W-1:0] ack_hit_idx;
+  logic [CTX_W-1:0] other_hit_idx;
+  logic ack_hit_one;
+  logic other_hit_one;
 
   always_comb begin
-    hit_idx = '0;
+    ack_hit_idx = '0;
+    other_hit_idx = '0;
     for (int c = 0; c < N; c++) begin
       if (c == 0) begin
-        hit[c] = hdr_head.ep_num == 4'd0;
+        ack_hit[c] = ack_head.ep_num == 4'd0;
+        other_hit[c] = other_head.ep_num == 4'd0;
       end else begin
-        hit[c] = bind_q[c].enabled & (bind_q[c].ep_num == hdr_head.ep_num)
-               & (bind_q[c].dir == hdr_head.dir);
+        ack_hit[c] = bind_q[c].enabled & (bind_q[c].ep_num == ack_head.ep_num)
+                   & (bind_q[c].dir == ack_head.dir);
+        other_hit[c] = bind_q[c].enabled & (bind_q[c].ep_num == other_head.ep_num)
+                     & (bind_q[c].dir == other_head.dir);
       end
-      hit_idx = hit_idx | ({CTX_W{hit[c]}} & CTX_W'(c));
+      ack_hit_idx = ack_hit_idx | ({CTX_W{ack_hit[c]}} & CTX_W'(c));
+      other_hit_idx = other_hit_idx | ({CTX_W{other_hit[c]}} & CTX_W'(c));
     end
-    hit_wide = 16'(hit);
   end
 
-  assign hit_none = hit == '0;
-  assign hit_several = several(hit_wide);
+  assign ack_hit_one = (ack_hit != '0) & ~several(16'(ack_hit));
+  assign other_hit_one = (other_hit != '0) & ~several(16'(other_hit));
 
   logic [N-1:0] sel_onehot;
   logic [CTX_W-1:0] sel_idx;
@@ -460,8 +538,10 @@ module usbd_txn
     sel_has_ctx = 1'b0;
     if (take_flush) begin
       sel_idx = walk_idx;
-    end else if (take_hdr) begin
-      sel_idx = hit_idx;
+    end else if (take_ack) begin
+      sel_idx = ack_hit_idx;
+    end else if (take_other) begin
+      sel_idx = other_hit_idx;
     end else if (take_done) begin
       sel_idx = pend_ctx;
     end else if (take_cfg) begin
@@ -471,9 +551,12 @@ module usbd_txn
     end else if (take_svc) begin
       sel_idx = svc_idx;
     end
-    if (take_hdr) begin
-      sel_onehot = hit;
-      sel_has_ctx = ~hit_none & ~hit_several;
+    if (take_ack) begin
+      sel_onehot = ack_hit;
+      sel_has_ctx = ack_hit_one;
+    end else if (take_other) begin
+      sel_onehot = other_hit;
+      sel_has_ctx = other_hit_one;
     end else if (take_flush || take_done || take_cfg || take_inpkt || take_svc) begin
       sel_onehot = decode(sel_idx);
       sel_has_ctx = (sel_onehot != '0) & (~take_done | pend_has_ctx);
@@ -552,14 +635,14 @@ module usbd_txn
       s2_bind <= bind_read;
       s2_hdr <= hdr_head;
       s2_addr_ok <= hdr_head.dev_addr == dev_addr;
-      s2_hit_one <= ~hit_none & ~hit_several;
+      s2_hit_one <= ready_ack ? ack_hit_one : other_hit_one;
       s2_error <= take_done ? done_q.error : take_outdone ? outdone_q.error : inpkt_q.error;
       s2_cut <= inpkt_q.cut;
       s2_data0 <= done_q.data0;
       s2_slot <= take_done ? done_q.slot : take_outdone ? outdone_q.slot : inpkt_q.slot;
       s2_len <= inpkt_q.len;
       s2_op <= cfg_q.op;
-      s2_uses_tx <= take_hdr | take_done | take_svc;
+      s2_uses_tx <= (take_hdr & tx_room) | take_done | take_svc;
       s2_uses_retry <= take_hdr & hdr_is_retry;
       s2_uses_grant <= take_hdr & hdr_is_dp;
       s2_uses_outpkt <= (take_hdr & hdr_is_dp) | take_done;
@@ -800,8 +883,13 @@ module usbd_txn
               if (!s2_hit_one || (s2_idx != '0 && !binding.dir)) begin
                 drop = 1'b1;
               end else if (cur.halted) begin
-                tx_new_valid = 1'b1;
-                tx_new = make_tp(TP_STALL, ep, 1'b1, 1'b0, '0, '0);
+                // credit on a halted context stands for a STALL still owed
+                if (s2_uses_tx) begin
+                  tx_new_valid = 1'b1;
+                  tx_new = make_tp(TP_STALL, ep, 1'b1, 1'b0, '0, '0);
+                end else begin
+                  nxt.credit = 5'd1;
+                end
               end else if (dist_ack > dist_send_full) begin
                 drop = 1'b1;
               end else begin
@@ -830,7 +918,10 @@ module usbd_txn
                   nxt.send_seq = s2_hdr.seq + 1'b1;
                   nxt.credit = send_last ? '0 : s2_hdr.nump - 1'b1;
                   nxt.eob_sent = send_last;
-                end else if (credit_base != '0 && ready_left) begin
+                end else if (credit_base != '0 && ready_left && s2_uses_tx) begin
+                  // without room in the main queue the credit stays, and a
+                  // service event sends the DP, or the NRDY while nothing is
+                  // sent or ready
                   send_last = (credit_base == 5'd1) | ((cur.send_seq + 1'b1 == cur.ready_seq) & ~more_coming);
                   tx_new_valid = 1'b1;
                   tx_new = make_dp(ep, cur.send_seq, send_last, send_slot, send_len, 1'b0);
@@ -840,7 +931,7 @@ module usbd_txn
                   end
                   nxt.credit = send_last ? '0 : credit_base - 1'b1;
                   nxt.eob_sent = send_last;
-                end else if (credit_base != '0 && all_acked) begin
+                end else if (credit_base != '0 && all_acked && !ready_left && s2_uses_tx) begin
                   tx_new_valid = 1'b1;
                   tx_new = make_tp(TP_NRDY, ep, 1'b1, 1'b0, '0, '0);
                   nxt.nrdy = 1'b1;
@@ -1040,9 +1131,13 @@ module usbd_txn
           end
         end
 
-        // scheduled service: send, ERDY and prefetch
+        // scheduled service: send, the answer owed to an ACK, ERDY and prefetch
         s2_kind[EV_SVC]: begin
-          if (s2_has_ctx && binding.enabled && !cur.halted) begin
+          if (s2_has_ctx && binding.enabled && cur.halted && cur.credit != '0) begin
+            tx_new_valid = 1'b1;
+            tx_new = make_tp(TP_STALL, ep, 1'b1, 1'b0, '0, '0);
+            nxt.credit = '0;
+          end else if (s2_has_ctx && binding.enabled && !cur.halted) begin
             case (cur.nrdy_kind)
               WAIT_IN: begin
                 erdy_cond = ready_left;
@@ -1066,6 +1161,12 @@ module usbd_txn
               end
               nxt.credit = send_last ? '0 : cur.credit - 1'b1;
               nxt.eob_sent = send_last;
+            end else if (cur.credit != '0 && cur.send_seq == cur.ack_seq) begin
+              tx_new_valid = 1'b1;
+              tx_new = make_tp(TP_NRDY, ep, 1'b1, 1'b0, '0, '0);
+              nxt.nrdy = 1'b1;
+              nxt.nrdy_kind = WAIT_IN;
+              nxt.credit = '0;
             end else if (cur.nrdy && erdy_cond && link_ustate != U3) begin
               tx_new_valid = 1'b1;
               tx_new = make_tp(TP_ERDY, ep, cur.nrdy_kind == WAIT_IN, 1'b0, '0, erdy_nump);
@@ -1564,6 +1665,7 @@ module usbd_txn
 
   // scheduler: candidates from the tables, one cycle old
   logic [N-1:0] send_wait;
+  logic [N-1:0] answer_wait;
   logic [N-1:0] erdy_wait;
   logic [N-1:0] erdy_out_wait;
   logic [N-1:0] fetch_wait;
@@ -1572,6 +1674,7 @@ module usbd_txn
   always_ff @(posedge clk) begin
     if (rst) begin
       send_wait <= '0;
+      answer_wait <= '0;
       erdy_wait <= '0;
       erdy_out_wait <= '0;
       fetch_wait <= '0;
@@ -1590,6 +1693,9 @@ module usbd_txn
         class_in = (c == 0) ? C_IN_CTL : held_reading ? C_IN_DRAIN : C_IN_AHEAD;
         send_wait[c] <= active & (ctx_q[c].credit != '0)
                       & (ctx_q[c].send_seq != ctx_q[c].ready_seq);
+        answer_wait[c] <= bind_q[c].enabled & (ctx_q[c].credit != '0)
+                        & (ctx_q[c].send_seq == ctx_q[c].ack_seq)
+                        & (ctx_q[c].send_seq == ctx_q[c].ready_seq);
         erdy_wait[c] <= active & ctx_q[c].nrdy
                       & (((ctx_q[c].nrdy_kind == WAIT_IN)
                           & (ctx_q[c].send_seq != ctx_q[c].ready_seq))
@@ -1628,7 +1734,7 @@ module usbd_txn
     if (svc_valid) begin
       in_service = in_service | decode(svc_idx);
     end
-    candidate = (((send_wait | ((erdy_wait | (erdy_out_wait & out_room))
+    candidate = (((send_wait | answer_wait | ((erdy_wait | (erdy_out_wait & out_room))
                                 & {N{link_ustate != U3}})) & {N{tx_space}})
                  | (fetch_wait & trb_avail & {N{stock_valid & ~pf_full}}))
               & ~in_service & {N{~walk_busy}};
@@ -1674,7 +1780,7 @@ module usbd_txn
   logic toward_link;
 
   assign toward_link = tx_out_valid | stage_valid | main_valid | retry_valid | grant_valid;
-  assign work = hdr_valid | done_full | inpkt_full | outdone_full | cfg_full | svc_valid
+  assign work = ack_valid | other_valid | done_full | inpkt_full | outdone_full | cfg_full | svc_valid
               | (candidate != '0) | s2_valid | wb_valid | walk_busy | toward_link | opq_valid
               | evt_full | pf_full | slots_busy | (ack_wait != '0) | retry_accepted | dropped;
 

@@ -44,7 +44,7 @@ module txn_tb;
   logic rx_done_ready;
   rx_done_t rx_done = '0;
   logic tx_cmd_valid;
-  logic tx_cmd_ready = 1'b1;
+  logic tx_cmd_ready;
   tx_cmd_t tx_cmd;
   logic alloc_valid;
   logic alloc_ready = 1'b0;
@@ -229,13 +229,19 @@ module txn_tb;
     end
   end
 
-  // link transmit model
+  // link transmit model: ready follows the lane of the offered command, and
+  // the main lane can be held full
   typedef struct {
     tx_cmd_t cmd;
     int      cycle;
   } tx_item_t;
 
   tx_item_t tx_log[$];
+  logic main_ready = 1'b1;
+  logic retry_ready = 1'b1;
+  bit main_blocked = 0;
+
+  assign tx_cmd_ready = tx_cmd.reissue ? retry_ready : main_ready;
 
   always @(posedge clk) begin
     if (tx_cmd_valid && tx_cmd_ready && region_en[LINK] && region_en[TXN]) begin
@@ -244,7 +250,8 @@ module txn_tb;
       t.cycle = cycle;
       tx_log.push_back(t);
     end
-    tx_cmd_ready <= random_ready ? ($urandom_range(0, 3) != 0) : 1'b1;
+    main_ready <= !main_blocked && (random_ready ? ($urandom_range(0, 3) != 0) : 1'b1);
+    retry_ready <= random_ready ? ($urandom_range(0, 3) != 0) : 1'b1;
   end
 
   // free list model, with ownership checks
@@ -1088,6 +1095,79 @@ module txn_tb;
     expect_all_free("sequence erdy");
   endtask
 
+  task automatic test_retry_main_full();
+    // with the main lane held full, a retry ACK behind a header that waits
+    // for the main queue is still reissued at once, and ACKs that find no
+    // room get their answers once the lane moves
+    tx_cmd_t got[$];
+    int sent_at;
+    fresh(9);
+    fresh(10);
+    fresh(11);
+    fresh(5);
+    fresh(3);
+    configure(EPOP_CONFIG, 9, 4, 1, 2);
+    configure(EPOP_CONFIG, 10, 5, 1, 8);
+    configure(EPOP_CONFIG, 11, 6, 0, 1);
+    configure(EPOP_CONFIG, 5, 7, 1, 1);
+    configure(EPOP_CONFIG, 3, 3, 1, 1);
+    configure(EPOP_HALT, 3);
+    out_trb[11] = 1'b1;
+    avail[9] = 2;
+    avail[10] = 8;
+    idle(120);
+    host(tp(TP_ACK, 4, 1, 0, 0, 2));
+    expect_dp("main full 0", 4, 9, 0, 0);
+    expect_dp("main full 1", 4, 9, 1, 1);
+    main_blocked = 1;
+    host(tp(TP_ACK, 5, 1, 0, 0, 4));
+    idle(40);
+    hdr_cycle.delete();
+    host(dp(6, 0, 0, 0));
+    host(tp(TP_ACK, 4, 1, 1, 0, 2));
+    for (int waited = 0; waited < 200 && tx_log.size() == 0; waited++) begin
+      @(posedge clk);
+    end
+    if (tx_log.size() == 0) begin
+      fail("no reissue while the main lane is full");
+      main_blocked = 0;
+    end else begin
+      sent_at = tx_log[0].cycle;
+      if (!gating && (hdr_cycle.size() < 2 || sent_at - hdr_cycle[1] > 3)) begin
+        fail($sformatf("reissue %0d cycles after its ACK", sent_at - hdr_cycle[hdr_cycle.size() - 1]));
+      end
+    end
+    expect_dp("reissue past a full main lane", 4, 9, 0, 0, 1);
+    // answers owed to ACKs: NRDY with nothing ready, STALL when halted
+    host(tp(TP_ACK, 7, 1, 0, 0, 1));
+    host(tp(TP_ACK, 3, 1, 0, 0, 1));
+    idle(40);
+    if (tx_log.size() != 0) begin
+      fail("main lane command sent while the lane is full");
+    end
+    main_blocked = 0;
+    collect(600, got);
+    if (got.size() != 8 || count_tp(got, TP_ACK, 6) != 1 || count_tp(got, TP_NRDY, 7) != 1
+        || count_tp(got, TP_STALL, 3) != 1) begin
+      fail($sformatf("main full: %0d commands, ACK on 6 %0d, NRDY on 7 %0d, STALL on 3 %0d", got.size(),
+                     count_tp(got, TP_ACK, 6), count_tp(got, TP_NRDY, 7), count_tp(got, TP_STALL, 3)));
+    end
+    host(tp(TP_ACK, 4, 1, 0, 2, 0));
+    host(tp(TP_ACK, 5, 1, 0, 4, 0));
+    avail[9] = 0;
+    avail[10] = 0;
+    idle(60);
+    configure(EPOP_DISABLE, 9);
+    configure(EPOP_DISABLE, 10);
+    configure(EPOP_DISABLE, 11);
+    configure(EPOP_DISABLE, 5);
+    configure(EPOP_DISABLE, 3);
+    settle();
+    out_trb[11] = 1'b0;
+    collect(10, got);
+    expect_all_free("retry main full");
+  endtask
+
   string test_name;
   int seed;
 
@@ -1120,6 +1200,7 @@ module txn_tb;
     if (test_name == "all" || test_name == "reconfig") test_reconfigure();
     if (test_name == "all" || test_name == "control_slot") test_control_slot();
     if (test_name == "all" || test_name == "sequence_erdy") test_sequence_erdy();
+    if (test_name == "all" || test_name == "retry_main_full") test_retry_main_full();
     idle(10);
     if (errors == 0) begin
       $display("txn unit: %s passed at cycle %0d, %0d packets to memory, %0d events", test_name, cycle, out_log.size(), in_count);
