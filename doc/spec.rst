@@ -1052,8 +1052,9 @@ of the usbd interface. The engine also follows these rules:
   clears it. A reissue never needs room in the main queue.
 - An ERDY for OUT is owed after an NRDY and after every ACK for OUT with
   NumP 0, whether that ACK accepts a packet or asks for a retry. It is sent
-  as soon as the class has room, without holding a slot. An ERDY for IN carries NumP = the smaller of the ready packets and the
-  max burst. Every ERDY is held while the link is in U3.
+  as soon as the class has room, without holding a slot. An ERDY for IN
+  carries NumP = the smaller of the ready packets and the max burst. Every
+  ERDY is held while the link is in U3.
 - A prefetch is a service event. It needs the context enabled, not halted and
   IN (context 0 only while ctrl_in is set), trb_avail high, a slot in the
   stock, the pf_cmd register free, room in the packet's class (IN control for
@@ -1140,7 +1141,10 @@ reissue that finds the lane busy is written after the earlier one, in the
 order of arrival. The bound holds whatever the main lane and the main queue
 hold, because an ACK waits neither for room in the main queue nor behind a
 header that does (section Pipeline). Each ACK ahead of it in the ACK queue
-delays the reissue by one cycle, and at most two can be ahead.
+delays the reissue by one cycle, and at most two can be ahead. The one
+exception is an ACK for endpoint 0 that arrives while a header for endpoint 0
+waits in the queue of other headers, an order that the stages of a control
+transfer rule out.
 
 .. list-table::
    :header-rows: 1
