@@ -44,7 +44,7 @@ module txn_tb;
   logic rx_done_ready;
   rx_done_t rx_done = '0;
   logic tx_cmd_valid;
-  logic tx_cmd_ready = 1'b1;
+  logic tx_cmd_ready;
   tx_cmd_t tx_cmd;
   logic alloc_valid;
   logic alloc_ready = 1'b0;
@@ -229,13 +229,19 @@ module txn_tb;
     end
   end
 
-  // link transmit model
+  // link transmit model: ready follows the lane of the offered command, and
+  // the main lane can be held full
   typedef struct {
     tx_cmd_t cmd;
     int      cycle;
   } tx_item_t;
 
   tx_item_t tx_log[$];
+  logic main_ready = 1'b1;
+  logic retry_ready = 1'b1;
+  bit main_blocked = 0;
+
+  assign tx_cmd_ready = tx_cmd.reissue ? retry_ready : main_ready;
 
   always @(posedge clk) begin
     if (tx_cmd_valid && tx_cmd_ready && region_en[LINK] && region_en[TXN]) begin
@@ -244,7 +250,8 @@ module txn_tb;
       t.cycle = cycle;
       tx_log.push_back(t);
     end
-    tx_cmd_ready <= random_ready ? ($urandom_range(0, 3) != 0) : 1'b1;
+    main_ready <= !main_blocked && (random_ready ? ($urandom_range(0, 3) != 0) : 1'b1);
+    retry_ready <= random_ready ? ($urandom_range(0, 3) != 0) : 1'b1;
   end
 
   // free list model, with ownership checks
@@ -286,6 +293,7 @@ module txn_tb;
   // posted, and a tag in each slot to check what is sent from it
   int avail[CONTEXTS];
   bit out_trb[CONTEXTS];
+  int out_trbs[CONTEXTS];
   bit fail_next[CONTEXTS];
   int pf_number[CONTEXTS];
   int pkt_len[CONTEXTS];
@@ -311,6 +319,7 @@ module txn_tb;
       for (int c = 0; c < CONTEXTS; c++) begin
         avail[c] = 0;
         out_trb[c] = 1'b0;
+        out_trbs[c] = 0;
         fail_next[c] = 1'b0;
         pf_number[c] = 0;
         pkt_len[c] = 1024;
@@ -358,9 +367,12 @@ module txn_tb;
       if (out_done_valid && out_done_ready && region_en[TXN]) begin
         out_done_valid <= 1'b0;
       end else if (!out_done_valid && opk_q.size() != 0 && opk_q[0].ready_at <= cycle
-                   && out_trb[opk_q[0].pkt.ctx]) begin
+                   && (out_trb[opk_q[0].pkt.ctx] || out_trbs[opk_q[0].pkt.ctx] > 0)) begin
         out_item_t o;
         o = opk_q.pop_front();
+        if (!out_trb[o.pkt.ctx]) begin
+          out_trbs[o.pkt.ctx] = out_trbs[o.pkt.ctx] - 1;
+        end
         out_done.ctx <= o.pkt.ctx;
         out_done.slot <= o.pkt.slot;
         out_done.error <= 1'b0;
@@ -368,7 +380,7 @@ module txn_tb;
         out_done_valid <= 1'b1;
       end
       for (int c = 0; c < CONTEXTS; c++) begin
-        trb_avail[c] <= (avail[c] > 0 || out_trb[c])
+        trb_avail[c] <= (avail[c] > 0 || out_trb[c] || out_trbs[c] > 0)
                       && !(pf_cmd_valid && pf_cmd_ready && region_en[TXN] && pf_cmd.ctx == CTX_W'(c));
       end
       pf_cmd_ready <= random_ready ? ($urandom_range(0, 3) != 0) : 1'b1;
@@ -960,6 +972,204 @@ module txn_tb;
     expect_all_free("reconfigure end");
   endtask
 
+  // commands sent within a number of cycles, in order
+  task automatic collect(input int cycles, output tx_cmd_t got[$]);
+    got.delete();
+    repeat (cycles) begin
+      @(posedge clk);
+      while (tx_log.size() != 0) begin
+        got.push_back(tx_log.pop_front().cmd);
+      end
+    end
+  endtask
+
+  function automatic int count_tp(input tx_cmd_t got[$], input logic [3:0] subtype, input int ep);
+    int n;
+    n = 0;
+    foreach (got[i]) begin
+      if (got[i].hdr.ptype == PT_TP && got[i].hdr.subtype == subtype && got[i].hdr.ep_num == 4'(ep)) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  // contexts that a test binds anew, with no TRB left from an earlier test
+  task automatic fresh(input int ctx);
+    out_trb[ctx] = 1'b0;
+    out_trbs[ctx] = 0;
+    avail[ctx] = 0;
+    pf_number[ctx] = 0;
+    pkt_len[ctx] = 1024;
+  endtask
+
+  task automatic test_control_slot();
+    // IN ahead full on two endpoints that nobody reads, and IN drain full on
+    // an endpoint whose reader went away: the control read still gets a slot
+    tx_cmd_t got[$];
+    fresh(0);
+    fresh(9);
+    fresh(10);
+    fresh(11);
+    configure(EPOP_CONFIG, 9, 4, 1, 4);
+    configure(EPOP_CONFIG, 10, 5, 1, 4);
+    configure(EPOP_CONFIG, 11, 6, 1, 8);
+    avail[9] = 4;
+    avail[10] = 2;
+    idle(100);
+    host(tp(TP_ACK, 6, 1, 0, 0, 8));
+    expect_tp("drain nrdy", TP_NRDY, 6);
+    avail[11] = 8;
+    expect_tp("drain erdy", TP_ERDY, 6);
+    idle(100);
+    if (free_list.size() + dut.u_slots.stock_count != 4) begin
+      fail($sformatf("control slot: %0d slots free, 4 expected", free_list.size() + dut.u_slots.stock_count));
+    end
+    pkt_len[0] = 2;
+    avail[0] = 1;
+    host(dp(0, 0, 8, 1), 0, 64'h0002_0000_0000_0680);
+    expect_ack("control slot setup", 0, 0, 1, 1);
+    wait (evt_log.size() != 0);
+    evt_log.delete();
+    idle(80);
+    host(tp(TP_ACK, 0, 1, 0, 0, 1));
+    expect_dp("control slot data", 0, 0, 0, 1);
+    host(tp(TP_ACK, 0, 1, 0, 1, 0));
+    avail[9] = 0;
+    avail[10] = 0;
+    avail[11] = 0;
+    idle(40);
+    configure(EPOP_DISABLE, 9);
+    configure(EPOP_DISABLE, 10);
+    configure(EPOP_DISABLE, 11);
+    settle();
+    collect(10, got);
+    expect_all_free("control slot");
+  endtask
+
+  task automatic test_sequence_erdy();
+    // sequence errors answered with nump 0 owe an ERDY like any ACK with
+    // nump 0: one on a payload packet and one on a zero-length packet
+    tx_cmd_t got[$];
+    fresh(9);
+    fresh(10);
+    fresh(11);
+    fresh(5);
+    configure(EPOP_CONFIG, 9, 11, 0, 8);
+    configure(EPOP_CONFIG, 10, 12, 0, 2);
+    configure(EPOP_CONFIG, 11, 13, 0, 1);
+    configure(EPOP_CONFIG, 5, 14, 0, 1);
+    idle(10);
+    for (int s = 0; s < 5; s++) begin
+      host(dp(11, s, 1024, 0));
+      expect_ack("no-trb fill", 11, 0, s + 1);
+    end
+    host(dp(12, 0, 1024, 0));
+    expect_ack("class full", 12, 0, 1, 0);
+    out_trbs[9] = 1;
+    expect_tx("erdy for one slot", PT_TP, TP_ERDY, 12, 0, 0, 1, 0, 0);
+    host(dp(13, 0, 1024, 0));
+    expect_ack("slot taken", 13, 0, 1, 0);
+    host(dp(12, 0, 1024, 0));
+    expect_ack("copy of an acknowledged packet", 12, 1, 1, 0);
+    host(dp(14, 1, 0, 0));
+    expect_ack("zero-length sequence error", 14, 1, 0, 0);
+    out_trbs[9] = 1;
+    collect(200, got);
+    if (count_tp(got, TP_ERDY, 12) != 1 || count_tp(got, TP_ERDY, 13) != 1
+        || count_tp(got, TP_ERDY, 14) != 1 || got.size() != 3) begin
+      fail($sformatf("sequence erdy: %0d commands, ERDY on 12 %0d, 13 %0d, 14 %0d", got.size(),
+                     count_tp(got, TP_ERDY, 12), count_tp(got, TP_ERDY, 13), count_tp(got, TP_ERDY, 14)));
+    end
+    out_trb[9] = 1'b1;
+    out_trb[10] = 1'b1;
+    out_trb[11] = 1'b1;
+    settle();
+    configure(EPOP_DISABLE, 9);
+    configure(EPOP_DISABLE, 10);
+    configure(EPOP_DISABLE, 11);
+    configure(EPOP_DISABLE, 5);
+    settle();
+    out_trb[9] = 1'b0;
+    out_trb[10] = 1'b0;
+    out_trb[11] = 1'b0;
+    collect(10, got);
+    expect_all_free("sequence erdy");
+  endtask
+
+  task automatic test_retry_main_full();
+    // with the main lane held full, a retry ACK behind a header that waits
+    // for the main queue is still reissued at once, and ACKs that find no
+    // room get their answers once the lane moves
+    tx_cmd_t got[$];
+    int sent_at;
+    fresh(9);
+    fresh(10);
+    fresh(11);
+    fresh(5);
+    fresh(3);
+    configure(EPOP_CONFIG, 9, 4, 1, 2);
+    configure(EPOP_CONFIG, 10, 5, 1, 8);
+    configure(EPOP_CONFIG, 11, 6, 0, 1);
+    configure(EPOP_CONFIG, 5, 7, 1, 1);
+    configure(EPOP_CONFIG, 3, 3, 1, 1);
+    configure(EPOP_HALT, 3);
+    out_trb[11] = 1'b1;
+    avail[9] = 2;
+    avail[10] = 8;
+    idle(120);
+    host(tp(TP_ACK, 4, 1, 0, 0, 2));
+    expect_dp("main full 0", 4, 9, 0, 0);
+    expect_dp("main full 1", 4, 9, 1, 1);
+    main_blocked = 1;
+    host(tp(TP_ACK, 5, 1, 0, 0, 4));
+    idle(40);
+    hdr_cycle.delete();
+    host(dp(6, 0, 0, 0));
+    host(tp(TP_ACK, 4, 1, 1, 0, 2));
+    for (int waited = 0; waited < 200 && tx_log.size() == 0; waited++) begin
+      @(posedge clk);
+    end
+    if (tx_log.size() == 0) begin
+      fail("no reissue while the main lane is full");
+      main_blocked = 0;
+    end else begin
+      sent_at = tx_log[0].cycle;
+      if (!gating && (hdr_cycle.size() < 2 || sent_at - hdr_cycle[1] > 3)) begin
+        fail($sformatf("reissue %0d cycles after its ACK", sent_at - hdr_cycle[hdr_cycle.size() - 1]));
+      end
+    end
+    expect_dp("reissue past a full main lane", 4, 9, 0, 0, 1);
+    // answers owed to ACKs: NRDY with nothing ready, STALL when halted
+    host(tp(TP_ACK, 7, 1, 0, 0, 1));
+    host(tp(TP_ACK, 3, 1, 0, 0, 1));
+    idle(40);
+    if (tx_log.size() != 0) begin
+      fail("main lane command sent while the lane is full");
+    end
+    main_blocked = 0;
+    collect(600, got);
+    if (got.size() != 8 || count_tp(got, TP_ACK, 6) != 1 || count_tp(got, TP_NRDY, 7) != 1
+        || count_tp(got, TP_STALL, 3) != 1) begin
+      fail($sformatf("main full: %0d commands, ACK on 6 %0d, NRDY on 7 %0d, STALL on 3 %0d", got.size(),
+                     count_tp(got, TP_ACK, 6), count_tp(got, TP_NRDY, 7), count_tp(got, TP_STALL, 3)));
+    end
+    host(tp(TP_ACK, 4, 1, 0, 2, 0));
+    host(tp(TP_ACK, 5, 1, 0, 4, 0));
+    avail[9] = 0;
+    avail[10] = 0;
+    idle(60);
+    configure(EPOP_DISABLE, 9);
+    configure(EPOP_DISABLE, 10);
+    configure(EPOP_DISABLE, 11);
+    configure(EPOP_DISABLE, 5);
+    configure(EPOP_DISABLE, 3);
+    settle();
+    out_trb[11] = 1'b0;
+    collect(10, got);
+    expect_all_free("retry main full");
+  endtask
+
   string test_name;
   int seed;
 
@@ -990,6 +1200,9 @@ module txn_tb;
     if (test_name == "all" || test_name == "filter") test_filter();
     if (test_name == "all" || test_name == "b2b") test_back_to_back();
     if (test_name == "all" || test_name == "reconfig") test_reconfigure();
+    if (test_name == "all" || test_name == "control_slot") test_control_slot();
+    if (test_name == "all" || test_name == "sequence_erdy") test_sequence_erdy();
+    if (test_name == "all" || test_name == "retry_main_full") test_retry_main_full();
     idle(10);
     if (errors == 0) begin
       $display("txn unit: %s passed at cycle %0d, %0d packets to memory, %0d events", test_name, cycle, out_log.size(), in_count);
