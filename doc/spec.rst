@@ -1332,10 +1332,12 @@ sent in the gap beside the next payload's first word.
 
 A payload read completes after its last word is in the slot, a TRB read after
 its last beat went out on dma_trb, and a write when all its write responses
-have arrived. Completions are in order within one operation, and u_dma takes
-them in turn between operations. While core_flush_fabric is high every request
-held completes with an error, in order, and a buffer-port request already
-presented is held until accepted.
+have arrived. The write engine records each request once, when its first
+address goes out or, under a cut-off, in its turn without an address, and
+each record gives exactly one completion. Completions are in order within one
+operation, and u_dma takes them in turn between operations. While
+core_flush_fabric is high every request held completes with an error, in
+order, and a buffer-port request already presented is held until accepted.
 
 The AXI crossings are asynchronous FIFOs of four entries for each channel. The
 write side adds a four-beat landing queue before its FIFO and two beats at the

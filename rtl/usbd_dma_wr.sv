@@ -174,10 +174,12 @@ module usbd_dma_wr
     end
   end
 
-  // under cancel a request is only recorded, so that it still completes in its turn
+  // Every request is recorded once, at its start. Under cancel a request is
+  // only recorded, and one whose addresses were going out when the cancel
+  // came steps on at once, so that it is never started twice.
   logic aw_step;
 
-  assign aw_step = (aw_start & (cancel | (aw_start_beats == 8'd0))) | (aw_push & aw_last);
+  assign aw_step = (aw_start & (cancel | (aw_start_beats == 8'd0))) | (aw_busy_q & cancel) | (aw_push & aw_last);
 
   // stream of buffer reads: the request being read, the next one, and an event
   // waiting for its place between two payloads

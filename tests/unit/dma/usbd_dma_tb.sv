@@ -829,6 +829,46 @@ module usbd_dma_tb;
     failed = 0;
   endtask
 
+  // A cut-off while a write's second address waits for the crossing. Every
+  // request is recorded once and completes once, with an error, and the
+  // completions after it stay in step.
+  task automatic cut_while_address_waits();
+    u_mem.ready_percent = 0;
+    for (int k = 0; k < 4; k++) begin
+      request_t r;
+      fill_slot(8 + k, WORDS);
+      r = payload_write(8 + k, write_area + 4096 * (2 * k + 1) - 512, 1024);
+      r.error = 1'b1;
+      to_send.push_back(r);
+    end
+    while (sent < 4) begin
+      @(posedge core_clk);
+    end
+    repeat (200) @(posedge core_clk);
+    if (!dut.u_wr.aw_busy_q) begin
+      $display("ERROR no write address waits for the crossing");
+      errors++;
+    end
+    #SKEW;
+    fabric_rst_n <= 1'b0;
+    repeat (2) @(posedge fabric_clk);
+    #SKEW;
+    fabric_rst_n <= 1'b1;
+    u_mem.ready_percent = 100;
+    wait_all();
+    while (reset_busy) begin
+      @(posedge core_clk);
+    end
+    repeat (200) @(posedge core_clk);
+    if (completed != sent) begin
+      $display("ERROR %0d completions for %0d requests", completed, sent);
+      errors++;
+    end
+    $display("cut-off with an address waiting: %0d requests, %0d completions, %0d failed", sent, completed, failed);
+    failed = 0;
+    random_batch(12, 1'b0);
+  endtask
+
   initial begin
     errors = 0;
     cycle = 0;
@@ -893,6 +933,9 @@ module usbd_dma_tb;
         reset_in_traffic(1'b1, 20);
         reset_in_traffic(1'b0, 30);
         random_batch(12, 1'b0);
+      end
+      "cut_address": begin
+        cut_while_address_waits();
       end
       default: begin
         $display("ERROR unknown test %s", test_name);
