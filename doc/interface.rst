@@ -925,7 +925,8 @@ ready is high again is accepted normally.
        strobe low. Read data and write responses are taken and dropped.
      - unaffected
      - every valid and ready low, and axi_wlast low, from the first
-       fabric_clk edge inside the reset. Requests in flight complete inside
+       fabric_clk edge inside the reset. Read data and write responses taken
+       before that edge are used. Requests still in flight complete inside
        the block with an error.
    * - cmd
      - ready low from the next fabric_clk edge until the core is out of reset

@@ -447,13 +447,19 @@ as link_rst_n. U3 keeps all state.
 Fabric reset
 ------------
 
-The same sequence runs with the fabric signals and core_flush_fabric. The
-fabric half of the AXI bridge drops every valid and ready at the first
-fabric_clk edge inside the reset. While core_flush_fabric is high, u_dma
-takes no request, holds its crossing halves in reset, and completes every
-request it holds with an error, in order. It takes new requests only after all
-have completed. A command cut short on the command port is discarded whole,
-and complete commands already in the core still execute.
+The same sequence runs with the fabric signals and core_flush_fabric, with a
+difference that keeps what the port took before the reset. The fabric
+half of the AXI bridge drops every valid and ready at the first fabric_clk
+edge inside the reset, and takes nothing at that edge. The responses that it
+took before that edge still go into the crossings, and one edge after the
+last of them the partner tells the core that it is drained. The core raises
+core_flush_fabric only after that, and once u_dma has used every response
+that reached the core side. While core_flush_fabric is high, u_dma takes no
+request, holds its crossing halves in reset, and completes every request it
+holds, in order. A request whose responses have all arrived keeps its own
+status, and every other one ends with an error. u_dma takes new requests only
+after all have completed. A command cut short on the command port is
+discarded whole, and complete commands already in the core still execute.
 
 Reset of one domain
 -------------------
@@ -492,11 +498,13 @@ Reset of one domain
    * - u_dma core half
      - reset
      - unaffected
-     - every held request completes with an error
+     - every held request completes, with an error unless all its responses
+       had arrived
    * - AXI bridge fabric half
      - closed as in step 2, then flushed
      - unaffected
-     - reset from the first fabric_clk edge, flushed after the core halves
+     - ports closed from the first fabric_clk edge, responses taken before it
+       passed on, flushed after the core halves
    * - u_cfg
      - reset, every register to 0
      - unaffected
@@ -1336,8 +1344,11 @@ have arrived. The write engine records each request once, when its first
 address goes out or, under a cut-off, in its turn without an address, and
 each record gives exactly one completion. Completions are in order within one
 operation, and u_dma takes them in turn between operations. While
-core_flush_fabric is high every request held completes with an error, in
-order, and a buffer-port request already presented is held until accepted.
+core_flush_fabric is high every request held completes in order, with an
+error unless it had already completed as above, and a buffer-port request
+already presented is held until accepted. u_dma reports drained while no
+response that it has taken from the crossings can still be used, which the
+reset controller waits for before a fabric reset's cut-off.
 
 The AXI crossings are asynchronous FIFOs of four entries for each channel. The
 write side adds a four-beat landing queue before its FIFO and two beats at the

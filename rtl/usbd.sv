@@ -107,6 +107,8 @@ module usbd
   logic fabric_srst;
   logic fabric_close;
   logic fabric_flush;
+  logic fabric_drained;
+  logic core_fabric_drained;
   logic link_quiet;
   logic link_rx_quiet;
   logic link_tx_quiet;
@@ -127,6 +129,8 @@ module usbd
     .test_mode         (test_mode),
     .link_quiet        (link_quiet),
     .fabric_quiet      (fabric_quiet),
+    .fabric_drained    (fabric_drained),
+    .core_fabric_drained (core_fabric_drained),
     .core_srst         (core_srst),
     .core_flush_link   (core_flush_link),
     .core_flush_fabric (core_flush_fabric),
@@ -504,6 +508,7 @@ module usbd
     .cut_off        (core_flush_fabric),
     .region_en      (region_en),
     .wake           (wake_dma),
+    .drained        (core_fabric_drained),
     .dma_req_valid  (dma_req_valid),
     .dma_req_ready  (dma_req_ready),
     .dma_req        (dma_req),
@@ -528,6 +533,7 @@ module usbd
     .fabric_close   (fabric_close),
     .fabric_flush   (fabric_flush),
     .fabric_quiet   (fabric_axi_quiet),
+    .fabric_drained (fabric_drained),
     .axi_awvalid    (axi_awvalid),
     .axi_awready    (axi_awready),
     .axi_awid       (axi_awid),

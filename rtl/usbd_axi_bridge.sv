@@ -28,6 +28,7 @@ module usbd_axi_bridge #(
   input  logic               fabric_close,
   input  logic               fabric_flush,
   output logic               fabric_quiet,
+  output logic               fabric_drained,
 
   output logic               axi_awvalid,
   input  logic               axi_awready,
@@ -167,6 +168,7 @@ module usbd_axi_bridge #(
     .close       (fabric_close),
     .flush       (fabric_flush),
     .quiet       (fabric_quiet),
+    .drained     (fabric_drained),
     .aw_in_valid (aw_cross_valid),
     .aw_in_ready (aw_cross_ready),
     .aw_in_data  (aw_cross_data),

@@ -9,6 +9,7 @@ module usbd_axi_bridge_fabric #(
   input  logic               close,
   input  logic               flush,
   output logic               quiet,
+  output logic               drained,
 
   input  logic               aw_in_valid,
   output logic               aw_in_ready,
@@ -220,21 +221,31 @@ module usbd_axi_bridge_fabric #(
   assign axi_wlast = wlast_q;
 
   // responses: {id, error}
+  // Under a close without the fabric's own reset they are taken and dropped.
+  // In the fabric's own reset those taken before it go on to the core, and
+  // the flush clears the rest.
   logic b_taken;
   logic b_taken_last;
+  logic b_empty;
   logic r_taken;
   logic r_taken_last;
+  logic r_empty;
+  logic drop;
+
+  assign drop = close & ~srst;
 
   usbd_axi_bridge_in #(.WIDTH(BRESP_W)) u_b (
     .clk        (clk),
-    .rst        (srst),
-    .drain      (close),
+    .rst        (flush),
+    .stop       (srst),
+    .drain      (drop),
     .in_valid   (axi_bvalid),
     .in_ready   (axi_bready),
     .in_data    ({axi_bid[0], axi_bresp[1]}),
     .in_last    (1'b1),
     .taken      (b_taken),
     .taken_last (b_taken_last),
+    .empty      (b_empty),
     .out_valid  (b_out_valid),
     .out_ready  (b_out_ready),
     .out_data   (b_out_data)
@@ -242,18 +253,22 @@ module usbd_axi_bridge_fabric #(
 
   usbd_axi_bridge_in #(.WIDTH(RDATA_W)) u_r (
     .clk        (clk),
-    .rst        (srst),
-    .drain      (close),
+    .rst        (flush),
+    .stop       (srst),
+    .drain      (drop),
     .in_valid   (axi_rvalid),
     .in_ready   (axi_rready),
     .in_data    ({axi_rid[0], axi_rresp[1], axi_rdata}),
     .in_last    (axi_rlast),
     .taken      (r_taken),
     .taken_last (r_taken_last),
+    .empty      (r_empty),
     .out_valid  (r_out_valid),
     .out_ready  (r_out_ready),
     .out_data   (r_out_data)
   );
+
+  assign drained = b_empty & r_empty;
 
   // bursts issued and not yet answered
   logic [BURSTS_W-1:0] reads_open_q;

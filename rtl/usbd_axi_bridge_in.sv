@@ -3,6 +3,7 @@ module usbd_axi_bridge_in #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             stop,
   input  logic             drain,
 
   input  logic             in_valid,
@@ -12,6 +13,7 @@ module usbd_axi_bridge_in #(
 
   output logic             taken,
   output logic             taken_last,
+  output logic             empty,
 
   output logic             out_valid,
   input  logic             out_ready,
@@ -25,7 +27,9 @@ module usbd_axi_bridge_in #(
   logic [WIDTH-1:0] data_q;
   logic             capture_next;
 
-  assign capture_next = in_valid & ready_q;
+  // Under stop the port takes nothing more, and what it took before still
+  // goes on to the FIFO. Only the flush clears it.
+  assign capture_next = in_valid & ready_q & ~stop;
 
   always_ff @(posedge clk) begin
     if (capture_next) begin
@@ -67,7 +71,7 @@ module usbd_axi_bridge_in #(
       end else if (pop) begin
         head_q <= ~head_q;
       end
-      ready_q <= drain | ((count_next == 2'd0) | ((count_next == 2'd1) & ~capture_next));
+      ready_q <= ~stop & (drain | ((count_next == 2'd0) | ((count_next == 2'd1) & ~capture_next)));
     end
   end
 
@@ -80,6 +84,7 @@ module usbd_axi_bridge_in #(
   assign in_ready = ready_q;
   assign taken = capture_q;
   assign taken_last = last_q;
+  assign empty = ~capture_q & (count_q == 2'd0);
 
   // checks start with the first reset, so that power-up values do not trip them
   logic reset_seen_q;

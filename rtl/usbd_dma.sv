@@ -6,6 +6,7 @@ module usbd_dma
   input  logic                   cut_off,
   input  logic [NUM_REGIONS-1:0] region_en,
   output logic [NUM_REGIONS-1:0] wake,
+  output logic                   drained,
 
   input  logic                   dma_req_valid,
   output logic                   dma_req_ready,
@@ -33,6 +34,7 @@ module usbd_dma
   input  logic                   fabric_close,
   input  logic                   fabric_flush,
   output logic                   fabric_quiet,
+  output logic                   fabric_drained,
 
   output logic                   axi_awvalid,
   input  logic                   axi_awready,
@@ -70,7 +72,7 @@ module usbd_dma
   localparam int RDATA_W = 130;
   localparam int BRESP_W = 2;
 
-  // cut off: every request held ends with an error, and no new one is taken until all have
+  // cut off: every request not yet done ends with an error, and no new one is taken until all have
   logic cancel_q;
   logic cancel;
   logic rd_idle;
@@ -116,6 +118,7 @@ module usbd_dma
   logic [CTX_W-1:0]   cpl_ctx [NUM_OPS];
   logic [SLOT_W-1:0]  cpl_slot [NUM_OPS];
   logic [NUM_OPS-1:0] cpl_error;
+  logic [NUM_OPS-1:0] cpl_cut;
 
   assign cpl_slot[DMA_TRB_READ] = '0;
   assign cpl_slot[DMA_EVENT_WRITE] = '0;
@@ -137,6 +140,7 @@ module usbd_dma
   logic               r_ready;
   logic [RDATA_W-1:0] r_data;
   logic               wr_reads_in_flight;
+  logic               rd_drained;
 
   usbd_dma_rd #(.ADDR_W(ADDR_W), .RDATA_W(RDATA_W)) u_rd (
     .clk               (clk),
@@ -151,15 +155,18 @@ module usbd_dma
     .push_len          (dma_req.len),
     .room_next         (rd_room_next),
     .idle              (rd_idle),
+    .drained           (rd_drained),
     .payload_cpl_valid (cpl_valid[DMA_PAYLOAD_READ]),
     .payload_cpl_take  (cpl_take[DMA_PAYLOAD_READ]),
     .payload_cpl_ctx   (cpl_ctx[DMA_PAYLOAD_READ]),
     .payload_cpl_slot  (cpl_slot[DMA_PAYLOAD_READ]),
     .payload_cpl_error (cpl_error[DMA_PAYLOAD_READ]),
+    .payload_cpl_cut   (cpl_cut[DMA_PAYLOAD_READ]),
     .trb_cpl_valid     (cpl_valid[DMA_TRB_READ]),
     .trb_cpl_take      (cpl_take[DMA_TRB_READ]),
     .trb_cpl_ctx       (cpl_ctx[DMA_TRB_READ]),
     .trb_cpl_error     (cpl_error[DMA_TRB_READ]),
+    .trb_cpl_cut       (cpl_cut[DMA_TRB_READ]),
     .trb_valid         (dma_trb_valid),
     .trb_data          (dma_trb_data),
     .dmw_valid         (dmw_valid),
@@ -195,10 +202,12 @@ module usbd_dma
     .payload_cpl_ctx   (cpl_ctx[DMA_PAYLOAD_WRITE]),
     .payload_cpl_slot  (cpl_slot[DMA_PAYLOAD_WRITE]),
     .payload_cpl_error (cpl_error[DMA_PAYLOAD_WRITE]),
+    .payload_cpl_cut   (cpl_cut[DMA_PAYLOAD_WRITE]),
     .event_cpl_valid   (cpl_valid[DMA_EVENT_WRITE]),
     .event_cpl_take    (cpl_take[DMA_EVENT_WRITE]),
     .event_cpl_ctx     (cpl_ctx[DMA_EVENT_WRITE]),
     .event_cpl_error   (cpl_error[DMA_EVENT_WRITE]),
+    .event_cpl_cut     (cpl_cut[DMA_EVENT_WRITE]),
     .dmr_valid         (dmr_valid),
     .dmr_ready         (dmr_ready),
     .dmr_slot          (dmr_slot),
@@ -261,7 +270,7 @@ module usbd_dma
       out_q.ctx <= cpl_ctx[pick];
       out_q.slot <= cpl_slot[pick];
       out_q.error <= cpl_error[pick];
-      out_q.cut <= cancel;
+      out_q.cut <= cpl_cut[pick];
     end
   end
 
@@ -297,6 +306,7 @@ module usbd_dma
     .fabric_close (fabric_close),
     .fabric_flush (fabric_flush),
     .fabric_quiet (fabric_quiet),
+    .fabric_drained (fabric_drained),
     .axi_awvalid  (axi_awvalid),
     .axi_awready  (axi_awready),
     .axi_awid     (axi_awid),
@@ -327,6 +337,10 @@ module usbd_dma
     .axi_rresp    (axi_rresp),
     .axi_rlast    (axi_rlast)
   );
+
+  // responses that reached the core side are used before a fabric reset's
+  // cut-off begins
+  assign drained = rd_drained & ~b_valid;
 
   // regions to keep clocked: this one while any request is held, the transaction
   // region while a completion or TRB beat waits for it, the buffer while a port is busy

@@ -17,16 +17,19 @@ module usbd_dma_rd
   input  logic [LEN_W-1:0]       push_len,
   output logic                   room_next,
   output logic                   idle,
+  output logic                   drained,
 
   output logic                   payload_cpl_valid,
   input  logic                   payload_cpl_take,
   output logic [CTX_W-1:0]       payload_cpl_ctx,
   output logic [SLOT_W-1:0]      payload_cpl_slot,
   output logic                   payload_cpl_error,
+  output logic                   payload_cpl_cut,
   output logic                   trb_cpl_valid,
   input  logic                   trb_cpl_take,
   output logic [CTX_W-1:0]       trb_cpl_ctx,
   output logic                   trb_cpl_error,
+  output logic                   trb_cpl_cut,
 
   output logic                   trb_valid,
   output logic [127:0]           trb_data,
@@ -338,13 +341,19 @@ module usbd_dma_rd
       if (trb_cpl_take) begin
         trb_cp_q <= trb_cp_q + 1'b1;
       end
+      // under cancel the done pointers stay, and follow the completions of
+      // the requests cut off
       if (cancel) begin
         pay_ar_q <= pay_wr_q;
         pay_ld_q <= pay_wr_q;
-        pay_dn_q <= pay_wr_q;
         trb_ar_q <= trb_wr_q;
         trb_ld_q <= trb_wr_q;
-        trb_dn_q <= trb_wr_q;
+        if (payload_cpl_take && payload_cpl_cut) begin
+          pay_dn_q <= pay_dn_q + 1'b1;
+        end
+        if (trb_cpl_take && trb_cpl_cut) begin
+          trb_dn_q <= trb_dn_q + 1'b1;
+        end
       end else begin
         if ((ar_start && !ar_pick_trb && ar_start_beats == 8'd0) || (ar_push && ar_last && !ar_trb_q)) begin
           pay_ar_q <= pay_ar_q + 1'b1;
@@ -374,7 +383,8 @@ module usbd_dma_rd
     end
   end
 
-  // completions; while cancelling every request still held ends with an error
+  // completions; while cancelling a request already done keeps its own
+  // status, and every other one ends with an error
   logic [PP_W-2:0] pay_cp_index;
   logic [TP_W-2:0] trb_cp_index;
 
@@ -383,11 +393,18 @@ module usbd_dma_rd
   assign payload_cpl_valid = cancel ? (pay_cp_q != pay_wr_q) : (pay_cp_q != pay_dn_q);
   assign payload_cpl_ctx = pay_ctx_q[pay_cp_index];
   assign payload_cpl_slot = pay_slot_q[pay_cp_index];
-  assign payload_cpl_error = cancel | pay_err_q[pay_cp_index];
+  assign payload_cpl_cut = cancel & (pay_cp_q == pay_dn_q);
+  assign payload_cpl_error = payload_cpl_cut | pay_err_q[pay_cp_index];
   assign trb_cpl_valid = cancel ? (trb_cp_q != trb_wr_q) : (trb_cp_q != trb_dn_q);
   assign trb_cpl_ctx = trb_ctx_q[trb_cp_index];
-  assign trb_cpl_error = cancel | trb_err_q[trb_cp_index];
+  assign trb_cpl_cut = cancel & (trb_cp_q == trb_dn_q);
+  assign trb_cpl_error = trb_cpl_cut | trb_err_q[trb_cp_index];
 
   assign idle = (pay_cp_q == pay_wr_q) & (trb_cp_q == trb_wr_q) & ~dmw_valid_q & ~trb_valid_q;
+
+  // Every beat taken from the crossing has been used. Once the crossing has
+  // stopped, beats of a packet that will not arrive in full may still wait
+  // in the pair of registers.
+  assign drained = ~r_valid & ~ld_load & ~dmw_valid_q & ~trb_valid_q;
 
 endmodule

@@ -25,10 +25,12 @@ module usbd_dma_wr
   output logic [CTX_W-1:0]       payload_cpl_ctx,
   output logic [SLOT_W-1:0]      payload_cpl_slot,
   output logic                   payload_cpl_error,
+  output logic                   payload_cpl_cut,
   output logic                   event_cpl_valid,
   input  logic                   event_cpl_take,
   output logic [CTX_W-1:0]       event_cpl_ctx,
   output logic                   event_cpl_error,
+  output logic                   event_cpl_cut,
 
   output logic                   dmr_valid,
   input  logic                   dmr_ready,
@@ -490,9 +492,15 @@ module usbd_dma_wr
         ec_err_q[ec_wr_q[EP_W-2:0]] <= 1'b0;
         ec_wr_q <= ec_wr_q + 1'b1;
       end
+      // under cancel the response pointers stay, and follow the completions
+      // of the requests cut off
       if (cancel) begin
-        pc_bp_q <= pc_wr_q;
-        ec_bp_q <= ec_wr_q;
+        if (payload_cpl_take && payload_cpl_cut) begin
+          pc_bp_q <= pc_bp_q + 1'b1;
+        end
+        if (event_cpl_take && event_cpl_cut) begin
+          ec_bp_q <= ec_bp_q + 1'b1;
+        end
       end else begin
         if (pc_skip || (pc_take && pc_left_q[pc_bp_index] == 2'd1)) begin
           pc_bp_q <= pc_bp_q + 1'b1;
@@ -529,7 +537,8 @@ module usbd_dma_wr
     end
   end
 
-  // completions
+  // completions; under cancel a request with all its responses keeps its
+  // own status, and every other one ends with an error
   logic [QP_W-2:0] pc_cp_index;
   logic [EP_W-2:0] ec_cp_index;
 
@@ -538,10 +547,12 @@ module usbd_dma_wr
   assign payload_cpl_valid = cancel ? (pc_cp_q != pc_wr_q) : (pc_cp_q != pc_bp_q);
   assign payload_cpl_ctx = pc_ctx_q[pc_cp_index];
   assign payload_cpl_slot = pc_slot_q[pc_cp_index];
-  assign payload_cpl_error = cancel | pc_err_q[pc_cp_index];
+  assign payload_cpl_cut = cancel & (pc_cp_q == pc_bp_q);
+  assign payload_cpl_error = payload_cpl_cut | pc_err_q[pc_cp_index];
   assign event_cpl_valid = cancel ? (ec_cp_q != ec_wr_q) : (ec_cp_q != ec_bp_q);
   assign event_cpl_ctx = ec_ctx_q[ec_cp_index];
-  assign event_cpl_error = cancel | ec_err_q[ec_cp_index];
+  assign event_cpl_cut = cancel & (ec_cp_q == ec_bp_q);
+  assign event_cpl_error = event_cpl_cut | ec_err_q[ec_cp_index];
 
   assign idle = (wq_wr_q == wq_aw_q) & (wq_wr_q == wq_st_q) & (pc_cp_q == pc_wr_q) & (ec_cp_q == ec_wr_q)
               & ~out_valid_q & (tag_valid_q == '0) & (land_count_q == '0) & ~cur_valid_q & ~nxt_valid_q & ~pend_q;

@@ -10,6 +10,8 @@ module usbd_reset_ctrl
   input  logic test_mode,
   input  logic link_quiet,
   input  logic fabric_quiet,
+  input  logic fabric_drained,
+  input  logic core_fabric_drained,
 
   output logic core_srst,
   output logic core_flush_link,
@@ -51,6 +53,7 @@ module usbd_reset_ctrl
 
   typedef enum logic [1:0] {
     FS_IDLE,
+    FS_DRAIN,
     FS_FLUSH,
     FS_OPEN
   } flush_state_t;
@@ -82,6 +85,7 @@ module usbd_reset_ctrl
   logic [NUM_PARTNERS-1:0] closed_ack_core;
   logic [NUM_PARTNERS-1:0] flushed_ack_core;
   logic [NUM_PARTNERS-1:0] reset_request_core;
+  logic                    drained_ack_core;
 
   // partner domains
   for (genvar p = 0; p < NUM_PARTNERS; p++) begin : gen_partner
@@ -190,6 +194,23 @@ module usbd_reset_ctrl
       reset_request[p] <= (state_next == PS_RESET) | (state_next == PS_RESET_FLUSHED);
     end
 
+    // In the fabric's own reset, drained_ack tells the core that the
+    // responses the port took before it have all gone into the crossings.
+    if (p == FABRIC) begin : gen_fabric
+      logic drained_ack;
+
+      always_ff @(posedge partner_clk[p]) begin
+        drained_ack <= (state_next == PS_RESET) & fabric_drained;
+      end
+
+      usbd_sync_bit u_sync_drained (
+        .clk (core_clk),
+        .rst (1'b0),
+        .d   (drained_ack),
+        .q   (drained_ack_core)
+      );
+    end
+
     usbd_sync_bit u_sync_closed (
       .clk (core_clk),
       .rst (1'b0),
@@ -237,6 +258,7 @@ module usbd_reset_ctrl
   logic [NUM_PARTNERS-1:0] flush_next;
   logic [NUM_PARTNERS-1:0] halves_flush;
   logic [NUM_PARTNERS-1:0] halves_flush_next;
+  logic [NUM_PARTNERS-1:0] drain_done;
 
   // a partner in its own reset has its ports closed and its halves idle,
   // and cannot leave that reset while the close is held
@@ -287,6 +309,11 @@ module usbd_reset_ctrl
         case (flush_state[p])
           FS_IDLE: begin
             if (reset_request_core[p] && partner_up[p]) begin
+              flush_state_next[p] = drain_done[p] ? FS_FLUSH : FS_DRAIN;
+            end
+          end
+          FS_DRAIN: begin
+            if (drain_done[p]) begin
               flush_state_next[p] = FS_FLUSH;
             end
           end
@@ -318,6 +345,20 @@ module usbd_reset_ctrl
     assign close_next[p] = want_close[p] & (close_request[p] | ~closed_ack_core[p]);
     assign flush_next[p] = want_flush[p] & (flush_request[p] | ~flushed_ack_core[p]);
   end
+
+  // The fabric's own reset is flushed only once the responses that its port
+  // took before the reset have been used on the core side. drained_ack rises
+  // an edge after the last write into a crossing, so the core sees that
+  // write no later than the level, and the level is taken one cycle late so
+  // that the crossing's output register holds the write by then.
+  logic drained_core_q;
+
+  always_ff @(posedge core_clk) begin
+    drained_core_q <= drained_ack_core;
+  end
+
+  assign drain_done[LINK] = 1'b1;
+  assign drain_done[FABRIC] = drained_core_q & core_fabric_drained;
 
   assign core_flush_link = halves_flush[LINK];
   assign core_flush_fabric = halves_flush[FABRIC];

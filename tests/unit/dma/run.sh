@@ -6,7 +6,7 @@
 # Its period is 1.5% short of two core periods, the longest at which the 128-bit
 # port can move a 1,024-byte packet in 128 core cycles.
 set -e
-tests=${1:-"basic stress throughput resets cut_address"}
+tests=${1:-"basic stress throughput resets cut_address taken"}
 seeds=${2:-"1 2 3 4"}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=$root/build/unit-dma

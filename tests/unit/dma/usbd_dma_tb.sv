@@ -49,6 +49,8 @@ module usbd_dma_tb;
   logic fabric_close;
   logic fabric_flush;
   logic fabric_quiet;
+  logic fabric_drained;
+  logic dma_drained;
 
   usbd_reset_ctrl u_rst (
     .core_clk          (core_clk),
@@ -60,6 +62,8 @@ module usbd_dma_tb;
     .test_mode         (1'b0),
     .link_quiet        (1'b1),
     .fabric_quiet      (fabric_quiet),
+    .fabric_drained    (fabric_drained),
+    .core_fabric_drained (dma_drained),
     .core_srst         (core_srst),
     .core_flush_link   (core_flush_link),
     .core_flush_fabric (core_flush_fabric),
@@ -180,6 +184,7 @@ module usbd_dma_tb;
     .cut_off       (core_flush_fabric),
     .region_en     (region_en),
     .wake          (wake_dma),
+    .drained       (dma_drained),
     .dma_req_valid (dma_req_valid),
     .dma_req_ready (dma_req_ready),
     .dma_req       (dma_req),
@@ -204,6 +209,7 @@ module usbd_dma_tb;
     .fabric_close  (fabric_close),
     .fabric_flush  (fabric_flush),
     .fabric_quiet  (fabric_quiet),
+    .fabric_drained (fabric_drained),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
     .axi_awid      (axi_awid),
@@ -869,6 +875,46 @@ module usbd_dma_tb;
     random_batch(12, 1'b0);
   endtask
 
+  // A response taken at the AXI port k fabric edges before the fabric reset
+  // falls is used: the write, the TRB read and the payload read complete
+  // without an error.
+  task automatic taken_before_reset(int k);
+    for (int kind = 0; kind < 3; kind++) begin
+      request_t r;
+      case (kind)
+        0: begin
+          fill_slot(8, WORDS);
+          r = payload_write(8, write_area + 4096 * k, 1024);
+        end
+        1: r = trb_read(trb_area + 4096 * k, 8);
+        default: r = payload_read(k % 8, read_area + 4096 * k, 1024);
+      endcase
+      to_send.push_back(r);
+      @(posedge fabric_clk);
+      while (!(kind == 0 ? (axi_bvalid && axi_bready)
+                         : (axi_rvalid && axi_rready && axi_rlast && axi_rid[0] == (kind == 1)))) begin
+        @(posedge fabric_clk);
+      end
+      repeat (k) @(posedge fabric_clk);
+      #SKEW;
+      fabric_rst_n <= 1'b0;
+      repeat (2) @(posedge fabric_clk);
+      #SKEW;
+      fabric_rst_n <= 1'b1;
+      wait_all();
+      while (reset_busy) begin
+        @(posedge core_clk);
+      end
+      repeat (8) @(posedge core_clk);
+      if (trb_beats.size() != 0) begin
+        $display("ERROR %0d TRB beats more than requested", trb_beats.size());
+        errors++;
+        trb_beats.delete();
+      end
+      check_read_slots();
+    end
+  endtask
+
   initial begin
     errors = 0;
     cycle = 0;
@@ -936,6 +982,12 @@ module usbd_dma_tb;
       end
       "cut_address": begin
         cut_while_address_waits();
+      end
+      "taken": begin
+        for (int k = 0; k < 4; k++) begin
+          taken_before_reset(k);
+        end
+        $display("responses taken 0 to 3 edges before a fabric reset: %0d of %0d requests failed", failed, sent);
       end
       default: begin
         $display("ERROR unknown test %s", test_name);

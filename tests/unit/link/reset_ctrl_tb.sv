@@ -21,6 +21,8 @@ module reset_ctrl_tb;
   logic fabric_srst;
   logic fabric_close;
   logic fabric_flush;
+  logic fabric_drained;
+  logic core_fabric_drained;
 
   always #(CORE_PERIOD / 2) core_clk = ~core_clk;
   always #1600 link_clk = ~link_clk;
@@ -36,6 +38,8 @@ module reset_ctrl_tb;
     .test_mode         (1'b0),
     .link_quiet        (link_quiet),
     .fabric_quiet      (fabric_quiet),
+    .fabric_drained    (fabric_drained),
+    .core_fabric_drained (core_fabric_drained),
     .core_srst         (core_srst),
     .core_flush_link   (core_flush_link),
     .core_flush_fabric (core_flush_fabric),
@@ -105,11 +109,18 @@ module reset_ctrl_tb;
   logic fab_rd_ready;
   logic [31:0] fab_rd_data;
 
-  // ports close at once on the close level
+  // ports close at once on the close level; the fabric port's word waits in
+  // a holding register, which goes on into the crossing in the fabric's own
+  // reset, as the AXI bridge's responses do
   logic up_push;
   logic fab_push;
+  logic fab_held;
+  logic fab_take;
   assign up_push = up_valid & ~link_close;
-  assign fab_push = fab_valid & ~fabric_close;
+  assign fab_push = fab_held & ~(fabric_close & ~fabric_srst);
+  assign fab_take = fab_valid & ~fabric_close & (~fab_held | fab_ready);
+  assign fabric_drained = ~fab_held;
+  assign core_fabric_drained = ~fab_rd_valid;
 
   usbd_async_fifo #(.WIDTH(32)) u_up (
     .wr_clk (link_clk), .wr_rst (link_flush), .wr_valid (up_push), .wr_ready (up_ready),
@@ -160,18 +171,30 @@ module reset_ctrl_tb;
   end
   assign down_data = down_count;
 
+  logic [31:0] fab_held_data;
+  int fab_next = 1;
+
   always_ff @(posedge fabric_clk) begin
     if (fab_push && fab_ready) begin
-      if (core_fabric_down && checking) begin
+      if (core_fabric_down && checking && !fabric_srst) begin
         $error("fabric port accepted while the core half is in reset");
         errors++;
       end
       fab_count <= fab_count + 1;
     end
+    if (fabric_flush || (fabric_close && !fabric_srst)) begin
+      fab_held <= 1'b0;
+    end else if (fab_take) begin
+      fab_held <= 1'b1;
+      fab_held_data <= fab_next;
+      fab_next <= fab_next + 1;
+    end else if (fab_push && fab_ready) begin
+      fab_held <= 1'b0;
+    end
     fab_valid <= !fabric_close && ($urandom_range(1, 0) != 0);
     down_rd_ready <= !link_close && ($urandom_range(1, 0) == 1);
   end
-  assign fab_data = fab_count;
+  assign fab_data = fab_held_data;
 
   // readers: order kept, nothing repeated, nothing stale
   always_ff @(posedge core_clk) begin
@@ -208,6 +231,38 @@ module reset_ctrl_tb;
       end
       down_last <= down_rd_data;
       transfers++;
+    end
+  end
+
+  // Words that the fabric port took before its own reset are read on the
+  // core side before the core flushes its halves for that reset. Words
+  // taken before an earlier flush or drop may have been lost in it.
+  int fab_taken_at_fall = 0;
+  int fab_lost_upto = 0;
+  bit core_reset_since_fall = 1'b0;
+  logic core_flush_fabric_q = 1'b0;
+
+  always @(posedge fabric_clk) begin
+    if (fabric_flush || (fabric_close && !fabric_srst)) begin
+      fab_lost_upto = fab_next - 1;
+    end
+  end
+
+  always @(negedge fabric_rst_n) begin
+    fab_taken_at_fall = fab_next - 1;
+    core_reset_since_fall = core_srst | !core_rst_n;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_srst || !core_rst_n) begin
+      core_reset_since_fall <= 1'b1;
+    end
+    core_flush_fabric_q <= core_flush_fabric;
+    if (checking && core_flush_fabric && !core_flush_fabric_q && !core_srst && !core_reset_since_fall
+        && fab_last < fab_taken_at_fall && fab_taken_at_fall > fab_lost_upto) begin
+      $error("fabric word %0d, taken before the fabric reset, not read before the flush (last read %0d)",
+             fab_taken_at_fall, fab_last);
+      errors++;
     end
   end
 
