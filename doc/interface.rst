@@ -931,8 +931,9 @@ ready is high again is accepted normally.
    * - cmd
      - ready low from the next fabric_clk edge until the core is out of reset
      - unaffected
-     - ready low during the reset. A command being received is dropped whole,
-       and complete commands already in the block still execute.
+     - ready low from the first fabric_clk edge inside the reset until the
+       reset has ended. Commands whose last word was taken before that edge
+       execute, and a command being received is dropped whole.
    * - irq
      - low once CTRL is cleared
      - unaffected

@@ -377,7 +377,7 @@ synchronizers can be a scan flop.
    * - core_flush_fabric
      - core
      - flush of the core halves of the fabric crossings. u_dma takes it as
-       "requests cut off", and u_cfg drops the command being assembled.
+       "requests cut off".
    * - reset_busy
      - core
      - a reset or flush is in progress, so u_pm enables every region
@@ -388,6 +388,10 @@ synchronizers can be a scan flop.
      - fabric
      - fabric reset, command port closed and AXI bridge holding new bursts,
        fabric halves flushed
+   * - fabric_core_reset
+     - fabric
+     - the core reset seen through a two-stage synchronizer. It clears the
+       fabric half of the command crossing.
 
 The core and each partner domain exchange levels through two-stage
 synchronizers: close and flush requests from the core, and closed, flushed and
@@ -399,6 +403,12 @@ first, because each side holds its pointers at zero until the other is also
 out. Words that a port accepted between the reset's assertion and the port's
 close are lost in the flush. The first access after a reset is possible once
 the port has closed and the reset has ended.
+
+The command crossing is cleared by the core reset alone. Its core half resets
+with core_srst, and its fabric half with fabric_core_reset, which follows
+core_srst by two or three fabric cycles. core_srst lasts at least 8 core
+cycles, which is more than that delay at any fabric clock down to 635 MHz, so
+both halves are in reset together before the core leaves its reset.
 
 Core reset
 ----------
@@ -447,8 +457,8 @@ as link_rst_n. U3 keeps all state.
 Fabric reset
 ------------
 
-The same sequence runs with the fabric signals and core_flush_fabric, with a
-difference that keeps what the port took before the reset. The fabric
+The same sequence runs with the fabric signals and core_flush_fabric, with
+two differences that keep what the ports took before the reset. The fabric
 half of the AXI bridge drops every valid and ready at the first fabric_clk
 edge inside the reset, and takes nothing at that edge. The responses that it
 took before that edge still go into the crossings, and one edge after the
@@ -458,8 +468,13 @@ that reached the core side. While core_flush_fabric is high, u_dma takes no
 request, holds its crossing halves in reset, and completes every request it
 holds, in order. A request whose responses have all arrived keeps its own
 status, and every other one ends with an error. u_dma takes new requests only
-after all have completed. A command cut short on the command port is
-discarded whole, and complete commands already in the core still execute.
+after all have completed.
+
+The command crossing is not flushed. Every word that the command port took
+before the first fabric_clk edge inside the reset goes on to u_cfg, so
+complete commands execute. A command cut short is followed by a cut word,
+which makes u_cfg drop it whole in stream order, and cmd_tready stays low
+until the cut word is in the port register.
 
 Reset of one domain
 -------------------
@@ -506,9 +521,9 @@ Reset of one domain
      - ports closed from the first fabric_clk edge, responses taken before it
        passed on, flushed after the core halves
    * - u_cfg
-     - reset, every register to 0
+     - reset, every register to 0, and the command crossing cleared
      - unaffected
-     - command being assembled dropped, the crossing flushed
+     - command cut short dropped, the crossing kept
    * - u_pm
      - enable flops to 1
      - every region enabled during the flush
@@ -1359,10 +1374,13 @@ Configuration decoder
 =====================
 
 Command words pass a port register and a two-word skid on fabric_clk, then a
-16-entry asynchronous FIFO of 33 bits (data and last). cmd_tready is a
+16-entry asynchronous FIFO of 34 bits (data, last and cut). cmd_tready is a
 register, high while the skid can take the word in flight and one more.
 Commands execute one at a time in stream order once their last word has
-arrived. Up to four words are kept, and longer commands are refused.
+arrived. Up to four words are kept, and longer commands are refused. Only the
+core reset clears this path. After a fabric reset that cut a command short,
+the port register sends a cut word (cut set, last and data 0), on which the
+decoder drops the words of that command.
 
 A command is decoded in one cycle, then applied: its answer event is queued
 (REG_VALUE or CMD_ERROR), a register write takes effect, and the hand-offs

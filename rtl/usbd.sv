@@ -107,6 +107,7 @@ module usbd
   logic fabric_srst;
   logic fabric_close;
   logic fabric_flush;
+  logic fabric_core_reset;
   logic fabric_drained;
   logic core_fabric_drained;
   logic link_quiet;
@@ -140,7 +141,8 @@ module usbd
     .link_flush        (link_flush),
     .fabric_srst       (fabric_srst),
     .fabric_close      (fabric_close),
-    .fabric_flush      (fabric_flush)
+    .fabric_flush      (fabric_flush),
+    .fabric_core_reset (fabric_core_reset)
   );
 
   // regional clock gates at the hub
@@ -568,7 +570,6 @@ module usbd
   usbd_cfg u_cfg (
     .clk              (core_clk_root),
     .rst              (core_srst),
-    .flush            (core_flush_fabric),
     .region_en        (region_en),
     .wake             (wake_cfg),
     .ep_cfg_valid     (ep_cfg_valid),
@@ -590,7 +591,7 @@ module usbd
     .fabric_clk       (fabric_clk_root),
     .fabric_srst      (fabric_srst),
     .fabric_close     (fabric_close),
-    .fabric_flush     (fabric_flush),
+    .fabric_core_reset (fabric_core_reset),
     .fabric_quiet     (fabric_cmd_quiet),
     .cmd_tvalid       (cmd_tvalid),
     .cmd_tready       (cmd_tready),

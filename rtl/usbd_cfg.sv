@@ -3,7 +3,6 @@ module usbd_cfg
 (
   input  logic                   clk,
   input  logic                   rst,
-  input  logic                   flush,
   input  logic [NUM_REGIONS-1:0] region_en,
   output logic [NUM_REGIONS-1:0] wake,
 
@@ -28,7 +27,7 @@ module usbd_cfg
   input  logic                   fabric_clk,
   input  logic                   fabric_srst,
   input  logic                   fabric_close,
-  input  logic                   fabric_flush,
+  input  logic                   fabric_core_reset,
   output logic                   fabric_quiet,
   input  logic                   cmd_tvalid,
   output logic                   cmd_tready,
@@ -66,10 +65,10 @@ module usbd_cfg
 
   logic        port_valid;
   logic        port_ready;
-  logic [32:0] port_data;
+  logic [33:0] port_data;
   logic        fifo_valid;
   logic        fifo_ready;
-  logic [32:0] fifo_data;
+  logic [33:0] fifo_data;
   logic        fifo_nonempty;
   logic        irq_core;
 
@@ -77,7 +76,7 @@ module usbd_cfg
     .fabric_clk   (fabric_clk),
     .fabric_srst  (fabric_srst),
     .fabric_close (fabric_close),
-    .fabric_flush (fabric_flush),
+    .fabric_core_reset (fabric_core_reset),
     .fabric_quiet (fabric_quiet),
     .cmd_tvalid   (cmd_tvalid),
     .cmd_tready   (cmd_tready),
@@ -90,26 +89,29 @@ module usbd_cfg
     .irq          (irq)
   );
 
-  // The write half resets on the flush alone, which follows the read half's
-  // reset, so the two halves never hold pointers from different resets.
+  // The write half is cleared by the core reset as the fabric domain sees it,
+  // which follows the read half's reset, so the two halves never hold
+  // pointers from different resets. A fabric reset alone clears neither, so
+  // the commands taken before it still run.
   usbd_async_fifo #(
-    .WIDTH      (33),
+    .WIDTH      (34),
     .DEPTH_LOG2 (4)
   ) u_fifo (
     .wr_clk      (fabric_clk),
-    .wr_rst      (fabric_flush),
+    .wr_rst      (fabric_core_reset),
     .wr_valid    (port_valid),
     .wr_ready    (port_ready),
     .wr_data     (port_data),
     .wr_nonempty (fifo_nonempty),
     .rd_clk      (clk),
-    .rd_rst      (rst | flush),
+    .rd_rst      (rst),
     .rd_valid    (fifo_valid),
     .rd_ready    (fifo_ready),
     .rd_data     (fifo_data)
   );
 
-  // command assembly, counting words past the fourth without keeping them
+  // command assembly, counting words past the fourth without keeping them;
+  // a cut word drops the command being assembled
 
   logic        cmd_held;
   logic [2:0]  word_count;
@@ -119,11 +121,13 @@ module usbd_cfg
   logic [31:0] word2;
   logic [31:0] word3;
   logic        word_take;
+  logic        word_cut;
   logic        cmd_done;
   logic [2:0]  word_count_next;
 
   assign fifo_ready = ~cmd_held;
   assign word_take = fifo_valid & fifo_ready;
+  assign word_cut = fifo_data[33];
   assign word_count_next = (word_count == 3'd5) ? 3'd5 : word_count + 3'd1;
 
   always_ff @(posedge clk) begin
@@ -132,12 +136,10 @@ module usbd_cfg
       word_count <= '0;
       cmd_words <= '0;
     end else begin
-      if (flush) begin
-        word_count <= '0;
-      end else if (word_take) begin
-        word_count <= fifo_data[32] ? 3'd0 : word_count_next;
+      if (word_take) begin
+        word_count <= (word_cut || fifo_data[32]) ? 3'd0 : word_count_next;
       end
-      if (word_take && fifo_data[32] && !flush) begin
+      if (word_take && fifo_data[32]) begin
         cmd_held <= 1'b1;
         cmd_words <= word_count_next;
       end else if (cmd_done) begin
@@ -147,7 +149,7 @@ module usbd_cfg
   end
 
   always_ff @(posedge clk) begin
-    if (word_take) begin
+    if (word_take && !word_cut) begin
       case (word_count)
         3'd0: word0 <= fifo_data[31:0];
         3'd1: word1 <= fifo_data[31:0];

@@ -24,7 +24,8 @@ module usbd_reset_ctrl
 
   output logic fabric_srst,
   output logic fabric_close,
-  output logic fabric_flush
+  output logic fabric_flush,
+  output logic fabric_core_reset
 );
 
   localparam int NUM_PARTNERS = 2;
@@ -232,6 +233,15 @@ module usbd_reset_ctrl
       .q   (reset_request_core[p])
     );
   end
+
+  // the core reset as the fabric domain sees it, for the command crossing,
+  // which a fabric reset alone does not clear
+  usbd_sync_bit u_sync_core_reset (
+    .clk (fabric_clk),
+    .rst (1'b0),
+    .d   (core_srst),
+    .q   (fabric_core_reset)
+  );
 
   // core domain
   logic core_pin_reset;

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Build and run the configuration decoder's unit testbench in Verilator.
 # usage: tests/unit/cfg/run.sh [TESTS] [SEEDS]
-tests=${1:-"registers commands irq event_full gating backlog fabric_reset"}
+tests=${1:-"registers commands irq event_full gating backlog fabric_reset reset_keeps core_reset"}
 seeds=${2:-"1 2"}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=$root/build/unit-cfg

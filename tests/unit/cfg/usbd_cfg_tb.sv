@@ -8,6 +8,8 @@ module usbd_cfg_tb;
   always #0.4 clk = ~clk;
   always #0.625 fabric_clk = ~fabric_clk;
 
+  // The decoder's ports connect by name. flush and fabric_flush are driven
+  // as the reset controller drives them, for a decoder that takes them.
   logic rst = 1'b1;
   logic flush = 1'b0;
   logic [NUM_REGIONS-1:0] region_en;
@@ -31,6 +33,7 @@ module usbd_cfg_tb;
   logic fabric_srst = 1'b1;
   logic fabric_close = 1'b0;
   logic fabric_flush = 1'b0;
+  logic fabric_core_reset = 1'b1;
   logic fabric_quiet;
   logic cmd_tvalid;
   logic cmd_tready;
@@ -436,42 +439,152 @@ module usbd_cfg_tb;
     if (events.size() != 0) fail("unexpected events");
   endtask
 
-  // fabric reset: the port closes at a fabric edge, a partial command is
+  // A fabric reset as the reset controller gives it: the reset asserted
+  // between two fabric edges, the close from the first edge inside it, the
+  // core's flush a few core cycles later and the fabric flush after that.
+  // The command crossing is not touched by the core reset here.
+  task automatic fabric_reset_pulse();
+    #0.3;
+    fabric_srst = 1'b1;
+    @(posedge fabric_clk);
+    #0.1;
+    fabric_close = 1'b1;
+    repeat (4) @(negedge clk);
+    flush = 1'b1;
+    repeat (4) @(negedge fabric_clk);
+    fabric_flush = 1'b1;
+    repeat (4) @(negedge clk);
+    flush = 1'b0;
+    repeat (4) @(negedge fabric_clk);
+    fabric_srst = 1'b0;
+    fabric_flush = 1'b0;
+    fabric_close = 1'b0;
+  endtask
+
+  // fabric reset: the port is closed during it, a command cut short is
   // dropped, and commands after the reset work
   task automatic test_fabric_reset();
-    int quiet_seen;
     reg_write(12'h000, 32'h11);
     fork
       send('{w0(1, 0, 12'h000), 32'h22});
       begin
-        // close between the two words of the REG_WRITE
+        // reset between the two words of the REG_WRITE
         @(posedge fabric_clk iff (cmd_tvalid && cmd_tready && !cmd_tlast));
-        @(negedge fabric_clk);
-        fabric_close = 1'b1;
+        fork
+          fabric_reset_pulse();
+          // ready falls at the first edge inside the reset
+          begin
+            @(posedge fabric_clk);
+            for (int i = 0; i < 12; i++) begin
+              @(negedge fabric_clk);
+              if (cmd_tready) fail("cmd_tready high during the fabric reset");
+            end
+          end
+        join
       end
     join_any
-    quiet_seen = 0;
-    for (int i = 0; i < 20; i++) begin
-      @(negedge fabric_clk);
-      if (cmd_tready) fail("cmd_tready high while closed");
-      if (fabric_quiet) quiet_seen = 1;
-    end
-    if (!quiet_seen) fail("fabric_quiet not raised");
-    fabric_flush = 1'b1;
-    @(negedge clk);
-    flush = 1'b1;
-    repeat (6) @(negedge clk);
-    flush = 1'b0;
-    @(negedge fabric_clk);
-    fabric_flush = 1'b0;
-    fabric_close = 1'b0;
+    wait (!fabric_srst);
     disable fork;
+    @(negedge fabric_clk);
     cmd_tvalid = 1'b0;
     @(negedge fabric_clk);
     reg_write(12'h004, 32'h1);
     settle();
     if (dev_addr != 7'h11) fail("partial command took effect");
     expect_value(12'h004, 1, 32'h1);
+    expect_value(12'h020, 2, 32'h0);
+  endtask
+
+  // Commands whose last word the port took k fabric edges before the fabric
+  // reset still run, also behind a decoder that waits for answer room. Only
+  // the command cut short is dropped.
+  task automatic test_reset_keeps();
+    int answers;
+    reg_write(12'h010, 32'h4);
+    settle();
+    for (int k = 0; k < 4; k++) begin
+      for (int held = 0; held < 2; held++) begin
+        events.delete();
+        answers = 0;
+        hold_events = held;
+        if (held) begin
+          // four answers wait, so the decoder holds the next read and the
+          // words behind it back up into the crossing
+          for (int i = 0; i < 5; i++) begin
+            reg_read(12'h010, 100 + i);
+          end
+          answers = 5;
+        end
+        reg_read(12'h000, 10 * k + held);
+        answers++;
+        @(negedge fabric_clk);
+        repeat (k) @(posedge fabric_clk);
+        fork
+          send('{w0(1, 0, 12'h004), 32'h1});
+          fabric_reset_pulse();
+        join_any
+        wait (!fabric_srst);
+        disable fork;
+        @(negedge fabric_clk);
+        cmd_tvalid = 1'b0;
+        hold_events = 0;
+        settle();
+        if (events.size() != answers) begin
+          fail($sformatf("k %0d, held %0d: %0d answers, expected %0d", k, held, events.size(), answers));
+        end else if (events[answers - 1][31:16] != 16'(10 * k + held)) begin
+          fail($sformatf("k %0d, held %0d: last answer %h", k, held, events[answers - 1]));
+        end
+        events.delete();
+        expect_value(12'h004, 1, 32'h0);
+        expect_value(12'h020, 2, 32'h0);
+      end
+    end
+  endtask
+
+  // A core reset: the port closes, then the core reset clears both halves of
+  // the crossing and what the decoder held. Nothing sent before runs after.
+  task automatic test_core_reset();
+    reg_write(12'h000, 32'h11);
+    settle();
+    hold_events = 1;
+    for (int i = 0; i < 6; i++) begin
+      reg_read(12'h000, i);
+    end
+    fork
+      send('{w0(1, 0, 12'h000), 32'h22});
+      begin
+        @(posedge fabric_clk iff (cmd_tvalid && cmd_tready && !cmd_tlast));
+        #0.1;
+        fabric_close = 1'b1;
+        @(posedge fabric_clk iff fabric_quiet);
+        @(negedge clk);
+        rst = 1'b1;
+        flush = 1'b1;
+        repeat (2) @(posedge fabric_clk);
+        #0.1;
+        fabric_core_reset = 1'b1;
+        fabric_flush = 1'b1;
+        repeat (10) @(negedge clk);
+        rst = 1'b0;
+        flush = 1'b0;
+        repeat (2) @(posedge fabric_clk);
+        #0.1;
+        fabric_core_reset = 1'b0;
+        fabric_flush = 1'b0;
+        fabric_close = 1'b0;
+      end
+    join_any
+    wait (!fabric_close);
+    disable fork;
+    @(negedge fabric_clk);
+    cmd_tvalid = 1'b0;
+    hold_events = 0;
+    events.delete();
+    settle();
+    if (events.size() != 0) fail($sformatf("%0d answers after the core reset", events.size()));
+    if (dev_addr != 7'h0) fail("a register kept its value through the core reset");
+    expect_value(12'h004, 1, 32'h0);
+    expect_value(12'h020, 2, 32'h0);
   endtask
 
   initial begin
@@ -486,6 +599,7 @@ module usbd_cfg_tb;
     rst = 1'b0;
     @(negedge fabric_clk);
     fabric_srst = 1'b0;
+    fabric_core_reset = 1'b0;
     repeat (5) @(negedge clk);
     case (test_name)
       "registers": test_registers();
@@ -495,6 +609,8 @@ module usbd_cfg_tb;
       "gating": test_gating();
       "backlog": test_backlog();
       "fabric_reset": test_fabric_reset();
+      "reset_keeps": test_reset_keeps();
+      "core_reset": test_core_reset();
       default: fail({"unknown test ", test_name});
     endcase
     if (errors == 0) $display("BENCH PASS %s (%0d cycles)", test_name, cycle);

@@ -73,7 +73,8 @@ module usbd_dma_tb;
     .link_flush        (link_flush),
     .fabric_srst       (fabric_srst),
     .fabric_close      (fabric_close),
-    .fabric_flush      (fabric_flush)
+    .fabric_flush      (fabric_flush),
+    .fabric_core_reset ()
   );
 
   // regional gates, enabled from the wakes as the power controller does

@@ -21,6 +21,7 @@ module reset_ctrl_tb;
   logic fabric_srst;
   logic fabric_close;
   logic fabric_flush;
+  logic fabric_core_reset;
   logic fabric_drained;
   logic core_fabric_drained;
 
@@ -49,7 +50,8 @@ module reset_ctrl_tb;
     .link_flush        (link_flush),
     .fabric_srst       (fabric_srst),
     .fabric_close      (fabric_close),
-    .fabric_flush      (fabric_flush)
+    .fabric_flush      (fabric_flush),
+    .fabric_core_reset (fabric_core_reset)
   );
 
   int errors = 0;
@@ -266,6 +268,52 @@ module reset_ctrl_tb;
     end
   end
 
+  // The command crossing: its fabric half is cleared only by the core reset
+  // as the fabric sees it, so across a fabric reset alone no word is lost,
+  // and after a core reset nothing old comes out.
+  logic cmd_valid;
+  logic cmd_ready;
+  logic cmd_nonempty;
+  logic cmd_rd_valid;
+  logic cmd_rd_ready;
+  logic [31:0] cmd_rd_data;
+  int cmd_count = 1;
+  int cmd_last = 0;
+  bit cmd_core_reset_seen = 1'b1;
+  int cmd_reads = 0;
+
+  usbd_async_fifo #(.WIDTH(32)) u_cmd (
+    .wr_clk (fabric_clk), .wr_rst (fabric_core_reset), .wr_valid (cmd_valid), .wr_ready (cmd_ready),
+    .wr_data (cmd_count), .wr_nonempty (cmd_nonempty),
+    .rd_clk (core_clk), .rd_rst (core_srst), .rd_valid (cmd_rd_valid), .rd_ready (cmd_rd_ready),
+    .rd_data (cmd_rd_data));
+
+  always_ff @(posedge fabric_clk) begin
+    if (cmd_valid && cmd_ready && !fabric_core_reset) begin
+      cmd_count <= cmd_count + 1;
+    end
+    cmd_valid <= $urandom_range(2, 0) != 0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    cmd_rd_ready <= $urandom_range(1, 0) == 1;
+    if (!checking) begin
+      cmd_last <= 0;
+    end
+    if (core_srst || !checking) begin
+      cmd_core_reset_seen <= 1'b1;
+    end else if (cmd_rd_valid && cmd_rd_ready) begin
+      if (checking && (cmd_core_reset_seen ? cmd_rd_data <= cmd_last : cmd_rd_data != cmd_last + 1)) begin
+        $error("command crossing gave %0d after %0d%s", cmd_rd_data, cmd_last,
+               cmd_core_reset_seen ? " and a core reset" : "");
+        errors++;
+      end
+      cmd_last <= cmd_rd_data;
+      cmd_core_reset_seen <= 1'b0;
+      cmd_reads++;
+    end
+  end
+
   // ordering rules, checked at every core edge
   int srst_length = 0;
   int core_resets_asked = 0;
@@ -475,9 +523,9 @@ module reset_ctrl_tb;
       $error("%0d core pin resets gave only %0d core resets", core_resets_asked, core_resets_seen);
       errors++;
     end
-    $display("core pin resets %0d, core resets %0d, transfers %0d", core_resets_asked, core_resets_seen,
-             transfers);
-    if (errors == 0 && transfers > 1000) begin
+    $display("core pin resets %0d, core resets %0d, transfers %0d, command words %0d", core_resets_asked,
+             core_resets_seen, transfers, cmd_reads);
+    if (errors == 0 && transfers > 1000 && cmd_reads > 1000) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
