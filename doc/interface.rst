@@ -919,10 +919,11 @@ ready is high again is accepted normally.
        word. The packets of both lanes are flushed.
      - unaffected
    * - AXI
-     - No new address. A valid already high is held with its payload until
-       accepted. Issued write bursts complete. A write beat already on the
-       port is held until accepted, and every later beat goes out with every
-       strobe low. Read data and write responses are taken and dropped.
+     - No new address from the next fabric_clk edge. A valid already high is
+       held with its payload until accepted. Issued write bursts complete. A
+       write beat already on the port is held until accepted, and every later
+       beat goes out with every strobe low. Read data and write responses are
+       taken and dropped.
      - unaffected
      - every valid and ready low, and axi_wlast low, from the first
        fabric_clk edge inside the reset. Read data and write responses taken

@@ -421,14 +421,17 @@ Core reset
    always restarts on a header. The word on the transmit port stays until it
    is taken. If its packet is not finished, one more word follows with last
    and abort set (data 0, keep 0xFF), and then link_tx_valid stays low.
-   cmd_tready falls at the next fabric_clk edge. The AXI bridge presents no
-   new address, holds a valid that is already high with its payload until it
-   is accepted, and completes every burst already presented. A write beat
-   already on the port is held until it is accepted, and every later beat of
-   an issued burst goes out with every strobe low. Read data and write
-   responses are accepted and dropped. Each partner reports quiet once its
-   port holds nothing and every issued burst has had its last read beat or
-   write response.
+   The fabric side does not wait for the close. A reset synchronizer of
+   core_rst_n on fabric_clk raises fabric_close at the next fabric_clk edge
+   after core_rst_n falls, and holds it until the core's close has arrived
+   after the pin is released, so cmd_tready falls at that edge. From then on
+   the AXI bridge presents no new address, holds a valid that is already high
+   with its payload until it is accepted, and completes every burst already
+   presented. A write beat already on the port is held until it is accepted,
+   and every later beat of an issued burst goes out with every strobe low.
+   Read data and write responses are accepted and dropped. Each partner
+   reports quiet once its port holds nothing and every issued burst has had
+   its last read beat or write response.
 3. Once both partners report quiet, core_srst and both core flushes rise, and
    every core register is reset. The partners then flush their halves.
 4. core_srst lasts at least 8 core cycles, and until core_rst_n has been

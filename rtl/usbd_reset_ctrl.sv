@@ -96,6 +96,8 @@ module usbd_reset_ctrl
     logic quiet_q;
     partner_state_t state;
     partner_state_t state_next;
+    logic close_q;
+    logic core_close;
 
     usbd_reset_sync u_reset_sync (
       .clk       (partner_clk[p]),
@@ -182,11 +184,12 @@ module usbd_reset_ctrl
     logic srst_q;
 
     assign partner_srst[p] = srst_q | pin_reset;
+    assign partner_close[p] = close_q | core_close;
 
     always_ff @(posedge partner_clk[p]) begin
       state <= state_next;
       srst_q <= (state_next == PS_RESET) | (state_next == PS_RESET_FLUSHED) | (state_next == PS_HELD);
-      partner_close[p] <= state_next != PS_OPEN;
+      close_q <= state_next != PS_OPEN;
       partner_flush[p] <= (state_next == PS_FLUSHED) | (state_next == PS_RESET_FLUSHED)
                         | (state_next == PS_HELD);
       closed_ack[p] <= (state_next == PS_CLOSED) | (state_next == PS_FLUSHED) | (state_next == PS_HELD);
@@ -195,10 +198,31 @@ module usbd_reset_ctrl
       reset_request[p] <= (state_next == PS_RESET) | (state_next == PS_RESET_FLUSHED);
     end
 
+    // The fabric ports close from the next fabric_clk edge after core_rst_n
+    // falls, and stay closed until the core's own close has arrived after
+    // the pin's release. One more edge lets a close still seen from a
+    // sequence that ended just before the pin fell run out first.
     // In the fabric's own reset, drained_ack tells the core that the
     // responses the port took before it have all gone into the crossings.
     if (p == FABRIC) begin : gen_fabric
+      logic core_pin;
+      logic core_pin_q;
+      logic core_hold_q;
       logic drained_ack;
+
+      usbd_reset_sync u_core_reset_sync (
+        .clk       (partner_clk[p]),
+        .rst_n_in  (core_rst_n),
+        .test_mode (test_mode),
+        .rst_out   (core_pin)
+      );
+
+      always_ff @(posedge partner_clk[p]) begin
+        core_pin_q <= core_pin;
+        core_hold_q <= core_pin | core_pin_q | (core_hold_q & ~(close_seen & (state_next != PS_OPEN)));
+      end
+
+      assign core_close = core_pin | core_hold_q;
 
       always_ff @(posedge partner_clk[p]) begin
         drained_ack <= (state_next == PS_RESET) & fabric_drained;
@@ -210,6 +234,8 @@ module usbd_reset_ctrl
         .d   (drained_ack),
         .q   (drained_ack_core)
       );
+    end else begin : gen_link
+      assign core_close = 1'b0;
     end
 
     usbd_sync_bit u_sync_closed (

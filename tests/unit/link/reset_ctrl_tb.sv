@@ -314,6 +314,37 @@ module reset_ctrl_tb;
     end
   end
 
+  // The fabric ports close from the next fabric_clk edge after core_rst_n
+  // falls and stay closed until the core reset has ended.
+  bit core_pending = 1'b0;
+  bit core_srst_seen = 1'b0;
+  realtime core_fall_time = 0;
+  realtime fabric_rise_time = 0;
+
+  always @(negedge core_rst_n) begin
+    core_pending = 1'b1;
+    core_srst_seen = core_srst;
+    core_fall_time = $realtime;
+  end
+
+  always @(posedge core_srst) core_srst_seen = 1'b1;
+
+  always @(negedge core_srst) begin
+    if (core_srst_seen && core_rst_n) begin
+      core_pending = 1'b0;
+    end
+  end
+
+  always @(posedge fabric_clk) fabric_rise_time = $realtime;
+
+  always @(negedge fabric_clk) begin
+    if (checking && core_pending && core_fall_time < fabric_rise_time && !fabric_close) begin
+      $error("fabric ports open %0.3f ns after core_rst_n fell, before the core reset ended",
+             ($realtime - core_fall_time) / 1000.0);
+      errors++;
+    end
+  end
+
   // ordering rules, checked at every core edge
   int srst_length = 0;
   int core_resets_asked = 0;
