@@ -358,7 +358,11 @@ and fabric_rst_n. Each enters u_rst through a reset synchronizer that asserts
 asynchronously and releases after two clock edges of its domain. test_mode
 holds the synchronizer released and its output low. All logic behind uses a
 synchronous active-high reset, so that every register other than the
-synchronizers can be a scan flop.
+synchronizers can be a scan flop. While core_rst_n holds the core in reset,
+its close and flush requests are raised without waiting for the partners'
+last acknowledges to fall. Every register of u_rst therefore takes a known
+value while the three pins are asserted together, as at power-up, and none
+waits on its own unknown state.
 
 .. list-table::
    :header-rows: 1

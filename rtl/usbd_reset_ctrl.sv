@@ -295,6 +295,7 @@ module usbd_reset_ctrl
   logic [NUM_PARTNERS-1:0] halves_flush;
   logic [NUM_PARTNERS-1:0] halves_flush_next;
   logic [NUM_PARTNERS-1:0] drain_done;
+  logic                    pin_hold;
 
   // a partner in its own reset has its ports closed and its halves idle,
   // and cannot leave that reset while the close is held
@@ -302,6 +303,7 @@ module usbd_reset_ctrl
   assign partner_flushed = flush_request & flushed_ack_core;
   assign partner_up = ~closed_ack_core & ~flushed_ack_core;
   assign reset_done = reset_count == '1;
+  assign pin_hold = core_pin_reset & (core_state_next == CS_RESET);
 
   always_comb begin
     core_state_next = core_state;
@@ -376,10 +378,13 @@ module usbd_reset_ctrl
     assign want_flush[p] = (core_state_next == CS_RESET) | (flush_state_next[p] == FS_FLUSH)
                          | ((core_state_next == CS_CLOSE) & flush_request[p]);
 
-    // a request rises only after the last acknowledge has fallen, so a late
-    // acknowledge from the previous request is never taken for this one
-    assign close_next[p] = want_close[p] & (close_request[p] | ~closed_ack_core[p]);
-    assign flush_next[p] = want_flush[p] & (flush_request[p] | ~flushed_ack_core[p]);
+    // A request rises only after the last acknowledge has fallen, so a late
+    // acknowledge from the previous request is never taken for this one.
+    // While the pin holds the core in reset the requests rise at once, so
+    // that they are known from the pin alone at power-up. The core cannot
+    // leave that reset before 8 cycles after the pin's release.
+    assign close_next[p] = want_close[p] & (close_request[p] | ~closed_ack_core[p] | pin_hold);
+    assign flush_next[p] = want_flush[p] & (flush_request[p] | ~flushed_ack_core[p] | pin_hold);
   end
 
   // The fabric's own reset is flushed only once the responses that its port
