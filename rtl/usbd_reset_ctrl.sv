@@ -97,7 +97,8 @@ module usbd_reset_ctrl
     partner_state_t state;
     partner_state_t state_next;
     logic close_q;
-    logic core_close;
+    logic core_pin;
+    logic core_hold_next;
 
     usbd_reset_sync u_reset_sync (
       .clk       (partner_clk[p]),
@@ -184,12 +185,12 @@ module usbd_reset_ctrl
     logic srst_q;
 
     assign partner_srst[p] = srst_q | pin_reset;
-    assign partner_close[p] = close_q | core_close;
+    assign partner_close[p] = close_q | core_pin;
 
     always_ff @(posedge partner_clk[p]) begin
       state <= state_next;
       srst_q <= (state_next == PS_RESET) | (state_next == PS_RESET_FLUSHED) | (state_next == PS_HELD);
-      close_q <= state_next != PS_OPEN;
+      close_q <= (state_next != PS_OPEN) | core_hold_next;
       partner_flush[p] <= (state_next == PS_FLUSHED) | (state_next == PS_RESET_FLUSHED)
                         | (state_next == PS_HELD);
       closed_ack[p] <= (state_next == PS_CLOSED) | (state_next == PS_FLUSHED) | (state_next == PS_HELD);
@@ -205,7 +206,6 @@ module usbd_reset_ctrl
     // In the fabric's own reset, drained_ack tells the core that the
     // responses the port took before it have all gone into the crossings.
     if (p == FABRIC) begin : gen_fabric
-      logic core_pin;
       logic core_pin_q;
       logic core_hold_q;
       logic drained_ack;
@@ -217,12 +217,12 @@ module usbd_reset_ctrl
         .rst_out   (core_pin)
       );
 
+      assign core_hold_next = core_pin | core_pin_q | (core_hold_q & ~(close_seen & (state_next != PS_OPEN)));
+
       always_ff @(posedge partner_clk[p]) begin
         core_pin_q <= core_pin;
-        core_hold_q <= core_pin | core_pin_q | (core_hold_q & ~(close_seen & (state_next != PS_OPEN)));
+        core_hold_q <= core_hold_next;
       end
-
-      assign core_close = core_pin | core_hold_q;
 
       always_ff @(posedge partner_clk[p]) begin
         drained_ack <= (state_next == PS_RESET) & fabric_drained;
@@ -235,7 +235,8 @@ module usbd_reset_ctrl
         .q   (drained_ack_core)
       );
     end else begin : gen_link
-      assign core_close = 1'b0;
+      assign core_pin = 1'b0;
+      assign core_hold_next = 1'b0;
     end
 
     usbd_sync_bit u_sync_closed (
