@@ -951,19 +951,22 @@ ready is high again is accepted normally.
        word. The packets of both lanes are flushed.
      - unaffected
    * - AXI
-     - No new address. A valid already high is held with its payload until
-       accepted. Issued write bursts complete. A write beat already on the
-       port is held until accepted, and every later beat goes out with every
-       strobe low. Read data and write responses are taken and dropped.
+     - No new address from the next fabric_clk edge. A valid already high is
+       held with its payload until accepted. Issued write bursts complete. A
+       write beat already on the port is held until accepted, and every later
+       beat goes out with every strobe low. Read data and write responses are
+       taken and dropped.
      - unaffected
      - every valid and ready low, and axi_wlast low, from the first
-       fabric_clk edge inside the reset. Requests in flight complete inside
+       fabric_clk edge inside the reset. Read data and write responses taken
+       before that edge are used. Requests still in flight complete inside
        the block with an error.
    * - cmd
      - ready low from the next fabric_clk edge until the core is out of reset
      - unaffected
-     - ready low during the reset. A command being received is dropped whole,
-       and complete commands already in the block still execute.
+     - ready low from the first fabric_clk edge inside the reset until the
+       reset has ended. Commands whose last word was taken before that edge
+       execute, and a command being received is dropped whole.
    * - irq
      - low once CTRL is cleared
      - unaffected

@@ -358,7 +358,11 @@ and fabric_rst_n. Each enters u_rst through a reset synchronizer that asserts
 asynchronously and releases after two clock edges of its domain. test_mode
 holds the synchronizer released and its output low. All logic behind uses a
 synchronous active-high reset, so that every register other than the
-synchronizers can be a scan flop.
+synchronizers can be a scan flop. While core_rst_n holds the core in reset,
+its close and flush requests are raised without waiting for the partners'
+last acknowledges to fall. Every register of u_rst therefore takes a known
+value while the three pins are asserted together, as at power-up, and none
+waits on its own unknown state.
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +381,7 @@ synchronizers can be a scan flop.
    * - core_flush_fabric
      - core
      - flush of the core halves of the fabric crossings. u_dma takes it as
-       "requests cut off", and u_cfg drops the command being assembled.
+       "requests cut off".
    * - reset_busy
      - core
      - a reset or flush is in progress, so u_pm enables every region
@@ -388,6 +392,10 @@ synchronizers can be a scan flop.
      - fabric
      - fabric reset, command port closed and AXI bridge holding new bursts,
        fabric halves flushed
+   * - fabric_core_reset
+     - fabric
+     - the core reset seen through a two-stage synchronizer. It clears the
+       fabric half of the command crossing.
 
 The core and each partner domain exchange levels through two-stage
 synchronizers: close and flush requests from the core, and closed, flushed and
@@ -400,6 +408,12 @@ out. Words that a port accepted between the reset's assertion and the port's
 close are lost in the flush. The first access after a reset is possible once
 the port has closed and the reset has ended.
 
+The command crossing is cleared by the core reset alone. Its core half resets
+with core_srst, and its fabric half with fabric_core_reset, which follows
+core_srst by two or three fabric cycles. core_srst lasts at least 8 core
+cycles, which is more than that delay at any fabric clock down to 635 MHz, so
+both halves are in reset together before the core leaves its reset.
+
 Core reset
 ----------
 
@@ -411,14 +425,17 @@ Core reset
    always restarts on a header. The word on the transmit port stays until it
    is taken. If its packet is not finished, one more word follows with last
    and abort set (data 0, keep 0xFF), and then link_tx_valid stays low.
-   cmd_tready falls at the next fabric_clk edge. The AXI bridge presents no
-   new address, holds a valid that is already high with its payload until it
-   is accepted, and completes every burst already presented. A write beat
-   already on the port is held until it is accepted, and every later beat of
-   an issued burst goes out with every strobe low. Read data and write
-   responses are accepted and dropped. Each partner reports quiet once its
-   port holds nothing and every issued burst has had its last read beat or
-   write response.
+   The fabric side does not wait for the close. A reset synchronizer of
+   core_rst_n on fabric_clk raises fabric_close at the next fabric_clk edge
+   after core_rst_n falls, and holds it until the core's close has arrived
+   after the pin is released, so cmd_tready falls at that edge. From then on
+   the AXI bridge presents no new address, holds a valid that is already high
+   with its payload until it is accepted, and completes every burst already
+   presented. A write beat already on the port is held until it is accepted,
+   and every later beat of an issued burst goes out with every strobe low.
+   Read data and write responses are accepted and dropped. Each partner
+   reports quiet once its port holds nothing and every issued burst has had
+   its last read beat or write response.
 3. Once both partners report quiet, core_srst and both core flushes rise, and
    every core register is reset. The partners then flush their halves.
 4. core_srst lasts at least 8 core cycles, and until core_rst_n has been
@@ -447,13 +464,24 @@ as link_rst_n. U3 keeps all state.
 Fabric reset
 ------------
 
-The same sequence runs with the fabric signals and core_flush_fabric. The
-fabric half of the AXI bridge drops every valid and ready at the first
-fabric_clk edge inside the reset. While core_flush_fabric is high, u_dma
-takes no request, holds its crossing halves in reset, and completes every
-request it holds with an error, in order. It takes new requests only after all
-have completed. A command cut short on the command port is discarded whole,
-and complete commands already in the core still execute.
+The same sequence runs with the fabric signals and core_flush_fabric, with
+two differences that keep what the ports took before the reset. The fabric
+half of the AXI bridge drops every valid and ready at the first fabric_clk
+edge inside the reset, and takes nothing at that edge. The responses that it
+took before that edge still go into the crossings, and one edge after the
+last of them the partner tells the core that it is drained. The core raises
+core_flush_fabric only after that, and once u_dma has used every response
+that reached the core side. While core_flush_fabric is high, u_dma takes no
+request, holds its crossing halves in reset, and completes every request it
+holds, in order. A request whose responses have all arrived keeps its own
+status, and every other one ends with an error. u_dma takes new requests only
+after all have completed.
+
+The command crossing is not flushed. Every word that the command port took
+before the first fabric_clk edge inside the reset goes on to u_cfg, so
+complete commands execute. A command cut short is followed by a cut word,
+which makes u_cfg drop it whole in stream order, and cmd_tready stays low
+until the cut word is in the port register.
 
 Reset of one domain
 -------------------
@@ -492,15 +520,17 @@ Reset of one domain
    * - u_dma core half
      - reset
      - unaffected
-     - every held request completes with an error
+     - every held request completes, with an error unless all its responses
+       had arrived
    * - AXI bridge fabric half
      - closed as in step 2, then flushed
      - unaffected
-     - reset from the first fabric_clk edge, flushed after the core halves
+     - ports closed from the first fabric_clk edge, responses taken before it
+       passed on, flushed after the core halves
    * - u_cfg
-     - reset, every register to 0
+     - reset, every register to 0, and the command crossing cleared
      - unaffected
-     - command being assembled dropped, the crossing flushed
+     - command cut short dropped, the crossing kept
    * - u_pm
      - enable flops to 1
      - every region enabled during the flush
@@ -1401,10 +1431,15 @@ sent in the gap beside the next payload's first word.
 
 A payload read completes after its last word is in the slot, a TRB read after
 its last beat went out on dma_trb, and a write when all its write responses
-have arrived. Completions are in order within one operation, and u_dma takes
-them in turn between operations. While core_flush_fabric is high every request
-held completes with an error, in order, and a buffer-port request already
-presented is held until accepted.
+have arrived. The write engine records each request once, when its first
+address goes out or, under a cut-off, in its turn without an address, and
+each record gives exactly one completion. Completions are in order within one
+operation, and u_dma takes them in turn between operations. While
+core_flush_fabric is high every request held completes in order, with an
+error unless it had already completed as above, and a buffer-port request
+already presented is held until accepted. u_dma reports drained while no
+response that it has taken from the crossings can still be used, which the
+reset controller waits for before a fabric reset's cut-off.
 
 The AXI crossings are asynchronous FIFOs of four entries for each channel. The
 write side adds a four-beat landing queue before its FIFO and two beats at the
@@ -1415,10 +1450,13 @@ Configuration decoder
 =====================
 
 Command words pass a port register and a two-word skid on fabric_clk, then a
-16-entry asynchronous FIFO of 33 bits (data and last). cmd_tready is a
+16-entry asynchronous FIFO of 34 bits (data, last and cut). cmd_tready is a
 register, high while the skid can take the word in flight and one more.
 Commands execute one at a time in stream order once their last word has
-arrived. Up to four words are kept, and longer commands are refused.
+arrived. Up to four words are kept, and longer commands are refused. Only the
+core reset clears this path. After a fabric reset that cut a command short,
+the port register sends a cut word (cut set, last and data 0), on which the
+decoder drops the words of that command.
 
 A command is decoded in one cycle, then applied: its answer event is queued
 (REG_VALUE or CMD_ERROR), a register write takes effect, and the hand-offs

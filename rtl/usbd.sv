@@ -107,6 +107,9 @@ module usbd
   logic fabric_srst;
   logic fabric_close;
   logic fabric_flush;
+  logic fabric_core_reset;
+  logic fabric_drained;
+  logic core_fabric_drained;
   logic link_quiet;
   logic link_rx_quiet;
   logic link_tx_quiet;
@@ -127,6 +130,8 @@ module usbd
     .test_mode         (test_mode),
     .link_quiet        (link_quiet),
     .fabric_quiet      (fabric_quiet),
+    .fabric_drained    (fabric_drained),
+    .core_fabric_drained (core_fabric_drained),
     .core_srst         (core_srst),
     .core_flush_link   (core_flush_link),
     .core_flush_fabric (core_flush_fabric),
@@ -136,7 +141,8 @@ module usbd
     .link_flush        (link_flush),
     .fabric_srst       (fabric_srst),
     .fabric_close      (fabric_close),
-    .fabric_flush      (fabric_flush)
+    .fabric_flush      (fabric_flush),
+    .fabric_core_reset (fabric_core_reset)
   );
 
   // regional clock gates at the hub
@@ -504,6 +510,7 @@ module usbd
     .cut_off        (core_flush_fabric),
     .region_en      (region_en),
     .wake           (wake_dma),
+    .drained        (core_fabric_drained),
     .dma_req_valid  (dma_req_valid),
     .dma_req_ready  (dma_req_ready),
     .dma_req        (dma_req),
@@ -528,6 +535,7 @@ module usbd
     .fabric_close   (fabric_close),
     .fabric_flush   (fabric_flush),
     .fabric_quiet   (fabric_axi_quiet),
+    .fabric_drained (fabric_drained),
     .axi_awvalid    (axi_awvalid),
     .axi_awready    (axi_awready),
     .axi_awid       (axi_awid),
@@ -562,7 +570,6 @@ module usbd
   usbd_cfg u_cfg (
     .clk              (core_clk_root),
     .rst              (core_srst),
-    .flush            (core_flush_fabric),
     .region_en        (region_en),
     .wake             (wake_cfg),
     .ep_cfg_valid     (ep_cfg_valid),
@@ -584,7 +591,7 @@ module usbd
     .fabric_clk       (fabric_clk_root),
     .fabric_srst      (fabric_srst),
     .fabric_close     (fabric_close),
-    .fabric_flush     (fabric_flush),
+    .fabric_core_reset (fabric_core_reset),
     .fabric_quiet     (fabric_cmd_quiet),
     .cmd_tvalid       (cmd_tvalid),
     .cmd_tready       (cmd_tready),

@@ -10,6 +10,8 @@ module usbd_reset_ctrl
   input  logic test_mode,
   input  logic link_quiet,
   input  logic fabric_quiet,
+  input  logic fabric_drained,
+  input  logic core_fabric_drained,
 
   output logic core_srst,
   output logic core_flush_link,
@@ -22,7 +24,8 @@ module usbd_reset_ctrl
 
   output logic fabric_srst,
   output logic fabric_close,
-  output logic fabric_flush
+  output logic fabric_flush,
+  output logic fabric_core_reset
 );
 
   localparam int NUM_PARTNERS = 2;
@@ -51,6 +54,7 @@ module usbd_reset_ctrl
 
   typedef enum logic [1:0] {
     FS_IDLE,
+    FS_DRAIN,
     FS_FLUSH,
     FS_OPEN
   } flush_state_t;
@@ -82,6 +86,7 @@ module usbd_reset_ctrl
   logic [NUM_PARTNERS-1:0] closed_ack_core;
   logic [NUM_PARTNERS-1:0] flushed_ack_core;
   logic [NUM_PARTNERS-1:0] reset_request_core;
+  logic                    drained_ack_core;
 
   // partner domains
   for (genvar p = 0; p < NUM_PARTNERS; p++) begin : gen_partner
@@ -91,6 +96,9 @@ module usbd_reset_ctrl
     logic quiet_q;
     partner_state_t state;
     partner_state_t state_next;
+    logic close_q;
+    logic core_pin;
+    logic core_hold_next;
 
     usbd_reset_sync u_reset_sync (
       .clk       (partner_clk[p]),
@@ -177,17 +185,58 @@ module usbd_reset_ctrl
     logic srst_q;
 
     assign partner_srst[p] = srst_q | pin_reset;
+    assign partner_close[p] = close_q | core_pin;
 
     always_ff @(posedge partner_clk[p]) begin
       state <= state_next;
       srst_q <= (state_next == PS_RESET) | (state_next == PS_RESET_FLUSHED) | (state_next == PS_HELD);
-      partner_close[p] <= state_next != PS_OPEN;
+      close_q <= (state_next != PS_OPEN) | core_hold_next;
       partner_flush[p] <= (state_next == PS_FLUSHED) | (state_next == PS_RESET_FLUSHED)
                         | (state_next == PS_HELD);
       closed_ack[p] <= (state_next == PS_CLOSED) | (state_next == PS_FLUSHED) | (state_next == PS_HELD);
       flushed_ack[p] <= partner_flush[p] & ((state_next == PS_FLUSHED) | (state_next == PS_RESET_FLUSHED)
                                           | (state_next == PS_HELD));
       reset_request[p] <= (state_next == PS_RESET) | (state_next == PS_RESET_FLUSHED);
+    end
+
+    // The fabric ports close from the next fabric_clk edge after core_rst_n
+    // falls, and stay closed until the core's own close has arrived after
+    // the pin's release. One more edge lets a close still seen from a
+    // sequence that ended just before the pin fell run out first.
+    // In the fabric's own reset, drained_ack tells the core that the
+    // responses the port took before it have all gone into the crossings.
+    if (p == FABRIC) begin : gen_fabric
+      logic core_pin_q;
+      logic core_hold_q;
+      logic drained_ack;
+
+      usbd_reset_sync u_core_reset_sync (
+        .clk       (partner_clk[p]),
+        .rst_n_in  (core_rst_n),
+        .test_mode (test_mode),
+        .rst_out   (core_pin)
+      );
+
+      assign core_hold_next = core_pin | core_pin_q | (core_hold_q & ~(close_seen & (state_next != PS_OPEN)));
+
+      always_ff @(posedge partner_clk[p]) begin
+        core_pin_q <= core_pin;
+        core_hold_q <= core_hold_next;
+      end
+
+      always_ff @(posedge partner_clk[p]) begin
+        drained_ack <= (state_next == PS_RESET) & fabric_drained;
+      end
+
+      usbd_sync_bit u_sync_drained (
+        .clk (core_clk),
+        .rst (1'b0),
+        .d   (drained_ack),
+        .q   (drained_ack_core)
+      );
+    end else begin : gen_link
+      assign core_pin = 1'b0;
+      assign core_hold_next = 1'b0;
     end
 
     usbd_sync_bit u_sync_closed (
@@ -211,6 +260,15 @@ module usbd_reset_ctrl
       .q   (reset_request_core[p])
     );
   end
+
+  // the core reset as the fabric domain sees it, for the command crossing,
+  // which a fabric reset alone does not clear
+  usbd_sync_bit u_sync_core_reset (
+    .clk (fabric_clk),
+    .rst (1'b0),
+    .d   (core_srst),
+    .q   (fabric_core_reset)
+  );
 
   // core domain
   logic core_pin_reset;
@@ -237,6 +295,8 @@ module usbd_reset_ctrl
   logic [NUM_PARTNERS-1:0] flush_next;
   logic [NUM_PARTNERS-1:0] halves_flush;
   logic [NUM_PARTNERS-1:0] halves_flush_next;
+  logic [NUM_PARTNERS-1:0] drain_done;
+  logic                    pin_hold;
 
   // a partner in its own reset has its ports closed and its halves idle,
   // and cannot leave that reset while the close is held
@@ -244,6 +304,7 @@ module usbd_reset_ctrl
   assign partner_flushed = flush_request & flushed_ack_core;
   assign partner_up = ~closed_ack_core & ~flushed_ack_core;
   assign reset_done = reset_count == '1;
+  assign pin_hold = core_pin_reset & (core_state_next == CS_RESET);
 
   always_comb begin
     core_state_next = core_state;
@@ -287,6 +348,11 @@ module usbd_reset_ctrl
         case (flush_state[p])
           FS_IDLE: begin
             if (reset_request_core[p] && partner_up[p]) begin
+              flush_state_next[p] = drain_done[p] ? FS_FLUSH : FS_DRAIN;
+            end
+          end
+          FS_DRAIN: begin
+            if (drain_done[p]) begin
               flush_state_next[p] = FS_FLUSH;
             end
           end
@@ -313,11 +379,28 @@ module usbd_reset_ctrl
     assign want_flush[p] = (core_state_next == CS_RESET) | (flush_state_next[p] == FS_FLUSH)
                          | ((core_state_next == CS_CLOSE) & flush_request[p]);
 
-    // a request rises only after the last acknowledge has fallen, so a late
-    // acknowledge from the previous request is never taken for this one
-    assign close_next[p] = want_close[p] & (close_request[p] | ~closed_ack_core[p]);
-    assign flush_next[p] = want_flush[p] & (flush_request[p] | ~flushed_ack_core[p]);
+    // A request rises only after the last acknowledge has fallen, so a late
+    // acknowledge from the previous request is never taken for this one.
+    // While the pin holds the core in reset the requests rise at once, so
+    // that they are known from the pin alone at power-up. The core cannot
+    // leave that reset before 8 cycles after the pin's release.
+    assign close_next[p] = want_close[p] & (close_request[p] | ~closed_ack_core[p] | pin_hold);
+    assign flush_next[p] = want_flush[p] & (flush_request[p] | ~flushed_ack_core[p] | pin_hold);
   end
+
+  // The fabric's own reset is flushed only once the responses that its port
+  // took before the reset have been used on the core side. drained_ack rises
+  // an edge after the last write into a crossing, so the core sees that
+  // write no later than the level, and the level is taken one cycle late so
+  // that the crossing's output register holds the write by then.
+  logic drained_core_q;
+
+  always_ff @(posedge core_clk) begin
+    drained_core_q <= drained_ack_core;
+  end
+
+  assign drain_done[LINK] = 1'b1;
+  assign drain_done[FABRIC] = drained_core_q & core_fabric_drained;
 
   assign core_flush_link = halves_flush[LINK];
   assign core_flush_fabric = halves_flush[FABRIC];

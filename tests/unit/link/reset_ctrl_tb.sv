@@ -21,6 +21,9 @@ module reset_ctrl_tb;
   logic fabric_srst;
   logic fabric_close;
   logic fabric_flush;
+  logic fabric_core_reset;
+  logic fabric_drained;
+  logic core_fabric_drained;
 
   always #(CORE_PERIOD / 2) core_clk = ~core_clk;
   always #1600 link_clk = ~link_clk;
@@ -36,6 +39,8 @@ module reset_ctrl_tb;
     .test_mode         (1'b0),
     .link_quiet        (link_quiet),
     .fabric_quiet      (fabric_quiet),
+    .fabric_drained    (fabric_drained),
+    .core_fabric_drained (core_fabric_drained),
     .core_srst         (core_srst),
     .core_flush_link   (core_flush_link),
     .core_flush_fabric (core_flush_fabric),
@@ -45,7 +50,8 @@ module reset_ctrl_tb;
     .link_flush        (link_flush),
     .fabric_srst       (fabric_srst),
     .fabric_close      (fabric_close),
-    .fabric_flush      (fabric_flush)
+    .fabric_flush      (fabric_flush),
+    .fabric_core_reset (fabric_core_reset)
   );
 
   int errors = 0;
@@ -105,11 +111,18 @@ module reset_ctrl_tb;
   logic fab_rd_ready;
   logic [31:0] fab_rd_data;
 
-  // ports close at once on the close level
+  // ports close at once on the close level; the fabric port's word waits in
+  // a holding register, which goes on into the crossing in the fabric's own
+  // reset, as the AXI bridge's responses do
   logic up_push;
   logic fab_push;
+  logic fab_held;
+  logic fab_take;
   assign up_push = up_valid & ~link_close;
-  assign fab_push = fab_valid & ~fabric_close;
+  assign fab_push = fab_held & ~(fabric_close & ~fabric_srst);
+  assign fab_take = fab_valid & ~fabric_close & (~fab_held | fab_ready);
+  assign fabric_drained = ~fab_held;
+  assign core_fabric_drained = ~fab_rd_valid;
 
   usbd_async_fifo #(.WIDTH(32)) u_up (
     .wr_clk (link_clk), .wr_rst (link_flush), .wr_valid (up_push), .wr_ready (up_ready),
@@ -160,18 +173,30 @@ module reset_ctrl_tb;
   end
   assign down_data = down_count;
 
+  logic [31:0] fab_held_data;
+  int fab_next = 1;
+
   always_ff @(posedge fabric_clk) begin
     if (fab_push && fab_ready) begin
-      if (core_fabric_down && checking) begin
+      if (core_fabric_down && checking && !fabric_srst) begin
         $error("fabric port accepted while the core half is in reset");
         errors++;
       end
       fab_count <= fab_count + 1;
     end
+    if (fabric_flush || (fabric_close && !fabric_srst)) begin
+      fab_held <= 1'b0;
+    end else if (fab_take) begin
+      fab_held <= 1'b1;
+      fab_held_data <= fab_next;
+      fab_next <= fab_next + 1;
+    end else if (fab_push && fab_ready) begin
+      fab_held <= 1'b0;
+    end
     fab_valid <= !fabric_close && ($urandom_range(1, 0) != 0);
     down_rd_ready <= !link_close && ($urandom_range(1, 0) == 1);
   end
-  assign fab_data = fab_count;
+  assign fab_data = fab_held_data;
 
   // readers: order kept, nothing repeated, nothing stale
   always_ff @(posedge core_clk) begin
@@ -208,6 +233,115 @@ module reset_ctrl_tb;
       end
       down_last <= down_rd_data;
       transfers++;
+    end
+  end
+
+  // Words that the fabric port took before its own reset are read on the
+  // core side before the core flushes its halves for that reset. Words
+  // taken before an earlier flush or drop may have been lost in it.
+  int fab_taken_at_fall = 0;
+  int fab_lost_upto = 0;
+  bit core_reset_since_fall = 1'b0;
+  logic core_flush_fabric_q = 1'b0;
+
+  always @(posedge fabric_clk) begin
+    if (fabric_flush || (fabric_close && !fabric_srst)) begin
+      fab_lost_upto = fab_next - 1;
+    end
+  end
+
+  always @(negedge fabric_rst_n) begin
+    fab_taken_at_fall = fab_next - 1;
+    core_reset_since_fall = core_srst | !core_rst_n;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_srst || !core_rst_n) begin
+      core_reset_since_fall <= 1'b1;
+    end
+    core_flush_fabric_q <= core_flush_fabric;
+    if (checking && core_flush_fabric && !core_flush_fabric_q && !core_srst && !core_reset_since_fall
+        && fab_last < fab_taken_at_fall && fab_taken_at_fall > fab_lost_upto) begin
+      $error("fabric word %0d, taken before the fabric reset, not read before the flush (last read %0d)",
+             fab_taken_at_fall, fab_last);
+      errors++;
+    end
+  end
+
+  // The command crossing: its fabric half is cleared only by the core reset
+  // as the fabric sees it, so across a fabric reset alone no word is lost,
+  // and after a core reset nothing old comes out.
+  logic cmd_valid;
+  logic cmd_ready;
+  logic cmd_nonempty;
+  logic cmd_rd_valid;
+  logic cmd_rd_ready;
+  logic [31:0] cmd_rd_data;
+  int cmd_count = 1;
+  int cmd_last = 0;
+  bit cmd_core_reset_seen = 1'b1;
+  int cmd_reads = 0;
+
+  usbd_async_fifo #(.WIDTH(32)) u_cmd (
+    .wr_clk (fabric_clk), .wr_rst (fabric_core_reset), .wr_valid (cmd_valid), .wr_ready (cmd_ready),
+    .wr_data (cmd_count), .wr_nonempty (cmd_nonempty),
+    .rd_clk (core_clk), .rd_rst (core_srst), .rd_valid (cmd_rd_valid), .rd_ready (cmd_rd_ready),
+    .rd_data (cmd_rd_data));
+
+  always_ff @(posedge fabric_clk) begin
+    if (cmd_valid && cmd_ready && !fabric_core_reset) begin
+      cmd_count <= cmd_count + 1;
+    end
+    cmd_valid <= $urandom_range(2, 0) != 0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    cmd_rd_ready <= $urandom_range(1, 0) == 1;
+    if (!checking) begin
+      cmd_last <= 0;
+    end
+    if (core_srst || !checking) begin
+      cmd_core_reset_seen <= 1'b1;
+    end else if (cmd_rd_valid && cmd_rd_ready) begin
+      if (checking && (cmd_core_reset_seen ? cmd_rd_data <= cmd_last : cmd_rd_data != cmd_last + 1)) begin
+        $error("command crossing gave %0d after %0d%s", cmd_rd_data, cmd_last,
+               cmd_core_reset_seen ? " and a core reset" : "");
+        errors++;
+      end
+      cmd_last <= cmd_rd_data;
+      cmd_core_reset_seen <= 1'b0;
+      cmd_reads++;
+    end
+  end
+
+  // The fabric ports close from the next fabric_clk edge after core_rst_n
+  // falls and stay closed until the core reset has ended.
+  bit core_pending = 1'b0;
+  bit core_srst_seen = 1'b0;
+  realtime core_fall_time = 0;
+  realtime fabric_rise_time = 0;
+
+  always @(negedge core_rst_n) begin
+    core_pending = 1'b1;
+    core_srst_seen = core_srst;
+    core_fall_time = $realtime;
+  end
+
+  always @(posedge core_srst) core_srst_seen = 1'b1;
+
+  always @(negedge core_srst) begin
+    if (core_srst_seen && core_rst_n) begin
+      core_pending = 1'b0;
+    end
+  end
+
+  always @(posedge fabric_clk) fabric_rise_time = $realtime;
+
+  always @(negedge fabric_clk) begin
+    if (checking && core_pending && core_fall_time < fabric_rise_time && !fabric_close) begin
+      $error("fabric ports open %0.3f ns after core_rst_n fell, before the core reset ended",
+             ($realtime - core_fall_time) / 1000.0);
+      errors++;
     end
   end
 
@@ -420,9 +554,9 @@ module reset_ctrl_tb;
       $error("%0d core pin resets gave only %0d core resets", core_resets_asked, core_resets_seen);
       errors++;
     end
-    $display("core pin resets %0d, core resets %0d, transfers %0d", core_resets_asked, core_resets_seen,
-             transfers);
-    if (errors == 0 && transfers > 1000) begin
+    $display("core pin resets %0d, core resets %0d, transfers %0d, command words %0d", core_resets_asked,
+             core_resets_seen, transfers, cmd_reads);
+    if (errors == 0 && transfers > 1000 && cmd_reads > 1000) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
