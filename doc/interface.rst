@@ -389,13 +389,13 @@ the smaller of the max burst and the room left in the packet's slot class
        counts the bad packet's slot as still taken, and when it is 0 the
        ERDY follows once the slot is freed.
    * - DP with seq out_seq and length 0
-     - not halted, fewer than three zero-length DPs waiting
+     - not halted, and fewer zero-length DPs waiting than its limit
      - ACK with seq out_seq + 1 and NumP, and the packet ends its TRB as a
        short packet
    * - DP with seq out_seq and length 0
-     - not halted, three zero-length DPs waiting
-     - NRDY, and ERDY with NumP once fewer than three wait and the class has
-       room
+     - not halted, as many zero-length DPs waiting as its limit
+     - NRDY, and ERDY with NumP once fewer wait than its limit and the class
+       has room
    * - DP with seq out_seq and length above 0
      - no slot within the slot rules
      - payload discarded, NRDY, and ERDY with NumP once the class has room
@@ -406,7 +406,10 @@ with the wrong sequence number and to the packets of a burst that follow a
 packet with an error.
 
 A zero-length DP waits, in the table above, from its ACK until it has ended
-its TRB or been discarded, and the three may belong to any endpoints.
+its TRB or been discarded, and those waiting may belong to any endpoints. The
+limit is three, and two for a packet of the OUT no-TRB class, so that one
+place is always left for a packet of an endpoint that can drain or of
+endpoint 0.
 
 IN
 --

@@ -1073,9 +1073,12 @@ of the usbd interface. The engine also follows these rules:
   zero-length OUT packet takes no slot and is answered at once, and its out_pkt
   carries length 0.
 - At most three zero-length OUT packets, of any contexts, are between their
-  ACK and their out_done. A fourth is answered NRDY, and its ERDY waits until
-  fewer than three are left and the packet's class has room. The limit keeps
-  u_trb's parking area from filling (section OUT packets).
+  ACK and their out_done, and a packet of the OUT no-TRB class is taken only
+  while fewer than two are. One beyond the limit is answered NRDY, and its
+  ERDY waits until fewer are left and the packet's class has room. The limit
+  keeps u_trb's parking area from filling (section OUT packets), and the place
+  kept back lets a zero-length packet of an endpoint that can drain pass
+  those that wait for TRBs.
 - NumP in an OUT ACK or ERDY is the smaller of the max burst and the room of
   the packet's class. The class is OUT control for context 0, OUT drain while a
   TRB is cached (trb_avail), and OUT no-TRB otherwise.

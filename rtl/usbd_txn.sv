@@ -365,6 +365,8 @@ module usbd_txn
   logic [1:0] opq_count;
   logic [1:0] empty_count;
   logic empty_room;
+  logic empty_room_notrb;
+  logic empty_fits;
   logic evt_full;
   logic [7:0] evt_type;
   logic [CTX_W-1:0] evt_ctx;
@@ -971,7 +973,7 @@ module usbd_txn
               verdict = V_STALL;
             end else if (s2_hdr.seq != cur.out_seq) begin
               verdict = V_SEQUENCE;
-            end else if (payload ? (may_take[out_class] && stock_valid) : empty_room) begin
+            end else if (payload ? (may_take[out_class] && stock_valid) : empty_fits) begin
               verdict = V_ACCEPT;
             end else begin
               verdict = V_NRDY;
@@ -1154,7 +1156,7 @@ module usbd_txn
                 erdy_cond = cur.status_ok;
               end
               WAIT_EMPTY: begin
-                erdy_cond = empty_room & may_take[out_class];
+                erdy_cond = empty_fits & may_take[out_class];
                 erdy_nump = out_nump;
               end
               default: begin
@@ -1609,6 +1611,12 @@ module usbd_txn
   assign empty_answered = s2_valid & s2_kind[EV_OUTDONE] & s2_empty;
   assign empty_room = empty_count != 2'(EMPTY_LIMIT);
 
+  // the last place is kept for packets of an endpoint with a TRB cached and
+  // of context 0, so that zero-length packets waiting for TRBs hold off no
+  // endpoint that can drain
+  assign empty_room_notrb = empty_count < 2'(EMPTY_LIMIT - 1);
+  assign empty_fits = (out_class == C_OUT_NOTRB) ? empty_room_notrb : empty_room;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       empty_count <= '0;
@@ -1709,7 +1717,8 @@ module usbd_txn
                          | ((ctx_q[c].nrdy_kind == WAIT_STATUS) & ctx_q[c].status_ok));
         erdy_out_wait[c] <= active & ctx_q[c].nrdy
                           & ((ctx_q[c].nrdy_kind == WAIT_OUT)
-                             | ((ctx_q[c].nrdy_kind == WAIT_EMPTY) & empty_room));
+                             | ((ctx_q[c].nrdy_kind == WAIT_EMPTY)
+                                & (((c == 0) | trb_avail[c]) ? empty_room : empty_room_notrb)));
         fetch_wait[c] <= active & in_dir & (held < (held_reading ? 4'(RING) : 4'd4))
                        & may_take[class_in];
         ack_wait[c] <= ctx_q[c].send_seq != ctx_q[c].ack_seq;
