@@ -10,10 +10,10 @@ LAYOUT_NETLIST ?= $(basename $(LAYOUT_DEF)).v
 LAYOUT_SPEF ?= $(basename $(LAYOUT_DEF)).spef
 STAGE_DEFS = $(addprefix $(RESULTS_DIR)/,1_floorplan.def 2_place.def 3_cts.def 4_route.def 5_eco.def)
 
-.PHONY: signoff-checks clock-report clock-report-spoiled clock-report-spoiled-gate utilization keepout keepout-spoiled scan-shift scan-shift-broken xcheck xcheck-broken spare-check spare-check-spoiled spare-check-final
+.PHONY: signoff-checks clock-report clock-report-spoiled clock-report-spoiled-gate utilization keepout keepout-spoiled scan-shift scan-shift-broken xcheck xcheck-spoiled xcheck-rtl spare-check spare-check-spoiled spare-check-final
 
 # With make -k, every check runs, so that one run shows all that fails.
-signoff-checks: clock-report clock-report-spoiled clock-report-spoiled-gate utilization keepout keepout-spoiled scan-shift scan-shift-broken xcheck xcheck-broken spare-check spare-check-spoiled spare-check-final
+signoff-checks: clock-report clock-report-spoiled clock-report-spoiled-gate utilization keepout keepout-spoiled scan-shift scan-shift-broken xcheck xcheck-spoiled spare-check spare-check-spoiled spare-check-final
 
 # clock report
 # One timing session a mode and corner, side by side, each on one thread.
@@ -204,26 +204,45 @@ scan-shift-broken: $(SCAN_DIR)/chains.json $(CELL_MODELS)
 	fi
 	@grep '^SCAN FAIL: chain 3 ' $(SCAN_DIR)/scan_broken.log
 
-# four-state simulation of the RTL from reset
-# Control outputs are every single-bit output and scan_out. The broken run
-# puts an unknown on cmd_tvalid, which must show at cmd_tready.
+# four-state simulation from reset
+# The final netlist runs from all-X with the kit's cell models, at the periods
+# of the design's clock table, and carries OUT and IN traffic after the
+# resets. The spoiled copy feeds one state register of the reset controller
+# from its own output, so that it keeps its unknown start, and must fail.
 XCHECK_DIR = $(CHECKS_DIR)/xcheck
+XCHECK_NETLIST ?= $(LAYOUT_NETLIST)
+XCHECK_SPOIL = u_rst.core_state[0]
+XCHECK_PERIODS = $(shell python3 -c 'import json; \
+  print(" ".join("+%s_ns=%s" % (c["port"], c["period_ns"]) for c in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
+XCHECK_REPORT = '^(periods|resets|ports|output|link_|axi_|cmd_|irq|traffic|XCHECK)'
 
 xcheck: $(CELL_MODELS)
 	@mkdir -p $(XCHECK_DIR) $(REPORTS_DIR)
-	@{ printf '%s\n' $(RTL_FILES); cat $(CELL_MODELS); printf '%s\n' $(MACRO_MODELS) scripts/xcheck/xcheck_tb.sv; } > $(XCHECK_DIR)/files.f
-	@$(call run_check_sim,$(XCHECK_DIR)/files.f,xcheck_tb,,$(XCHECK_DIR)/xcheck.log); \
+	@test -f $(XCHECK_NETLIST) || { echo "four-state check: no netlist $(XCHECK_NETLIST)"; exit 1; }
+	@{ cat $(CELL_MODELS); printf '%s\n' $(MACRO_MODELS) $(XCHECK_NETLIST) scripts/xcheck/xcheck_tb.sv; } > $(XCHECK_DIR)/files.f
+	@$(call run_check_sim,$(XCHECK_DIR)/files.f,xcheck_tb,$(XCHECK_PERIODS),$(XCHECK_DIR)/xcheck.log); \
 	status=$$?; \
-	grep -E '^(unknown|XCHECK)' $(XCHECK_DIR)/xcheck.log | tee $(REPORTS_DIR)/xcheck.rpt; \
+	grep -E $(XCHECK_REPORT) $(XCHECK_DIR)/xcheck.log | tee $(REPORTS_DIR)/xcheck.rpt; \
 	grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log && exit $$status
 
-xcheck-broken: $(CELL_MODELS)
+xcheck-spoiled: $(CELL_MODELS)
 	@mkdir -p $(XCHECK_DIR)
-	@{ printf '%s\n' $(RTL_FILES); cat $(CELL_MODELS); printf '%s\n' $(MACRO_MODELS) scripts/xcheck/xcheck_tb.sv; } > $(XCHECK_DIR)/broken.f
-	@if $(call run_check_sim,$(XCHECK_DIR)/broken.f,xcheck_tb,$(call check_sim_define,XCHECK_INJECT),$(XCHECK_DIR)/xcheck_broken.log); then \
-	  echo "four-state check passed an unknown valid"; exit 1; \
+	@test -f $(XCHECK_NETLIST) || { echo "four-state check: no netlist $(XCHECK_NETLIST)"; exit 1; }
+	@python3 scripts/xcheck/spoil_netlist.py $(XCHECK_NETLIST) '$(XCHECK_SPOIL)' $(XCHECK_DIR)/spoiled.v
+	@{ cat $(CELL_MODELS); printf '%s\n' $(MACRO_MODELS) $(XCHECK_DIR)/spoiled.v scripts/xcheck/xcheck_tb.sv; } > $(XCHECK_DIR)/spoiled.f
+	@if $(call run_check_sim,$(XCHECK_DIR)/spoiled.f,xcheck_tb,$(XCHECK_PERIODS),$(XCHECK_DIR)/xcheck_spoiled.log); then \
+	  echo "four-state check passed a reset controller that keeps an unknown state"; exit 1; \
 	fi
-	@grep '^unknown cmd_tready ' $(XCHECK_DIR)/xcheck_broken.log
+	@grep -E '^XCHECK FAIL: [0-9]+ of [0-9]+ control outputs unknown' $(XCHECK_DIR)/xcheck_spoiled.log
+
+# the same bench on the RTL, which is not part of the sign-off checks
+xcheck-rtl: $(CELL_MODELS)
+	@mkdir -p $(XCHECK_DIR)
+	@{ printf '%s\n' $(RTL_FILES); cat $(CELL_MODELS); printf '%s\n' $(MACRO_MODELS) scripts/xcheck/xcheck_tb.sv; } > $(XCHECK_DIR)/rtl.f
+	@$(call run_check_sim,$(XCHECK_DIR)/rtl.f,xcheck_tb,$(XCHECK_PERIODS),$(XCHECK_DIR)/xcheck_rtl.log); \
+	status=$$?; \
+	grep -E $(XCHECK_REPORT) $(XCHECK_DIR)/xcheck_rtl.log; \
+	grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck_rtl.log && exit $$status
 
 # hand-off views read back
 # Each view is read as an integrator's tools would, the timing views and
