@@ -378,7 +378,8 @@ benches, and ``make model``.
      - None in the RTL. Every region is clocked during the power-up reset
        (region_en resets to 1), so ce_q loads the wrapper's chip enable in
        the first reset cycle.
-     - The four-state check after reset on the 1.2 layout netlist.
+     - The four-state check after reset on the final layout netlist at
+       800 ps (``make xcheck`` in ``make signoff``).
    * - S1
      - A spare flop's clock is tied low, so timing lists its clock pin as an
        unclocked register, and the flow's check of the placed design fails

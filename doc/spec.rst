@@ -1944,8 +1944,8 @@ A used SDFHx1 is cut into the nearest chain by metal: SI from the QN of the
 flop before it, its QN to the SI of the flop after it, and SE on scan_en.
 SDFHx1 has no reset, so a used flop that needs one takes the core reset
 through one of the group's gates. The fix's scan shift simulation through
-every chain, its four-state reset check and shift-mode hold at FF are run on
-the fixed layout.
+every chain, its four-state check after reset and shift-mode hold at FF are
+run on the fixed layout, the two simulations on its final netlist.
 
 Ties
 ~~~~
@@ -2539,9 +2539,44 @@ Assertions in the RTL hold the retry window, the slot returns, the buffer's
 bank use, the room of the transmit lanes and the timing of buffer read
 returns.
 
-Sign-off also needs a scan shift simulation through every chain and a short
-four-state simulation of the whole block in which no control output is unknown
-after reset.
+Sign-off also needs a scan shift simulation through every chain and the
+four-state check after reset below.
+
+Four-state check after reset
+----------------------------
+
+``make xcheck``, which ``make signoff`` runs, simulates the final netlist of
+the layout in the four-state simulator from an unknown value in every register
+and SRAM word. It uses the kit's functional cell models without timing and the
+SRAM models of section Memories, and runs each clock at its period in the
+design's clock table (core_clk at 0.800 ns). test_mode and scan_en are held
+low, scan_in is unknown throughout, and every payload input is unknown while
+its valid is low.
+
+The three resets are asserted from time 0 with every clock running and
+released off the clock edges, link_rst_n at 60 ns, fabric_rst_n 7.3 ns later
+and core_rst_n 5.2 ns after that. Once link_rx_ready and cmd_tready are high,
+firmware sets the event ring and configures one OUT and one IN bulk context. A
+1,024-byte OUT packet is written to memory, and a 100-byte IN packet is read
+from memory, sent and acknowledged. Each completes with a TRB_COMPLETE event,
+which raises irq until firmware writes EVT_DEQ.
+
+The control outputs are link_rx_ready, link_tx_valid, link_tx_last,
+link_tx_abort, axi_awvalid, axi_wvalid, axi_wlast, axi_bready, axi_arvalid,
+axi_rready, cmd_tready and irq. Each is sampled at every rising edge of its own
+clock from the second one on, because the ports are closed from the first edge
+inside their domain's reset. The check fails on any unknown sample, on ports
+that have not opened 1 us after the releases, and on traffic that stops or
+differs from what was sent. It prints for each output the first sample at
+which it was known and the last at which it was not. Data outputs and
+scan_out are not judged.
+
+``make xcheck-spoiled`` runs the check on a copy of the netlist in which
+u_rst.core_state[0] takes its D input from its own output, so that it keeps its
+unknown start, and must see it fail on the control outputs. ``make
+xcheck-rtl`` runs the same testbench on the RTL, where the simulator resolves
+an unknown condition of an if or case to one branch and so shows less than a
+netlist does.
 
 Sign-off
 ========
@@ -2597,6 +2632,9 @@ checkout to GDS and runs the command and the project's own checks.
      - own script
    * - scan chains, shift through every chain
      - Test, in the integration notes
+     - own script
+   * - no control output unknown after reset, on the final netlist
+     - Four-state check after reset
      - own script
 
 The clock report gives insertion delay and skew per region, and each regional
