@@ -275,7 +275,7 @@ module xcheck_tb;
     end
   end
 
-  // link transmit receiver, ready at every edge
+  // link transmit receiver, ready at every edge and deaf in the link reset
   typedef struct {
     bit [63:0] word0;
     bit [7:0]  payload[$];
@@ -288,7 +288,9 @@ module xcheck_tb;
   int tx_sent = 0;
 
   always @(posedge link_clk) begin
-    if (link_tx_valid === 1'b1) begin
+    if (!link_rst_n) begin
+      tx_words = 0;
+    end else if (link_tx_valid === 1'b1) begin
       if (tx_words == 0) begin
         collecting.word0 = link_tx_data;
         collecting.payload.delete();
@@ -330,8 +332,9 @@ module xcheck_tb;
   string failure = "";
 
   // AXI memory
-  // Addresses and write data are taken at every edge, and responses return
-  // in the order of their requests, which keeps each ID in order.
+  // Addresses and write data are taken at every edge outside the fabric
+  // reset, and responses return in the order of their requests, which keeps
+  // each ID in order.
   bit [127:0] memory [bit [59:0]];
 
   typedef struct {
@@ -355,53 +358,66 @@ module xcheck_tb;
 
   always @(posedge fabric_clk) begin
     burst_t burst;
-    if (axi_arvalid === 1'b1) begin
-      burst.id = axi_arid;
-      burst.address = axi_araddr;
-      burst.beats = axi_arlen + 1;
-      reads.push_back(burst);
-      read_bursts++;
-    end
-    if (axi_awvalid === 1'b1) begin
-      burst.id = axi_awid;
-      burst.address = axi_awaddr;
-      burst.beats = axi_awlen + 1;
-      writes.push_back(burst);
-      write_bursts++;
-    end
+    if (!fabric_rst_n) begin
+      reads.delete();
+      writes.delete();
+      responses.delete();
+      read_beat = 0;
+      write_beat = 0;
+    end else begin
+      if (axi_arvalid === 1'b1) begin
+        burst.id = axi_arid;
+        burst.address = axi_araddr;
+        burst.beats = axi_arlen + 1;
+        reads.push_back(burst);
+        read_bursts++;
+      end
+      if (axi_awvalid === 1'b1) begin
+        burst.id = axi_awid;
+        burst.address = axi_awaddr;
+        burst.beats = axi_awlen + 1;
+        writes.push_back(burst);
+        write_bursts++;
+      end
 
-    if (axi_wvalid === 1'b1 && writes.size() == 0) begin
-      failure = "a write beat came ahead of its address";
-    end else if (axi_wvalid === 1'b1) begin
-      bit [63:0] address;
-      bit [127:0] word;
-      address = writes[0].address + 64'(16 * write_beat);
-      word = fetch(address);
-      for (int b = 0; b < 16; b++) begin
-        if (axi_wstrb[b]) begin
-          word[8 * b +: 8] = axi_wdata[8 * b +: 8];
+      if (axi_wvalid === 1'b1 && writes.size() == 0) begin
+        failure = "a write beat came ahead of its address";
+      end else if (axi_wvalid === 1'b1) begin
+        bit [63:0] address;
+        bit [127:0] word;
+        address = writes[0].address + 64'(16 * write_beat);
+        word = fetch(address);
+        for (int b = 0; b < 16; b++) begin
+          if (axi_wstrb[b]) begin
+            word[8 * b +: 8] = axi_wdata[8 * b +: 8];
+          end
+        end
+        memory[address[63:4]] = word;
+        write_beat++;
+        if (axi_wlast === 1'b1) begin
+          responses.push_back(writes[0].id);
+          void'(writes.pop_front());
+          write_beat = 0;
         end
       end
-      memory[address[63:4]] = word;
-      write_beat++;
-      if (axi_wlast === 1'b1) begin
-        responses.push_back(writes[0].id);
-        void'(writes.pop_front());
-        write_beat = 0;
+
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
+        read_beat++;
+        if (read_beat == reads[0].beats) begin
+          if (reads[0].id == 4'd0) begin
+            payload_reads_done++;
+          end
+          void'(reads.pop_front());
+          read_beat = 0;
+        end
+      end
+
+      if (axi_bvalid === 1'b1 && axi_bready === 1'b1) begin
+        void'(responses.pop_front());
       end
     end
 
-    if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
-      read_beat++;
-      if (read_beat == reads[0].beats) begin
-        if (reads[0].id == 4'd0) begin
-          payload_reads_done++;
-        end
-        void'(reads.pop_front());
-        read_beat = 0;
-      end
-    end
-    if (reads.size() != 0 && fabric_rst_n) begin
+    if (reads.size() != 0) begin
       axi_rvalid <= 1'b1;
       axi_rid <= reads[0].id;
       axi_rdata <= fetch(reads[0].address + 64'(16 * read_beat));
@@ -412,10 +428,7 @@ module xcheck_tb;
       {axi_rid, axi_rdata, axi_rresp, axi_rlast} <= 'x;
     end
 
-    if (axi_bvalid === 1'b1 && axi_bready === 1'b1) begin
-      void'(responses.pop_front());
-    end
-    if (responses.size() != 0 && fabric_rst_n) begin
+    if (responses.size() != 0) begin
       axi_bvalid <= 1'b1;
       axi_bid <= responses[0];
       axi_bresp <= 2'd0;
