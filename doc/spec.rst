@@ -2553,9 +2553,9 @@ design's clock table (core_clk at 0.800 ns). test_mode and scan_en are held
 low, scan_in is unknown throughout, and every payload input is unknown while
 its valid is low.
 
-The three resets are asserted from time 0 with every clock running and
-released off the clock edges, link_rst_n at 60 ns, fabric_rst_n 7.3 ns later
-and core_rst_n 5.2 ns after that. Once link_rx_ready and cmd_tready are high,
+The three resets are asserted from time 0 with every clock running.
+link_rst_n is released after 60 ns, fabric_rst_n 7.3 ns later and core_rst_n
+5.2 ns after that, each moved off the clock edges. Once link_rx_ready and cmd_tready are high,
 firmware sets the event ring and configures one OUT and one IN bulk context. A
 1,024-byte OUT packet is written to memory, and a 100-byte IN packet is read
 from memory, sent and acknowledged. Each completes with a TRB_COMPLETE event,
