@@ -432,5 +432,6 @@ Records
 - f17_release_1_4.rst: release run F17 of version 1.4 from a clean clone,
   which built 1.0, 1.1, 1.2 and 1.3 to their released DEFs first.
 - x1_four_state_netlist.rst: the four-state check after reset on the final
-  netlists of 1.4 and of the reset controller's repair, its spoiled copy,
-  and what else a four-state simulation of the netlist shows.
+  netlists of 1.4, of the reset controller's repair and of the main line,
+  its spoiled copy, and what else a four-state simulation of the netlist
+  shows.

@@ -49,10 +49,10 @@ simulation is concerned.
 The netlist of the reset controller's repair
 ============================================
 
-The RTL of the reset controller's repair, in which the core's close and flush
-requests rise at once while core_rst_n holds the core in reset, was
-synthesized and laid out with the flow of commit 1cd6b27 (routed DEF md5
-de30ec25, 68,179 cells). Its final netlist passed::
+The RTL of the reset controller's repair (commit 7da6ca0), in which the
+core's close and flush requests rise at once while core_rst_n holds the core
+in reset, was synthesized and laid out with the flow of commit 1cd6b27
+(routed DEF md5 de30ec25, 68,179 cells). Its final netlist passed::
 
     link_rx_ready  link_clk            5.300         5.300          none  0 of 412
     axi_awvalid    fabric_clk          2.225         2.225          none  0 of 1058
@@ -94,6 +94,13 @@ of the same RTL passed too, and its spoiled copy failed.
      - none, ports closed
      - 47 s
 
+The RTL of the main line at commit 2cb06b0, with the repair and the other
+repairs merged so far, was laid out in the same way (routed DEF md5 afc6d159,
+70,038 cells, setup +20.9 ps and hold +31.2 ps in the flow's own report). Its
+final netlist passed in 12 s with the same traffic and the same table, every
+output known from its first sample, and its spoiled copy failed with 12 of 12
+unknown in 62 s. The synthesized netlist of commit 1a082d1 passed as well.
+
 Times are for ``make`` on a shared machine and include building the
 simulation. A run that stays known takes about 10 s on the 68,179 cells, and
 one that fails takes up to 80 s, most of it spent on unknowns spreading
@@ -114,6 +121,17 @@ OUT packet's write address was taken, and no event was written. The final
 netlist of 1.4 with its flush requests forced failed in the same way with
 the kit's SRAM models.
 
+The RTL testbench
+=================
+
+``make xcheck-rtl`` on the RTL of commit 1a082d1 completes the traffic with
+every output known, and still fails: the assertion direction_bound in
+usbd_txn_slots.sv fires at the first four core_clk edges of the power-up
+reset (0.6 to 3.0 ns). In RTL simulation the reset controller's state takes
+CS_CLOSE from its unknown start, so core_srst stays low for those edges, the
+assertion is not disabled, and out_left and in_left are still unknown. Its
+neighbouring assertions are disabled while their operands are unknown. The
+netlist check has no assertions and is not affected.
+
 Not checked: other orders of the three releases, a reset in mid-traffic, and
-the release layout with the other repairs of release 1.5, which the sign-off
-run of that release gives.
+the layout of the release itself, which its sign-off run gives.
