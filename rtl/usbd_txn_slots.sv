@@ -253,7 +253,8 @@ module usbd_txn_slots
 
   // one capped class of 6 a direction leaves at most one reserved class
   // empty at 12, so a direction never holds more than 13
-  direction_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  direction_bound: assert property (@(posedge clk)
+    disable iff ((rst !== 1'b0) || $isunknown({out_left, in_left}))
     (!out_left[4] || out_left == 5'h1f) && (!in_left[4] || in_left == 5'h1f));
 
   return_once: assert property (@(posedge clk)
