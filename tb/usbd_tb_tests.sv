@@ -1970,6 +1970,565 @@ module usbd_tb_tests
   int requests_made = 0;
   int requests_done = 0;
 
+  // Cases of the parking area, the slot classes and ERDY. The device's
+  // transaction packets are logged at link_tx, and firmware reads events
+  // back from the event ring, so that the checks see only the ports.
+  realtime tp_times[$];
+  bit [63:0] tp_words[$];
+  bit tp_watching = 0;
+  bit tp_at_start = 1;
+
+  always @(posedge usbd_tb.link_clk) begin
+    if (!usbd_tb.link_rst_n) begin
+      tp_at_start = 1'b1;
+    end else if (usbd_tb.link_tx_valid && usbd_tb.link_tx_ready) begin
+      if (tp_watching && tp_at_start && usbd_tb.link_tx_data[4:0] == TYPE_TP) begin
+        tp_times.push_back($realtime);
+        tp_words.push_back(usbd_tb.link_tx_data);
+      end
+      tp_at_start = usbd_tb.link_tx_last;
+    end
+  end
+
+  function automatic string tp_text(bit [63:0] word0);
+    packet_t p;
+    p = empty_packet();
+    p.word0 = word0;
+    decode_header(p);
+    return describe(p);
+  endfunction
+
+  // first transaction packet from the device at or after a time
+  function automatic int tp_after(realtime after, bit [3:0] subtype, bit dir, int ep);
+    foreach (tp_words[i]) begin
+      if (tp_times[i] >= after && tp_words[i][35:32] == subtype && tp_words[i][39] == dir &&
+          tp_words[i][43:40] == 4'(ep)) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_tp(realtime after, bit [3:0] subtype, bit dir, int ep, realtime limit, output int at);
+    realtime start = 0.0;
+    start = $realtime;
+    at = tp_after(after, subtype, dir, ep);
+    while (at < 0 && $realtime - start < limit && !stop_requested) begin
+      #20;
+      at = tp_after(after, subtype, dir, ep);
+    end
+  endtask
+
+  // payload written anywhere in a buffer
+  function automatic bit written_in(bit [63:0] address, int length);
+    for (bit [63:0] line = address & ~64'hf; line < address + 64'(length); line += 16) begin
+      if (usbd_tb.axi.write_done_time.exists(line)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // a TRB_COMPLETE of a context and status written at or after an index of
+  // the event ring
+  function automatic bit landed_event(int first, int ctx, bit [3:0] status, output bit [127:0] value);
+    int size = 0;
+    size = 1 << usbd_tb.fw.event_size_log2;
+    for (int i = first % size; i != usbd_tb.fw.event_next; i = (i + 1) % size) begin
+      bit [127:0] line;
+      line = read_line(usbd_tb.fw.event_base + 64'(i) * 16);
+      if (line[7:0] == EV_TRB_COMPLETE && line[11:8] == 4'(ctx) && line[15:12] == status) begin
+        value = line;
+        return 1'b1;
+      end
+    end
+    value = '0;
+    return 1'b0;
+  endfunction
+
+  // OUT packets of a context that the device drops, as the model sees them
+  function automatic void forget_waiting(int ctx);
+    for (int i = usbd_tb_model::out_waiting.size() - 1; i >= 0; i--) begin
+      if (usbd_tb_model::out_waiting[i].ctx == ctx) begin
+        usbd_tb_model::out_waiting.delete(i);
+      end
+    end
+  endfunction
+
+  function automatic void out_host_fresh(int ep);
+    usbd_tb.host.out_window[ep] = usbd_tb.host.out_initial_window;
+    usbd_tb.host.out_paused[ep] = 1'b0;
+    usbd_tb.host.out_refused[ep] = 1'b0;
+    usbd_tb.host.out_next[ep] = 0;
+    usbd_tb.host.out_ignore[ep] = 0;
+    usbd_tb.host.out_timed_out[ep] = 1'b0;
+    usbd_tb.host.out_after_reset[ep] = 1'b0;
+    usbd_tb.host.inbox[0][ep].delete();
+  endfunction
+
+  function automatic void in_host_fresh(int ep);
+    usbd_tb.host.in_target[ep] = 0;
+    usbd_tb.host.in_open[ep] = 1'b0;
+    usbd_tb.host.in_waiting_erdy[ep] = 1'b0;
+    usbd_tb.host.in_window[ep] = 0;
+    usbd_tb.host.in_unacked[ep] = 0;
+    usbd_tb.host.in_withhold[ep] = 1'b0;
+    usbd_tb.host.in_recovering[ep] = 1'b0;
+    usbd_tb.host.in_rty_next[ep] = 1'b0;
+    usbd_tb.host.in_timed_out[ep] = 1'b0;
+    usbd_tb.host.in_corrupt[ep].delete();
+    usbd_tb.host.inbox[1][ep].delete();
+  endfunction
+
+  // a context bound anew with an empty ring, after any other context bound
+  // to the same endpoint is disabled
+  task automatic fresh_context(int ctx, int ep, bit dir, int burst);
+    for (int c = 1; c < CONTEXTS; c++) begin
+      if (c != ctx && usbd_tb_model::contexts[c].configured && usbd_tb_model::contexts[c].ep == ep &&
+          usbd_tb_model::contexts[c].dir == dir) begin
+        usbd_tb.fw.simple_command(OP_EP_DISABLE, c);
+      end
+    end
+    usbd_tb_model::exact_flush[ctx] = 1'b0;
+    configure(ctx, ep, dir, EP_BULK, burst);
+    usbd_tb_model::loose[ctx] = 1'b0;
+    if (dir) begin
+      in_host_fresh(ep);
+    end else begin
+      out_host_fresh(ep);
+    end
+  endtask
+
+  task automatic begin_case(string what);
+    note($sformatf("case: %s", what));
+    tp_times.delete();
+    tp_words.delete();
+    tp_watching = 1'b1;
+  endtask
+
+  // Two OUT packets parked for a TRB, then the ring is configured again,
+  // directly or after EP_DISABLE. The parked packets are discarded, so a
+  // TRB posted on the new ring stays unwritten until the host's next packet,
+  // which lands at its byte 0 and ends it. A later disable names TRB 1 with
+  // no bytes. Context 0 has its packets from a control write's data stage,
+  // and keeps its sequence number across its EP_CONFIG.
+  task automatic test_flush_parked(int ctx, bit disable_first);
+    bit stalled = 0;
+    bit [63:0] buffer = '0;
+    bit [127:0] value = '0;
+    int ep = 0;
+    int acks = 0;
+    int first = 0;
+    bit [4:0] seq = '0;
+    string command = "EP_CONFIG";
+    string what;
+    if (disable_first) begin
+      command = "EP_DISABLE and EP_CONFIG";
+    end
+    what = $sformatf("%s of context %0d with two OUT packets parked", command, ctx);
+    begin_case(what);
+    if (ctx == 0) begin
+      usbd_tb.host.setup(setup_bytes(8'h40, 8'h01, 16'h1234, 16'd2048), stalled);
+      usbd_tb_model::in_direction_for_control = 1'b0;
+    end else begin
+      ep = 2;
+      fresh_context(ctx, ep, 1'b0, 2);
+    end
+    acks = usbd_tb.host.out_acks[ep];
+    usbd_tb.host.out_packets(ep, 2, 1024, stream_id);
+    stream_id++;
+    do_wait_for("out_acks", ep, acks + 2, 5000.0, "OUT packets parked without a TRB");
+    wait_ns(300.0);
+
+    // a new ring, and a TRB on it that no packet of the host fills
+    if (disable_first) begin
+      usbd_tb.fw.simple_command(OP_EP_DISABLE, ctx);
+    end else if (ctx == 0) begin
+      usbd_tb_model::drop_context(0);
+    end
+    usbd_tb_model::loose[ctx] = 1'b0;
+    seq = usbd_tb.host.out_base_seq[ep];
+    configure(ctx, ep, 1'b0, ctx == 0 ? EP_CONTROL : EP_BULK, ctx == 0 ? 1 : 2, 6);
+    if (ctx == 0) begin
+      usbd_tb.host.out_base_seq[0] = seq;
+    end
+    give_out(ctx, 4096, 1'b1, 16, buffer);
+    usbd_tb.fw.doorbell(ctx);
+    wait_ns(2000.0);
+    if (written_in(buffer, 4096)) begin
+      fail($sformatf("%s: OUT data written into the TRB of the new ring at %h", what, buffer));
+    end
+    usbd_tb.host.out_packet(ep, pattern(stream_id, 0, 100));
+    stream_id++;
+    usbd_tb.host.wait_out(ep, 5000.0, what);
+    wait_events(5000.0);
+
+    // the TRB in progress at the next disable has no bytes
+    first = usbd_tb.fw.event_next;
+    usbd_tb.fw.simple_command(OP_EP_DISABLE, ctx);
+    usbd_tb_model::loose[ctx] = 1'b0;
+    wait_ns(1500.0);
+    if (!landed_event(first, ctx, ST_DISABLED, value)) begin
+      fail($sformatf("%s: no TRB_COMPLETE with status 4 after the next EP_DISABLE", what));
+    end else if (value[31:16] != 16'd1 || value[55:32] != 24'd0) begin
+      fail($sformatf("%s: EP_DISABLE of the new ring reports %s, expected TRB 1 with no bytes", what,
+                     describe_event(value)));
+    end
+    if (ctx == 0) begin
+      configure(0, 0, 1'b0, EP_CONTROL, 1, 6);
+      control_write(0);
+    end
+    drain(10000.0, what);
+    tp_watching = 1'b0;
+  endtask
+
+  // Two OUT packets of a control write parked for a TRB, then a new SETUP
+  // and a control write of 100 bytes. The new TRB holds the new data, which
+  // the model checks when its event lands.
+  task automatic test_flush_setup();
+    bit stalled = 0;
+    int acks = 0;
+    string what = "control write after a SETUP that ended two parked OUT packets";
+    begin_case(what);
+    usbd_tb.host.setup(setup_bytes(8'h40, 8'h01, 16'h1234, 16'd2048), stalled);
+    usbd_tb_model::in_direction_for_control = 1'b0;
+    acks = usbd_tb.host.out_acks[0];
+    usbd_tb.host.out_packets(0, 2, 1024, stream_id);
+    stream_id++;
+    do_wait_for("out_acks", 0, acks + 2, 5000.0, "control data parked without a TRB");
+    wait_ns(300.0);
+    forget_waiting(0);
+    control_write(100);
+    drain(10000.0, what);
+    tp_watching = 1'b0;
+  endtask
+
+  // Twelve zero-length packets for an endpoint without a TRB, then a packet
+  // for an endpoint with one and a control transfer. Zero-length packets take
+  // no slot, so only the parking area limits them, and a packet that cannot
+  // wait there must be refused while the other endpoints go on.
+  task automatic test_park_zero_length();
+    int acks = 0;
+    string what = "packets beside twelve zero-length packets waiting for a TRB";
+    begin_case(what);
+    fresh_context(1, 2, 1'b0, 8);
+    fresh_context(2, 3, 1'b0, 8);
+    post_out(2, 1, 1024);
+    acks = usbd_tb.host.out_acks[2];
+    send_out(2, 12, 0);
+    wait_until_quiet("out_acks", 2, 1000.0, 10000.0);
+    note($sformatf("%0d of 12 zero-length packets acknowledged without a TRB", usbd_tb.host.out_acks[2] - acks));
+    acks = usbd_tb.host.out_acks[3];
+    send_out(3, 1, 1024);
+    do_wait_for("out_acks", 3, acks + 1, 3000.0, what);
+    control_write(0);
+
+    // the zero-length packets end one TRB each
+    post_out(1, 12, 1024);
+    usbd_tb.host.wait_out(2, 10000.0, "zero-length packets once TRBs are posted");
+    drain(10000.0, what);
+    tp_watching = 1'b0;
+  endtask
+
+  // OUT packets of one endpoint wait for a TRB, then a control write's data
+  // stage of whole packets finds no TRB on context 0. Together they pass the
+  // eight packets of the parking area. An OUT endpoint with TRBs and an IN
+  // endpoint must still move.
+  task automatic test_park_control(int others, int control);
+    bit stalled = 0;
+    bit [3:0] outcome = '0;
+    bit [63:0] address = '0;
+    int acks = 0;
+    int received = 0;
+    string what;
+    what = $sformatf("endpoints beside %0d control packets and %0d other packets waiting for a TRB", control, others);
+    begin_case(what);
+    fresh_context(1, 2, 1'b0, 8);
+    fresh_context(3, 3, 1'b0, 8);
+    fresh_context(4, 4, 1'b1, 4);
+    if (others > 0) begin
+      acks = usbd_tb.host.out_acks[2];
+      send_out(2, others, 1024);
+      do_wait_for("out_acks", 2, acks + others, 5000.0, "OUT packets parked without a TRB");
+    end
+    post_out(3, 16, 1024);
+    post_in(4, 8, 1024);
+    usbd_tb.host.setup(setup_bytes(8'h40, 8'h01, 16'h1234, 16'(control * 1024)), stalled);
+    usbd_tb_model::in_direction_for_control = 1'b0;
+    usbd_tb.host.out_packets(0, control, 1024, stream_id);
+    stream_id++;
+    wait_until_quiet("out_acks", 0, 1000.0, 10000.0);
+
+    acks = usbd_tb.host.out_acks[3];
+    received = usbd_tb.host.in_received[4];
+    send_out(3, 16, 1024);
+    usbd_tb.host.in_read(4, 8, 4);
+    do_wait_for("out_acks", 3, acks + 16, 10000.0, what);
+    do_wait_for("in_received", 4, received + 8, 10000.0, what);
+
+    // the waiting packets go to memory once their TRBs are posted
+    give_out(0, control * 1024, 1'b1, 16, address);
+    usbd_tb.fw.doorbell(0);
+    usbd_tb.host.wait_out(0, 10000.0, "control data once its TRB is posted");
+    fork
+      usbd_tb.host.status_stage(1'b1, outcome);
+      begin
+        wait_ns(400.0);
+        usbd_tb.fw.simple_command(OP_CTRL_STATUS, 0);
+      end
+    join
+    if (outcome != SUB_ACK) begin
+      fail($sformatf("%s: status stage ended with subtype %0d", what, outcome));
+    end
+    if (others > 0) begin
+      post_out(1, others, 1024);
+    end
+    drain(10000.0, what);
+    tp_watching = 1'b0;
+  endtask
+
+  // Six packets wait for a TRB on one endpoint, filling the no-TRB class.
+  // Two endpoints with one TRB each get a burst of four: the first packet
+  // takes the TRB, and the second, decided while the TRB is still cached,
+  // counts as able to drain and then waits in the parking area. An endpoint
+  // with TRBs and an IN endpoint must still move.
+  task automatic test_park_drain_class();
+    int acks = 0;
+    int received = 0;
+    string what = "endpoints beside packets of the drain class waiting for a TRB";
+    begin_case(what);
+    fresh_context(1, 1, 1'b0, 8);
+    fresh_context(2, 2, 1'b0, 8);
+    fresh_context(3, 3, 1'b0, 8);
+    fresh_context(4, 4, 1'b0, 8);
+    fresh_context(5, 5, 1'b1, 4);
+    acks = usbd_tb.host.out_acks[1];
+    send_out(1, 6, 1024);
+    do_wait_for("out_acks", 1, acks + 6, 5000.0, "OUT packets parked without a TRB");
+    post_out(2, 1, 1024);
+    post_out(3, 1, 1024);
+    post_out(4, 8, 1024);
+    post_in(5, 4, 1024);
+    wait_ns(1000.0);
+    usbd_tb.host.out_window[2] = 4;
+    usbd_tb.host.out_window[3] = 4;
+    send_out(2, 4, 1024);
+    send_out(3, 4, 1024);
+    wait_until_quiet("out_acks", 2, 1000.0, 10000.0);
+    wait_until_quiet("out_acks", 3, 1000.0, 10000.0);
+
+    acks = usbd_tb.host.out_acks[4];
+    received = usbd_tb.host.in_received[5];
+    send_out(4, 8, 1024);
+    usbd_tb.host.in_read(5, 4, 4);
+    do_wait_for("out_acks", 4, acks + 8, 10000.0, what);
+    do_wait_for("in_received", 5, received + 4, 10000.0, what);
+
+    post_out(1, 6, 1024);
+    post_out(2, 3, 1024);
+    post_out(3, 3, 1024);
+    drain(20000.0, what);
+    tp_watching = 1'b0;
+  endtask
+
+  // Two IN endpoints hold the six slots of the ahead class, unread. A third,
+  // asked for eight packets before it had a TRB, was refused and holds six
+  // prefetched packets after its ERDY, which the host no longer acts on. A
+  // control read must still get its packet.
+  task automatic test_in_control_slot();
+    bit stalled = 0;
+    bit [3:0] outcome = '0;
+    bit [63:0] address = '0;
+    string what = "control read beside a full IN direction";
+    begin_case(what);
+    fresh_context(1, 4, 1'b1, 4);
+    fresh_context(2, 5, 1'b1, 4);
+    fresh_context(3, 6, 1'b1, 8);
+    post_in(1, 4, 1024);
+    post_in(2, 2, 1024);
+    wait_ns(1500.0);
+    usbd_tb.host.in_read(6, 8, 8);
+    do_wait_for("in_waiting_erdy", 6, 1, 3000.0, "NRDY on an IN endpoint without a TRB");
+    usbd_tb.host.in_cancel(6);
+    post_in(3, 8, 1024);
+    wait_ns(1500.0);
+
+    usbd_tb.host.setup(setup_bytes(8'hc0, 8'h06, 16'h0100, 16'd2), stalled);
+    usbd_tb_model::in_direction_for_control = 1'b1;
+    give_in(0, 2, 1'b1, 16, address);
+    usbd_tb_model::in_direction_for_control = 1'b0;
+    usbd_tb.fw.doorbell(0);
+    usbd_tb.host.in_read(0, 1, 1);
+    usbd_tb.host.wait_in(0, 5000.0, what);
+    usbd_tb.fw.simple_command(OP_CTRL_STATUS, 0);
+    usbd_tb.host.status_stage(1'b0, outcome);
+    if (outcome != SUB_ACK) begin
+      fail($sformatf("%s: status stage ended with subtype %0d", what, outcome));
+    end
+
+    // the unread packets go with their contexts
+    for (int c = 1; c <= 3; c++) begin
+      usbd_tb.fw.simple_command(OP_EP_DISABLE, c);
+    end
+    drain(10000.0, what);
+    tp_watching = 1'b0;
+  endtask
+
+  // The OUT side of the same rule: with AXI writes held, packets of an
+  // endpoint with TRBs fill the OUT direction, and the data packet of a
+  // control write, whose TRB was cached before, must still get its slot.
+  task automatic test_out_control_slot();
+    bit stalled = 0;
+    bit [3:0] outcome = '0;
+    bit [63:0] address = '0;
+    int acks = 0;
+    string what = "control write beside a full OUT direction";
+    begin_case(what);
+    fresh_context(1, 2, 1'b0, 16);
+    post_out(1, 12, 1024);
+    usbd_tb.host.setup(setup_bytes(8'h40, 8'h01, 16'h1234, 16'd64), stalled);
+    usbd_tb_model::in_direction_for_control = 1'b0;
+    give_out(0, 64, 1'b1, 16, address);
+    usbd_tb.fw.doorbell(0);
+    wait_events(5000.0);
+    wait_ns(500.0);
+    usbd_tb.axi.hold_writes = 1'b1;
+    acks = usbd_tb.host.out_acks[2];
+    send_out(2, 12, 1024);
+    wait_until_quiet("out_acks", 2, 1000.0, 10000.0);
+    note($sformatf("%0d OUT packets held behind held writes", usbd_tb.host.out_acks[2] - acks));
+    usbd_tb.host.out_packet(0, pattern(stream_id, 0, 64));
+    stream_id++;
+    usbd_tb.host.wait_out(0, 5000.0, what);
+    fork
+      usbd_tb.host.status_stage(1'b1, outcome);
+      begin
+        wait_ns(400.0);
+        usbd_tb.fw.simple_command(OP_CTRL_STATUS, 0);
+      end
+    join
+    if (outcome != SUB_ACK) begin
+      fail($sformatf("%s: status stage ended with subtype %0d", what, outcome));
+    end
+    usbd_tb.axi.hold_writes = 1'b0;
+    drain(20000.0, what);
+    tp_watching = 1'b0;
+  endtask
+
+  function automatic void send_raw_out(int ep, bit [4:0] seq, bytes_t data);
+    packet_t p;
+    p = empty_packet();
+    p.word0 = dp_word0(usbd_tb.host.dev_addr, seq, 1'b0, 1'b0, 4'(ep), 1'b0, 16'(data.size()));
+    p.word1 = '0;
+    p.data = data;
+    usbd_tb.link.send_dp(p);
+  endfunction
+
+  // the answer to a packet sent by the case itself
+  task automatic expect_out_ack(int ep, realtime after, bit rty, bit [4:0] seq, string what);
+    int at = 0;
+    wait_tp(after, SUB_ACK, 1'b0, ep, 3000.0, at);
+    if (at < 0) begin
+      fail($sformatf("%s: no ACK on OUT endpoint %0d", what, ep));
+    end else if (tp_words[at][38] != rty || tp_words[at][57:53] != seq ||
+                 tp_words[at][52:48] != 5'd0) begin
+      fail($sformatf("bench: %s answered by %s, expected ACK seq %0d nump 0%s", what, tp_text(tp_words[at]),
+                     seq, rty ? " rty" : ""));
+    end
+  endtask
+
+  // An OUT endpoint whose packet filled the no-TRB class gets ACK nump 0,
+  // and its ERDY NumP 1 once a slot comes free. Another endpoint takes that
+  // slot, and the first sends a copy of its packet, with the old sequence
+  // number, which is answered ACK rty nump 0. When the next slot comes free,
+  // the first endpoint is owed an ERDY again. The copy has a payload, or with
+  // zero set it has none.
+  task automatic test_erdy_after_copy(bit zero);
+    bytes_t data;
+    bytes_t copy;
+    realtime mark = 0.0;
+    int acks = 0;
+    int at = 0;
+    string kind = "payload";
+    string what;
+    if (zero) begin
+      kind = "zero-length";
+    end
+    what = $sformatf("ERDY after ACK rty nump 0 for a %s copy with the old sequence number", kind);
+    begin_case(what);
+    fresh_context(2, 3, 1'b0, 8);
+    fresh_context(1, 2, 1'b0, 2);
+    fresh_context(3, 4, 1'b0, 2);
+    usbd_tb.host.out_abandoned[2] = 1'b1;
+
+    // five packets wait for a TRB, and one more fills the class
+    acks = usbd_tb.host.out_acks[3];
+    send_out(3, 5, 1024);
+    do_wait_for("out_acks", 3, acks + 5, 5000.0, "OUT packets parked without a TRB");
+    wait_ns(300.0);
+    data = pattern(stream_id, 0, 1024);
+    stream_id++;
+    mark = $realtime;
+    send_raw_out(2, 5'd0, data);
+    expect_out_ack(2, mark, 1'b0, 5'd1, "packet that fills the no-TRB class");
+    usbd_tb_model::out_delivered(2, data);
+    mark = $realtime;
+    post_out(2, 1, 1024);
+    wait_tp(mark, SUB_ERDY, 1'b0, 2, 3000.0, at);
+    if (at < 0) begin
+      fail($sformatf("%s: no ERDY on OUT endpoint 2 once a slot came free after its ACK with nump 0", what));
+    end
+
+    // another endpoint takes the slot, then the copy
+    mark = $realtime;
+    acks = usbd_tb.host.out_acks[4];
+    send_out(4, 1, 1024);
+    do_wait_for("out_acks", 4, acks + 1, 3000.0, "OUT packet on the free slot");
+    expect_out_ack(4, mark, 1'b0, 5'd1, "packet that takes the free slot");
+    copy = zero ? pattern(stream_id, 0, 0) : data;
+    mark = $realtime;
+    send_raw_out(2, 5'd0, copy);
+    expect_out_ack(2, mark, 1'b1, 5'd1, "copy with the old sequence number");
+    wait_ns(300.0);
+
+    mark = $realtime;
+    post_out(2, 1, 1024);
+    wait_tp(mark, SUB_ERDY, 1'b0, 2, 3000.0, at);
+    if (at < 0) begin
+      fail($sformatf("%s: no ERDY on OUT endpoint 2 in 3 us after a slot of its class came free", what));
+    end
+
+    post_out(1, 1, 1024);
+    post_out(3, 1, 1024);
+    post_out(2, 3, 1024);
+    drain(10000.0, what);
+    tp_watching = 1'b0;
+  endtask
+
+  // A zero-length packet for an endpoint with a TRB, while packets of
+  // another endpoint wait for theirs. It holds no slot, so its completion
+  // frees none, and every slot is back once the waiting packets are written.
+  task automatic test_zero_beside_parked();
+    int acks = 0;
+    string what = "zero-length OUT packet beside parked packets";
+    begin_case(what);
+    fresh_context(2, 3, 1'b0, 8);
+    fresh_context(1, 2, 1'b0, 2);
+    acks = usbd_tb.host.out_acks[3];
+    send_out(3, 4, 1024);
+    do_wait_for("out_acks", 3, acks + 4, 5000.0, "OUT packets parked without a TRB");
+    post_out(1, 1, 1024);
+    wait_ns(1000.0);
+    acks = usbd_tb.host.out_acks[2];
+    send_out(2, 1, 0);
+    do_wait_for("out_acks", 2, acks + 1, 3000.0, what);
+    wait_ns(1000.0);
+    post_out(2, 4, 1024);
+    drain(10000.0, what);
+    census_check(what);
+    tp_watching = 1'b0;
+  endtask
+
   task automatic call(int kind, int a = 0, int b = 0, int c = 0, int d = 0, int e = 0, int f = 0,
                       realtime x = 0.0, realtime y = 0.0, string text = "");
     int ticket = 0;
@@ -2149,6 +2708,20 @@ module usbd_tb_tests
       "protocol": test_protocol();
       "park": test_park();
       "in_ack": test_in_ack();
+      "flush_config": test_flush_parked(2, 1'b0);
+      "flush_disable_config": test_flush_parked(2, 1'b1);
+      "flush_config_control": test_flush_parked(0, 1'b0);
+      "flush_disable_control": test_flush_parked(0, 1'b1);
+      "flush_setup": test_flush_setup();
+      "park_zero_length": test_park_zero_length();
+      "park_control": test_park_control(3, 6);
+      "park_control_alone": test_park_control(0, 9);
+      "park_drain_class": test_park_drain_class();
+      "in_control_slot": test_in_control_slot();
+      "out_control_slot": test_out_control_slot();
+      "erdy_after_copy": test_erdy_after_copy(1'b0);
+      "erdy_after_zero_copy": test_erdy_after_copy(1'b1);
+      "zero_beside_parked": test_zero_beside_parked();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
