@@ -2505,23 +2505,25 @@ module usbd_tb_tests
     tp_watching = 1'b0;
   endtask
 
-  // A zero-length packet for an endpoint with a TRB, while packets of
-  // another endpoint wait for theirs. It holds no slot, so its completion
-  // frees none, and every slot is back once the waiting packets are written.
+  // Two zero-length packets for an endpoint with TRBs, while packets of
+  // another endpoint wait for theirs. They hold no slot, so their
+  // completions free none, and every slot is back once the waiting packets
+  // are written. With two, a completion that frees a slot wrongly frees it
+  // twice, whichever slot it names.
   task automatic test_zero_beside_parked();
     int acks = 0;
-    string what = "zero-length OUT packet beside parked packets";
+    string what = "zero-length OUT packets beside parked packets";
     begin_case(what);
     fresh_context(2, 3, 1'b0, 8);
     fresh_context(1, 2, 1'b0, 2);
     acks = usbd_tb.host.out_acks[3];
     send_out(3, 4, 1024);
     do_wait_for("out_acks", 3, acks + 4, 5000.0, "OUT packets parked without a TRB");
-    post_out(1, 1, 1024);
+    post_out(1, 2, 1024);
     wait_ns(1000.0);
     acks = usbd_tb.host.out_acks[2];
-    send_out(2, 1, 0);
-    do_wait_for("out_acks", 2, acks + 1, 3000.0, what);
+    send_out(2, 2, 0);
+    do_wait_for("out_acks", 2, acks + 2, 3000.0, what);
     wait_ns(1000.0);
     post_out(2, 4, 1024);
     drain(10000.0, what);
