@@ -2505,6 +2505,37 @@ module usbd_tb_tests
     tp_watching = 1'b0;
   endtask
 
+  // Three zero-length packets of endpoints without a TRB, then one of an
+  // endpoint with a TRB. The third waiting one is refused, so a place is
+  // left and the endpoint that can drain is acknowledged at once.
+  task automatic test_zero_reserve();
+    int acks = 0;
+    string what = "zero-length packet of an endpoint with a TRB beside zero-length packets waiting";
+    begin_case(what);
+    fresh_context(1, 2, 1'b0, 8);
+    fresh_context(2, 3, 1'b0, 8);
+    fresh_context(3, 4, 1'b0, 8);
+    acks = usbd_tb.host.out_acks[2];
+    send_out(2, 1, 0);
+    do_wait_for("out_acks", 2, acks + 1, 3000.0, "zero-length packet waiting for a TRB");
+    acks = usbd_tb.host.out_acks[3];
+    send_out(3, 2, 0);
+    wait_until_quiet("out_acks", 3, 1000.0, 10000.0);
+    note($sformatf("%0d of 2 further zero-length packets acknowledged without a TRB", usbd_tb.host.out_acks[3] - acks));
+    post_out(3, 1, 1024);
+    wait_ns(1000.0);
+    acks = usbd_tb.host.out_acks[4];
+    send_out(4, 1, 0);
+    do_wait_for("out_acks", 4, acks + 1, 3000.0, what);
+
+    // the waiting packets end one TRB each
+    post_out(1, 1, 1024);
+    post_out(2, 2, 1024);
+    usbd_tb.host.wait_out(3, 10000.0, "zero-length packets once TRBs are posted");
+    drain(10000.0, what);
+    tp_watching = 1'b0;
+  endtask
+
   // Two zero-length packets for an endpoint with TRBs, while packets of
   // another endpoint wait for theirs. They hold no slot, so their
   // completions free none, and every slot is back once the waiting packets
@@ -2724,6 +2755,7 @@ module usbd_tb_tests
       "erdy_after_copy": test_erdy_after_copy(1'b0);
       "erdy_after_zero_copy": test_erdy_after_copy(1'b1);
       "zero_beside_parked": test_zero_beside_parked();
+      "zero_reserve": test_zero_reserve();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
