@@ -310,6 +310,679 @@ module usbd_tb_tests
     usbd_tb.link.send_dp(p);
   endtask
 
+  // Fabric resets just after a port has taken the last word of a transfer.
+  // Each pulse lasts two fabric cycles and falls 0 to 2 fabric cycles after
+  // the handshake, with nothing else in flight. What was taken must be used:
+  // the command executes, the write completes with status 0 and the read
+  // delivers its TRB or packet.
+  localparam int TAKEN_OUT = 5;
+  localparam int TAKEN_IN = 6;
+
+  task automatic settle(string what);
+    realtime start = 0.0;
+    start = $realtime;
+    while ((usbd_tb.axi.outstanding() > 0 || usbd_tb.axi_awvalid || usbd_tb.axi_arvalid || usbd_tb.axi_wvalid ||
+            usbd_tb.fw.words.size() > 0 || usbd_tb_model::expected_outstanding() > 0) &&
+           $realtime - start < 10000.0 && !stop_requested) begin
+      #10;
+    end
+    if (usbd_tb_model::expected_outstanding() > 0 && !stop_requested) begin
+      fail($sformatf("%s: %0d events expected and %0d waiting to be matched", what,
+                     usbd_tb_model::expected.size(), usbd_tb_model::landed.size()));
+    end
+  endtask
+
+  // the handshake that ends a transfer of count bursts: 0 the last word of a
+  // command, 1 a payload write response, 2 the last beat of a TRB read, 3 the
+  // last beat of a payload read
+  task automatic wait_taken(int kind, bit [31:0] word, int count, string what);
+    bit seen = 0;
+    realtime start = 0.0;
+    start = $realtime;
+    while (count > 0 && $realtime - start < 5000.0) begin
+      @(posedge usbd_tb.fabric_clk);
+      case (kind)
+        0: seen = usbd_tb.cmd_tvalid && usbd_tb.cmd_tready && usbd_tb.cmd_tlast && usbd_tb.cmd_tdata == word;
+        1: seen = usbd_tb.axi_bvalid && usbd_tb.axi_bready && usbd_tb.axi_bid == ID_PAYLOAD_WRITE;
+        2: seen = usbd_tb.axi_rvalid && usbd_tb.axi_rready && usbd_tb.axi_rlast && usbd_tb.axi_rid == ID_TRB_READ;
+        default: seen = usbd_tb.axi_rvalid && usbd_tb.axi_rready && usbd_tb.axi_rlast &&
+                        usbd_tb.axi_rid == ID_PAYLOAD_READ;
+      endcase
+      count -= seen;
+    end
+    if (count > 0) begin
+      fail($sformatf("%s: no handshake to time the fabric reset from", what));
+    end
+  endtask
+
+  task automatic fabric_pulse_after(int cycles, realtime offset);
+    repeat (cycles) @(posedge usbd_tb.fabric_clk);
+    #(offset);
+    usbd_tb.clear_of_edges();
+    usbd_tb.fabric_rst_n = 1'b0;
+    #(2 * usbd_tb.fabric_period);
+    usbd_tb.clear_of_edges();
+    usbd_tb.fabric_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_axi_idle(realtime quiet);
+    realtime since = 0.0;
+    since = $realtime;
+    while ($realtime - since < quiet && !stop_requested) begin
+      #5;
+      if (usbd_tb.axi.outstanding() > 0 || usbd_tb.axi_awvalid || usbd_tb.axi_arvalid || usbd_tb.axi_wvalid ||
+          !usbd_tb.fabric_rst_n) begin
+        since = $realtime;
+      end
+    end
+  endtask
+
+  // A buffer that lies inside one 4 KB page, or crosses a page boundary
+  // halfway so that its transfer goes out as two bursts, with IN data
+  // written to memory.
+  task automatic give_buffer(int ctx, int length, bit ioc, bit is_in, bit split, output bit [63:0] address);
+    if (split) begin
+      address = usbd_tb.fw.allocate(length + 4096, 4096) + 64'(4096 - length / 2);
+    end else begin
+      address = usbd_tb.fw.allocate(length, 2048);
+    end
+    if (is_in) begin
+      write_bytes(address, pattern(stream_id, 0, length));
+      stream_id++;
+    end
+    usbd_tb.fw.post_trb(ctx, address, length, ioc);
+  endtask
+
+  // events that landed in the ring from index first on
+  function automatic int ring_count(int first, bit [7:0] kind, int ctx, int status);
+    int count = 0;
+    int size = 0;
+    size = 1 << usbd_tb.fw.event_size_log2;
+    for (int i = first; i != usbd_tb.fw.event_next; i = (i + 1) % size) begin
+      bit [127:0] value = '0;
+      value = read_line(usbd_tb.fw.event_base + 64'(i) * 16);
+      if (value[7:0] == kind && value[11:8] == 4'(ctx) && (status < 0 || value[15:12] == 4'(status))) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic taken_bring_up();
+    if (!brought_up) begin
+      bring_up();
+    end
+    if (!usbd_tb_model::contexts[TAKEN_OUT].configured) begin
+      configure(TAKEN_OUT, TAKEN_OUT, 1'b0, EP_BULK, 4);
+    end
+    if (!usbd_tb_model::contexts[TAKEN_IN].configured) begin
+      configure(TAKEN_IN, TAKEN_IN, 1'b1, EP_BULK, 4);
+    end
+    settle("before the fabric resets");
+    usbd_tb.fw.hold_deq = 1'b1;
+    usbd_tb.fw.irq_check_on = 1'b0;
+  endtask
+
+  // a REG_READ, answered by its REG_VALUE
+  task automatic taken_command(int cycles);
+    bit [7:0] tag = '0;
+    bit [31:0] word = '0;
+    tag = 8'(8'h60 + cycles);
+    word = {OP_REG_READ, 4'h0, tag, 4'h0, REG_DEVADDR};
+    fork
+      usbd_tb.fw.reg_read(REG_DEVADDR, tag, 32'(usbd_tb_model::devaddr_register));
+    join_none
+    wait_taken(0, word, 1, "REG_READ");
+    fabric_pulse_after(cycles, 0.313);
+    wait_events(3000.0);
+    if (usbd_tb_model::expected_outstanding() > 0 && !stop_requested) begin
+      fail($sformatf("REG_READ whose last word was taken %0d fabric cycles before the fabric reset: no REG_VALUE",
+                     cycles));
+    end
+  endtask
+
+  // A payload write, in one burst or split in two, whose last response was
+  // taken. Its TRB has no IOC, so status 0 writes no event and status 3
+  // shows as one. The next TRB then takes the next packet and completes with
+  // IOC.
+  task automatic taken_write(int cycles, bit split);
+    bit [63:0] address = '0;
+    bit [63:0] unused = '0;
+    int first = 0;
+    first = usbd_tb.fw.event_next;
+    give_buffer(TAKEN_OUT, 1024, 1'b0, 1'b0, split, address);
+    give_out(TAKEN_OUT, 1024, 1'b1, 16, unused);
+    usbd_tb.fw.doorbell(TAKEN_OUT);
+    settle("TRB read before the payload write");
+    send_out(TAKEN_OUT, 1, 1024);
+    wait_taken(1, '0, split ? 2 : 1, "payload write");
+    fabric_pulse_after(cycles, 0.313);
+    usbd_tb.host.wait_out(TAKEN_OUT, 5000.0, "OUT packet whose write response was taken before a fabric reset");
+    wait_axi_idle(300.0);
+    if (ring_count(first, EV_TRB_COMPLETE, TAKEN_OUT, -1) > 0) begin
+      fail($sformatf("payload write at %h whose response was taken %0d fabric cycles before the fabric reset: TRB_COMPLETE %s",
+                     address, cycles, describe_event(read_line(usbd_tb.fw.event_base + 64'(first) * 16))));
+    end
+    send_out(TAKEN_OUT, 1, 1024);
+    usbd_tb.host.wait_out(TAKEN_OUT, 5000.0, "OUT packet after the fabric reset");
+    settle("OUT TRB after the fabric reset");
+  endtask
+
+  // a TRB read, whose TRB then takes a packet
+  task automatic taken_trb_read(int cycles);
+    bit [63:0] address = '0;
+    int first = 0;
+    first = usbd_tb.fw.event_next;
+    give_out(TAKEN_OUT, 1024, 1'b1, 16, address);
+    fork
+      usbd_tb.fw.doorbell(TAKEN_OUT);
+    join_none
+    wait_taken(2, '0, 1, "TRB read");
+    fabric_pulse_after(cycles, 0.313);
+    wait_axi_idle(300.0);
+    if (ring_count(first, EV_EP_ERROR, TAKEN_OUT, -1) > 0) begin
+      fail($sformatf("TRB read whose last beat was taken %0d fabric cycles before the fabric reset: EP_ERROR %s",
+                     cycles, describe_event(read_line(usbd_tb.fw.event_base + 64'(first) * 16))));
+    end
+    send_out(TAKEN_OUT, 1, 1024);
+    usbd_tb.host.wait_out(TAKEN_OUT, 5000.0, "OUT packet into a TRB read just before a fabric reset");
+    settle("OUT TRB read just before the fabric reset");
+  endtask
+
+  // a payload read, in one burst or split in two, whose packet is then sent
+  // with no halt
+  task automatic taken_payload_read(int cycles, bit split);
+    bit [63:0] address = '0;
+    int first = 0;
+    int recoveries = 0;
+    first = usbd_tb.fw.event_next;
+    recoveries = usbd_tb.fw.recoveries;
+    give_buffer(TAKEN_IN, 1024, 1'b1, 1'b1, split, address);
+    fork
+      usbd_tb.fw.doorbell(TAKEN_IN);
+    join_none
+    wait_taken(3, '0, split ? 2 : 1, "payload read");
+    fabric_pulse_after(cycles, 0.313);
+    wait_axi_idle(300.0);
+    if (ring_count(first, EV_EP_ERROR, TAKEN_IN, -1) > 0 || usbd_tb.fw.recoveries != recoveries) begin
+      fail($sformatf("payload read at %h whose last beat was taken %0d fabric cycles before the fabric reset: EP_ERROR %s",
+                     address, cycles, describe_event(read_line(usbd_tb.fw.event_base + 64'(first) * 16))));
+    end
+    usbd_tb.host.in_read(TAKEN_IN, 1, 1);
+    usbd_tb.host.wait_in(TAKEN_IN, 5000.0, "IN packet read just before a fabric reset");
+    settle("IN packet read just before the fabric reset");
+  endtask
+
+  task automatic test_fabric_taken();
+    taken_bring_up();
+    for (int cycles = 0; cycles < 3; cycles++) begin
+      taken_command(cycles);
+      taken_write(cycles, 1'b0);
+      taken_write(cycles, 1'b1);
+      taken_trb_read(cycles);
+      taken_payload_read(cycles, 1'b0);
+      taken_payload_read(cycles, 1'b1);
+    end
+    usbd_tb.fw.hold_deq = 1'b0;
+    wait_ns(500.0);
+    usbd_tb.fw.irq_check_on = 1'b1;
+  endtask
+
+  // A REG_READ, then a fabric reset while its event write leaves the block.
+  // Whether the write lands or is cut off, the REG_READ uses one entry, so a
+  // REG_READ of EVT_ENQ once AXI is idle reads one past the index before it.
+  // The reset moves one fabric cycle at a time until it first cuts the write
+  // off, then in steps of 0.2 ns over the two cycles around that point, so
+  // that it meets the write in every core cycle of its way out.
+  localparam bit [7:0] CUT_TAG = 8'h70;
+  localparam bit [7:0] ENQ_TAG = 8'h71;
+
+  function automatic bit landed_value(bit [7:0] tag, output bit [127:0] value);
+    foreach (usbd_tb_model::landed[i]) begin
+      if (usbd_tb_model::landed[i].value[7:0] == EV_REG_VALUE && usbd_tb_model::landed[i].value[23:16] == tag) begin
+        value = usbd_tb_model::landed[i].value;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic fabric_pulse_at(realtime delay);
+    #(delay);
+    usbd_tb.clear_of_edges();
+    usbd_tb.fabric_rst_n = 1'b0;
+    #(2 * usbd_tb.fabric_period);
+    usbd_tb.clear_of_edges();
+    usbd_tb.fabric_rst_n = 1'b1;
+  endtask
+
+  task automatic cut_event_trial(realtime delay, output bit cut);
+    bit [31:0] command[$];
+    bit [127:0] value = '0;
+    int first = 0;
+    int size = 0;
+    realtime start = 0.0;
+    size = 1 << usbd_tb.fw.event_size_log2;
+    first = usbd_tb.fw.event_next;
+    command = '{{OP_REG_READ, 4'h0, CUT_TAG, 4'h0, REG_DEVADDR}};
+    fork
+      usbd_tb.fw.send(command);
+    join_none
+    wait_taken(0, command[0], 1, "REG_READ ahead of the fabric reset");
+    fabric_pulse_at(delay);
+    wait_axi_idle(300.0);
+    command = '{{OP_REG_READ, 4'h0, ENQ_TAG, 4'h0, REG_EVT_ENQ}};
+    usbd_tb.fw.send(command);
+    start = $realtime;
+    while (!landed_value(ENQ_TAG, value) && $realtime - start < 3000.0) begin
+      #5;
+    end
+    if (!landed_value(ENQ_TAG, value)) begin
+      fail($sformatf("REG_READ of EVT_ENQ after a fabric reset %0.3f ns after a REG_READ: no REG_VALUE", delay));
+      cut = 1'b0;
+      return;
+    end
+    cut = !landed_value(CUT_TAG, value);
+    if (!cut) begin
+      usbd_tb_model::command_reg_read(REG_DEVADDR, CUT_TAG, 32'(usbd_tb_model::devaddr_register), 32'hffff_ffff);
+    end
+    void'(landed_value(ENQ_TAG, value));
+    usbd_tb_model::command_reg_read(REG_EVT_ENQ, ENQ_TAG, 32'((first + 1) % size), 32'h0000_ffff);
+    if (value[79:64] != 16'((first + 1) % size)) begin
+      string outcome;
+      outcome = "with its REG_VALUE in the ring";
+      if (cut) begin
+        outcome = "which left no REG_VALUE";
+      end
+      fail($sformatf("EVT_ENQ is %0d after one REG_READ from index %0d and a fabric reset %0.3f ns after its last word, %s",
+                     value[79:64], first, delay, outcome));
+    end
+  endtask
+
+  task automatic test_cut_event();
+    int first_cut = 0;
+    int cuts = 0;
+    int trials = 0;
+    bit cut = 0;
+    if (!brought_up) begin
+      bring_up();
+    end
+    settle("before the event write cut-offs");
+    usbd_tb.fw.hold_deq = 1'b1;
+    usbd_tb.fw.strict_index = 1'b0;
+    usbd_tb.fw.irq_check_on = 1'b0;
+    usbd_tb.fw.fence();
+    first_cut = -1;
+    for (int cycles = 3; cycles < 20 && first_cut < 0 && !stop_requested; cycles++) begin
+      cut_event_trial(cycles * usbd_tb.fabric_period + 0.313, cut);
+      settle("event write cut-off");
+      trials++;
+      if (cut) begin
+        first_cut = cycles;
+        cuts++;
+      end
+    end
+    if (first_cut < 0 && !stop_requested) begin
+      fail("no fabric reset within 20 fabric cycles of a REG_READ cut off its event write");
+    end
+    for (realtime delay = (first_cut - 1) * usbd_tb.fabric_period + 0.513;
+         first_cut >= 0 && delay < (first_cut + 1) * usbd_tb.fabric_period + 0.313 && !stop_requested;
+         delay += 0.2) begin
+      cut_event_trial(delay, cut);
+      settle("event write cut-off");
+      trials++;
+      cuts += cut;
+    end
+    note($sformatf("%0d fabric resets after a REG_READ, %0d of them cut its event write off", trials, cuts));
+    usbd_tb.fw.hold_deq = 1'b0;
+    wait_ns(500.0);
+    usbd_tb.fw.strict_index = 1'b1;
+    usbd_tb.fw.irq_check_on = 1'b1;
+  endtask
+
+  // An OUT context with two TRBs: a packet for the first, a fabric reset
+  // that may cut its payload write off, then a 1,024-byte packet for the
+  // second. The first TRB ends with status 3, or without IOC silently. The
+  // second completes with status 0, and its event address is issued after
+  // the write response of its packet. The reset moves as for the event
+  // write, counted from the last word of the first packet on link_rx.
+  localparam int CUT_OUT = 7;
+
+  function automatic bit landed_completion(int ctx, int index, output usbd_tb_model::landed_t entry);
+    foreach (usbd_tb_model::landed[i]) begin
+      if (usbd_tb_model::landed[i].value[7:0] == EV_TRB_COMPLETE && usbd_tb_model::landed[i].value[11:8] == 4'(ctx) &&
+          usbd_tb_model::landed[i].value[31:16] == 16'(index)) begin
+        entry = usbd_tb_model::landed[i];
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic cut_write_trial(realtime delay, output bit cut);
+    bit [63:0] first_address = '0;
+    bit [63:0] second_address = '0;
+    bit [63:0] last_line = '0;
+    int index = 0;
+    realtime start = 0.0;
+    usbd_tb_model::landed_t entry;
+    index = usbd_tb.fw.ring_enq[CUT_OUT];
+    give_out(CUT_OUT, 256, 1'b0, 16, first_address);
+    give_out(CUT_OUT, 1024, 1'b1, 16, second_address);
+    usbd_tb.fw.doorbell(CUT_OUT);
+    settle("TRB read ahead of the payload write cut-off");
+
+    // the first packet, and the reset timed from its last word
+    send_out(CUT_OUT, 1, 256);
+    start = $realtime;
+    do begin
+      @(posedge usbd_tb.link_clk);
+    end while (!(usbd_tb.link_rx_valid && usbd_tb.link_rx_ready && usbd_tb.link_rx_last && usbd_tb.link.words.size() > 2) &&
+               $realtime - start < 5000.0);
+    fabric_pulse_at(delay);
+    usbd_tb.host.wait_out(CUT_OUT, 5000.0, "OUT packet ahead of a fabric reset");
+    wait_axi_idle(500.0);
+    cut = landed_completion(CUT_OUT, index, entry);
+    if (cut) begin
+      if (entry.value[15:12] != ST_CUT_OFF) begin
+        fail($sformatf("OUT TRB whose payload write a fabric reset %0.3f ns after its last word cut off: %s", delay,
+                       describe_event(entry.value)));
+      end
+      usbd_tb_model::expect_event(0, CUT_OUT, entry.value, {96'h0, 16'hffff, 16'hffff},
+                                  $sformatf("cut-off write of OUT TRB %0d", index));
+      last_line = (first_address + 255) & ~64'hf;
+      for (int i = usbd_tb_model::memory_checks.size() - 1; i >= 0; i--) begin
+        if (usbd_tb_model::memory_checks[i].address == first_address) begin
+          usbd_tb_model::memory_checks.delete(i);
+        end
+      end
+      for (int i = usbd_tb_model::out_pending_lines[CUT_OUT].size() - 1; i >= 0; i--) begin
+        if (usbd_tb_model::out_pending_lines[CUT_OUT][i] == last_line) begin
+          usbd_tb_model::out_pending_lines[CUT_OUT].delete(i);
+        end
+      end
+    end
+
+    // the second packet completes its own TRB after its write response
+    send_out(CUT_OUT, 1, 1024);
+    usbd_tb.host.wait_out(CUT_OUT, 5000.0, "OUT packet after a fabric reset");
+    last_line = second_address + 1008;
+    start = $realtime;
+    while (!landed_completion(CUT_OUT, index + 1, entry) && $realtime - start < 5000.0 && !stop_requested) begin
+      #1;
+    end
+    if (!landed_completion(CUT_OUT, index + 1, entry)) begin
+      fail($sformatf("OUT TRB %0d after a fabric reset %0.3f ns after the last word of a packet: no TRB_COMPLETE",
+                     index + 1, delay));
+    end else if (entry.value[15:12] != ST_SUCCESS) begin
+      fail($sformatf("OUT TRB %0d after a fabric reset %0.3f ns after the last word of a packet (first TRB %s): %s",
+                     index + 1, delay, cut ? "cut off" : "written", describe_event(entry.value)));
+    end else if (!usbd_tb.axi.write_done_time.exists(last_line) || entry.t_issued <= usbd_tb.axi.write_done_time[last_line]) begin
+      fail($sformatf("OUT TRB %0d after a fabric reset: its event address issued at %0.3f ns, before the write response of its packet",
+                     index + 1, entry.t_issued));
+    end
+    settle("OUT TRB after the payload write cut-off");
+  endtask
+
+  task automatic test_cut_write();
+    realtime first_cut = 0.0;
+    int cuts = 0;
+    int trials = 0;
+    bit cut = 0;
+    if (!brought_up) begin
+      bring_up();
+    end
+    if (!usbd_tb_model::contexts[CUT_OUT].configured) begin
+      configure(CUT_OUT, CUT_OUT, 1'b0, EP_BULK, 4);
+    end
+    settle("before the payload write cut-offs");
+    usbd_tb.fw.hold_deq = 1'b1;
+    usbd_tb.fw.irq_check_on = 1'b0;
+    first_cut = -1.0;
+    for (realtime delay = 10.113; delay < 60.0 && first_cut < 0.0 && !stop_requested;
+         delay += 2 * usbd_tb.fabric_period) begin
+      cut_write_trial(delay, cut);
+      trials++;
+      if (cut) begin
+        first_cut = delay;
+        cuts++;
+      end
+    end
+    if (first_cut < 0.0 && !stop_requested) begin
+      fail("no fabric reset within 60 ns of an OUT packet cut off its payload write");
+    end
+    for (realtime delay = first_cut - 2 * usbd_tb.fabric_period + 0.25;
+         first_cut >= 0.0 && delay < first_cut + usbd_tb.fabric_period && !stop_requested; delay += 0.25) begin
+      if (delay != first_cut) begin
+        cut_write_trial(delay, cut);
+        trials++;
+        cuts += cut;
+      end
+    end
+    note($sformatf("%0d fabric resets after an OUT packet, %0d of them cut its payload write off", trials, cuts));
+    usbd_tb.fw.hold_deq = 1'b0;
+    wait_ns(500.0);
+    usbd_tb.fw.irq_check_on = 1'b1;
+  endtask
+
+  // A core reset of 3.6 core cycles with the command port idle, and payload
+  // reads held on AXI until the first fabric edge of the reset. From the
+  // next edge the command port is closed and no new AXI address appears
+  // until the core is out of reset. Firmware offers a REG_WRITE of
+  // EVT_BASE_LO from the release, so every word the port takes must execute.
+  localparam int CLOSE_IN = 8;
+
+  task automatic close_watch(realtime limit);
+    int edges = 0;
+    bit ar_held = 0;
+    bit aw_held = 0;
+    bit cmd_failed = 0;
+    bit axi_failed = 0;
+    realtime start = 0.0;
+    start = $realtime;
+    while (!(usbd_tb.core_rst_n && usbd_tb.cmd_tready === 1'b1) && $realtime - start < limit) begin
+      @(posedge usbd_tb.fabric_clk);
+      edges++;
+      if (edges >= 2 && !usbd_tb.core_rst_n && usbd_tb.cmd_tready !== 1'b0 && !cmd_failed) begin
+        fail($sformatf("cmd_tready high at fabric edge %0d after core_rst_n fell", edges));
+        cmd_failed = 1'b1;
+      end
+      if (edges >= 2 && usbd_tb.axi_arvalid === 1'b1 && !ar_held && !axi_failed) begin
+        fail($sformatf("new AXI read address at %h at fabric edge %0d after core_rst_n fell", usbd_tb.axi_araddr, edges));
+        axi_failed = 1'b1;
+      end
+      if (edges >= 2 && usbd_tb.axi_awvalid === 1'b1 && !aw_held && !axi_failed) begin
+        fail($sformatf("new AXI write address at %h at fabric edge %0d after core_rst_n fell", usbd_tb.axi_awaddr, edges));
+        axi_failed = 1'b1;
+      end
+      ar_held = usbd_tb.axi_arvalid && !usbd_tb.axi_arready;
+      aw_held = usbd_tb.axi_awvalid && !usbd_tb.axi_awready;
+      if (edges == 1) begin
+        usbd_tb.axi.hold_reads = 1'b0;
+      end
+    end
+    note($sformatf("command port open again %0d fabric edges after core_rst_n fell", edges));
+  endtask
+
+  task automatic test_core_close();
+    bit [63:0] address = '0;
+    bit [63:0] base = '0;
+    if (!brought_up) begin
+      bring_up();
+    end
+    settle("before the short core reset");
+    configure(CLOSE_IN, CLOSE_IN, 1'b1, EP_BULK, 8);
+    for (int k = 0; k < 8; k++) begin
+      give_in(CLOSE_IN, 64, 1'b0, 16, address);
+    end
+    fork
+      usbd_tb.fw.doorbell(CLOSE_IN);
+    join_none
+    wait_taken(2, '0, 1, "TRB read ahead of the short core reset");
+    usbd_tb.axi.hold_reads = 1'b1;
+    wait_ns(300.0);
+    if (usbd_tb.axi_arvalid !== 1'b1) begin
+      fail("no payload read held on AXI for the short core reset");
+    end
+
+    base = usbd_tb.fw.event_base;
+    usbd_tb.axi.flush_window = 1'b1;
+    usbd_tb_model::regions_strict = 1'b0;
+    usbd_tb.fw.irq_check_on = 1'b0;
+    usbd_tb.fw.reset_state();
+    off_clock_edges();
+    usbd_tb.core_rst_n = 1'b0;
+    usbd_tb.host.reset_state();
+    usbd_tb_model::reset_all();
+    census_ready = 1'b0;
+    fork
+      close_watch(5000.0);
+      begin
+        #(3.6 * usbd_tb.core_period);
+        usbd_tb.clear_of_edges();
+        usbd_tb.core_rst_n = 1'b1;
+        usbd_tb.fw.reg_write(REG_EVT_BASE_LO, base[31:0], 1'b0);
+      end
+    join
+    wait_ns(1000.0);
+    usbd_tb.axi.flush_window = 1'b0;
+    usbd_tb_model::regions_strict = 1'b1;
+
+    // the ring as bring_up sets it, with EVT_BASE_LO left as written above
+    usbd_tb.fw.event_size_log2 = 12;
+    usbd_tb.fw.reg_write(REG_EVT_BASE_HI, base[63:32]);
+    usbd_tb.fw.reg_write(REG_EVT_SIZE, 32'd12);
+    usbd_tb.fw.reg_write(REG_EVT_DEQ, 32'h0);
+    usbd_tb.fw.reg_write(REG_DEVADDR, 32'd5);
+    usbd_tb.host.dev_addr = 7'd5;
+    usbd_tb.fw.reg_write(REG_CTRL, 32'h1);
+    usbd_tb.fw.interrupts_on = 1'b1;
+    usbd_tb.fw.irq_check_on = 1'b1;
+    usbd_tb.fw.ep_config(0, 0, 1'b0, EP_CONTROL, 1, 6);
+    usbd_tb.fw.reg_read(REG_EVT_BASE_LO, 8'h81, base[31:0]);
+    usbd_tb.fw.reg_read(REG_ERRCOUNT, 8'h82, 32'h0);
+    drain(5000.0, "after the short core reset");
+  endtask
+
+  // Retries while the main transmit queue is full. Endpoint 5 holds a short
+  // packet that the host took and did not acknowledge. The link layer then
+  // holds link_tx_ready low with a 1,024-byte packet of endpoint 7 started,
+  // and ACKs on halted endpoint 6 queue STALL answers behind it. Eleven
+  // answers fill the main queue, and a twelfth waits for room in it. The
+  // host then asks for the packet of endpoint 5 again, with the main queue
+  // full or right behind the waiting ACK. The reissue must enter the retry
+  // lane within 12 core cycles (retry_window_12), and once the link layer
+  // takes words again it must leave behind no more words than the link bound
+  // allows.
+  localparam int RETRY_CTX = 5;
+  localparam int HALTED_CTX = 6;
+  localparam int BLOCK_CTX = 7;
+
+  task automatic retry_probe(bit [4:0] seq, output int tag);
+    tag = usbd_tb.host.next_tag++;
+    usbd_tb.host.send_tp(RETRY_CTX, 1'b1, SUB_ACK, 1'b1, 5'd1, seq, tag);
+  endtask
+
+  // the reissue that follows a retry ACK, against the link bound
+  task automatic retry_reissue_check(int tag, bit [4:0] seq, string what);
+    realtime start = 0.0;
+    int found = 0;
+    int words = 0;
+    start = $realtime;
+    found = -1;
+    while (found < 0 && $realtime - start < 5000.0 && !stop_requested) begin
+      @(posedge usbd_tb.link_clk);
+      foreach (usbd_tb.host.captured[i]) begin
+        if (found < 0 && usbd_tb.link.sent_time.exists(tag) && usbd_tb.host.captured[i].seq == seq &&
+            usbd_tb.host.captured[i].t_first > usbd_tb.link.sent_time[tag]) begin
+          found = i;
+        end
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("%s: no reissue on link_tx", what));
+      return;
+    end
+    words = usbd_tb.host.captured[found].tx_mark.words - usbd_tb.link.sent_mark[tag].words;
+    note($sformatf("%s: reissue %0.1f ns after the ACK, %0d words ahead, %0d edges held", what,
+                   usbd_tb.host.captured[found].t_first - usbd_tb.link.sent_time[tag], words,
+                   usbd_tb.host.captured[found].tx_mark.held - usbd_tb.link.sent_mark[tag].held));
+    if (words > usbd_tb.host.retry_words_ahead) begin
+      fail($sformatf("%s: %0d words went out ahead of the reissue, bound %0d", what, words,
+                     usbd_tb.host.retry_words_ahead));
+    end
+  endtask
+
+  task automatic retry_queue_case(int answers, string what);
+    bit [4:0] seq = '0;
+    int received = 0;
+    int tag = 0;
+    realtime start = 0.0;
+    if (!brought_up) begin
+      bring_up();
+    end
+    if (!usbd_tb_model::contexts[RETRY_CTX].configured) begin
+      configure(RETRY_CTX, RETRY_CTX, 1'b1, EP_BULK, 8);
+    end
+    if (!usbd_tb_model::contexts[HALTED_CTX].configured) begin
+      configure(HALTED_CTX, HALTED_CTX, 1'b1, EP_BULK, 4);
+      usbd_tb.fw.simple_command(OP_EP_HALT, HALTED_CTX);
+      usbd_tb.host.in_ignore[HALTED_CTX] = 1'b1;
+      configure(BLOCK_CTX, BLOCK_CTX, 1'b1, EP_BULK, 1);
+    end
+
+    // the packet to retry, taken and not acknowledged
+    post_in(RETRY_CTX, 1, 64);
+    received = usbd_tb.host.in_received[RETRY_CTX];
+    usbd_tb.host.in_withhold[RETRY_CTX] = 1'b1;
+    usbd_tb.host.in_read(RETRY_CTX, 1, 1);
+    wait_for("in_received", RETRY_CTX, received + 1, 5000.0, "packet of endpoint 5 to retry");
+    seq = 5'(usbd_tb.host.in_seq[RETRY_CTX] - 1);
+    usbd_tb.host.in_capture[RETRY_CTX] = 1'b1;
+    usbd_tb.host.captured.delete();
+    while (usbd_tb.link.pending() > 0 || usbd_tb.link.collecting_active) begin
+      @(posedge usbd_tb.link_clk);
+    end
+
+    // a packet started on link_tx and held there, STALL answers behind it,
+    // then the retry ACK
+    post_in(BLOCK_CTX, 1, 1024);
+    wait_ns(500.0);
+    usbd_tb.link.tx_hold = 1'b1;
+    received = usbd_tb.host.in_received[BLOCK_CTX];
+    usbd_tb.host.in_read(BLOCK_CTX, 1, 1);
+    wait_ns(200.0);
+    for (int k = 0; k < answers; k++) begin
+      raw_tp(usbd_tb.host.dev_addr, SUB_ACK, 1'b1, HALTED_CTX);
+    end
+    while (usbd_tb.link.pending() > 0) begin
+      @(posedge usbd_tb.link_clk);
+    end
+    wait_ns(100.0);
+    retry_probe(seq, tag);
+    start = $realtime;
+    while (!usbd_tb.link.sent_time.exists(tag) && $realtime - start < 1000.0) begin
+      @(posedge usbd_tb.link_clk);
+    end
+    wait_ns(300.0);
+    usbd_tb.link.tx_hold = 1'b0;
+    retry_reissue_check(tag, seq, what);
+
+    usbd_tb.host.in_capture[RETRY_CTX] = 1'b0;
+    usbd_tb.host.captured.delete();
+    usbd_tb.host.in_release(RETRY_CTX);
+    wait_for("in_received", BLOCK_CTX, received + 1, 5000.0, "packet held on link_tx");
+    drain(10000.0, what);
+  endtask
+
+  task automatic test_retry_full();
+    retry_queue_case(11, "retry ACK with the main queue full");
+  endtask
+
+  task automatic test_retry_behind();
+    retry_queue_case(12, "retry ACK behind an ACK waiting for the main queue");
+  endtask
+
   // control and bulk transfers, packets of every length modulo 8, registers
   task automatic test_basic();
     bit [63:0] address = '0;
@@ -2149,6 +2822,12 @@ module usbd_tb_tests
       "protocol": test_protocol();
       "park": test_park();
       "in_ack": test_in_ack();
+      "fabric_taken": test_fabric_taken();
+      "cut_event": test_cut_event();
+      "cut_write": test_cut_write();
+      "core_close": test_core_close();
+      "retry_full": test_retry_full();
+      "retry_behind": test_retry_behind();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
