@@ -99,18 +99,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=basic",
+      "+test=basic,flush_setup",
       "+test=workload",
-      "+test=retries",
-      "+test=slots",
-      "+test=reuse",
-      "+test=gating",
+      "+test=retries,erdy_after_copy,erdy_after_zero_copy,retry_full,retry_behind",
+      "+test=slots,in_control_slot,out_control_slot,park_drain_class",
+      "+test=reuse,zero_beside_parked",
+      "+test=gating,park_zero_length",
       "+test=reset_link",
-      "+test=reset_fabric",
-      "+test=reset_core",
-      "+test=commands,in_ack",
-      "+test=protocol",
-      "+test=park"
+      "+test=reset_fabric,fabric_taken,cut_event,cut_write",
+      "+test=reset_core,core_close",
+      "+test=commands,in_ack,flush_config,flush_disable_config",
+      "+test=protocol,flush_config_control,flush_disable_control,park_control",
+      "+test=park,park_control_alone,zero_reserve"
     ]
   },
   "spec": "doc/spec.rst",
