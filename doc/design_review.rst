@@ -10,7 +10,8 @@ more fault, M1, in the order of the transmit lanes, which changed the design.
 Finding E1 came after release 1.0 and is mended by the functional ECO of
 release 1.1. The clock gating of release 1.2 was reviewed in the same way,
 from the requirements and the change alone, and gave G1 to G7, and the spare
-cells of release 1.4 gave S1 to S12.
+cells of release 1.4 gave S1 to S12. Findings P1 to P10 were found at the
+ports of release 1.4 with legal input and are mended in release 1.5.
 Each row gives the fix that stands in the RTL now, where a later finding
 changed an earlier fix, and the run that covers it. The runs are the
 testbench runs of section Testbench runs of the usbd specification, the unit
@@ -170,9 +171,10 @@ benches, and ``make model``.
        device hangs if either side waits for a control request.
      - serious
      - OUT packets without a TRB take at most 6 slots, IN packets of unread
-       endpoints at most 6 (4 per endpoint), each direction at most 12, and
-       each direction keeps one slot for context 0 and one for endpoints that
-       can drain. A setup packet takes no slot.
+       endpoints at most 6 (4 per endpoint), each direction at most 12 but for
+       a reserved class that holds none (P3), and each direction keeps one
+       slot for context 0 and one for endpoints that can drain. A setup
+       packet takes no slot.
      - The slots run holds an OUT endpoint without a TRB to six slots beside
        two unread IN endpoints, then completes a control write and a read
        endpoint. ``make model`` fails without the reserve (fault_no_reserve).
@@ -487,3 +489,92 @@ benches, and ``make model``.
        from the nearest group that holds them all, and the fix's spare
        check names the groups it used.
      - The first fix's sign-off.
+   * - P1
+     - OUT packets parked for a TRB outlive EP_CONFIG, EP_DISABLE or a SETUP,
+       and their data go into the next transfer's TRB.
+     - serious
+     - A disable or a SETUP's flush marks the context's packets in the
+       parking area stale, including those still on their way from u_txn
+       (the SETUP sends a flush marker behind them). A stale packet is
+       answered with an error and no DMA.
+     - The cases flush_config, flush_disable_config, flush_config_control,
+       flush_disable_control and flush_setup. The TRB unit bench's stale run.
+   * - P2
+     - Packets waiting for a TRB fill the eight places of the parking area
+       (zero-length packets, the OUT control class, a packet decided while
+       its endpoint's last TRB is cached), and the whole receive path stops.
+     - serious
+     - The parking area has 16 places, which every packet that can reach it
+       finds: at most 13 with slots and at most 3 zero-length packets, two
+       of them for endpoints without a TRB cached. One beyond gets NRDY and
+       a later ERDY.
+     - The cases park_zero_length, park_control, park_control_alone,
+       park_drain_class and zero_reserve. The TRB unit bench's park_room
+       run, and the parking area's assertion.
+   * - P3
+     - IN ahead and IN drain fill the IN direction's 12 slots, and the IN
+       control class is refused with four slots free (and the same for OUT).
+     - serious
+     - The direction limit does not refuse a reserved class that holds no
+       slot, so a direction holds at most 13, which an assertion checks.
+     - The cases in_control_slot and out_control_slot. The transaction unit
+       bench's control_slot run.
+   * - P4
+     - An ACK with rty and NumP 0 for a packet with the wrong sequence number
+       owes no ERDY, and the endpoint never moves again.
+     - serious
+     - Every OUT ACK with NumP 0 owes the ERDY, the sequence-error answers
+       included.
+     - The cases erdy_after_copy and erdy_after_zero_copy. The transaction
+       unit bench's sequence_erdy run.
+   * - P5
+     - A zero-length OUT packet beside parked packets frees a slot twice,
+       because out_done was taken to follow out_pkt order.
+     - serious
+     - out_done carries an empty flag for a zero-length packet, and the
+       order queue is gone.
+     - The case zero_beside_parked and the free list's double-free
+       assertion. The TRB unit bench's check of every empty flag.
+   * - P6
+     - A write request cut off while its address goes out completes twice,
+       and EVT_ENQ and every later OUT completion run one ahead.
+     - serious
+     - The cut-off steps the write queue for a request whose address is
+       going out, so each request gets one completion record.
+     - The cases cut_event and cut_write. The DMA unit bench's cut_address
+       run.
+   * - P7
+     - Words that a port took just before a fabric reset are lost: commands,
+       write responses and read data.
+     - serious
+     - The fabric reset no longer clears what a port took. The command path
+       is cleared by the core reset only, a command cut short is dropped in
+       stream order, and the core's flush waits until the fabric side has
+       handed over every response.
+     - The case fabric_taken. The DMA unit bench's taken run and the
+       configuration unit bench's reset_keeps run.
+   * - P8
+     - The command port stays open for 3 to 4 fabric cycles after
+       core_rst_n falls, past a short reset's end.
+     - serious
+     - A reset synchronizer of core_rst_n on fabric_clk closes the fabric
+       ports from the next fabric edge until the core's own close arrives.
+     - The case core_close. The reset controller's unit bench.
+   * - P9
+     - A retry ACK that meets a full main transmit queue, or a header
+       waiting for it, misses the 12-cycle retry window.
+     - serious
+     - ACKs have a header queue of their own, issued ahead of the other
+       headers, and never wait for main-queue room.
+     - The cases retry_full and retry_behind and the assertion
+       retry_window_12. The transaction unit bench's retry_main_full run.
+   * - P10
+     - A four-state simulation of the layout netlist leaves every control
+       output unknown after reset, because the reset controller's flush
+       request reads its own unknown value under the pin resets.
+     - moderate
+     - Under core_rst_n the close and flush requests rise without waiting for
+       an old acknowledge, so every register of the reset controller is
+       known while the pin resets are asserted.
+     - ``make xcheck`` on the final layout netlist in ``make signoff``, and
+       its spoiled copy.

@@ -1009,6 +1009,12 @@ Where requests meet
    * - retries on two endpoints
      - the link sends packets in the order their headers reached the lanes,
        and no packet is aborted for a retry
+   * - host packets to several endpoints that the device answers in one
+       stretch
+     - The packets of one endpoint are answered in the order they arrived.
+       Between endpoints the order is free: the DPs that answer an ACK TP
+       for an IN endpoint, a reissue included, can leave ahead of the answers
+       to packets of other endpoints that arrived before it.
    * - a doorbell during a retry on the same context
      - The retry resends the packet held in its slot, unchanged. The doorbell
        only moves the enqueue index, and new packets are prefetched behind the
