@@ -118,6 +118,18 @@ scheme = "synchroniser"
 from = ["u_rst.close_request", "u_rst.closed_ack", "u_rst.flush_request", "u_rst.flushed_ack", "u_rst.reset_request"]
 reason = "levels of the reset request and acknowledge between domains, each held until the other side answers"
 
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_rst.gen_partner[*].gen_fabric.u_core_reset_sync.stage1_q", "u_rst.gen_partner[*].gen_fabric.u_core_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "asserted asynchronously so that the fabric ports close from the next fabric_clk edge after core_rst_n falls, and released through the fabric's own synchronizer of the pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst.core_srst", "u_rst.gen_partner[1].gen_fabric.drained_ack"]
+reason = "the core reset level toward the command crossing, held for at least eight core cycles, which outlast three fabric cycles, and the fabric side's drained level back to the core, held until the core's flush answers; each bit through two stages"
+
 # asynchronous FIFO pointers, Gray coded
 [[crossing]]
 scheme = "synchroniser"
