@@ -712,12 +712,14 @@ and AXI are faster (section Throughput of the usbd specification), so the link
 ports set the block's sustained rate, one 1,024-byte packet per 409.6 ns in
 either direction alone. With both directions at full rate OUT falls behind. In
 the workload run of the testbench with core_clk at 0.800 ns, on the RTL of
-commit 23ad460, the block sent 16 IN packets of 1,024 bytes one every 420 ns,
+commit c6064bf, the block sent 16 IN packets of 1,024 bytes one every 420 ns,
 while the 10 OUT packets of 1,024 bytes that the host sent meanwhile took
-609 ns each on average, about 68% of the link's rate. Each OUT ACK waits in
-the main transmit lane behind the IN data packets queued before it, so the
-host's credit runs out. The DMA side shows the buffer's rate only in bursts,
-when packets have queued in the buffer.
+609 ns each on average, about 68% of the link's rate. An OUT ACK is sent on
+the main transmit lane behind the IN data packets queued before it. In that
+run the OUT ACKs left in groups just after the last IN data packet of each
+burst, up to 2,115 ns after the end of their OUT packets (35 ns with no IN
+data packet queued), so the host's credit ran out. The DMA side shows the
+buffer's rate only in bursts, when packets have queued in the buffer.
 
 At the link's full rate the network-on-chip must carry about 2.5 GB/s of
 payload in each direction, plus 16 bytes per TRB read and 16 bytes per event.
