@@ -2242,7 +2242,7 @@ Protocol models
 The retry and sequence rules were model-checked in Murphi before the
 transaction engine's RTL was written, and the rules of section IN
 acknowledgements have a model of their own. ``make model`` runs the three
-models outside CI, in five runs that each finish within five minutes.
+models outside CI, in six runs that each finish within five minutes.
 ``make model-faults`` turns on each fault switch and expects a failure, and
 runs the two limitations of section IN acknowledgements, which must fail too.
 
@@ -2257,9 +2257,16 @@ and each round has at most one payload error, on any data packet. It checks
 that every slot has exactly one owner and that a packet in a lane reads a slot
 its endpoint holds, that the host gets IN data once and in order and memory
 gets OUT data once and in order, that a message a state does not expect never
-arrives, that SETUP always finds a slot, that the direction caps hold, and
-that no reachable state is stuck. Its liveness run checks that every round can
-complete.
+arrives, that SETUP always finds a slot, that no direction holds more than one
+slot past its limit, and that no reachable state is stuck. Its liveness run
+checks that every round can complete.
+
+OUT never holds more than three slots in the model and IN four, so a limit of
+four refuses no take. The run link_protocol_direction lowers the limit to two,
+where a reserved class that holds none takes a slot past it. At that limit
+fault_hard_direction_limit refuses such a take and must fail on a SETUP that
+finds no slot, and fault_direction_bound checks the direction caps at the
+limit itself and must fail.
 
 The pipeline model follows the read, decide and write stages of the
 transaction engine with two IN contexts, no stalls and the write-stage
@@ -2361,6 +2368,10 @@ from run to run with the order of the threads.
      - pass
      - 841,878
      - 151
+   * - link_protocol_direction (limit of two, 2 threads)
+     - pass
+     - 1,942,096
+     - 261
    * - txn_pipeline (seven events per run)
      - pass
      - 1,696,178
@@ -2385,6 +2396,14 @@ from run to run with the order of the threads.
      - fail: a packet in a lane reads a freed slot
      - 18,808
      - 1
+   * - fault_hard_direction_limit (limit of two, 2 threads)
+     - fail: SETUP found no slot
+     - 28,853
+     - 6
+   * - fault_direction_bound (limit of two, 2 threads)
+     - fail: direction caps
+     - 27,923
+     - 5
    * - fault_no_bypass_read
      - fail: context differs from the message model
      - 158,110
@@ -2438,7 +2457,8 @@ noted:
    rules).
 5. An OUT packet counts as without a TRB from the moment it is granted.
 6. A take is allowed only while the free list still covers one slot for each
-   reserved class that holds none.
+   reserved class that holds none. A reserved class that holds none may take
+   one slot past its direction's limit.
 7. After a payload error the device sends ACK with retry for the expected
    sequence number, and answers later packets the same way until the expected
    one arrives.

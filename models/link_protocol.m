@@ -25,6 +25,7 @@ const
   -- fault switches
   RETRY_LANE_FIRST: false;
   NO_RESERVE: false;
+  HARD_DIRECTION_LIMIT: false;
   DISABLE_FREES_AT_ONCE: false;
 
   -- the liveness check runs on a cut-down configuration
@@ -281,6 +282,11 @@ begin
   return n;
 end;
 
+function out_draining(): Count;
+begin
+  return out_total() - held(RECEIVE, CONTROL) - out_without_trb();
+end;
+
 -- A request may take a slot only while the free list still covers one slot for
 -- every reserved class other than its own that holds none.
 function reserve_owed(class: 0..3): Count;
@@ -289,32 +295,42 @@ begin
   n := 0;
   if NO_RESERVE then return 0; end;
   if class != 0 & held(RECEIVE, CONTROL) = 0 then n := n + 1; end;
-  if class != 1 & out_total() - held(RECEIVE, CONTROL) - out_without_trb() = 0 then n := n + 1; end;
+  if class != 1 & out_draining() = 0 then n := n + 1; end;
   if class != 2 & in_draining() = 0 then n := n + 1; end;
   return n;
 end;
 
+-- A reserved class that holds none may take one slot past its direction's
+-- limit, so a direction holds at most DIRECTION_MAX + 1.
+function direction_allows(total: Count; reserved_held: Count): boolean;
+begin
+  return total < DIRECTION_MAX | (!HARD_DIRECTION_LIMIT & reserved_held = 0);
+end;
+
 function may_allocate_control(): boolean;
 begin
-  return free_slots() >= 1 + reserve_owed(0) & out_total() < DIRECTION_MAX;
+  return free_slots() >= 1 + reserve_owed(0)
+       & direction_allows(out_total(), held(RECEIVE, CONTROL));
 end;
 
 function may_allocate_out(): boolean;
 begin
-  if out_total() >= DIRECTION_MAX then return false; end;
   if trbs > dma_length then
-    return free_slots() >= 1 + reserve_owed(1);
+    return free_slots() >= 1 + reserve_owed(1)
+         & direction_allows(out_total(), out_draining());
   end;
-  return out_without_trb() < OUT_NO_TRB_MAX & free_slots() >= 1 + reserve_owed(3);
+  return out_total() < DIRECTION_MAX
+       & out_without_trb() < OUT_NO_TRB_MAX & free_slots() >= 1 + reserve_owed(3);
 end;
 
 function may_allocate_in(i: InEndpoint): boolean;
 begin
-  if in_total() >= DIRECTION_MAX then return false; end;
   if being_read(i) then
-    return free_slots() >= 1 + reserve_owed(2);
+    return free_slots() >= 1 + reserve_owed(2)
+         & direction_allows(in_total(), in_draining());
   end;
-  return in_ahead(i) < IN_AHEAD_ENDPOINT_MAX
+  return in_total() < DIRECTION_MAX
+       & in_ahead(i) < IN_AHEAD_ENDPOINT_MAX
        & in_ahead(IN_A) + in_ahead(IN_B) < IN_AHEAD_MAX
        & free_slots() >= 1 + reserve_owed(3);
 end;
@@ -847,7 +863,7 @@ invariant "packets in the lanes read held slots"
   end;
 
 invariant "direction caps"
-  in_total() <= DIRECTION_MAX & out_total() <= DIRECTION_MAX;
+  in_total() <= DIRECTION_MAX + 1 & out_total() <= DIRECTION_MAX + 1;
 
 invariant "host never ahead of the device"
   forall i: InEndpoint do

@@ -16,6 +16,11 @@ model_live_edits := -e 's/CHECK_LIVENESS: false/CHECK_LIVENESS: true/' -e 's/DIS
 model_ack_live_edits := -e 's/CHECK_LIVENESS: false/CHECK_LIVENESS: true/' -e 's/ERRORS: 1;/ERRORS: 0;/'
 model_ack_window := host acknowledged a packet that an event reported as not acknowledged
 
+# The limit of four slots per direction refuses no take, as OUT holds at most
+# three and IN four, so one run lowers it to two, where a reserved class that
+# holds none takes a slot past it.
+model_direction_edits := -e 's/DIRECTION_MAX: 4;/DIRECTION_MAX: 2;/'
+
 # one verifier run: $(1) name, $(2) model, $(3) sed edits, $(4) expected outcome
 # (pass or fail), $(5) the error that a failing run must report, if given
 define model_run
@@ -41,6 +46,7 @@ endef
 model:
 	$(call model_run,link_protocol,$(model_link),,pass)
 	$(call model_run,link_protocol_liveness,$(model_link),$(model_live_edits),pass)
+	$(call model_run,link_protocol_direction,$(model_link),$(model_direction_edits),pass)
 	$(call model_run,txn_pipeline,$(model_pipeline),,pass)
 	$(call model_run,in_ack,$(model_ack),,pass)
 	$(call model_run,in_ack_liveness,$(model_ack),$(model_ack_live_edits),pass)
@@ -49,6 +55,8 @@ model-faults:
 	$(call model_run,fault_retry_lane_first,$(model_link),-e 's/RETRY_LANE_FIRST: false/RETRY_LANE_FIRST: true/',fail)
 	$(call model_run,fault_no_reserve,$(model_link),-e 's/NO_RESERVE: false/NO_RESERVE: true/',fail)
 	$(call model_run,fault_disable_at_once,$(model_link),-e 's/DISABLE_FREES_AT_ONCE: false/DISABLE_FREES_AT_ONCE: true/',fail)
+	$(call model_run,fault_hard_direction_limit,$(model_link),$(model_direction_edits) -e 's/HARD_DIRECTION_LIMIT: false/HARD_DIRECTION_LIMIT: true/',fail,SETUP found no slot)
+	$(call model_run,fault_direction_bound,$(model_link),$(model_direction_edits) -e 's/<= DIRECTION_MAX + 1/<= DIRECTION_MAX/g',fail,direction caps)
 	$(call model_run,fault_no_bypass_read,$(model_pipeline),-e 's/BYPASS_INTO_READ: true/BYPASS_INTO_READ: false/',fail)
 	$(call model_run,fault_no_bypass_decide,$(model_pipeline),-e 's/BYPASS_INTO_DECIDE: true/BYPASS_INTO_DECIDE: false/',fail)
 	$(call model_run,fault_walk_unacked,$(model_ack),-e 's/WALK_UNACKED: false/WALK_UNACKED: true/',fail)
