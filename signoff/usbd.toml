@@ -143,7 +143,7 @@ from = ["u_link_rx.u_fifo.wr_ptr_gray", "u_link_rx.u_fifo.rd_ptr_gray",
         "u_dma.u_bridge.u_ar_fifo.wr_ptr_gray", "u_dma.u_bridge.u_ar_fifo.rd_ptr_gray",
         "u_dma.u_bridge.u_r_fifo.wr_ptr_gray", "u_dma.u_bridge.u_r_fifo.rd_ptr_gray",
         "u_cfg.u_fifo.wr_ptr_gray", "u_cfg.u_fifo.rd_ptr_gray"]
-gated_by = ["u_rst.core_srst", "u_rst.gen_partner[*].srst_q", "u_rst.partner_flush[*]", "u_rst.halves_flush[*]", "u_link_rx.clear", "u_link_tx.clear"]
+gated_by = ["u_rst.core_srst", "u_rst.u_sync_core_reset.stage2_q", "u_rst.gen_partner[*].srst_q", "u_rst.partner_flush[*]", "u_rst.halves_flush[*]", "u_link_rx.clear", "u_link_tx.clear"]
 reason = "Gray-coded FIFO pointers and transmit credit counts, one bit changing at a time, each bit through two stages"
 
 # asynchronous FIFO storage
@@ -161,5 +161,5 @@ reason = "FIFO words written before the write pointer moves and read only once t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link_rx.u_port.ustate_q", "u_link_rx.u_port.nonempty_q", "u_cfg.irq_core"]
-gated_by = ["u_rst.core_srst", "u_rst.gen_partner[*].srst_q", "u_rst.partner_flush[*]", "u_rst.halves_flush[*]", "u_link_rx.clear", "u_link_tx.clear"]
+gated_by = ["u_rst.core_srst", "u_rst.u_sync_core_reset.stage2_q", "u_rst.gen_partner[*].srst_q", "u_rst.partner_flush[*]", "u_rst.halves_flush[*]", "u_link_rx.clear", "u_link_tx.clear"]
 reason = "link state (quasi-static, taken after two equal samples), the receive FIFO's wake level and the interrupt level, each bit through two stages"
