@@ -664,22 +664,16 @@ The block has no bus reset input of its own. A USB hot or warm reset must
 reach it as link_rst_n, after which firmware configures the endpoints again.
 Entering U3 changes no state.
 
-In a four-state simulation of the usbd.v of release 1.4 from an unknown
+In a four-state simulation of the usbd.v of release 1.5 from an unknown
 start, with the kit's functional cell models, the project's SRAM models in
 sim/, every clock running through the resets and test_mode and scan_en low,
 each control output (link_rx_ready, link_tx_valid, link_tx_last,
 link_tx_abort, every AXI valid and ready, axi_wlast, cmd_tready and irq) is
-known inside the power-up reset, is unknown from the release of the resets
-on, and the ports never open (run X1). The reset controller's flush requests
-to the partner domains have no reset, and while core_rst_n is asserted their
-next value waits for an acknowledge that follows from them, so nothing in
-the netlist gives them a value. Simulations of the same netlist from random
-two-state starts leave this state and complete their traffic, so the fault
-is one of four-state simulation. Such a simulation can force the QN pins of
-``\u_rst.flush_request[0]$_DFF_P_`` and ``\u_rst.flush_request[1]$_DFF_P_``
-to 1 for the first 30 ns of a power-up reset of 60 ns or more and then
-release them. Every control output then stays known through the releases and
-the traffic that follows.
+known from the second edge of its clock, and stays known through the
+releases of the resets and the traffic that follows (``make xcheck`` in run
+F20). Every register of the reset controller takes a known value while a pin
+reset is asserted, so no force is needed. The usbd.v of release 1.4 leaves
+every control output unknown after the releases (run X1).
 
 A data output may be unknown until its first transfer, scan_out follows the
 last register of its chain and may stay unknown in functional mode, and the

@@ -14,11 +14,16 @@ the commits that build them:
      - tag
      - core_clk
      - layout
+   * - 1.5
+     - none yet (main line)
+     - 1.25 GHz
+     - the flow from rtl/ on the main line, a new layout of 1.4 with the
+       function repairs
    * - 1.4
      - v1.4 (1485676)
      - 1.25 GHz
-     - the flow from rtl/ on the main line, a new layout of 1.3 with spare
-       cells (routed DEF md5 41c93bf6)
+     - the flow of commit 1485676, a new layout of 1.3 with spare cells
+       (routed DEF md5 41c93bf6)
    * - 1.3
      - v1.3 (b0053b3)
      - 1.25 GHz
@@ -44,6 +49,42 @@ An earlier release is built by scripts/release/build.sh, which writes the
 files of its commit into build/release-COMMIT/src, runs that tree's own make
 with a clean environment, and holds the routed DEF to the released checksum.
 Commits are named by hash, since a fresh checkout may lack the tags.
+
+Release 1.5
+===========
+
+Release 1.5 mends ten faults found at the ports of release 1.4 with legal
+input (rows P1 to P10 of the review table), in one change of the RTL and one
+new layout. Ports, pins, pin order, outline, period, spare-cell plan and
+floorplan are those of 1.4.
+
+- OUT packets parked for a TRB are discarded by a disable of their ring
+  (EP_DISABLE, or EP_CONFIG on an enabled context, context 0 included) and
+  by a SETUP, so they no longer reach the next transfer's TRB (P1).
+- The parking area has 16 places, which every OUT packet that can reach it
+  finds: at most 13 with slots and at most three zero-length packets, two of
+  them for endpoints without a TRB cached. A zero-length DP beyond that is
+  answered NRDY and gets an ERDY later (P2).
+- Slot rules: the direction limit of 12 does not refuse a reserved class that
+  holds no slot, so the control and drain classes always get their slot; a
+  direction holds at most 13 (P3).
+- Every OUT ACK with NumP 0, the sequence-error answers included, is
+  followed by an ERDY once the class has room (P4).
+- out_done says whether its packet held a slot, so a zero-length packet
+  beside parked ones no longer frees a slot twice (P5).
+- A write request cut off by a fabric reset while its address goes out
+  completes once (P6). Commands, write responses and read data that a port
+  took before a fabric reset are used (P7). The command port and the AXI
+  addresses close from the next fabric_clk edge after core_rst_n falls (P8).
+- ACKs have a header queue of their own, issued ahead of the other headers,
+  so a retry meets its 12-cycle window whatever the main transmit queue
+  holds (P9).
+- Every register of the reset controller is known while a pin reset is
+  asserted, and ``make signoff`` runs the four-state check after reset on the
+  final layout netlist at 800 ps (P10).
+- The testbench has 21 new cases inside its twelve runs. Twenty fail on
+  release 1.4, and zero_reserve fails on the repair without the place kept
+  back. The unit benches have new runs for P1 to P9.
 
 Release 1.4
 ===========
