@@ -10,24 +10,23 @@ the south. The SoC PLL and its supply filter sit inside the block's outline,
 in a corner that the block leaves free below M5. Ports, formats and behaviour
 are in the usbd interface, and the design is in the usbd specification.
 
-These notes are for release 1.4, which is release 1.3 with spare cells for
-later metal-only fixes. It has the function, ports, pins, pin order,
-outline, keep-out, supply pins and M8 and M9 mesh of 1.3 and the same
-core_clk period of 0.800 ns (1.25 GHz), so it takes the place of 1.3
-unchanged at the SoC floorplan. Inside, 1,200 spare cells stand in the core,
-the four banks of the south row stand 2.16 um higher, and the cells were
-placed and routed again round them with their clock trees built anew, so
-the timing views, routed netlists, SPEF and GDS change. The synthesized
-netlist is the same file as in 1.3. Release 1.2 must not be run at
+These notes are for release 1.5, which is release 1.4 with the function
+repairs listed in section Release 1.5 of the release notes (rows P1 to P10
+of the design review). It has the ports, pins, pin order, outline,
+keep-out, supply pins and M8 and M9 mesh of 1.4, the same macro places and
+spare-cell plan, and the same core_clk period of 0.800 ns (1.25 GHz), so it
+takes the place of 1.4 unchanged at the SoC floorplan. The repairs change
+what the block answers in ten cases of legal traffic and resets at its link,
+AXI and command ports, and the usbd interface gives the behaviour of 1.5.
+The RTL was synthesized, placed and routed again in the same outline, with
+the spare cells placed anew and the clock trees built anew, so the timing
+views, both netlists, SPEF and GDS change. Release 1.2 must not be run at
 1.25 GHz, because its layout misses setup there (run S1).
 
-Figures in these notes come from run V6, make views on the 1.4 layout that
-run F16 signed off (routed DEF md5 41c93bf6), unless they name another run.
-The figures of release 1.3, in brackets, come from run V5 on the 1.3 layout
-that run F14 signed off (commit 1e21fc1, routed DEF md5 e1b0e828). For the
-comparison in run V6 the views of 1.3 were built again in the tree of
-commit b0053b3, and they equal V5's apart from dates and the parasitics
-file that the clock report names.
+Figures in these notes come from run V7, make views on the 1.5 layout
+(routed DEF md5 2bf24836) that run F20 signs off, unless they name another
+run. The figures of release 1.4, in brackets, come from run V6 on the 1.4
+layout that run F16 signed off (routed DEF md5 41c93bf6).
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +43,8 @@ file that the clock report names.
        width and third of the height
    * - contents
      - NUM_EP = 12 endpoint contexts, 8 fakeram_256x64 and 1 fakeram_256x128,
-       1,234 clock gates, 1,200 spare cells, 205,091 instances in the routed
-       netlist including spares, fill and taps (1.3: 193,744)
+       1,234 clock gates, 1,200 spare cells, 199,224 instances in the routed
+       netlist including spares, fill and taps (1.4: 205,091)
    * - signal routing
      - M1 to M7
    * - supply
@@ -495,9 +494,9 @@ credit of the port's own worst path, and for hold by the late arrival less
 that credit. The 28 AXI outputs that hold constants (axi_awaddr[3:0],
 axi_awid[3:1], axi_awlen[7:6], axi_awsize, axi_awburst and the same bits of
 the read address channel) have no path and shrink by the mean arrival over
-fabric_clk's registers, 168.0 ps at SS, 128.1 ps at TT and 106.8 ps at FF
-(1.3: 156.3, 119.8 and 100.1 ps). The arrivals and shifts in run V6 were as
-follows, with those of run V5 in brackets. The output columns leave out the
+fabric_clk's registers, 155.2 ps at SS, 118.4 ps at TT and 99.3 ps at FF
+(1.4: 168.0, 128.1 and 106.8 ps). The arrivals and shifts in run V7 were as
+follows, with those of run V6 in brackets. The output columns leave out the
 28 constant outputs.
 
 .. list-table::
@@ -512,62 +511,62 @@ follows, with those of run V5 in brackets. The output columns leave out the
      - outputs, hold (ps)
    * - SS
      - link_clk
-     - 153.2 (150.0)
-     - 127.6 (128.1)
-     - 137.5 to 145.3 (138.2 to 144.0)
-     - 135.5 to 143.4 (134.1 to 140.0)
+     - 211.7 (153.2)
+     - 178.2 (127.6)
+     - 191.6 (137.5 to 145.3)
+     - 198.2 (135.5 to 143.4)
    * - SS
      - fabric_clk
-     - 182.1 (169.4)
-     - 153.9 (143.3)
-     - 163.5 to 173.4 (152.1 to 155.6)
-     - 162.6 to 172.5 (157.1 to 160.6)
+     - 167.7 (182.1)
+     - 142.6 (153.9)
+     - 153.1 (163.5 to 173.4)
+     - 157.2 (162.6 to 172.5)
    * - TT
      - link_clk
-     - 116.9 (115.4)
-     - 97.6 (96.7)
-     - 104.6 to 110.3 (103.9 to 108.4)
-     - 104.2 to 109.9 (103.7 to 108.2)
+     - 163.3 (116.9)
+     - 142.1 (97.6)
+     - 152.6 to 158.5 (104.6 to 110.3)
+     - 147.0 to 152.9 (104.2 to 109.9)
    * - TT
      - fabric_clk
-     - 138.9 (129.2)
-     - 117.3 (110.3)
-     - 124.4 to 127.2 (116.7 to 129.1)
-     - 129.0 to 131.7 (110.5 to 122.8)
+     - 128.4 (138.9)
+     - 108.4 (117.3)
+     - 116.0 to 128.4 (124.4 to 127.2)
+     - 108.4 to 120.9 (129.0 to 131.7)
    * - FF
      - link_clk
-     - 97.9 (96.6)
-     - 82.0 (80.6)
-     - 87.7 to 92.3 (86.4 to 96.5)
-     - 87.6 to 92.3 (80.7 to 90.8)
+     - 141.0 (97.9)
+     - 119.9 (82.0)
+     - 128.9 (87.7 to 92.3)
+     - 132.0 (87.6 to 92.3)
    * - FF
      - fabric_clk
-     - 115.5 (107.7)
-     - 98.1 (92.5)
-     - 103.8 to 109.2 (97.8 to 107.7)
-     - 104.3 to 109.7 (92.5 to 102.4)
+     - 107.9 (115.5)
+     - 90.7 (98.1)
+     - 96.7 (103.8 to 109.2)
+     - 101.9 (104.3 to 109.7)
 
-At their reference registers link_clk arrives from 0.5 ps earlier to 3.2 ps
-later than in 1.3, and fabric_clk 5.6 to 12.7 ps later, as its tree is
-longer (section Clocks). The scan ports' budgets count from scan_clk's pin,
+At their reference registers link_clk arrives 37.9 to 58.5 ps later than
+in 1.4, and fabric_clk 7.4 to 14.4 ps earlier (section Clocks). The scan ports' budgets count from scan_clk's pin,
 which reaches no register in the func mode, so they do not move.
 
 The per-port output budgets came with release 1.3 (run V5) and matter to
 the SoC. Each output's budget at the pin has its own value. Over the
-outputs of one clock at one corner the budgets span up to 9.9 ps (the AXI
-outputs at SS, 1.3: 12.3 ps at TT), and they differ by up to 5.4 ps from a
-shift by the mean arrival (1.3: 9.3 ps). A SoC flow that budgets the
+outputs of one clock at one corner the budgets span up to 12.5 ps (the AXI
+outputs at TT, 1.4: 9.9 ps at SS), and they differ by up to 10.0 ps from a
+shift by the mean arrival (1.4: 5.4 ps). At SS and FF in run V7 every
+output of a clock moves by the same amount, and only at TT do they differ. A SoC flow that budgets the
 block's outputs must read each port's value from the file of its corner and
 must not move the budgets of the table above by one arrival per clock. The
 Liberty views are written before the budgets are moved, so their arcs do
 not depend on the shift.
 
-The timing views of 1.4 have the arcs and checks of 1.3, port for port (the
-same 4,015 tables at each corner), and the spare cells add none, but the
-values move with the new layout (``python3 scripts/views/compare.py`` on
-the results folders of both releases). Read at 20 ps of transition on the
-clock and data pins and 10 fF on the outputs, the port arcs of V6 span the
-following (1.3's in brackets):
+The timing views of 1.5 have 4,016 tables at each corner, 1,032 of them
+setup and hold checks (1.4: 4,015 and 1,031), and the spare cells add none.
+The views of 1.4 were not at hand for run V7, so the arcs were not compared
+port for port. Read at 20 ps of transition on the clock and data pins and
+10 fF on the outputs, the port arcs of V7 span the following (1.4's, run V6,
+in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -579,43 +578,42 @@ following (1.3's in brackets):
      - FF (ps)
    * - link inputs
      - setup
-     - 27.9 to 526.9 (26.5 to 588.9)
-     - -3.3 to 245.8 (-6.5 to 265.5)
+     - 3.0 to 549.1 (27.9 to 526.9)
+     - -29.7 to 242.8 (-3.3 to 245.8)
    * - link inputs
      - hold
-     - 20.0 to 67.3 (29.2 to 66.0)
-     - 31.0 to 56.4 (32.5 to 54.2)
+     - -61.0 to 136.1 (20.0 to 67.3)
+     - 10.9 to 91.9 (31.0 to 56.4)
    * - link outputs
      - clock to output
-     - 289.4 to 437.2 (292.4 to 486.9)
-     - 161.2 to 229.8 (163.1 to 249.8)
+     - 351.7 to 638.9 (289.4 to 437.2)
+     - 205.3 to 334.8 (161.2 to 229.8)
    * - AXI and command inputs
      - setup
-     - -45.7 to 256.5 (-46.8 to 221.3)
-     - -44.7 to 115.4 (-44.3 to 92.2)
+     - 1.1 to 225.5 (-45.7 to 256.5)
+     - -20.1 to 103.1 (-44.7 to 115.4)
    * - AXI and command inputs
      - hold
-     - 58.2 to 121.1 (42.5 to 110.1)
-     - 52.0 to 84.3 (43.5 to 78.5)
+     - 6.0 to 74.8 (58.2 to 121.1)
+     - 18.9 to 61.7 (52.0 to 84.3)
    * - AXI, command and irq outputs
      - clock to output
-     - 316.5 to 426.5 (306.3 to 412.2)
-     - 177.1 to 225.7 (173.5 to 218.8)
+     - 307.4 to 444.2 (316.5 to 426.5)
+     - 171.8 to 229.1 (177.1 to 225.7)
 
-The earliest link output thus comes 3.0 ps sooner at SS and 1.9 ps sooner at
-FF than in 1.3, and the earliest AXI output 10.2 ps and 3.6 ps later. At SS
-the clock tree arcs put fabric_clk 11.9 to 13.6 ps later than in 1.3 on its
-late arcs and 2.2 to 4.2 ps later on its early arcs, link_clk 1.2 to 3.4 ps
-later, and core_clk 1.8 to 2.3 ps earlier on its late arcs and 0.3 to
-1.2 ps later on its early arcs. The minimum period at SS is 775.1 ps for
-core_clk (1.3: 763.5), 980.2 ps for link_clk (952.7) and 826.3 ps for
-fabric_clk (816.2). Input pins present at most 6.02 fF at SS (cmd_tdata[1];
-1.3: 7.05 fF on axi_rdata[79]), scan_en 4.87 fF (2.44), and output pins at
-most 9.53 fF (cmd_tready; 1.3: 6.75 fF on axi_wdata[119]). An output pin's
-capacitance is the wire of its net inside the block, and the net of
-cmd_tready carries 9.53 fF in the SPEF of 1.4 against 0.32 fF in 1.3. The
-clock pins present 2.51 to 2.61 fF (2.51 to 2.60), and scan_clk 2.86 fF
-(2.87).
+Each span runs from the least of the early arcs to the greatest of the late
+ones, over rise and fall. The earliest link output thus comes 62.3 ps later
+at SS and 44.1 ps later at FF than in 1.4, and the earliest AXI output
+9.1 ps and 5.3 ps sooner. At SS the clock tree arcs give core_clk 299.5 to
+319.4 ps late and 260.0 to 268.6 ps early, link_clk 209.1 to 222.7 ps and
+186.3 to 193.3 ps, and fabric_clk 171.9 to 181.6 ps and 150.2 to 153.4 ps.
+The minimum period at SS is 755.2 ps for core_clk (1.4: 775.1), 1,035.3 ps
+for link_clk (980.2) and 862.3 ps for fabric_clk (826.3). Input pins present
+at most 5.72 fF at SS (axi_rdata[89]; 1.4: 6.02 fF on cmd_tdata[1]), scan_en
+12.40 fF (4.87), and output pins at most 10.36 fF (axi_wdata[80]; 1.4:
+9.53 fF on cmd_tready). An output pin's capacitance is the wire of its net
+inside the block. The clock pins present 2.53 to 2.61 fF (2.51 to 2.61), and
+scan_clk 2.54 fF (2.86).
 
 Resets
 ======
@@ -746,12 +744,14 @@ Test
 
 test_mode is a static input. The block has full scan with eight chains: six
 on core_clk, one on link_clk and one on fabric_clk, and no chain crosses a
-clock domain. In the final netlist of 1.4 the six core_clk chains (0 to 5)
-hold 2,742, 2,717, 2,725, 2,720, 2,725 and 2,727 registers (1.3: 2,737,
-2,722, 2,725, 2,720, 2,725 and 2,727), the link_clk chain 1,591 and the
-fabric_clk chain 2,558 as in 1.3, 20,505 in all, so one load takes 2,742
-scan_clk cycles (2,737). The chains were stitched again by location in the
-new layout, so chain 0 holds 5 registers more and chain 1 5 fewer.
+clock domain. In the final netlist of 1.5 the six core_clk chains (0 to 5)
+hold 2,791, 2,785, 2,779, 2,773, 2,780 and 2,786 registers (1.4: 2,742,
+2,717, 2,725, 2,720, 2,725 and 2,727), the link_clk chain 1,591 as in 1.4
+and the fabric_clk chain 2,584 (2,558), 20,869 in all (20,505), so one load
+takes 2,791 scan_clk cycles (2,742). The repairs add 338 registers on
+core_clk and 26 on fabric_clk, and the chains were stitched again by
+location in the new layout. The lengths were counted by tracing usbd.v of
+run V7 from every scan_out back to its scan_in.
 ``make scan-shift`` shifted through all eight in run F16. The SRAM macros
 and the 180 spare flops are not in the chains, and the block has no memory
 built-in self-test.
@@ -759,13 +759,13 @@ built-in self-test.
 Spare cells
 ===========
 
-Release 1.4 holds 1,200 spare cells, so that a small fix found after tape-out
+Release 1.5 holds 1,200 spare cells, as 1.4 does, so that a small fix found after tape-out
 changes only metal and vias. They stand in 60 groups of 20 cells, placed as
 fixed cells across the core outside the keep-out and the macros' pin channels,
 and every standard cell has a complete group within 25 um (24.46 um at worst,
 run F16). They make up 1.79% of the 66,945 standard cells and 174.1 um2, 1.39%
 of the standard-cell area (run F16). To leave room for groups below them, the
-four banks of the south row stand 2.16 um higher than in 1.3 (section
+four banks of the south row stand 2.16 um above the core's edge (section
 Estimates). The plan, the sizing of the groups and the metal-only fix
 procedure are in section Spare cells of the usbd specification.
 
@@ -815,13 +815,12 @@ Every spare input is held by its own group's tie nets. The net of the TIELOx1
 (spare_g00_lo in group 00) holds every input low, the flops' clock, D, SI and
 SE included, and the net of the TIEHIx1 (spare_g00_hi) holds the set and reset
 of the DFFASRHQNx1 high. Spare outputs are left open. No spare cell stands on
-the net of a pin, so the spares change nothing at the ports. The abstract, the
-port lists of the netlists and the arcs and checks of the timing views are
-those of 1.3 (run V6). The spares' inputs never switch, so they draw only
+the net of a pin, so the spares add no pin, port, arc or check. The spares'
+inputs never switch, so they draw only
 their leakage. The 180 spare flops stand on no scan chain, and the clock
 report counts them apart from the clocked registers. The 1,080 open outputs
-have no wire, so an annotation check of the SPEF finds 1,185 drivers without
-parasitics (1.3: 105). A flow that reads usbd.v must keep the spares and their
+have no wire, so an annotation check of the SPEF finds 1,168 drivers without
+parasitics (run V7, 1.4: 1,185). A flow that reads usbd.v must keep the spares and their
 tie nets, unloaded as they are, so that the netlist still matches the GDS.
 
 A fix by the procedure of the specification rewires spares by metal and
@@ -834,11 +833,11 @@ and its script comes with the first fix.
 Hand-off views
 ==============
 
-``make views`` builds every view of release 1.4 from its routed database
-into build/usbd-1.4/views/, then reads each one back as an integrator's
+``make views`` builds every view of release 1.5 from its routed database
+into build/usbd-1.5/views/, then reads each one back as an integrator's
 tools would and stops on an error. The views are built, not kept in the
-repository. Those of release 1.3 come from ``make views`` in the tree of
-commit b0053b3 that ``make release-1.3`` writes, and scripts/views/compare.py
+repository. Those of release 1.4 come from ``make views`` in the tree of
+commit 1485676 that ``make release-1.4`` writes, and scripts/views/compare.py
 lists what differs between the views of two releases.
 
 .. list-table::
@@ -871,7 +870,7 @@ lists what differs between the views of two releases.
        reference register.
    * - usbd_synth.v
      - the synthesized netlist, with the scan ports and the register-bank
-       clock gates but no chains and no spare cells, the same file as in 1.3
+       clock gates but no chains and no spare cells
    * - usbd.v, usbd_power.v
      - the final routed netlist with the scan chains stitched and the spare
        cells, without and with VDD and VSS connections
@@ -888,8 +887,8 @@ alike, so one SPEF serves every corner.
 
 The Liberty views carry no exception with -through or -to, and a bound that
 ignores clock latency (the func mode's bound on scan_in) cannot be expressed
-in them, so the view shows up to 258 ps more slack on scan_in than the
-netlist does at SS (run V6, 262 ps in V5). These paths are not used in the
+in them, so the view shows up to 260.9 ps more slack on scan_in than the
+netlist does at SS (run V7, 258 ps in V6). These paths are not used in the
 func mode.
 
 The read-back checks the following:
@@ -928,28 +927,27 @@ The read-back checks the following:
        sign-off procedure, and leaves no clock missing and, in the func mode, no endpoint
        unconstrained
 
-On the views of run V6 (release 1.4) every check passed, 48 PASS lines and no
-FAIL, and the clock report that make views writes after them added 84 PASS
-lines and no FAIL. The Liberty slacks came within 0.6 ps of the netlist's at
-SS, 0.3 ps at TT and 0.3 ps at FF, each time where the view gives less slack
-than the netlist: the setup slack of link_tx_data[56] at SS and TT and the
-hold slack of scan_out[2] at FF. The constraints read on the final netlist
-gave a worst setup slack of 30.7 ps and a worst hold slack of 34.6 ps at SS in
-the func mode, with the derates, which are sign-off's figures of run F16. make
-views-spoiled failed each of its seven read-backs on its spoiled copy: the
-view written without derates, read back in place of the derated one, missed
-the netlist's slack by up to 39.3 ps (scan_in[1] hold) and its checks did not
-lie above those written without derates; the view without the checks at
-link_rx_valid lacked both of them; the abstract without the gate area of
-link_rx_valid failed the antenna read-back; and the abstract without its M2
-obstruction, the renamed port, the unknown port and the unexpanded sign-off procedure each
-failed their own read-back.
+On the views of run V7 (release 1.5) the read-back gave 45 PASS lines and 3
+FAIL lines, so ``make views`` stopped before the clock report, and ``make
+views-spoiled`` was not run. The three failures are the Liberty views'
+agreement with the netlist. At each corner the view gives core_rst_n more
+setup slack than the netlist does, by 167.2 ps at SS (772.7 against
+605.5 ps), 126.0 ps at TT and 102.6 ps at FF, against the 10 ps allowed. The
+read-back names only the worst port at each corner, so other ports may miss
+as well. The view has setup checks for core_rst_n against core_clk and
+fabric_clk, and the func constraints bound the paths from core_rst_n by a
+maximum delay of 800 ps. Why the view and the netlist disagree was not
+looked into. The Liberty views therefore overstate the setup slack of
+core_rst_n, and a SoC flow must not take it from them. Every other check passed. Every port that the netlist times
+has its checks in the view and no other port has one, at each corner. The
+constraints read on the final netlist gave a worst setup slack of 45.0 ps
+and a worst hold slack of 22.2 ps at SS in the func mode, with the derates.
 
-On the views of run V5 (release 1.3) every check passed as well, 48 PASS
-lines. The Liberty slacks came within 2.1 ps of the netlist's at SS, 1.2 ps
-at TT and 0.2 ps at FF: the setup slack of axi_awready at SS and TT, where
-the view gave more slack than the netlist, and that of link_tx_data[50] at
-FF, where it gave less.
+On the views of run V6 (release 1.4) every check passed, 48 PASS lines and
+no FAIL, and the clock report added 84 PASS lines and no FAIL. The Liberty
+slacks came within 0.6 ps of the netlist's at SS, 0.3 ps at TT and 0.3 ps
+at FF, and the seven spoiled copies of make views-spoiled each failed their
+own read-back.
 
 In shift mode the open-source timer passes no clock edge through a clock
 gate whose test enable is held high, so the shift constraints' read-back does
@@ -992,12 +990,12 @@ lines below) and no check derate on it::
 A derate on the instance takes precedence over a global one in OpenSTA, so
 these two lines hold whatever derate the SoC gives its own cells.
 
-Run V6 wrote each corner's view twice in one session, with and without the
-derates, each corner in a session of its own. In the derated views the 1,031
-setup and hold tables lie above those written without derates, by 11.31 to
-48.25 ps at SS, 8.46 to 34.25 ps at TT and 6.72 to 26.29 ps at FF, and the
-2,972 delay and slew tables are equal to them at every corner (run V5 on
-1.3: 10.72 to 50.20, 7.96 to 35.43 and 6.44 to 27.08 ps).
+Run V7 wrote each corner's view twice in one session, with and without the
+derates, each corner in a session of its own. In the derated views the 1,032
+setup and hold tables lie above those written without derates, by 12.67 to
+48.43 ps at SS, 9.28 to 34.20 ps at TT and 7.43 to 26.13 ps at FF, and the
+2,972 delay and slew tables are equal to them at every corner (run V6 on
+1.4: 11.31 to 48.25, 8.46 to 34.25 and 6.72 to 26.29 ps).
 
 Antenna areas
 =============
@@ -1027,7 +1025,7 @@ SoC's wires only. The SoC's antenna ratios come from its own rules.
    :header-rows: 1
    :widths: 46 10 22 22
 
-   * - pins (run V6)
+   * - pins (run V7)
      - count
      - ANTENNAGATEAREA (um2)
      - ANTENNADIFFAREA (um2)
@@ -1038,20 +1036,20 @@ SoC's wires only. The SoC's antenna ratios come from its own rules.
    * - outputs
      - 398
      - 0
-     - 0.005508
+     - 0.005508 to 0.009558
    * - inputs read by nothing (axi_bid[3:1], axi_bresp[0], axi_rid[3:1],
        axi_rresp[0], link_rx_keep[0])
      - 9
      - 0
      - 0
 
-256 of the inputs have 0.00216 um2, the gate of one input buffer, as in
-release 1.3. Every output has 0.005508 um2, the diffusion of the BUFx2 that
-drives it, as in 1.3. scan_en now has the largest gate area, 0.01728 um2
-(1.3: 0.01296), and test_mode has 0.01296 um2 (0.02268). axi_wready has
-0.00216 um2 (0.00324) and scan_in[5] 0.00324 um2 (0.00216), and the other
-pins keep their areas. The pins with neither area are those of 1.3. The
-spare cells stand on no net of a pin, so they add nothing to either area.
+234 of the inputs have 0.00216 um2, the gate of one input buffer (1.4:
+256), and 18 of the link_rx_data inputs have 0.00648 um2. 397 outputs have
+0.005508 um2, the diffusion of the BUFx2 that drives each, as in 1.4, and
+axi_wdata[53] has 0.009558 um2. scan_en has the largest gate area, 0.01728
+um2 as in 1.4, and test_mode has 0.01566 um2 (0.01296). The pins with
+neither area are those of 1.4. The spare cells stand on no net of a pin, so
+they add nothing to either area.
 
 Estimates
 =========
@@ -1060,11 +1058,10 @@ The nine macros come from the kit as abstract views: a LEF with pins and
 obstructions on M1 to M4, and Liberty at a typical corner only. The kit has no
 layout for them, so the block's GDS holds them as named cells without drawn
 content, and the SoC needs real memories of the same outline and pins in
-their place. The four banks of the south row (u_buf.gen_bank[0] to [3])
-stand 2.16 um higher than in 1.3, with their lower edge at y = 4.32 um
-(1.3: 2.16 um), and keep their x places and orientations. The four east
-banks and the TRB cache stand where they stood in 1.3. The places below are
-the lower-left corners of the routed DEF (run F16):
+their place. Every macro stands where it stood in 1.4, with the four banks of
+the south row (u_buf.gen_bank[0] to [3]) 2.16 um above the core's edge. The
+places below are the lower-left corners of the routed DEF of 1.5 (md5
+2bf24836):
 
 .. list-table::
    :header-rows: 1
@@ -1076,39 +1073,39 @@ the lower-left corners of the routed DEF (run F16):
      - orientation
    * - u_buf.gen_bank[0].u_bank.u_ram
      - fakeram_256x64
-     - 92.984, 4.320 (1.3: 92.984, 2.160)
+     - 92.984, 4.320
      - FN
    * - u_buf.gen_bank[1].u_bank.u_ram
      - fakeram_256x64
-     - 118.032, 4.320 (1.3: 118.032, 2.160)
+     - 118.032, 4.320
      - N
    * - u_buf.gen_bank[2].u_bank.u_ram
      - fakeram_256x64
-     - 136.952, 4.320 (1.3: 136.952, 2.160)
+     - 136.952, 4.320
      - FN
    * - u_buf.gen_bank[3].u_bank.u_ram
      - fakeram_256x64
-     - 162.000, 4.320 (1.3: 162.000, 2.160)
+     - 162.000, 4.320
      - N
    * - u_buf.gen_bank[4].u_bank.u_ram
      - fakeram_256x64
-     - 208.760, 64.800, as in 1.3
+     - 208.760, 64.800
      - FN
    * - u_buf.gen_bank[5].u_bank.u_ram
      - fakeram_256x64
-     - 233.808, 64.800, as in 1.3
+     - 233.808, 64.800
      - N
    * - u_buf.gen_bank[6].u_bank.u_ram
      - fakeram_256x64
-     - 208.760, 115.440, as in 1.3
+     - 208.760, 115.440
      - FN
    * - u_buf.gen_bank[7].u_bank.u_ram
      - fakeram_256x64
-     - 233.808, 115.440, as in 1.3
+     - 233.808, 115.440
      - N
    * - u_trb.u_cache.u_ram
      - fakeram_256x128
-     - 136.368, 82.320, as in 1.3
+     - 136.368, 82.320
      - N
 
 Every figure that rests on these views is an estimate:
