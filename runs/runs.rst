@@ -435,7 +435,6 @@ Records
   netlists of 1.4, of the reset controller's repair and of the main line,
   its spoiled copy, and what else a four-state simulation of the netlist
   shows.
-
 - v7_views_1_5.rst: the hand-off views of 1.5, whose Liberty read-back
   failed on the setup of core_rst_n at every corner, with the figures read
   from the views by hand beside 1.4's (run V7).
