@@ -43,8 +43,9 @@ layout that run F16 signed off (routed DEF md5 41c93bf6).
        width and third of the height
    * - contents
      - NUM_EP = 12 endpoint contexts, 8 fakeram_256x64 and 1 fakeram_256x128,
-       1,234 clock gates, 1,200 spare cells, 199,224 instances in the routed
-       netlist including spares, fill and taps (1.4: 205,091)
+       1,201 clock gates (1.4: 1,234), 1,200 spare cells, 199,224
+       instances in the routed netlist including spares, fill and taps
+       (1.4: 205,091)
    * - signal routing
      - M1 to M7
    * - supply
@@ -136,15 +137,16 @@ the stripes from above, through V9 from its Pad-layer straps or bumps.
 The block's IR drop limit and its budget are in section Power grid and IR
 drop of the usbd specification, counted from these pins. The drop in the
 SoC's grid up to the pins is outside that budget, and the SoC's own limit
-must allow for both, because the drops add. In sign-off run F16 the block's
-static drop was 0.67% on VDD (4.7 mV at worst) and 0.63% on VSS (4.4 mV),
-against 0.70% (4.9 mV) and 0.63% (4.4 mV) in release 1.3 (run F14).
+must allow for both, because the drops add. The drop of release 1.5 is not
+given here yet. Release 1.4's static drop was 0.67% on VDD (4.7 mV at
+worst) and 0.63% on VSS (4.4 mV) in sign-off run F16.
 
 Power
 =====
 
-On the workload run of the testbench at TT, with core_clk at 1.25 GHz,
-release 1.4 draws 27.32 mW in run F16, against 27.00 mW for release 1.3 (run
+The power of release 1.5 is not given here yet, and this section gives
+release 1.4's figures beside 1.3's. On the workload run of the testbench at
+TT, with core_clk at 1.25 GHz, release 1.4 draws 27.32 mW in run F16, against 27.00 mW for release 1.3 (run
 F14). Sign-off holds release 1.4 to at most 30.0 mW. The workload lasts
 38.6 us in both runs. The groups below are those of sign-off's power check,
 each with its leakage:
@@ -206,7 +208,7 @@ Clocks
      - relation
    * - core_clk
      - SoC PLL
-     - 0.800 ns, 1.25 GHz, as in 1.3
+     - 0.800 ns, 1.25 GHz, as in 1.4
      - asynchronous to link_clk and fabric_clk
    * - link_clk
      - link layer
@@ -228,9 +230,11 @@ supplies each clock at its pin and nothing more. No clock is divided or forwarde
 between the functional clocks only through the block's own synchronizers and
 asynchronous FIFOs, so the SoC needs no phase relation between them.
 
-The clock trees inside the block, from the clock report of the views (late
-arrivals with the 5% derate, over every register and SRAM clock pin but the
-spare flops):
+The clock report of the 1.5 views was not written, because run V7 stopped
+at the read-back, so the clock figures of this section are release 1.4's
+(run V6), with 1.3's in brackets. The clock trees inside the block, from
+the clock report of the views (late arrivals with the 5% derate, over every
+register and SRAM clock pin but the spare flops), were in 1.4:
 
 .. list-table::
    :header-rows: 1
@@ -752,7 +756,8 @@ takes 2,791 scan_clk cycles (2,742). The repairs add 338 registers on
 core_clk and 26 on fabric_clk, and the chains were stitched again by
 location in the new layout. The lengths were counted by tracing usbd.v of
 run V7 from every scan_out back to its scan_in.
-``make scan-shift`` shifted through all eight in run F16. The SRAM macros
+``make scan-shift`` shifted through all eight chains of 1.4 in run F16, and
+its run on 1.5 is not given here yet. The SRAM macros
 and the 180 spare flops are not in the chains, and the block has no memory
 built-in self-test.
 
@@ -762,9 +767,10 @@ Spare cells
 Release 1.5 holds 1,200 spare cells, as 1.4 does, so that a small fix found after tape-out
 changes only metal and vias. They stand in 60 groups of 20 cells, placed as
 fixed cells across the core outside the keep-out and the macros' pin channels,
-and every standard cell has a complete group within 25 um (24.46 um at worst,
-run F16). They make up 1.79% of the 66,945 standard cells and 174.1 um2, 1.39%
-of the standard-cell area (run F16). To leave room for groups below them, the
+and every standard cell has a complete group within 25 um. In release 1.4
+the worst distance was 24.46 um, and the spares made up 1.79% of the 66,945
+standard cells and 174.1 um2, 1.39% of the standard-cell area (run F16).
+These figures are not given for 1.5 yet. To leave room for groups below them, the
 four banks of the south row stand 2.16 um above the core's edge (section
 Estimates). The plan, the sizing of the groups and the metal-only fix
 procedure are in section Spare cells of the usbd specification.
