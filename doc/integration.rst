@@ -19,8 +19,8 @@ takes the place of 1.4 unchanged at the SoC floorplan. The repairs change
 what the block answers in ten cases of legal traffic and resets at its link,
 AXI and command ports, and the usbd interface gives the behaviour of 1.5.
 The RTL was synthesized, placed and routed again in the same outline, with
-the spare cells placed anew and the clock trees built anew, so the timing
-views, both netlists, SPEF and GDS change. Release 1.2 must not be run at
+the 1,200 spare cells at their places of 1.4 and the clock trees built anew,
+so the timing views, both netlists, SPEF and GDS change. Release 1.2 must not be run at
 1.25 GHz, because its layout misses setup there (run S1).
 
 Figures in these notes come from run V7, make views on the 1.5 layout
@@ -146,8 +146,8 @@ Power
 
 The power of release 1.5 is not given here yet, and this section gives
 release 1.4's figures beside 1.3's. On the workload run of the testbench at
-TT, with core_clk at 1.25 GHz, release 1.4 draws 27.32 mW in run F16, against 27.00 mW for release 1.3 (run
-F14). Sign-off holds release 1.4 to at most 30.0 mW. The workload lasts
+TT, with core_clk at 1.25 GHz, release 1.4 draws 27.32 mW in run F16,
+against 27.00 mW for release 1.3 (run F14). Sign-off holds release 1.4 to at most 30.0 mW. The workload lasts
 38.6 us in both runs. The groups below are those of sign-off's power check,
 each with its leakage:
 
