@@ -12,16 +12,16 @@ are in the usbd interface, and the design is in the usbd specification.
 
 These notes are for release 1.5, which is release 1.4 with the function
 repairs listed in section Release 1.5 of the release notes (rows P1 to P10
-of the design review). It has the ports, pins, pin order, outline,
-keep-out, supply pins and M8 and M9 mesh of 1.4, the same macro places and
-spare-cell plan, and the same core_clk period of 0.800 ns (1.25 GHz), so it
-takes the place of 1.4 unchanged at the SoC floorplan. The repairs change
-what the block answers in ten cases of legal traffic and resets at its link,
-AXI and command ports, and the usbd interface gives the behaviour of 1.5.
-The RTL was synthesized, placed and routed again in the same outline, with
-the 1,200 spare cells at their places of 1.4 and the clock trees built anew,
-so the timing views, both netlists, SPEF and GDS change. Release 1.2 must not be run at
-1.25 GHz, because its layout misses setup there (run S1).
+of the design review). It has the ports, pins, pin order, outline, keep-out,
+supply pins and M8 and M9 mesh of 1.4, the same macro places and spare-cell
+plan, and the same core_clk period of 0.800 ns (1.25 GHz), so it takes the
+place of 1.4 unchanged at the SoC floorplan. The repairs change what the
+block answers in ten cases of legal traffic and resets at its link, AXI and
+command ports, and the usbd interface gives the behaviour of 1.5. The RTL
+was synthesized, placed and routed again in the same outline, with the 1,200
+spare cells at their places of 1.4 and the clock trees built anew, so the
+timing views, both netlists, SPEF and GDS change. Release 1.2 must not be
+run at 1.25 GHz, because its layout misses setup there (run S1).
 
 Figures in these notes come from run V7, make views on the 1.5 layout
 (routed DEF md5 2bf24836) that run F20 signs off, unless they name another
@@ -147,9 +147,9 @@ Power
 The power of release 1.5 is not given here yet, and this section gives
 release 1.4's figures beside 1.3's. On the workload run of the testbench at
 TT, with core_clk at 1.25 GHz, release 1.4 draws 27.32 mW in run F16,
-against 27.00 mW for release 1.3 (run F14). Sign-off holds release 1.4 to at most 30.0 mW. The workload lasts
-38.6 us in both runs. The groups below are those of sign-off's power check,
-each with its leakage:
+against 27.00 mW for release 1.3 (run F14). Sign-off holds release 1.4 to at
+most 30.0 mW. The workload lasts 38.6 us in both runs. The groups below are
+those of sign-off's power check, each with its leakage:
 
 .. list-table::
    :header-rows: 1
@@ -551,19 +551,20 @@ follows, with those of run V6 in brackets. The output columns leave out the
      - 101.9 (104.3 to 109.7)
 
 At their reference registers link_clk arrives 37.9 to 58.5 ps later than
-in 1.4, and fabric_clk 7.4 to 14.4 ps earlier (section Clocks). The scan ports' budgets count from scan_clk's pin,
-which reaches no register in the func mode, so they do not move.
+in 1.4, and fabric_clk 7.4 to 14.4 ps earlier. The scan ports' budgets
+count from scan_clk's pin, which reaches no register in the func mode, so
+they do not move.
 
-The per-port output budgets came with release 1.3 (run V5) and matter to
-the SoC. Each output's budget at the pin has its own value. Over the
+The per-port output budgets came with release 1.3 (run V5) and matter to the
+SoC. Each output's budget at the pin is worked out for that output. Over the
 outputs of one clock at one corner the budgets span up to 12.5 ps (the AXI
 outputs at TT, 1.4: 9.9 ps at SS), and they differ by up to 10.0 ps from a
-shift by the mean arrival (1.4: 5.4 ps). At SS and FF in run V7 every
-output of a clock moves by the same amount, and only at TT do they differ. A SoC flow that budgets the
-block's outputs must read each port's value from the file of its corner and
-must not move the budgets of the table above by one arrival per clock. The
-Liberty views are written before the budgets are moved, so their arcs do
-not depend on the shift.
+shift by the mean arrival (1.4: 5.4 ps). At SS and FF in run V7 every output
+of a clock moves by the same amount, and only at TT do they differ. A SoC
+flow that budgets the block's outputs must read each port's value from the
+file of its corner and must not move the budgets of the table above by one
+arrival per clock. The Liberty views are written before the budgets are
+moved, so their arcs do not depend on the shift.
 
 The timing views of 1.5 have 4,016 tables at each corner, 1,032 of them
 setup and hold checks (1.4: 4,015 and 1,031), and the spare cells add none.
@@ -764,16 +765,17 @@ built-in self-test.
 Spare cells
 ===========
 
-Release 1.5 holds 1,200 spare cells, as 1.4 does, so that a small fix found after tape-out
-changes only metal and vias. They stand in 60 groups of 20 cells, placed as
-fixed cells across the core outside the keep-out and the macros' pin channels,
-and every standard cell has a complete group within 25 um. In release 1.4
-the worst distance was 24.46 um, and the spares made up 1.79% of the 66,945
-standard cells and 174.1 um2, 1.39% of the standard-cell area (run F16).
-These figures are not given for 1.5 yet. To leave room for groups below them, the
-four banks of the south row stand 2.16 um above the core's edge (section
-Estimates). The plan, the sizing of the groups and the metal-only fix
-procedure are in section Spare cells of the usbd specification.
+Release 1.5 holds 1,200 spare cells, as 1.4 does, so that a small fix found
+after tape-out changes only metal and vias. They stand in 60 groups of 20
+cells, placed as fixed cells across the core outside the keep-out and the
+macros' pin channels, and every standard cell has a complete group within 25
+um. In release 1.4 the worst distance was 24.46 um, and the spares made up
+1.79% of the 66,945 standard cells and 174.1 um2, 1.39% of the standard-cell
+area (run F16). These figures are not given for 1.5 yet. To leave room for
+groups below them, the four banks of the south row stand 2.16 um above the
+core's edge (section Estimates). The plan, the sizing of the groups and the
+metal-only fix procedure are in section Spare cells of the usbd
+specification.
 
 The spares are not in the RTL or in usbd_synth.v. In usbd.v, usbd_power.v,
 the SPEF and the GDS they are top-level instances named with the prefix
@@ -817,17 +819,17 @@ spare cells. Each group holds:
      - 1 each
      - 60 each
 
-Every spare input is held by its own group's tie nets. The net of the TIELOx1
-(spare_g00_lo in group 00) holds every input low, the flops' clock, D, SI and
-SE included, and the net of the TIEHIx1 (spare_g00_hi) holds the set and reset
-of the DFFASRHQNx1 high. Spare outputs are left open. No spare cell stands on
-the net of a pin, so the spares add no pin, port, arc or check. The spares'
-inputs never switch, so they draw only
-their leakage. The 180 spare flops stand on no scan chain, and the clock
-report counts them apart from the clocked registers. The 1,080 open outputs
-have no wire, so an annotation check of the SPEF finds 1,168 drivers without
-parasitics (run V7, 1.4: 1,185). A flow that reads usbd.v must keep the spares and their
-tie nets, unloaded as they are, so that the netlist still matches the GDS.
+Every spare input is held by its own group's tie nets. The net of the
+TIELOx1 (spare_g00_lo in group 00) holds every input low, the flops' clock,
+D, SI and SE included, and the net of the TIEHIx1 (spare_g00_hi) holds the
+set and reset of the DFFASRHQNx1 high. Spare outputs are left open. No spare
+cell stands on the net of a pin, so the spares add no pin, port, arc or
+check. The spares' inputs never switch, so they draw only their leakage. The
+180 spare flops stand on no scan chain, and the clock report counts them
+apart from the clocked registers. The 1,080 open outputs have no wire, so an
+annotation check of the SPEF finds 1,168 drivers without parasitics (run V7,
+1.4: 1,185). A flow that reads usbd.v must keep the spares and their tie
+nets, unloaded as they are, so that the netlist still matches the GDS.
 
 A fix by the procedure of the specification rewires spares by metal and
 vias on M1 to M7 and moves, adds or removes no cell. Its sign-off holds the
@@ -937,17 +939,18 @@ On the views of run V7 (release 1.5) the read-back gave 45 PASS lines and 3
 FAIL lines, so ``make views`` stopped before the clock report, and ``make
 views-spoiled`` was not run. The three failures are the Liberty views'
 agreement with the netlist. At each corner the view gives core_rst_n more
-setup slack than the netlist does, by 167.2 ps at SS (772.7 against
-605.5 ps), 126.0 ps at TT and 102.6 ps at FF, against the 10 ps allowed. The
+setup slack than the netlist does, by 167.2 ps at SS (772.7 against 605.5
+ps), 126.0 ps at TT and 102.6 ps at FF, against the 10 ps allowed. The
 read-back names only the worst port at each corner, so other ports may miss
 as well. The view has setup checks for core_rst_n against core_clk and
 fabric_clk, and the func constraints bound the paths from core_rst_n by a
 maximum delay of 800 ps. Why the view and the netlist disagree was not
 looked into. The Liberty views therefore overstate the setup slack of
-core_rst_n, and a SoC flow must not take it from them. Every other check passed. Every port that the netlist times
-has its checks in the view and no other port has one, at each corner. The
-constraints read on the final netlist gave a worst setup slack of 45.0 ps
-and a worst hold slack of 22.2 ps at SS in the func mode, with the derates.
+core_rst_n, and a SoC flow must not take it from them. Every other check
+passed. Every port that the netlist times has its checks in the view and no
+other port has one, at each corner. The constraints read on the final
+netlist gave a worst setup slack of 45.0 ps and a worst hold slack of 22.2
+ps at SS in the func mode, with the derates.
 
 On the views of run V6 (release 1.4) every check passed, 48 PASS lines and
 no FAIL, and the clock report added 84 PASS lines and no FAIL. The Liberty
