@@ -23,10 +23,10 @@ spare cells at their places of 1.4 and the clock trees built anew, so the
 timing views, both netlists, SPEF and GDS change. Release 1.2 must not be
 run at 1.25 GHz, because its layout misses setup there (run S1).
 
-Figures in these notes come from run V7, make views on the 1.5 layout
-(routed DEF md5 2bf24836) that run F20 signs off, unless they name another
-run. The figures of release 1.4, in brackets, come from run V6 on the 1.4
-layout that run F16 signed off (routed DEF md5 41c93bf6).
+Figures in these notes come from run V7, make views on the 1.5 layout of
+sign-off run F20 (routed DEF md5 2bf24836), unless they name another run.
+The figures of release 1.4, in brackets, come from run V6 on the 1.4 layout
+that run F16 signed off (routed DEF md5 41c93bf6).
 
 .. list-table::
    :header-rows: 1
