@@ -117,6 +117,11 @@ routed DEF.
      - 48, 84
      - 45 and 3 FAIL, not run
 
+Sign-off run F20 on the same layout had not yet reported power, IR drop,
+its clock report, the spare spread or the scan shift when the integration
+notes were brought to 1.5, so those sections still give release 1.4's
+figures (runs V6 and F16) and say so.
+
 Not checked: the Liberty failure's cause; whether ports other than
 core_rst_n miss; the clock report and the spoiled read-backs of the 1.5
 views, which did not run; a port-for-port comparison with the views of 1.4,
