@@ -376,6 +376,26 @@ freeze is the one that the sizing gave.
      - 0
      - 12,541
      - 66,945
+   * - T5
+     - release 1.5 RTL, merged repairs, own tree
+     - placed
+     - +34.9
+     - 0
+     - -6.0
+     - not reported
+     - not routed
+     - 12,282
+     - 65,360
+   * - F20
+     - release 1.5, 3f5fab0
+     - sign-off
+     - +45.0
+     - 0
+     - +3.3
+     - not reported
+     - 0
+     - 12,857
+     - 69,199
 
 Records
 =======
@@ -438,3 +458,6 @@ Records
 - v7_views_1_5.rst: the hand-off views of 1.5, whose Liberty read-back
   failed on the setup of core_rst_n at every corner, with the figures read
   from the views by hand beside 1.4's (run V7).
+- f20_signoff_1_5.rst: the function repairs of release 1.5, the trial
+  placement T5, the crossings that stopped F18 and F19, and the whole
+  sign-off run F20 beside 1.4's figures, with the scan_clk insertion miss.
