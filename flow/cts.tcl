@@ -103,8 +103,10 @@ proc shift_arrival {root clock} {
 }
 
 # The core_clk tree is the deepest, so scan_clk reaches its root mux from the
-# root buffer of the scan_clk tree, past the cluster buffers that the tree
-# builder put in front of it; each one adds to scan_clk's insertion delay.
+# root buffer of the scan_clk tree, past the buffers that the tree builder
+# put in front of it, each of which adds to scan_clk's insertion delay. The
+# input climbs to the net of the buffer that the port drives, whatever else
+# hangs on the nets in between, and a buffer left without loads goes.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -116,14 +118,17 @@ proc driver_of {net} {
 set scan_input [[$block findInst u_core_clk_mux.u_mux] findITerm B1]
 while {[set buffer [driver_of [set net [$scan_input getNet]]]] ne ""
        && [string match BUF* [[$buffer getMaster] getName]]
-       && [llength [$net getITerms]] == 2
-       && [driver_of [[$buffer findITerm A] getNet]] ne ""} {
-  set upstream [[$buffer findITerm A] getNet]
-  puts "scan_clk into u_core_clk_mux: [$buffer getName] bypassed"
+       && [driver_of [set upstream [[$buffer findITerm A] getNet]]] ne ""} {
+  set name [$buffer getName]
   $scan_input disconnect
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
   $scan_input connect $upstream
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    puts "scan_clk into u_core_clk_mux: $name removed"
+  } else {
+    puts "scan_clk into u_core_clk_mux: past $name"
+  }
 }
 estimate_parasitics -placement
 
