@@ -344,6 +344,7 @@ module usbd
   logic out_done_ready;
   out_done_t out_done;
   logic [NUM_EP-1:0] trb_avail;
+  logic [NUM_EP-1:0][4:0] trb_cached;
   logic evt_txn_valid;
   logic evt_txn_ready;
   evt_t evt_txn;
@@ -403,6 +404,7 @@ module usbd
     .out_done_ready   (out_done_ready),
     .out_done         (out_done),
     .trb_avail        (trb_avail),
+    .trb_cached       (trb_cached),
     .evt_valid        (evt_txn_valid),
     .evt_ready        (evt_txn_ready),
     .evt              (evt_txn),
@@ -445,6 +447,7 @@ module usbd
     .out_done_ready  (out_done_ready),
     .out_done        (out_done),
     .trb_avail       (trb_avail),
+    .trb_cached      (trb_cached),
     .evt_txn_valid   (evt_txn_valid),
     .evt_txn_ready   (evt_txn_ready),
     .evt_txn         (evt_txn),

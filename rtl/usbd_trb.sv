@@ -21,6 +21,7 @@ module usbd_trb
   input  logic                   out_done_ready,
   output out_done_t              out_done,
   output logic [NUM_EP-1:0]      trb_avail,
+  output logic [NUM_EP-1:0][4:0] trb_cached,
 
   input  logic                   evt_txn_valid,
   output logic                   evt_txn_ready,
@@ -1143,6 +1144,12 @@ module usbd_trb
       for (int c = 0; c < NUM_EP; c++) begin
         trb_avail[c] <= ring_en[c] & (ring_cached[c] != '0) & ~command_busy[c];
       end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < NUM_EP; c++) begin
+      trb_cached[c] = ring_cached[c];
     end
   end
 

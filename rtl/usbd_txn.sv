@@ -45,6 +45,7 @@ module usbd_txn
   output logic                    out_done_ready,
   input  out_done_t               out_done,
   input  logic [NUM_CONTEXTS-1:0] trb_avail,
+  input  logic [NUM_CONTEXTS-1:0][4:0] trb_cached,
 
   output logic                    evt_valid,
   input  logic                    evt_ready,
@@ -101,6 +102,11 @@ module usbd_txn
   localparam logic [1:0] WAIT_STATUS = 2'd2;
   localparam logic [1:0] WAIT_EMPTY = 2'd3;
 
+  // answer owed to an ACK
+  localparam logic [1:0] OWED_NONE = 2'd0;
+  localparam logic [1:0] OWED_NRDY = 2'd1;
+  localparam logic [1:0] OWED_STALL = 2'd2;
+
   localparam logic [1:0] U3 = 2'd3;
 
   typedef struct packed {
@@ -118,6 +124,8 @@ module usbd_txn
     logic [SEQ_W-1:0]              ready_seq;
     logic [SEQ_W-1:0]              alloc_seq;
     logic [4:0]                    credit;
+    logic [1:0]                    owed;
+    logic [3:0]                    owed_ep;
     logic [RING-1:0][SLOT_W-1:0]   ring;
   } context_t;
 
@@ -174,6 +182,24 @@ module usbd_txn
     next.ready_seq = '0;
     next.alloc_seq = '0;
     next.credit = '0;
+    next.owed = OWED_NONE;
+    return next;
+  endfunction
+
+  // A flush other than the link reset keeps the answer owed to an ACK taken
+  // before it, as NRDY, or as STALL where the context is or becomes halted.
+  // The endpoint number is kept with it because EP_DISABLE and EP_CONFIG
+  // change the binding.
+  function automatic context_t flushed(input context_t state, input logic halted,
+                                       input logic [3:0] ep);
+    context_t next;
+    logic owes;
+    logic stall;
+    owes = (state.owed != OWED_NONE) | ((state.credit != '0) & (state.send_seq == state.ack_seq));
+    stall = halted | state.halted | (state.owed == OWED_STALL);
+    next = cleared(state, halted);
+    next.owed = !owes ? OWED_NONE : stall ? OWED_STALL : OWED_NRDY;
+    next.owed_ep = (state.owed != OWED_NONE) ? state.owed_ep : ep;
     return next;
   endfunction
 
@@ -722,6 +748,8 @@ module usbd_txn
   end
 
   logic trb_here;
+  logic drain_here;
+  logic [N-1:0] drain_ready;
   logic [2:0] out_class;
   logic [4:0] out_nump;
   logic reading;
@@ -732,7 +760,8 @@ module usbd_txn
   logic more_coming;
 
   assign trb_here = (s2_onehot & trb_avail) != '0;
-  assign out_class = (s2_idx == '0) ? C_OUT_CTL : trb_here ? C_OUT_DRAIN : C_OUT_NOTRB;
+  assign drain_here = (s2_onehot & drain_ready) != '0;
+  assign out_class = (s2_idx == '0) ? C_OUT_CTL : drain_here ? C_OUT_DRAIN : C_OUT_NOTRB;
   assign burst = 6'(binding.max_burst) + 6'd1;
   assign out_nump = (6'(out_headroom[out_class]) < burst) ? out_headroom[out_class] : 5'(burst);
   assign reading = cur.wanted | (cur.send_seq != cur.ack_seq);
@@ -792,6 +821,17 @@ module usbd_txn
     return cmd;
   endfunction
 
+  // an answer owed to an older ACK, and whether the host then waits for ERDY
+  logic owes;
+  logic owed_erdy;
+  tx_cmd_t owed_cmd;
+
+  assign owes = (cur.owed != OWED_NONE) | ((cur.credit != '0) & (cur.send_seq == cur.ack_seq));
+  assign owed_erdy = (cur.owed == OWED_NRDY) & ~cur.nrdy & ~cur.halted & binding.enabled & is_in
+                   & (cur.owed_ep == ((s2_idx == '0) ? 4'd0 : binding.ep_num));
+  assign owed_cmd = make_tp((cur.owed == OWED_STALL) ? TP_STALL : TP_NRDY, cur.owed_ep, 1'b1, 1'b0,
+                            '0, '0);
+
   context_t nxt;
   logic tx_new_valid;
   tx_cmd_t tx_new;
@@ -831,6 +871,7 @@ module usbd_txn
     logic [4:0] erdy_nump;
     logic [4:0] ready_count;
     logic out_ack;
+    logic own_room;
 
     nxt = cur;
     tx_new_valid = 1'b0;
@@ -874,6 +915,7 @@ module usbd_txn
     erdy_cond = 1'b0;
     erdy_nump = '0;
     ready_count = 5'(cur.ready_seq - cur.send_seq);
+    own_room = s2_uses_tx & (cur.owed == OWED_NONE);
 
     if (s2_valid) begin
       case (1'b1)
@@ -885,12 +927,16 @@ module usbd_txn
               if (!s2_hit_one || (s2_idx != '0 && !binding.dir)) begin
                 drop = 1'b1;
               end else if (cur.halted) begin
-                // credit on a halted context stands for a STALL still owed
-                if (s2_uses_tx) begin
+                // a STALL without room in the main queue is owed, and the
+                // answer owed to an older ACK leaves first
+                if (own_room) begin
                   tx_new_valid = 1'b1;
                   tx_new = make_tp(TP_STALL, ep, 1'b1, 1'b0, '0, '0);
                 end else begin
-                  nxt.credit = 5'd1;
+                  tx_new_valid = s2_uses_tx;
+                  tx_new = owed_cmd;
+                  nxt.owed = OWED_STALL;
+                  nxt.owed_ep = (s2_uses_tx || cur.owed == OWED_NONE) ? ep : cur.owed_ep;
                 end
               end else if (dist_ack > dist_send_full) begin
                 drop = 1'b1;
@@ -920,7 +966,7 @@ module usbd_txn
                   nxt.send_seq = s2_hdr.seq + 1'b1;
                   nxt.credit = send_last ? '0 : s2_hdr.nump - 1'b1;
                   nxt.eob_sent = send_last;
-                end else if (credit_base != '0 && ready_left && s2_uses_tx) begin
+                end else if (credit_base != '0 && ready_left && own_room) begin
                   // without room in the main queue the credit stays, and a
                   // service event sends the DP, or the NRDY while nothing is
                   // sent or ready
@@ -933,12 +979,21 @@ module usbd_txn
                   end
                   nxt.credit = send_last ? '0 : credit_base - 1'b1;
                   nxt.eob_sent = send_last;
-                end else if (credit_base != '0 && all_acked && !ready_left && s2_uses_tx) begin
+                end else if (credit_base != '0 && all_acked && !ready_left && own_room) begin
                   tx_new_valid = 1'b1;
                   tx_new = make_tp(TP_NRDY, ep, 1'b1, 1'b0, '0, '0);
                   nxt.nrdy = 1'b1;
                   nxt.nrdy_kind = WAIT_IN;
                   nxt.credit = '0;
+                end else if (s2_uses_tx && cur.owed != OWED_NONE) begin
+                  // this ACK's own answer waits for a service event
+                  tx_new_valid = 1'b1;
+                  tx_new = owed_cmd;
+                  nxt.owed = OWED_NONE;
+                  if (owed_erdy) begin
+                    nxt.nrdy = 1'b1;
+                    nxt.nrdy_kind = WAIT_IN;
+                  end
                 end
               end
             end else if (s2_hdr.subtype == TP_STATUS && s2_hit_one && s2_idx == '0) begin
@@ -969,6 +1024,14 @@ module usbd_txn
               drop = 1'b1;
             end else if (s2_hdr.setup) begin
               verdict = V_SETUP;
+              // an answer owed on endpoint 0 leaves ahead of the setup's ACK
+              if (owes && s2_uses_tx) begin
+                tx_new_valid = 1'b1;
+                tx_new = make_tp((cur.halted || cur.owed == OWED_STALL) ? TP_STALL : TP_NRDY,
+                                 4'd0, 1'b1, 1'b0, '0, '0);
+                nxt.owed = OWED_NONE;
+                nxt.credit = '0;
+              end
             end else if (cur.halted) begin
               verdict = V_STALL;
             end else if (s2_hdr.seq != cur.out_seq) begin
@@ -1055,7 +1118,7 @@ module usbd_txn
                   outpkt_new.flush = 1'b1;
                   flush = 1'b1;
                   note_flush = 1'b1;
-                  nxt = cleared(cur, 1'b0);
+                  nxt = flushed(cur, 1'b0, 4'd0);
                   nxt.ctrl_in = s2_data0[7] & (s2_data0[63:48] != '0);
                 end
               end
@@ -1093,7 +1156,7 @@ module usbd_txn
                   note_flush = 1'b1;
                   note_status = (s2_op == EPOP_DISABLE) ? EST_DISABLED : EST_DROPPED;
                   pend_retarget = 1'b1;
-                  nxt = cleared(cur, s2_op == EPOP_HALT);
+                  nxt = flushed(cur, s2_op == EPOP_HALT, ep);
                 end
               end
               EPOP_CTRL_STATUS: begin
@@ -1117,7 +1180,7 @@ module usbd_txn
             release_mask = slot_bit(s2_slot) | fresh_mask;
             park_mask = sent_mask | linked_mask;
             orphan_set = dma_mask & ~slot_bit(s2_slot);
-            nxt = cleared(cur, 1'b1);
+            nxt = flushed(cur, 1'b1, ep);
             evt_new_valid = 1'b1;
             evt_new_type = EVT_EP_ERROR;
             evt_new_status = s2_cut ? EST_CUT_OFF : EST_DMA_ERROR;
@@ -1142,10 +1205,14 @@ module usbd_txn
 
         // scheduled service: send, the answer owed to an ACK, ERDY and prefetch
         s2_kind[EV_SVC]: begin
-          if (s2_has_ctx && binding.enabled && cur.halted && cur.credit != '0) begin
+          if (s2_has_ctx && cur.owed != OWED_NONE) begin
             tx_new_valid = 1'b1;
-            tx_new = make_tp(TP_STALL, ep, 1'b1, 1'b0, '0, '0);
-            nxt.credit = '0;
+            tx_new = owed_cmd;
+            nxt.owed = OWED_NONE;
+            if (owed_erdy) begin
+              nxt.nrdy = 1'b1;
+              nxt.nrdy_kind = WAIT_IN;
+            end
           end else if (s2_has_ctx && binding.enabled && !cur.halted) begin
             case (cur.nrdy_kind)
               WAIT_IN: begin
@@ -1602,6 +1669,33 @@ module usbd_txn
   assign out_pkt_valid = opq_valid;
   assign out_pkt = opq_head;
 
+  // OUT packets of each context from their decision to their out_done. A
+  // packet ends at most one TRB, so a context can drain its next packet only
+  // while its cached TRBs outnumber these. Every packet handed on comes back
+  // on out_done, flushed ones included.
+  logic [N-1:0][4:0] out_held;
+  logic [N-1:0] out_receiving;
+
+  always_comb begin
+    for (int c = 0; c < N; c++) begin
+      out_receiving[c] = pend_valid & (pend_verdict == V_ACCEPT) & (pend_ctx == CTX_W'(c));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_held <= '0;
+      drain_ready <= '0;
+    end else begin
+      for (int c = 0; c < N; c++) begin
+        out_held[c] <= out_held[c]
+                     + 5'(outpkt_push && !outpkt_new.flush && outpkt_new.ctx == CTX_W'(c))
+                     - 5'(take_outdone && outdone_q.ctx == CTX_W'(c));
+        drain_ready[c] <= trb_avail[c] & ({1'b0, trb_cached[c]} > 6'(out_held[c]) + 6'(out_receiving[c]));
+      end
+    end
+  end
+
   // Zero-length OUT packets from their ACK to their out_done. They hold no
   // slot, so this count alone bounds them in u_trb's parking area.
   logic empty_admitted;
@@ -1708,9 +1802,10 @@ module usbd_txn
         class_in = (c == 0) ? C_IN_CTL : held_reading ? C_IN_DRAIN : C_IN_AHEAD;
         send_wait[c] <= active & (ctx_q[c].credit != '0)
                       & (ctx_q[c].send_seq != ctx_q[c].ready_seq);
-        answer_wait[c] <= bind_q[c].enabled & (ctx_q[c].credit != '0)
-                        & (ctx_q[c].send_seq == ctx_q[c].ack_seq)
-                        & (ctx_q[c].send_seq == ctx_q[c].ready_seq);
+        answer_wait[c] <= (ctx_q[c].owed != OWED_NONE)
+                        | (bind_q[c].enabled & (ctx_q[c].credit != '0)
+                           & (ctx_q[c].send_seq == ctx_q[c].ack_seq)
+                           & (ctx_q[c].send_seq == ctx_q[c].ready_seq));
         erdy_wait[c] <= active & ctx_q[c].nrdy
                       & (((ctx_q[c].nrdy_kind == WAIT_IN)
                           & (ctx_q[c].send_seq != ctx_q[c].ready_seq))
@@ -1718,7 +1813,7 @@ module usbd_txn
         erdy_out_wait[c] <= active & ctx_q[c].nrdy
                           & ((ctx_q[c].nrdy_kind == WAIT_OUT)
                              | ((ctx_q[c].nrdy_kind == WAIT_EMPTY)
-                                & (((c == 0) | trb_avail[c]) ? empty_room : empty_room_notrb)));
+                                & (((c == 0) | drain_ready[c]) ? empty_room : empty_room_notrb)));
         fetch_wait[c] <= active & in_dir & (held < (held_reading ? 4'(RING) : 4'd4))
                        & may_take[class_in];
         ack_wait[c] <= ctx_q[c].send_seq != ctx_q[c].ack_seq;
@@ -1739,7 +1834,7 @@ module usbd_txn
   always_comb begin
     for (int c = 0; c < N; c++) begin
       out_room[c] = (c == 0) ? may_take[C_OUT_CTL]
-                  : trb_avail[c] ? may_take[C_OUT_DRAIN] : may_take[C_OUT_NOTRB];
+                  : drain_ready[c] ? may_take[C_OUT_DRAIN] : may_take[C_OUT_NOTRB];
     end
     in_flight = '0;
     if (s2_valid && s2_kind[EV_SVC]) begin
@@ -1822,6 +1917,12 @@ module usbd_txn
 
   empty_answer_counted: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     empty_answered |-> (empty_count != '0));
+
+  out_return_counted: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    take_outdone |-> (out_held[outdone_q.ctx] != '0));
+
+  out_held_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    outpkt_push && !outpkt_new.flush |-> (out_held[outpkt_new.ctx] != '1));
 
   empty_within_limit: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     empty_admitted |-> empty_room);

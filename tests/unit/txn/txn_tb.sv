@@ -65,6 +65,7 @@ module txn_tb;
   logic out_done_ready;
   out_done_t out_done = '0;
   logic [CONTEXTS-1:0] trb_avail = '0;
+  logic [CONTEXTS-1:0][4:0] trb_cached = '0;
   logic evt_valid;
   logic evt_ready = 1'b1;
   evt_t evt;
@@ -116,6 +117,7 @@ module txn_tb;
     .out_done_ready (out_done_ready),
     .out_done       (out_done),
     .trb_avail      (trb_avail),
+    .trb_cached     (trb_cached),
     .evt_valid      (evt_valid),
     .evt_ready      (evt_ready),
     .evt            (evt),
@@ -313,6 +315,28 @@ module txn_tb;
   out_pkt_t out_log[$];
   bit pf_in_hand;
   int in_count = 0;
+  bit park_by_context = 0;
+  int out_next;
+
+  // the oldest OUT packet that may be written: in arrival order, or with
+  // park_by_context the oldest of a context with a TRB, as u_trb parks them
+  function automatic int out_pick();
+    bit seen[CONTEXTS];
+    foreach (opk_q[i]) begin
+      int c;
+      c = opk_q[i].pkt.ctx;
+      if (!park_by_context && i > 0) begin
+        return -1;
+      end
+      if (!seen[c]) begin
+        seen[c] = 1'b1;
+        if (opk_q[i].ready_at <= cycle && (out_trb[c] || out_trbs[c] > 0)) begin
+          return i;
+        end
+      end
+    end
+    return -1;
+  endfunction
 
   always @(posedge clk) begin
     if (rst) begin
@@ -329,6 +353,7 @@ module txn_tb;
       in_pkt_valid <= 1'b0;
       out_done_valid <= 1'b0;
       trb_avail <= '0;
+      trb_cached <= '0;
     end else begin
       if (pf_cmd_valid && pf_cmd_ready && region_en[TXN]) begin
         pf_item_t p;
@@ -366,10 +391,11 @@ module txn_tb;
       end
       if (out_done_valid && out_done_ready && region_en[TXN]) begin
         out_done_valid <= 1'b0;
-      end else if (!out_done_valid && opk_q.size() != 0 && opk_q[0].ready_at <= cycle
-                   && (out_trb[opk_q[0].pkt.ctx] || out_trbs[opk_q[0].pkt.ctx] > 0)) begin
+      end else if (!out_done_valid && opk_q.size() != 0 && out_pick() >= 0) begin
         out_item_t o;
-        o = opk_q.pop_front();
+        out_next = out_pick();
+        o = opk_q[out_next];
+        opk_q.delete(out_next);
         if (!out_trb[o.pkt.ctx]) begin
           out_trbs[o.pkt.ctx] = out_trbs[o.pkt.ctx] - 1;
         end
@@ -382,6 +408,7 @@ module txn_tb;
       for (int c = 0; c < CONTEXTS; c++) begin
         trb_avail[c] <= (avail[c] > 0 || out_trb[c] || out_trbs[c] > 0)
                       && !(pf_cmd_valid && pf_cmd_ready && region_en[TXN] && pf_cmd.ctx == CTX_W'(c));
+        trb_cached[c] <= out_trb[c] ? 5'd16 : 5'((out_trbs[c] + avail[c] > 16) ? 16 : out_trbs[c] + avail[c]);
       end
       pf_cmd_ready <= random_ready ? ($urandom_range(0, 3) != 0) : 1'b1;
       out_pkt_ready <= random_ready ? ($urandom_range(0, 3) != 0) : 1'b1;
@@ -1170,6 +1197,154 @@ module txn_tb;
     expect_all_free("retry main full");
   endtask
 
+
+  function automatic int find_tp(input tx_cmd_t got[$], input logic [3:0] subtype, input int ep);
+    foreach (got[i]) begin
+      if (got[i].hdr.ptype == PT_TP && got[i].hdr.subtype == subtype && got[i].hdr.ep_num == 4'(ep)) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic test_flush_owed();
+    // ACKs whose answers wait for room in a full main lane, then a flush of
+    // each context before the lane moves: every ACK still gets its answer
+    tx_cmd_t got[$];
+    fresh(9);
+    fresh(10);
+    fresh(11);
+    fresh(1);
+    fresh(2);
+    fresh(3);
+    fresh(0);
+    configure(EPOP_CONFIG, 9, 5, 1, 8);
+    configure(EPOP_CONFIG, 10, 7, 1, 1);
+    configure(EPOP_CONFIG, 11, 3, 1, 1);
+    configure(EPOP_HALT, 11);
+    configure(EPOP_CONFIG, 1, 6, 1, 1);
+    configure(EPOP_CONFIG, 2, 11, 1, 1);
+    configure(EPOP_CONFIG, 3, 13, 1, 1);
+    avail[9] = 8;
+    idle(120);
+    main_blocked = 1;
+    host(tp(TP_ACK, 5, 1, 0, 0, 8));
+    idle(60);
+    host(tp(TP_ACK, 7, 1, 0, 0, 1));
+    host(tp(TP_ACK, 3, 1, 0, 0, 1));
+    host(tp(TP_ACK, 6, 1, 0, 0, 1));
+    host(tp(TP_ACK, 11, 1, 0, 0, 1));
+    host(tp(TP_ACK, 13, 1, 0, 0, 1));
+    idle(60);
+    configure(EPOP_HALT, 10);
+    configure(EPOP_CLEAR_HALT, 11);
+    configure(EPOP_DISABLE, 1);
+    configure(EPOP_CONFIG, 2, 12, 1, 1);
+    configure(EPOP_CLEAR_HALT, 3);
+    idle(60);
+    if (tx_log.size() != 0) begin
+      fail("main lane command sent while the lane is full");
+    end
+    main_blocked = 0;
+    collect(800, got);
+    if (count_tp(got, TP_STALL, 7) != 1 || count_tp(got, TP_STALL, 3) != 1 || count_tp(got, TP_NRDY, 6) != 1
+        || count_tp(got, TP_NRDY, 11) != 1 || count_tp(got, TP_NRDY, 13) != 1 || got.size() != 13) begin
+      fail($sformatf("flush owed: %0d commands, STALL on 7 %0d and 3 %0d, NRDY on 6 %0d, 11 %0d and 13 %0d",
+                     got.size(), count_tp(got, TP_STALL, 7), count_tp(got, TP_STALL, 3),
+                     count_tp(got, TP_NRDY, 6), count_tp(got, TP_NRDY, 11), count_tp(got, TP_NRDY, 13)));
+    end
+    // endpoint 0: an ACK of a control read owed NRDY when a setup packet comes
+    host(dp(0, 0, 8, 1), 0, 64'h0040_0000_0100_0680);
+    expect_ack("owed setup ack", 0, 0, 1, 1);
+    wait (evt_log.size() != 0);
+    evt_log.delete();
+    avail[9] = 8;
+    main_blocked = 1;
+    host(tp(TP_ACK, 5, 1, 0, 8, 8));
+    idle(60);
+    host(tp(TP_ACK, 0, 1, 0, 0, 1));
+    idle(40);
+    host(dp(0, 0, 8, 1), 0, 64'h0040_0000_0100_0680);
+    idle(40);
+    main_blocked = 0;
+    collect(800, got);
+    if (find_tp(got, TP_NRDY, 0) < 0 || find_tp(got, TP_NRDY, 0) > find_tp(got, TP_ACK, 0)) begin
+      fail($sformatf("flush owed: NRDY on endpoint 0 at %0d, setup ACK at %0d", find_tp(got, TP_NRDY, 0),
+                     find_tp(got, TP_ACK, 0)));
+    end
+    wait (evt_log.size() != 0);
+    evt_log.delete();
+    host(tp(TP_ACK, 5, 1, 0, 16, 0));
+    avail[9] = 0;
+    idle(60);
+    configure(EPOP_DISABLE, 9);
+    configure(EPOP_DISABLE, 10);
+    configure(EPOP_DISABLE, 11);
+    configure(EPOP_DISABLE, 2);
+    configure(EPOP_DISABLE, 3);
+    settle();
+    collect(10, got);
+    expect_all_free("flush owed");
+  endtask
+
+  task automatic test_drain_class();
+    // packets that wait for a TRB fill the OUT no-TRB class, and packets of
+    // endpoints with one TRB arrive in pairs, the second decided while the
+    // first still counts the TRB: an endpoint with TRBs still gets a slot
+    tx_cmd_t got[$];
+    for (int c = 0; c < 8; c++) begin
+      fresh(c);
+    end
+    park_by_context = 1;
+    configure(EPOP_CONFIG, 1, 2, 0, 8);
+    for (int c = 2; c < 7; c++) begin
+      configure(EPOP_CONFIG, c, c + 1, 0, 8);
+    end
+    configure(EPOP_CONFIG, 7, 9, 0, 4);
+    idle(20);
+    for (int s = 0; s < 6; s++) begin
+      host(dp(2, s, 1024, 0));
+      expect_ack("drain no-trb fill", 2, 0, s + 1);
+    end
+    host(dp(0, 0, 8, 1), 0, 64'h0400_0000_0000_0040);
+    expect_ack("drain setup", 0, 0, 1, 1);
+    wait (evt_log.size() != 0);
+    evt_log.delete();
+    host(dp(0, 0, 1024, 0));
+    expect_ack("drain control out", 0, 0, 1);
+    for (int c = 2; c < 7; c++) begin
+      out_trbs[c] = 1;
+      idle(4);
+      host(dp(4'(c + 1), 0, 1024, 0));
+      host(dp(4'(c + 1), 1, 1024, 0));
+      idle(200);
+    end
+    collect(10, got);
+    out_trb[7] = 1'b1;
+    idle(4);
+    for (int s = 0; s < 4; s++) begin
+      host(dp(9, s, 1024, 0));
+      expect_ack("drain endpoint with a TRB", 9, 0, s + 1);
+    end
+    out_trb[0] = 1'b1;
+    out_trb[1] = 1'b1;
+    for (int c = 2; c < 7; c++) begin
+      out_trb[c] = 1'b1;
+    end
+    settle();
+    collect(400, got);
+    for (int c = 1; c < 8; c++) begin
+      configure(EPOP_DISABLE, c);
+    end
+    settle();
+    collect(10, got);
+    for (int c = 0; c < 8; c++) begin
+      out_trb[c] = 1'b0;
+    end
+    park_by_context = 0;
+    expect_all_free("drain class");
+  endtask
+
   string test_name;
   int seed;
 
@@ -1203,6 +1378,8 @@ module txn_tb;
     if (test_name == "all" || test_name == "control_slot") test_control_slot();
     if (test_name == "all" || test_name == "sequence_erdy") test_sequence_erdy();
     if (test_name == "all" || test_name == "retry_main_full") test_retry_main_full();
+    if (test_name == "all" || test_name == "flush_owed") test_flush_owed();
+    if (test_name == "all" || test_name == "drain_class") test_drain_class();
     idle(10);
     if (errors == 0) begin
       $display("txn unit: %s passed at cycle %0d, %0d packets to memory, %0d events", test_name, cycle, out_log.size(), in_count);
