@@ -1163,9 +1163,22 @@ module usbd_trb
               | (fetch_need != '0) | (disable_pending != '0) | (error_pending != '0)
               | cpl_valid_q | dma_valid_q | ack_busy;
 
+  // u_txn registers its drain test from trb_avail and trb_cached, and its
+  // scheduler registers that again, so the region stays clocked for two
+  // cycles after the last work for both to follow a change
+  logic [1:0] linger;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      linger <= '0;
+    end else begin
+      linger <= {linger[0], work};
+    end
+  end
+
   always_comb begin
     wake = '0;
-    wake[REG_TXN] = work;
+    wake[REG_TXN] = work | (linger != '0);
     wake[REG_DMA] = dma_valid_q;
   end
 
