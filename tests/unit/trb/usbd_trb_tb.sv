@@ -24,6 +24,7 @@ module usbd_trb_tb;
   logic out_done_ready;
   out_done_t out_done;
   logic [NUM_EP-1:0] trb_avail;
+  logic [NUM_EP-1:0][4:0] trb_cached;
   logic evt_txn_valid;
   logic evt_txn_ready;
   evt_t evt_txn;
