@@ -11,7 +11,8 @@ Finding E1 came after release 1.0 and is mended by the functional ECO of
 release 1.1. The clock gating of release 1.2 was reviewed in the same way,
 from the requirements and the change alone, and gave G1 to G7, and the spare
 cells of release 1.4 gave S1 to S12. Findings P1 to P10 were found at the
-ports of release 1.4 with legal input and are mended in release 1.5.
+ports of release 1.4 with legal input, and P11 and P12 at the ports of the
+first build of release 1.5 (603b142). All twelve are mended in release 1.5.
 Each row gives the fix that stands in the RTL now, where a later finding
 changed an earlier fix, and the run that covers it. The runs are the
 testbench runs of section Testbench runs of the usbd specification, the unit
@@ -578,3 +579,27 @@ benches, and ``make model``.
        known while the pin resets are asserted.
      - ``make xcheck`` on the final layout netlist in ``make signoff``, and
        its spoiled copy.
+   * - P11
+     - An ACK on an IN endpoint finds the main transmit queue full, and its
+       answer waits for a service event. EP_HALT of its context then clears
+       the answer owed, and the host gets neither NRDY nor STALL.
+       EP_CLEAR_HALT, EP_DISABLE, EP_CONFIG, a setup packet and a failed
+       prefetch do the same.
+     - serious
+     - A flush other than the link reset keeps the answer owed, as STALL when
+       the context is or becomes halted and as NRDY otherwise, together with
+       its endpoint number, and a service event sends it. The answer owed to
+       an older ACK leaves before that of a newer one, and a setup packet's
+       header sends endpoint 0's answer ahead of the setup's ACK.
+     - The transaction unit bench's flush_owed run.
+   * - P12
+     - Packets decided while their endpoint's last cached TRB is still
+       counted for an earlier packet take the OUT drain class and wait for
+       a TRB. Five of them, six packets of the no-TRB class and a control
+       packet fill the OUT direction's 12 slots, and an endpoint with TRBs
+       is refused until firmware posts TRBs for the others.
+     - serious
+     - A packet takes the drain class only while its endpoint's cached TRBs
+       outnumber its OUT packets from decision to out_done, as in the message
+       model. The others take the no-TRB class with its cap of 6, or get NRDY.
+     - The transaction unit bench's drain_class run.

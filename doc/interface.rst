@@ -1055,6 +1055,18 @@ Where requests meet
      - The order inside the block is free. The ACK is counted, or answered
        STALL after the halt, or dropped by the reset, and the TRB_COMPLETE
        with status 5 names the bytes that counted.
+   * - EP_HALT, EP_CLEAR_HALT, EP_DISABLE or EP_CONFIG on a context with an
+       ACK taken and not yet answered (the transmit path toward the link was
+       full)
+     - The ACK is answered after the command executes, on the ACK's own
+       endpoint number, also after EP_DISABLE or a new binding. The answer
+       is STALL when the context was halted at the ACK or the command is
+       EP_HALT, and NRDY otherwise. After such an NRDY on an endpoint that is
+       still bound, ERDY follows once a packet is ready. Only a link reset
+       drops the answer.
+   * - a setup packet after an ACK for endpoint 0 IN not yet answered
+     - The ACK is answered first, NRDY, or STALL while context 0 is halted,
+       and the setup packet's ACK follows.
    * - a command for a context after its EP_DISABLE
      - DOORBELL, EP_DISABLE, and on contexts 1 and up EP_HALT and
        EP_CLEAR_HALT, are refused with reason 4

@@ -54,9 +54,10 @@ Release 1.5
 ===========
 
 Release 1.5 mends ten faults found at the ports of release 1.4 with legal
-input (rows P1 to P10 of the review table), in one change of the RTL and one
-new layout. Ports, pins, pin order, outline, period, spare-cell plan and
-floorplan are those of 1.4.
+input (rows P1 to P10 of the review table) and two found at the ports of its
+own first build (P11 and P12), in one change of the RTL and one new layout.
+Ports, pins, pin order, outline, period, spare-cell plan and floorplan are
+those of 1.4.
 
 - OUT packets parked for a TRB are discarded by a disable of their ring
   (EP_DISABLE, or EP_CONFIG on an enabled context, context 0 included) and
@@ -78,13 +79,18 @@ floorplan are those of 1.4.
   addresses close from the next fabric_clk edge after core_rst_n falls (P8).
 - ACKs have a header queue of their own, issued ahead of the other headers,
   so a retry meets its 12-cycle window whatever the main transmit queue
-  holds (P9).
+  holds (P9). An ACK whose answer waits for room in that queue keeps it
+  through EP_HALT, EP_CLEAR_HALT, EP_DISABLE, EP_CONFIG and a setup packet,
+  and gets NRDY, or STALL where its context is or becomes halted (P11).
+- An OUT packet takes the drain class only while its endpoint's cached TRBs
+  outnumber its packets not yet answered by out_done, so a drain slot is
+  never held by a packet that waits for firmware to post a TRB (P12).
 - Every register of the reset controller is known while a pin reset is
   asserted, and ``make signoff`` runs the four-state check after reset on the
   final layout netlist at 800 ps (P10).
 - The testbench has 21 new cases inside its twelve runs. Twenty fail on
   release 1.4, and zero_reserve fails on the repair without the place kept
-  back. The unit benches have new runs for P1 to P9.
+  back. The unit benches have new runs for P1 to P9, P11 and P12.
 - Sign-off lists two new crossings: the fabric's synchronizer of core_rst_n,
   and the core reset and drained levels between the core and fabric domains.
 - Sign-off: run F20 passed the whole sign-off on the new layout (routed DEF
@@ -123,12 +129,6 @@ Open items of 1.5:
   P5's variant in plain bulk traffic rests on the free list's assertion,
   and the retry cases hold link_tx rather than run the random traffic of
   the report. The P1 cases fail on 1.4 by a race that is not forced.
-- A packet decided while its endpoint's last TRB is still cached takes the
-  OUT drain class and then waits for a TRB, so a drain slot can be held by a
-  packet that cannot drain until firmware posts a TRB. The parking area has
-  room for it (P2), and each such packet takes the next TRB posted.
-- A flush (EP_HALT, EP_CONFIG, EP_DISABLE, CLEAR_HALT, SETUP) drops an NRDY
-  or STALL still owed to an ACK that found no main-queue room.
 - The message model's link_protocol run took 528 s at two threads, over the
   300 s time limit of ``make model`` (run with MODEL_TIMEOUT=1800); the
   model is outside CI.

@@ -302,7 +302,9 @@ next cycle for its own work.
        ACK. Buffer while a slot is to be allocated or freed, or any IN packet
        waits for its ACK.
    * - u_trb
-     - Transaction while any of its work is pending. DMA while its request is
+     - Transaction while any of its work is pending, and for two cycles
+       after, so that u_txn's registered drain test and its scheduler follow
+       the last change of trb_avail and trb_cached. DMA while its request is
        presented.
    * - u_buf
      - Buffer while reads are returning or writes are staged. Link or DMA
@@ -736,10 +738,11 @@ slot is taken, and the slot counts in it until it is back on the free list.
      - OUT packets of context 0
      - reserved class
    * - OUT drain
-     - OUT packets of an endpoint with a TRB cached
+     - OUT packets of an endpoint whose cached TRBs outnumber its OUT packets
+       not yet answered by out_done
      - reserved class
    * - OUT no-TRB
-     - OUT packets of an endpoint without a TRB cached
+     - the other OUT packets of contexts 1 and up
      - 6
    * - IN control
      - IN packets of context 0
@@ -938,6 +941,12 @@ matches two contexts is dropped and counted.
      - 5
      - IN: packets the host will still take in this burst, and an answer
        still owed to an ACK (section Protocol)
+   * - owed
+     - 2
+     - IN: an NRDY or STALL owed to an ACK, 0 none, 1 NRDY, 2 STALL
+   * - owed_ep
+     - 4
+     - IN: the endpoint number of that answer
    * - ring
      - 8 x 4
      - IN: slot of each held packet, by sequence number mod 8
@@ -948,8 +957,10 @@ alloc_seq are being read from memory. Of the packets in their slots, those
 below peak_seq were passed to the link before a retry went back, and the
 rest never were. The decide stage alone keeps the record of the one granted
 data packet not yet completed, the length of the IN packet in each slot, an
-orphan bit per slot, the slot accounting, and the count of zero-length OUT
-packets between their ACK and their out_done. None of this needs a bypass.
+orphan bit per slot, the slot accounting, the count of zero-length OUT
+packets between their ACK and their out_done, and each context's count of
+OUT packets between their decision and their out_done. None of this needs a
+bypass.
 
 Pipeline
 --------
@@ -1040,10 +1051,10 @@ holds such a header behind the older ACKs for endpoint 0.
 
 Service events come from per-context candidates, computed from the context
 tables and registered: a DP to send (credit and a ready packet), an answer
-owed to an ACK (credit with nothing sent or ready), an ERDY owed whose
-condition holds (never in U3), and a prefetch. A round-robin pick over
-the candidates of the cycle before loads the service register while it is
-empty.
+owed to an ACK (owed set, or credit with nothing sent or ready), an ERDY
+owed whose condition holds (never in U3), and a prefetch. A round-robin pick
+over the candidates of the cycle before loads the service register while it
+is empty.
 A context with a service event in the decide or write stage, or in the service
 register, is not a candidate.
 
@@ -1080,14 +1091,23 @@ of the usbd interface. The engine also follows these rules:
   kept back lets a zero-length packet of an endpoint that can drain pass
   those that wait for TRBs.
 - NumP in an OUT ACK or ERDY is the smaller of the max burst and the room of
-  the packet's class. The class is OUT control for context 0, OUT drain while a
-  TRB is cached (trb_avail), and OUT no-TRB otherwise.
+  the packet's class. The class is OUT control for context 0, and OUT drain
+  while trb_avail is high and the context's cached TRBs (trb_cached) outnumber
+  its OUT packets from their decision to their out_done, the packet being
+  received included. Otherwise it is OUT no-TRB. A packet ends at most one
+  TRB, so every packet of the drain class finds its TRB without firmware, and
+  a packet that may have to wait for one never holds a drain slot. The
+  comparison is registered, which is safe because a data packet is decided
+  at least two cycles after the decision that hands the one before it to
+  out_pkt.
 - An ACK that was issued without room in the main queue and its stage
   register places nothing there, and the answer is left to a service event.
   The ACK keeps its credit, and the service event sends the DP once a packet
   is ready, or the NRDY while nothing is sent or ready. On a halted context
-  the ACK sets the credit to 1, and the service event sends the STALL and
-  clears it. A reissue never needs room in the main queue.
+  the STALL is owed (owed and owed_ep), and a service event sends it. The
+  answer owed to an older ACK of a context leaves first, so an ACK that finds
+  one owed sends that one and leaves its own to a service event. A reissue
+  never needs room in the main queue.
 - An ERDY for OUT is owed after an NRDY and after every ACK for OUT with
   NumP 0, whether that ACK accepts a packet or asks for a retry. It is sent
   as soon as the class has room, without holding a slot. An ERDY for IN
@@ -1106,7 +1126,9 @@ of the usbd interface. The engine also follows these rules:
   so the flag travels with each answer.
 - A good setup packet sends a flush of context 0 on out_pkt, behind the OUT
   packets decided before it, so that u_trb discards those of them that no TRB
-  has taken yet.
+  has taken yet. The setup packet's header sends an answer still owed to an
+  ACK for endpoint 0 (NRDY, or STALL while halted), so that it leaves ahead
+  of the setup's ACK.
 - EP_CONFIG (contexts 1 and up), EP_DISABLE, EP_HALT and EP_CLEAR_HALT flush
   the context, and EP_HALT then sets halted. CTRL_STATUS sets status_ok.
 - A flush parks the slots of sent packets and of packets passed to the link
@@ -1114,6 +1136,15 @@ of the usbd interface. The engine also follows these rules:
   slots still in DMA as orphans, turns a packet being received into a silent
   drop whose slot is freed at rx_done, sets the sequence numbers to 0 and
   clears the flow control.
+- A flush keeps the answer owed to an ACK taken before it, as a STALL when
+  the context was halted or is halted by the flush (EP_HALT, a failed
+  prefetch) and as an NRDY otherwise, with the endpoint number it is owed on,
+  so that it is also sent after EP_DISABLE or a new binding. A service event
+  sends it. After an owed NRDY on a context still bound to that IN endpoint,
+  the ERDY follows once a packet is ready. An ERDY owed at the flush is
+  dropped, because EP_HALT answers the host's next request with STALL, and
+  the host starts the endpoint again after EP_CLEAR_HALT, a setup packet or
+  a new binding.
 - A DP sent for an IN ACK or a service event carries eob when the credit runs
   out with it, or when it is the last ready packet and no more are coming. More
   are coming while a packet of the context is being read from memory, or
@@ -1128,8 +1159,8 @@ grant and all transmit queues are cleared. The packet being received is
 dropped and its slot freed, and parked slots are freed. After the flush the
 walk issues one flush event per context, in context order. Each frees the
 slots of sent and ready packets, marks slots still in DMA as orphans and clears
-the context, keeping its halt. Bindings are kept. Events are taken again once
-the walk has ended.
+the context, keeping its halt and dropping any answer owed. Bindings are
+kept. Events are taken again once the walk has ended.
 
 Transmit lanes and retry
 ========================
@@ -1266,7 +1297,8 @@ between the sequencer and the event writer.
 
 trb_avail[c] is high while the ring is enabled, at least one TRB is cached,
 and no prefetch or packet for c is being applied. It falls the cycle after a
-pf_cmd for c is accepted.
+pf_cmd for c is accepted. trb_cached[c] is the count of TRBs cached for c,
+0 to 16, which falls when a packet ends its TRB.
 
 IN packets
 ----------
