@@ -133,8 +133,34 @@ switch $step {
     # delay arcs itself.
     write_timing_model -library_name ${design}_func_$corner -cell_name $design $view_dir/${design}_func_$corner.lib
 
-    # worst setup and hold slack through every port, which the view must
-    # reproduce when it is read back
+    # worst setup and hold slack through every port, then through the port
+    # and each clock that times it, which the view must reproduce when it is
+    # read back
+    # The ends are sorted by slack and also taken one clock at a time. Path
+    # groups do not come in order of slack, and one group can hold the ends
+    # of several clocks (the recovery checks of a reset that reaches two
+    # synchronizers), which the view writes as a setup check on each clock.
+    set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+    proc port_slacks {object direction {clock ""}} {
+      set slacks {}
+      foreach delay {max min} {
+        set options [list -path_delay $delay -sort_by_slack]
+        if {$direction eq "input"} {
+          lappend options -from $object
+          if {$clock ne ""} {
+            lappend options -to [get_clocks $clock]
+          }
+        } else {
+          lappend options -to $object
+          if {$clock ne ""} {
+            lappend options -from [get_clocks $clock]
+          }
+        }
+        set ends [find_timing_paths {*}$options]
+        lappend slacks [expr {[llength $ends] ? [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]] : "none"}]
+      }
+      return $slacks
+    }
     set channel [open $work/ports_func_$corner.txt w]
     foreach port [lsort -dictionary [lmap object [get_ports *] { get_full_name $object }]] {
       set object [get_ports $port]
@@ -142,13 +168,14 @@ switch $step {
       if {$direction ni {input output}} {
         continue
       }
-      set slacks {}
-      foreach delay {max min} {
-        set ends [expr {$direction eq "input" ? [find_timing_paths -from $object -path_delay $delay]
-                                              : [find_timing_paths -to $object -path_delay $delay]}]
-        lappend slacks [expr {[llength $ends] ? [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]] : "none"}]
+      set fields [list $port $direction {*}[port_slacks $object $direction]]
+      foreach clock $clocks {
+        set slacks [port_slacks $object $direction $clock]
+        if {$slacks ne {none none}} {
+          lappend fields $clock {*}$slacks
+        }
       }
-      puts $channel "$port $direction $slacks"
+      puts $channel [join $fields]
     }
     close $channel
 

@@ -292,8 +292,9 @@ views-check:
 
 # Each read-back must reject its spoiled copy: an abstract without its M2
 # obstruction, an abstract without the gate area of one pin, a netlist with
-# a renamed port, a timing view without the checks at one input, the timing
-# view written without derates, and constraints that name a port the block
+# a renamed port, a timing view without the checks at one input, one whose
+# check on a clock that does not bind the port is off, the timing view
+# written without derates, and constraints that name a port the block
 # lacks or still call on the sign-off command's procedures.
 SPOILED = $(VIEW_WORK)/spoiled
 SPOILED_REPORT = $(SPOILED)/readback.rpt
@@ -316,7 +317,7 @@ views-spoiled:
 	  $(WITHOUT_SIGNOFF) $(OPENROAD) scripts/views/check_netlists.tcl && status=1; \
 	$(READBACK) $(LOG_DIR)/spoiled_antenna.log $(SPOILED_REPORT) env $(VIEW_ENV) CHECK_LEF=$(SPOILED)/no_gate_area.lef \
 	  $(WITHOUT_SIGNOFF) $(OPENROAD) -python scripts/views/check_antenna.py && status=1; \
-	for liberty in $(SPOILED)/no_checks_SS.lib $(VIEW_WORK)/$(DESIGN_NAME)_func_SS_underated.lib; do \
+	for liberty in $(SPOILED)/no_checks_SS.lib $(SPOILED)/late_check_SS.lib $(VIEW_WORK)/$(DESIGN_NAME)_func_SS_underated.lib; do \
 	  $(READBACK) $(LOG_DIR)/spoiled_$$(basename $$liberty .lib).log $(SPOILED_REPORT) env $(VIEW_ENV) CHECK_CORNER=SS \
 	    CHECK_LIBERTY=$$liberty CHECK_UNDERATED=$(VIEW_WORK)/$(DESIGN_NAME)_func_SS_underated.lib \
 	    CHECK_PORTS=$(VIEW_WORK)/ports_func_SS.txt \
@@ -331,6 +332,7 @@ views-spoiled:
 	grep -E "^FAIL  func SS liberty  [1-9][0-9]* port checks that the netlist has and the view lacks, such as .*link_rx_valid" $(SPOILED_REPORT) && \
 	grep -E "^FAIL  func SS liberty  [0-9]+ setup and hold tables lie above those written without derates, not: .* \+0\.00\}" $(SPOILED_REPORT) && \
 	grep -E "^FAIL  func SS liberty  [0-9]+ port checks within [0-9.]+ ps of the netlist's slack" $(SPOILED_REPORT) && \
+	grep -E "^FAIL  func SS liberty  [0-9]+ port checks within [0-9.]+ ps of the netlist's slack, worst -[0-9.]+ ps \(core_rst_n core_clk setup" $(SPOILED_REPORT) && \
 	grep -E "^FAIL  spoiled_unknown_port.log  .*STA-036" $(SPOILED_REPORT) && \
 	grep -E "^FAIL  func constraints  $(notdir $(SDC_FILE)) is plain SDC" $(SPOILED_REPORT)
 

@@ -69,10 +69,11 @@ verdict [expr {$problems eq ""}] "check_setup clean[expr {$problems eq "" ? "" :
 # ports
 # Every port that the final netlist times at this corner must be timed
 # through the view, with setup and hold each within a few ps of the
-# netlist's slack, and no other port may be. A bound that ignores clock
-# latency (set_max_delay -ignore_clock_latency from a port) cannot be
-# expressed by the view's checks, which count from the clock pin, so those
-# ports are listed apart.
+# netlist's slack, and no other port may be. Each port is compared on its
+# worst paths and again on those of each clock that times it. A bound that
+# ignores clock latency (set_max_delay -ignore_clock_latency from a port)
+# cannot be expressed by the view's checks, which count from the clock pin,
+# so those ports are listed apart.
 set channel [open $view_dir/${design}_func_$corner.sdc]
 set latency_free {}
 foreach line [split [string map [list "\\\n" " "] [read $channel]] \n] {
@@ -83,13 +84,38 @@ foreach line [split [string map [list "\\\n" " "] [read $channel]] \n] {
   }
 }
 close $channel
+
+# Ends are sorted by slack, as path groups do not come in order of slack.
+# The netlist puts a reset's recovery checks on two clocks in one group, and
+# the view has a setup check in each clock's group.
+proc port_slacks {object clock} {
+  set slacks {}
+  foreach delay {max min} {
+    set options [list -path_delay $delay -sort_by_slack]
+    if {[get_property $object direction] eq "input"} {
+      lappend options -from $object {*}[expr {$clock eq "" ? "" : [list -to [get_clocks $clock]]}]
+    } else {
+      lappend options -to $object {*}[expr {$clock eq "" ? "" : [list -from [get_clocks $clock]]}]
+    }
+    set ends [find_timing_paths {*}$options]
+    lappend slacks [expr {[llength $ends] ? [sta::time_sta_ui [[lindex $ends 0] slack]] : "none"}]
+  }
+  return $slacks
+}
+
+# reference: port, direction, worst setup and hold, then clock, setup and
+# hold for each clock that times the port
 set reference {}
 set channel [open $::env(CHECK_PORTS)]
 while {[gets $channel line] >= 0} {
-  lassign $line port direction setup hold
-  dict set reference $port [list $setup $hold]
+  set clocks [dict create "" [lrange $line 2 3]]
+  foreach {clock setup hold} [lrange $line 4 end] {
+    dict set clocks $clock [list $setup $hold]
+  }
+  dict set reference [lindex $line 0] $clocks
 }
 close $channel
+set view_clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
 set missing {}
 set extra {}
 set worst_difference 0.0
@@ -98,31 +124,30 @@ set timed 0
 set apart {}
 foreach port [lsort -dictionary [lmap object [get_ports *] { get_full_name $object }]] {
   set object [get_ports $port]
-  set slacks {}
-  foreach delay {max min} {
-    if {[get_property $object direction] eq "input"} {
-      set ends [find_timing_paths -from $object -path_delay $delay]
-    } else {
-      set ends [find_timing_paths -to $object -path_delay $delay]
-    }
-    lappend slacks [expr {[llength $ends] ? [sta::time_sta_ui [[lindex $ends 0] slack]] : "none"}]
-  }
   if {![dict exists $reference $port]} {
     lappend extra $port
     continue
   }
-  foreach slack $slacks expected [dict get $reference $port] check {setup hold} {
-    if {$expected eq "none" && $slack ne "none"} {
-      lappend extra "$port $check"
-    } elseif {$expected ne "none" && $slack eq "none"} {
-      lappend missing "$port $check"
-    } elseif {$expected ne "none" && $port in $latency_free && $check eq "setup"} {
-      lappend apart [format "%s %+.1f" $port [expr {$slack - $expected}]]
-    } elseif {$expected ne "none"} {
-      incr timed
-      if {abs($slack - $expected) > abs($worst_difference)} {
-        set worst_difference [expr {$slack - $expected}]
-        set worst_port "$port $check, [format %.1f $slack] against [format %.1f $expected]"
+  set expected_clocks [dict get $reference $port]
+  foreach clock [lsort -unique [concat [dict keys $expected_clocks] $view_clocks]] {
+    set slacks [expr {$clock eq "" || $clock in $view_clocks ? [port_slacks $object $clock] : {none none}}]
+    set expected [expr {[dict exists $expected_clocks $clock] ? [dict get $expected_clocks $clock] : {none none}}]
+    set name [string trim "$port $clock"]
+    foreach slack $slacks expected $expected check {setup hold} {
+      if {$expected eq "none" && $slack ne "none"} {
+        lappend extra "$name $check"
+      } elseif {$expected ne "none" && $slack eq "none"} {
+        lappend missing "$name $check"
+      } elseif {$expected ne "none" && $port in $latency_free && $check eq "setup"} {
+        if {$clock eq ""} {
+          lappend apart [format "%s %+.1f" $port [expr {$slack - $expected}]]
+        }
+      } elseif {$expected ne "none"} {
+        incr timed
+        if {abs($slack - $expected) > abs($worst_difference)} {
+          set worst_difference [expr {$slack - $expected}]
+          set worst_port "$name $check, [format %.1f $slack] against [format %.1f $expected]"
+        }
       }
     }
   }

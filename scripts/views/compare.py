@@ -268,7 +268,7 @@ def port_slacks(folder, corner):
     slacks = {}
     with open("%s/views_work/ports_func_%s.txt" % (folder, corner)) as handle:
         for row in handle:
-            port, direction, setup, hold = row.split()
+            port, direction, setup, hold = row.split()[:4]
             group = port_group(port)
             for check, value in (("setup", setup), ("hold", hold)):
                 if value != "none":

@@ -47,5 +47,18 @@ def drop_checks(text):
 
 copy(design + "_func_SS.lib", "no_checks_SS.lib", drop_checks)
 
+
+# timing view: core_rst_n's setup check on core_clk 50 ps greater, which
+# leaves its worst slack alone, since the check on fabric_clk binds
+def late_check(text):
+    start = text.index('pin("core_rst_n")')
+    end = text.index("\n    pin(", start)
+    arc = re.search(r'related_pin : "core_clk";\s*timing_type : setup_rising;.*?values\((.*?)\);', text[start:end], re.S)
+    table = re.sub(r"-?[0-9.]+", lambda number: "%.2f" % (float(number.group(0)) + 50), arc.group(1))
+    return text[:start + arc.start(1)] + table + text[start + arc.end(1):]
+
+
+copy(design + "_func_SS.lib", "late_check_SS.lib", late_check)
+
 # constraints: a port that the block does not have
 copy(design + "_func.sdc", "unknown_port.sdc", lambda text: text.replace("{link_rx_valid}", "{link_rx_valid_x}"))
