@@ -461,3 +461,6 @@ Records
 - f20_signoff_1_5.rst: the function repairs of release 1.5, the trial
   placement T5, the crossings that stopped F18 and F19, and the whole
   sign-off run F20 beside 1.4's figures, with the scan_clk insertion miss.
+- v8_views_cause.rst: the cause of V7's Liberty failure on core_rst_n, a
+  read-back that compared unlike paths, its repair and the views of the 1.5
+  layout read back again with their spoiled copies (run V8).
