@@ -99,17 +99,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=basic,flush_setup",
+      "+test=basic,flush_setup,owed_config",
       "+test=workload",
       "+test=retries,erdy_after_copy,erdy_after_zero_copy,retry_full,retry_behind",
-      "+test=slots,in_control_slot,out_control_slot,park_drain_class",
+      "+test=slots,in_control_slot,out_control_slot,park_drain_class,drain_beside_waiting",
       "+test=reuse,zero_beside_parked",
       "+test=gating,park_zero_length",
       "+test=reset_link",
       "+test=reset_fabric,fabric_taken,cut_event,cut_write",
       "+test=reset_core,core_close",
-      "+test=commands,in_ack,flush_config,flush_disable_config",
-      "+test=protocol,flush_config_control,flush_disable_control,park_control",
+      "+test=commands,in_ack,flush_config,flush_disable_config,owed_halt",
+      "+test=protocol,flush_config_control,flush_disable_control,park_control,owed_clear_halt",
       "+test=park,park_control_alone,zero_reserve"
     ]
   },

@@ -2607,6 +2607,122 @@ module usbd_tb_tests
     census_check("after the IN flushes");
   endtask
 
+  // An ACK on an IN endpoint without a TRB, taken while link_tx is held and
+  // two bursts fill the transmit queues, still owes its NRDY or STALL when
+  // the link takes packets again, whatever command acts on its context
+  // meanwhile. The host's ACK on endpoint 5 is sent raw and its answers are
+  // judged here alone.
+  localparam int OWED_HALT = 0;
+  localparam int OWED_CLEAR_HALT = 1;
+  localparam int OWED_CONFIG = 2;
+
+  function automatic int tp_on(realtime after, bit dir, int ep);
+    foreach (tp_words[i]) begin
+      if (tp_times[i] >= after && tp_words[i][39] == dir && tp_words[i][43:40] == 4'(ep)) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic test_owed_answer(int command);
+    realtime start = 0.0;
+    realtime acked = 0.0;
+    realtime opened = 0.0;
+    int at = -1;
+    bit [3:0] subtype = '0;
+    bit right = 0;
+    string expected = "NRDY or STALL";
+    string what;
+    case (command)
+      OWED_HALT: what = "ACK on an IN endpoint without a TRB behind a full transmit queue, then EP_HALT";
+      OWED_CLEAR_HALT: begin
+        what = "ACK on a halted IN endpoint behind a full transmit queue, then EP_CLEAR_HALT";
+        expected = "STALL";
+      end
+      default: begin
+        what = "ACK on an IN endpoint without a TRB behind a full transmit queue, then EP_CONFIG";
+        expected = "NRDY";
+      end
+    endcase
+    if (!brought_up) begin
+      bring_up();
+    end
+    begin_case(what);
+    fresh_context(1, 4, 1'b1, 8);
+    fresh_context(2, 6, 1'b1, 8);
+    fresh_context(3, 5, 1'b1, 4);
+    post_in(1, 1, 8192);
+    post_in(2, 1, 8192);
+    wait_ns(3000.0);
+
+    // link_tx held from t0, the two bursts asked for at once
+    usbd_tb.host.response_timeout = 20000.0;
+    usbd_tb.host.in_ignore[5] = 1'b1;
+    usbd_tb.link.tx_hold = 1'b1;
+    start = $realtime;
+    usbd_tb.host.in_read(4, 8, 8);
+    usbd_tb.host.in_read(6, 8, 8);
+    if (command == OWED_CLEAR_HALT) begin
+      wait_ns(6000.0);
+      usbd_tb.fw.simple_command(OP_EP_HALT, 3);
+    end
+    wait_ns(start + 8000.0 - $realtime);
+    acked = $realtime;
+    usbd_tb.host.send_tp(5, 1'b1, SUB_ACK, 1'b0, 5'd1, 5'd0);
+
+    // the command on context 3 while the answer is owed
+    if (command == OWED_CLEAR_HALT) begin
+      wait_ns(1500.0);
+      usbd_tb.fw.simple_command(OP_EP_CLEAR_HALT, 3);
+    end else begin
+      wait_ns(start + 9500.0 - $realtime);
+      if (command == OWED_HALT) begin
+        usbd_tb.fw.simple_command(OP_EP_HALT, 3);
+      end else begin
+        configure(3, 5, 1'b1, EP_BULK, 4);
+        usbd_tb.host.in_ignore[5] = 1'b1;
+      end
+    end
+    if (usbd_tb.link.last_tx_word_time > start + 10.0) begin
+      fail($sformatf("bench: %s: link_tx took a word while held", what));
+    end
+    wait_ns(start + 12500.0 - $realtime);
+    usbd_tb.link.tx_hold = 1'b0;
+    opened = $realtime;
+
+    wait_ns(1.0);
+    while (tp_on(acked, 1'b1, 5) < 0 && $realtime - opened < 20000.0 && !stop_requested) begin
+      #20;
+    end
+    at = tp_on(acked, 1'b1, 5);
+    if (at < 0) begin
+      fail($sformatf("%s: no answer on IN endpoint 5 in 20 us after link_tx_ready rose (ACK at %0.1f ns), expected %s",
+                     what, acked, expected));
+    end else begin
+      subtype = tp_words[at][35:32];
+      case (command)
+        OWED_HALT: right = subtype == SUB_NRDY || subtype == SUB_STALL;
+        OWED_CLEAR_HALT: right = subtype == SUB_STALL;
+        default: right = subtype == SUB_NRDY;
+      endcase
+      if (!right) begin
+        fail($sformatf("%s: IN endpoint 5 answered by %s, expected %s", what, tp_text(tp_words[at]), expected));
+      end else begin
+        note($sformatf("%s: %s at %0.1f ns", what, tp_text(tp_words[at]), tp_times[at]));
+      end
+    end
+
+    usbd_tb.host.wait_in(4, 20000.0, what);
+    usbd_tb.host.wait_in(6, 20000.0, what);
+    usbd_tb.host.response_timeout = 5000.0;
+    usbd_tb.fw.simple_command(OP_EP_DISABLE, 3);
+    wait_ns(1000.0);
+    usbd_tb.host.in_ignore[5] = 1'b0;
+    drain(20000.0, what);
+    tp_watching = 1'b0;
+  endtask
+
   // Helpers run one at a time in the service loop below, and the tests reach
   // them through small calls. Inlined at every call site, the helpers made the
   // compiled bench too large to build in reasonable time.
@@ -3001,6 +3117,98 @@ module usbd_tb_tests
     post_out(2, 3, 1024);
     post_out(3, 3, 1024);
     drain(20000.0, what);
+    tp_watching = 1'b0;
+  endtask
+
+  // The OUT direction filled with twelve packets that all wait for a TRB:
+  // six of one endpoint in the no-TRB class, the second packet of a burst
+  // of four on each of five endpoints that had one TRB, and a control data
+  // packet. An endpoint with a TRB of eight packets must still get slots,
+  // and an IN endpoint must still be read.
+  task automatic test_drain_beside_waiting();
+    bit stalled = 0;
+    bit [3:0] outcome = '0;
+    bit [63:0] address = '0;
+    realtime start = 0.0;
+    int acks = 0;
+    int received = 0;
+    int nrdys = 0;
+    int erdys = 0;
+    string what = "endpoint with a TRB beside twelve OUT packets waiting for TRBs";
+    if (!brought_up) begin
+      bring_up();
+    end
+    begin_case(what);
+    for (int c = 1; c <= 7; c++) begin
+      fresh_context(c, c + 1, 1'b0, 8);
+    end
+    fresh_context(8, 9, 1'b0, 4);
+    fresh_context(9, 10, 1'b1, 4);
+
+    // six packets fill the no-TRB class
+    usbd_tb.host.out_window[2] = 8;
+    send_out(2, 8, 1024);
+    wait_until_quiet("out_acks", 2, 1000.0, 10000.0);
+
+    // one TRB, then a burst of four, on each of six endpoints in turn
+    for (int c = 2; c <= 7; c++) begin
+      post_out(c, 1, 1024);
+      wait_ns(1000.0);
+      usbd_tb.host.out_window[c + 1] = 4;
+      send_out(c + 1, 4, 1024);
+      wait_until_quiet("out_acks", c + 1, 1000.0, 10000.0);
+    end
+
+    // control data ahead of its TRB
+    usbd_tb.host.setup(setup_bytes(8'h40, 8'h01, 16'h1234, 16'd1024), stalled);
+    usbd_tb_model::in_direction_for_control = 1'b0;
+    out_host_fresh(0);
+    acks = usbd_tb.host.out_acks[0];
+    usbd_tb.host.out_packets(0, 1, 1024, stream_id);
+    stream_id++;
+    wait_for("out_acks", 0, acks + 1, 5000.0, "control data waiting for its TRB");
+    wait_ns(500.0);
+
+    // the endpoint that can drain, and an IN endpoint beside it
+    post_out(8, 1, 8192);
+    post_in(9, 8, 1024);
+    wait_ns(1000.0);
+    acks = usbd_tb.host.out_acks[9];
+    nrdys = usbd_tb.host.out_nrdys[9];
+    erdys = usbd_tb.host.out_erdys[9];
+    received = usbd_tb.host.in_received[10];
+    start = $realtime;
+    send_out(9, 8, 1024);
+    usbd_tb.host.in_read(10, 8, 4);
+    while (usbd_tb.host.out_acks[9] < acks + 8 && $realtime - start < 20000.0 && !stop_requested) begin
+      #20;
+    end
+    if (usbd_tb.host.out_acks[9] < acks + 8) begin
+      fail($sformatf("%s: OUT endpoint 9 had %0d of 8 packets accepted in 20 us (%0d NRDY, %0d ERDY)", what,
+                     usbd_tb.host.out_acks[9] - acks, usbd_tb.host.out_nrdys[9] - nrdys,
+                     usbd_tb.host.out_erdys[9] - erdys));
+    end
+    wait_for("in_received", 10, received + 8, 10000.0, what);
+
+    // the waiting packets land once their TRBs are posted
+    give_out(0, 1024, 1'b1, 16, address);
+    usbd_tb.fw.doorbell(0);
+    usbd_tb.host.wait_out(0, 10000.0, "control data once its TRB is posted");
+    fork
+      usbd_tb.host.status_stage(1'b1, outcome);
+      begin
+        wait_ns(400.0);
+        usbd_tb.fw.simple_command(OP_CTRL_STATUS, 0);
+      end
+    join
+    if (outcome != SUB_ACK) begin
+      fail($sformatf("%s: status stage ended with subtype %0d", what, outcome));
+    end
+    post_out(1, 8, 1024);
+    for (int c = 2; c <= 7; c++) begin
+      post_out(c, 3, 1024);
+    end
+    drain(30000.0, what);
     tp_watching = 1'b0;
   endtask
 
@@ -3435,6 +3643,10 @@ module usbd_tb_tests
       "core_close": test_core_close();
       "retry_full": test_retry_full();
       "retry_behind": test_retry_behind();
+      "owed_halt": test_owed_answer(OWED_HALT);
+      "owed_clear_halt": test_owed_answer(OWED_CLEAR_HALT);
+      "owed_config": test_owed_answer(OWED_CONFIG);
+      "drain_beside_waiting": test_drain_beside_waiting();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
