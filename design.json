@@ -110,7 +110,7 @@
       "+test=reset_core,core_close",
       "+test=commands,in_ack,flush_config,flush_disable_config,owed_halt",
       "+test=protocol,flush_config_control,flush_disable_control,park_control,owed_clear_halt",
-      "+test=park,park_control_alone,zero_reserve"
+      "+test=park,park_control_alone,zero_reserve,owed_disable"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2615,6 +2615,7 @@ module usbd_tb_tests
   localparam int OWED_HALT = 0;
   localparam int OWED_CLEAR_HALT = 1;
   localparam int OWED_CONFIG = 2;
+  localparam int OWED_DISABLE = 3;
 
   function automatic int tp_on(realtime after, bit dir, int ep);
     foreach (tp_words[i]) begin
@@ -2639,6 +2640,10 @@ module usbd_tb_tests
       OWED_CLEAR_HALT: begin
         what = "ACK on a halted IN endpoint behind a full transmit queue, then EP_CLEAR_HALT";
         expected = "STALL";
+      end
+      OWED_DISABLE: begin
+        what = "ACK on an IN endpoint without a TRB behind a full transmit queue, then EP_DISABLE";
+        expected = "NRDY";
       end
       default: begin
         what = "ACK on an IN endpoint without a TRB behind a full transmit queue, then EP_CONFIG";
@@ -2679,6 +2684,8 @@ module usbd_tb_tests
       wait_ns(start + 9500.0 - $realtime);
       if (command == OWED_HALT) begin
         usbd_tb.fw.simple_command(OP_EP_HALT, 3);
+      end else if (command == OWED_DISABLE) begin
+        usbd_tb.fw.simple_command(OP_EP_DISABLE, 3);
       end else begin
         configure(3, 5, 1'b1, EP_BULK, 4);
         usbd_tb.host.in_ignore[5] = 1'b1;
@@ -2716,7 +2723,9 @@ module usbd_tb_tests
     usbd_tb.host.wait_in(4, 20000.0, what);
     usbd_tb.host.wait_in(6, 20000.0, what);
     usbd_tb.host.response_timeout = 5000.0;
-    usbd_tb.fw.simple_command(OP_EP_DISABLE, 3);
+    if (command != OWED_DISABLE) begin
+      usbd_tb.fw.simple_command(OP_EP_DISABLE, 3);
+    end
     wait_ns(1000.0);
     usbd_tb.host.in_ignore[5] = 1'b0;
     drain(20000.0, what);
@@ -3646,6 +3655,7 @@ module usbd_tb_tests
       "owed_halt": test_owed_answer(OWED_HALT);
       "owed_clear_halt": test_owed_answer(OWED_CLEAR_HALT);
       "owed_config": test_owed_answer(OWED_CONFIG);
+      "owed_disable": test_owed_answer(OWED_DISABLE);
       "drain_beside_waiting": test_drain_beside_waiting();
       default: fail($sformatf("no test named %s", name));
     endcase
