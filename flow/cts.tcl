@@ -102,11 +102,14 @@ proc shift_arrival {root clock} {
   expr {[get_property $scan arrival_max_rise] + [mean_arrival $clock] - [get_property $mux arrival_max_rise]}
 }
 
-# The core_clk tree is the deepest, so scan_clk reaches its root mux from the
-# root buffer of the scan_clk tree, past the buffers that the tree builder
-# put in front of it, each of which adds to scan_clk's insertion delay. The
-# input climbs to the net of the buffer that the port drives, whatever else
-# hangs on the nets in between, and a buffer left without loads goes.
+# scan_clk tree
+# The tree builder takes the three root muxes for scan_clk's only sinks and
+# places its buffers freely: in the 1.5 layouts its root buffer stood 30 um
+# from the pin and the fabric branch ran back to the pin before it went
+# north. Its buffers are replaced by a root buffer at the pin, which drives
+# u_core_clk_mux directly since the core_clk tree is the deepest, and by a
+# chain of root buffers along a set route to each of the other two muxes,
+# 72 um apart on the trunk's wide wires.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -115,20 +118,114 @@ proc driver_of {net} {
   }
   return ""
 }
-set scan_input [[$block findInst u_core_clk_mux.u_mux] findITerm B1]
-while {[set buffer [driver_of [set net [$scan_input getNet]]]] ne ""
-       && [string match BUF* [[$buffer getMaster] getName]]
-       && [driver_of [set upstream [[$buffer findITerm A] getNet]]] ne ""} {
-  set name [$buffer getName]
-  $scan_input disconnect
-  $scan_input connect $upstream
-  if {[llength [$net getITerms]] == 1} {
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    puts "scan_clk into u_core_clk_mux: $name removed"
-  } else {
-    puts "scan_clk into u_core_clk_mux: past $name"
+set scan_net [$block findNet scan_clk]
+set scan_loads {}
+set scan_buffers {}
+set pending [list $scan_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend scan_buffers $inst
+      lappend pending [[$inst findITerm Y] getNet]
+    } else {
+      lappend scan_loads $iterm
+    }
   }
+}
+set load_names [lsort [lmap iterm $scan_loads { expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"} }]]
+if {$load_names ne {u_core_clk_mux.u_mux/B1 u_fabric_clk_mux.u_mux/B1 u_link_clk_mux.u_mux/B1}} {
+  error "scan_clk reaches $load_names"
+}
+foreach iterm $scan_loads {
+  $iterm disconnect
+}
+foreach inst $scan_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+foreach iterm $scan_loads {
+  $iterm connect $scan_net
+}
+puts "scan_clk tree: [llength $scan_buffers] buffers of the tree builder removed"
+
+proc scan_buffer {mux name x y} {
+  global block dbu
+  insert_buffer -buffer_cell $::env(CTS_ROOT_BUF) -load_pins [get_pins $mux.u_mux/B1] \
+    -buffer_name $name -net_name $name
+  set iterm [[$block findInst $mux.u_mux] findITerm B1]
+  set buffer [driver_of [$iterm getNet]]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$iterm getNet] setSigType CLOCK
+  assign_ndr -ndr clock_trunk -net [[[$buffer findITerm A] getNet] getName]
+  return $buffer
+}
+
+set pin_box [lindex [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBoxes] 0]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set root_y [expr {[$pin_box yMax] / double($dbu) + 2.0}]
+insert_buffer -buffer_cell $::env(CTS_ROOT_BUF) \
+  -load_pins [get_pins {u_core_clk_mux.u_mux/B1 u_link_clk_mux.u_mux/B1 u_fabric_clk_mux.u_mux/B1}] \
+  -buffer_name scan_clk_root -net_name scan_clk_root
+set root [driver_of [[[$block findInst u_core_clk_mux.u_mux] findITerm B1] getNet]]
+$root setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]
+$root setPlacementStatus PLACED
+[[$root findITerm Y] getNet] setSigType CLOCK
+
+# The link route climbs past the south bank row before it turns west.
+set bank_top 0
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    lassign [[$inst getBBox] getBox] x0 y0 x1 y1
+    if {$y0 < [[$block getDieArea] yMax] / 4 && $y1 > $bank_top} {
+      set bank_top $y1
+    }
+  }
+}
+set turn_y [expr {$bank_top / double($dbu) + 10.0}]
+set scan_stage 72.0
+foreach mux {u_link_clk_mux u_fabric_clk_mux} {
+  lassign [[$block findInst $mux.u_mux] getLocation] mux_x mux_y
+  set mux_x [expr {$mux_x / double($dbu)}]
+  set mux_y [expr {$mux_y / double($dbu)}]
+  if {$mux eq "u_link_clk_mux"} {
+    set points [list $root_x $root_y $root_x $turn_y $mux_x $turn_y $mux_x $mux_y]
+  } else {
+    set points [list $root_x $root_y $root_x $mux_y $mux_x $mux_y]
+  }
+  set legs {}
+  set length 0.0
+  for {set i 0} {$i + 3 < [llength $points]} {incr i 2} {
+    lassign [lrange $points $i [expr {$i + 3}]] x0 y0 x1 y1
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    lappend legs [list $x0 $y0 $x1 $y1 $leg]
+    set length [expr {$length + $leg}]
+  }
+  set count [expr {int(ceil($length / $scan_stage)) - 1}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set along [expr {$length * $step / ($count + 1)}]
+    foreach leg $legs {
+      lassign $leg x0 y0 x1 y1 size
+      set x $x1
+      set y $y1
+      if {$along <= $size} {
+        set x [expr {$x0 + ($x1 - $x0) * $along / $size}]
+        set y [expr {$y0 + ($y1 - $y0) * $along / $size}]
+        break
+      }
+      set along [expr {$along - $size}]
+    }
+    scan_buffer $mux ${mux}_scan_$step $x $y
+  }
+  assign_ndr -ndr clock_trunk -net [[[[$block findInst $mux.u_mux] findITerm B1] getNet] getName]
+  puts [format "scan_clk tree: %d buffers over %.0f um to %s" $count $length $mux]
 }
 estimate_parasitics -placement
 
