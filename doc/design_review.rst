@@ -591,7 +591,8 @@ benches, and ``make model``.
        its endpoint number, and a service event sends it. The answer owed to
        an older ACK leaves before that of a newer one, and a setup packet's
        header sends endpoint 0's answer ahead of the setup's ACK.
-     - The transaction unit bench's flush_owed run.
+     - The transaction unit bench's flush_owed run, and the testbench's
+       owed_halt, owed_clear_halt, owed_config and owed_disable cases.
    * - P12
      - Packets decided while their endpoint's last cached TRB is still
        counted for an earlier packet take the OUT drain class and wait for
@@ -602,4 +603,5 @@ benches, and ``make model``.
      - A packet takes the drain class only while its endpoint's cached TRBs
        outnumber its OUT packets from decision to out_done, as in the message
        model. The others take the no-TRB class with its cap of 6, or get NRDY.
-     - The transaction unit bench's drain_class run.
+     - The transaction unit bench's drain_class run, and the testbench's
+       drain_beside_waiting case.

@@ -93,48 +93,56 @@ those of 1.4.
   back. The unit benches have new runs for P1 to P9, P11 and P12.
 - Sign-off lists two new crossings: the fabric's synchronizer of core_rst_n,
   and the core reset and drained levels between the core and fabric domains.
-- Sign-off: run F20 passed the whole sign-off on the new layout (routed DEF
-  md5 2bf24836), with frozen and both goals judged, and every project check
-  but the clock report passed on it.
+- The flow builds the scan_clk tree itself: a root buffer at the pin drives
+  the core_clk mux, and chains of the same cell reach the link and fabric
+  muxes. The tree builder's own tree gave scan_clk 350.3 ps of insertion
+  delay in shift mode at SS on the layout of run F20, and 357.1 ps on the
+  first layout of the repaired RTL.
+- The read-back of the hand-off views compares each port's worst slack and
+  its slack on each clock with the netlist's. The views of F20 had been
+  correct, and the old comparison had set the core_clk check of core_rst_n
+  against the netlist's binding fabric_clk check (run V8).
+- Sign-off: run F21 passed the whole sign-off on the new layout (routed DEF
+  md5 84298d3d), with frozen and both goals judged, and every project check
+  passed on it. The views of that layout pass their read-back and clock
+  report (run V9).
 
 Open items of 1.5:
 
-- Missed: the clock report gives scan_clk an insertion delay of 350.3 ps in
-  shift mode at SS, against the limit of 350 ps (run F20; an estimate, with
-  the SRAM clock pins on their abstract views). core_clk in functional mode
-  is 324.8 ps, so the scan branch to the core_clk mux adds about 25 ps. No
-  ECO of the clock tree was tried, so 1.5 is not released.
-- Missed: sign-off's draw catches 26 of 30 mutants (bar 26) and 15 of 20 in
-  control logic (bar 14), below 1.4's 28 and 16. The survivors are 6 (a
-  place's stale bit in u_trb.u_park), 20 (u_dma.cancel_q under the core
-  reset), 25 and 26 (u_link_tx.held_slots, u_buf.u_free.free_ready), 91
+- Missed: line coverage is 97.82% and branch coverage 96.17% (run F21),
+  below 1.4's 98.04% for lines. Sign-off's draw catches 27 of 30 mutants
+  (bar 26) and 14 of 20 in control logic (bar 14), below 1.4's 28 and 16.
+  The survivors are 6 (a place's stale bit in u_trb.u_park), 20
+  (u_dma.cancel_q under the core reset), 25 (u_link_tx.held_slots), 91
   (u_rst's hold of the fabric close), 92 (u_dma.u_wr's drop of a queued
-  record), 97 (u_cfg.u_port.fabric_quiet), 99 and 107 (u_trb fetch and
-  progress, which ``make proofs`` and ``make unit-trb`` answered in 1.4 and
-  which were not run again on 1.5). No better test was written for the new
+  record), 93 (u_buf's port arbitration by age), 97
+  (u_cfg.u_port.fabric_quiet), 99 and 107 (u_trb fetch and progress, which
+  ``make proofs`` and ``make unit-trb`` answered in 1.4 and which were not
+  run against these mutants on 1.5). No better test was written for the new
   ones.
-- link_clk insertion rose from 173.9 to 230.5 ps and the link region's
-  enable slack fell to 213.8 ps; both are within their limits and the cause
-  was not looked into.
-- The Liberty views give core_rst_n 167.2 ps (SS), 126.0 ps (TT) and
-  102.6 ps (FF) more setup slack than the netlist, since core_rst_n now
-  reaches a second synchronizer, on fabric_clk, and the views check fails on
-  it (run V7). The cause in the view writer was not looked into. An SoC flow
-  should time core_rst_n from the netlist and SPEF.
+- link_clk insertion is 231.7 ps against 1.4's 173.9 ps, within its limit;
+  the cause was not looked into.
 - No release run in a clean clone was made for 1.5, and 1.5 has no tag.
-- The integration notes carry 1.4's clock, power, IR-drop, spare-cell and
-  scan-shift figures, each marked as such, because V7 stopped at the views
-  check before its clock report.
 - Bench: P4's variant with an error inside a burst has no case of its own,
   P5's variant in plain bulk traffic rests on the free list's assertion,
   and the retry cases hold link_tx rather than run the random traffic of
   the report. The P1 cases fail on 1.4 by a race that is not forced.
+- A context keeps one answer owed to an ACK (P11). If a second answer for
+  another endpoint becomes owed on the same context while the main transmit
+  queue stays full (an ACK after a new binding, then another flush), the
+  later one is lost. An ERDY owed at a flush is dropped, as the
+  specification states.
+- The bench cases of P11 rely on the queue depths of this release to fill
+  the main transmit queue, which the bench cannot see at the ports, and the
+  P12 case checks that the endpoint with a TRB keeps moving, not the class
+  each waiting packet takes. A SETUP after an unanswered ACK on endpoint 0
+  has a run of the transaction unit bench only, and an answer owed through a
+  failed prefetch or a link reset has no case.
 - The message model's link_protocol run took 528 s at two threads, over the
   300 s time limit of ``make model`` (run with MODEL_TIMEOUT=1800); the
   model is outside CI.
-- The other open items of 1.4 below stand, but for coverage, now lines
-  98.14% and branches 96.39% (F20), and hold, now +3.3 ps at FF in both
-  modes, into an SRAM's write data.
+- The other open items of 1.4 below stand, but for coverage (above) and
+  hold, now +3.7 ps at FF into an SRAM's write data (F21).
 
 
 Release 1.4

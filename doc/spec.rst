@@ -2082,8 +2082,15 @@ channel of the south row's east pair, and every core_clk sink was 16 ps later.
 
 link_clk and fabric_clk have small trees near their pins, each well under the
 core_clk figure. In shift mode scan_clk reaches every register through the
-three root muxes, so its branches to the link and fabric muxes carry delay
-that matches the longer core_clk path and keeps its skew within 80 ps.
+three root muxes. The flow builds the scan_clk tree itself, because the tree
+builder, given the three muxes as sinks, placed its root buffer up to 30 um
+from the pin and led the fabric branch back past it. A root buffer at the pin
+drives the core_clk mux, which heads the deepest tree. Chains of the same cell,
+72 um apart on the trunk's wide wires, reach the link mux past the south bank
+row and the fabric mux along the east side, and delay cells are added where a
+branch would end more than 10 ps ahead of the core_clk sinks. The scan_clk
+insertion delay then stays within about 10 ps of the core_clk figure, and
+its skew within 80 ps.
 
 Power
 =====
