@@ -464,3 +464,6 @@ Records
 - v8_views_cause.rst: the cause of V7's Liberty failure on core_rst_n, a
   read-back that compared unlike paths, its repair and the views of the 1.5
   layout read back again with their spoiled copies (run V8).
+- f21_signoff_1_5.rst: the repairs P11 and P12, the layouts T6, T7a and T7b
+  on the way to the flow's own scan_clk tree, and the whole sign-off run F21
+  beside F20's figures.
