@@ -11,22 +11,22 @@ in a corner that the block leaves free below M5. Ports, formats and behaviour
 are in the usbd interface, and the design is in the usbd specification.
 
 These notes are for release 1.5, which is release 1.4 with the function
-repairs listed in section Release 1.5 of the release notes (rows P1 to P10
+repairs listed in section Release 1.5 of the release notes (rows P1 to P12
 of the design review). It has the ports, pins, pin order, outline, keep-out,
 supply pins and M8 and M9 mesh of 1.4, the same macro places and spare-cell
 plan, and the same core_clk period of 0.800 ns (1.25 GHz), so it takes the
 place of 1.4 unchanged at the SoC floorplan. The repairs change what the
-block answers in ten cases of legal traffic and resets at its link, AXI and
-command ports, and the usbd interface gives the behaviour of 1.5. The RTL
-was synthesized, placed and routed again in the same outline, with the 1,200
-spare cells at their places of 1.4 and the clock trees built anew, so the
-timing views, both netlists, SPEF and GDS change. Release 1.2 must not be
-run at 1.25 GHz, because its layout misses setup there (run S1).
+block answers in twelve cases of legal traffic and resets at its link, AXI
+and command ports, and the usbd interface gives the behaviour of 1.5. The
+RTL was synthesized, placed and routed again in the same outline, with the
+1,200 spare cells at their places of 1.4 and the clock trees built anew, so
+the timing views, both netlists, SPEF and GDS change. Release 1.2 must not
+be run at 1.25 GHz, because its layout misses setup there (run S1).
 
-Figures in these notes come from run V7, make views on the 1.5 layout of
-sign-off run F20 (routed DEF md5 2bf24836), unless they name another run.
-The figures of release 1.4, in brackets, come from run V6 on the 1.4 layout
-that run F16 signed off (routed DEF md5 41c93bf6).
+Figures in these notes come from run V9, make views on the 1.5 layout
+(routed DEF md5 84298d3d), unless they name another run. The figures of
+release 1.4, in brackets, come from run V6 on the 1.4 layout that run F16
+signed off (routed DEF md5 41c93bf6).
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,7 @@ that run F16 signed off (routed DEF md5 41c93bf6).
        width and third of the height
    * - contents
      - NUM_EP = 12 endpoint contexts, 8 fakeram_256x64 and 1 fakeram_256x128,
-       1,201 clock gates (1.4: 1,234), 1,200 spare cells, 199,224
+       1,214 clock gates (1.4: 1,234), 1,200 spare cells, 196,857
        instances in the routed netlist including spares, fill and taps
        (1.4: 205,091)
    * - signal routing
@@ -226,15 +226,16 @@ Clocks
 
 The block selects scan_clk at each root itself while test_mode is high, and
 gates its regions, its SRAM clocks and its register banks itself, so the SoC
-supplies each clock at its pin and nothing more. No clock is divided or forwarded at the boundary. Signals cross
-between the functional clocks only through the block's own synchronizers and
-asynchronous FIFOs, so the SoC needs no phase relation between them.
+supplies each clock at its pin and nothing more. No clock is divided or
+forwarded at the boundary. Signals cross between the functional clocks only
+through the block's own synchronizers and asynchronous FIFOs, so the SoC
+needs no phase relation between them.
 
-The clock report of the 1.5 views was not written, because run V7 stopped
-at the read-back, so the clock figures of this section are release 1.4's
-(run V6), with 1.3's in brackets. The clock trees inside the block, from
-the clock report of the views (late arrivals with the 5% derate, over every
-register and SRAM clock pin but the spare flops), were in 1.4:
+The clock trees inside the block are given by the clock report of the views
+(late arrivals with the 5% derate, over every register and SRAM clock pin
+but the spare flops). In run V9 it read the parasitics that sign-off
+extracted in run F21 from the same routed DEF, and gave 84 PASS lines and no
+FAIL:
 
 .. list-table::
    :header-rows: 1
@@ -248,40 +249,42 @@ register and SRAM clock pin but the spare flops), were in 1.4:
      - skew FF (ps)
    * - core_clk
      - func
-     - 327.2 (1.3: 329.2)
-     - 28.4 (30.8)
-     - 212.5 (216.9)
-     - 19.3 (23.3)
+     - 324.6 (1.4: 327.2)
+     - 25.9 (28.4)
+     - 210.4 (212.5)
+     - 22.7 (19.3)
    * - link_clk
      - func
-     - 173.9 (171.0)
-     - 13.1 (11.8)
-     - 109.1 (106.4)
-     - 10.1 (9.6)
+     - 231.7 (173.9)
+     - 16.5 (13.1)
+     - 150.5 (109.1)
+     - 14.0 (10.1)
    * - fabric_clk
      - func
-     - 203.8 (189.9)
-     - 14.6 (9.5)
-     - 128.0 (121.2)
-     - 11.4 (9.1)
+     - 190.4 (203.8)
+     - 16.6 (14.6)
+     - 117.6 (128.0)
+     - 12.9 (11.4)
    * - scan_clk
      - shift
-     - 327.5 (330.0)
-     - 28.4 (30.8)
-     - 212.0 (216.7)
-     - 19.3 (23.3)
+     - 333.7 (327.5)
+     - 33.0 (28.4)
+     - 217.2 (212.0)
+     - 28.5 (19.3)
 
-The figures in brackets are release 1.3's (run V5, which are F14's). The
-report of V6 reads the parasitics that sign-off extracted in run F16, and
-its figures are those that F16 records. The core_clk and scan_clk figures
+Every figure is within the 350 ps insertion delay and 80 ps skew of section
+Clock trees of the usbd specification. The core_clk and scan_clk figures
 include the SRAM clock pins and are estimates. The latest core_clk arrival
-is in the transaction and TRB region at SS, and at FF the buffer banks and
-the transaction and TRB region both reach 212.5 ps. scan_clk reaches the
-core_clk root mux straight from its root buffer, so its insertion delay at
-SS is 0.3 ps above core_clk's and 22.5 ps inside the 350 ps limit. The 180
-spare flops have their clock pins tied low, and the report counts them
-apart from the 20,520 clock pins that exactly one clock reaches. By region,
-in the func mode:
+is in the transaction and TRB region at both corners. The flow builds the
+scan_clk tree itself: a root buffer at the pin drives the core_clk root mux,
+and chains of buffers on the trunk's wide wires reach the link and fabric
+root muxes. At SS the latest scan_clk arrival is 333.7 ps through the
+core_clk mux, 326.7 ps through the link mux and 317.3 ps through the fabric
+mux, so scan_clk's insertion delay is 9.1 ps above core_clk's and 16.3 ps
+inside the limit. At FF the link branch is the latest, at 217.2 ps. The 180
+spare flops have their clock pins tied low, and the report counts them apart
+from the 21,052 clock pins that exactly one clock reaches (1.4: 20,520). By
+region, in the func mode:
 
 .. list-table::
    :header-rows: 1
@@ -297,70 +300,70 @@ in the func mode:
    * - core_clk
      - link
      - 3,276
-     - 323.0 (326.8)
-     - 23.1 (28.4)
-     - 209.6 (216.3)
-     - 15.5 (22.7)
+     - 319.0 (323.0)
+     - 18.5 (23.1)
+     - 209.3 (209.6)
+     - 13.9 (15.5)
    * - core_clk
      - buffer banks (estimate)
      - 1,550
-     - 323.2 (328.1)
-     - 24.4 (26.0)
-     - 212.5 (216.9)
-     - 18.1 (19.6)
+     - 321.6 (323.2)
+     - 22.8 (24.4)
+     - 208.6 (212.5)
+     - 16.4 (18.1)
    * - core_clk
      - transaction and TRB (estimate)
-     - 7,196
-     - 327.2 (329.2)
-     - 21.3 (26.1)
-     - 212.5 (215.7)
-     - 16.0 (21.8)
+     - 7,697 (7,196)
+     - 324.6 (327.2)
+     - 22.1 (21.3)
+     - 210.4 (212.5)
+     - 16.4 (16.0)
    * - core_clk
      - DMA
      - 3,618
-     - 320.3 (325.7)
-     - 14.5 (24.4)
-     - 206.1 (210.8)
-     - 10.2 (15.5)
+     - 315.9 (320.3)
+     - 16.6 (14.5)
+     - 205.7 (206.1)
+     - 12.7 (10.2)
    * - core_clk
      - ungated
-     - 727
-     - 319.0 (320.0)
-     - 16.1 (13.9)
-     - 203.9 (204.9)
-     - 10.7 (9.5)
+     - 730 (727)
+     - 316.6 (319.0)
+     - 15.0 (16.1)
+     - 198.7 (203.9)
+     - 10.9 (10.7)
    * - link_clk
      - link
      - 1,577
-     - 173.9 (171.0)
-     - 13.1 (11.8)
-     - 109.1 (106.4)
-     - 10.1 (9.6)
+     - 231.7 (173.9)
+     - 16.5 (13.1)
+     - 150.5 (109.1)
+     - 14.0 (10.1)
    * - link_clk
      - ungated
      - 16
-     - 167.4 (164.1)
-     - 4.3 (1.9)
-     - 106.8 (101.7)
-     - 4.5 (2.1)
+     - 224.6 (167.4)
+     - 2.3 (4.3)
+     - 144.6 (106.8)
+     - 1.6 (4.5)
    * - fabric_clk
      - DMA
      - 1,887
-     - 203.8 (189.9)
-     - 12.0 (9.0)
-     - 127.7 (121.2)
-     - 10.0 (9.1)
+     - 187.3 (203.8)
+     - 13.5 (12.0)
+     - 117.5 (127.7)
+     - 12.8 (10.0)
    * - fabric_clk
      - ungated
-     - 673
-     - 203.5 (189.2)
-     - 14.3 (8.9)
-     - 128.0 (119.0)
-     - 11.4 (6.4)
+     - 701 (673)
+     - 190.4 (203.5)
+     - 16.3 (14.3)
+     - 117.6 (128.0)
+     - 12.7 (11.4)
 
-The regional gates' enables meet setup at their own gates by 277.9 ps at
-worst (u_gate_link at SS, 1.3: 210.0 ps at the same gate), and 95.6% of the
-core_clk registers sit behind a regional gate (15,631 of 16,358), as in 1.3.
+The regional gates' enables meet setup at their own gates by 325.5 ps at
+worst (u_gate_link at SS, 1.4: 277.9 ps at the same gate), and 95.7% of the
+core_clk registers sit behind a regional gate (16,132 of 16,862, 1.4: 95.6%).
 Below the regional gates the report lists the other gates by level, clock
 and region, with what each group clocks and its worst enable slack against
 the gate's own clock arrival:
@@ -381,70 +384,71 @@ the gate's own clock arrival:
      - buffer banks
      - 8
      - 8 SRAM clock pins
-     - 461.3 (429.3)
-     - 614.5 (597.1)
+     - 410.2 (461.3)
+     - 592.2 (614.5)
    * - macro
      - core_clk
      - transaction and TRB
      - 1
      - 1 SRAM clock pin
-     - 418.1 (457.2)
-     - 592.3 (610.7)
+     - 457.7 (418.1)
+     - 614.5 (592.3)
    * - register bank
      - core_clk
      - link
      - 231
      - 3,093 flops
-     - 78.5 (106.2)
-     - 395.2 (393.2)
+     - 100.5 (78.5)
+     - 403.2 (395.2)
    * - register bank
      - core_clk
      - buffer banks
      - 90
      - 1,368 flops
-     - 83.0 (106.8)
-     - 397.1 (401.7)
+     - 123.6 (83.0)
+     - 421.8 (397.1)
    * - register bank
      - core_clk
      - transaction and TRB
-     - 420
-     - 5,643 flops
-     - 71.5 (87.9)
-     - 379.7 (392.1)
+     - 463 (420)
+     - 6,053 flops (5,643)
+     - 78.1 (71.5)
+     - 396.0 (379.7)
    * - register bank
      - core_clk
      - DMA
      - 230
      - 3,404 flops
-     - 115.3 (105.5)
-     - 406.7 (411.7)
+     - 124.8 (115.3)
+     - 402.9 (406.7)
    * - register bank
      - core_clk
      - ungated
      - 41
-     - 556 flops
-     - 165.2 (238.8)
-     - 470.2 (497.4)
+     - 557 flops (556)
+     - 237.2 (165.2)
+     - 492.5 (470.2)
    * - register bank
      - link_clk
      - ungated
      - 81
      - 1,114 flops
-     - 2,636.3 (2,527.5)
-     - 2,906.4 (2,849.5)
+     - 2,488.0 (2,636.3)
+     - 2,835.4 (2,906.4)
    * - register bank
      - fabric_clk
      - ungated
-     - 128
-     - 1,662 flops
-     - 595.8 (605.9)
-     - 916.2 (920.8)
+     - 65 (128)
+     - 757 flops (1,662)
+     - 627.9 (595.8)
+     - 927.8 (916.2)
 
 The macro gates are ICGx5 cells and the register-bank gates ICGx2, both
-SLVT. 16,840 flops sit behind a register-bank gate. The 980 gates in gated
-regions each sit under their region's gate, the 250 on link_clk, fabric_clk
-and the ungated branch stand alone, and every one of the 1,234 gates,
-regional gates included, takes its test enable from scan_en.
+SLVT. 16,346 flops sit behind a register-bank gate (1.4: 16,840). The 1,023
+gates in gated regions each sit under their region's gate, the 187 on
+link_clk, fabric_clk and the ungated branch stand alone, and every one of
+the 1,214 gates, regional gates included, takes its test enable from
+scan_en (1.4: 980, 250 and 1,234).
 
 Port timing
 ===========
@@ -498,8 +502,8 @@ credit of the port's own worst path, and for hold by the late arrival less
 that credit. The 28 AXI outputs that hold constants (axi_awaddr[3:0],
 axi_awid[3:1], axi_awlen[7:6], axi_awsize, axi_awburst and the same bits of
 the read address channel) have no path and shrink by the mean arrival over
-fabric_clk's registers, 155.2 ps at SS, 118.4 ps at TT and 99.3 ps at FF
-(1.4: 168.0, 128.1 and 106.8 ps). The arrivals and shifts in run V7 were as
+fabric_clk's registers, 152.3 ps at SS, 115.6 ps at TT and 96.5 ps at FF
+(1.4: 168.0, 128.1 and 106.8 ps). The arrivals and shifts in run V9 are as
 follows, with those of run V6 in brackets. The output columns leave out the
 28 constant outputs.
 
@@ -515,52 +519,53 @@ follows, with those of run V6 in brackets. The output columns leave out the
      - outputs, hold (ps)
    * - SS
      - link_clk
-     - 211.7 (153.2)
-     - 178.2 (127.6)
-     - 191.6 (137.5 to 145.3)
-     - 198.2 (135.5 to 143.4)
+     - 209.2 (153.2)
+     - 180.5 (127.6)
+     - 197.3 to 208.5 (137.5 to 145.3)
+     - 181.2 to 192.4 (135.5 to 143.4)
    * - SS
      - fabric_clk
-     - 167.7 (182.1)
-     - 142.6 (153.9)
-     - 153.1 (163.5 to 173.4)
-     - 157.2 (162.6 to 172.5)
+     - 165.9 (182.1)
+     - 138.7 (153.9)
+     - 149.9 (163.5 to 173.4)
+     - 154.8 (162.6 to 172.5)
    * - TT
      - link_clk
-     - 163.3 (116.9)
-     - 142.1 (97.6)
-     - 152.6 to 158.5 (104.6 to 110.3)
-     - 147.0 to 152.9 (104.2 to 109.9)
+     - 164.4 (116.9)
+     - 139.6 (97.6)
+     - 150.0 (104.6 to 110.3)
+     - 154.0 (104.2 to 109.9)
    * - TT
      - fabric_clk
-     - 128.4 (138.9)
-     - 108.4 (117.3)
-     - 116.0 to 128.4 (124.4 to 127.2)
-     - 108.4 to 120.9 (129.0 to 131.7)
+     - 124.7 (138.9)
+     - 106.6 (117.3)
+     - 114.6 to 124.3 (124.4 to 127.2)
+     - 107.0 to 116.7 (129.0 to 131.7)
    * - FF
      - link_clk
-     - 141.0 (97.9)
-     - 119.9 (82.0)
-     - 128.9 (87.7 to 92.3)
-     - 132.0 (87.6 to 92.3)
+     - 138.1 (97.9)
+     - 120.0 (82.0)
+     - 130.7 to 133.7 (87.7 to 92.3)
+     - 124.5 to 127.5 (87.6 to 92.3)
    * - FF
      - fabric_clk
-     - 107.9 (115.5)
-     - 90.7 (98.1)
-     - 96.7 (103.8 to 109.2)
-     - 101.9 (104.3 to 109.7)
+     - 103.8 (115.5)
+     - 89.1 (98.1)
+     - 95.5 (103.8 to 109.2)
+     - 97.5 (104.3 to 109.7)
 
-At their reference registers link_clk arrives 37.9 to 58.5 ps later than
-in 1.4, and fabric_clk 7.4 to 14.4 ps earlier. The scan ports' budgets
+At their reference registers link_clk arrives 38.0 to 56.0 ps later than
+in 1.4, and fabric_clk 9.0 to 16.2 ps earlier. The scan ports' budgets
 count from scan_clk's pin, which reaches no register in the func mode, so
 they do not move.
 
 The per-port output budgets came with release 1.3 (run V5) and matter to the
 SoC. Each output's budget at the pin is worked out for that output. Over the
-outputs of one clock at one corner the budgets span up to 12.5 ps (the AXI
-outputs at TT, 1.4: 9.9 ps at SS), and they differ by up to 10.0 ps from a
-shift by the mean arrival (1.4: 5.4 ps). At SS and FF in run V7 every output
-of a clock moves by the same amount, and only at TT do they differ. A SoC
+outputs of one clock at one corner the budgets span up to 11.2 ps (the link
+outputs at SS, 1.4: 9.9 ps at SS), and they differ by up to 13.7 ps from a
+shift by the mean arrival (link_tx_data[25] at SS, 1.4: 5.4 ps). In run V9
+the outputs of fabric_clk move by one amount at SS and FF and those of
+link_clk at TT, and at the other corners each output moves by its own. A SoC
 flow that budgets the block's outputs must read each port's value from the
 file of its corner and must not move the budgets of the table above by one
 arrival per clock. The Liberty views are written before the budgets are
@@ -568,9 +573,9 @@ moved, so their arcs do not depend on the shift.
 
 The timing views of 1.5 have 4,016 tables at each corner, 1,032 of them
 setup and hold checks (1.4: 4,015 and 1,031), and the spare cells add none.
-The views of 1.4 were not at hand for run V7, so the arcs were not compared
+The views of 1.4 were not at hand for run V9, so the arcs were not compared
 port for port. Read at 20 ps of transition on the clock and data pins and
-10 fF on the outputs, the port arcs of V7 span the following (1.4's, run V6,
+10 fF on the outputs, the port arcs of V9 span the following (1.4's, run V6,
 in brackets):
 
 .. list-table::
@@ -583,42 +588,43 @@ in brackets):
      - FF (ps)
    * - link inputs
      - setup
-     - 3.0 to 549.1 (27.9 to 526.9)
-     - -29.7 to 242.8 (-3.3 to 245.8)
+     - -35.0 to 502.6 (27.9 to 526.9)
+     - -46.9 to 223.4 (-3.3 to 245.8)
    * - link inputs
      - hold
-     - -61.0 to 136.1 (20.0 to 67.3)
-     - 10.9 to 91.9 (31.0 to 56.4)
+     - -69.5 to 125.2 (20.0 to 67.3)
+     - 7.7 to 87.8 (31.0 to 56.4)
    * - link outputs
      - clock to output
-     - 351.7 to 638.9 (289.4 to 437.2)
-     - 205.3 to 334.8 (161.2 to 229.8)
+     - 347.6 to 594.7 (289.4 to 437.2)
+     - 203.8 to 318.7 (161.2 to 229.8)
    * - AXI and command inputs
      - setup
-     - 1.1 to 225.5 (-45.7 to 256.5)
-     - -20.1 to 103.1 (-44.7 to 115.4)
+     - -25.6 to 250.4 (-45.7 to 256.5)
+     - -32.6 to 110.2 (-44.7 to 115.4)
    * - AXI and command inputs
      - hold
-     - 6.0 to 74.8 (58.2 to 121.1)
-     - 18.9 to 61.7 (52.0 to 84.3)
+     - 8.7 to 98.7 (58.2 to 121.1)
+     - 28.9 to 74.4 (52.0 to 84.3)
    * - AXI, command and irq outputs
      - clock to output
-     - 307.4 to 444.2 (316.5 to 426.5)
-     - 171.8 to 229.1 (177.1 to 225.7)
+     - 302.9 to 449.9 (316.5 to 426.5)
+     - 168.5 to 229.6 (177.1 to 225.7)
 
 Each span runs from the least of the early arcs to the greatest of the late
-ones, over rise and fall. The earliest link output thus comes 62.3 ps later
-at SS and 44.1 ps later at FF than in 1.4, and the earliest AXI output
-9.1 ps and 5.3 ps sooner. At SS the clock tree arcs give core_clk 299.5 to
-319.4 ps late and 260.0 to 268.6 ps early, link_clk 209.1 to 222.7 ps and
-186.3 to 193.3 ps, and fabric_clk 171.9 to 181.6 ps and 150.2 to 153.4 ps.
-The minimum period at SS is 755.2 ps for core_clk (1.4: 775.1), 1,035.3 ps
-for link_clk (980.2) and 862.3 ps for fabric_clk (826.3). Input pins present
-at most 5.72 fF at SS (axi_rdata[89]; 1.4: 6.02 fF on cmd_tdata[1]), scan_en
-12.40 fF (4.87), and output pins at most 10.36 fF (axi_wdata[80]; 1.4:
-9.53 fF on cmd_tready). An output pin's capacitance is the wire of its net
-inside the block. The clock pins present 2.53 to 2.61 fF (2.51 to 2.61), and
-scan_clk 2.54 fF (2.86).
+ones, over rise and fall. The earliest link output thus comes 58.2 ps later
+at SS and 42.6 ps later at FF than in 1.4, and the earliest AXI output
+13.6 ps and 8.6 ps sooner. At SS the clock tree arcs give core_clk 299.1 to
+315.4 ps late and 258.8 to 267.8 ps early, link_clk 210.4 to 223.4 ps and
+183.8 to 190.1 ps, and fabric_clk 171.2 to 179.1 ps and 144.4 to 146.7 ps.
+The minimum period at SS is 758.7 ps for core_clk (1.4: 775.1), 941.8 ps for
+link_clk (980.2) and 886.3 ps for fabric_clk (826.3). Input pins present at
+most 6.05 fF at SS (axi_rdata[31], 1.4: 6.02 fF on cmd_tdata[1]) but for
+test_mode, which presents 7.52 fF and was not read in 1.4. scan_en presents
+2.53 fF (4.87), and output pins at most 13.67 fF (axi_wdata[53], 1.4: 9.53
+fF on cmd_tready). An output pin's capacitance is the wire of its net inside
+the block. The clock pins present 2.51 to 2.62 fF (2.51 to 2.61), and
+scan_clk 2.53 fF (2.86).
 
 Resets
 ======
@@ -750,13 +756,13 @@ Test
 test_mode is a static input. The block has full scan with eight chains: six
 on core_clk, one on link_clk and one on fabric_clk, and no chain crosses a
 clock domain. In the final netlist of 1.5 the six core_clk chains (0 to 5)
-hold 2,791, 2,785, 2,779, 2,773, 2,780 and 2,786 registers (1.4: 2,742,
+hold 2,815, 2,819, 2,802, 2,800, 2,803 and 2,821 registers (1.4: 2,742,
 2,717, 2,725, 2,720, 2,725 and 2,727), the link_clk chain 1,591 as in 1.4
-and the fabric_clk chain 2,584 (2,558), 20,869 in all (20,505), so one load
-takes 2,791 scan_clk cycles (2,742). The repairs add 338 registers on
+and the fabric_clk chain 2,584 (2,558), 21,035 in all (20,505), so one load
+takes 2,821 scan_clk cycles (2,742). The repairs add 504 registers on
 core_clk and 26 on fabric_clk, and the chains were stitched again by
 location in the new layout. The lengths were counted by tracing usbd.v of
-run V7 from every scan_out back to its scan_in.
+run V9 from every scan_out back to its scan_in.
 ``make scan-shift`` shifted through all eight chains of 1.4 in run F16, and
 its run on 1.5 is not given here yet. The SRAM macros
 and the 180 spare flops are not in the chains, and the block has no memory
@@ -827,7 +833,7 @@ cell stands on the net of a pin, so the spares add no pin, port, arc or
 check. The spares' inputs never switch, so they draw only their leakage. The
 180 spare flops stand on no scan chain, and the clock report counts them
 apart from the clocked registers. The 1,080 open outputs have no wire, so an
-annotation check of the SPEF finds 1,168 drivers without parasitics (run V7,
+annotation check of the SPEF finds 1,172 drivers without parasitics (run V9,
 1.4: 1,185). A flow that reads usbd.v must keep the spares and their tie
 nets, unloaded as they are, so that the netlist still matches the GDS.
 
@@ -895,8 +901,8 @@ alike, so one SPEF serves every corner.
 
 The Liberty views carry no exception with -through or -to, and a bound that
 ignores clock latency (the func mode's bound on scan_in) cannot be expressed
-in them, so the view shows up to 260.9 ps more slack on scan_in than the
-netlist does at SS (run V7, 258 ps in V6). These paths are not used in the
+in them, so the view shows up to 259.3 ps more slack on scan_in than the
+netlist does at SS (run V9, 258 ps in V6). These paths are not used in the
 func mode.
 
 The read-back checks the following:
@@ -924,39 +930,39 @@ The read-back checks the following:
      - a one-instance wrapper is timed with the view, its port constraints
        and the sign-off's cell derates on the instance at each corner. Every
        port that the final netlist times has setup and hold checks through
-       the view and no other port has one, and each slack is within 10 ps of
-       the netlist's at the same corner with the derates. Every setup and
-       hold table of the view lies above that of the view written without
-       derates in the same session, and every delay and slew table equals
-       it.
+       the view and no other port has one. Each port's worst setup and hold
+       slack, and its setup and hold slack on each clock that times it, is
+       within 10 ps of the netlist's at the same corner with the derates.
+       Every setup and hold table of the view lies above that of the view
+       written without derates in the same session, and every delay and
+       slew table equals it.
    * - constraints
      - each mode's file reads on the final netlist with its SPEF in a session
        without the sign-off command's files, matches every object, calls no
        sign-off procedure, and leaves no clock missing and, in the func mode, no endpoint
        unconstrained
 
-On the views of run V7 (release 1.5) the read-back gave 45 PASS lines and 3
-FAIL lines, so ``make views`` stopped before the clock report, and ``make
-views-spoiled`` was not run. The three failures are the Liberty views'
-agreement with the netlist. At each corner the view gives core_rst_n more
-setup slack than the netlist does, by 167.2 ps at SS (772.7 against 605.5
-ps), 126.0 ps at TT and 102.6 ps at FF, against the 10 ps allowed. The
-read-back names only the worst port at each corner, so other ports may miss
-as well. The view has setup checks for core_rst_n against core_clk and
-fabric_clk, and the func constraints bound the paths from core_rst_n by a
-maximum delay of 800 ps. Why the view and the netlist disagree was not
-looked into. The Liberty views therefore overstate the setup slack of
-core_rst_n, and a SoC flow must not take it from them. Every other check
-passed. Every port that the netlist times has its checks in the view and no
-other port has one, at each corner. The constraints read on the final
-netlist gave a worst setup slack of 45.0 ps and a worst hold slack of 22.2
-ps at SS in the func mode, with the derates.
+On the views of run V9 (release 1.5) the read-back gave 48 PASS lines and
+no FAIL, and the clock report added 84 PASS lines and no FAIL, so ``make
+views`` ended without error. At each corner the read-back compared 2,483
+port checks, 1,241 worst slacks of a port and 1,242 slacks of a port on one
+clock, and the view came within 0.6 ps of the netlist at SS (setup of
+link_tx_data[49], 1,649.5 against 1,650.1 ps), 0.8 ps at TT and 0.5 ps at
+FF. core_rst_n reaches a synchronizer on core_clk and one on fabric_clk,
+so the view gives it a recovery check on each clock, and each is compared
+with the netlist's check on the same clock. The
+constraints read on the final netlist gave a worst setup slack of 45.8 ps
+and a worst hold slack of 32.1 ps at SS in the func mode, with the derates.
+``make views-spoiled`` was not run on the views of V9. Run V8 ran it with
+the same read-back on the views of the first 1.5 layout (run F20), and each
+of the eight spoiled copies failed its own read-back.
 
 On the views of run V6 (release 1.4) every check passed, 48 PASS lines and
-no FAIL, and the clock report added 84 PASS lines and no FAIL. The Liberty
-slacks came within 0.6 ps of the netlist's at SS, 0.3 ps at TT and 0.3 ps
-at FF, and the seven spoiled copies of make views-spoiled each failed their
-own read-back.
+no FAIL, and the clock report added 84 PASS lines and no FAIL. That
+read-back compared only each port's worst slack. The Liberty slacks came
+within 0.6 ps of the netlist's at SS, 0.3 ps at TT and 0.3 ps at FF, and
+the seven spoiled copies of make views-spoiled each failed their own
+read-back.
 
 In shift mode the open-source timer passes no clock edge through a clock
 gate whose test enable is held high, so the shift constraints' read-back does
@@ -999,10 +1005,10 @@ lines below) and no check derate on it::
 A derate on the instance takes precedence over a global one in OpenSTA, so
 these two lines hold whatever derate the SoC gives its own cells.
 
-Run V7 wrote each corner's view twice in one session, with and without the
+Run V9 wrote each corner's view twice in one session, with and without the
 derates, each corner in a session of its own. In the derated views the 1,032
-setup and hold tables lie above those written without derates, by 12.67 to
-48.43 ps at SS, 9.28 to 34.20 ps at TT and 7.43 to 26.13 ps at FF, and the
+setup and hold tables lie above those written without derates, by 9.92 to
+47.31 ps at SS, 7.38 to 33.78 ps at TT and 6.04 to 25.93 ps at FF, and the
 2,972 delay and slew tables are equal to them at every corner (run V6 on
 1.4: 11.31 to 48.25, 8.46 to 34.25 and 6.72 to 26.29 ps).
 
@@ -1034,13 +1040,13 @@ SoC's wires only. The SoC's antenna ratios come from its own rules.
    :header-rows: 1
    :widths: 46 10 22 22
 
-   * - pins (run V7)
+   * - pins (run V9)
      - count
      - ANTENNAGATEAREA (um2)
      - ANTENNADIFFAREA (um2)
    * - inputs read inside the block
      - 266
-     - 0.00216 to 0.01728
+     - 0.00216 to 0.02268
      - 0
    * - outputs
      - 398
@@ -1052,13 +1058,14 @@ SoC's wires only. The SoC's antenna ratios come from its own rules.
      - 0
      - 0
 
-234 of the inputs have 0.00216 um2, the gate of one input buffer (1.4:
-256), and 18 of the link_rx_data inputs have 0.00648 um2. 397 outputs have
-0.005508 um2, the diffusion of the BUFx2 that drives each, as in 1.4, and
-axi_wdata[53] has 0.009558 um2. scan_en has the largest gate area, 0.01728
-um2 as in 1.4, and test_mode has 0.01566 um2 (0.01296). The pins with
-neither area are those of 1.4. The spare cells stand on no net of a pin, so
-they add nothing to either area.
+244 of the inputs have 0.00216 um2, the gate of one input buffer (1.4:
+256), and seven of the link_rx_data inputs and link_rx_keep[6] have 0.00648
+um2. 360 outputs have 0.005508 um2, the diffusion of the BUFx2 that drives
+each (1.4: 397), and 38 axi_wdata outputs, each driven by a BUFx3, have
+0.009558 um2 (1.4: axi_wdata[53] alone). test_mode has the largest gate
+area, 0.02268 um2 (1.4: 0.01296), and scan_en has 0.01296 um2 (0.01728, the
+largest in 1.4). The pins with neither area are those of 1.4. The spare
+cells stand on no net of a pin, so they add nothing to either area.
 
 Estimates
 =========
@@ -1070,7 +1077,7 @@ content, and the SoC needs real memories of the same outline and pins in
 their place. Every macro stands where it stood in 1.4, with the four banks of
 the south row (u_buf.gen_bank[0] to [3]) 2.16 um above the core's edge. The
 places below are the lower-left corners of the routed DEF of 1.5 (md5
-2bf24836):
+84298d3d):
 
 .. list-table::
    :header-rows: 1

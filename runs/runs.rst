@@ -464,3 +464,6 @@ Records
 - v8_views_cause.rst: the cause of V7's Liberty failure on core_rst_n, a
   read-back that compared unlike paths, its repair and the views of the 1.5
   layout read back again with their spoiled copies (run V8).
+- v9_views_1_5.rst: the hand-off views of the new 1.5 layout, which pass
+  their read-back and clock report, with the figures read from them by hand
+  (run V9).
