@@ -137,19 +137,23 @@ the stripes from above, through V9 from its Pad-layer straps or bumps.
 The block's IR drop limit and its budget are in section Power grid and IR
 drop of the usbd specification, counted from these pins. The drop in the
 SoC's grid up to the pins is outside that budget, and the SoC's own limit
-must allow for both, because the drops add. The drop of release 1.5 is not
-given here yet. Release 1.4's static drop was 0.67% on VDD (4.7 mV at
-worst) and 0.63% on VSS (4.4 mV) in sign-off run F16.
+must allow for both, because the drops add. The drop of the layout of these
+notes is not given here yet. On the first layout of 1.5, which sign-off run
+F20 signed off (routed DEF md5 2bf24836), the static drop was 0.86% on VDD
+and 0.78% on VSS. Release 1.4's was 0.67% on VDD (4.7 mV at worst) and
+0.63% on VSS (4.4 mV) in sign-off run F16.
 
 Power
 =====
 
-The power of release 1.5 is not given here yet, and this section gives
-release 1.4's figures beside 1.3's. On the workload run of the testbench at
-TT, with core_clk at 1.25 GHz, release 1.4 draws 27.32 mW in run F16,
-against 27.00 mW for release 1.3 (run F14). Sign-off holds release 1.4 to at
-most 30.0 mW. The workload lasts 38.6 us in both runs. The groups below are
-those of sign-off's power check, each with its leakage:
+The power of the layout of these notes is not given here yet. On the
+workload run of the testbench at TT, with core_clk at 1.25 GHz, the first
+layout of 1.5 draws 28.52 mW in sign-off run F20, 14.59 mW of it in the
+macros (estimate) and 13.93 mW in the standard cells. Sign-off holds the
+block to at most 30.0 mW. Release 1.4 draws 27.32 mW in run F16, against
+27.00 mW for release 1.3 (run F14), and the workload lasts 38.6 us in both
+runs. The groups below are those of sign-off's power check, each with its
+leakage:
 
 .. list-table::
    :header-rows: 1
@@ -177,9 +181,9 @@ those of sign-off's power check, each with its leakage:
      - 12.74
      - 12.42
 
-The standard cells draw 0.32 mW (2.6%) more than in 1.3, 0.30 mW of it in
-the clock network of the layout rebuilt round the spares. The spare cells
-draw only their leakage, because their inputs are tied.
+In 1.4 the standard cells draw 0.32 mW (2.6%) more than in 1.3, 0.30 mW of
+it in the clock network of the layout rebuilt round the spares. The spare
+cells draw only their leakage, because their inputs are tied.
 
 The finer split of ``make power-report`` was not made for 1.4, as its
 breakdown stops at the 180 spare flops, whose clock pins no clock reaches
@@ -276,9 +280,9 @@ Every figure is within the 350 ps insertion delay and 80 ps skew of section
 Clock trees of the usbd specification. The core_clk and scan_clk figures
 include the SRAM clock pins and are estimates. The latest core_clk arrival
 is in the transaction and TRB region at both corners. The flow builds the
-scan_clk tree itself: a root buffer at the pin drives the core_clk root mux,
-and chains of buffers on the trunk's wide wires reach the link and fabric
-root muxes. At SS the latest scan_clk arrival is 333.7 ps through the
+scan_clk tree itself (section Clock trees of the usbd specification). A root
+buffer at the pin drives the core_clk root mux, and chains of buffers on the
+trunk's wide wires reach the link and fabric root muxes. At SS the latest scan_clk arrival is 333.7 ps through the
 core_clk mux, 326.7 ps through the link mux and 317.3 ps through the fabric
 mux, so scan_clk's insertion delay is 9.1 ps above core_clk's and 16.3 ps
 inside the limit. At FF the link branch is the latest, at 217.2 ps. The 180
@@ -673,15 +677,16 @@ The block has no bus reset input of its own. A USB hot or warm reset must
 reach it as link_rst_n, after which firmware configures the endpoints again.
 Entering U3 changes no state.
 
-In a four-state simulation of the usbd.v of release 1.5 from an unknown
-start, with the kit's functional cell models, the project's SRAM models in
+In a four-state simulation of the final netlist of release 1.5 from an
+unknown start, with the kit's functional cell models, the project's SRAM models in
 sim/, every clock running through the resets and test_mode and scan_en low,
 each control output (link_rx_ready, link_tx_valid, link_tx_last,
 link_tx_abort, every AXI valid and ready, axi_wlast, cmd_tready and irq) is
 known from the second edge of its clock, and stays known through the
 releases of the resets and the traffic that follows (``make xcheck`` in run
-F20). Every register of the reset controller takes a known value while a pin
-reset is asserted, so no force is needed. The usbd.v of release 1.4 leaves
+F20 on the netlist of the first 1.5 layout, not yet run on the layout of
+these notes). Every register of the reset controller takes a known value
+while a pin reset is asserted, so no force is needed. The usbd.v of release 1.4 leaves
 every control output unknown after the releases (run X1).
 
 A data output may be unknown until its first transfer, scan_out follows the
@@ -763,9 +768,9 @@ takes 2,821 scan_clk cycles (2,742). The repairs add 504 registers on
 core_clk and 26 on fabric_clk, and the chains were stitched again by
 location in the new layout. The lengths were counted by tracing usbd.v of
 run V9 from every scan_out back to its scan_in.
-``make scan-shift`` shifted through all eight chains of 1.4 in run F16, and
-its run on 1.5 is not given here yet. The SRAM macros
-and the 180 spare flops are not in the chains, and the block has no memory
+``make scan-shift`` shifted through all eight chains of 1.4 in run F16 and
+of the first 1.5 layout in run F20, and its run on the layout of these notes
+is not given here yet. The SRAM macros and the 180 spare flops are not in the chains, and the block has no memory
 built-in self-test.
 
 Spare cells
@@ -777,7 +782,9 @@ cells, placed as fixed cells across the core outside the keep-out and the
 macros' pin channels, and every standard cell has a complete group within 25
 um. In release 1.4 the worst distance was 24.46 um, and the spares made up
 1.79% of the 66,945 standard cells and 174.1 um2, 1.39% of the standard-cell
-area (run F16). These figures are not given for 1.5 yet. To leave room for
+area (run F16). On the first layout of 1.5 (run F20) the worst distance was
+24.46 um and the spares made up 1.73% of the 69,199 standard cells. These
+figures are not given for the layout of these notes yet. To leave room for
 groups below them, the four banks of the south row stand 2.16 um above the
 core's edge (section Estimates). The plan, the sizing of the groups and the
 metal-only fix procedure are in section Spare cells of the usbd
