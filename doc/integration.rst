@@ -783,8 +783,9 @@ macros' pin channels, and every standard cell has a complete group within 25
 um. In release 1.4 the worst distance was 24.46 um, and the spares made up
 1.79% of the 66,945 standard cells and 174.1 um2, 1.39% of the standard-cell
 area (run F16). On the first layout of 1.5 (run F20) the worst distance was
-24.46 um and the spares made up 1.73% of the 69,199 standard cells. These
-figures are not given for the layout of these notes yet. To leave room for
+24.46 um, and the spares made up 1.73% of the 69,199 standard cells and
+1.35% of the standard-cell area. These figures are not given for the layout
+of these notes yet. To leave room for
 groups below them, the four banks of the south row stand 2.16 um above the
 core's edge (section Estimates). The plan, the sizing of the groups and the
 metal-only fix procedure are in section Spare cells of the usbd
