@@ -137,56 +137,53 @@ the stripes from above, through V9 from its Pad-layer straps or bumps.
 The block's IR drop limit and its budget are in section Power grid and IR
 drop of the usbd specification, counted from these pins. The drop in the
 SoC's grid up to the pins is outside that budget, and the SoC's own limit
-must allow for both, because the drops add. The drop of the layout of these
-notes is not given here yet. On the first layout of 1.5, which sign-off run
-F20 signed off (routed DEF md5 2bf24836), the static drop was 0.86% on VDD
-and 0.78% on VSS. Release 1.4's was 0.67% on VDD (4.7 mV at worst) and
-0.63% on VSS (4.4 mV) in sign-off run F16.
+must allow for both, because the drops add. The static drop of release 1.5
+is 0.93% on VDD (6.51 mV at worst) and 0.84% on VSS (5.85 mV) in sign-off
+run F21 on the routed DEF of these notes (1.4: 0.67%, 4.7 mV, and 0.63%,
+4.4 mV, in run F16).
 
 Power
 =====
 
-The power of the layout of these notes is not given here yet. On the
-workload run of the testbench at TT, with core_clk at 1.25 GHz, the first
-layout of 1.5 draws 28.52 mW in sign-off run F20, 14.59 mW of it in the
-macros (estimate) and 13.93 mW in the standard cells. Sign-off holds the
-block to at most 30.0 mW. Release 1.4 draws 27.32 mW in run F16, against
-27.00 mW for release 1.3 (run F14), and the workload lasts 38.6 us in both
-runs. The groups below are those of sign-off's power check, each with its
-leakage:
+On the workload run of the testbench at TT, with core_clk at 1.25 GHz,
+release 1.5 draws 28.50 mW in sign-off run F21, against 27.32 mW for release
+1.4 (run F16). Sign-off holds the block to at most 30.0 mW. The workload
+lasts 39.2 us in F21 and 38.6 us in F16. The groups below are those of
+sign-off's power check, each with its leakage:
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16
 
    * - group
+     - 1.5 (mW)
      - 1.4 (mW)
-     - 1.3 (mW)
    * - macros (estimate)
-     - 14.58
+     - 14.56
      - 14.58
    * - clock network
+     - 7.07
      - 6.76
-     - 6.46
    * - sequential
+     - 5.87
      - 4.98
-     - 4.97
    * - combinational
-     - 0.99
+     - 1.00
      - 0.99
    * - total (estimate)
+     - 28.50
      - 27.32
-     - 27.00
    * - standard cells, all but the macros
+     - 13.94
      - 12.74
-     - 12.42
 
-In 1.4 the standard cells draw 0.32 mW (2.6%) more than in 1.3, 0.30 mW of
-it in the clock network of the layout rebuilt round the spares. The spare
-cells draw only their leakage, because their inputs are tied.
+The standard cells draw 1.20 mW (9.4%) more than in 1.4, 0.89 mW of it in
+the sequential group and 0.31 mW in the clock network. They stay within
+the standard cells' limit of 26.70 mW (``make power-share`` in run F21).
+The spare cells draw only their leakage, because their inputs are tied.
 
-The finer split of ``make power-report`` was not made for 1.4, as its
-breakdown stops at the 180 spare flops, whose clock pins no clock reaches
+The finer split of ``make power-report`` was not run for 1.5. For 1.4 its
+breakdown stopped at the 180 spare flops, whose clock pins no clock reaches
 (run V6). On 1.3 it put 1.79 mW on the macro clock pins, and each SRAM clock
 ran only in the cycles of an access, 0.8% (TRB cache) to 6.8% (banks) of
 them (run F14).
@@ -238,8 +235,8 @@ needs no phase relation between them.
 The clock trees inside the block are given by the clock report of the views
 (late arrivals with the 5% derate, over every register and SRAM clock pin
 but the spare flops). In run V9 it read the parasitics that sign-off
-extracted in run F21 from the same routed DEF, and gave 84 PASS lines and no
-FAIL:
+extracted in run F21 from the same routed DEF and gave 84 PASS lines and no
+FAIL, and the clock report of F21's own checks gave the same figures:
 
 .. list-table::
    :header-rows: 1
@@ -684,8 +681,7 @@ each control output (link_rx_ready, link_tx_valid, link_tx_last,
 link_tx_abort, every AXI valid and ready, axi_wlast, cmd_tready and irq) is
 known from the second edge of its clock, and stays known through the
 releases of the resets and the traffic that follows (``make xcheck`` in run
-F20 on the netlist of the first 1.5 layout, not yet run on the layout of
-these notes). Every register of the reset controller takes a known value
+F21). Every register of the reset controller takes a known value
 while a pin reset is asserted, so no force is needed. The usbd.v of release 1.4 leaves
 every control output unknown after the releases (run X1).
 
@@ -768,9 +764,9 @@ takes 2,821 scan_clk cycles (2,742). The repairs add 504 registers on
 core_clk and 26 on fabric_clk, and the chains were stitched again by
 location in the new layout. The lengths were counted by tracing usbd.v of
 run V9 from every scan_out back to its scan_in.
-``make scan-shift`` shifted through all eight chains of 1.4 in run F16 and
-of the first 1.5 layout in run F20, and its run on the layout of these notes
-is not given here yet. The SRAM macros and the 180 spare flops are not in the chains, and the block has no memory
+``make scan-shift`` shifted 256 bits through each of the eight chains of
+the final netlist in run F21, whose chain report gives the same lengths
+(1.4: run F16). The SRAM macros and the 180 spare flops are not in the chains, and the block has no memory
 built-in self-test.
 
 Spare cells
@@ -780,12 +776,9 @@ Release 1.5 holds 1,200 spare cells, as 1.4 does, so that a small fix found
 after tape-out changes only metal and vias. They stand in 60 groups of 20
 cells, placed as fixed cells across the core outside the keep-out and the
 macros' pin channels, and every standard cell has a complete group within 25
-um. In release 1.4 the worst distance was 24.46 um, and the spares made up
-1.79% of the 66,945 standard cells and 174.1 um2, 1.39% of the standard-cell
-area (run F16). On the first layout of 1.5 (run F20) the worst distance was
-24.46 um, and the spares made up 1.73% of the 69,199 standard cells and
-1.35% of the standard-cell area. These figures are not given for the layout
-of these notes yet. To leave room for
+um. The worst distance is 24.46 um, as in 1.4, and the spares make up 1.71%
+of the 70,189 standard cells and 174.1 um2, 1.34% of the standard-cell area
+(run F21, 1.4: 1.79% of 66,945 cells and 1.39%, run F16). To leave room for
 groups below them, the four banks of the south row stand 2.16 um above the
 core's edge (section Estimates). The plan, the sizing of the groups and the
 metal-only fix procedure are in section Spare cells of the usbd

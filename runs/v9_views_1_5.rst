@@ -80,7 +80,11 @@ they are those of 1.4.
      - 2,791, 20,869
      - 2,821, 21,035
 
-The integration notes now give V9's figures with 1.4's beside them.
+Sign-off run F21 on the same DEF ended with SIGNOFF PASS and its project
+checks with rc 0. Its clock report gives V9's figures, and its chain report
+the lengths traced above. The integration notes now give V9's figures, and
+F21's power, IR drop, spares, scan shift and four-state check, with 1.4's
+beside them.
 
 Not checked: the spoiled copies of these views, which V8 read back on the
 views of F20's layout with the same scripts; a port-for-port comparison with
