@@ -467,3 +467,6 @@ Records
 - f21_signoff_1_5.rst: the repairs P11 and P12, the layouts T6, T7a and T7b
   on the way to the flow's own scan_clk tree, and the whole sign-off run F21
   beside F20's figures.
+- v9_views_1_5.rst: the hand-off views of the new 1.5 layout, which pass
+  their read-back and clock report, with the figures read from them by hand
+  (run V9).
