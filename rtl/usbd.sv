@@ -345,6 +345,7 @@ module usbd
   out_done_t out_done;
   logic [NUM_EP-1:0] trb_avail;
   logic [NUM_EP-1:0][4:0] trb_cached;
+  logic [NUM_EP-1:0][5:0] trb_room;
   logic evt_txn_valid;
   logic evt_txn_ready;
   evt_t evt_txn;
@@ -405,6 +406,7 @@ module usbd
     .out_done         (out_done),
     .trb_avail        (trb_avail),
     .trb_cached       (trb_cached),
+    .trb_room         (trb_room),
     .evt_valid        (evt_txn_valid),
     .evt_ready        (evt_txn_ready),
     .evt              (evt_txn),
@@ -448,6 +450,7 @@ module usbd
     .out_done        (out_done),
     .trb_avail       (trb_avail),
     .trb_cached      (trb_cached),
+    .trb_room        (trb_room),
     .evt_txn_valid   (evt_txn_valid),
     .evt_txn_ready   (evt_txn_ready),
     .evt_txn         (evt_txn),

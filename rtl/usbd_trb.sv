@@ -22,6 +22,7 @@ module usbd_trb
   output out_done_t              out_done,
   output logic [NUM_EP-1:0]      trb_avail,
   output logic [NUM_EP-1:0][4:0] trb_cached,
+  output logic [NUM_EP-1:0][5:0] trb_room,
 
   input  logic                   evt_txn_valid,
   output logic                   evt_txn_ready,
@@ -150,6 +151,8 @@ module usbd_trb
   logic [11:0]       ring_deq      [NUM_EP];
   logic [23:0]       ring_progress [NUM_EP];
   logic [4:0]        ring_cached   [NUM_EP];
+  logic [5:0]        head_packets  [NUM_EP];
+  logic [2:0]        out_queued    [NUM_EP];
   logic [NUM_EP-1:0] fetch_busy;
   logic [NUM_EP-1:0] fetch_error;
   logic [NUM_EP-1:0] disable_pending;
@@ -753,6 +756,53 @@ module usbd_trb
     end
   end
 
+  // Full-size OUT packets that the head TRB takes from its progress on. The
+  // figure is known once the TRB is loaded into an empty cache or a packet
+  // has been written into it; until then the TRB counts for one packet.
+  function automatic logic [5:0] packets_in(input logic [23:0] bytes);
+    logic [14:0] whole;
+    whole = {1'b0, bytes[23:10]} + 15'(bytes[9:0] != '0);
+    return (whole == '0) ? 6'd1 : (whole > 15'd63) ? 6'd63 : 6'(whole);
+  endfunction
+
+  logic [23:0] remain_after;
+
+  assign remain_after = trb_remain - {13'd0, calc_len};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int c = 0; c < NUM_EP; c++) begin
+        head_packets[c] <= 6'd1;
+      end
+    end else begin
+      for (int c = 0; c < NUM_EP; c++) begin
+        if ((ring_disable_now || ring_config_now) && seq_ctx == CTX_W'(c)) begin
+          head_packets[c] <= 6'd1;
+        end else if (io_write && seq_ctx == CTX_W'(c)) begin
+          head_packets[c] <= calc_last ? 6'd1 : packets_in(remain_after);
+        end else if (load_write && load_row[7:4] == CTX_W'(c) && ring_cached[c] == '0
+                     && load_row[3:0] == ring_deq[c][3:0]) begin
+          head_packets[c] <= packets_in(dma_trb_data[87:64]);
+        end
+      end
+    end
+  end
+
+  // OUT packets from the sequencer to their answer's handshake
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int c = 0; c < NUM_EP; c++) begin
+        out_queued[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < NUM_EP; c++) begin
+        out_queued[c] <= out_queued[c]
+                       + 3'(io_push && seq_op == OP_OUT && seq_ctx == CTX_W'(c))
+                       - 3'(out_ans_taken && out_done.ctx == CTX_W'(c));
+      end
+    end
+  end
+
   // fetch candidates and rings without a TRB, one cycle behind the state
   // and checked again on read
   always_ff @(posedge clk) begin
@@ -1153,6 +1203,23 @@ module usbd_trb
     end
   end
 
+  // OUT packets that the cached TRBs take, counted with those already
+  // written into them and not yet answered toward u_txn
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      trb_room <= '0;
+    end else begin
+      for (int c = 0; c < NUM_EP; c++) begin
+        logic [6:0] room;
+        room = 7'(out_queued[c]);
+        if (ring_cached[c] != '0) begin
+          room = room + 7'(ring_cached[c]) - 7'd1 + 7'(head_packets[c]);
+        end
+        trb_room[c] <= (room > 7'd63) ? 6'd63 : 6'(room);
+      end
+    end
+  end
+
   // wake
   logic work;
 
@@ -1163,16 +1230,16 @@ module usbd_trb
               | (fetch_need != '0) | (disable_pending != '0) | (error_pending != '0)
               | cpl_valid_q | dma_valid_q | ack_busy;
 
-  // u_txn registers its drain test from trb_avail and trb_cached, and its
-  // scheduler registers that again, so the region stays clocked for two
-  // cycles after the last work for both to follow a change
-  logic [1:0] linger;
+  // trb_room is registered here, u_txn registers its drain test from it and
+  // its scheduler registers that again, so the region stays clocked for
+  // three cycles after the last work for all of them to follow a change
+  logic [2:0] linger;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       linger <= '0;
     end else begin
-      linger <= {linger[0], work};
+      linger <= {linger[1:0], work};
     end
   end
 
@@ -1190,6 +1257,9 @@ module usbd_trb
 
   park_never_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (opk_valid && !opk_q.flush) |-> park_ready);
+
+  out_queued_counted: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    out_ans_taken |-> (out_queued[out_done.ctx] != '0));
 
   stale_without_dma: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (seq_dma_grant && seq_state == SEQ_WRITE && seq_op == OP_OUT) |-> !seq_stale);

@@ -46,6 +46,7 @@ module usbd_txn
   input  out_done_t               out_done,
   input  logic [NUM_CONTEXTS-1:0] trb_avail,
   input  logic [NUM_CONTEXTS-1:0][4:0] trb_cached,
+  input  logic [NUM_CONTEXTS-1:0][5:0] trb_room,
 
   output logic                    evt_valid,
   input  logic                    evt_ready,
@@ -77,7 +78,8 @@ module usbd_txn
   localparam int EV_OUTDONE = 4;
   localparam int EV_SVC = 5;
   localparam int EV_FLUSH = 6;
-  localparam int NUM_KINDS = 7;
+  localparam int EV_ANSWER = 7;
+  localparam int NUM_KINDS = 8;
 
   // verdicts on a received data packet
   localparam logic [2:0] V_DROP = 3'd0;
@@ -102,10 +104,7 @@ module usbd_txn
   localparam logic [1:0] WAIT_STATUS = 2'd2;
   localparam logic [1:0] WAIT_EMPTY = 2'd3;
 
-  // answer owed to an ACK
-  localparam logic [1:0] OWED_NONE = 2'd0;
-  localparam logic [1:0] OWED_NRDY = 2'd1;
-  localparam logic [1:0] OWED_STALL = 2'd2;
+  localparam int ANSWER_DEPTH = 8;
 
   localparam logic [1:0] U3 = 2'd3;
 
@@ -124,8 +123,6 @@ module usbd_txn
     logic [SEQ_W-1:0]              ready_seq;
     logic [SEQ_W-1:0]              alloc_seq;
     logic [4:0]                    credit;
-    logic [1:0]                    owed;
-    logic [3:0]                    owed_ep;
     logic [RING-1:0][SLOT_W-1:0]   ring;
   } context_t;
 
@@ -182,24 +179,6 @@ module usbd_txn
     next.ready_seq = '0;
     next.alloc_seq = '0;
     next.credit = '0;
-    next.owed = OWED_NONE;
-    return next;
-  endfunction
-
-  // A flush other than the link reset keeps the answer owed to an ACK taken
-  // before it, as NRDY, or as STALL where the context is or becomes halted.
-  // The endpoint number is kept with it because EP_DISABLE and EP_CONFIG
-  // change the binding.
-  function automatic context_t flushed(input context_t state, input logic halted,
-                                       input logic [3:0] ep);
-    context_t next;
-    logic owes;
-    logic stall;
-    owes = (state.owed != OWED_NONE) | ((state.credit != '0) & (state.send_seq == state.ack_seq));
-    stall = halted | state.halted | (state.owed == OWED_STALL);
-    next = cleared(state, halted);
-    next.owed = !owes ? OWED_NONE : stall ? OWED_STALL : OWED_NRDY;
-    next.owed_ep = (state.owed != OWED_NONE) ? state.owed_ep : ep;
     return next;
   endfunction
 
@@ -441,6 +420,24 @@ module usbd_txn
   logic s2_uses_evt;
   logic s2_takes;
   logic s2_dp;
+  logic [3:0] s2_answer_ep;
+  logic s2_answer_stall;
+
+  // answers owed to ACKs
+  logic [ANSWER_DEPTH-1:0] answer_live;
+  logic [ANSWER_DEPTH-1:0] answer_stall;
+  logic [CTX_W-1:0] answer_ctx [ANSWER_DEPTH];
+  logic [3:0] answer_ep [ANSWER_DEPTH];
+  logic [2:0] answer_write;
+  logic [2:0] answer_read;
+  logic [3:0] answer_count;
+  logic answer_room;
+  logic answer_zero;
+  logic answer_here;
+  logic answer_push;
+  logic [3:0] answer_push_ep;
+  logic answer_push_stall;
+  logic answer_mark;
 
   // issue
 
@@ -465,6 +462,8 @@ module usbd_txn
   logic ready_inpkt;
   logic ready_outdone;
   logic ready_svc;
+  logic ready_answer;
+  logic take_answer;
 
   // room counts the decide stage's own possible push; transfers in this
   // cycle are not counted
@@ -479,38 +478,45 @@ module usbd_txn
   assign other_is_retry = (other_head.ptype == PT_TP) & other_head.rty;
 
   // An ACK does not wait for room in the main queue: the answers that it
-  // cannot place there are left to a service event (decide stage). ACKs go
-  // first, and a header for endpoint 0 waits for the older ACKs of endpoint 0.
+  // cannot place there join the answer queue. Owed answers go first, then
+  // ACKs, and a header for endpoint 0 waits for the older ACKs of endpoint 0.
+  // Every event that can owe an answer waits while the answer queue may lack
+  // room for it and for the event ahead of it.
+  assign answer_room = answer_count < 4'(ANSWER_DEPTH - 1);
   assign ready_flush = walk_busy & ~link_reset;
-  assign ready_ack = ack_valid & ~link_reset & ~walk_busy & (~ack_head.rty | retry_room);
+  assign ready_answer = (answer_count != '0) & ~link_reset & ~walk_busy & tx_room;
+  assign ready_ack = ack_valid & ~link_reset & ~walk_busy & (~ack_head.rty | retry_room) & answer_room;
   assign ready_other = other_valid & ~link_reset & ~walk_busy & (other_is_ack | tx_room)
                      & (~other_is_retry | retry_room)
                      & (~other_is_dp | (grant_room & outpkt_room & ~pend_valid & ~s2_dp & ~s2_takes))
-                     & ((other_head.ep_num != 4'd0) | (ack_zero == '0));
+                     & ((other_head.ep_num != 4'd0) | (ack_zero == '0)) & answer_room;
   assign ready_hdr = ready_ack | ready_other;
 
   assign hdr_head = ready_ack ? ack_head : other_head;
   assign hdr_is_tp = hdr_head.ptype == PT_TP;
   assign hdr_is_dp = hdr_head.ptype == PT_DP;
   assign hdr_is_retry = hdr_is_tp & hdr_head.rty;
+  // a setup packet's ACK follows the answers owed on endpoint 0
   assign ready_done = done_full & ~link_reset & tx_room & outpkt_room
-                    & ((pend_verdict != V_SETUP) | evt_room);
-  assign ready_cfg = cfg_full;
-  assign ready_inpkt = inpkt_full & (~inpkt_q.error | evt_room);
+                    & ((pend_verdict != V_SETUP) | (evt_room & answer_room & ~answer_zero));
+  assign ready_cfg = cfg_full & answer_room;
+  assign ready_inpkt = inpkt_full & (~inpkt_q.error | (evt_room & answer_room));
   assign ready_outdone = outdone_full;
   assign ready_svc = svc_valid & ~walk_busy & ~link_reset & tx_room & ~s2_takes;
 
   assign take_flush = ready_flush;
-  assign take_hdr = ready_hdr & ~take_flush;
-  assign take_ack = ready_ack & ~take_flush;
-  assign take_other = ready_other & ~ready_ack & ~take_flush;
-  assign take_done = ready_done & ~take_flush & ~ready_hdr;
-  assign take_cfg = ready_cfg & ~take_flush & ~ready_hdr & ~ready_done;
-  assign take_inpkt = ready_inpkt & ~take_flush & ~ready_hdr & ~ready_done & ~ready_cfg;
-  assign take_outdone = ready_outdone & ~take_flush & ~ready_hdr & ~ready_done & ~ready_cfg
-                      & ~ready_inpkt;
-  assign take_svc = ready_svc & ~take_flush & ~ready_hdr & ~ready_done & ~ready_cfg
-                  & ~ready_inpkt & ~ready_outdone;
+  assign take_answer = ready_answer & ~take_flush;
+  assign take_hdr = ready_hdr & ~take_flush & ~ready_answer;
+  assign take_ack = ready_ack & ~take_flush & ~ready_answer;
+  assign take_other = ready_other & ~ready_ack & ~take_flush & ~ready_answer;
+  assign take_done = ready_done & ~take_flush & ~ready_answer & ~ready_hdr;
+  assign take_cfg = ready_cfg & ~take_flush & ~ready_answer & ~ready_hdr & ~ready_done;
+  assign take_inpkt = ready_inpkt & ~take_flush & ~ready_answer & ~ready_hdr & ~ready_done
+                    & ~ready_cfg;
+  assign take_outdone = ready_outdone & ~take_flush & ~ready_answer & ~ready_hdr & ~ready_done
+                      & ~ready_cfg & ~ready_inpkt;
+  assign take_svc = ready_svc & ~take_flush & ~ready_answer & ~ready_hdr & ~ready_done
+                  & ~ready_cfg & ~ready_inpkt & ~ready_outdone;
 
   // select and read stage: endpoint match and context read
 
@@ -555,6 +561,7 @@ module usbd_txn
   always_comb begin
     sel_kind = '0;
     sel_kind[EV_FLUSH] = take_flush;
+    sel_kind[EV_ANSWER] = take_answer;
     sel_kind[EV_HDR] = take_hdr;
     sel_kind[EV_DONE] = take_done;
     sel_kind[EV_CFG] = take_cfg;
@@ -566,6 +573,8 @@ module usbd_txn
     sel_has_ctx = 1'b0;
     if (take_flush) begin
       sel_idx = walk_idx;
+    end else if (take_answer) begin
+      sel_idx = answer_ctx[answer_read];
     end else if (take_ack) begin
       sel_idx = ack_hit_idx;
     end else if (take_other) begin
@@ -585,7 +594,7 @@ module usbd_txn
     end else if (take_other) begin
       sel_onehot = other_hit;
       sel_has_ctx = other_hit_one;
-    end else if (take_flush || take_done || take_cfg || take_inpkt || take_svc) begin
+    end else if (take_flush || take_answer || take_done || take_cfg || take_inpkt || take_svc) begin
       sel_onehot = decode(sel_idx);
       sel_has_ctx = (sel_onehot != '0) & (~take_done | pend_has_ctx);
     end
@@ -653,6 +662,8 @@ module usbd_txn
       s2_uses_evt <= 1'b0;
       s2_takes <= 1'b0;
       s2_dp <= 1'b0;
+      s2_answer_ep <= '0;
+      s2_answer_stall <= 1'b0;
     end else begin
       s2_valid <= sel_kind != '0;
       s2_kind <= sel_kind;
@@ -672,13 +683,15 @@ module usbd_txn
       s2_slot <= take_done ? done_q.slot : take_outdone ? outdone_q.slot : inpkt_q.slot;
       s2_len <= inpkt_q.len;
       s2_op <= cfg_q.op;
-      s2_uses_tx <= (take_hdr & tx_room) | take_done | take_svc;
+      s2_uses_tx <= (take_hdr & tx_room) | take_done | take_svc | take_answer;
       s2_uses_retry <= take_hdr & hdr_is_retry;
       s2_uses_grant <= take_hdr & hdr_is_dp;
       s2_uses_outpkt <= (take_hdr & hdr_is_dp) | take_done;
       s2_uses_evt <= (take_done & (pend_verdict == V_SETUP)) | (take_inpkt & inpkt_q.error);
       s2_takes <= (take_hdr & hdr_is_dp) | take_svc;
       s2_dp <= take_hdr & hdr_is_dp;
+      s2_answer_ep <= answer_ep[answer_read];
+      s2_answer_stall <= answer_stall[answer_read];
     end
   end
 
@@ -821,16 +834,22 @@ module usbd_txn
     return cmd;
   endfunction
 
-  // an answer owed to an older ACK, and whether the host then waits for ERDY
-  logic owes;
-  logic owed_erdy;
-  tx_cmd_t owed_cmd;
+  // credit of an ACK that nothing has answered yet, and the answers that
+  // the context already owes
+  logic credit_owed;
+  logic answer_stall_now;
 
-  assign owes = (cur.owed != OWED_NONE) | ((cur.credit != '0) & (cur.send_seq == cur.ack_seq));
-  assign owed_erdy = (cur.owed == OWED_NRDY) & ~cur.nrdy & ~cur.halted & binding.enabled & is_in
-                   & (cur.owed_ep == ((s2_idx == '0) ? 4'd0 : binding.ep_num));
-  assign owed_cmd = make_tp((cur.owed == OWED_STALL) ? TP_STALL : TP_NRDY, cur.owed_ep, 1'b1, 1'b0,
-                            '0, '0);
+  assign credit_owed = (cur.credit != '0) & (cur.send_seq == cur.ack_seq);
+  assign answer_stall_now = s2_answer_stall | cur.halted;
+
+  always_comb begin
+    answer_here = 1'b0;
+    answer_zero = 1'b0;
+    for (int i = 0; i < ANSWER_DEPTH; i++) begin
+      answer_here = answer_here | (answer_live[i] & (answer_ctx[i] == s2_idx));
+      answer_zero = answer_zero | (answer_live[i] & (answer_ctx[i] == '0));
+    end
+  end
 
   context_t nxt;
   logic tx_new_valid;
@@ -915,7 +934,11 @@ module usbd_txn
     erdy_cond = 1'b0;
     erdy_nump = '0;
     ready_count = 5'(cur.ready_seq - cur.send_seq);
-    own_room = s2_uses_tx & (cur.owed == OWED_NONE);
+    own_room = s2_uses_tx & ~answer_here;
+    answer_push = 1'b0;
+    answer_push_ep = ep;
+    answer_push_stall = 1'b1;
+    answer_mark = 1'b0;
 
     if (s2_valid) begin
       case (1'b1)
@@ -927,16 +950,11 @@ module usbd_txn
               if (!s2_hit_one || (s2_idx != '0 && !binding.dir)) begin
                 drop = 1'b1;
               end else if (cur.halted) begin
-                // a STALL without room in the main queue is owed, and the
-                // answer owed to an older ACK leaves first
                 if (own_room) begin
                   tx_new_valid = 1'b1;
                   tx_new = make_tp(TP_STALL, ep, 1'b1, 1'b0, '0, '0);
                 end else begin
-                  tx_new_valid = s2_uses_tx;
-                  tx_new = owed_cmd;
-                  nxt.owed = OWED_STALL;
-                  nxt.owed_ep = (s2_uses_tx || cur.owed == OWED_NONE) ? ep : cur.owed_ep;
+                  answer_push = 1'b1;
                 end
               end else if (dist_ack > dist_send_full) begin
                 drop = 1'b1;
@@ -985,15 +1003,6 @@ module usbd_txn
                   nxt.nrdy = 1'b1;
                   nxt.nrdy_kind = WAIT_IN;
                   nxt.credit = '0;
-                end else if (s2_uses_tx && cur.owed != OWED_NONE) begin
-                  // this ACK's own answer waits for a service event
-                  tx_new_valid = 1'b1;
-                  tx_new = owed_cmd;
-                  nxt.owed = OWED_NONE;
-                  if (owed_erdy) begin
-                    nxt.nrdy = 1'b1;
-                    nxt.nrdy_kind = WAIT_IN;
-                  end
                 end
               end
             end else if (s2_hdr.subtype == TP_STATUS && s2_hit_one && s2_idx == '0) begin
@@ -1024,13 +1033,17 @@ module usbd_txn
               drop = 1'b1;
             end else if (s2_hdr.setup) begin
               verdict = V_SETUP;
-              // an answer owed on endpoint 0 leaves ahead of the setup's ACK
-              if (owes && s2_uses_tx) begin
-                tx_new_valid = 1'b1;
-                tx_new = make_tp((cur.halted || cur.owed == OWED_STALL) ? TP_STALL : TP_NRDY,
-                                 4'd0, 1'b1, 1'b0, '0, '0);
-                nxt.owed = OWED_NONE;
+              // an ACK of endpoint 0 still unanswered is answered ahead of
+              // the setup's ACK
+              if (credit_owed) begin
                 nxt.credit = '0;
+                if (own_room) begin
+                  tx_new_valid = 1'b1;
+                  tx_new = make_tp(cur.halted ? TP_STALL : TP_NRDY, 4'd0, 1'b1, 1'b0, '0, '0);
+                end else begin
+                  answer_push = 1'b1;
+                  answer_push_stall = cur.halted;
+                end
               end
             end else if (cur.halted) begin
               verdict = V_STALL;
@@ -1118,7 +1131,9 @@ module usbd_txn
                   outpkt_new.flush = 1'b1;
                   flush = 1'b1;
                   note_flush = 1'b1;
-                  nxt = flushed(cur, 1'b0, 4'd0);
+                  nxt = cleared(cur, 1'b0);
+                  answer_push = credit_owed;
+                  answer_push_stall = cur.halted;
                   nxt.ctrl_in = s2_data0[7] & (s2_data0[63:48] != '0);
                 end
               end
@@ -1156,7 +1171,10 @@ module usbd_txn
                   note_flush = 1'b1;
                   note_status = (s2_op == EPOP_DISABLE) ? EST_DISABLED : EST_DROPPED;
                   pend_retarget = 1'b1;
-                  nxt = flushed(cur, s2_op == EPOP_HALT, ep);
+                  nxt = cleared(cur, s2_op == EPOP_HALT);
+                  answer_push = credit_owed;
+                  answer_push_stall = (s2_op == EPOP_HALT) | cur.halted;
+                  answer_mark = s2_op == EPOP_HALT;
                 end
               end
               EPOP_CTRL_STATUS: begin
@@ -1180,7 +1198,9 @@ module usbd_txn
             release_mask = slot_bit(s2_slot) | fresh_mask;
             park_mask = sent_mask | linked_mask;
             orphan_set = dma_mask & ~slot_bit(s2_slot);
-            nxt = flushed(cur, 1'b1, ep);
+            nxt = cleared(cur, 1'b1);
+            answer_push = credit_owed;
+            answer_mark = 1'b1;
             evt_new_valid = 1'b1;
             evt_new_type = EVT_EP_ERROR;
             evt_new_status = s2_cut ? EST_CUT_OFF : EST_DMA_ERROR;
@@ -1203,17 +1223,20 @@ module usbd_txn
           end
         end
 
-        // scheduled service: send, the answer owed to an ACK, ERDY and prefetch
+        // an owed answer, and ERDY after an NRDY on the endpoint still bound
+        s2_kind[EV_ANSWER]: begin
+          tx_new_valid = 1'b1;
+          tx_new = make_tp(answer_stall_now ? TP_STALL : TP_NRDY, s2_answer_ep, 1'b1, 1'b0, '0, '0);
+          if (!answer_stall_now && !cur.nrdy && binding.enabled && is_in && s2_answer_ep == ep) begin
+            nxt.nrdy = 1'b1;
+            nxt.nrdy_kind = WAIT_IN;
+          end
+        end
+
+        // scheduled service: send, ERDY and prefetch, with the context's owed
+        // answers ahead of anything it sends
         s2_kind[EV_SVC]: begin
-          if (s2_has_ctx && cur.owed != OWED_NONE) begin
-            tx_new_valid = 1'b1;
-            tx_new = owed_cmd;
-            nxt.owed = OWED_NONE;
-            if (owed_erdy) begin
-              nxt.nrdy = 1'b1;
-              nxt.nrdy_kind = WAIT_IN;
-            end
-          end else if (s2_has_ctx && binding.enabled && !cur.halted) begin
+          if (s2_has_ctx && binding.enabled && !cur.halted) begin
             case (cur.nrdy_kind)
               WAIT_IN: begin
                 erdy_cond = ready_left;
@@ -1231,7 +1254,7 @@ module usbd_txn
                 erdy_nump = out_nump;
               end
             endcase
-            if (cur.credit != '0 && ready_left) begin
+            if (!answer_here && cur.credit != '0 && ready_left) begin
               send_last = (cur.credit == 5'd1) | ((cur.send_seq + 1'b1 == cur.ready_seq) & ~more_coming);
               tx_new_valid = 1'b1;
               tx_new = make_dp(ep, cur.send_seq, send_last, send_slot, send_len, 1'b0);
@@ -1241,13 +1264,13 @@ module usbd_txn
               end
               nxt.credit = send_last ? '0 : cur.credit - 1'b1;
               nxt.eob_sent = send_last;
-            end else if (cur.credit != '0 && cur.send_seq == cur.ack_seq) begin
+            end else if (!answer_here && credit_owed) begin
               tx_new_valid = 1'b1;
               tx_new = make_tp(TP_NRDY, ep, 1'b1, 1'b0, '0, '0);
               nxt.nrdy = 1'b1;
               nxt.nrdy_kind = WAIT_IN;
               nxt.credit = '0;
-            end else if (cur.nrdy && erdy_cond && link_ustate != U3) begin
+            end else if (!answer_here && cur.nrdy && erdy_cond && link_ustate != U3) begin
               tx_new_valid = 1'b1;
               tx_new = make_tp(TP_ERDY, ep, cur.nrdy_kind == WAIT_IN, 1'b0, '0, erdy_nump);
               nxt.nrdy = 1'b0;
@@ -1289,6 +1312,44 @@ module usbd_txn
       release_mask = release_mask | fresh_mask;
       park_mask = sent_mask | linked_mask;
       orphan_set = dma_mask;
+    end
+  end
+
+  // answer queue, in the order the answers were owed
+  logic answer_pushed;
+
+  assign answer_pushed = answer_push & s2_valid & ~link_reset;
+
+  always_ff @(posedge clk) begin
+    if (answer_pushed) begin
+      answer_ctx[answer_write] <= s2_idx;
+      answer_ep[answer_write] <= answer_push_ep;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || link_reset) begin
+      answer_live <= '0;
+      answer_stall <= '0;
+      answer_write <= '0;
+      answer_read <= '0;
+      answer_count <= '0;
+    end else begin
+      for (int i = 0; i < ANSWER_DEPTH; i++) begin
+        if (answer_mark && s2_valid && answer_ctx[i] == s2_idx) begin
+          answer_stall[i] <= 1'b1;
+        end
+      end
+      if (take_answer) begin
+        answer_live[answer_read] <= 1'b0;
+        answer_read <= answer_read + 1'b1;
+      end
+      if (answer_pushed) begin
+        answer_live[answer_write] <= 1'b1;
+        answer_stall[answer_write] <= answer_push_stall;
+        answer_write <= answer_write + 1'b1;
+      end
+      answer_count <= answer_count + 4'(answer_pushed) - 4'(take_answer);
     end
   end
 
@@ -1669,29 +1730,44 @@ module usbd_txn
   assign out_pkt_valid = opq_valid;
   assign out_pkt = opq_head;
 
-  // OUT packets of each context from their decision to their out_done. A
-  // packet ends at most one TRB, so a context can drain its next packet only
-  // while its cached TRBs outnumber these. Every packet handed on comes back
-  // on out_done, flushed ones included.
+  // OUT packets of each context from their decision to their out_done. Every
+  // packet handed on comes back on out_done, flushed ones included. The next
+  // packet may drain while the cached TRBs surely take it after these. A
+  // full-size packet takes 1,024 bytes of its TRB and a shorter one ends it,
+  // so after a short packet, until the context's packets are all back, each
+  // packet is counted as ending a TRB.
   logic [N-1:0][4:0] out_held;
   logic [N-1:0] out_receiving;
+  logic [N-1:0] receiving_short;
+  logic [N-1:0] short_held;
 
   always_comb begin
     for (int c = 0; c < N; c++) begin
       out_receiving[c] = pend_valid & (pend_verdict == V_ACCEPT) & (pend_ctx == CTX_W'(c));
+      receiving_short[c] = out_receiving[c] & (pend_len < MAX_PACKET);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_held <= '0;
+      short_held <= '0;
       drain_ready <= '0;
     end else begin
       for (int c = 0; c < N; c++) begin
-        out_held[c] <= out_held[c]
-                     + 5'(outpkt_push && !outpkt_new.flush && outpkt_new.ctx == CTX_W'(c))
-                     - 5'(take_outdone && outdone_q.ctx == CTX_W'(c));
-        drain_ready[c] <= trb_avail[c] & ({1'b0, trb_cached[c]} > 6'(out_held[c]) + 6'(out_receiving[c]));
+        logic counted;
+        logic [5:0] ahead;
+        counted = outpkt_push && !outpkt_new.flush && outpkt_new.ctx == CTX_W'(c);
+        out_held[c] <= out_held[c] + 5'(counted) - 5'(take_outdone && outdone_q.ctx == CTX_W'(c));
+        if (counted && outpkt_new.len < MAX_PACKET) begin
+          short_held[c] <= 1'b1;
+        end else if (out_held[c] == '0) begin
+          short_held[c] <= 1'b0;
+        end
+        ahead = 6'(out_held[c]) + 6'(out_receiving[c]);
+        drain_ready[c] <= trb_avail[c]
+                        & ((short_held[c] | receiving_short[c]) ? ({1'b0, trb_cached[c]} > ahead)
+                                                                : (trb_room[c] > ahead));
       end
     end
   end
@@ -1802,10 +1878,9 @@ module usbd_txn
         class_in = (c == 0) ? C_IN_CTL : held_reading ? C_IN_DRAIN : C_IN_AHEAD;
         send_wait[c] <= active & (ctx_q[c].credit != '0)
                       & (ctx_q[c].send_seq != ctx_q[c].ready_seq);
-        answer_wait[c] <= (ctx_q[c].owed != OWED_NONE)
-                        | (bind_q[c].enabled & (ctx_q[c].credit != '0)
-                           & (ctx_q[c].send_seq == ctx_q[c].ack_seq)
-                           & (ctx_q[c].send_seq == ctx_q[c].ready_seq));
+        answer_wait[c] <= bind_q[c].enabled & (ctx_q[c].credit != '0)
+                        & (ctx_q[c].send_seq == ctx_q[c].ack_seq)
+                        & (ctx_q[c].send_seq == ctx_q[c].ready_seq);
         erdy_wait[c] <= active & ctx_q[c].nrdy
                       & (((ctx_q[c].nrdy_kind == WAIT_IN)
                           & (ctx_q[c].send_seq != ctx_q[c].ready_seq))
@@ -1894,6 +1969,7 @@ module usbd_txn
 
   assign toward_link = tx_out_valid | stage_valid | main_valid | retry_valid | grant_valid;
   assign work = ack_valid | other_valid | done_full | inpkt_full | outdone_full | cfg_full | svc_valid
+              | (answer_count != '0)
               | (candidate != '0) | s2_valid | wb_valid | walk_busy | toward_link | opq_valid
               | evt_full | pf_full | slots_busy | (ack_wait != '0) | retry_accepted | dropped;
 
@@ -1926,6 +2002,9 @@ module usbd_txn
 
   empty_within_limit: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     empty_admitted |-> empty_room);
+
+  answer_within_depth: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (link_reset !== 1'b0))
+    answer_pushed |-> (answer_count < 4'(ANSWER_DEPTH)) || take_answer);
 
   ring_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     s2_valid |-> (cur.alloc_seq - cur.ack_seq) <= SEQ_W'(RING));

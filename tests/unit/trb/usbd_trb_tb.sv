@@ -25,6 +25,7 @@ module usbd_trb_tb;
   out_done_t out_done;
   logic [NUM_EP-1:0] trb_avail;
   logic [NUM_EP-1:0][4:0] trb_cached;
+  logic [NUM_EP-1:0][5:0] trb_room;
   logic evt_txn_valid;
   logic evt_txn_ready;
   evt_t evt_txn;

@@ -66,6 +66,7 @@ module txn_tb;
   out_done_t out_done = '0;
   logic [CONTEXTS-1:0] trb_avail = '0;
   logic [CONTEXTS-1:0][4:0] trb_cached = '0;
+  logic [CONTEXTS-1:0][5:0] trb_room = '0;
   logic evt_valid;
   logic evt_ready = 1'b1;
   evt_t evt;
@@ -118,6 +119,7 @@ module txn_tb;
     .out_done       (out_done),
     .trb_avail      (trb_avail),
     .trb_cached     (trb_cached),
+    .trb_room       (trb_room),
     .evt_valid      (evt_valid),
     .evt_ready      (evt_ready),
     .evt            (evt),
@@ -354,6 +356,7 @@ module txn_tb;
       out_done_valid <= 1'b0;
       trb_avail <= '0;
       trb_cached <= '0;
+      trb_room <= '0;
     end else begin
       if (pf_cmd_valid && pf_cmd_ready && region_en[TXN]) begin
         pf_item_t p;
@@ -409,6 +412,8 @@ module txn_tb;
         trb_avail[c] <= (avail[c] > 0 || out_trb[c] || out_trbs[c] > 0)
                       && !(pf_cmd_valid && pf_cmd_ready && region_en[TXN] && pf_cmd.ctx == CTX_W'(c));
         trb_cached[c] <= out_trb[c] ? 5'd16 : 5'((out_trbs[c] + avail[c] > 16) ? 16 : out_trbs[c] + avail[c]);
+        // the modelled TRBs take one packet each
+        trb_room[c] <= out_trb[c] ? 6'd16 : 6'((out_trbs[c] + avail[c] > 16) ? 16 : out_trbs[c] + avail[c]);
       end
       pf_cmd_ready <= random_ready ? ($urandom_range(0, 3) != 0) : 1'b1;
       out_pkt_ready <= random_ready ? ($urandom_range(0, 3) != 0) : 1'b1;
