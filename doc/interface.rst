@@ -354,8 +354,9 @@ OUT and SETUP
 Each OUT context, and context 0, expects one sequence number (out_seq), 0
 after configuration, clear halt or SETUP. A packet with a payload is answered
 once its last word has been received. NumP in every ACK and ERDY for OUT is
-the smaller of the max burst and the room left in the packet's slot class
-(section Slot rules of the usbd specification).
+the smaller of the max burst and the room of the slot class that the
+endpoint's next packet takes, the packet answered counted (section Slot rules
+of the usbd specification).
 
 .. list-table::
    :header-rows: 1

@@ -302,10 +302,10 @@ next cycle for its own work.
        ACK. Buffer while a slot is to be allocated or freed, or any IN packet
        waits for its ACK.
    * - u_trb
-     - Transaction while any of its work is pending, and for two cycles
-       after, so that u_txn's registered drain test and its scheduler follow
-       the last change of trb_avail and trb_cached. DMA while its request is
-       presented.
+     - Transaction while any of its work is pending, and for three cycles
+       after, so that trb_room, u_txn's registered drain test and its
+       scheduler follow the last change of trb_avail, trb_cached and the TRB
+       counts behind trb_room. DMA while its request is presented.
    * - u_buf
      - Buffer while reads are returning or writes are staged. Link or DMA
        while a read of that port is in flight.
@@ -738,8 +738,8 @@ slot is taken, and the slot counts in it until it is back on the free list.
      - OUT packets of context 0
      - reserved class
    * - OUT drain
-     - OUT packets of an endpoint whose cached TRBs outnumber its OUT packets
-       not yet answered by out_done
+     - OUT packets of an endpoint whose cached TRBs surely take the packet
+       after its OUT packets not yet answered by out_done
      - reserved class
    * - OUT no-TRB
      - the other OUT packets of contexts 1 and up
@@ -778,7 +778,9 @@ direction one slot for each of its empty reserved classes.
 
 The room of a class is the number of takes these rules allow in a row, and
 it is 1 for a reserved class that holds none while its direction holds 12 or
-more. NumP for OUT is taken from it (section Protocol). The counts are
+more. NumP for OUT is the smaller of the max burst and the room of the class
+that the endpoint's next packet takes, the packet answered counted (section
+Protocol). The counts are
 registered, and two takes are never one cycle apart, so a take always sees
 the counts of the one before.
 
@@ -940,13 +942,7 @@ matches two contexts is dropped and counted.
    * - credit
      - 5
      - IN: packets the host will still take in this burst, and an answer
-       still owed to an ACK (section Protocol)
-   * - owed
-     - 2
-     - IN: an NRDY or STALL owed to an ACK, 0 none, 1 NRDY, 2 STALL
-   * - owed_ep
-     - 4
-     - IN: the endpoint number of that answer
+       still owed to an ACK while nothing is sent (section Protocol)
    * - ring
      - 8 x 4
      - IN: slot of each held packet, by sequence number mod 8
@@ -1017,9 +1013,9 @@ next header's match sees the change.
      - the event issued in t - 1 had the same context (flag registered in the
        read stage)
 
-The events, in order of priority, are: the link-reset walk, a received header
-(an ACK first), a payload completion (rx_done), ep_cfg, in_pkt, out_done, and
-a service event. An event waits in its input register while any of these
+The events, in order of priority, are: the link-reset walk, the oldest answer
+in the answer queue, a received header (an ACK first), a payload completion
+(rx_done), ep_cfg, in_pkt, out_done, and a service event. An event waits in its input register while any of these
 holds:
 
 1. the link-reset walk is running
@@ -1032,12 +1028,18 @@ holds:
    in the decide stage may take one
 5. an output it may use has no room once the decide stage's own possible
    output is counted: the main queue and stage register (4 in all) for
-   headers other than ACKs, completions and service events, the retry queue
+   headers other than ACKs, completions, owed answers and service events, the
+   retry queue
    (2) for an ACK with rty set, the OUT packet queue (2) for data-packet
    headers and completions, and the event register for a setup completion or
    a failed in_pkt
 6. it is a header for endpoint 0 in the queue of other headers, and the ACK
    queue holds an ACK for endpoint 0
+7. it may owe an answer (a header, a setup completion, ep_cfg or a failed
+   in_pkt), and the answer queue holds 7 or more, which leaves room for its
+   answer and for that of the event in the decide stage
+8. it is a setup completion, and the answer queue holds an answer for
+   endpoint 0
 
 ACKs have a queue of their own because an ACK never waits for the main
 queue, and a retry must reach the retry lane within its window (section Retry
@@ -1051,7 +1053,7 @@ holds such a header behind the older ACKs for endpoint 0.
 
 Service events come from per-context candidates, computed from the context
 tables and registered: a DP to send (credit and a ready packet), an answer
-owed to an ACK (owed set, or credit with nothing sent or ready), an ERDY
+owed to an ACK (credit with nothing sent or ready), an ERDY
 owed whose condition holds (never in U3), and a prefetch. A round-robin pick
 over the candidates of the cycle before loads the service register while it
 is empty.
@@ -1091,23 +1093,36 @@ of the usbd interface. The engine also follows these rules:
   kept back lets a zero-length packet of an endpoint that can drain pass
   those that wait for TRBs.
 - NumP in an OUT ACK or ERDY is the smaller of the max burst and the room of
-  the packet's class. The class is OUT control for context 0, and OUT drain
-  while trb_avail is high and the context's cached TRBs (trb_cached) outnumber
-  its OUT packets from their decision to their out_done, the packet being
-  received included. Otherwise it is OUT no-TRB. A packet ends at most one
-  TRB, so every packet of the drain class finds its TRB without firmware, and
-  a packet that may have to wait for one never holds a drain slot. The
-  comparison is registered, which is safe because a data packet is decided
-  at least two cycles after the decision that hands the one before it to
-  out_pkt.
+  the class that the endpoint's next packet takes, the packet answered
+  counted. That class is OUT control for context 0. It is OUT drain while
+  trb_avail is high and the context's cached TRBs surely take one more packet
+  after its held OUT packets, which are those from their decision to their
+  out_done and the packet being received. Otherwise it is OUT no-TRB. A
+  full-size packet takes 1,024 bytes of its TRB and a shorter one ends the
+  TRB, so while every held packet is full-size the test is trb_room above
+  their count, and otherwise trb_cached above it, because a packet ends at
+  most one TRB. Once a short packet is held, the second test stays until all
+  the context's held packets are back. Every packet of the drain class thus
+  finds its TRB without firmware, and a packet that may have to wait for one
+  never holds a drain slot. The comparison is registered, which is safe
+  because a data packet is decided at least two cycles after the decision
+  that hands the one before it to out_pkt.
 - An ACK that was issued without room in the main queue and its stage
-  register places nothing there, and the answer is left to a service event.
-  The ACK keeps its credit, and the service event sends the DP once a packet
-  is ready, or the NRDY while nothing is sent or ready. On a halted context
-  the STALL is owed (owed and owed_ep), and a service event sends it. The
-  answer owed to an older ACK of a context leaves first, so an ACK that finds
-  one owed sends that one and leaves its own to a service event. A reissue
-  never needs room in the main queue.
+  register places nothing there. On a context that is not halted the ACK
+  keeps its credit, and a service event sends the DP once a packet is ready,
+  or the NRDY while nothing is sent or ready. On a halted context the STALL
+  joins the answer queue. A context's answers leave in the order of its
+  ACKs: while the answer queue holds an answer of the context, the context's
+  ACKs send nothing themselves (a STALL joins the queue) and its service
+  events send no DP, NRDY or ERDY. A reissue never needs room in the main
+  queue.
+- The answer queue holds up to 8 owed answers, each an NRDY or STALL with
+  its context and endpoint number, in the order they were owed, so that every
+  ACK taken gets an answer of its own. The oldest leaves as an event whenever
+  the main queue has room. It is sent as STALL when it was owed as one or its
+  context is halted by then, and as NRDY otherwise. After such an NRDY on a
+  context that is still bound to that IN endpoint and not halted, nrdy is
+  set, so the ERDY follows once a packet is ready.
 - An ERDY for OUT is owed after an NRDY and after every ACK for OUT with
   NumP 0, whether that ACK accepts a packet or asks for a retry. It is sent
   as soon as the class has room, without holding a slot. An ERDY for IN
@@ -1126,9 +1141,11 @@ of the usbd interface. The engine also follows these rules:
   so the flag travels with each answer.
 - A good setup packet sends a flush of context 0 on out_pkt, behind the OUT
   packets decided before it, so that u_trb discards those of them that no TRB
-  has taken yet. The setup packet's header sends an answer still owed to an
-  ACK for endpoint 0 (NRDY, or STALL while halted), so that it leaves ahead
-  of the setup's ACK.
+  has taken yet. The setup packet's header answers an ACK for endpoint 0
+  still owed by credit (NRDY, or STALL while halted), at once or through the
+  answer queue, and the setup's completion waits while the answer queue holds
+  an answer for endpoint 0, so that those answers leave ahead of the setup's
+  ACK.
 - EP_CONFIG (contexts 1 and up), EP_DISABLE, EP_HALT and EP_CLEAR_HALT flush
   the context, and EP_HALT then sets halted. CTRL_STATUS sets status_ok.
 - A flush parks the slots of sent packets and of packets passed to the link
@@ -1136,12 +1153,12 @@ of the usbd interface. The engine also follows these rules:
   slots still in DMA as orphans, turns a packet being received into a silent
   drop whose slot is freed at rx_done, sets the sequence numbers to 0 and
   clears the flow control.
-- A flush keeps the answer owed to an ACK taken before it, as a STALL when
-  the context was halted or is halted by the flush (EP_HALT, a failed
-  prefetch) and as an NRDY otherwise, with the endpoint number it is owed on,
-  so that it is also sent after EP_DISABLE or a new binding. A service event
-  sends it. After an owed NRDY on a context still bound to that IN endpoint,
-  the ERDY follows once a packet is ready. An ERDY owed at the flush is
+- A flush places the answer owed by credit to an ACK taken before it in the
+  answer queue, as a STALL when the context was halted or is halted by the
+  flush (EP_HALT, a failed prefetch) and as an NRDY otherwise, with the
+  endpoint number it is owed on, so that it is also sent after EP_DISABLE or
+  a new binding. EP_HALT and a failed prefetch also turn the context's
+  answers already queued into STALLs. An ERDY owed at the flush is
   dropped, because EP_HALT answers the host's next request with STALL, and
   the host starts the endpoint again after EP_CLEAR_HALT, a setup packet or
   a new binding.
@@ -1154,8 +1171,8 @@ of the usbd interface. The engine also follows these rules:
 Link reset walk
 ---------------
 
-While core_flush_link is high, the header queues, the completion register, the
-grant and all transmit queues are cleared. The packet being received is
+While core_flush_link is high, the header queues, the answer queue, the
+completion register, the grant and all transmit queues are cleared. The packet being received is
 dropped and its slot freed, and parked slots are freed. After the flush the
 walk issues one flush event per context, in context order. Each frees the
 slots of sent and ready packets, marks slots still in DMA as orphans and clears
@@ -1299,6 +1316,15 @@ trb_avail[c] is high while the ring is enabled, at least one TRB is cached,
 and no prefetch or packet for c is being applied. It falls the cycle after a
 pf_cmd for c is accepted. trb_cached[c] is the count of TRBs cached for c,
 0 to 16, which falls when a packet ends its TRB.
+
+trb_room[c] is the number of full-size OUT packets that c's cached TRBs
+take from the bytes already handed on, plus c's OUT packets that the
+sequencer has applied and whose out_done u_txn has not yet taken. It is
+registered and at most 63. The current TRB counts for the 1,024-byte packets
+that its bytes left hold, rounded up and at least one, once its length is
+known, that is when it is read into an empty cache or after a packet has been
+applied to it. Until then, and for every other cached TRB, a TRB counts for
+one packet.
 
 IN packets
 ----------
