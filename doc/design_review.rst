@@ -11,8 +11,10 @@ Finding E1 came after release 1.0 and is mended by the functional ECO of
 release 1.1. The clock gating of release 1.2 was reviewed in the same way,
 from the requirements and the change alone, and gave G1 to G7, and the spare
 cells of release 1.4 gave S1 to S12. Findings P1 to P10 were found at the
-ports of release 1.4 with legal input, and P11 and P12 at the ports of the
-first build of release 1.5 (603b142). All twelve are mended in release 1.5.
+ports of release 1.4 with legal input, P11 and P12 at the ports of the
+first build of release 1.5 (603b142), and P13 and P14 at the ports of its
+signed-off layout of run F21 (2b81796). All fourteen are mended in release
+1.5.
 Each row gives the fix that stands in the RTL now, where a later finding
 changed an earlier fix, and the run that covers it. The runs are the
 testbench runs of section Testbench runs of the usbd specification, the unit
@@ -586,11 +588,11 @@ benches, and ``make model``.
        EP_CLEAR_HALT, EP_DISABLE, EP_CONFIG, a setup packet and a failed
        prefetch do the same.
      - serious
-     - A flush other than the link reset keeps the answer owed, as STALL when
-       the context is or becomes halted and as NRDY otherwise, together with
-       its endpoint number, and a service event sends it. The answer owed to
-       an older ACK leaves before that of a newer one, and a setup packet's
-       header sends endpoint 0's answer ahead of the setup's ACK.
+     - A flush other than the link reset places the answer owed in the
+       answer queue, as STALL when the context is or becomes halted and as
+       NRDY otherwise, together with its endpoint number (P13 gave the queue).
+       A context's answers leave in the order of its ACKs, and a setup's ACK
+       waits for endpoint 0's answers.
      - The transaction unit bench's flush_owed run, and the testbench's
        owed_halt, owed_clear_halt, owed_config and owed_disable cases.
    * - P12
@@ -601,7 +603,34 @@ benches, and ``make model``.
        is refused until firmware posts TRBs for the others.
      - serious
      - A packet takes the drain class only while its endpoint's cached TRBs
-       outnumber its OUT packets from decision to out_done, as in the message
-       model. The others take the no-TRB class with its cap of 6, or get NRDY.
+       surely take it after its OUT packets from decision to out_done (P14
+       gave the byte count). The others take the no-TRB class with its cap of
+       6, or get NRDY.
      - The transaction unit bench's drain_class run, and the testbench's
        drain_beside_waiting case.
+   * - P13
+     - A context held one owed answer. Four ACKs on a halted IN endpoint,
+       taken while the main transmit queue is full, got two STALLs, because
+       a STALL owed beside an older one merged into it. An ACK owed on a new
+       binding, after an answer owed on the old one, was lost at the next
+       flush.
+     - serious
+     - An answer queue of 8 keeps every owed NRDY or STALL with its context
+       and endpoint number. The oldest leaves ahead of the headers whenever
+       the main queue has room, and a context sends nothing else while it
+       holds one of the context's answers. Events that can owe an answer
+       wait while the queue holds 7.
+     - The testbench's owed_several_halted and owed_rebind_halt cases.
+   * - P14
+     - The repair of P12 counted TRBs against packets, so an OUT endpoint
+       with one TRB of 61,440 bytes had one packet at a time in the drain
+       class. With the no-TRB class filled by another endpoint's packets,
+       every ACK carried NumP 0, and 60 packets took 99.0 us, a quarter of
+       the link's rate.
+     - serious
+     - u_trb gives trb_room, the full-size packets that the cached TRBs take
+       with the current TRB counted by its bytes left. A packet drains while
+       every held packet is full-size and trb_room exceeds them, and by the
+       TRB count once a short packet is held, since a short packet ends its
+       TRB. The message model keeps the TRB count.
+     - The testbench's drain_large_trb case, and the P12 cases above.
