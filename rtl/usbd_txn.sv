@@ -974,6 +974,12 @@ module usbd_txn
                 end
                 nxt.credit = credit_base;
                 nxt.eob_sent = eob_base;
+                // an older ACK still unanswered gets its NRDY from the answer
+                // queue, ahead of this one's answer
+                if (credit_owed) begin
+                  answer_push = 1'b1;
+                  answer_push_stall = 1'b0;
+                end
                 if (s2_hdr.rty && !all_acked) begin
                   // go back to the packet asked for: reissue it, and send the
                   // ones after it again on the main lane
@@ -984,7 +990,7 @@ module usbd_txn
                   nxt.send_seq = s2_hdr.seq + 1'b1;
                   nxt.credit = send_last ? '0 : s2_hdr.nump - 1'b1;
                   nxt.eob_sent = send_last;
-                end else if (credit_base != '0 && ready_left && own_room) begin
+                end else if (credit_base != '0 && ready_left && own_room && !credit_owed) begin
                   // without room in the main queue the credit stays, and a
                   // service event sends the DP, or the NRDY while nothing is
                   // sent or ready
@@ -997,7 +1003,7 @@ module usbd_txn
                   end
                   nxt.credit = send_last ? '0 : credit_base - 1'b1;
                   nxt.eob_sent = send_last;
-                end else if (credit_base != '0 && all_acked && !ready_left && own_room) begin
+                end else if (credit_base != '0 && all_acked && !ready_left && own_room && !credit_owed) begin
                   tx_new_valid = 1'b1;
                   tx_new = make_tp(TP_NRDY, ep, 1'b1, 1'b0, '0, '0);
                   nxt.nrdy = 1'b1;
@@ -1227,7 +1233,8 @@ module usbd_txn
         s2_kind[EV_ANSWER]: begin
           tx_new_valid = 1'b1;
           tx_new = make_tp(answer_stall_now ? TP_STALL : TP_NRDY, s2_answer_ep, 1'b1, 1'b0, '0, '0);
-          if (!answer_stall_now && !cur.nrdy && binding.enabled && is_in && s2_answer_ep == ep) begin
+          if (!answer_stall_now && !cur.nrdy && cur.credit == '0 && binding.enabled && is_in
+              && s2_answer_ep == ep) begin
             nxt.nrdy = 1'b1;
             nxt.nrdy_kind = WAIT_IN;
           end
