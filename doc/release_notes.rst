@@ -82,9 +82,16 @@ those of 1.4.
   holds (P9). An ACK whose answer waits for room in that queue keeps it
   through EP_HALT, EP_CLEAR_HALT, EP_DISABLE, EP_CONFIG and a setup packet,
   and gets NRDY, or STALL where its context is or becomes halted (P11).
+  Every such answer has its own place in an answer queue of 8, with its
+  endpoint number, so several ACKs owed on one context, on one endpoint or
+  across a new binding, each get their answer in order (P13).
 - An OUT packet takes the drain class only while its endpoint's cached TRBs
-  outnumber its packets not yet answered by out_done, so a drain slot is
-  never held by a packet that waits for firmware to post a TRB (P12).
+  surely take it after its packets not yet answered by out_done, so a drain
+  slot is never held by a packet that waits for firmware to post a TRB
+  (P12). The current TRB counts by its bytes left, so an endpoint with one
+  large TRB keeps the link's rate beside packets that wait for TRBs (P14).
+  NumP in an OUT ACK is the room of the class that the endpoint's next
+  packet takes, the packet answered counted.
 - Every register of the reset controller is known while a pin reset is
   asserted, and ``make signoff`` runs the four-state check after reset on the
   final layout netlist at 800 ps (P10).
@@ -127,11 +134,9 @@ Open items of 1.5:
   P5's variant in plain bulk traffic rests on the free list's assertion,
   and the retry cases hold link_tx rather than run the random traffic of
   the report. The P1 cases fail on 1.4 by a race that is not forced.
-- A context keeps one answer owed to an ACK (P11). If a second answer for
-  another endpoint becomes owed on the same context while the main transmit
-  queue stays full (an ACK after a new binding, then another flush), the
-  later one is lost. An ERDY owed at a flush is dropped, as the
-  specification states.
+- An ERDY owed at a flush is dropped, as the specification states. Events
+  that can owe an answer wait while the answer queue holds 7, which only a
+  link that takes nothing for a long time can cause.
 - The bench cases of P11 rely on the queue depths of this release to fill
   the main transmit queue, which the bench cannot see at the ports, and the
   P12 case checks that the endpoint with a TRB keeps moving, not the class
