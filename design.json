@@ -99,12 +99,12 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=basic,flush_setup,owed_config",
+      "+test=basic,flush_setup,owed_config,owed_rebind_halt",
       "+test=workload",
       "+test=retries,erdy_after_copy,erdy_after_zero_copy,retry_full,retry_behind",
       "+test=slots,in_control_slot,out_control_slot,park_drain_class,drain_beside_waiting",
-      "+test=reuse,zero_beside_parked",
-      "+test=gating,park_zero_length",
+      "+test=reuse,zero_beside_parked,drain_large_trb",
+      "+test=gating,park_zero_length,owed_several_halted",
       "+test=reset_link",
       "+test=reset_fabric,fabric_taken,cut_event,cut_write",
       "+test=reset_core,core_close",

@@ -3452,6 +3452,347 @@ module usbd_tb_tests
     tp_watching = 1'b0;
   endtask
 
+  // transaction packets of one subtype on an endpoint since a time, and the
+  // count of the other subtypes
+  function automatic int tp_count(realtime after, bit dir, int ep, bit [3:0] subtype, output int others);
+    int count = 0;
+    others = 0;
+    foreach (tp_words[i]) begin
+      if (tp_times[i] >= after && tp_words[i][39] == dir && tp_words[i][43:40] == 4'(ep)) begin
+        if (tp_words[i][35:32] == subtype) begin
+          count++;
+        end else begin
+          others++;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // Four IN packets of context 3 are on the transmit path when EP_HALT
+  // executes. Once they are sent, link_tx is held again with the main
+  // transmit queue full, and the host acknowledges each packet. The halted
+  // context then owes four STALLs, two of them while it already owes one.
+  // Endpoint 5 is served by the case itself.
+  task automatic test_owed_several_halted();
+    realtime start = 0.0;
+    realtime halted = 0.0;
+    realtime opened = 0.0;
+    realtime first_ack = 0.0;
+    int sent = 0;
+    int stalls = 0;
+    int others = 0;
+    string predicted;
+    string what = "four ACKs on an IN endpoint halted behind a full transmit queue";
+    if (!brought_up) begin
+      bring_up();
+    end
+    begin_case(what);
+    fresh_context(3, 5, 1'b1, 4);
+    fresh_context(1, 4, 1'b1, 8);
+    fresh_context(2, 6, 1'b1, 8);
+    fresh_context(4, 2, 1'b0, 8);
+    usbd_tb_model::exact_flush[3] = 1'b1;
+    void'(usbd_tb_model::take_flush_events(3));
+    post_in(3, 4, 1024);
+    wait_ns(1500.0);
+    post_in(1, 1, 8192);
+    post_in(2, 1, 8192);
+    post_out(4, 1, 16384);
+    wait_ns(3000.0);
+
+    // link_tx held from t0, endpoint 5's burst asked for first
+    usbd_tb.link.stall_limit = 20000.0;
+    usbd_tb.host.response_timeout = 20000.0;
+    usbd_tb.host.in_ignore[5] = 1'b1;
+    usbd_tb.host.in_capture[5] = 1'b1;
+    usbd_tb.host.captured.delete();
+    usbd_tb.link.tx_hold = 1'b1;
+    start = $realtime;
+    usbd_tb.host.send_tp(5, 1'b1, SUB_ACK, 1'b0, 5'd4, 5'd0);
+    wait_ns(3000.0);
+    usbd_tb.host.in_read(4, 8, 8);
+    usbd_tb.host.in_read(6, 8, 8);
+    usbd_tb.host.out_window[2] = 12;
+    send_out(2, 12, 1024);
+    wait_ns(start + 11000.0 - $realtime);
+    halted = $realtime;
+    usbd_tb.fw.simple_command(OP_EP_HALT, 3);
+    predicted = usbd_tb_model::take_flush_events(3);
+    if (predicted != "5/0/0 5/1/0 5/2/0 5/3/0") begin
+      fail($sformatf("bench: %s: the model predicts %s after EP_HALT, the case states 5/0/0 5/1/0 5/2/0 5/3/0",
+                     what, predicted));
+    end
+    wait_ns(start + 13000.0 - $realtime);
+    if (usbd_tb.link.last_tx_word_time > start + 10.0) begin
+      fail($sformatf("bench: %s: link_tx took a word while held", what));
+    end
+
+    // link_tx open until the four packets are taken, and the host
+    // acknowledges each as it arrives
+    usbd_tb.link.tx_hold = 1'b0;
+    opened = $realtime;
+    while (sent < 4 && $realtime - opened < 5000.0 && !stop_requested) begin
+      @(posedge usbd_tb.link_clk);
+      while (sent < usbd_tb.host.captured.size()) begin
+        packet_t p;
+        p = usbd_tb.host.captured[sent];
+        if (sent == 0) begin
+          first_ack = $realtime;
+        end
+        usbd_tb.host.send_tp(5, 1'b1, SUB_ACK, 1'b0, 5'(3 - sent), p.seq + 5'd1);
+        sent++;
+      end
+      if (sent == 4) begin
+        usbd_tb.link.tx_hold = 1'b1;
+      end
+    end
+    if (sent < 4) begin
+      fail($sformatf("bench: %s: %0d of the four packets of endpoint 5 sent in 5 us after link_tx_ready rose",
+                     what, sent));
+    end
+    wait_ns(6000.0);
+    usbd_tb.link.tx_hold = 1'b0;
+    opened = $realtime;
+
+    // one STALL for each ACK, and nothing else on endpoint 5
+    while (tp_count(first_ack, 1'b1, 5, SUB_STALL, others) < sent && $realtime - opened < 20000.0 &&
+           !stop_requested) begin
+      #20;
+    end
+    usbd_tb.host.wait_in(4, 20000.0, what);
+    usbd_tb.host.wait_in(6, 20000.0, what);
+    usbd_tb.host.wait_out(2, 20000.0, what);
+    wait_ns(1000.0);
+    stalls = tp_count(halted, 1'b1, 5, SUB_STALL, others);
+    if (stalls != sent || others != 0) begin
+      fail($sformatf("%s: %0d STALLs and %0d other answers on IN endpoint 5 for %0d ACKs, expected %0d STALLs",
+                     what, stalls, others, sent, sent));
+    end else begin
+      note($sformatf("%s: %0d STALLs on IN endpoint 5", what, stalls));
+    end
+    if (usbd_tb.host.captured.size() != 4) begin
+      fail($sformatf("%s: %0d data packets on IN endpoint 5, expected the four sent before the ACKs", what,
+                     usbd_tb.host.captured.size()));
+    end
+
+    usbd_tb.link.stall_limit = 3000.0;
+    usbd_tb.host.response_timeout = 5000.0;
+    usbd_tb.host.in_capture[5] = 1'b0;
+    usbd_tb.host.captured.delete();
+    usbd_tb.fw.simple_command(OP_EP_DISABLE, 3);
+    predicted = usbd_tb_model::take_flush_events(3);
+    if (predicted != "4/4/0") begin
+      fail($sformatf("bench: %s: the model predicts %s after EP_DISABLE, the case states 4/4/0", what, predicted));
+    end
+    wait_ns(1000.0);
+    usbd_tb.host.in_ignore[5] = 1'b0;
+    drain(20000.0, what);
+    tp_watching = 1'b0;
+  endtask
+
+  // An ACK on IN endpoint 5 without a TRB waits for room behind a full
+  // transmit queue. Its context is disabled and bound anew to endpoint 7,
+  // where an ACK waits too, and EP_HALT follows. Each ACK gets one answer
+  // on its own endpoint once the link takes packets again.
+  task automatic test_owed_rebind_halt();
+    realtime start = 0.0;
+    realtime opened = 0.0;
+    realtime first_acked = 0.0;
+    realtime second_acked = 0.0;
+    int first_answers = 0;
+    int second_answers = 0;
+    int at = -1;
+    int others = 0;
+    string what = "ACKs on endpoints 5 and 7 of one context behind a full transmit queue, then EP_HALT";
+    if (!brought_up) begin
+      bring_up();
+    end
+    begin_case(what);
+    for (int c = 1; c < CONTEXTS; c++) begin
+      if (c != 3 && usbd_tb_model::contexts[c].configured && usbd_tb_model::contexts[c].ep == 7 &&
+          usbd_tb_model::contexts[c].dir) begin
+        usbd_tb.fw.simple_command(OP_EP_DISABLE, c);
+      end
+    end
+    fresh_context(1, 4, 1'b1, 8);
+    fresh_context(2, 6, 1'b1, 8);
+    fresh_context(3, 5, 1'b1, 4);
+    in_host_fresh(7);
+    post_in(1, 1, 8192);
+    post_in(2, 1, 8192);
+    wait_ns(3000.0);
+
+    // link_tx held from t0 until the end, the two bursts asked for at once
+    usbd_tb.host.response_timeout = 20000.0;
+    usbd_tb.host.in_ignore[5] = 1'b1;
+    usbd_tb.host.in_ignore[7] = 1'b1;
+    usbd_tb.link.tx_hold = 1'b1;
+    start = $realtime;
+    usbd_tb.host.in_read(4, 8, 8);
+    usbd_tb.host.in_read(6, 8, 8);
+    wait_ns(start + 8000.0 - $realtime);
+    first_acked = $realtime;
+    usbd_tb.host.send_tp(5, 1'b1, SUB_ACK, 1'b0, 5'd1, 5'd0);
+    wait_ns(start + 9500.0 - $realtime);
+    usbd_tb.fw.simple_command(OP_EP_DISABLE, 3);
+    wait_ns(start + 11000.0 - $realtime);
+    configure(3, 7, 1'b1, EP_BULK, 4);
+    usbd_tb.host.in_ignore[7] = 1'b1;
+    wait_ns(start + 12500.0 - $realtime);
+    second_acked = $realtime;
+    usbd_tb.host.send_tp(7, 1'b1, SUB_ACK, 1'b0, 5'd1, 5'd0);
+    wait_ns(start + 14000.0 - $realtime);
+    usbd_tb.fw.simple_command(OP_EP_HALT, 3);
+    wait_ns(start + 17000.0 - $realtime);
+    if (usbd_tb.link.last_tx_word_time > start + 10.0) begin
+      fail($sformatf("bench: %s: link_tx took a word while held", what));
+    end
+    usbd_tb.link.tx_hold = 1'b0;
+    opened = $realtime;
+
+    // one answer on each endpoint: NRDY or STALL on 5, STALL on 7
+    wait_ns(1.0);
+    while ((tp_on(first_acked, 1'b1, 5) < 0 || tp_on(second_acked, 1'b1, 7) < 0) && $realtime - opened < 20000.0 &&
+           !stop_requested) begin
+      #20;
+    end
+    usbd_tb.host.wait_in(4, 20000.0, what);
+    usbd_tb.host.wait_in(6, 20000.0, what);
+    wait_ns(1000.0);
+    first_answers = tp_count(first_acked, 1'b1, 5, SUB_NRDY, others) + others;
+    at = tp_on(first_acked, 1'b1, 5);
+    if (first_answers != 1) begin
+      fail($sformatf("%s: %0d answers on IN endpoint 5 to the ACK at %0.1f ns, expected one NRDY or STALL", what,
+                     first_answers, first_acked));
+    end else if (tp_words[at][35:32] != SUB_NRDY && tp_words[at][35:32] != SUB_STALL) begin
+      fail($sformatf("%s: IN endpoint 5 answered by %s, expected NRDY or STALL", what, tp_text(tp_words[at])));
+    end
+    second_answers = tp_count(second_acked, 1'b1, 7, SUB_STALL, others);
+    if (second_answers != 1 || others != 0) begin
+      fail($sformatf("%s: %0d STALLs and %0d other answers on IN endpoint 7 to the ACK at %0.1f ns, expected one STALL",
+                     what, second_answers, others, second_acked));
+    end
+    if (first_answers == 1 && second_answers == 1 && others == 0) begin
+      note($sformatf("%s: %s, then %s", what, tp_text(tp_words[at]),
+                     tp_text(tp_words[tp_on(second_acked, 1'b1, 7)])));
+    end
+
+    usbd_tb.host.response_timeout = 5000.0;
+    usbd_tb.fw.simple_command(OP_EP_DISABLE, 3);
+    wait_ns(1000.0);
+    usbd_tb.host.in_ignore[5] = 1'b0;
+    usbd_tb.host.in_ignore[7] = 1'b0;
+    drain(20000.0, what);
+    tp_watching = 1'b0;
+  endtask
+
+  // first word of the host's next data packet on one OUT endpoint
+  realtime stream_first = 0.0;
+  int stream_ep = -1;
+  bit rx_at_start = 1;
+
+  always @(posedge usbd_tb.link_clk) begin
+    if (!usbd_tb.link_rst_n) begin
+      rx_at_start = 1'b1;
+    end else if (usbd_tb.link_rx_valid && usbd_tb.link_rx_ready) begin
+      if (rx_at_start && stream_ep >= 0 && usbd_tb.link_rx_data[4:0] == TYPE_DP && !usbd_tb.link_rx_data[39] &&
+          usbd_tb.link_rx_data[43:40] == 4'(stream_ep)) begin
+        stream_first = $realtime;
+        stream_ep = -1;
+      end
+      rx_at_start = usbd_tb.link_rx_last;
+    end
+  end
+
+  // The host sends count packets of 1,024 bytes as its credit allows. The
+  // time runs from the first word of the first packet to the last ACK.
+  task automatic out_stream(int ep, int count, string what, output realtime elapsed);
+    int acks = 0;
+    realtime last = 0.0;
+    acks = usbd_tb.host.out_acks[ep];
+    stream_first = 0.0;
+    stream_ep = ep;
+    send_out(ep, count, 1024);
+    do_wait_for("out_acks", ep, acks + count, 150000.0, what);
+    for (int i = tp_words.size() - 1; i >= 0 && last == 0.0; i--) begin
+      if (tp_words[i][35:32] == SUB_ACK && !tp_words[i][39] && tp_words[i][43:40] == 4'(ep)) begin
+        last = tp_times[i];
+      end
+    end
+    if (stream_first == 0.0 || last < stream_first) begin
+      fail($sformatf("bench: %s: no first data packet or last ACK on endpoint %0d to time", what, ep));
+    end
+    elapsed = last - stream_first;
+    stream_ep = -1;
+  endtask
+
+  // OUT packets into one TRB of 60 packets, then six packets of another
+  // endpoint fill the no-TRB class and the first endpoint gets a second
+  // such TRB. It can drain, so its packets keep the link's rate either way.
+  bit write_jitter = 0;
+
+  task automatic test_drain_large_trb();
+    realtime elapsed = 0.0;
+    real percent = 0.0;
+    int acks = 0;
+    int zero_nump = 0;
+    string what = "OUT packets into one large TRB beside packets waiting for a TRB";
+    if (!brought_up) begin
+      bring_up();
+    end
+    begin_case(what);
+    fresh_context(1, 2, 1'b0, 8);
+    fresh_context(3, 4, 1'b0, 8);
+    write_jitter = 1'b1;
+    fork
+      begin
+        while (write_jitter) begin
+          usbd_tb.axi.b_latency = $urandom_range(10, 2);
+          @(posedge usbd_tb.fabric_clk);
+        end
+        usbd_tb.axi.b_latency = 4;
+      end
+    join_none
+
+    post_out(1, 1, 61440);
+    wait_ns(1000.0);
+    out_stream(2, 60, "60 OUT packets into one TRB", elapsed);
+    note($sformatf("%s: 60 packets in %0.1f ns alone, %0.1f%% of the link's rate", what, elapsed,
+                   60 * 416.0 / elapsed * 100.0));
+
+    // six packets fill the no-TRB class
+    acks = usbd_tb.host.out_acks[4];
+    usbd_tb.host.out_window[4] = 8;
+    send_out(4, 8, 1024);
+    wait_until_quiet("out_acks", 4, 1000.0, 10000.0);
+    if (usbd_tb.host.out_acks[4] - acks != 6) begin
+      fail($sformatf("%s: %0d of 8 packets without a TRB acknowledged, expected the 6 of the no-TRB class", what,
+                     usbd_tb.host.out_acks[4] - acks));
+    end
+
+    // 95% of one packet per 416 ns (130 link words) leaves three packet times for the ACK turnarounds
+    post_out(1, 1, 61440);
+    wait_ns(1000.0);
+    zero_nump = usbd_tb.host.out_zero_nump[2];
+    out_stream(2, 60, "60 OUT packets into one TRB beside the full no-TRB class", elapsed);
+    percent = 60 * 416.0 / elapsed * 100.0;
+    if (percent < 95.0) begin
+      fail($sformatf("%s: 60 packets in %0.1f ns, %0.1f%% of the link's rate, expected 95%% (%0d ACKs with nump 0)", what,
+                     elapsed, percent, usbd_tb.host.out_zero_nump[2] - zero_nump));
+    end else begin
+      note($sformatf("%s: 60 packets in %0.1f ns beside the full no-TRB class, %0.1f%% of the link's rate", what,
+                     elapsed, percent));
+    end
+
+    // the waiting packets drain once their TRBs are posted
+    post_out(3, 8, 1024);
+    usbd_tb.host.wait_out(4, 20000.0, "packets without a TRB once their TRBs are posted");
+    drain(20000.0, what);
+    write_jitter = 1'b0;
+    tp_watching = 1'b0;
+  endtask
+
   task automatic call(int kind, int a = 0, int b = 0, int c = 0, int d = 0, int e = 0, int f = 0,
                       realtime x = 0.0, realtime y = 0.0, string text = "");
     int ticket = 0;
@@ -3657,6 +3998,9 @@ module usbd_tb_tests
       "owed_config": test_owed_answer(OWED_CONFIG);
       "owed_disable": test_owed_answer(OWED_DISABLE);
       "drain_beside_waiting": test_drain_beside_waiting();
+      "owed_several_halted": test_owed_several_halted();
+      "owed_rebind_halt": test_owed_rebind_halt();
+      "drain_large_trb": test_drain_large_trb();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
