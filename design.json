@@ -109,7 +109,7 @@
       "+test=reset_fabric,fabric_taken,cut_event,cut_write",
       "+test=reset_core,core_close",
       "+test=commands,in_ack,flush_config,flush_disable_config,owed_halt",
-      "+test=protocol,flush_config_control,flush_disable_control,park_control,owed_clear_halt",
+      "+test=protocol,flush_config_control,flush_disable_control,park_control,owed_clear_halt,owed_setup",
       "+test=park,park_control_alone,zero_reserve,owed_disable"
     ]
   },

@@ -7,7 +7,7 @@ index 63e633f..651fdc7 100644
  TB_FILES = tb/usbd_tb_pkg.sv tb/usbd_tb_model.sv tb/usbd_tb_link.sv tb/usbd_tb_host.sv tb/usbd_tb_axi.sv \
    tb/usbd_tb_fw.sv tb/usbd_tb_ports.sv tb/usbd_tb_tests.sv tb/usbd_tb.sv
 -TESTS ?= basic workload retries slots reuse gating reset_link reset_fabric reset_core commands protocol park
-+TESTS ?= basic,flush_setup,owed_config,owed_rebind_halt workload retries,erdy_after_copy,erdy_after_zero_copy,retry_full,retry_behind slots,in_control_slot,out_control_slot,park_drain_class,drain_beside_waiting reuse,zero_beside_parked,drain_large_trb gating,park_zero_length,owed_several_halted reset_link reset_fabric,fabric_taken,cut_event,cut_write reset_core,core_close commands,in_ack,flush_config,flush_disable_config,owed_halt protocol,flush_config_control,flush_disable_control,park_control,owed_clear_halt park,park_control_alone,zero_reserve,owed_disable
++TESTS ?= basic,flush_setup,owed_config,owed_rebind_halt workload retries,erdy_after_copy,erdy_after_zero_copy,retry_full,retry_behind slots,in_control_slot,out_control_slot,park_drain_class,drain_beside_waiting reuse,zero_beside_parked,drain_large_trb gating,park_zero_length,owed_several_halted reset_link reset_fabric,fabric_taken,cut_event,cut_write reset_core,core_close commands,in_ack,flush_config,flush_disable_config,owed_halt protocol,flush_config_control,flush_disable_control,park_control,owed_clear_halt,owed_setup park,park_control_alone,zero_reserve,owed_disable
  PERIOD_NS ?= 0.888
  PLUSARGS ?=
  

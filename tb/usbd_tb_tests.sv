@@ -3687,6 +3687,109 @@ module usbd_tb_tests
     tp_watching = 1'b0;
   endtask
 
+  // Two ACKs for endpoint 0 IN wait for room behind a full transmit queue,
+  // in a control read without a TRB, and a setup packet follows. Each ACK
+  // gets its NRDY or STALL ahead of the setup packet's ACK.
+  task automatic test_owed_setup();
+    packet_t p;
+    bytes_t data;
+    bit stalled = 0;
+    bit [3:0] outcome = '0;
+    realtime start = 0.0;
+    realtime first_acked = 0.0;
+    realtime setup_sent = 0.0;
+    int setup_at = -1;
+    int nrdys = 0;
+    int stalls = 0;
+    int others = 0;
+    int late = 0;
+    string what = "two ACKs for endpoint 0 IN behind a full transmit queue, then a setup packet";
+    if (!brought_up) begin
+      bring_up();
+    end
+    begin_case(what);
+    fresh_context(1, 4, 1'b1, 8);
+    fresh_context(2, 6, 1'b1, 8);
+    post_in(1, 1, 8192);
+    post_in(2, 1, 8192);
+    usbd_tb.host.setup(setup_bytes(8'hc0, 8'h06, 16'h0100, 16'd2048), stalled);
+    wait_ns(3000.0);
+
+    // link_tx held from t0, the two bursts asked for at once
+    usbd_tb.host.response_timeout = 20000.0;
+    usbd_tb.host.in_ignore[0] = 1'b1;
+    usbd_tb.host.control_active = 1'b1;
+    usbd_tb.link.tx_hold = 1'b1;
+    start = $realtime;
+    usbd_tb.host.in_read(4, 8, 8);
+    usbd_tb.host.in_read(6, 8, 8);
+    wait_ns(start + 8000.0 - $realtime);
+    first_acked = $realtime;
+    usbd_tb.host.send_tp(0, 1'b1, SUB_ACK, 1'b0, 5'd1, 5'd0);
+    wait_ns(1000.0);
+    usbd_tb.host.send_tp(0, 1'b1, SUB_ACK, 1'b0, 5'd1, 5'd0);
+    wait_ns(1000.0);
+    data = setup_bytes(8'h40, 8'h01, 16'h5678, 16'd0);
+    p = empty_packet();
+    p.word0 = dp_word0(usbd_tb.host.dev_addr, 5'd0, 1'b0, 1'b0, 4'd0, 1'b1, 16'd8);
+    p.word1 = '0;
+    p.data = data;
+    setup_sent = $realtime;
+    usbd_tb.link.send_dp(p);
+    wait_ns(start + 12500.0 - $realtime);
+    if (usbd_tb.link.last_tx_word_time > start + 10.0) begin
+      fail($sformatf("bench: %s: link_tx took a word while held", what));
+    end
+    usbd_tb.link.tx_hold = 1'b0;
+
+    // both answers on endpoint 0 IN, then the setup packet's ACK
+    wait_tp(setup_sent, SUB_ACK, 1'b0, 0, 20000.0, setup_at);
+    usbd_tb.host.wait_in(4, 20000.0, what);
+    usbd_tb.host.wait_in(6, 20000.0, what);
+    wait_ns(1000.0);
+    if (setup_at < 0) begin
+      fail($sformatf("%s: no ACK for the setup packet in 20 us after link_tx_ready rose", what));
+    end else begin
+      if (tp_words[setup_at][38] || tp_words[setup_at][57:53] != 5'd1 || tp_words[setup_at][52:48] != 5'd1) begin
+        fail($sformatf("%s: setup packet answered by %s, expected ACK seq 1 nump 1", what,
+                       tp_text(tp_words[setup_at])));
+      end
+      usbd_tb_model::setup_delivered(data);
+      foreach (tp_words[i]) begin
+        if (tp_times[i] >= first_acked && tp_words[i][39] && tp_words[i][43:40] == 4'd0 &&
+            tp_times[i] > tp_times[setup_at]) begin
+          late++;
+        end
+      end
+    end
+    nrdys = tp_count(first_acked, 1'b1, 0, SUB_NRDY, others);
+    stalls = tp_count(first_acked, 1'b1, 0, SUB_STALL, others);
+    others -= nrdys;
+    if (nrdys + stalls != 2 || others != 0 || late != 0) begin
+      fail($sformatf("%s: %0d NRDYs, %0d STALLs and %0d other answers on IN endpoint 0 for two ACKs, %0d after the setup's ACK",
+                     what, nrdys, stalls, others, late));
+    end
+
+    // the new control transfer has no data stage
+    usbd_tb.host.response_timeout = 5000.0;
+    usbd_tb.host.in_ignore[0] = 1'b0;
+    in_host_fresh(0);
+    out_host_fresh(0);
+    usbd_tb.host.control_active = 1'b0;
+    fork
+      usbd_tb.host.status_stage(1'b1, outcome);
+      begin
+        wait_ns(400.0);
+        usbd_tb.fw.simple_command(OP_CTRL_STATUS, 0);
+      end
+    join
+    if (outcome != SUB_ACK) begin
+      fail($sformatf("%s: status stage ended with subtype %0d", what, outcome));
+    end
+    drain(20000.0, what);
+    tp_watching = 1'b0;
+  endtask
+
   // first word of the host's next data packet on one OUT endpoint
   realtime stream_first = 0.0;
   int stream_ep = -1;
@@ -4000,6 +4103,7 @@ module usbd_tb_tests
       "drain_beside_waiting": test_drain_beside_waiting();
       "owed_several_halted": test_owed_several_halted();
       "owed_rebind_halt": test_owed_rebind_halt();
+      "owed_setup": test_owed_setup();
       "drain_large_trb": test_drain_large_trb();
       default: fail($sformatf("no test named %s", name));
     endcase
