@@ -95,9 +95,11 @@ those of 1.4.
 - Every register of the reset controller is known while a pin reset is
   asserted, and ``make signoff`` runs the four-state check after reset on the
   final layout netlist at 800 ps (P10).
-- The testbench has 21 new cases inside its twelve runs. Twenty fail on
-  release 1.4, and zero_reserve fails on the repair without the place kept
-  back. The unit benches have new runs for P1 to P9, P11 and P12.
+- The testbench has 25 new cases inside its twelve runs. Twenty fail on
+  release 1.4, zero_reserve fails on the repair without the place kept
+  back, and owed_several_halted, owed_rebind_halt, owed_setup and
+  drain_large_trb fail on the layout of run F21 (2b81796). The unit benches
+  have new runs for P1 to P9, P11 and P12.
 - Sign-off lists two new crossings: the fabric's synchronizer of core_rst_n,
   and the core reset and drained levels between the core and fabric domains.
 - The flow builds the scan_clk tree itself: a root buffer at the pin drives

@@ -396,6 +396,26 @@ freeze is the one that the sizing gave.
      - 0
      - 12,857
      - 69,199
+   * - F21
+     - release 1.5, acf1428
+     - sign-off
+     - +45.8
+     - 0
+     - +3.7
+     - not reported
+     - 0
+     - 13,012
+     - 70,189
+   * - F22
+     - release 1.5, e9bd2c5
+     - sign-off
+     - +38.8
+     - 0
+     - +3.1
+     - not reported
+     - 0
+     - 13,296
+     - 73,604
 
 Records
 =======
@@ -470,3 +490,8 @@ Records
 - v9_views_1_5.rst: the hand-off views of the new 1.5 layout, which pass
   their read-back and clock report, with the figures read from them by hand
   (run V9).
+- f22_signoff_1_5.rst: the repairs P13 (the answer queue) and P14 (the
+  drain test by bytes), their bench cases before and after, and the whole
+  sign-off run F22 on the new layout beside F21's figures.
+- v10_views_1_5.rst: the hand-off views of that layout, their read-back,
+  clock report and spoiled copies (run V10).

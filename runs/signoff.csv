@@ -70,16 +70,16 @@ usbd-1.4,synth_cells,55733
 usbd-1.4,timed_endpoints,86568
 usbd-1.4,wire_length_um,564047
 usbd-1.5,bench_packet_cycles,128
-usbd-1.5,cell_area_um2,13011.5
+usbd-1.5,cell_area_um2,13295.9
 usbd-1.5,core_area_um2,40777.3
 usbd-1.5,die_area_um2,42578.3
 usbd-1.5,excepted_endpoints,1544
 usbd-1.5,exceptions,20
-usbd-1.5,hold_slack_ns,0.003671
+usbd-1.5,hold_slack_ns,0.003148
 usbd-1.5,max_delays_ns,15.25
 usbd-1.5,period_ns,0.8
-usbd-1.5,power_mw,28.5042
-usbd-1.5,setup_slack_ns,0.04582
-usbd-1.5,synth_cells,59748
-usbd-1.5,timed_endpoints,88651
-usbd-1.5,wire_length_um,587877
+usbd-1.5,power_mw,28.9478
+usbd-1.5,setup_slack_ns,0.038828
+usbd-1.5,synth_cells,62674
+usbd-1.5,timed_endpoints,89463
+usbd-1.5,wire_length_um,608634
