@@ -111,26 +111,24 @@ those of 1.4.
   its slack on each clock with the netlist's. The views of F20 had been
   correct, and the old comparison had set the core_clk check of core_rst_n
   against the netlist's binding fabric_clk check (run V8).
-- Sign-off: run F21 passed the whole sign-off on the new layout (routed DEF
-  md5 84298d3d), with frozen and both goals judged, and every project check
-  passed on it. The views of that layout pass their read-back and clock
-  report (run V9).
+- Sign-off: run F22 passed the whole sign-off on the layout of the repairs
+  P13 and P14 (routed DEF md5 f5a911f9), with frozen and both goals judged,
+  and every project check passed on it. The views of that layout pass their
+  read-back and clock report, and fail on every spoiled copy (run V10).
 
 Open items of 1.5:
 
-- Missed: line coverage is 97.82% and branch coverage 96.17% (run F21),
-  below 1.4's 98.04% for lines. Sign-off's draw catches 27 of 30 mutants
-  (bar 26) and 14 of 20 in control logic (bar 14), below 1.4's 28 and 16.
-  The survivors are 6 (a place's stale bit in u_trb.u_park), 20
-  (u_dma.cancel_q under the core reset), 25 (u_link_tx.held_slots), 91
-  (u_rst's hold of the fabric close), 92 (u_dma.u_wr's drop of a queued
-  record), 93 (u_buf's port arbitration by age), 97
-  (u_cfg.u_port.fabric_quiet), 99 and 107 (u_trb fetch and progress, which
-  ``make proofs`` and ``make unit-trb`` answered in 1.4 and which were not
-  run against these mutants on 1.5). No better test was written for the new
-  ones.
-- link_clk insertion is 231.7 ps against 1.4's 173.9 ps, within its limit;
-  the cause was not looked into.
+- Missed: sign-off's draw catches 27 of 30 mutants (bar 26) and 15 of 20
+  in control logic (bar 14), below 1.4's 28 and 16 (run F22). The survivors
+  are 6 (a place's stale bit in u_trb.u_park), 20 (u_dma.cancel_q under the
+  core reset), 25 (u_link_tx.held_slots), 91 (u_rst's hold of the fabric
+  close), 92 (u_dma.u_wr's drop of a queued record), 98
+  (u_cfg.u_port.fabric_quiet), 101 (u_trb.fetch_last) and 109
+  (u_trb.calc_progress). No better test was written for them. Line coverage
+  is 98.18% and branch coverage 96.44%.
+- link_clk insertion is 249.2 ps against 1.4's 173.9 ps, and scan_clk's
+  339.3 ps, both within their limit of 350; the causes were not looked
+  into.
 - No release run in a clean clone was made for 1.5, and 1.5 has no tag.
 - Bench: P4's variant with an error inside a burst has no case of its own,
   P5's variant in plain bulk traffic rests on the free list's assertion,
@@ -139,17 +137,17 @@ Open items of 1.5:
 - An ERDY owed at a flush is dropped, as the specification states. Events
   that can owe an answer wait while the answer queue holds 7, which only a
   link that takes nothing for a long time can cause.
-- The bench cases of P11 rely on the queue depths of this release to fill
-  the main transmit queue, which the bench cannot see at the ports, and the
-  P12 case checks that the endpoint with a TRB keeps moving, not the class
-  each waiting packet takes. A SETUP after an unanswered ACK on endpoint 0
-  has a run of the transaction unit bench only, and an answer owed through a
-  failed prefetch or a link reset has no case.
+- The bench cases of P11 and P13 rely on the queue depths of this release to
+  fill the main transmit queue, which the bench cannot see at the ports, and
+  the P12 case checks that the endpoint with a TRB keeps moving, not the
+  class each waiting packet takes. An answer owed through a failed prefetch
+  or a link reset has no case, and the answer queue has never been seen
+  full.
 - The message model's link_protocol run took 528 s at two threads, over the
   300 s time limit of ``make model`` (run with MODEL_TIMEOUT=1800); the
   model is outside CI.
 - The other open items of 1.4 below stand, but for coverage (above) and
-  hold, now +3.7 ps at FF into an SRAM's write data (F21).
+  hold, now +3.1 ps at FF in shift mode from axi_rdata[92] (F22).
 
 
 Release 1.4
