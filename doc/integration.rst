@@ -23,8 +23,8 @@ RTL was synthesized, placed and routed again in the same outline, with the
 the timing views, both netlists, SPEF and GDS change. Release 1.2 must not
 be run at 1.25 GHz, because its layout misses setup there (run S1).
 
-Figures in these notes come from run V9, make views on the 1.5 layout
-(routed DEF md5 84298d3d), unless they name another run. The figures of
+Figures in these notes come from run V10, make views on the 1.5 layout
+(routed DEF md5 f5a911f9), unless they name another run. The figures of
 release 1.4, in brackets, come from run V6 on the 1.4 layout that run F16
 signed off (routed DEF md5 41c93bf6).
 
@@ -43,7 +43,7 @@ signed off (routed DEF md5 41c93bf6).
        width and third of the height
    * - contents
      - NUM_EP = 12 endpoint contexts, 8 fakeram_256x64 and 1 fakeram_256x128,
-       1,214 clock gates (1.4: 1,234), 1,200 spare cells, 196,857
+       1,210 clock gates (1.4: 1,234), 1,200 spare cells, 202,860
        instances in the routed netlist including spares, fill and taps
        (1.4: 205,091)
    * - signal routing
@@ -138,17 +138,17 @@ The block's IR drop limit and its budget are in section Power grid and IR
 drop of the usbd specification, counted from these pins. The drop in the
 SoC's grid up to the pins is outside that budget, and the SoC's own limit
 must allow for both, because the drops add. The static drop of release 1.5
-is 0.93% on VDD (6.51 mV at worst) and 0.84% on VSS (5.85 mV) in sign-off
-run F21 on the routed DEF of these notes (1.4: 0.67%, 4.7 mV, and 0.63%,
+is 0.78% on VDD (5.46 mV at worst) and 0.77% on VSS (5.42 mV) in sign-off
+run F22 on the routed DEF of these notes (1.4: 0.67%, 4.7 mV, and 0.63%,
 4.4 mV, in run F16).
 
 Power
 =====
 
 On the workload run of the testbench at TT, with core_clk at 1.25 GHz,
-release 1.5 draws 28.50 mW in sign-off run F21, against 27.32 mW for release
+release 1.5 draws 28.95 mW in sign-off run F22, against 27.32 mW for release
 1.4 (run F16). Sign-off holds the block to at most 30.0 mW. The workload
-lasts 39.2 us in F21 and 38.6 us in F16. The groups below are those of
+lasts 39.0 us in F22 and 38.6 us in F16. The groups below are those of
 sign-off's power check, each with its leakage:
 
 .. list-table::
@@ -159,27 +159,27 @@ sign-off's power check, each with its leakage:
      - 1.5 (mW)
      - 1.4 (mW)
    * - macros (estimate)
-     - 14.56
+     - 14.57
      - 14.58
    * - clock network
-     - 7.07
+     - 7.21
      - 6.76
    * - sequential
-     - 5.87
+     - 6.14
      - 4.98
    * - combinational
-     - 1.00
+     - 1.03
      - 0.99
    * - total (estimate)
-     - 28.50
+     - 28.95
      - 27.32
    * - standard cells, all but the macros
-     - 13.94
+     - 14.38
      - 12.74
 
-The standard cells draw 1.20 mW (9.4%) more than in 1.4, 0.89 mW of it in
-the sequential group and 0.31 mW in the clock network. They stay within
-the standard cells' limit of 26.70 mW (``make power-share`` in run F21).
+The standard cells draw 1.64 mW (12.9%) more than in 1.4, 1.16 mW of it in
+the sequential group and 0.45 mW in the clock network. They stay within
+the standard cells' limit of 26.70 mW (``make power-share`` in run F22).
 The spare cells draw only their leakage, because their inputs are tied.
 
 The finer split of ``make power-report`` was not run for 1.5. For 1.4 its
@@ -234,9 +234,9 @@ needs no phase relation between them.
 
 The clock trees inside the block are given by the clock report of the views
 (late arrivals with the 5% derate, over every register and SRAM clock pin
-but the spare flops). In run V9 it read the parasitics that sign-off
-extracted in run F21 from the same routed DEF and gave 84 PASS lines and no
-FAIL, and the clock report of F21's own checks gave the same figures:
+but the spare flops). In run V10 it read the parasitics that sign-off
+extracted in run F22 from the same routed DEF and gave 84 PASS lines and no
+FAIL, and the clock report of F22's own checks gave the same figures:
 
 .. list-table::
    :header-rows: 1
@@ -250,42 +250,43 @@ FAIL, and the clock report of F21's own checks gave the same figures:
      - skew FF (ps)
    * - core_clk
      - func
-     - 324.6 (1.4: 327.2)
-     - 25.9 (28.4)
-     - 210.4 (212.5)
-     - 22.7 (19.3)
+     - 327.3 (1.4: 327.2)
+     - 25.1 (28.4)
+     - 212.2 (212.5)
+     - 21.3 (19.3)
    * - link_clk
      - func
-     - 231.7 (173.9)
-     - 16.5 (13.1)
-     - 150.5 (109.1)
-     - 14.0 (10.1)
+     - 249.2 (173.9)
+     - 14.8 (13.1)
+     - 166.8 (109.1)
+     - 12.9 (10.1)
    * - fabric_clk
      - func
-     - 190.4 (203.8)
-     - 16.6 (14.6)
-     - 117.6 (128.0)
-     - 12.9 (11.4)
+     - 202.8 (203.8)
+     - 9.1 (14.6)
+     - 125.7 (128.0)
+     - 6.9 (11.4)
    * - scan_clk
      - shift
-     - 333.7 (327.5)
-     - 33.0 (28.4)
-     - 217.2 (212.0)
-     - 28.5 (19.3)
+     - 339.3 (327.5)
+     - 27.7 (28.4)
+     - 229.5 (212.0)
+     - 34.3 (19.3)
 
 Every figure is within the 350 ps insertion delay and 80 ps skew of section
 Clock trees of the usbd specification. The core_clk and scan_clk figures
 include the SRAM clock pins and are estimates. The latest core_clk arrival
-is in the transaction and TRB region at both corners. The flow builds the
+is in the buffer banks region at both corners. The flow builds the
 scan_clk tree itself (section Clock trees of the usbd specification). A root
 buffer at the pin drives the core_clk root mux, and chains of buffers on the
-trunk's wide wires reach the link and fabric root muxes. At SS the latest scan_clk arrival is 333.7 ps through the
-core_clk mux, 326.7 ps through the link mux and 317.3 ps through the fabric
-mux, so scan_clk's insertion delay is 9.1 ps above core_clk's and 16.3 ps
-inside the limit. At FF the link branch is the latest, at 217.2 ps. The 180
-spare flops have their clock pins tied low, and the report counts them apart
-from the 21,052 clock pins that exactly one clock reaches (1.4: 20,520). By
-region, in the func mode:
+trunk's wide wires reach the link and fabric root muxes. At SS the latest
+scan_clk arrival is 339.3 ps through the link mux, 336.6 ps through the
+core_clk mux and 329.9 ps through the fabric mux, so scan_clk's insertion
+delay is 12.0 ps above core_clk's and 10.7 ps inside the limit. At FF the
+link branch is the latest as well, at 229.5 ps. The 180 spare flops have
+their clock pins tied low, and the report counts them apart from the 21,257
+clock pins that exactly one clock reaches (1.4: 20,520). By region, in the
+func mode:
 
 .. list-table::
    :header-rows: 1
@@ -301,70 +302,70 @@ region, in the func mode:
    * - core_clk
      - link
      - 3,276
-     - 319.0 (323.0)
-     - 18.5 (23.1)
-     - 209.3 (209.6)
-     - 13.9 (15.5)
+     - 323.6 (323.0)
+     - 17.5 (23.1)
+     - 212.2 (209.6)
+     - 14.4 (15.5)
    * - core_clk
      - buffer banks (estimate)
      - 1,550
-     - 321.6 (323.2)
-     - 22.8 (24.4)
-     - 208.6 (212.5)
-     - 16.4 (18.1)
+     - 327.3 (323.2)
+     - 23.8 (24.4)
+     - 212.2 (212.5)
+     - 16.6 (18.1)
    * - core_clk
      - transaction and TRB (estimate)
-     - 7,697 (7,196)
-     - 324.6 (327.2)
-     - 22.1 (21.3)
-     - 210.4 (212.5)
-     - 16.4 (16.0)
+     - 7,902 (7,196)
+     - 325.8 (327.2)
+     - 23.6 (21.3)
+     - 212.0 (212.5)
+     - 19.3 (16.0)
    * - core_clk
      - DMA
      - 3,618
-     - 315.9 (320.3)
-     - 16.6 (14.5)
-     - 205.7 (206.1)
-     - 12.7 (10.2)
+     - 323.8 (320.3)
+     - 19.6 (14.5)
+     - 209.2 (206.1)
+     - 13.3 (10.2)
    * - core_clk
      - ungated
      - 730 (727)
-     - 316.6 (319.0)
-     - 15.0 (16.1)
-     - 198.7 (203.9)
-     - 10.9 (10.7)
+     - 324.0 (319.0)
+     - 21.5 (16.1)
+     - 206.7 (203.9)
+     - 15.8 (10.7)
    * - link_clk
      - link
      - 1,577
-     - 231.7 (173.9)
-     - 16.5 (13.1)
-     - 150.5 (109.1)
-     - 14.0 (10.1)
+     - 249.2 (173.9)
+     - 14.8 (13.1)
+     - 166.8 (109.1)
+     - 12.9 (10.1)
    * - link_clk
      - ungated
      - 16
-     - 224.6 (167.4)
-     - 2.3 (4.3)
-     - 144.6 (106.8)
-     - 1.6 (4.5)
+     - 240.9 (167.4)
+     - 0.8 (4.3)
+     - 160.6 (106.8)
+     - 0.4 (4.5)
    * - fabric_clk
      - DMA
      - 1,887
-     - 187.3 (203.8)
-     - 13.5 (12.0)
-     - 117.5 (127.7)
-     - 12.8 (10.0)
+     - 201.6 (203.8)
+     - 7.9 (12.0)
+     - 125.7 (127.7)
+     - 6.9 (10.0)
    * - fabric_clk
      - ungated
      - 701 (673)
-     - 190.4 (203.5)
-     - 16.3 (14.3)
-     - 117.6 (128.0)
-     - 12.7 (11.4)
+     - 202.8 (203.5)
+     - 7.7 (14.3)
+     - 125.2 (128.0)
+     - 5.4 (11.4)
 
-The regional gates' enables meet setup at their own gates by 325.5 ps at
+The regional gates' enables meet setup at their own gates by 343.8 ps at
 worst (u_gate_link at SS, 1.4: 277.9 ps at the same gate), and 95.7% of the
-core_clk registers sit behind a regional gate (16,132 of 16,862, 1.4: 95.6%).
+core_clk registers sit behind a regional gate (16,337 of 17,067, 1.4: 95.6%).
 Below the regional gates the report lists the other gates by level, clock
 and region, with what each group clocks and its worst enable slack against
 the gate's own clock arrival:
@@ -385,70 +386,70 @@ the gate's own clock arrival:
      - buffer banks
      - 8
      - 8 SRAM clock pins
-     - 410.2 (461.3)
-     - 592.2 (614.5)
+     - 406.6 (461.3)
+     - 590.6 (614.5)
    * - macro
      - core_clk
      - transaction and TRB
      - 1
      - 1 SRAM clock pin
-     - 457.7 (418.1)
-     - 614.5 (592.3)
+     - 397.5 (418.1)
+     - 587.2 (592.3)
    * - register bank
      - core_clk
      - link
      - 231
      - 3,093 flops
-     - 100.5 (78.5)
-     - 403.2 (395.2)
+     - 96.0 (78.5)
+     - 390.4 (395.2)
    * - register bank
      - core_clk
      - buffer banks
      - 90
      - 1,368 flops
-     - 123.6 (83.0)
-     - 421.8 (397.1)
+     - 109.5 (83.0)
+     - 399.4 (397.1)
    * - register bank
      - core_clk
      - transaction and TRB
-     - 463 (420)
-     - 6,053 flops (5,643)
-     - 78.1 (71.5)
-     - 396.0 (379.7)
+     - 459 (420)
+     - 6,045 flops (5,643)
+     - 70.6 (71.5)
+     - 372.0 (379.7)
    * - register bank
      - core_clk
      - DMA
      - 230
      - 3,404 flops
-     - 124.8 (115.3)
-     - 402.9 (406.7)
+     - 87.9 (115.3)
+     - 381.6 (406.7)
    * - register bank
      - core_clk
      - ungated
      - 41
      - 557 flops (556)
-     - 237.2 (165.2)
-     - 492.5 (470.2)
+     - 224.0 (165.2)
+     - 497.5 (470.2)
    * - register bank
      - link_clk
      - ungated
      - 81
      - 1,114 flops
-     - 2,488.0 (2,636.3)
-     - 2,835.4 (2,906.4)
+     - 2,514.7 (2,636.3)
+     - 2,855.9 (2,906.4)
    * - register bank
      - fabric_clk
      - ungated
      - 65 (128)
      - 757 flops (1,662)
-     - 627.9 (595.8)
-     - 927.8 (916.2)
+     - 676.8 (595.8)
+     - 955.7 (916.2)
 
 The macro gates are ICGx5 cells and the register-bank gates ICGx2, both
-SLVT. 16,346 flops sit behind a register-bank gate (1.4: 16,840). The 1,023
+SLVT. 16,338 flops sit behind a register-bank gate (1.4: 16,840). The 1,019
 gates in gated regions each sit under their region's gate, the 187 on
 link_clk, fabric_clk and the ungated branch stand alone, and every one of
-the 1,214 gates, regional gates included, takes its test enable from
+the 1,210 gates, regional gates included, takes its test enable from
 scan_en (1.4: 980, 250 and 1,234).
 
 Port timing
@@ -503,8 +504,8 @@ credit of the port's own worst path, and for hold by the late arrival less
 that credit. The 28 AXI outputs that hold constants (axi_awaddr[3:0],
 axi_awid[3:1], axi_awlen[7:6], axi_awsize, axi_awburst and the same bits of
 the read address channel) have no path and shrink by the mean arrival over
-fabric_clk's registers, 152.3 ps at SS, 115.6 ps at TT and 96.5 ps at FF
-(1.4: 168.0, 128.1 and 106.8 ps). The arrivals and shifts in run V9 are as
+fabric_clk's registers, 169.3 ps at SS, 128.9 ps at TT and 107.4 ps at FF
+(1.4: 168.0, 128.1 and 106.8 ps). The arrivals and shifts in run V10 are as
 follows, with those of run V6 in brackets. The output columns leave out the
 28 constant outputs.
 
@@ -520,53 +521,54 @@ follows, with those of run V6 in brackets. The output columns leave out the
      - outputs, hold (ps)
    * - SS
      - link_clk
-     - 209.2 (153.2)
-     - 180.5 (127.6)
-     - 197.3 to 208.5 (137.5 to 145.3)
-     - 181.2 to 192.4 (135.5 to 143.4)
+     - 227.0 (153.2)
+     - 191.7 (127.6)
+     - 204.7 to 209.5 (137.5 to 145.3)
+     - 209.1 to 213.9 (135.5 to 143.4)
    * - SS
      - fabric_clk
-     - 165.9 (182.1)
-     - 138.7 (153.9)
-     - 149.9 (163.5 to 173.4)
-     - 154.8 (162.6 to 172.5)
+     - 183.2 (182.1)
+     - 155.4 (153.9)
+     - 165.8 (163.5 to 173.4)
+     - 172.8 (162.6 to 172.5)
    * - TT
      - link_clk
-     - 164.4 (116.9)
-     - 139.6 (97.6)
-     - 150.0 (104.6 to 110.3)
-     - 154.0 (104.2 to 109.9)
+     - 178.1 (116.9)
+     - 150.6 (97.6)
+     - 160.6 to 164.4 (104.6 to 110.3)
+     - 164.3 to 168.1 (104.2 to 109.9)
    * - TT
      - fabric_clk
-     - 124.7 (138.9)
-     - 106.6 (117.3)
-     - 114.6 to 124.3 (124.4 to 127.2)
-     - 107.0 to 116.7 (129.0 to 131.7)
+     - 139.4 (138.9)
+     - 118.4 (117.3)
+     - 126.0 (124.4 to 127.2)
+     - 131.8 (129.0 to 131.7)
    * - FF
      - link_clk
-     - 138.1 (97.9)
-     - 120.0 (82.0)
-     - 130.7 to 133.7 (87.7 to 92.3)
-     - 124.5 to 127.5 (87.6 to 92.3)
+     - 150.3 (97.9)
+     - 131.6 (82.0)
+     - 140.1 to 144.1 (87.7 to 92.3)
+     - 137.8 to 141.8 (87.6 to 92.3)
    * - FF
      - fabric_clk
-     - 103.8 (115.5)
-     - 89.1 (98.1)
-     - 95.5 (103.8 to 109.2)
-     - 97.5 (104.3 to 109.7)
+     - 115.4 (115.5)
+     - 99.4 (98.1)
+     - 105.6 to 115.0 (103.8 to 109.2)
+     - 99.8 to 109.3 (104.3 to 109.7)
 
-At their reference registers link_clk arrives 38.0 to 56.0 ps later than
-in 1.4, and fabric_clk 9.0 to 16.2 ps earlier. The scan ports' budgets
-count from scan_clk's pin, which reaches no register in the func mode, so
-they do not move.
+At their reference registers link_clk arrives 49.6 to 73.8 ps later than
+in 1.4, and fabric_clk within 1.5 ps of its arrival in 1.4. The scan ports'
+budgets count from scan_clk's pin, which reaches no register in the func
+mode, so they do not move.
 
 The per-port output budgets came with release 1.3 (run V5) and matter to the
 SoC. Each output's budget at the pin is worked out for that output. Over the
-outputs of one clock at one corner the budgets span up to 11.2 ps (the link
-outputs at SS, 1.4: 9.9 ps at SS), and they differ by up to 13.7 ps from a
-shift by the mean arrival (link_tx_data[25] at SS, 1.4: 5.4 ps). In run V9
-the outputs of fabric_clk move by one amount at SS and FF and those of
-link_clk at TT, and at the other corners each output moves by its own. A SoC
+outputs of one clock at one corner the budgets span up to 9.5 ps (the fabric
+outputs at FF, 1.4: 9.9 ps at SS), and they differ by up to 7.6 ps from a
+shift by the mean arrival (axi_araddr[42] and 13 other address outputs at FF,
+1.4: 5.4 ps). In run V10 the outputs of fabric_clk move by one amount at SS
+and TT and by five amounts at FF, and the outputs of link_clk by two amounts
+at each corner, one for link_rx_ready and one for the other 75. A SoC
 flow that budgets the block's outputs must read each port's value from the
 file of its corner and must not move the budgets of the table above by one
 arrival per clock. The Liberty views are written before the budgets are
@@ -574,9 +576,9 @@ moved, so their arcs do not depend on the shift.
 
 The timing views of 1.5 have 4,016 tables at each corner, 1,032 of them
 setup and hold checks (1.4: 4,015 and 1,031), and the spare cells add none.
-The views of 1.4 were not at hand for run V9, so the arcs were not compared
+The views of 1.4 were not at hand for run V10, so the arcs were not compared
 port for port. Read at 20 ps of transition on the clock and data pins and
-10 fF on the outputs, the port arcs of V9 span the following (1.4's, run V6,
+10 fF on the outputs, the port arcs of V10 span the following (1.4's, run V6,
 in brackets):
 
 .. list-table::
@@ -589,43 +591,43 @@ in brackets):
      - FF (ps)
    * - link inputs
      - setup
-     - -35.0 to 502.6 (27.9 to 526.9)
-     - -46.9 to 223.4 (-3.3 to 245.8)
+     - -8.3 to 479.1 (27.9 to 526.9)
+     - -41.9 to 192.9 (-3.3 to 245.8)
    * - link inputs
      - hold
-     - -69.5 to 125.2 (20.0 to 67.3)
-     - 7.7 to 87.8 (31.0 to 56.4)
+     - -105.4 to 83.3 (20.0 to 67.3)
+     - -4.0 to 83.5 (31.0 to 56.4)
    * - link outputs
      - clock to output
-     - 347.6 to 594.7 (289.4 to 437.2)
-     - 203.8 to 318.7 (161.2 to 229.8)
+     - 362.3 to 679.9 (289.4 to 437.2)
+     - 215.7 to 363.5 (161.2 to 229.8)
    * - AXI and command inputs
      - setup
-     - -25.6 to 250.4 (-45.7 to 256.5)
-     - -32.6 to 110.2 (-44.7 to 115.4)
+     - -44.8 to 222.9 (-45.7 to 256.5)
+     - -43.0 to 99.7 (-44.7 to 115.4)
    * - AXI and command inputs
      - hold
-     - 8.7 to 98.7 (58.2 to 121.1)
-     - 28.9 to 74.4 (52.0 to 84.3)
+     - 54.8 to 114.3 (58.2 to 121.1)
+     - 47.1 to 84.8 (52.0 to 84.3)
    * - AXI, command and irq outputs
      - clock to output
-     - 302.9 to 449.9 (316.5 to 426.5)
-     - 168.5 to 229.6 (177.1 to 225.7)
+     - 320.4 to 441.4 (316.5 to 426.5)
+     - 179.8 to 231.5 (177.1 to 225.7)
 
 Each span runs from the least of the early arcs to the greatest of the late
-ones, over rise and fall. The earliest link output thus comes 58.2 ps later
-at SS and 42.6 ps later at FF than in 1.4, and the earliest AXI output
-13.6 ps and 8.6 ps sooner. At SS the clock tree arcs give core_clk 299.1 to
-315.4 ps late and 258.8 to 267.8 ps early, link_clk 210.4 to 223.4 ps and
-183.8 to 190.1 ps, and fabric_clk 171.2 to 179.1 ps and 144.4 to 146.7 ps.
-The minimum period at SS is 758.7 ps for core_clk (1.4: 775.1), 941.8 ps for
-link_clk (980.2) and 886.3 ps for fabric_clk (826.3). Input pins present at
-most 6.05 fF at SS (axi_rdata[31], 1.4: 6.02 fF on cmd_tdata[1]) but for
-test_mode, which presents 7.52 fF and was not read in 1.4. scan_en presents
-2.53 fF (4.87), and output pins at most 13.67 fF (axi_wdata[53], 1.4: 9.53
+ones, over rise and fall. The earliest link output thus comes 72.9 ps later
+at SS and 54.5 ps later at FF than in 1.4, and the earliest AXI output
+3.9 ps and 2.7 ps later. At SS the clock tree arcs give core_clk 301.6 to
+320.4 ps late and 262.3 to 271.6 ps early, link_clk 226.9 to 242.3 ps and
+199.3 to 207.6 ps, and fabric_clk 183.1 to 192.2 ps and 165.3 to 168.8 ps.
+The minimum period at SS is 764.1 ps for core_clk (1.4: 775.1), 1,007.3 ps
+for link_clk (980.2) and 910.7 ps for fabric_clk (826.3). Input pins present
+at most 6.74 fF at SS (axi_rdata[61], 1.4: 6.02 fF on cmd_tdata[1]) but for
+test_mode, which presents 7.65 fF and was not read in 1.4. scan_en presents
+2.83 fF (4.87), and output pins at most 13.10 fF (axi_wdata[120], 1.4: 9.53
 fF on cmd_tready). An output pin's capacitance is the wire of its net inside
-the block. The clock pins present 2.51 to 2.62 fF (2.51 to 2.61), and
-scan_clk 2.53 fF (2.86).
+the block. The clock pins present 2.51 to 2.59 fF (2.51 to 2.61), and
+scan_clk 2.56 fF (2.86).
 
 Resets
 ======
@@ -681,7 +683,7 @@ each control output (link_rx_ready, link_tx_valid, link_tx_last,
 link_tx_abort, every AXI valid and ready, axi_wlast, cmd_tready and irq) is
 known from the second edge of its clock, and stays known through the
 releases of the resets and the traffic that follows (``make xcheck`` in run
-F21). Every register of the reset controller takes a known value
+F22). Every register of the reset controller takes a known value
 while a pin reset is asserted, so no force is needed. The usbd.v of release 1.4 leaves
 every control output unknown after the releases (run X1).
 
@@ -757,15 +759,15 @@ Test
 test_mode is a static input. The block has full scan with eight chains: six
 on core_clk, one on link_clk and one on fabric_clk, and no chain crosses a
 clock domain. In the final netlist of 1.5 the six core_clk chains (0 to 5)
-hold 2,815, 2,819, 2,802, 2,800, 2,803 and 2,821 registers (1.4: 2,742,
+hold 2,851, 2,846, 2,844, 2,835, 2,842 and 2,847 registers (1.4: 2,742,
 2,717, 2,725, 2,720, 2,725 and 2,727), the link_clk chain 1,591 as in 1.4
-and the fabric_clk chain 2,584 (2,558), 21,035 in all (20,505), so one load
-takes 2,821 scan_clk cycles (2,742). The repairs add 504 registers on
+and the fabric_clk chain 2,584 (2,558), 21,240 in all (20,505), so one load
+takes 2,851 scan_clk cycles (2,742). The repairs add 709 registers on
 core_clk and 26 on fabric_clk, and the chains were stitched again by
 location in the new layout. The lengths were counted by tracing usbd.v of
-run V9 from every scan_out back to its scan_in.
+run V10 from every scan_out back to its scan_in.
 ``make scan-shift`` shifted 256 bits through each of the eight chains of
-the final netlist in run F21, whose chain report gives the same lengths
+the final netlist in run F22, whose chain report gives the same lengths
 (1.4: run F16). The SRAM macros and the 180 spare flops are not in the chains, and the block has no memory
 built-in self-test.
 
@@ -776,13 +778,13 @@ Release 1.5 holds 1,200 spare cells, as 1.4 does, so that a small fix found
 after tape-out changes only metal and vias. They stand in 60 groups of 20
 cells, placed as fixed cells across the core outside the keep-out and the
 macros' pin channels, and every standard cell has a complete group within 25
-um. The worst distance is 24.46 um, as in 1.4, and the spares make up 1.71%
-of the 70,189 standard cells and 174.1 um2, 1.34% of the standard-cell area
-(run F21, 1.4: 1.79% of 66,945 cells and 1.39%, run F16). To leave room for
-groups below them, the four banks of the south row stand 2.16 um above the
-core's edge (section Estimates). The plan, the sizing of the groups and the
-metal-only fix procedure are in section Spare cells of the usbd
-specification.
+um. The worst distance is 24.52 um (1.4: 24.46 um), and the spares make up
+1.63% of the 73,604 standard cells and 174.1 um2, 1.31% of the standard-cell
+area (run F22, 1.4: 1.79% of 66,945 cells and 1.39%, run F16). To leave
+room for groups below them, the four banks of the south row stand 2.16 um
+above the core's edge (section Estimates). The plan, the sizing of the
+groups and the metal-only fix procedure are in section Spare cells of the
+usbd specification.
 
 The spares are not in the RTL or in usbd_synth.v. In usbd.v, usbd_power.v,
 the SPEF and the GDS they are top-level instances named with the prefix
@@ -834,7 +836,7 @@ cell stands on the net of a pin, so the spares add no pin, port, arc or
 check. The spares' inputs never switch, so they draw only their leakage. The
 180 spare flops stand on no scan chain, and the clock report counts them
 apart from the clocked registers. The 1,080 open outputs have no wire, so an
-annotation check of the SPEF finds 1,172 drivers without parasitics (run V9,
+annotation check of the SPEF finds 1,200 drivers without parasitics (run V10,
 1.4: 1,185). A flow that reads usbd.v must keep the spares and their tie
 nets, unloaded as they are, so that the netlist still matches the GDS.
 
@@ -902,8 +904,8 @@ alike, so one SPEF serves every corner.
 
 The Liberty views carry no exception with -through or -to, and a bound that
 ignores clock latency (the func mode's bound on scan_in) cannot be expressed
-in them, so the view shows up to 259.3 ps more slack on scan_in than the
-netlist does at SS (run V9, 258 ps in V6). These paths are not used in the
+in them, so the view shows up to 261.0 ps more slack on scan_in than the
+netlist does at SS (run V10, 258 ps in V6). These paths are not used in the
 func mode.
 
 The read-back checks the following:
@@ -943,20 +945,19 @@ The read-back checks the following:
        sign-off procedure, and leaves no clock missing and, in the func mode, no endpoint
        unconstrained
 
-On the views of run V9 (release 1.5) the read-back gave 48 PASS lines and
+On the views of run V10 (release 1.5) the read-back gave 48 PASS lines and
 no FAIL, and the clock report added 84 PASS lines and no FAIL, so ``make
 views`` ended without error. At each corner the read-back compared 2,483
 port checks, 1,241 worst slacks of a port and 1,242 slacks of a port on one
 clock, and the view came within 0.6 ps of the netlist at SS (setup of
-link_tx_data[49], 1,649.5 against 1,650.1 ps), 0.8 ps at TT and 0.5 ps at
+link_rx_ready, 1,392.3 against 1,392.9 ps), 0.7 ps at TT and 0.5 ps at
 FF. core_rst_n reaches a synchronizer on core_clk and one on fabric_clk,
 so the view gives it a recovery check on each clock, and each is compared
 with the netlist's check on the same clock. The
-constraints read on the final netlist gave a worst setup slack of 45.8 ps
-and a worst hold slack of 32.1 ps at SS in the func mode, with the derates.
-``make views-spoiled`` was not run on the views of V9. Run V8 ran it with
-the same read-back on the views of the first 1.5 layout (run F20), and each
-of the eight spoiled copies failed its own read-back.
+constraints read on the final netlist gave a worst setup slack of 38.8 ps
+and a worst hold slack of 32.5 ps at SS in the func mode, with the derates.
+``make views-spoiled`` then read eight spoiled copies of the views of V10
+back with the same scripts, and each failed its own read-back.
 
 On the views of run V6 (release 1.4) every check passed, 48 PASS lines and
 no FAIL, and the clock report added 84 PASS lines and no FAIL. That
@@ -1006,10 +1007,10 @@ lines below) and no check derate on it::
 A derate on the instance takes precedence over a global one in OpenSTA, so
 these two lines hold whatever derate the SoC gives its own cells.
 
-Run V9 wrote each corner's view twice in one session, with and without the
+Run V10 wrote each corner's view twice in one session, with and without the
 derates, each corner in a session of its own. In the derated views the 1,032
-setup and hold tables lie above those written without derates, by 9.92 to
-47.31 ps at SS, 7.38 to 33.78 ps at TT and 6.04 to 25.93 ps at FF, and the
+setup and hold tables lie above those written without derates, by 11.82 to
+48.22 ps at SS, 8.76 to 34.00 ps at TT and 7.10 to 26.07 ps at FF, and the
 2,972 delay and slew tables are equal to them at every corner (run V6 on
 1.4: 11.31 to 48.25, 8.46 to 34.25 and 6.72 to 26.29 ps).
 
@@ -1041,7 +1042,7 @@ SoC's wires only. The SoC's antenna ratios come from its own rules.
    :header-rows: 1
    :widths: 46 10 22 22
 
-   * - pins (run V9)
+   * - pins (run V10)
      - count
      - ANTENNAGATEAREA (um2)
      - ANTENNADIFFAREA (um2)
@@ -1052,18 +1053,19 @@ SoC's wires only. The SoC's antenna ratios come from its own rules.
    * - outputs
      - 398
      - 0
-     - 0.005508 to 0.009558
+     - 0.005508
    * - inputs read by nothing (axi_bid[3:1], axi_bresp[0], axi_rid[3:1],
        axi_rresp[0], link_rx_keep[0])
      - 9
      - 0
      - 0
 
-244 of the inputs have 0.00216 um2, the gate of one input buffer (1.4:
-256), and seven of the link_rx_data inputs and link_rx_keep[6] have 0.00648
-um2. 360 outputs have 0.005508 um2, the diffusion of the BUFx2 that drives
-each (1.4: 397), and 38 axi_wdata outputs, each driven by a BUFx3, have
-0.009558 um2 (1.4: axi_wdata[53] alone). test_mode has the largest gate
+245 of the inputs have 0.00216 um2, the gate of one input buffer (1.4:
+256). Thirteen inputs have 0.00324 um2 (axi_wready, link_rx_valid, nine of
+the link_rx_data inputs, link_rx_keep[2] and link_rx_keep[5]), and
+axi_arready and fabric_rst_n have 0.00648 um2. All 398 outputs have
+0.005508 um2, the diffusion of the BUFx2 that drives each (1.4: 397, and
+axi_wdata[53] with 0.009558 um2 from a BUFx3). test_mode has the largest gate
 area, 0.02268 um2 (1.4: 0.01296), and scan_en has 0.01296 um2 (0.01728, the
 largest in 1.4). The pins with neither area are those of 1.4. The spare
 cells stand on no net of a pin, so they add nothing to either area.
@@ -1078,7 +1080,7 @@ content, and the SoC needs real memories of the same outline and pins in
 their place. Every macro stands where it stood in 1.4, with the four banks of
 the south row (u_buf.gen_bank[0] to [3]) 2.16 um above the core's edge. The
 places below are the lower-left corners of the routed DEF of 1.5 (md5
-84298d3d):
+f5a911f9):
 
 .. list-table::
    :header-rows: 1
