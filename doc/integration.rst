@@ -11,12 +11,12 @@ in a corner that the block leaves free below M5. Ports, formats and behaviour
 are in the usbd interface, and the design is in the usbd specification.
 
 These notes are for release 1.5, which is release 1.4 with the function
-repairs listed in section Release 1.5 of the release notes (rows P1 to P12
+repairs listed in section Release 1.5 of the release notes (rows P1 to P14
 of the design review). It has the ports, pins, pin order, outline, keep-out,
 supply pins and M8 and M9 mesh of 1.4, the same macro places and spare-cell
 plan, and the same core_clk period of 0.800 ns (1.25 GHz), so it takes the
 place of 1.4 unchanged at the SoC floorplan. The repairs change what the
-block answers in twelve cases of legal traffic and resets at its link, AXI
+block answers in fourteen cases of legal traffic and resets at its link, AXI
 and command ports, and the usbd interface gives the behaviour of 1.5. The
 RTL was synthesized, placed and routed again in the same outline, with the
 1,200 spare cells at their places of 1.4 and the clock trees built anew, so
@@ -779,7 +779,7 @@ after tape-out changes only metal and vias. They stand in 60 groups of 20
 cells, placed as fixed cells across the core outside the keep-out and the
 macros' pin channels, and every standard cell has a complete group within 25
 um. The worst distance is 24.52 um (1.4: 24.46 um), and the spares make up
-1.63% of the 73,604 standard cells and 174.1 um2, 1.31% of the standard-cell
+1.74% of the 69,151 standard cells and 174.1 um2, 1.37% of the standard-cell
 area (run F22, 1.4: 1.79% of 66,945 cells and 1.39%, run F16). To leave
 room for groups below them, the four banks of the south row stand 2.16 um
 above the core's edge (section Estimates). The plan, the sizing of the
